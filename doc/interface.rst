@@ -1,0 +1,253 @@
+Kernite-SDF interface
+=====================
+
+This page gives what can be seen at the ports of ``sdf_top`` and ``sdf_part`` and through the register ring.
+A testbench can be written from it alone. Times are in cycles of the named clock. Every port is sampled and
+driven on the rising edge of its clock.
+
+Top-level ports (``sdf_top``)
+-----------------------------
+
+=====================  ====  =====  =========  ==============================================================
+Port                   Dir   Width  Clock      Use
+=====================  ====  =====  =========  ==============================================================
+``core_clk``           in    1      .          core clock, 8.51 ns
+``ring_clk``           in    1      .          register ring clock, 40 ns, asynchronous to ``core_clk``
+``core_rst_n``         in    1      async      core domain reset, active low
+``ring_rst_n``         in    1      async      ring domain reset, active low
+``blkN_valid``         in    1      core_clk   an event is present on block port N (N = 0 to 7)
+``blkN_amp``           in    48     core_clk   corner amplitudes A [11:0], B [23:12], C [35:24], D [47:36]
+``blkN_time``          in    32     core_clk   event timestamp
+``singles_valid``      out   1      core_clk   ``singles_data`` holds a word
+``singles_data``       out   64     core_clk   single or marker word
+``singles_ready``      in    1      core_clk   the receiver takes the word
+``ring_in_data``       in    1      ring_clk   ring frame bit, MSB first
+``ring_in_frame``      in    1      ring_clk   high for the 32 bits of a frame
+``ring_out_data``      out   1      ring_clk   returned frame bit
+``ring_out_frame``     out   1      ring_clk   high for the 32 bits of a returned frame
+``test_mode``          in    1      static     0 in functional mode, 1 in scan shift and capture
+``scan_en``            in    1      static     scan shift enable
+``scan_in``            in    9      .          scan chain inputs, chains 0 to 7 on core_clk, chain 8 on ring_clk
+``scan_out``           out   9      .          scan chain outputs
+=====================  ====  =====  =========  ==============================================================
+
+Block N of the top is block ``N % 2`` of partition ``N / 2``. Block ports 0 and 1 belong to ``u_part0``, the
+westmost partition, and block ports 6 and 7 to ``u_part3``.
+
+Block ports
+-----------
+
+An event is taken in every core cycle in which ``blkN_valid`` is high. There is no ready signal. The port is
+built for a peak of one event every two cycles. Each event enters a ``FIFO_DEPTH``-entry input FIFO, and an
+event that finds the FIFO full is dropped and counted in the block's overflow counter. Events can arrive in
+any pattern, including back to back.
+
+Singles port
+------------
+
+A word moves when ``singles_valid`` and ``singles_ready`` are both high at a rising edge of ``core_clk``.
+``singles_valid`` never falls and ``singles_data`` never changes while a word waits (valid high, ready low).
+The port can deliver one word every cycle.
+
+=========  ====================================  ====================================
+Bits       Single (bit 63 = 0)                   Marker (bit 63 = 1)
+=========  ====================================  ====================================
+[63]       0                                     1
+[62:60]    block number 0 to 7                   0
+[59:54]    crystal number 0 to 63                0
+[53:48]    epoch tag                             epoch tag
+[47:32]    corrected energy                      0
+[31:0]     corrected timestamp                   extended epoch number
+=========  ====================================  ====================================
+
+Epochs
+~~~~~~
+
+The epoch field of a time ``t`` is ``t >> S``, where ``S`` is the epoch shift in the top's ``EPOCH`` register
+(reset value 24, values below 4 are taken as 4). A single's tag is the low six bits of the epoch field of its
+corrected timestamp. It is set at the top, so the tag field of a lane word is zero.
+
+The feeder keeps the extended epoch number of the last marker it sent. The extended epoch number is the epoch
+field with a wrap count above it, ``(wraps << (32 - S)) + (t >> S)`` taken modulo 2^32, where ``wraps`` counts
+how often the newest epoch field has wrapped past zero. A single's epoch field is newer than the marked one
+when ``(field - marked) mod 2^(32-S)`` lies between 1 and ``2^(31-S) - 1``. When a single leaves with a newer
+epoch field, a marker for that epoch becomes due and the marked field is updated. A due marker waits until a
+cycle in which no single is waiting, and a newer one replaces a marker that is still waiting. Markers are sent
+only while the ``EPOCH`` register's enable bit is set (reset value 1). A receiver rebuilds a single's full
+epoch as the value nearest to the last marker's extended epoch whose low six bits equal the tag.
+
+Example with ``S`` = 8: singles at times 0x000001F0 and 0x00000210 have fields 1 and 2 and tags 1 and 2.
+After the second single leaves, a marker with extended epoch 2 (word 0x8002_0000_0000_0002) waits for a
+free output cycle.
+
+Merges and equal timestamps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Time ``a`` is older than ``b`` when ``(a - b) mod 2^32`` is at least 2^31. Both merges compare heads by this
+rule. The 2:1 merge in a partition takes the older head, and block 0 of the pair when the times are equal or
+when only block 0 waits. The 4:1 merge at the top is a fixed tournament: lane 0 against lane 1 and lane 2
+against lane 3, then the two winners. In each pair the higher lane wins only if it is valid and strictly
+older, or if the lower lane is empty. A lone waiting head always wins, so the merge never stalls, even when the
+modulo rule gives no head older than all others (heads 0x00000000, 0x60000000 and 0xC0000000 give lane 0 to
+the first round and lane 2 to the final, since lane 2 is older than lane 0).
+
+Lane ``i`` at the top carries the singles of partition ``i`` (blocks ``2i`` and ``2i+1``).
+
+Register ring
+-------------
+
+Frames
+~~~~~~
+
+A frame is 32 bits sent MSB first on ``ring_in_data`` while ``ring_in_frame`` is high for exactly 32 cycles.
+``ring_in_frame`` must then be low for at least 2 cycles before the next frame. The frame layout is that of the
+register-frame reference (SPI slave register frame, section on the frame layout): [31:24] address, [23] write
+when 1, [22:16] status, [15:0] data.
+
+============  ==========================================================================================
+Bits          Meaning
+============  ==========================================================================================
+[31:29]       node: 0 to 3 the partition with that ``part_id``, 4 the top; 5 to 7 select no node
+[28:24]       register in the node
+[23]          1 write, 0 read
+[22:18]       sent as 0, returned as sent
+[17]          ACK: set by the node that the address selects
+[16]          REFUSED: set by that node when the access was refused because its core domain is in reset
+[15:0]        write data; on a read, replaced by the read data (0 when refused)
+============  ==========================================================================================
+
+The host sends [22:16] as zero. Each frame comes back on ``ring_out_*`` exactly 46 ring cycles after it was
+sent: the first bit of the frame appears on ``ring_out_data`` 46 cycles after it was on ``ring_in_data``. The
+returned frame equals the sent frame except for ACK, REFUSED and the read data. A frame to nodes 5 to 7 comes
+back unchanged. Frames follow each other at the host's pace and are never dropped or reordered.
+
+A write takes effect after the last bit of its frame, and a later frame sees it. The frame's REFUSED bit
+tells only whether the core domain was in reset when the address arrived. A write that is refused or cleared
+later, because a core reset came while it was under way, sets the node's ``LOST`` bit. A read reports its
+own result exactly.
+
+Register map of a partition (node 0 to 3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All registers are 16 bits. Unused bits read 0, and writes to them are ignored. Addresses that the table does
+not name read 0 and ignore writes, with ACK set. Core-domain registers are reset by the core reset and ring
+registers by the ring reset.
+
+=========  ==============  ======  ======  ======================================================================
+Address    Name            Domain  Access  Content
+=========  ==============  ======  ======  ======================================================================
+0x00       ``ID``          ring    R       [2:0] node number (``part_id`` of the partition)
+0x01       ``STATUS``      ring    R/W     [0] ``LOST`` (sticky, write 1 to clear), [1] core domain in reset
+0x04-0x07  ``BASE0_A-D``   core    R/W     [11:0] baselines of block 0, corners A to D, reset 0
+0x08-0x0B  ``BASE1_A-D``   core    R/W     [11:0] baselines of block 1, corners A to D, reset 0
+0x0C       ``SRAM_ADDR``   core    R/W     [8:0] word, [9] 0 flood map, 1 table, [10] block; reset 0
+0x0D       ``SRAM_CMD``    core    W       [0] 1 write ``SRAM_WDATA`` to the word, 0 read the word into ``SRAM_RDATA``
+0x10-0x13  ``SRAM_WDATA``  core    R/W     64-bit write data, [15:0] at 0x10 up to [63:48] at 0x13
+0x14-0x17  ``SRAM_RDATA``  core    R       64-bit read-back data, [15:0] at 0x14 up to [63:48] at 0x17
+0x18-0x19  ``OVF0-1``      core    R/W     overflow drops of block 0 and 1; any write clears
+0x1A-0x1B  ``GAP0-1``      core    R/W     gap-code drops of block 0 and 1; any write clears
+0x1C-0x1D  ``WIN0-1``      core    R/W     energy-window rejects of block 0 and 1; any write clears
+0x1E-0x1F  ``ZERO0-1``     core    R/W     E = 0 drops of block 0 and 1; any write clears
+=========  ==============  ======  ======  ======================================================================
+
+A table word is only 64 words deep, so only [5:0] of the word address counts for it. After every
+``SRAM_CMD`` the word address in ``SRAM_ADDR`` [8:0] is incremented by 1, modulo 512, so a map loads with one
+address write and then four data writes and a command per word. Counters saturate at 0xFFFF.
+
+Register map of the top (node 4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========  ==============  ======  ======  ======================================================================
+Address    Name            Domain  Access  Content
+=========  ==============  ======  ======  ======================================================================
+0x00       ``ID``          ring    R       [2:0] 4
+0x01       ``STATUS``      ring    R/W     as in a partition
+0x02       ``EPOCH``       core    R/W     [4:0] epoch shift S (reset 24), [8] marker enable (reset 1)
+0x08-0x0F  ``RATE0-7``     core    R/W     single words delivered on the singles port from block 0 to 7; any write clears
+=========  ==============  ======  ======  ======================================================================
+
+Table word
+~~~~~~~~~~
+
+=========  ===========================================================================
+Bits       Field
+=========  ===========================================================================
+[15:0]     gain, unsigned with 12 fraction bits (0x1000 = 1.0)
+[31:16]    time offset, signed, in timestamp ticks
+[47:32]    window low, corrected energy
+[63:48]    window high, corrected energy
+=========  ===========================================================================
+
+Flood map word
+~~~~~~~~~~~~~~
+
+The bin of an event is (x, y), each 0 to 63. It lies in word ``y * 8 + x / 8``, byte ``x % 8``, and byte ``k``
+is bits ``[8k+7:8k]``. Codes 0x00 to 0x3F name a crystal. 0xFF marks a gap, and every other code is treated as a
+gap too.
+
+Event processing
+----------------
+
+For block port N, with baselines ``bA`` to ``bD`` of that block:
+
+1. ``a = max(A - bA, 0)`` and likewise ``b``, ``c`` and ``d``. ``E = a + b + c + d`` (14 bits).
+2. If ``E`` is 0 the event is dropped and the block's ``ZERO`` counter counts it.
+3. ``x = min(63, floor(64 * (b + d) / E))`` and ``y = min(63, floor(64 * (c + d) / E))``.
+4. The flood map gives the code at (x, y). A gap code drops the event and the ``GAP`` counter counts it.
+5. The crystal's table word gives gain ``g``, offset ``o``, window ``lo`` and ``hi``. The corrected energy is
+   ``e = min(0xFFFF, floor(E * g / 4096))``. If ``e < lo`` or ``e > hi`` the event is dropped and the ``WIN``
+   counter counts it.
+6. The corrected time is ``(time + o) mod 2^32``, with ``o`` sign-extended.
+7. The single carries the block number, crystal, ``e`` and the corrected time.
+
+Singles of one block leave in the order of their events. Singles of different blocks leave by the merges.
+
+Ordering where requests meet
+----------------------------
+
+================================================  ==========================================================================
+Case                                              Outcome
+================================================  ==========================================================================
+Pipeline read and ring access on one SRAM         The SRAM port alternates between the pipeline and the ring every core cycle.
+                                                  A ring access waits at most one cycle, and never changes the read data
+                                                  of an event that is waiting in the pipeline.
+Ring write and pipeline read of one table word    Served in slot order. An event whose table read comes before the write's slot
+                                                  uses the old word, a later one the new word. Which event that is depends on
+                                                  timing, so a loader changes a table only while its block is idle.
+Equal timestamps in the 2:1 merge                 Block 0 of the pair leaves first.
+Equal timestamps in the 4:1 merge                 The lower lane leaves first.
+Overflow in the cycle of a counter clear          The clear wins and the drop in that cycle is not counted. Likewise for
+                                                  every counter and its clear.
+Frame to a node whose core domain is in reset     Core registers and SRAMs are not touched. REFUSED and ACK are set, read data
+                                                  is 0, and ``LOST`` is set. Ring registers (``ID``, ``STATUS``) still answer.
+Core reset while a core access is under way       The access is cleared on both sides of the crossing and ``LOST`` is set. A
+                                                  write may or may not have taken effect. A read returns 0 with REFUSED set.
+Marker due while singles are waiting              The singles go first. The marker waits for a free cycle.
+================================================  ==========================================================================
+
+Resets
+------
+
+Each reset is asynchronous at its pin. It must stay low for at least 4 ring cycles (160 ns), with both clocks
+running, and the two resets can be asserted and released in any order and at any time.
+
+================  ===========================================================================================
+Reset             What it clears
+================  ===========================================================================================
+``core_rst_n``    FIFOs, pipelines, lanes, lane buffers, merges, feeder, core registers and counters, and both
+                  sides of every ring-to-core crossing. SRAM contents are kept. ``singles_valid`` and the SRAM
+                  controls fall at a core edge within three cycles of the reset's fall, never between edges.
+``ring_rst_n``    Ring frame logic, ring registers (``STATUS``) and both sides of every crossing. Core registers,
+                  counters, SRAMs and traffic are not touched.
+================  ===========================================================================================
+
+After ``core_rst_n`` rises, events are ignored on the first two core edges and taken from the third edge on. After ``ring_rst_n`` rises, a node answers frames that start after its reset has released,
+and ignores a frame already under way. A frame that starts at least 4 ring cycles after ``ring_rst_n`` rises is
+always answered. While either reset is low, ``ring_out_frame`` is low.
+
+Scan
+----
+
+With ``test_mode`` high, the clock gates are open and the reset synchronizers are bypassed. With ``scan_en`` also
+high, each of the nine chains shifts one bit per rising edge of its clock from ``scan_in[k]`` to
+``scan_out[k]``. Chains 0 to 7 hold only ``core_clk`` registers and chain 8 only ``ring_clk`` registers.

@@ -1,0 +1,219 @@
+Kernite-SDF specification
+=========================
+
+Kernite-SDF is the singles decoder and coincidence feeder of the PET/MRI insert readout ASIC, built in IHP
+SG13G2 for a 117.5 MHz core clock. Eight detector blocks deliver raw events, each four corner amplitudes and a
+timestamp. A pipeline per block turns an event into a crystal number, a corrected energy and a corrected time,
+and the design merges the eight streams into one 64-bit singles stream on the east edge. The ports, registers
+and the exact arithmetic are in the interface page (Kernite-SDF interface). This page describes how the design
+does it: levels, units, cycle counts, clocks, floorplan and power.
+
+Levels
+------
+
+==================  =========================================================================================
+Level               Content
+==================  =========================================================================================
+``sdf_top``         four ``sdf_part`` instances ``u_part0`` (west) to ``u_part3``, four ``lane_buffer``,
+                    ``lane_merge``, ``coinc_feeder``, ``ring_master``, reset synchronizers
+``sdf_part``        two ``blk_decoder``, ``pair_merge``, ``lane_source``, ``lane_station``, ``ring_node``,
+                    four SRAMs, reset synchronizers. Hardened once and placed four times, unmirrored.
+``blk_decoder``     ``blk_fifo``, ``blk_front``, two ``anger_div``, ``flood_lookup``, ``crystal_corr``
+==================  =========================================================================================
+
+Wrappers stand between the logic and every kit cell that the RTL names: ``sram_flood``
+(RM_IHPSG13_1P_512x64_c2_bm_bist), ``sram_table`` (RM_IHPSG13_1P_64x64_c2_bm_bist), ``clock_gate``
+(sg13g2_slgcp_1), ``sync_2ff`` and ``reset_sync``. The ring frame logic that the partitions and the top share is
+the module ``ring_port``.
+
+Clocks and modes
+----------------
+
+=============  ===============================================================================================
+Clock          Use
+=============  ===============================================================================================
+``core_clk``   8.51 ns in mode ``func``, 40 ns in mode ``shift``. All event logic, lanes and the singles port.
+``ring_clk``   40 ns, asynchronous to ``core_clk``. Ring frame logic and ring-domain registers.
+=============  ===============================================================================================
+
+Mode ``shift`` holds ``test_mode`` = 1 and ``scan_en`` = 1 and runs both clocks at 25 MHz. Mode ``func`` holds
+both at 0.
+
+Clock slots
+~~~~~~~~~~~
+
+The only way west for the top's clock is through the partitions, since nothing runs above or below the row.
+A series feedthrough would put ``u_part0``'s registers about 1.5 ns after ``u_part3``'s, which breaks the block
+ports' hold and the spread of port registers. So ``core_clk`` travels in slots. A partition clocks itself from
+its east ``core_clk`` pin and passes three more slots west through matched buffer chains:
+``core_clk_fwd`` = ``core_clk_slot[0]``, ``core_clk_slot_fwd[0]`` = ``core_clk_slot[1]``,
+``core_clk_slot_fwd[1]`` = ``core_clk_slot[2]``, and ``core_clk_slot_fwd[2]`` is driven low. The top drives
+``u_part3``'s ``core_clk`` through three feedthrough delays, ``core_clk_slot[0]`` through two,
+``core_clk_slot[1]`` through one and ``core_clk_slot[2]`` through none, so all four partitions and the top see
+one insertion delay. ``ring_clk`` runs as a plain series feedthrough (``ring_clk`` to ``ring_clk_fwd``), since a
+ring hop has 40 ns.
+
+Data flow and cycle counts
+--------------------------
+
+Block pipeline
+~~~~~~~~~~~~~~
+
+Each ``blk_decoder`` is a valid/ready pipeline that takes one event every two core cycles. The limit comes from
+the SRAM port schedule below, and it matches the block port's peak rate.
+
+==================  ======  ===========================================================================================
+Unit                Cycles  Work
+==================  ======  ===========================================================================================
+``blk_fifo``        1       ``FIFO_DEPTH`` entries of 81 bits (amplitudes, timestamp and a valid bit). Write at the
+                            port, drop and count when full. Entries are clock gated.
+``blk_front``       2       baseline subtraction with clamp, then the sum E and the two Anger numerators b + d and c + d
+``anger_div`` x2    7       restoring division, one quotient bit per stage, six bits, clamped at 63
+``flood_lookup``    3       word address and byte select registered at the SRAM pins, read data registered at the
+                            pins, byte select and gap check
+``crystal_corr``    5       table read registered at the pins, two-stage multiply, window compare, time offset add
+==================  ======  ===========================================================================================
+
+The FIFO gives out one event every two cycles at most, aligned to the flood map's pipeline slot. Each stage
+holds while its successor is full. The flood map and table reads are issued only when the register that takes
+their data is free in the next cycle, and that register loads only in the cycle after its own read.
+
+Merge and lanes
+~~~~~~~~~~~~~~~
+
+``pair_merge`` registers the older of the two blocks' heads each cycle, block 0 on a tie, and can pass one word
+every cycle. ``lane_source`` sends a word on lane slot 0 of the east edge when it holds a credit. It starts
+with ``LANE_CREDITS`` = 12 credits after the core reset, spends one per word and gains one per pulse on
+``credit_in[0]``. ``lane_station`` holds one register for each forwarded lane and credit: east slot ``k+1``
+is the west slot ``k`` input a cycle later, and west credit ``k`` is the east credit ``k+1`` input a cycle later.
+The fourth credit slot and the fourth clock slot leave the west edge driven low, and ``part_id_fwd`` =
+``part_id`` - 1.
+
+At the top, lane ``i`` (partition ``i``) arrives on ``u_part3``'s east slot ``3 - i``. Each ``lane_buffer`` holds
+12 words and returns a credit pulse for each word that it releases, so a lone lane can run at a word per cycle
+over the credit round trip of about 10 cycles. ``lane_merge`` holds one registered head per lane and picks by
+the tournament of the interface page, which needs two 32-bit compares in series and a 64-bit select in one
+cycle. ``coinc_feeder`` adds the epoch tag, counts singles per block, inserts markers in free cycles and drives
+the singles port from a two-word output buffer, so that ``singles_ready`` is registered before it reaches the
+merge.
+
+Lane latency
+~~~~~~~~~~~~
+
+From a word on ``u_part0``'s lane output to ``singles_data``, without contention:
+
+==========================  ======
+Step                        Cycle
+==========================  ======
+``u_part0`` lane output     0
+``u_part1`` station         1
+``u_part2`` station         2
+``u_part3`` station         3
+lane buffer                 4
+merge head register         5
+feeder output register      6
+==========================  ======
+
+The bound is 8 cycles. Lanes 1 to 3 pass fewer stations.
+
+SRAM port schedule
+------------------
+
+Each partition has one core-domain phase bit, cleared by the core reset and toggled every cycle. A flood map
+serves the pipeline when the phase is 0 and the ring when it is 1. The table serves the pipeline in the phase
+that the pipeline's fixed distance between the two reads gives, and the ring in the other. A ring access waits
+at most one cycle. Ring read-backs are captured in ``SRAM_RDATA``, never in the pipeline's data registers.
+The registers that drive SRAM control pins and the singles port take their reset synchronously, from a
+two-stage synchronizer of the core reset, so that a core reset never moves an SRAM control inside the macro's
+setup and hold window. SRAM contents survive a core reset.
+
+Register ring
+-------------
+
+Path
+~~~~
+
+A frame enters at ``ring_in_*`` on the east edge and passes, in order, the top's input register, the top's node
+(node 4), ``u_part3`` to ``u_part0``, the turnaround in the west strip, the return registers of ``u_part0`` to
+``u_part3``, and the top's output register to ``ring_out_*``.
+
+==================================  ============
+Stage                               Ring cycles
+==================================  ============
+top input register                  1
+top node                            8
+four partition nodes                4 x 8
+four return registers               4
+top output register                 1
+total                               46
+==================================  ============
+
+Node
+~~~~
+
+A node (``ring_port``) passes the frame through an 8-cycle delay line. It decodes the address after 8 bits and
+the write bit after 9. If the address is its own, it sets ACK. A read of a ring-domain register is answered at
+once. A read of a core-domain register raises a request to the core domain, and the answer must be back before
+bit 15 of the data leaves the delay line, 15 cycles after the write bit arrived. A write is requested after the
+frame's last bit. The node passes only frames whose start it has seen while out of reset, so a frame cut by a
+ring reset never leaves it.
+
+Crossing
+~~~~~~~~
+
+The ring side holds address, write data and the write bit stable and toggles a request bit. The core side
+synchronizes it with ``sync_2ff``, carries out the access, captures read data, and toggles an acknowledge bit,
+which the ring side synchronizes in turn. The round trip is about 3 ring cycles and 4 core cycles, well inside
+the 15 cycles that a read has. An SRAM access adds at most one core cycle of slot wait and two cycles of read.
+
+Each reset is synchronized into both domains. While either is asserted, both sides of the crossing are cleared.
+The node refuses a frame to a core register while its copy of the core reset is asserted, so a core reset alone
+leaves no half-done transfer to replay, and a ring reset alone loses no core state.
+
+Resets and scan
+---------------
+
+``core_rst_n`` and ``ring_rst_n`` enter the top on the east edge and pass west through every partition
+(suffix ``_fwd``). Every partition and the top synchronize their own copies with ``reset_sync`` (asynchronous
+assert, two-stage deassert, bypassed by ``test_mode``). The minimum reset length of 4 ring cycles covers the
+two-stage synchronizers in both domains and the synchronous-assert registers.
+
+Each of the nine scan chains runs from ``scan_in`` at the top, through the top's own registers, into
+``u_part3``'s ``scan_in`` and through each partition to ``u_part0``, turns in the west strip from
+``scan_fwd_out`` into ``scan_ret_in``, and returns east through each partition's ``scan_ret_in`` to
+``scan_ret_out`` feedthrough to the top's ``scan_out``. Chains 0 to 7 hold ``core_clk`` registers and chain 8
+``ring_clk`` registers. Scan flip-flops are swapped in after the floorplan and stitched by location after the
+first placement. Clock gates take ``test_mode`` on their scan enable.
+
+Partition ports
+---------------
+
+Every east-edge input has a west-edge partner output at exactly its height, so abutment wires run straight and
+every input of ``u_part0`` to ``u_part2`` is driven by its neighbour.
+
+=============================  ====  =====  ==== =================================  ===================================
+East edge                      Dir   Width        West edge partner                 Relation
+=============================  ====  =====  ==== =================================  ===================================
+``core_clk``                   in    1           ``core_clk_fwd``                   buffered ``core_clk_slot[0]``
+``core_clk_slot``              in    3           ``core_clk_slot_fwd``              ``{0, slot[2], slot[1]}`` buffered
+``ring_clk``                   in    1           ``ring_clk_fwd``                   buffered feedthrough
+``core_rst_n``                 in    1           ``core_rst_n_fwd``                 feedthrough
+``ring_rst_n``                 in    1           ``ring_rst_n_fwd``                 feedthrough
+``test_mode``                  in    1           ``test_mode_fwd``                  feedthrough
+``scan_en``                    in    1           ``scan_en_fwd``                    feedthrough
+``part_id``                    in    2           ``part_id_fwd``                    ``part_id - 1``
+``lane_out_valid``             out   4           ``lane_in_valid`` [2:0]            slot ``k+1`` out = slot ``k`` in, one cycle later
+``lane_out_data``              out   256         ``lane_in_data`` [191:0]           slot ``k`` in bits ``[64k+63:64k]``
+``credit_in``                  in    4           ``credit_fwd``                     ``credit_fwd[k]`` = ``credit_in[k+1]`` a cycle later
+``ring_in_data``, ``_frame``   in    1, 1        ``ring_fwd_data``, ``_frame``      through the node, 8 cycles
+``ring_ret_out_data``, ``_fr`` out   1, 1        ``ring_ret_in_data``, ``_frame``   one register, ring clock
+``scan_in``                    in    9           ``scan_fwd_out``                   through the partition's chains
+``scan_ret_out``               out   9           ``scan_ret_in``                    feedthrough
+=============================  ====  =====  ==== =================================  ===================================
+
+The return frame port names are ``ring_ret_out_data`` and ``ring_ret_out_frame``. The south edge carries
+``blk0_valid``, ``blk0_amp``, ``blk0_time``, ``blk1_valid``, ``blk1_amp`` and ``blk1_time``, each block's pins
+under its own column.
+
+``u_part0``'s west inputs are tied low in the 20 um strip at the die's west end, which also holds the ring and
+scan turnarounds.
