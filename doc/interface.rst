@@ -73,7 +73,14 @@ how often the newest epoch field has wrapped past zero. A single's epoch field i
 when ``(field - marked) mod 2^(32-S)`` lies between 1 and ``2^(31-S) - 1``. When a single leaves with a newer
 epoch field, a marker for that epoch becomes due and the marked field is updated. A due marker waits until a
 cycle in which no single is waiting, and a newer one replaces a marker that is still waiting. Markers are sent
-only while the ``EPOCH`` register's enable bit is set (reset value 1). A receiver rebuilds a single's full
+only while the ``EPOCH`` register's enable bit is set (reset value 1). A marker that becomes due while the
+enable is clear waits and is sent after the enable is set again, with the extended epoch of that time. A
+marker's tag is the low six bits of the marked epoch field.
+
+After a core reset the marked field and the wrap count are 0 and no marker is due. A single counts as leaving
+when it enters the feeder's output buffer, and a due marker can leave up to three cycles after the first free
+cycle. A change of ``S`` takes effect one cycle after the register write, and the marked field and wrap count
+are kept as numbers. ``RATE`` counts a single one cycle after it is delivered. A receiver rebuilds a single's full
 epoch as the value nearest to the last marker's extended epoch whose low six bits equal the tag.
 
 Example with ``S`` = 8: singles at times 0x000001F0 and 0x00000210 have fields 1 and 2 and tags 1 and 2.
@@ -85,7 +92,8 @@ Merges and equal timestamps
 
 Time ``a`` is older than ``b`` when ``(a - b) mod 2^32`` is at least 2^31. Both merges compare heads by this
 rule. The 2:1 merge in a partition takes the older head, and block 0 of the pair when the times are equal or
-when only block 0 waits. The 4:1 merge at the top is a fixed tournament: lane 0 against lane 1 and lane 2
+when only block 0 waits. Two times exactly 2^31 apart are each older than the other by the rule, and both merges
+then take the higher block or lane. The 4:1 merge at the top is a fixed tournament: lane 0 against lane 1 and lane 2
 against lane 3, then the two winners. In each pair the higher lane wins only if it is valid and strictly
 older, or if the lower lane is empty. A lone waiting head always wins, so the merge never stalls, even when the
 modulo rule gives no head older than all others (heads 0x00000000, 0x60000000 and 0xC0000000 give lane 0 to
@@ -121,7 +129,8 @@ sent: the first bit of the frame appears on ``ring_out_data`` 46 cycles after it
 returned frame equals the sent frame except for ACK, REFUSED and the read data. A frame to nodes 5 to 7 comes
 back unchanged. Frames follow each other at the host's pace and are never dropped or reordered.
 
-A write takes effect after the last bit of its frame, and a later frame sees it. The frame's REFUSED bit
+A write, to a ring or a core register, takes effect after the last bit of its frame, and a later frame sees it.
+When a core reset sets ``LOST`` in the cycle in which a write of 1 clears it, the bit stays set. The frame's REFUSED bit
 tells only whether the core domain was in reset when the address arrived. A write that is refused or cleared
 later, because a core reset came while it was under way, sets the node's ``LOST`` bit. A read reports its
 own result exactly.
@@ -243,7 +252,8 @@ Reset             What it clears
 
 After ``core_rst_n`` rises, events are ignored on the first two core edges and taken from the third edge on. After ``ring_rst_n`` rises, a node answers frames that start after its reset has released,
 and ignores a frame already under way. A frame that starts at least 4 ring cycles after ``ring_rst_n`` rises is
-always answered. While either reset is low, ``ring_out_frame`` is low.
+always answered. While ``ring_rst_n`` is low, ``ring_out_frame`` is low. A frame that has begun to leave a node when a
+ring reset arrives is cut short. A core reset alone never stops the ring, so refused frames still come back.
 
 Scan
 ----
