@@ -66,17 +66,26 @@ the SRAM port schedule below, and it matches the block port's peak rate.
 Unit                Cycles  Work
 ==================  ======  ===========================================================================================
 ``blk_fifo``        1       ``FIFO_DEPTH`` entries of 81 bits (amplitudes, timestamp and a valid bit). Write at the
-                            port, drop and count when full. Entries are clock gated.
+                            port, drop and count when full (occupancy before the edge). Entries are clock gated.
 ``blk_front``       2       baseline subtraction with clamp, then the sum E and the two Anger numerators b + d and c + d
-``anger_div`` x2    7       restoring division, one quotient bit per stage, six bits, clamped at 63
-``flood_lookup``    3       word address and byte select registered at the SRAM pins, read data registered at the
-                            pins, byte select and gap check
-``crystal_corr``    5       table read registered at the pins, two-stage multiply, window compare, time offset add
+``anger_div`` x2    6       restoring division, one quotient bit per stage. Five bits are registered and the sixth goes
+                            straight into the flood address register. The clamp at 63 falls out of the algorithm.
+``flood_lookup``    4       word address and byte select registered at the SRAM pins, read, read data registered at the
+                            pins, byte select and gap check. A further register carries the crystal from band A to band B.
+``crystal_corr``    5       table address at the pins, read, read data registered at the pins, partial products with the
+                            offset add, then the sum, saturation and window compare into the output register
 ==================  ======  ===========================================================================================
+
+An event takes 16 cycles from the edge that samples ``blkN_valid`` to the block's output, or 17 when the FIFO
+waits for its phase. A stage hands its event on only to an empty stage, so every ready signal comes from
+registered valid bits. Drop pulses are registered and come one cycle after their event.
 
 The FIFO gives out one event every two cycles at most, aligned to the flood map's pipeline slot. Each stage
 holds while its successor is full. The flood map and table reads are issued only when the register that takes
-their data is free in the next cycle, and that register loads only in the cycle after its own read.
+their data will be empty when the word returns, and that register loads only in the cycle after its own read.
+The pipeline's reads sit at the SRAM pins in the cycles with phase 0, for the table as well as the flood map,
+since the two reads are four cycles apart. The ring's accesses take the cycles with phase 1. Each SRAM has a
+ring capture register of its own at its pins, and ``SRAM_RDATA`` shows the one that was read last.
 
 Merge and lanes
 ~~~~~~~~~~~~~~~
@@ -120,8 +129,7 @@ SRAM port schedule
 ------------------
 
 Each partition has one core-domain phase bit, cleared by the core reset and toggled every cycle. A flood map
-serves the pipeline when the phase is 0 and the ring when it is 1. The table serves the pipeline in the phase
-that the pipeline's fixed distance between the two reads gives, and the ring in the other. A ring access waits
+serves the pipeline when the phase is 0 and the ring when it is 1. The table serves the pipeline in the same phase, since the two reads are four cycles apart. A ring access waits
 at most one cycle. Ring read-backs are captured in ``SRAM_RDATA``, never in the pipeline's data registers.
 The registers that drive SRAM control pins and the singles port take their reset synchronously, from a
 two-stage synchronizer of the core reset, so that a core reset never moves an SRAM control inside the macro's
