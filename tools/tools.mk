@@ -1,0 +1,11 @@
+# Tool commands for the Makefile. The rest of the build names only these variables.
+
+# synthesis, by the project's script
+SYNTHESIS = gatesyn $(TOOLS_DIR)/synth.tcl
+
+# place and route, in the project's scripts and under the stock flow
+PNR = laypnr -exit -no_init -threads $(NUM_CORES)
+FLOW_TOOL_VARS = OPENROAD_EXE=$(shell command -v laypnr)
+
+# equivalence of a netlist with the RTL
+EQUIVALENCE = $(TOOLS_DIR)/equivalence.sh
