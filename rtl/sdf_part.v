@@ -1,6 +1,6 @@
 // Partition: two block decoders, their merge, the lane stations and the ring node
 module sdf_part #(
-  parameter FIFO_DEPTH = 4
+  parameter FIFO_DEPTH = 8
 ) (
   // east edge
   input  wire         core_clk,

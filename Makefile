@@ -1,0 +1,118 @@
+# Kernite-SDF build
+
+NUM_CORES ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+export NUM_CORES PLATFORM_DIR
+
+TOOLS_DIR := tools
+include $(TOOLS_DIR)/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+BUILD := build
+PART := $(BUILD)/sdf_part
+PART_FLOW := flow/sdf_part
+PART_RTL := $(sort $(wildcard rtl/*.v))
+PART_SDC ?= constraints/sdf_part.sdc
+OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
+
+.PHONY: all synth-part floorplan-part place-part equivalence-part check-floorplan test-check-floorplan \
+        synth-depths ci-flow clean-part FORCE
+all: place-part
+
+# A stamp holds the hashes of a stage's inputs and its settings. It is rewritten only when they
+# change, so a stage reruns on a change of content and never on a bare change of date.
+define write_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# Synthesis
+$(PART)/synth/inputs.sha256: FORCE
+	$(call write_stamp,$(PART_RTL) $(PART_SDC) $(TOOLS_DIR)/synth.tcl,$(SYNTHESIS))
+
+$(PART)/synth/sdf_part.v: $(PART)/synth/inputs.sha256
+	printf '%s\n' $(abspath $(PART_RTL)) > $(PART)/synth/files.f
+	$(SYNTHESIS) sdf_part $(PART)/synth $(PART_SDC) $(PART)/synth/files.f \
+	  2>&1 | tee $(PART)/synth/synth.log
+	cat $(PART)/synth/counts.txt
+
+synth-part: $(PART)/synth/sdf_part.v
+
+# Cell counts at other FIFO depths, in scratch runs that leave the design's netlist alone
+synth-depths: $(PART)/synth/inputs.sha256
+	for depth in 2 4 8; do \
+	  mkdir -p $(PART)/depth_$$depth; \
+	  printf '%s\n' $(abspath $(PART_RTL)) > $(PART)/depth_$$depth/files.f; \
+	  $(SYNTHESIS) sdf_part $(PART)/depth_$$depth $(PART_SDC) $(PART)/depth_$$depth/files.f FIFO_DEPTH=$$depth \
+	    > $(PART)/depth_$$depth/synth.log 2>&1; \
+	  echo "FIFO_DEPTH $$depth: $$(tr '\n' ' ' < $(PART)/depth_$$depth/counts.txt)"; \
+	done | tee $(PART)/depths.txt
+
+# Layout through placement, in the stock flow with the partition's own hooks
+PART_WORK := $(abspath $(PART)/flow)
+PART_RESULTS := $(PART_WORK)/results/ihp-sg13g2/sdf_part/base
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(PART_FLOW)/config.mk) \
+            WORK_HOME=$(PART_WORK) SDC_FILE=$(abspath $(PART_SDC)) NUM_CORES=$(NUM_CORES) $(FLOW_TOOL_VARS)
+FLOORPLAN_HOOKS := $(addprefix $(PART_FLOW)/,config.mk bands.tcl pins.tcl macros.tcl rows.tcl scan_swap.tcl pdn.tcl \
+                     routing_layers.tcl stage_files.tcl)
+PLACE_HOOKS := $(addprefix $(PART_FLOW)/,scan_stitch.tcl feedthroughs.tcl place_checks.tcl picture.tcl)
+
+$(PART)/floorplan/inputs.sha256: $(PART)/synth/sdf_part.v FORCE
+	$(call write_stamp,$(PART)/synth/sdf_part.v $(PART_SDC) $(FLOORPLAN_HOOKS),$(FLOW_MAKE))
+
+$(PART)/floorplan/done: $(PART)/floorplan/inputs.sha256 $(PART)/synth/sdf_part.v
+	rm -rf $(PART_WORK)
+	mkdir -p $(PART_RESULTS)
+	cp $(PART)/synth/sdf_part.v $(PART_RESULTS)/1_2_yosys.v
+	cp $(PART_SDC) $(PART_RESULTS)/1_2_yosys.sdc
+	$(FLOW_MAKE) do-1_synth do-floorplan
+	STAGE_ODB=$(PART_RESULTS)/2_floorplan.odb STAGE_OUT=$(PART)/floorplan/sdf_part \
+	  $(PNR) $(PART_FLOW)/stage_files.tcl > $(PART)/floorplan/stage_files.log 2>&1
+	touch $@
+
+floorplan-part: $(PART)/floorplan/done
+
+$(PART)/place/inputs.sha256: $(PART)/floorplan/done FORCE
+	$(call write_stamp,$(PART)/floorplan/inputs.sha256 $(PLACE_HOOKS),$(FLOW_MAKE))
+
+$(PART)/place/sdf_part.odb: $(PART)/place/inputs.sha256 $(PART)/floorplan/done
+	$(FLOW_MAKE) do-place
+	PART_RESULTS=$(PART_RESULTS) PART_OUT=$(PART)/place SDC_FILE=$(abspath $(PART_SDC)) \
+	  $(PNR) $(PART_FLOW)/place_checks.tcl 2>&1 | tee $(PART)/place/checks.log
+	QT_QPA_PLATFORM=offscreen PART_OUT=$(PART)/place $(OPENROAD) $(PART_FLOW)/picture.tcl > $(PART)/place/picture.log 2>&1
+
+place-part: $(PART)/place/sdf_part.odb
+
+# Equivalence of the placed netlist, scan held off, with the RTL
+$(PART)/equivalence/inputs.sha256: $(PART)/place/sdf_part.odb FORCE
+	$(call write_stamp,$(PART)/synth/sdf_part.v $(PART)/place/sdf_part_noscan.v $(TOOLS_DIR)/equivalence.sh \
+	  $(TOOLS_DIR)/jobs/sdf_part.yaml,$(EQUIVALENCE))
+
+$(PART)/equivalence/report.json: $(PART)/equivalence/inputs.sha256
+	rm -f $@
+	$(EQUIVALENCE) $(PART)/equivalence $(PART)/synth/files.f $(PART)/place/sdf_part_noscan.v $(PART)/synth/stages \
+	  2>&1 | tee $(PART)/equivalence/run.log
+	test -s $@
+
+equivalence-part: $(PART)/equivalence/report.json
+
+# Floorplan and scan targets on the placed partition
+check-floorplan: $(PART)/place/sdf_part.odb
+	PART_DEF=$(PART)/place/sdf_part.def PART_CONFIG=$(PART_FLOW)/config.mk \
+	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(PART)/place/check_floorplan.log
+
+test-check-floorplan: $(PART)/place/sdf_part.odb
+	tests/check_floorplan.sh $(PART)/place/sdf_part.def $(PART_FLOW)/config.mk $(BUILD)/test_check_floorplan
+
+ci-flow: synth-part place-part check-floorplan equivalence-part
+
+clean-part:
+	rm -rf $(PART)
+
+FORCE:
+
+-include $(wildcard flow/*/rules.mk)

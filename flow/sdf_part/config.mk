@@ -1,0 +1,63 @@
+# sdf_part: one hardened partition, two block columns
+
+export DESIGN_NAME = sdf_part
+export DESIGN_NICKNAME = sdf_part
+export PLATFORM = ihp-sg13g2
+
+PART_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(PART_FLOW_DIR)/../..)
+
+# Constraints
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/sdf_part.sdc
+
+# Libraries and corners
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+                         $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+                              $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+                             $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
+export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+                              $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+                        $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds
+export LOAD_ADDITIONAL_FILES = 0
+export CORNERS = slow fast
+
+# Floorplan: the outline and the band heights are derived in the floorplan document. The core is
+# two SRAM widths plus the edge and centre gaps wide, and PART_CORE_ROWS rows of 3.78 um high.
+export PART_CORE_ROWS = 226
+export PART_BAND_A_ROWS = 100
+export CORE_AREA = 4.80 3.78 1693.92 $(shell awk 'BEGIN { printf "%.2f", 3.78 * ($(PART_CORE_ROWS) + 1) }')
+export DIE_AREA = 0 0 1698.72 $(shell awk 'BEGIN { printf "%.2f", 3.78 * ($(PART_CORE_ROWS) + 2) }')
+export PART_EDGE_GAP = 30
+export PART_MACRO_HALO = 4
+export PART_PIN_STEP = 0.48
+
+# Pins, macros, rows and the scan swap
+export FOOTPRINT_TCL = $(PART_FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PART_FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = $(PART_MACRO_HALO) $(PART_MACRO_HALO)
+export TAPCELL_TCL = $(PART_FLOW_DIR)/rows.tcl
+export POST_FLOORPLAN_TCL = $(PART_FLOW_DIR)/scan_swap.tcl
+
+# Power grid
+export PDN_TCL = $(PART_FLOW_DIR)/pdn.tcl
+export PART_SRAM_STRAP_WIDTH = 2.0
+export PART_SRAM_STRAP_SPACING = 1.0
+export PART_SRAM_STRAP_PITCH = 30.24
+export PART_SRAM_STRAP_OFFSET = 5.0
+export PART_SUPPLY_STRAP_WIDTH = 2.2
+export PART_SUPPLY_STRAP_SPACING = 4.0
+export PART_SUPPLY_STRAP_PITCH = 75.6
+export PART_SUPPLY_STRAP_OFFSET = 13.6
+
+# Routing layers
+export FASTROUTE_TCL = $(PART_FLOW_DIR)/routing_layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(PART_FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(PART_FLOW_DIR)/feedthroughs.tcl

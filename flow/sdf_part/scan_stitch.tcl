@@ -1,0 +1,120 @@
+# Scan chains by location after global placement. Chains 0 to 7 hold the core_clk flops and
+# chain 8 the ring_clk flops. Each chain runs from scan_in on the east edge to scan_fwd_out on
+# the west edge.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core_chains 8
+set column_width [expr {40.0 * $dbu}]
+
+# flops by clock
+set domains {core_clk {} ring_clk {}}
+set clocked {}
+foreach clock {core_clk ring_clk} {
+  foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      dict lappend domains $clock $inst
+      dict set clocked [$inst getName] $clock
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![dict exists $clocked [$inst getName]]} {
+    utl::error FLW 920 "Scan flop [$inst getName] is clocked by neither core_clk nor ring_clk."
+  }
+}
+
+# chain order: east to west in columns, snaking up and down
+proc chain_order {flops column_width} {
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set column [expr {int(-$x / $column_width)}]
+    set sense [expr {$column % 2 ? $y : -$y}]
+    lappend keyed [list $column $sense $inst]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+# The core flops are cut into horizontal stripes of equal count, one chain each, highest first.
+set by_height [lmap entry [lsort -integer -decreasing -index 0 [lmap inst [dict get $domains core_clk] {
+  list [lindex [$inst getLocation] 1] $inst
+}]] {lindex $entry 1}]
+set per_chain [expr {int(ceil([llength $by_height] / double($core_chains)))}]
+set chains {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  lappend chains [chain_order [lrange $by_height [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]] $column_width]
+}
+lappend chains [chain_order [dict get $domains ring_clk] $column_width]
+
+# net of a port, made if the port has none
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# output pin that drives a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+set scan_enable [port_net $block scan_en]
+set chain 0
+foreach flops $chains {
+  if {[llength $flops] == 0} {
+    utl::error FLW 921 "Scan chain $chain has no flops."
+  }
+
+  # A chain must not end on the first stage of a synchronizer.
+  set last [lindex $flops end]
+  if {[string match *stage1* [$last getName]]} {
+    set flops [linsert [lrange $flops 0 end-1] end-1 $last]
+  }
+
+  set previous [port_net $block "scan_in\[$chain\]"]
+  foreach inst $flops {
+    [$inst findITerm SCD] connect $previous
+    [$inst findITerm SCE] connect $scan_enable
+    set previous [[$inst findITerm Q] getNet]
+  }
+
+  # The tie that held scan_fwd_out low gives way to the last flop of the chain.
+  set bterm [$block findBTerm "scan_fwd_out\[$chain\]"]
+  set net [$bterm getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      utl::error FLW 922 "scan_fwd_out\[$chain\] has no driver."
+    }
+    set driver_inst [$driver getInst]
+    if {[string match sg13g2_tie* [[$driver_inst getMaster] getName]]} {
+      $bterm disconnect
+      $bterm connect $previous
+      break
+    }
+    set input [$driver_inst findITerm A]
+    if {$input eq "NULL"} {
+      utl::error FLW 923 "scan_fwd_out\[$chain\] is driven by [$driver_inst getName], not by a tie."
+    }
+    set upstream [$input getNet]
+    set upstream_driver [net_driver $upstream]
+    if {$upstream_driver ne "NULL" && [string match sg13g2_tie* [[[$upstream_driver getInst] getMaster] getName]]} {
+      $input disconnect
+      $input connect $previous
+      break
+    }
+    set net $upstream
+  }
+  utl::info FLW 924 "Scan chain $chain: [llength $flops] flops, from [[lindex $flops 0] getName] to [[lindex $flops end] getName]."
+  incr chain
+}
