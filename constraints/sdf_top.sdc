@@ -1,0 +1,124 @@
+# sdf_top constraints, modes func and shift
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift}} {
+  error "sdf_top.sdc: unknown mode $mode"
+}
+
+# clocks
+set core_period [expr {$mode eq "shift" ? 40.0 : 8.51}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+
+# A partition's timing view passes the ring clock to ring_clk_fwd as a clock-to-output arc, which
+# carries no clock on to the next partition. So the forwarded ring clock of each partition is
+# declared on its output pin, where its west neighbour takes it. The view also holds an arc from
+# the falling ring clock to a rising ring_clk_fwd, an artifact of the view that puts the clock
+# 20 ns early, so the clock sense at the pin is held positive.
+foreach part {u_part3 u_part2 u_part1} {
+  create_generated_clock -name ${part}_ring_clk_fwd -source [get_pins $part/ring_clk] -divide_by 1 [get_pins $part/ring_clk_fwd]
+  set_sense -type clock -positive [get_pins $part/ring_clk_fwd]
+}
+
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# mode pins
+set test_value [expr {$mode eq "shift" ? 1 : 0}]
+# test_mode and scan_en are static, both low in func and both high in shift.
+set_case_analysis $test_value [get_ports test_mode]
+set_case_analysis $test_value [get_ports scan_en]
+
+if {$mode eq "shift"} {
+  # The tester holds both resets released while it shifts, because test_mode bypasses the
+  # reset synchronizers and the raw resets then reach every register.
+  set_case_analysis 1 [get_ports core_rst_n]
+  set_case_analysis 1 [get_ports ring_rst_n]
+} else {
+  # In functional operation the tester holds the scan inputs low.
+  set_case_analysis 0 [get_ports {scan_in[*]}]
+}
+
+# partition straps
+# The partitions' timing views carry no logic function, so the constants that the partitions pass
+# west are stated here. u_part3 is tied to part_id 3 and each partition gives its west neighbour its
+# own number less one.
+foreach {part number} {u_part2 2 u_part1 1 u_part0 0} {
+  set_case_analysis [expr {$number & 1}] [get_pins "$part/part_id\[0\]"]
+  set_case_analysis [expr {$number >> 1}] [get_pins "$part/part_id\[1\]"]
+}
+
+# Each partition drives the fourth credit slot low on its west edge.
+foreach part {u_part3 u_part2 u_part1} {
+  set_case_analysis 0 [get_pins "$part/credit_fwd\[3\]"]
+}
+
+# port drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set ring [at_mean_arrival ring_clk]
+
+# block ports, south edge
+set block_ports [get_ports {blk*_valid blk*_amp[*] blk*_time[*]}]
+set_input_delay {*}$core -max 3.0 $block_ports
+set_input_delay {*}$core -min 0.0 $block_ports
+
+# singles port
+set_input_delay {*}$core -max 3.4 [get_ports singles_ready]
+set_input_delay {*}$core -min 0.0 [get_ports singles_ready]
+set_output_delay {*}$core -max 3.4 [get_ports {singles_valid singles_data[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {singles_valid singles_data[*]}]
+
+# register ring
+set_input_delay {*}$ring -max 20.0 [get_ports {ring_in_data ring_in_frame}]
+set_input_delay {*}$ring -min 0.0 [get_ports {ring_in_data ring_in_frame}]
+set_output_delay {*}$ring -max 20.0 [get_ports {ring_out_data ring_out_frame}]
+set_output_delay {*}$ring -min 0.0 [get_ports {ring_out_data ring_out_frame}]
+
+# scan chains 0 to 7 on core_clk, chain 8 on ring_clk
+if {$mode eq "shift"} {
+  set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+                               scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+  set_input_delay {*}$core -max 20.0 $core_scan_in
+  set_input_delay {*}$core -min 0.0 $core_scan_in
+
+  set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+                                scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+  set_output_delay {*}$core -max 20.0 $core_scan_out
+  set_output_delay {*}$core -min 0.0 $core_scan_out
+
+  set_input_delay {*}$ring -max 20.0 [get_ports {scan_in[8]}]
+  set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[8]}]
+  set_output_delay {*}$ring -max 20.0 [get_ports {scan_out[8]}]
+  set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[8]}]
+} else {
+  # The scan outputs carry the last register of each chain, which the tester does not read in
+  # functional operation.
+  set_false_path -to [get_ports {scan_out[*]}]
+}
+
+# asynchronous inputs
+# The raw resets reach only reset synchronizers, here and in each partition after the reset
+# feedthroughs of those east of it. The bound of one core period lets an assertion reach them in
+# time for the SRAM controls and singles_valid to fall within the three cycles that the interface allows.
+set_max_delay -ignore_clock_latency 8.51 -from [get_ports {core_rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+
+# ring and core crossings
+# Every path between the two clocks ends in a two-stage synchronizer or in a register that
+# loads only after the synchronized handshake, so it is bounded to one core period and its hold
+# check is dropped.
+set_max_delay -ignore_clock_latency 8.51 -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 8.51 -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -1,0 +1,233 @@
+Kernite-SDF timing constraints
+==============================
+
+The design is timed at two levels, the top (``sdf_top``) and the hardened partition (``sdf_part``), in two
+modes, ``func`` and ``shift``. Each level has one constraint file, ``constraints/sdf_top.sdc`` and
+``constraints/sdf_part.sdc``. The file takes its mode from the environment variable ``SIGNOFF_MODE``, which
+sign-off sets, and falls back to ``func`` when it is unset, as it is in synthesis and layout. This page
+explains the clocks, how we split the top's port budgets into the partition's, and why each exception is
+there.
+
+Clocks and modes
+----------------
+
+==========================  =========  =========  ======================================================
+Clock                       func       shift      Defined on
+==========================  =========  =========  ======================================================
+``core_clk``                8.51 ns    40 ns      port ``core_clk``, at both levels
+``ring_clk``                40 ns      40 ns      port ``ring_clk``, at both levels
+``ring_clk_fwd``            40 ns      40 ns      partition port ``ring_clk_fwd``, from ``ring_clk``
+``u_partN_ring_clk_fwd``    40 ns      40 ns      top, pin ``ring_clk_fwd`` of ``u_part1`` to ``u_part3``
+==========================  =========  =========  ======================================================
+
+The two clocks are asynchronous in both modes. Every clock has 250 ps of setup and 50 ps of hold
+uncertainty, and every cell and net delay is derated by 5% early and late. Each mode is timed at the slow
+corner with maximum RC and at the fast corner with minimum RC.
+
+Inside a partition the clock slots (``core_clk_slot`` to ``core_clk_slot_fwd`` and ``core_clk_fwd``) are
+not clocks. They drive no register there, so the partition treats them as feedthroughs with a bounded delay.
+At the top they are ``core_clk``, which propagates through each partition's timing view to the next
+partition's ``core_clk`` pin. The ring clock does clock the partition, and it also leaves on the west edge
+for the neighbour. We declare it there as a generated clock, because a clock net that simply ends at an
+output port would count as an unconstrained endpoint. No data is timed against ``ring_clk_fwd``.
+
+The ring clock needs help at the top too. A partition's timing view gives ``ring_clk`` to ``ring_clk_fwd``
+as a clock-to-output arc, like that of a register, and a clock does not propagate through such an arc. So
+the top declares a generated clock on the ``ring_clk_fwd`` pin of each partition that has a west neighbour,
+with that partition's ``ring_clk`` pin as its source. The view also holds an arc from the falling ring clock
+to a rising ``ring_clk_fwd`` with a delay of almost -20 ns, an artifact of how the view is written. Left in,
+it moves the west neighbour's clock 20 ns early and shows an 18 ns hold violation on the ring return path,
+so the top holds the clock sense at these pins positive.
+
+The mode pins are held by case analysis:
+
+==========================  ======  =======  ======================================================
+Port                        func    shift    Reason
+==========================  ======  =======  ======================================================
+``test_mode``               0       1        mode pin
+``scan_en``                 0       1        mode pin
+``core_rst_n``              free    1        the tester keeps the resets released while shifting
+``ring_rst_n``              free    1        as ``core_rst_n``
+``scan_in`` (top only)      0       free     the tester holds the scan inputs low in operation
+==========================  ======  =======  ======================================================
+
+Holding the resets in shift matters because ``test_mode`` bypasses every reset synchronizer, so a moving
+raw reset would reach the reset pin of every register with no synchronizer in between.
+
+The top also states the constants that the partitions pass west, since their views carry no logic function.
+The ``part_id`` pins of ``u_part2``, ``u_part1`` and ``u_part0`` are held at 2, 1 and 0, and the
+``credit_fwd[3]`` pins of ``u_part3`` to ``u_part1``, which each partition drives low, are held at 0.
+Without them the timer would see the ``part_id`` and ``credit_in[3]`` pins of the western partitions as
+unconstrained endpoints.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the level's own registers, which the sign-off helper
+(``at_mean_arrival``) finds once the clock tree is built. Every input is driven by ``sg13g2_buf_2`` and every
+output carries 20 fF, at both levels. The top's budgets are the specification's targets:
+
+============================================  ========  =========  ==========  =========
+Top port                                      Clock     Input      Output      Minimum
+============================================  ========  =========  ==========  =========
+``blkN_valid``, ``blkN_amp``, ``blkN_time``   core_clk  3.0 ns                 0.0 ns
+``singles_ready``                             core_clk  3.4 ns                 0.0 ns
+``singles_valid``, ``singles_data``           core_clk             3.4 ns      0.0 ns
+``ring_in_data``, ``ring_in_frame``           ring_clk  20 ns                  0.0 ns
+``ring_out_data``, ``ring_out_frame``         ring_clk             20 ns       0.0 ns
+``scan_in``, ``scan_out`` (shift)             by chain  20 ns      20 ns       0.0 ns
+============================================  ========  =========  ==========  =========
+
+Scan chains 0 to 7 are timed on ``core_clk`` and chain 8 on ``ring_clk``. The functional ports keep their
+budgets in shift, because a scan flip-flop checks its data pin whatever its scan enable is.
+
+What the partition sees
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition budgets come from the floorplan (Kernite-SDF partition floorplan, section Outline) and from the
+way the clocks reach each partition:
+
+==================================================  =============  ==================================================
+Item                                                Value          Source
+==================================================  =============  ==================================================
+partition width, east pin to west pin               1698.72 um     partition floorplan
+channel between partitions                          under 20 um    partition pitch on the 0.42 um track grid
+wire across a channel (Metal3 or Metal5)            10 ps          estimate
+one partition feedthrough, slow corner              0.5 ns         estimate, bounded at 1.0 ns
+top wiring from an east port to ``u_part3``         0.5 ns         estimate for the top region, about 0.7 mm
+``core_clk`` offset between neighbours              0.05 ns        slot mismatch of one feedthrough, fast corner
+``core_clk`` offset, top against ``u_part0``        0.15 ns        three such mismatches
+``ring_clk`` delay ``D`` between neighbours         0 to 2.0 ns    series feedthrough, 0.5 ns expected
+==================================================  =============  ==================================================
+
+The block ports are placed on the die edge exactly over the partition pins that they drive, so the top adds
+no wire to them. The ring clock reaches each partition one ring feedthrough after its east neighbour, so the
+west partner of a ring path is clocked ``D`` later and the east partner ``D`` earlier.
+
+Splitting a path across the abutment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lanes, credits, the ring and the scan chains run from a register in one partition to a register in its
+neighbour. The sender closes its half against an output budget ``O`` and the receiver its half against an
+input budget ``I``, and each subtracts the setup uncertainty ``U`` on its own. Let ``w`` be the channel wire,
+and let the receiver's clock lead the sender's by up to ``lead`` and lag it by up to ``lag``. The two halves
+then add up to a path that meets the period ``T``, and to a path that holds, when::
+
+    O + I   >=  T - U + w + lead
+    O_min   <=  -(I_min + lag)
+
+For a lane, ``T`` = 8.51 ns, ``U`` = 0.25 ns, ``w`` = 0.01 ns and ``lead`` = ``lag`` = 0.05 ns, so ``O + I``
+must reach 8.32 ns. We split it evenly as 4.2 + 4.2 = 8.4 ns. Each partition then has 8.51 - 4.2 - 0.25 =
+4.06 ns for its half, which covers a clock-to-output and a repeated wire across the whole partition (about
+1 ns), at whichever end the station sits. With ``I_min`` = 0 the sender holds its outputs for 0.1 ns, twice
+the lag.
+
+For a forward ring path (``ring_fwd`` to ``ring_in``, west bound) the receiver lags by ``D``, so 20 + 20 ns
+meets 40 - 0.25 + 0.01 = 39.76 ns, and hold needs ``O_min`` of -2.0 ns. A return path (``ring_ret_out`` to
+``ring_ret_in``, east bound) leads by ``D`` instead. It needs ``O + I`` of 41.76 ns, so the return output
+gets 22 ns, while its hold is free.
+
+The block ports start from the top's 3.0 ns. We add 0.15 ns for one buffer per port, in case the top's
+electrical check asks for a row of them along the south edge, and 0.15 ns for the clock offset between the
+top's registers and ``u_part0``. That gives 3.3 ns. The minimum is the top's 0.0 ns less the same clock
+offset, -0.15 ns.
+
+In shift the scan inputs keep the top's 20 ns. ``u_part0``'s scan outputs feed the return path rather than a
+neighbour. That path runs through the turnaround, four return feedthroughs of up to 1.0 ns each and about
+0.5 ns of top wiring to ``scan_out``, whose own budget is 20 ns. So the scan outputs get 25 ns, and
+25 + 20 ns also covers the 40 ns abutment path between partitions. In func the abutment scan paths are real paths, since the scan
+flip-flop checks its scan data pin in every mode, and they take the lane budgets.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+==================================================  ========  =========  =========  ===================
+Partition port                                      Clock     Minimum    Maximum    Derived from
+==================================================  ========  =========  =========  ===================
+``blk0_*``, ``blk1_*`` (in)                         core_clk  -0.15 ns   3.3 ns     top block ports
+``lane_in_*``, ``credit_in`` (in)                   core_clk  0.0 ns     4.2 ns     abutment
+``lane_out_*``, ``credit_fwd`` (out)                core_clk  -0.1 ns    4.2 ns     abutment
+``scan_in[7:0]`` (in), func                         core_clk  0.0 ns     4.2 ns     abutment
+``scan_fwd_out[7:0]`` (out), func                   core_clk  -0.1 ns    4.2 ns     abutment
+``scan_in[7:0]`` (in), shift                        core_clk  0.0 ns     20 ns      top scan ports
+``scan_fwd_out[7:0]`` (out), shift                  core_clk  -0.1 ns    25 ns      return path
+``ring_in_*``, ``ring_ret_in_*``, ``scan_in[8]``    ring_clk  0.0 ns     20 ns      top ring ports
+``ring_fwd_*`` (out)                                ring_clk  -2.0 ns    20 ns      forward ring path
+``ring_ret_out_*`` (out)                            ring_clk  0.0 ns     22 ns      return ring path
+``scan_fwd_out[8]`` (out)                           ring_clk  -2.0 ns    25 ns      forward and return
+==================================================  ========  =========  =========  ===================
+
+The same figures stand as port limits in the partition's sign-off configuration. The top's side of every
+``u_part3`` port (the lane buffers, the credit return and the ring master) must meet the complement of these
+budgets, which the top's own timing checks through the partition's views.
+
+Feedthroughs
+~~~~~~~~~~~~
+
+These paths run from port to port with no register, so each has a bounded delay in place of a budget. The
+bound holds at every corner.
+
+==================================================================  =======  ==========================
+Path                                                                Bound    Reason
+==================================================================  =======  ==========================
+``core_clk_slot[0]`` to ``core_clk_fwd``                            1.0 ns   clock slot
+``core_clk_slot[k]`` to ``core_clk_slot_fwd[k-1]``                  1.0 ns   clock slot
+``core_rst_n`` to ``core_rst_n_fwd``, ``ring_rst_n`` likewise       1.0 ns   reset chain
+``part_id`` to ``part_id_fwd``                                      1.0 ns   decrement and line
+``scan_ret_in`` to ``scan_ret_out``                                 1.0 ns   scan return path
+==================================================================  =======  ==========================
+
+``test_mode`` and ``scan_en`` are constant in both modes and need no bound. The match of the clock slots,
+not their delay, is what balances the partitions, and it is checked by the top's timing and by flat timing.
+The forwarded clock ports are also limited to a 0.2 ns transition, because the neighbour's own sign-off
+assumes the sharp edge of a small buffer at its clock pins.
+
+The raw resets pass three partitions before they reach ``u_part0``'s synchronizers, and the top bounds the
+whole chain to one core period. The top wiring of 0.5 ns, three feedthroughs of 1.0 ns and
+4.0 ns inside ``u_part0`` add up to 7.5 ns, which fits. So inside a partition the raw resets and
+``part_id`` are bounded to 4.0 ns.
+
+Exceptions
+----------
+
+========================================  ========  ==========================================================
+Exception                                 Level     Reason
+========================================  ========  ==========================================================
+case analysis, mode pins                  both      ``test_mode`` and ``scan_en``, one value in each mode
+case analysis, raw resets at 1            both      shift only, the resets stay released while shifting
+case analysis, ``scan_in`` at 0           top       func only, held low by the tester in operation
+case analysis, partition straps           top       ``part_id`` and ``credit_fwd[3]`` pins, constants that
+                                                    the views can't derive
+generated clock ``ring_clk_fwd``          sdf_part  forwarded ring clock that ends at a port
+generated clocks on partition pins        top       the views carry no clock through a partition
+positive clock sense                      top       on the same pins, removes the falling-edge artifact of
+                                                    the view
+8.51 ns between the clocks                both      maximum delay without clock latency and no hold check,
+                                                    since every crossing ends in a two-stage synchronizer or
+                                                    in a register that loads after the synchronized handshake
+8.51 ns from the raw resets               top       maximum delay and no hold check on asynchronous inputs
+                                                    into reset synchronizers
+4.0 ns from raw resets and ``part_id``    sdf_part  maximum delay and no hold check on asynchronous inputs
+                                                    and a static strap
+1.0 ns on each feedthrough                sdf_part  maximum delay on port-to-port paths with no register
+false path to ``scan_out``                top       func only, not read by the tester in operation
+========================================  ========  ==========================================================
+
+The one-core-period bound on a crossing keeps the held request fields settled before the synchronized
+request reaches the core side, which samples them two edges later at the earliest. The same bound on the
+top's raw core reset lets an assertion reach the SRAM control synchronizer of every partition within a
+cycle, so that the SRAM controls and ``singles_valid`` fall within the three cycles that the interface page
+(Kernite-SDF interface, section Resets) allows.
+
+Limits of these checks
+----------------------
+
+Neither level's sign-off sees the figures that the budgets assume about the other level, which are the
+0.05 ns and 0.15 ns clock offsets, the ring feedthrough ``D`` of at most 2.0 ns and the 0.15 ns block port
+buffer. The top's timing with the partition's views and the flat timing across both levels check them.
+
+The partition's timing views are written from the ``func`` mode with ``SDC_VIEWS`` set in the environment.
+The variable leaves out the driving cells, which would be counted into every arc of the view and then again
+at the top, and the generated clock on ``ring_clk_fwd``, which gives the view an arc from that port to itself
+so that the top loses the ring clock. Synthesis reads the constraint files with the sign-off helper's folder
+(``/opt/signoff``) open, since both files source ``sdc.tcl`` from it.
