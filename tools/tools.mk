@@ -5,7 +5,7 @@ SYNTHESIS = gatesyn $(TOOLS_DIR)/synth.tcl
 
 # place and route, in the project's scripts and under the stock flow
 PNR = laypnr -exit -no_init -threads $(NUM_CORES)
-FLOW_TOOL_VARS = OPENROAD_EXE=$(shell command -v laypnr)
+FLOW_TOOL_VARS = OPENROAD_EXE=$(shell command -v laypnr) LAYER_PARASITICS_FILE=$(abspath $(TOOLS_DIR)/parasitics.tcl)
 
 # equivalence of a netlist with the RTL
 EQUIVALENCE = $(TOOLS_DIR)/equivalence.sh
