@@ -223,3 +223,129 @@ Equivalence                 placed netlist with ``scan_en`` = 0 equal to the RTL
 
 The only miss is the decrement on the ``part_id`` feedthrough, a logic path that the feedthrough chains
 do not cover. It is left to timing repair after the clock tree.
+
+Clock tree
+----------
+
+The partition has two trees. The ``core_clk`` tree reaches 4,522 sinks (the flip-flops, the four SRAMs and
+the 50 clock gates), and the ``ring_clk`` tree reaches the 89 flip-flops of the ring node. IHP's Liberty
+limits every driver to a fanout of 8, clock nets included, so a leaf buffer takes at most 8 sinks
+(``CTS_CLUSTER_SIZE``) and the ``core_clk`` tree needs at least 566 leaves. We ask for root buffers at
+most 160 um apart (``CTS_BUF_DISTANCE``), but the SRAM stack leaves 257 um without rows, so the longest
+root segment is 285 um. Skew is bounded at 150 ps, which is 1.8 % of the period. Without that bound the
+builder spends skew on timing. The tree builder reported the following for the final layout, on
+estimated wires.
+
+==============  =====  ===============  ============  ============  ==========
+Clock           Sinks  Buffers          Latency (ns)  Skew (ps)     Wire (um)
+==============  =====  ===============  ============  ============  ==========
+``core_clk``    4,522  1,088            2.03 to 2.14  117           111,479
+``ring_clk``    89     26               0.60          4             2,848
+==============  =====  ===============  ============  ============  ==========
+
+The SRAMs read on the same edge that their read registers capture, and the flood map read takes 6.42 ns of
+the 8.51 ns period, so an SRAM clock pin must not arrive later than its read registers. The tree builder
+balances the SRAM pins with the flip-flops, and the routed layout gives these arrivals.
+
+================================  ==========  ====================  ==========  ====================
+SRAM                              Slow clock  Slow read registers   Fast clock  Fast read registers
+================================  ==========  ====================  ==========  ====================
+Block 0 flood map                 2.219 ns    2.203 to 2.290 ns     0.932 ns    0.931 to 0.965 ns
+Block 1 flood map                 2.199 ns    2.230 to 2.296 ns     0.934 ns    0.945 to 0.982 ns
+Block 0 table                     2.230 ns    2.284 to 2.303 ns     0.936 ns    0.960 to 0.971 ns
+Block 1 table                     2.191 ns    2.396 to 2.517 ns     0.921 ns    1.013 to 1.053 ns
+================================  ==========  ====================  ==========  ====================
+
+One read register of the block 0 flood map is 16 ps early at the slow corner and 1 ps at the fast
+corner. The flood map reads keep 0.76 ns of setup slack at the slow corner, so we leave it.
+
+The feedthrough chains stay out of the tree. Their buffers and nets carry ``dont_touch``, so repair leaves
+them alike. The chain of ``ring_clk_fwd`` starts on the ``ring_clk`` port net, and the tree builder would
+hang its first buffer on a leaf of the ``ring_clk`` tree and delay the forwarded clock by the whole tree
+(0.6 ns). The flow therefore takes that buffer off the net while the tree is built and puts it back on the
+port afterwards. The routed chains have these delays, from input port to output port.
+
+==================================================  ==============  ==============
+Chain                                               Slow (ns)       Fast (ns)
+==================================================  ==============  ==============
+``core_clk_slot[0]`` to ``core_clk_fwd``            0.628           0.282
+``core_clk_slot[1]`` to ``core_clk_slot_fwd[0]``    0.654           0.297
+``core_clk_slot[2]`` to ``core_clk_slot_fwd[1]``    0.656           0.297
+``ring_clk`` to ``ring_clk_fwd``                    0.605 to 0.668  0.267 to 0.295
+==================================================  ==============  ==============
+
+The three clock slots differ by 28 ps at the slow corner and 15 ps at the fast corner.
+
+Timing repair follows the tree. The port budgets count from the mean clock arrival at the registers,
+which exists only once the tree is built, so the flow reads the constraints again before it repairs
+(``SKIP_CTS_REPAIR_TIMING`` and ``POST_CTS_TCL``). From there on the flow leaves ``scan_en`` free, so the
+shift paths from each flip-flop to the next one in its chain get their hold repair at the same time as the
+functional paths. Hold is repaired at the slow and the fast corner together (``CORNERS``) to a margin of
+0.1 ns, because the SRAM data inputs need a hold time of up to 1.04 ns at the slow corner.
+
+``scan_en`` reaches the 4,607 scan enables through a buffer tree of 784 cells with a fanout of 8 at
+most. Its worst slew at an enable is 0.72 ns at the slow corner, against the library limit of 2.5 ns.
+
+Routing
+-------
+
+Signals are routed on Metal2 to Metal5. The routing tracks lie on the cell grid, 0.48 um apart in x (the
+site width) and 0.42 um apart in y (a ninth of the row height), which are also the pitches of the
+technology LEF. The pins on the east and west edges follow the horizontal tracks.
+
+The SRAMs block Metal1 to Metal4 over their whole area, so every wire between band A and band B must pass
+one of the three gaps beside the SRAM stack. Together the gaps are 120.16 um wide, which gives 250 vertical
+tracks on Metal2 and as many on Metal4. In the placed partition 440 nets cross the middle of the stack.
+The largest groups are the ring node's SRAM write data (102 nets, since the same 64-bit word goes to the
+flood maps in band A and the tables in band B), the timestamps between the dividers or the flood map
+interface and the corrections (68), and the ring read data of the tables (39). That takes 88 % of the
+vertical tracks, so the usual reserve of 65 % on Metal2 can't stand in the gaps. The global router
+therefore gets its capacity by region.
+
+=====================================  ===========  ===========  ===========  ===========
+Region                                 Metal2       Metal3       Metal4       Metal5
+=====================================  ===========  ===========  ===========  ===========
+Bands A and B                          40 %         20 %         none         none
+Gaps, and six rows at each mouth       none         20 %         none         none
+=====================================  ===========  ===========  ===========  ===========
+
+The table gives the share of each layer's tracks that the global router keeps back. Six rows (22.68 um)
+at each end of the stack let the wires fan out from the gaps before the bands' reserve applies. The
+floorplan's own adjustments (0.65, 0.5, 0.15 and 0.15) still guide placement.
+
+Before global routing, an antenna diode (``sg13g2_antennanp``) is placed beside each of the 394 input
+pins that have a load. The partition's abstract has no antenna values, so the top can't see the gates
+behind an input, and the diode covers the top's wire that lands on the pin. Antennas inside the partition
+are repaired after global routing and again after detailed routing.
+
+After detailed routing the flow extracts the routed wires and repairs slew and capacitance once more, then
+routes again only the nets whose pins changed. The estimates before routing miss some long nets into
+SRAM data pins and some port buffers that the placer left far from their port, and the extraction at
+sign-off (maximum RC at the slow corner) reads them slower still. This repair therefore aims 40 % inside
+the slew limit and 20 % inside the capacitance limit. In the final run it added 67 buffers on 52 nets.
+The rows are then filled with plain fill cells, because decap cells break the kit's Metal1 spacing rule
+(M1.b).
+
+The SRAM views in the flow are run-time copies in which the read data pins' capacitance limit is given in
+the library's unit. The kit's files give it as 6.4e-14 in a library whose unit is the picofarad, and the
+timer would hold every read data pin to 0.064 aF. The copies give 0.064 pF, the end of the pins' own
+tables, which is also what sign-off reads.
+
+Results after routing
+---------------------
+
+The table gives the partition at each stage of the final run. Setup is timed at the slow corner and hold at
+the fast corner, with estimated wires before detailed routing and extracted wires after it.
+
+==============  ==========  ===========  ==========  ==========  ===========  ===========
+Stage           Setup WNS   Setup TNS    Hold WNS    Overflow    DRC markers  Utilization
+==============  ==========  ===========  ==========  ==========  ===========  ===========
+Clock tree      +0.188 ns   0            +0.094 ns   not run     not run      59.6 %
+Global route    +0.114 ns   0            +0.100 ns   8 tracks    not run      60.0 %
+Detailed route  +0.242 ns   0            +0.052 ns   not run     0            60.0 %
+Sign-off        +0.205 ns   0            +0.034 ns   not run     0            60.0 %
+==============  ==========  ===========  ==========  ==========  ===========  ===========
+
+The sign-off row comes from the sign-off checks of slack, electrical limits and routing, which all pass.
+The global router leaves an overflow of 8 tracks at the mouths of the gaps, where the detailed router
+finds free tracks. The routed netlist with ``scan_en`` held at 0 is equal to the RTL.

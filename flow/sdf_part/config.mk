@@ -13,12 +13,15 @@ export SDC_FILE ?= $(PROJECT_DIR)/constraints/sdf_part.sdc
 # Libraries and corners
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
                          $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
-export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
-                              $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
-export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
-                             $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
-export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
-                              $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
+# The SRAM views come from run-time copies (flow/sdf_part/rules.mk) with their capacitance limit
+# in the library's own unit.
+PART_SRAM_LIB_DIR := $(PROJECT_DIR)/build/sdf_part/lib
+export ADDITIONAL_SLOW_LIBS = $(PART_SRAM_LIB_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+                              $(PART_SRAM_LIB_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+export ADDITIONAL_TYP_LIBS = $(PART_SRAM_LIB_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+                             $(PART_SRAM_LIB_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
+export ADDITIONAL_FAST_LIBS = $(PART_SRAM_LIB_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+                              $(PART_SRAM_LIB_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
                         $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds
 export LOAD_ADDITIONAL_FILES = 0
@@ -32,9 +35,10 @@ export CORE_AREA = 4.80 3.78 1693.92 $(shell awk 'BEGIN { printf "%.2f", 3.78 * 
 export DIE_AREA = 0 0 1698.72 $(shell awk 'BEGIN { printf "%.2f", 3.78 * ($(PART_CORE_ROWS) + 2) }')
 export PART_EDGE_GAP = 30
 export PART_MACRO_HALO = 4
-export PART_PIN_STEP = 0.48
+export PART_PIN_STEP = 0.42
 
-# Pins, macros, rows and the scan swap
+# Tracks, pins, macros, rows and the scan swap
+export MAKE_TRACKS = $(PART_FLOW_DIR)/tracks.tcl
 export FOOTPRINT_TCL = $(PART_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PART_FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = $(PART_MACRO_HALO) $(PART_MACRO_HALO)
@@ -61,3 +65,36 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PART_FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(PART_FLOW_DIR)/feedthroughs.tcl
+
+# Slew and capacitance repair aims 20 % inside the limits, which the extraction at sign-off
+# (maximum RC at the slow corner) uses up on long nets into the SRAM pins.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
+# Clock tree: IHP's fanout limit of 8 holds for clock nets too, so it bounds the sink clusters.
+# The flags are given in full because CTS_ARGS replaces the single settings.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 160
+export PART_CTS_MAX_SKEW = 0.15
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                  -max_skew $(PART_CTS_MAX_SKEW) -repair_clock_nets
+export PRE_CTS_TCL = $(PART_FLOW_DIR)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PART_SDC_FILE := $(SDC_FILE)
+export POST_CTS_TCL = $(PART_FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# Global route. The floorplan's layer adjustments (FASTROUTE_TCL) guide placement. Routing takes
+# its capacity by region in PRE_GLOBAL_ROUTE_TCL, which the floorplan document derives.
+export PRE_GLOBAL_ROUTE_TCL = $(PART_FLOW_DIR)/pre_global_route.tcl
+export PART_GRT_BAND_METAL2_ADJUSTMENT = 0.4
+export PART_GRT_METAL3_ADJUSTMENT = 0.2
+
+# Detailed route, then electrical repair on the extracted routes (POST_DETAIL_ROUTE_TCL), then fill.
+export POST_DETAIL_ROUTE_TCL = $(PART_FLOW_DIR)/post_detail_route.tcl
+export PART_ROUTED_SLEW_MARGIN = 40
+export PART_ROUTED_CAP_MARGIN = 20
+
+# Fill. Decap cells break the kit's Metal1 spacing rule (M1.b), so the rows are filled with plain
+# fill cells.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

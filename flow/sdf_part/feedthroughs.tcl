@@ -1,6 +1,7 @@
 # Feedthroughs: every output that an input port drives through buffers alone gets a chain of its
 # own, apart from the port's inner loads. One buffer stands at each pin and one midway, so the
-# chains of the clock slots match and no segment is longer than half the partition.
+# chains of the clock slots match and no segment is longer than half the partition. The chains
+# are kept from repair and from the clock tree builder, which would unmatch them.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
@@ -37,7 +38,31 @@ proc feeding_port {net} {
   }
 }
 
+# Buffers that drove only the port are left without loads once the port moves to its chain.
+proc remove_dead_buffers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver NULL
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+      return
+    }
+    set inst [$driver getInst]
+    set upstream [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+
 set chains 0
+set removed 0
 foreach output [$block getBTerms] {
   if {[$output getIoType] ne "OUTPUT" || [$output getSigType] ne "SIGNAL" || [$output getNet] eq "NULL"} {
     continue
@@ -55,8 +80,20 @@ foreach output [$block getBTerms] {
   set name [$output getName]
   regsub -all {[\[\]]} $name _ base
 
+  set old_net [$output getNet]
   $output disconnect
+  set before [llength [$block getInsts]]
+  remove_dead_buffers $old_net
+  incr removed [expr {$before - [llength [$block getInsts]]}]
+
+  # A net that keeps inner loads gives up the port's name, so netlist and parasitics agree on it.
+  set old_net [$block findNet $name]
+  if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+    $old_net rename "${base}_inner"
+  }
+
   set net [$input getNet]
+  set chain {}
   for {set stage 1} {$stage <= $stages} {incr stage} {
     set buffer [odb::dbInst_create $block $buffer_master "feedthrough_${base}_$stage"]
     set share [expr {double($stage - 1) / ($stages - 1)}]
@@ -65,9 +102,13 @@ foreach output [$block getBTerms] {
     [$buffer findITerm A] connect $net
     set net [odb::dbNet_create $block "feedthrough_${base}_$stage"]
     [$buffer findITerm X] connect $net
+    lappend chain $buffer $net
   }
   $output connect $net
+  foreach object $chain {
+    $object setDoNotTouch 1
+  }
   incr chains
 }
 global_connect
-utl::info FLW 930 "Buffered $chains feedthroughs with $stages buffers each."
+utl::info FLW 930 "Buffered $chains feedthroughs with $stages buffers each, and removed $removed buffers left without loads."

@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] bands.tcl]
 set die_x1 [expr {[[$block getDieArea] xMax] / double($dbu)}]
 set step $::env(PART_PIN_STEP)
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
 
 # bus bits, lowest first
 proc port_bits {block name} {
@@ -20,8 +21,9 @@ proc port_bits {block name} {
 foreach column {0 1} {
   set ports [concat [port_bits $block blk${column}_valid] [port_bits $block blk${column}_amp] \
                     [port_bits $block blk${column}_time]]
-  set pitch [expr {floor($sram_width / [llength $ports] / 0.42) * 0.42}]
+  set pitch [expr {floor($sram_width / [llength $ports] / $site_width) * $site_width}]
   set x [expr {[lindex $column_x0 $column] + ($sram_width - ([llength $ports] - 1) * $pitch) / 2.0}]
+  set x [expr {round($x / $site_width) * $site_width}]
   set index 0
   foreach port $ports {
     set layer [lindex {Metal2 Metal4} [expr {$index % 2}]]

@@ -69,6 +69,7 @@ proc net_driver {net} {
 }
 
 set scan_enable [port_net $block scan_en]
+set input_buffer [[ord::get_db] findMaster sg13g2_buf_2]
 set chain 0
 foreach flops $chains {
   if {[llength $flops] == 0} {
@@ -81,7 +82,16 @@ foreach flops $chains {
     set flops [linsert [lrange $flops 0 end-1] end-1 $last]
   }
 
-  set previous [port_net $block "scan_in\[$chain\]"]
+  # A buffer at the port, so no chain input drives a flop straight from the pin
+  set input [$block findBTerm "scan_in\[$chain\]"]
+  set buffer [odb::dbInst_create $block $input_buffer "scan_in_buffer_$chain"]
+  set box [[lindex [$input getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {min([$box xMin], [$core xMax] - [$input_buffer getWidth])}] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [port_net $block "scan_in\[$chain\]"]
+  set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm X] connect $previous
   foreach inst $flops {
     [$inst findITerm SCD] connect $previous
     [$inst findITerm SCE] connect $scan_enable
@@ -100,6 +110,10 @@ foreach flops $chains {
     if {[string match sg13g2_tie* [[$driver_inst getMaster] getName]]} {
       $bterm disconnect
       $bterm connect $previous
+      if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $driver_inst
+        odb::dbNet_destroy $net
+      }
       break
     }
     set input [$driver_inst findITerm A]

@@ -1,0 +1,21 @@
+# Feedthrough chains on a clock port are taken off the clock net while the tree is built, or the
+# tree builder would hang them on a leaf and delay the forwarded clock by the whole tree.
+set block [ord::get_db_block]
+set ::clock_chain_inputs {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[string match feedthrough_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        lappend ::clock_chain_inputs [$bterm getName] $inst [[$iterm getMTerm] getName]
+      }
+    }
+  }
+}
+utl::info FLW 950 "Took [expr {[llength $::clock_chain_inputs] / 3}] feedthrough chains off their clock nets."

@@ -1,0 +1,21 @@
+Runs
+====
+
+Setup is read at the slow corner and hold at the fast corner. Before detailed routing the wires are
+estimated, after it they are extracted. Overflow is the global router's total, in tracks, and DRC the
+detailed router's or sign-off's count of violations. Area is the standard-cell area without fill. For the
+run with route capacity by region, timing is that of its global route, because its routed reading had no
+wire load.
+
+==============================================  ==============  ========  ========  =========  ========  =======  ==========
+Run                                             Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      Area (um2)
+==============================================  ==============  ========  ========  =========  ========  =======  ==========
+``sdf_part``, ring clock chain on the tree      clock tree      +0.017    0         +0.093     not run   not run  463,674
+``sdf_part``, ring clock chain off the tree     clock tree      +0.004    0         +0.097     not run   not run  463,013
+``sdf_part``, floorplan's route adjustments     global route    +0.191    0         +0.099     5,824     not run  470,661
+``sdf_part``, route capacity by region          detailed route  +0.138    0         +0.078     3         0        469,801
+``sdf_part``, estimates by extraction rules     detailed route  +0.274    0         +0.068     10        0        465,978
+``sdf_part``, same layout at sign-off           sign-off        +0.073    0         +0.036     10        0        465,978
+``sdf_part``, SRAM views, margins, scan inputs  sign-off        +0.205    0         +0.049     8         0        not read
+``sdf_part``, repair after detailed routing     sign-off        +0.205    0         +0.034     8         0        464,682
+==============================================  ==============  ========  ========  =========  ========  =======  ==========
