@@ -116,3 +116,5 @@ clean-part:
 FORCE:
 
 -include $(wildcard flow/*/rules.mk)
+-include tests/rules.mk
+-include signoff/rules.mk
