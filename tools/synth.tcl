@@ -7,6 +7,13 @@ set platform $::env(PLATFORM_DIR)
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $platform/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+
+# hardened blocks of a higher level
+if {[info exists ::env(SYNTH_MACRO_LIBS)]} {
+  foreach lib $::env(SYNTH_MACRO_LIBS) {
+    read_liberty $lib
+  }
+}
 read_lef -tech $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 
