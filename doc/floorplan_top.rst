@@ -1,0 +1,256 @@
+Top-level floorplan
+===================
+
+The top level ``sdf_top`` is a long, low die. From west to east it holds a 20 um strip, the four
+partitions ``u_part0`` to ``u_part3`` with a channel of just under 20 um after each, and the top region
+with the top's own logic at the east end. The partitions are placed unmirrored (R0) and reach the
+north die edge, so nothing can run above them. Below them runs a single row of buffers, one for each
+block port. Signals of the top use Metal2 to TopMetal1, and TopMetal2 carries power only.
+
+Every size below is computed by the flow from the partition's abstract (``sdf_part.lef``) and the
+width of the top region, which is the one number that we set by hand. The script that does it is
+``flow/sdf_top/outline.tcl``, and the placement and power hooks read their positions from it.
+
+Outline
+-------
+
+The partition is 1,698.72 x 861.84 um. We keep three grids in mind when we place it. The partition
+columns repeat on the vertical track pitch (0.42 um, Metal2 and Metal4), so every south pin of every
+copy falls on a track of the top. The partitions start on a horizontal track (0.48 um, Metal3 and
+Metal5), so their east and west pins line up with the top's tracks as well. Rows start on whole row
+heights (3.78 um) from the die origin, because that is where the floorplan puts them.
+
+=============================  ==============  ==================================================
+Item                           Size (um)       Derivation
+=============================  ==============  ==================================================
+West strip                     20.16           42 sites of 0.48 um, 48 vertical tracks
+Partition column               1,718.64        1,698.72 + 20, rounded down to 0.42 um
+Channel between partitions     19.92           column minus partition width, at most 20
+Last channel                   19.92           top region starts on a site, at most 20 after
+                                               ``u_part3``
+Top region                     624.00          see below, 1,300 sites
+Die width                      7,518.72        20.16 + 3 x 1,718.64 + 1,698.72 + 19.92 + 624
+South band                     8.16            see below
+Die height                     870.00          8.16 + 861.84
+=============================  ==============  ==================================================
+
+The south band holds one row. Its lower rail lies on y = 3.78, one row above the die edge, since a
+row on the die edge would put half of its rail outside the die. Its upper rail reaches y = 7.78, and
+the partitions start on the next horizontal track that keeps Metal1 spacing to it, which is
+y = 8.16. The 3.78 um under the row carry only the block port pins and their wires. For the same
+reason the core ends a row below the north edge, where the rails and their vias up to TopMetal1
+would otherwise leave the die.
+
+=============  =============  =========  ==================  ===========
+Instance       x (um)         y (um)     Block ports         Orientation
+=============  =============  =========  ==================  ===========
+``u_part0``    20.16          8.16       ``blk0``, ``blk1``  R0
+``u_part1``    1,738.80       8.16       ``blk2``, ``blk3``  R0
+``u_part2``    3,457.44       8.16       ``blk4``, ``blk5``  R0
+``u_part3``    5,176.08       8.16       ``blk6``, ``blk7``  R0
+=============  =============  =========  ==================  ===========
+
+The partitions reach above the last whole row of the core. For that reason they are placed in the
+database directly, because the macro placement command only accepts positions inside the core.
+
+Top region size
+---------------
+
+Synthesis gives the top 10,364 cells of its own with 244,300 um2 of cell area, of which 3,632 are
+flip-flops. Scan replaces every flip-flop with ``sg13g2_sdfrbpq_1``, which is 14.5 um2 larger, so the
+area grows by 52,700 um2 to 297,000 um2. The clock tree, hold buffers and repairs add another 15% or
+so, which gives about 341,500 um2 at the end of the flow. We aim at about 65% utilization of the rows
+after routing, so the region needs 525,000 um2. With 227 rows (858.06 um) that is 612 um, and we round
+up to 624 um. The region then holds 535,400 um2 of rows, and the final utilization should come out
+near 64%.
+
+Rows
+----
+
+Rows exist only where cells are wanted. Note that the channels between the partitions have none, so
+the abutment wires cross them with no cell in the way.
+
+==================  =======  ================  ==================================================
+Rows                Count    Sites per row     Contents
+==================  =======  ================  ==================================================
+South row           1        15,664            648 block port buffers, fixed, and the top region's
+                                               lowest row
+West strip          227      42                tie cells of ``u_part0``'s west inputs
+Top region          227      1,300             the top's logic
+==================  =======  ================  ==================================================
+
+The west strip also carries the turnaround wires of ``u_part0`` (``ring_fwd_*`` to ``ring_ret_in_*``
+and ``scan_fwd_out`` to ``scan_ret_in``). ``u_part0``'s lane inputs (195 pins) each get a tie cell
+in the strip, next to the pin.
+
+Every net that joins partition pins and nothing else is marked dont_touch before the first timing
+repair. These are the abutment nets between neighbours and the turnarounds, 707 nets in all. Without
+the mark, the floorplan's repair put inverter pairs and buffers on the ring forward nets and on some
+lane bits, and with no row in a channel the legalizer moved them into the south row.
+
+Placement
+---------
+
+The top's cells go to the top region, where the placer targets a density of 0.62. The lane buffers
+of lanes 0 to 2 come to rest against the east edge of ``u_part3``, the merge follows, and the feeder
+and the ring master sit against the east edge next to the singles and ring pins. Lane 3, which is
+``u_part3``'s own lane, takes the north-east corner beside the feeder, since its input and output nets
+pull it there equally. We tried inclusive regions for the lane buffers, but they cost the other cells
+too much room and pushed some of them under the partitions, so the placement is left to wire length.
+
+Every input and output port gets a buffer (``sg13g2_buf_1``), 740 in all, which are marked
+dont_touch so that the placer's buffer removal and the repairs keep them. This includes
+``test_mode``, ``scan_en`` and ``scan_in``, which the constraints hold constant in mode ``func``,
+since ``scan_in`` switches in mode ``shift``. The two clock inputs get their roots from the clock
+tree stage instead. The block port buffers are placed by the flow itself before global placement,
+each directly under its pin (within one site), and fixed. The rest of the south row under the
+partitions and channels is an exclusive region, so no other cell can go there. The four
+``core_clk`` slots into ``u_part3`` are plain nets until the clock tree stage balances them.
+
+Block port buffers
+------------------
+
+Sign-off's electrical check asks for a buffer or a pad at every port that switches. Without the
+south row, each of the 648 block ports would meet nothing but a partition pin, and the top has no
+other row near the south edge. The band below the partitions also gives the router its room. With the
+partitions on the die edge, every block port pin lay on its partition pin, inside the partition's
+obstruction, and the router found no access point for 162 of them. So the south row is the one
+top-level row outside the strip and the top region, and it holds exactly these buffers.
+
+Pins
+----
+
+Each block port sits on the south die edge directly under the partition pin that it feeds, on the
+same layer (Metal2 and Metal4 alternate, as in the partition). Its buffer in the south row lies
+between the two.
+
+=========  ==============  ======================  ====
+Port       Partition pin   x range (um)            Bits
+=========  ==============  ======================  ====
+``blk0``   ``u_part0``     63.42 to 831.18         81
+``blk1``   ``u_part0``     907.62 to 1,675.80      81
+``blk2``   ``u_part1``     1,782.06 to 2,549.82    81
+``blk3``   ``u_part1``     2,626.26 to 3,394.44    81
+``blk4``   ``u_part2``     3,500.70 to 4,268.46    81
+``blk5``   ``u_part2``     4,344.90 to 5,113.08    81
+``blk6``   ``u_part3``     5,219.34 to 5,987.10    81
+``blk7``   ``u_part3``     6,063.54 to 6,831.72    81
+=========  ==============  ======================  ====
+
+Each port carries ``valid``, ``amp[47:0]`` and ``time[31:0]``, in that order from west to east, 9.6 um
+apart. All other ports (94 bits) sit on the east edge on Metal3, 3.84 um apart and centred on the die
+height. From north to south they are ``ring_in_data`` (y = 613.44), ``ring_in_frame``,
+``ring_out_data``, ``ring_out_frame``, ``ring_clk``, ``ring_rst_n``, ``core_rst_n``, ``test_mode``,
+``scan_en``, ``scan_in[0..8]``, ``scan_out[0..8]``, ``core_clk`` (y = 509.76), ``singles_ready``,
+``singles_valid`` and ``singles_data[0..63]`` (down to y = 256.32). The singles port thus faces the
+link serializer off the east edge, with ``core_clk`` at its north end.
+
+Power grid
+----------
+
+The grid has three levels. Metal1 rails follow the rows. TopMetal1 straps drop from the TopMetal2
+straps to the rails. TopMetal2 straps run across the whole die from west to east and are joined to
+the partitions' TopMetal1 supply pins wherever they cross them.
+
+==================  =========================================================================
+Layer               Shapes
+==================  =========================================================================
+TopMetal2           21 VDD and VSS pairs, 12 um wide, 8 um apart, pitch 40 um, centred on the
+                    die height, from the west to the east die edge
+TopMetal1           2.2 um straps, VDD and VSS 8.2 um apart, at a pitch of 81.84 um (the
+                    partition column divided by 21), so one pair falls in the strip and one in
+                    each channel, and seven pairs cover the top region
+TopMetal1, short    the same straps between the partitions' own straps, from the lowest
+                    TopMetal2 pair down to the south row
+Metal1              rails of every row
+==================  =========================================================================
+
+The kit asks for 5 um between TopMetal2 lines where one of them is wider than 5 um and they run side
+by side for more than 50 um (TM2.bR). Our straps are 12 um wide and run the full die length, so we keep
+8 um between them. The placement checks measure every pair of TopMetal2 shapes, and the narrowest gap
+between wide lines is 8.00 um.
+
+The die is fed at both ends of every TopMetal2 strap. The supply pins are therefore only 10 um long
+pieces at the strap ends on the west and east die edges (42 per net), and not the whole straps, so an
+IR analysis sees the real feed points.
+
+Each partition's TopMetal1 straps (2.2 um, pitch 75.6 um) take a via array from every TopMetal2 strap
+that crosses them. While the grid is built, a TopMetal1 blockage over each partition keeps the top's
+own TopMetal1 straps off the partition above y = 53 um, just clear of the lowest TopMetal2 pair. Below
+that the short straps drop between the partition's straps to the south row. The blockages are removed
+once the grid is built. Without the short straps the south row would be fed only from the channels,
+1.7 mm apart, and its rails alone would drop about 12 mV between them.
+
+IR drop budget
+--------------
+
+The 3% budget per rail is shared out as 2% inside a partition and 1% on the top's grid. Nearly all of
+the current flows along the TopMetal2 straps from the die edges to the partitions. For a strap of
+length L that is fed at both ends and loaded evenly, the drop in the middle is
+I R / 8. With all straps of one net in parallel this is
+
+.. math::
+
+   \Delta V = \frac{I \, \rho \, L}{8 \, W}
+
+where ρ = 0.0145 Ω/sq (TopMetal2), L = 7,518.72 um and W = 21 x 12 um = 252 um per net.
+
+The power is an estimate. The routed partition reports 42.9 mW at the typical corner with the
+default switching activity (clock tree included), and we take 45 mW per partition. The top's own cells
+report 3.5 mW in the same way, so the total is 183 mW, or 153 mA at 1.2 V. The formula then gives
+8.3 mV (0.69%). An analysis of the placed grid with these powers and the feed pins as sources gives:
+
+======  =============  ========  ===================================
+Net     Worst drop     Share     Where
+======  =============  ========  ===================================
+VDD     8.81 mV        0.73%     ``u_part2``, the middle of the die
+VSS     8.83 mV        0.74%     ``u_part2``
+======  =============  ========  ===================================
+
+The top's grid therefore stays within its 1% up to a total power of about 245 mW. The sign-off power
+figure of the workload will replace the estimate.
+
+Checks of the placed top
+------------------------
+
+The flow fails when one of these checks fails, in both modes (``func`` and ``shift``):
+
+* a warning while reading the constraints, such as a name that matches nothing
+* an unconstrained endpoint that no path reaches, except on the scan ports, which have no driver
+  until the chains are stitched through the top's registers
+* a partition that is not fixed, is mirrored, is off the manufacturing grid, does not reach the north
+  edge, or leaves more than 20 um to its neighbour
+* an illegal cell placement, a cell in a channel or over a partition, or a cell in the south row that
+  serves no port
+* a supply pin off its net, a supply net that is not one connected grid, or a supply shape outside
+  the die
+* two TopMetal2 lines that break TM2.bR
+
+Results
+-------
+
+These figures come from the placed top (``build/sdf_top/place``), with the partition's abstract and
+timing views from its routed database. The timing is at the slow corner in mode ``func``, with ideal
+clocks and wires estimated from the placement, so it leaves out the clock tree and extraction.
+
+===============================  ======================
+Figure                           Value
+===============================  ======================
+Die                              7,518.72 x 870.00 um
+Top region cells                 11,225
+Top region cell area             249,150 um2
+Top region utilization           46.3%
+West strip cells                 195 ties
+South row cells                  648 buffers
+Setup WNS, ``core_clk``          +0.90 ns
+Setup TNS                        0.00 ns
+Run time to placement            15 s on 4 threads
+===============================  ======================
+
+The worst path ends at ``u_feeder.marker_epoch``. The clock tree, routing, extraction and sign-off's
+electrical and IR checks have not run on the top yet, so these figures are estimates.
+
+In mode ``shift`` the checks find the reset pins ``core_rst_n`` and ``ring_rst_n`` of ``u_part0`` to
+``u_part2`` unconstrained, so the flow stops there for now. The constraints hold the resets at 1 on the
+top's ports in that mode, but the constant does not pass through the partitions' reset feedthroughs
+in their timing views.
