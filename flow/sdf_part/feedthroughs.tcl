@@ -100,7 +100,12 @@ foreach output [$block getBTerms] {
     $buffer setLocation [expr {round($x0 + ($x1 - $x0) * $share)}] [expr {round($y0 + ($y1 - $y0) * $share)}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block "feedthrough_${base}_$stage"]
+    # The last net takes the port's name, or netlist writers emit an assign to an undeclared wire.
+    set net_name "feedthrough_${base}_$stage"
+    if {$stage == $stages} {
+      set net_name $name
+    }
+    set net [odb::dbNet_create $block $net_name]
     [$buffer findITerm X] connect $net
     lappend chain $buffer $net
   }
