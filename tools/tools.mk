@@ -9,3 +9,4 @@ FLOW_TOOL_VARS = OPENROAD_EXE=$(shell command -v laypnr) LAYER_PARASITICS_FILE=$
 
 # equivalence of a netlist with the RTL
 EQUIVALENCE = $(TOOLS_DIR)/equivalence.sh
+SIMULATE = poppy sim -nospecify --threads 2
