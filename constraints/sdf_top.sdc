@@ -13,15 +13,9 @@ set core_period [expr {$mode eq "shift" ? 40.0 : 8.51}]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 
-# A partition's timing view passes the ring clock to ring_clk_fwd as a clock-to-output arc, which
-# carries no clock on to the next partition. So the forwarded ring clock of each partition is
-# declared on its output pin, where its west neighbour takes it. The view also holds an arc from
-# the falling ring clock to a rising ring_clk_fwd, an artifact of the view that puts the clock
-# 20 ns early, so the clock sense at the pin is held positive.
-foreach part {u_part3 u_part2 u_part1} {
-  create_generated_clock -name ${part}_ring_clk_fwd -source [get_pins $part/ring_clk] -divide_by 1 [get_pins $part/ring_clk_fwd]
-  set_sense -type clock -positive [get_pins $part/ring_clk_fwd]
-}
+# No clock is declared on the partitions' pins. ring_clk reaches u_part2 to u_part0 through the
+# ring_clk to ring_clk_fwd arc of each view, which is combinational, so each partition is clocked
+# one feedthrough later than its east neighbour and the forward ring path's hold sees that lag.
 
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -41,6 +35,13 @@ if {$mode eq "shift"} {
   # reset synchronizers and the raw resets then reach every register.
   set_case_analysis 1 [get_ports core_rst_n]
   set_case_analysis 1 [get_ports ring_rst_n]
+
+  # The views carry no logic function, so the constant stops at u_part3's reset feedthroughs. The
+  # reset pins of the partitions west of it are held at the same value.
+  foreach part {u_part2 u_part1 u_part0} {
+    set_case_analysis 1 [get_pins $part/core_rst_n]
+    set_case_analysis 1 [get_pins $part/ring_rst_n]
+  }
 } else {
   # In functional operation the tester holds the scan inputs low.
   set_case_analysis 0 [get_ports {scan_in[*]}]
@@ -92,20 +93,21 @@ if {$mode eq "shift"} {
   set_input_delay {*}$core -max 20.0 $core_scan_in
   set_input_delay {*}$core -min 0.0 $core_scan_in
 
-  set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]
-                                scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-  set_output_delay {*}$core -max 20.0 $core_scan_out
-  set_output_delay {*}$core -min 0.0 $core_scan_out
-
   set_input_delay {*}$ring -max 20.0 [get_ports {scan_in[8]}]
   set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[8]}]
-  set_output_delay {*}$ring -max 20.0 [get_ports {scan_out[8]}]
-  set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[8]}]
-} else {
-  # The scan outputs carry the last register of each chain, which the tester does not read in
-  # functional operation.
-  set_false_path -to [get_ports {scan_out[*]}]
 }
+
+# The tester reads the scan outputs only while shifting. In func they still follow the last
+# register of their chain, so they keep an output delay and a hold check. Chains 0 to 7 get
+# 1.0 ns there, which the return path from u_part0 through four partitions meets with room.
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+                              scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set core_scan_out_budget [expr {$mode eq "shift" ? 20.0 : 1.0}]
+set_output_delay {*}$core -max $core_scan_out_budget $core_scan_out
+set_output_delay {*}$core -min 0.0 $core_scan_out
+
+set_output_delay {*}$ring -max 20.0 [get_ports {scan_out[8]}]
+set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[8]}]
 
 # asynchronous inputs
 # The raw resets reach only reset synchronizers, here and in each partition after the reset

@@ -17,7 +17,6 @@ Clock                       func       shift      Defined on
 ``core_clk``                8.51 ns    40 ns      port ``core_clk``, at both levels
 ``ring_clk``                40 ns      40 ns      port ``ring_clk``, at both levels
 ``ring_clk_fwd``            40 ns      40 ns      partition port ``ring_clk_fwd``, from ``ring_clk``
-``u_partN_ring_clk_fwd``    40 ns      40 ns      top, pin ``ring_clk_fwd`` of ``u_part1`` to ``u_part3``
 ==========================  =========  =========  ======================================================
 
 The two clocks are asynchronous in both modes. Every clock has 250 ps of setup and 50 ps of hold
@@ -31,13 +30,18 @@ partition's ``core_clk`` pin. The ring clock does clock the partition, and it al
 for the neighbour. We declare it there as a generated clock, because a clock net that simply ends at an
 output port would count as an unconstrained endpoint. No data is timed against ``ring_clk_fwd``.
 
-The ring clock needs help at the top too. A partition's timing view gives ``ring_clk`` to ``ring_clk_fwd``
-as a clock-to-output arc, like that of a register, and a clock does not propagate through such an arc. So
-the top declares a generated clock on the ``ring_clk_fwd`` pin of each partition that has a west neighbour,
-with that partition's ``ring_clk`` pin as its source. The view also holds an arc from the falling ring clock
-to a rising ``ring_clk_fwd`` with a delay of almost -20 ns, an artifact of how the view is written. Left in,
-it moves the west neighbour's clock 20 ns early and shows an 18 ns hold violation on the ring return path,
-so the top holds the clock sense at these pins positive.
+The top declares no clock of its own on the partitions. The partition's timing views are written without
+the generated clock on ``ring_clk_fwd``, so a view gives ``ring_clk`` to ``ring_clk_fwd`` as a plain
+combinational arc (positive unate, 0.51 ns at the slow corner and 0.23 ns at the fast corner for a light
+load). ``ring_clk`` propagates through that arc as it would through a buffer, and each partition is clocked
+one feedthrough later than its east neighbour. Once clocks are propagated, the top's timing therefore sees
+the real lag ``D`` on every ring path between partitions. For example, on the placed top at the fast corner
+``ring_clk`` reaches ``u_part2`` about 0.3 ns after ``u_part3``, and the forward path from ``u_part3``'s
+``ring_fwd_data`` to ``u_part2``'s ``ring_in_data`` holds by 3.5 ns with that lag counted.
+
+An earlier form of the top's constraints put a generated clock on each partition's ``ring_clk_fwd`` pin.
+OpenROAD's timer never finished a report with a generated clock on a view pin (sign-off's timing sessions
+ran for 30 minutes without a result), and the combinational arc makes such clocks unnecessary.
 
 The mode pins are held by case analysis:
 
@@ -52,7 +56,10 @@ Port                        func    shift    Reason
 ==========================  ======  =======  ======================================================
 
 Holding the resets in shift matters because ``test_mode`` bypasses every reset synchronizer, so a moving
-raw reset would reach the reset pin of every register with no synchronizer in between.
+raw reset would reach the reset pin of every register with no synchronizer in between. The views carry no
+logic function, so the constant on the top's reset ports stops at ``u_part3``'s reset feedthroughs. In
+shift the top therefore also holds the ``core_rst_n`` and ``ring_rst_n`` pins of ``u_part2``, ``u_part1``
+and ``u_part0`` at 1. Without this the timer reports those six pins as unconstrained endpoints.
 
 The top also states the constants that the partitions pass west, since their views carry no logic function.
 The ``part_id`` pins of ``u_part2``, ``u_part1`` and ``u_part0`` are held at 2, 1 and 0, and the
@@ -65,7 +72,8 @@ Port budgets
 
 Every budget counts from the mean clock arrival at the level's own registers, which the sign-off helper
 (``at_mean_arrival``) finds once the clock tree is built. Every input is driven by ``sg13g2_buf_2`` and every
-output carries 20 fF, at both levels. The top's budgets are the specification's targets:
+output carries 20 fF, at both levels. The top's budgets are the specification's targets, apart from the
+scan outputs in ``func``, for which the specification gives none:
 
 ============================================  ========  =========  ==========  =========
 Top port                                      Clock     Input      Output      Minimum
@@ -76,10 +84,20 @@ Top port                                      Clock     Input      Output      M
 ``ring_in_data``, ``ring_in_frame``           ring_clk  20 ns                  0.0 ns
 ``ring_out_data``, ``ring_out_frame``         ring_clk             20 ns       0.0 ns
 ``scan_in``, ``scan_out`` (shift)             by chain  20 ns      20 ns       0.0 ns
+``scan_out[7:0]`` (func)                      core_clk             1.0 ns      0.0 ns
+``scan_out[8]`` (func)                        ring_clk             20 ns       0.0 ns
 ============================================  ========  =========  ==========  =========
 
 Scan chains 0 to 7 are timed on ``core_clk`` and chain 8 on ``ring_clk``. The functional ports keep their
 budgets in shift, because a scan flip-flop checks its data pin whatever its scan enable is.
+
+In ``func`` the tester does not read ``scan_out``, but the pins still follow the last register of each chain,
+and sign-off wants every output that switches to have a positive output delay and a hold check. Chain 8
+keeps its 20 ns, since ``ring_clk`` runs at 40 ns in both modes. Chains 0 to 7 get 1.0 ns. Their path starts
+at ``u_part0``'s last scan register and runs through the turnaround and four return feedthroughs to the port,
+about 5.9 ns at the slow corner on the placed top, so 1.0 ns leaves about 1.4 ns for clock offset and routing.
+Note that the partition budgets alone would not close it (4.06 ns out of ``u_part0``, four feedthroughs of
+1.0 ns and 0.5 ns of top wiring make 8.56 ns), so this path rests on the top's own timing.
 
 What the partition sees
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -198,10 +216,9 @@ case analysis, raw resets at 1            both      shift only, the resets stay 
 case analysis, ``scan_in`` at 0           top       func only, held low by the tester in operation
 case analysis, partition straps           top       ``part_id`` and ``credit_fwd[3]`` pins, constants that
                                                     the views can't derive
+case analysis, partition resets at 1      top       shift only, reset pins of ``u_part2`` to ``u_part0``,
+                                                    which the views' feedthroughs don't pass a constant to
 generated clock ``ring_clk_fwd``          sdf_part  forwarded ring clock that ends at a port
-generated clocks on partition pins        top       the views carry no clock through a partition
-positive clock sense                      top       on the same pins, removes the falling-edge artifact of
-                                                    the view
 8.51 ns between the clocks                both      maximum delay without clock latency and no hold check,
                                                     since every crossing ends in a two-stage synchronizer or
                                                     in a register that loads after the synchronized handshake
@@ -210,7 +227,6 @@ positive clock sense                      top       on the same pins, removes th
 4.0 ns from raw resets and ``part_id``    sdf_part  maximum delay and no hold check on asynchronous inputs
                                                     and a static strap
 1.0 ns on each feedthrough                sdf_part  maximum delay on port-to-port paths with no register
-false path to ``scan_out``                top       func only, not read by the tester in operation
 ========================================  ========  ==========================================================
 
 The one-core-period bound on a crossing keeps the held request fields settled before the synchronized
@@ -229,5 +245,11 @@ buffer. The top's timing with the partition's views and the flat timing across b
 The partition's timing views are written from the ``func`` mode with ``SDC_VIEWS`` set in the environment.
 The variable leaves out the driving cells, which would be counted into every arc of the view and then again
 at the top, and the generated clock on ``ring_clk_fwd``, which gives the view an arc from that port to itself
-so that the top loses the ring clock. Synthesis reads the constraint files with the sign-off helper's folder
-(``/opt/signoff``) open, since both files source ``sdc.tcl`` from it.
+so that the top loses the ring clock. Without it the feedthrough stays the combinational arc that carries
+``ring_clk`` west at the top. Because every view comes from ``func``, the top's ``shift`` mode times the
+partitions through ``func`` views, and only the partition's own sign-off covers its inside in ``shift``.
+Synthesis reads the constraint files with the sign-off helper's folder (``/opt/signoff``) open, since both
+files source ``sdc.tcl`` from it.
+
+The early sign-off run keeps clocks ideal, so it sees neither the lag ``D`` between partitions nor the
+clock offsets. Only a whole run or the flat timing shows them.

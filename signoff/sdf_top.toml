@@ -54,19 +54,23 @@ name = "ring_out_*"
 modes = ["shift"]
 output_ns = [0.0, 20.0]
 
+# In func the tester does not read the scan outputs, but they are still timed against their chain's clock.
+[[timing.port]]
+name = "scan_out[8]"
+modes = ["func"]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 1.0]
+
 # scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after placement"
-
-# The forwarded ring clocks that the top declares on each partition's ring_clk_fwd pin
-[[timing.clock]]
-name = "*_ring_clk_fwd"
-modes = ["func"]
-period_ns = 40.0
-uncertainty_ns = [0.05, 0.25]
 
 # clock-domain crossings of the top's own logic; the partitions' are listed in their configuration
 [[crossing]]
