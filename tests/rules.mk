@@ -70,3 +70,19 @@ reset-x-part:
 reset-x-top:
 	$(call sim_files,$(SIMS)/reset_top,RESET_X_TOP,$(TOP_NETLIST) $(PART_NETLIST),tests/reset_x_tb.sv)
 	$(call sim_run,$(SIMS)/reset_top,,RESET X PASS)
+
+# Reference model on the written cases: the cases' generator is a second implementation of the rules
+.PHONY: model lane-latency
+model:
+	mkdir -p $(SIMS)/model
+	python3 tests/cases/gen_cases.py --out $(SIMS)/model/cases
+	for file in decode epoch frames merge; do cmp tests/cases/$$file.txt $(SIMS)/model/cases/$$file.txt; done
+	verilator --binary -Wno-fatal --top-module model_main tb/sdf_model_pkg.sv tb/model_main.sv --Mdir $(SIMS)/model/obj -o model_main \
+	  > $(SIMS)/model/build.log 2>&1 || { tail -20 $(SIMS)/model/build.log; exit 1; }
+	$(SIMS)/model/obj/model_main | tee $(SIMS)/model/run.log
+	grep -q "^[0-9]* passed, 0 failed" $(SIMS)/model/run.log
+
+# Lane latency from each partition's lane output to the singles port, against 8 cycles
+lane-latency:
+	$(call sim_files,$(SIMS)/lane_latency,,$(SIM_RTL) tb/sdf_model_pkg.sv,tests/lane_latency_tb.sv)
+	$(call sim_run,$(SIMS)/lane_latency,+period_ns=8.51,BENCH PASS)
