@@ -72,7 +72,8 @@ field with a wrap count above it, ``(wraps << (32 - S)) + (t >> S)`` taken modul
 how often the newest epoch field has wrapped past zero. A single's epoch field is newer than the marked one
 when ``(field - marked) mod 2^(32-S)`` lies between 1 and ``2^(31-S) - 1``. When a single leaves with a newer
 epoch field, a marker for that epoch becomes due and the marked field is updated. A due marker waits until a
-cycle in which no single is waiting, and a newer one replaces a marker that is still waiting. Markers are sent
+cycle in which no single is waiting, and a newer one replaces a marker that is still waiting. A marker never
+waits for more than three free cycles, however often the marked field advances. Markers are sent
 only while the ``EPOCH`` register's enable bit is set (reset value 1). A marker that becomes due while the
 enable is clear waits and is sent after the enable is set again, with the extended epoch of that time. A
 marker's tag is the low six bits of the marked epoch field.
@@ -80,8 +81,11 @@ marker's tag is the low six bits of the marked epoch field.
 After a core reset the marked field and the wrap count are 0 and no marker is due. A single counts as leaving
 when it enters the feeder's output buffer, and a due marker can leave up to three cycles after the first free
 cycle. A change of ``S`` takes effect one cycle after the register write, and the marked field and wrap count
-are kept as numbers. ``RATE`` counts a single one cycle after it is delivered. A receiver rebuilds a single's full
-epoch as the value nearest to the last marker's extended epoch whose low six bits equal the tag.
+are kept as numbers. ``RATE`` counts a single one cycle after it is delivered. A receiver rebuilds a single's extended
+epoch as the value nearest to the last marker's extended epoch whose low six bits equal the tag. This holds
+while the single lies within 31 epochs of the marker, and the feeder sends a due marker in the first free
+cycle, so at any load below one word per cycle markers keep up. A receiver that needs a wider window can use
+the whole field ``t >> S`` of the single's timestamp in place of the tag.
 
 Example with ``S`` = 8: singles at times 0x000001F0 and 0x00000210 have fields 1 and 2 and tags 1 and 2.
 After the second single leaves, a marker with extended epoch 2 (word 0x8002_0000_0000_0002) waits for a
@@ -133,7 +137,8 @@ A write, to a ring or a core register, takes effect after the last bit of its fr
 When a core reset sets ``LOST`` in the cycle in which a write of 1 clears it, the bit stays set. The frame's REFUSED bit
 tells only whether the core domain was in reset when the address arrived. A write that is refused or cleared
 later, because a core reset came while it was under way, sets the node's ``LOST`` bit. A read reports its
-own result exactly.
+own result exactly. A refused write returns its write data unchanged in [15:0]. ``SRAM_WDATA`` and
+``SRAM_RDATA`` read 0 after a core reset.
 
 Register map of a partition (node 0 to 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -252,8 +257,11 @@ Reset             What it clears
 
 After ``core_rst_n`` rises, events are ignored on the first two core edges and taken from the third edge on. After ``ring_rst_n`` rises, a node answers frames that start after its reset has released,
 and ignores a frame already under way. A frame that starts at least 4 ring cycles after ``ring_rst_n`` rises is
-always answered. While ``ring_rst_n`` is low, ``ring_out_frame`` is low. A frame that has begun to leave a node when a
-ring reset arrives is cut short. A core reset alone never stops the ring, so refused frames still come back.
+always answered. While ``ring_rst_n`` is low, ``ring_out_frame`` is low, from the first ring edge after the reset
+falls. A ring reset drops every frame inside the ring, and one that has begun to leave ``ring_out_*`` is cut
+short. No part of a frame whose first bit entered a node before that node's reset released ever comes out of it,
+so the tail of a frame that the host was still sending never returns. A core reset alone never stops the ring,
+so refused frames still come back.
 
 Scan
 ----
