@@ -95,7 +95,7 @@ foreach output [$block getBTerms] {
   set net [$input getNet]
   set chain {}
   for {set stage 1} {$stage <= $stages} {incr stage} {
-    set buffer [odb::dbInst_create $block $buffer_master "feedthrough_${base}_$stage"]
+    set buffer [odb::dbInst_create $block $buffer_master "feedthrough_buffer_${base}_$stage"]
     set share [expr {double($stage - 1) / ($stages - 1)}]
     $buffer setLocation [expr {round($x0 + ($x1 - $x0) * $share)}] [expr {round($y0 + ($y1 - $y0) * $share)}]
     $buffer setPlacementStatus PLACED
