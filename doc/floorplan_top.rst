@@ -254,3 +254,185 @@ In mode ``shift`` the checks find the reset pins ``core_rst_n`` and ``ring_rst_n
 ``u_part2`` unconstrained, so the flow stops there for now. The constraints hold the resets at 1 on the
 top's ports in that mode, but the constant does not pass through the partitions' reset feedthroughs
 in their timing views.
+
+Clock tree
+----------
+
+The top builds two trees of its own. The ``core_clk`` tree reaches the top's 3,558 sinks, its flip-flops
+and 48 clock gates. The ``ring_clk`` tree reaches the 74 flip-flops of the ring master and the ``ring_clk``
+pin of ``u_part3``, from which the ring clock passes the partitions in series. The partition's timing view
+gives the tree builder the ring insertion behind that pin, and the builder balances the top's ring
+registers against it.
+
+The ``core_clk`` of the partitions travels in slots, because the top has no way west except through the
+partitions. ``u_part3`` takes four clock pins from the top: its own ``core_clk`` and the three slots that it
+forwards, and slot ``k`` passes ``k`` + 1 feedthroughs before it becomes a partition's ``core_clk``. These
+four pins are taken off the clock net while the tree is built, so that the builder can't balance them
+against the top's registers. Afterwards they hang on a ladder of delay stages, and the top's own tree hangs
+at its end.
+
+Balancing the slots
+~~~~~~~~~~~~~~~~~~~
+
+Let ``F`` be one partition feedthrough, ``S`` one ladder stage, ``I`` the partition's own insertion from its
+``core_clk`` pin to its registers, ``T`` the top tree's insertion from its root and ``E`` the delay between
+the last ladder tap and that root. Counted from the first tap, the registers see these delays:
+
+==============  ===========================================  ====================
+Registers       Clock path from the first tap                Delay
+==============  ===========================================  ====================
+``u_part0``     slot 2, three feedthroughs                   3F + I
+``u_part1``     one stage, slot 1, two feedthroughs          S + 2F + I
+``u_part2``     two stages, slot 0, one feedthrough          2S + F + I
+``u_part3``     three stages, ``core_clk``                   3S + I
+top             three stages, the delay ``E``, the tree      3S + E + T
+==============  ===========================================  ====================
+
+With ``S`` = ``F`` every partition sees 3F + I, and the top joins them when ``E`` = ``I`` - ``T``. We take
+``F`` from the partition's timing view as the top times it, ``I`` as the mean over the 4,522 sinks of the
+routed partition for the slew at its clock pin, and ``T`` from the routed top.
+
+==================================  ==========  ==========
+Quantity                            Slow        Fast
+==================================  ==========  ==========
+``F``, one feedthrough              0.58 ns     0.26 ns
+``I``, at a 0.05 ns edge            2.09 ns     0.90 ns
+``T``, the top's own tree           0.99 ns     0.42 ns
+``E`` = ``I`` - ``T``               1.10 ns     0.48 ns
+==================================  ==========  ==========
+
+The feedthrough is shorter here than the 0.63 to 0.66 ns of the partition's own report, because that report
+drives the slot with the constraints' port driver and a 20 fF load, while the ladder gives it a sharp edge
+(0.06 ns at the slow corner).
+
+==================================  ======================================  ===============  ===============
+Stage                               Cells                                   Slow             Fast
+==================================  ======================================  ===============  ===============
+``S``, one slot stage               ``sg13g2_dlygate4sd1_1`` twice,         0.57 to 0.60 ns  0.23 to 0.25 ns
+                                    ``sg13g2_buf_4``
+``E``, ahead of the top's tree      ``sg13g2_dlygate4sd3_1``,               1.08 ns          0.46 ns
+                                    ``sg13g2_dlygate4sd1_1``,
+                                    ``sg13g2_buf_2``, ``sg13g2_buf_8``
+==================================  ======================================  ===============  ===============
+
+The last stage reads 0.60 ns, since it drives the 25 fF of ``u_part3``'s own clock pin rather than a slot
+pin. Delay cells and buffers are 0.41 to 0.43 times as slow at the fast corner as at the slow one, but a
+feedthrough, with its 1.7 mm of wire, is 0.45 times as slow. We match the stage at the slow corner, so at the
+fast corner each stage falls about 25 ps short of a feedthrough and ``u_part0`` ends up 80 ps after the top.
+
+As an example, at the slow corner the first tap reaches slot 2 at 0.361 ns. Three feedthroughs bring it to
+``u_part0``'s clock pin at 2.105 ns, and the partition's own tree adds 2.088 ns for that pin's slew, so
+``u_part0``'s registers see the clock at 4.193 ns. The last tap reaches ``u_part3``'s clock pin at 2.100 ns,
+and ``E`` and ``T`` add 1.075 ns and 0.987 ns, so the top's registers see it at 4.162 ns.
+
+A root buffer (``sg13g2_buf_8``) stands beside the ``core_clk`` port and drives the 620 um to the ladder,
+which stands at the west edge of the top region at the height of the clock pins. The ladder's cells are kept
+from repair and fixed once they are legal, so that the buffers placed later beside ``u_part3``'s pins can't
+push them apart.
+
+Tree settings
+~~~~~~~~~~~~~
+
+Leaf buffers take at most 8 sinks, IHP's fanout limit, and skew is bounded at 150 ps. We leave the spacing of
+the root buffers to the builder. With a spacing of 150 to 200 um it built trees of 9 to 14 levels and 1.1 to
+1.8 ns, against 7 to 9 levels and 0.9 ns without one. The final tree has 706 buffers, a latency of 0.91 to
+0.96 ns on estimated wires, 46 ps of skew and at most 90 ps of slew at a register.
+
+Timing repair follows the ladder, with the constraints read again, since the port budgets count from the
+mean clock arrival of the finished tree. Two things are set up before it:
+
+* Each output of ``u_part3`` that the top's logic takes gets a receiving buffer (``sg13g2_buf_4``) beside
+  its pin, 247 in all. The partition's views carry no fanout limit, and each lane bit feeds the twelve
+  entries of its lane buffer. Behind the receiving buffer every driver of the top is held to a fanout of 8.
+* The nets of the block port buffers are kept as they are. The south row has room for these buffers and
+  nothing else, so a hold cell on a block port net lands in the top region, hundreds of microns away. In one
+  run, with the top's registers 0.3 ns before the partitions, such cells gave block ports 0.6 pF of wire
+  and a setup slack of -2.2 ns. Hold at the block ports therefore rests on the clock balance.
+
+Hold is repaired at both corners to a margin of 0.1 ns.
+
+Clock results
+~~~~~~~~~~~~~
+
+The table gives the mean clock arrival at the registers of the routed top, with extracted wires. The
+partitions' figures are the arrival at their clock pin plus ``I`` for that pin's slew. On an earlier layout
+built the same way, a flat timing run found the means that this method gives within 3 ps (run record Clock
+trees across both levels).
+
+=============  ==========  ==========  ==========  ==========
+Registers      Slow        vs top      Fast        vs top
+=============  ==========  ==========  ==========  ==========
+top            4.162 ns                1.755 ns
+``u_part3``    4.207 ns    +0.045 ns   1.766 ns    +0.011 ns
+``u_part2``    4.162 ns    0.000 ns    1.772 ns    +0.016 ns
+``u_part1``    4.173 ns    +0.011 ns   1.803 ns    +0.048 ns
+``u_part0``    4.193 ns    +0.031 ns   1.837 ns    +0.082 ns
+=============  ==========  ==========  ==========  ==========
+
+Neighbours lie at most 0.045 ns apart (``u_part3`` and ``u_part2``, slow) and the top and ``u_part0`` at
+most 0.082 ns apart (fast), inside the 0.05 ns and 0.15 ns that the port budgets assume (Kernite-SDF timing
+constraints, section What the partition sees). The top's ring registers see ``ring_clk`` at 0.962 ns and
+those of ``u_part3`` at 0.913 ns at the slow corner.
+
+Routing
+-------
+
+The top routes its signals on Metal2 to TopMetal1 and keeps TopMetal2 for power. Before global routing the
+flow lays the tracks of Metal1 to Metal5 on the cell grid, 0.48 um apart in x and 0.42 um apart in y, as in
+the partition. The platform's own tracks swap the two pitches. The partitions start at y = 8.16 um, so their
+east and west pins lie 0.18 um off these horizontal tracks, which the router handles.
+
+The 707 nets between partition pins stay dont_touch and run as straight wires across the channels, which
+hold no rows. Global routing keeps back 65% of Metal2 for pin access, 50% of Metal3 and 15% of the layers
+above.
+
+Antenna diodes
+~~~~~~~~~~~~~~
+
+Before global routing an ``sg13g2_antennanp`` is placed beside every partition input that the top drives
+and beside every gate of the top that a partition output drives. The partition's abstract states antenna
+areas for its pins, but these diodes protect the gates in the merged layout whatever the abstract says.
+
+===================================  ======  ===========================================
+Pins                                 Diodes  Place
+===================================  ======  ===========================================
+block ports                          648     south row, beside the block port buffers
+``u_part3`` inputs from the top      24      west edge of the top region
+receiving buffers                    247     beside each buffer
+===================================  ======  ===========================================
+
+The inputs of ``u_part0`` that tie cells hold in the west strip get no diode, since the tie cell's own
+diffusion protects them. With a diode on the net the repair gave the diode a tie cell of its own.
+
+After global routing, the hold repair buffers whole nets, so a hold buffer can take a net of more than 8
+sinks. The flow runs the electrical repair once more before detailed routing. The router's own antenna
+repair then finds 21 violations after detailed routing and cures them, and its last check finds none.
+
+Results after routing
+~~~~~~~~~~~~~~~~~~~~~
+
+Setup is timed at the slow corner and hold at the fast corner, in mode ``func``, with the partitions by
+their timing views. Wires are estimated before detailed routing and extracted after it, with the flow's
+nominal rules at both corners.
+
+=================  ==========  ==========  ==========  ==========  ==============  ===========
+Stage              Setup WNS   Setup TNS   Hold WNS    Overflow    Router markers  Cell area
+=================  ==========  ==========  ==========  ==========  ==============  ===========
+Clock tree         +1.526 ns   0           +0.091 ns   not run     not run         270,819 um2
+Global route       +1.557 ns   0           +0.101 ns   0           not run         276,195 um2
+Detailed route     +1.534 ns   0           +0.102 ns   0           3               276,195 um2
+=================  ==========  ==========  ==========  ==========  ==============  ===========
+
+The worst setup path is still the one into ``u_feeder.marker_epoch``. Global routing uses 14% of Metal2,
+13% of Metal3 and under 6% of the layers above. The router leaves 3 markers, each a spacing between the top's
+wire on a partition edge pin and the obstruction that the partition's abstract lays over part of that pin.
+Sign-off's own routing check, which reads the same abstract, finds no violation. The flow reports 6
+capacitance violations on the ``credit_fwd`` pins of ``u_part1`` to ``u_part3``, whose views give the
+partition's own wire as 0.16 pF of pin capacitance, so they need a change in the partition.
+
+The rows are filled with plain fill cells, and the final GDS merges the partition's GDS into all four
+instances. From placement to the merged GDS the flow takes about a minute on 6 threads, stage reports
+included. The tree, global and detailed routing take 4, 3 and 3 s of it and the GDS merge 8 s.
+
+Sign-off's checks of placement, antennas, the power grid, the macros and routing pass on the final layout.
+Its timing, electrical, DRC, LVS and IR checks have not run on the top yet.

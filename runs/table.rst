@@ -18,4 +18,10 @@ Run                                             Stage reached   WNS (ns)  TNS (n
 ``sdf_part``, same layout at sign-off           sign-off        +0.073    0         +0.036     10        0        465,978
 ``sdf_part``, SRAM views, margins, scan inputs  sign-off        +0.205    0         +0.049     8         0        not read
 ``sdf_part``, repair after detailed routing     sign-off        +0.205    0         +0.034     8         0        464,682
+``sdf_top``, tree at 160 um spacing             clock tree      +1.196    0         +0.085     not run   not run  270,083
+``sdf_top``, registers 0.3 ns early             clock tree      -2.226    -13.833   +0.101     not run   not run  269,050
+``sdf_top``, balanced slot ladder               clock tree      +1.193    0         +0.100     not run   not run  265,449
+``sdf_top``, first route                        detailed route  +1.229    0         +0.103     0         0        286,719
+``sdf_top``, receiving buffers                  detailed route  +1.534    0         +0.102     0         3        276,195
+``sdf_top``, same layout, layout checks         sign-off        not run   not run   not run    not run   0        276,195
 ==============================================  ==============  ========  ========  =========  ========  =======  ==========

@@ -42,3 +42,36 @@ export MAX_ROUTING_LAYER = TopMetal1
 export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/port_buffers.tcl
 export DONT_BUFFER_PORTS = 1
+
+# Clock tree: IHP's fanout limit of 8 holds for clock nets too, so it bounds the sink clusters.
+# The flags are given in full because CTS_ARGS replaces the single settings. The builder is left
+# to space the root buffers itself. Distances of 150 to 200 um gave trees of 9 to 14 levels and
+# 1.1 to 1.8 ns, against 7 to 9 levels and 0.86 ns without one.
+export CTS_CLUSTER_SIZE = 8
+export TOP_CTS_MAX_SKEW = 0.15
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(TOP_CTS_MAX_SKEW) -repair_clock_nets
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
+
+# Clock slot ladder after the tree. A stage matches one partition feedthrough at the slow corner, and
+# the delay ahead of the top's tree makes up the partition's own tree less the top's.
+export TOP_CLOCK_ROOT = sg13g2_buf_8
+export TOP_CLOCK_TAP = sg13g2_buf_4
+export TOP_CLOCK_SLOT_STAGE = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4
+export TOP_CLOCK_TREE_DELAY = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_8
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC_FILE := $(SDC_FILE)
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# Global route: tracks, the partitions' antenna diodes and the layer capacities are set in
+# PRE_GLOBAL_ROUTE_TCL.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl
+
+# Fill. Decap cells break the kit's Metal1 spacing rule (M1.b), so the rows are filled with plain
+# fill cells.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# Final layout with the partitions' own GDS
+export PART_GDS ?= $(PROJECT_DIR)/build/sdf_part/final/sdf_part.gds
+export ADDITIONAL_GDS = $(PART_GDS)

@@ -8,7 +8,7 @@ TOP_RTL := $(addprefix rtl/,sdf_top.v lane_buffer.v lane_merge.v coinc_feeder.v 
 PART_VIEWS ?= $(PART)/views
 TOP_PART_VIEWS := $(addprefix $(PART_VIEWS)/,sdf_part.lef sdf_part_slow.lib sdf_part_typ.lib sdf_part_fast.lib)
 
-.PHONY: synth-top place-top early-top clean-top
+.PHONY: synth-top place-top early-top clean-top cts-top grt-top route-top final-top
 
 # Synthesis
 $(TOP)/synth/inputs.sha256: $(PART_VIEWS)/sdf_part.lef FORCE
@@ -62,6 +62,77 @@ $(TOP)/place/sdf_top.png: $(TOP)/place/sdf_top.def $(TOP_FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(TOP_CHECK_VARS) $(OPENROAD) $(TOP_FLOW)/picture.tcl > $(TOP)/place/picture.log 2>&1
 
 place-top: $(TOP)/place/sdf_top.def $(TOP)/place/sdf_top.png $(TOP)/place/checks.pass
+
+# Stage database and DEF, then timing at the slow and the fast corner
+# $(1) stage result in the flow, $(2) stage folder, $(3) parasitics
+TOP_REPORT = PLATFORM_DIR=$(PLATFORM_DIR) PART_VIEWS=$(abspath $(PART_VIEWS)) SDC_FILE=$(abspath $(TOP_SDC)) \
+             PARTITION_CLOCK=$(abspath $(TOP)/partition_clock.txt) $(FLOW_TOOL_VARS) $(PNR) $(TOP_FLOW)/stage_report.tcl
+
+define save_top_stage
+	STAGE_ODB=$(TOP_RESULTS)/$(1) STAGE_OUT=$(2)/sdf_top $(PNR) $(PART_FLOW)/stage_files.tcl > $(2)/stage_files.log 2>&1
+	for corner in slow fast; do \
+	  STAGE_ODB=$(2)/sdf_top.odb STAGE_CORNER=$$corner STAGE_PARASITICS=$(3) REPORT_OUT=$(2)/$$corner \
+	    $(TOP_REPORT) > $(2)/$$corner.log 2>&1; \
+	done
+	for corner in slow fast; do echo "$$corner corner"; cat $(2)/$$corner.summary; done | tee $(2)/summary.txt
+endef
+
+# Mean clock insertion of the routed partition against the slew at its clock pin
+$(TOP)/partition_clock.txt: $(PART_VIEWS)/sdf_part.lef $(TOP_FLOW)/partition_clock.tcl
+	mkdir -p $(@D)
+	for corner in slow fast; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) PART_SRAM_LIB_DIR=$(abspath $(PART)/lib) PART_SDC_FILE=$(abspath $(PART_SDC)) \
+	    PART_FINAL=$(abspath $(PART)/final) STAGE_CORNER=$$corner REPORT_OUT=$(TOP)/partition_clock_$$corner.txt \
+	    $(PNR) $(TOP_FLOW)/partition_clock.tcl > $(TOP)/partition_clock_$$corner.log 2>&1; \
+	done
+	cat $(TOP)/partition_clock_slow.txt $(TOP)/partition_clock_fast.txt > $@
+
+# Clock tree, the clock slot ladder and the timing repair behind them
+$(TOP)/cts/inputs.sha256: $(TOP)/place/sdf_top.odb FORCE
+	$(call write_stamp,$(TOP)/place/inputs.sha256 $(addprefix $(TOP_FLOW)/,pre_cts.tcl clock_slots.tcl post_cts.tcl \
+	  stage_report.tcl),$(TOP_FLOW_MAKE))
+
+$(TOP)/cts/sdf_top.odb: $(TOP)/cts/inputs.sha256 $(TOP)/partition_clock.txt
+	$(TOP_FLOW_MAKE) do-cts
+	$(call save_top_stage,4_cts.odb,$(TOP)/cts,placement)
+
+cts-top: $(TOP)/cts/sdf_top.odb
+
+# Global route with the partition diodes, repair and antenna repair
+$(TOP)/grt/inputs.sha256: $(TOP)/cts/sdf_top.odb FORCE
+	$(call write_stamp,$(TOP)/cts/inputs.sha256 $(addprefix $(TOP_FLOW)/,pre_global_route.tcl \
+	  post_global_route.tcl),$(TOP_FLOW_MAKE))
+
+$(TOP)/grt/sdf_top.odb: $(TOP)/grt/inputs.sha256
+	$(TOP_FLOW_MAKE) do-5_1_grt
+	$(call save_top_stage,5_1_grt.odb,$(TOP)/grt,global_routing)
+	grep -E '^\[INFO GRT-0096\]|Total +[0-9]' $(TOP_WORK)/logs/ihp-sg13g2/sdf_top/base/5_1_grt.log | tail -10 \
+	  | tee $(TOP)/grt/overflow.txt
+
+grt-top: $(TOP)/grt/sdf_top.odb
+
+# Detailed route, antenna repair and fill
+$(TOP)/route/inputs.sha256: $(TOP)/grt/sdf_top.odb FORCE
+	$(call write_stamp,$(TOP)/grt/inputs.sha256,$(TOP_FLOW_MAKE))
+
+$(TOP)/route/sdf_top.odb: $(TOP)/route/inputs.sha256
+	$(TOP_FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call save_top_stage,5_route.odb,$(TOP)/route,extracted)
+
+route-top: $(TOP)/route/sdf_top.odb
+
+# Final layout: database, DEF, netlist, parasitics, GDS with the partitions merged in, and a picture
+TOP_FINAL := $(TOP)/final
+
+$(TOP_FINAL)/sdf_top.gds: $(TOP)/route/sdf_top.odb $(PART_VIEWS)/sdf_part.lef
+	mkdir -p $(TOP_FINAL)
+	$(TOP_FLOW_MAKE) PART_GDS=$(abspath $(PART)/final/sdf_part.gds) do-finish do-gds
+	for kind in odb def v sdc spef; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_FINAL)/sdf_top.$$kind; done
+	QT_QPA_PLATFORM=offscreen PART_VIEWS=$(abspath $(PART_VIEWS)) TOP_OUT=$(TOP_FINAL) $(OPENROAD) $(TOP_FLOW)/picture.tcl \
+	  > $(TOP_FINAL)/picture.log 2>&1
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+final-top: $(TOP_FINAL)/sdf_top.gds
 
 # Early sign-off of the placed top: constraints in every mode and corner
 early-top: $(TOP)/place/sdf_top.def
