@@ -66,8 +66,17 @@ set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival core_clk]
-set ring [at_mean_arrival ring_clk]
+
+# Flat timing of both levels defines top_port_arrival, which counts only the top's own registers,
+# as the top's timing does with the partitions as views. Taken over every register of the chip,
+# the mean ring clock lands in u_part1 or u_part2, a hop or two later than the ring ports' own.
+if {[llength [info procs top_port_arrival]]} {
+  set core [top_port_arrival core_clk]
+  set ring [top_port_arrival ring_clk]
+} else {
+  set core [at_mean_arrival core_clk]
+  set ring [at_mean_arrival ring_clk]
+}
 
 # block ports, south edge
 set block_ports [get_ports {blk*_valid blk*_amp[*] blk*_time[*]}]

@@ -63,6 +63,32 @@ if {[llength $missing]} {
 # The top's constraints hold the partitions' straps and, in shift, their reset pins by case analysis.
 # Flat, these are hierarchical pins, and the values agree with what the netlists drive. The port
 # budgets count from the mean clock arrival at the registers once the trees are marked as built.
+# Top ports count from the top's own registers: the arrival helper's sinks, less the partitions'.
+proc top_port_arrival {clock} {
+  set own {}
+  dict for {corner pins} [::clock_arrival::sinks $clock] {
+    dict for {pin time} $pins {
+      if {![string match u_part* [get_full_name $pin]]} {
+        dict set own $corner $pin $time
+      }
+    }
+  }
+  if {![dict size $own]} {
+    error "no register of the top's own on $clock"
+  }
+  set gaps {}
+  dict for {corner pins} $own {
+    set mean [::clock_arrival::mean $pins]
+    dict for {pin time} $pins {
+      dict lappend gaps $pin [expr {abs($time - $mean)}]
+    }
+  }
+  set ranked [lmap {pin gap} $gaps { list [tcl::mathfunc::max {*}$gap] [get_full_name $pin] $pin }]
+  set reference [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+  puts "top ports on $clock count from [get_full_name $reference]"
+  list -clock $clock -reference_pin $reference
+}
+
 set ::clock_tree_built 1
 read_sdc [input_file FLAT_SDC]
 set_propagated_clock [all_clocks]
