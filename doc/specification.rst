@@ -102,9 +102,11 @@ At the top, lane ``i`` (partition ``i``) arrives on ``u_part3``'s east slot ``3 
 12 words and returns a credit pulse for each word that it releases, so a lone lane can run at a word per cycle
 over the credit round trip of about 10 cycles. ``lane_merge`` holds one registered head per lane and picks by
 the tournament of the interface page, which needs two 32-bit compares in series and a 64-bit select in one
-cycle. ``coinc_feeder`` adds the epoch tag, counts singles per block, inserts markers in free cycles and drives
-the singles port from a two-word output buffer, so that ``singles_ready`` is registered before it reaches the
-merge.
+cycle. ``coinc_feeder`` holds each single for one cycle in a check register, where its tag is filled in and its
+epoch is compared with the marked one from registers alone. A newer epoch updates the waiting marker word at
+the edge where the single enters a two-word output buffer, so a due marker leaves in the first free cycle
+with the newest epoch, and the buffer only ever takes a word from a register. The buffer also registers
+``singles_ready`` before it reaches the merge. The feeder counts singles per block for the ``RATE`` registers.
 
 Lane latency
 ~~~~~~~~~~~~
@@ -120,7 +122,8 @@ Step                        Cycle
 ``u_part3`` station         3
 lane buffer                 4
 merge head register         5
-feeder output register      6
+feeder check register       6
+feeder output register      7
 ==========================  ======
 
 The bound is 8 cycles. Lanes 1 to 3 pass fewer stations.

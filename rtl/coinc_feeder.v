@@ -1,8 +1,9 @@
 // Coincidence feeder between the lane merge and the singles port.
-// It fills each single's epoch tag, tracks the newest epoch field that has
-// gone out, and slips a marker word into a cycle in which the merge offers no
-// single. A two-word output buffer drives the port, so the ready towards the
-// merge is a register and singles_ready stops at this module.
+// Each single spends one cycle in a check register, where its epoch tag is filled in and its epoch field is
+// compared with the marked one, and then enters a two-word output buffer that drives the port. A newer field
+// updates the marker word register at the same edge at which its single enters the buffer, so a due marker
+// can take the very next cycle in which the check register is empty, and no epoch compare sits in front of
+// the buffer.
 module coinc_feeder (
   input  wire        clk,
   input  wire        rst_n,
@@ -19,63 +20,132 @@ module coinc_feeder (
 );
 
   // epoch shift, taken as 4 below 4
+  wire [4:0] next_shift = (epoch_shift < 5'd4) ? 5'd4 : epoch_shift;
+
+  // field mask from bit 4 up, since S is at least 4
   reg [4:0]  shift;
   reg [4:0]  field_width;
-  reg [31:0] field_mask;
+  reg [27:0] field_mask;
+  reg        realign;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shift <= 5'd24;
       field_width <= 5'd8;
-      field_mask <= 32'hFF00_0000;
-    end else if (epoch_shift < 5'd4) begin
-      shift <= 5'd4;
-      field_width <= 5'd28;
-      field_mask <= 32'hFFFF_FFF0;
+      field_mask <= 28'hFF0_0000;
+      realign <= 1'b0;
     end else begin
-      shift <= epoch_shift;
-      field_width <= 5'd0 - epoch_shift;  // 32 - S in five bits
-      field_mask <= 32'hFFFF_FFFF << epoch_shift;
+      shift <= next_shift;
+      field_width <= 5'd0 - next_shift;  // 32 - S in five bits
+      field_mask <= 28'hFFF_FFFF << (next_shift - 5'd4);
+      realign <= next_shift != shift;
     end
   end
 
-  // marked epoch
+  // check register
   reg        check_valid;
-  reg [31:0] check_time;
-  reg [31:0] marked_field;
-  reg        wrap_step;
-  reg [30:0] wraps;
-  reg [31:0] marker_epoch;
-  reg [1:0]  marker_hold;
-  reg        marker_due;
-
-  // We compare both fields shifted up to bit 31, so that the modulo
-  // 2^(32 - S) rule becomes the sign of one 32-bit difference.
-  wire [31:0] check_field = check_time >> shift;
-  wire [31:0] check_diff = (check_time & field_mask) - (marked_field << shift);
-  wire        newer = check_valid & (check_diff != 32'd0) & ~check_diff[31];
-  wire        wrapped = check_field < marked_field;
-
-  wire [63:0] marker_word = {1'b1, 9'd0, marked_field[5:0], 16'd0, marker_epoch};
-
-  // A marker waits while a single is being checked and for two cycles after
-  // an update, until marker_epoch has caught up, so that it never carries an
-  // epoch older than a single ahead of it.
-  wire send_marker = ~in_valid & marker_due & marker_enable & ~check_valid & ~|marker_hold;
-
-  wire [31:0] single_field = in_data[31:0] >> shift;
-  wire [63:0] single_word = {in_data[63:54], single_field[5:0], in_data[47:0]};
-  wire        next_valid = in_valid | send_marker;
-  wire [63:0] next_word = in_valid ? single_word : marker_word;
+  reg [63:0] check_data;
 
   // output buffer
   reg        skid_valid;
   reg [63:0] skid_data;
 
-  wire accept = next_valid & ~skid_valid;
+  // A single waits in the check register for the cycle after a change of S, while the marked field is
+  // shifted anew, so that no shifter sits in front of the compare.
+  wire room = ~skid_valid;
+  wire check_free = room & ~realign;
+  wire check_load = in_valid & in_ready;
+
+  assign in_ready = ~check_valid | check_free;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      check_valid <= 1'b0;
+    else if (check_load)
+      check_valid <= 1'b1;
+    else if (check_free)
+      check_valid <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (check_load)
+      check_data <= in_data;
+  end
+
+  // marked epoch
+  reg [31:0] marked_field;
+  reg [27:0] marked_aligned;
+  reg [30:0] wraps;
+  reg [31:0] wrap_base;
+  reg [31:0] wrap_next;
+  reg        wrap_fresh;
+  reg [5:0]  marker_tag;
+  reg [31:0] marker_epoch;
+  reg        marker_due;
+
+  // We keep the marked field shifted up by S as well, so that the modulo 2^(32 - S) rule becomes the sign
+  // of one difference of two registers, and its borrow tells a wrap past zero.
+  wire [31:0] check_time = check_data[31:0];
+  wire [31:0] check_field = check_time >> shift;
+  wire [27:0] check_aligned = check_time[31:4] & field_mask;
+  wire [28:0] difference = {1'b0, check_aligned} - {1'b0, marked_aligned};
+  wire        newer = (difference[27:0] != 28'd0) & ~difference[27];
+  wire        wrapped = difference[28];
+  wire [31:0] marked_shifted = marked_field << shift;
+  wire [30:0] wraps_plus = wraps + 31'd1;
+
+  // The extended epoch is the wrap count above the field, so the field is simply ORed in. The count and the
+  // count plus one are shifted into registers every cycle, which keeps the shifters behind registers alone.
+  // In the cycle after a wrap the second register holds the current count. The next single cannot wrap
+  // again, because the marked field has just passed zero and a newer field lies less than half the range on.
+  wire [31:0] wrap_now = wrap_fresh ? wrap_next : wrap_base;
+  wire [31:0] check_epoch = (wrapped ? wrap_next : wrap_now) | check_field;
+
+  // single or due marker into the buffer
+  wire [63:0] single_word = {check_data[63:54], check_field[5:0], check_data[47:0]};
+  wire [63:0] marker_word = {1'b1, 9'd0, marker_tag, 16'd0, marker_epoch};
+  wire        send_marker = ~check_valid & marker_due & marker_enable;
+  wire        next_valid = (check_valid & ~realign) | send_marker;
+  wire [63:0] next_word = check_valid ? single_word : marker_word;
+
+  wire accept = next_valid & room;
+  wire single_leaves = accept & check_valid;
+  wire update = single_leaves & newer;
   wire port_free = srst_n & (~singles_valid | singles_ready);
 
-  assign in_ready = ~skid_valid;
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marked_field <= 32'd0;
+      marked_aligned <= 28'd0;
+      wraps <= 31'd0;
+      wrap_base <= 32'd0;
+      wrap_next <= 32'h0000_0100;
+      wrap_fresh <= 1'b0;
+      marker_tag <= 6'd0;
+      marker_epoch <= 32'd0;
+      marker_due <= 1'b0;
+    end else begin
+      if (update) begin
+        marked_field <= check_field;
+        marked_aligned <= check_aligned;
+        marker_tag <= check_field[5:0];
+        marker_epoch <= check_epoch;
+        marker_due <= 1'b1;
+      end else begin
+        if (realign)
+          marked_aligned <= marked_shifted[31:4];
+        if (accept & ~check_valid)
+          marker_due <= 1'b0;
+      end
+
+      if (update & wrapped)
+        wraps <= wraps_plus;
+
+      wrap_base <= {1'b0, wraps} << field_width;
+      wrap_next <= {1'b0, wraps_plus} << field_width;
+      wrap_fresh <= update & wrapped;
+    end
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -106,39 +176,6 @@ module coinc_feeder (
       end else if (accept) begin
         singles_data <= next_word;
       end
-    end
-  end
-
-  // epoch tracking
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      check_valid <= 1'b0;
-      marked_field <= 32'd0;
-      wrap_step <= 1'b0;
-      wraps <= 31'd0;
-      marker_epoch <= 32'd0;
-      marker_hold <= 2'd0;
-      marker_due <= 1'b0;
-    end else begin
-      check_valid <= accept & in_valid;
-      wrap_step <= newer & wrapped;
-      marker_hold <= {marker_hold[0], newer};
-      marker_epoch <= ({1'b0, wraps} << field_width) + marked_field;
-      if (wrap_step) begin
-        wraps <= wraps + 31'd1;
-      end
-      if (newer) begin
-        marked_field <= check_field;
-        marker_due <= 1'b1;
-      end else if (accept & send_marker) begin
-        marker_due <= 1'b0;
-      end
-    end
-  end
-
-  always @(posedge clk) begin
-    if (accept & in_valid) begin
-      check_time <= in_data[31:0];
     end
   end
 

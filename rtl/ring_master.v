@@ -22,20 +22,27 @@ module ring_master (
   localparam [4:0] ADDR_EPOCH = 5'h02;
 
   // input and return registers
+  reg in_open;
   reg in_data_q;
   reg in_frame_q;
   reg out_data_q;
   reg out_frame_q;
 
+  // The host's frames do not stop for a ring reset, so the input register passes nothing until it has
+  // seen ring_in_frame low. Otherwise the tail of a frame cut by the reset reaches node 4 with a rising
+  // edge of its own and goes round the ring as a runt. The return path needs no such gate, because every
+  // node's delay line is cleared by the same reset and stays empty for 8 cycles after it releases.
   always @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
+      in_open <= 1'b0;
       in_data_q <= 1'b0;
       in_frame_q <= 1'b0;
       out_data_q <= 1'b0;
       out_frame_q <= 1'b0;
     end else begin
-      in_data_q <= ring_in_data;
-      in_frame_q <= ring_in_frame;
+      in_open <= in_open | ~ring_in_frame;
+      in_data_q <= ring_in_data & in_open;
+      in_frame_q <= ring_in_frame & in_open;
       out_data_q <= return_data;
       out_frame_q <= return_frame;
     end
