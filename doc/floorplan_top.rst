@@ -91,7 +91,9 @@ lane bits, and with no row in a channel the legalizer moved them into the south 
 Placement
 ---------
 
-The top's cells go to the top region, where the placer targets a density of 0.62. The lane buffers
+The top's cells go to the top region, where the placer targets a density of 0.68. With the scan
+flip-flops the movable cells fill 59% of the region's rows at global placement, and at a target of 0.62
+the placer spread 82 of them into the west strip, 6.8 mm from their nets. The lane buffers
 of lanes 0 to 2 come to rest against the east edge of ``u_part3``, the merge follows, and the feeder
 and the ring master sit against the east edge next to the singles and ring pins. Lane 3, which is
 ``u_part3``'s own lane, takes the north-east corner beside the feeder, since its input and output nets
@@ -144,6 +146,56 @@ height. From north to south they are ``ring_in_data`` (y = 613.44), ``ring_in_fr
 ``scan_en``, ``scan_in[0..8]``, ``scan_out[0..8]``, ``core_clk`` (y = 509.76), ``singles_ready``,
 ``singles_valid`` and ``singles_data[0..63]`` (down to y = 256.32). The singles port thus faces the
 link serializer off the east edge, with ``core_clk`` at its north end.
+
+Scan
+----
+
+The top's own flip-flops join the nine chains ahead of the partitions. Right after the floorplan, before
+the power grid, the partition's swap script replaces each of the top's 3,752 flip-flops with its scan twin
+under the same name (``sg13g2_sdfrbpq_1`` or ``_2``). After global placement they are stitched by location.
+Chain k starts at the port buffer of ``scan_in[k]``, passes the top's flip-flops and ends on ``scan_in[k]``
+of ``u_part3``. The return from ``u_part3``'s ``scan_ret_out[k]`` to ``scan_out[k]`` stays a wire with its
+buffers.
+
+Chains 0 to 7 take the 3,677 ``core_clk`` flip-flops, cut into eight horizontal stripes whose counts differ
+by one at most, with the highest stripe on chain 0. Chain 8 takes the 75 ``ring_clk`` flip-flops. Inside a
+chain the order runs from east to west in columns 40 um wide and snakes up and down, as in the partition.
+A chain thus starts near the scan ports and ends near ``u_part3``. Sign-off's crossings check fails a chain
+that ends on the first stage of a synchronizer. Such a flip-flop gives up the last place to its nearest
+neighbour in the chain.
+
+=======================  ==========  ===============  ===============
+Chains                   Clock       Top flip-flops   Whole chain
+=======================  ==========  ===============  ===============
+0, 2, 5                  core_clk    459              2,719
+1, 3, 4, 6               core_clk    460              2,720
+7                        core_clk    460              2,712
+8                        ring_clk    75               431
+=======================  ==========  ===============  ===============
+
+A whole chain holds the top's flip-flops and the same chain of all four partitions, here 565 flip-flops on
+chains 0 to 6, 563 on chain 7 and 89 on chain 8. The flow reports each chain's length in the global
+placement log, and the scan shift simulation of the final netlists checks exactly these lengths.
+
+``scan_en`` reaches the scan enables and ``u_part3``'s ``scan_en`` pin through a buffer tree that placement
+repair builds behind the port buffer under the fanout limit of 8. ``test_mode`` reaches the clock gates, the
+reset synchronizers and ``u_part3`` the same way.
+
+From the clock tree on, the flow leaves ``scan_en`` free, as in the partition, so the shift paths get their
+hold repair together with the functional ones. Because the constraints of mode ``func`` hold ``scan_in`` low
+with no input delay, the flow also frees the scan inputs and gives them the hold budget of mode ``shift``.
+Without that, the paths from ``scan_in[1]`` and ``scan_in[2]`` into their first flip-flops missed hold by
+9 ps at the fast corner in mode ``shift``. Each stage report of the top ends with the hold of mode ``shift``
+at the fast corner.
+
+==============================================  ====================================
+Figure of the routed top                        Value
+==============================================  ====================================
+``scan_en`` tree                                659 cells, fanout 8 at most
+Worst slew at a scan enable, slow corner        0.43 ns
+``test_mode`` tree                              14 cells, 54 loads, fanout 8 at most
+Hold WNS in mode ``shift``, fast corner         +0.104 ns
+==============================================  ====================================
 
 Power grid
 ----------
@@ -216,12 +268,11 @@ Checks of the placed top
 The flow fails when one of these checks fails, in both modes (``func`` and ``shift``):
 
 * a warning while reading the constraints, such as a name that matches nothing
-* an unconstrained endpoint that no path reaches, except on the scan ports, which have no driver
-  until the chains are stitched through the top's registers
+* an unconstrained endpoint that no path reaches
 * a partition that is not fixed, is mirrored, is off the manufacturing grid, does not reach the north
   edge, or leaves more than 20 um to its neighbour
-* an illegal cell placement, a cell in a channel or over a partition, or a cell in the south row that
-  serves no port
+* an illegal cell placement, a cell in a channel or over a partition, a cell in the south row that
+  serves no port, or a cell in the west strip other than a tie cell of ``u_part0``
 * a supply pin off its net, a supply net that is not one connected grid, or a supply shape outside
   the die
 * two TopMetal2 lines that break TM2.bR

@@ -24,4 +24,7 @@ Run                                             Stage reached   WNS (ns)  TNS (n
 ``sdf_top``, first route                        detailed route  +1.229    0         +0.103     0         0        286,719
 ``sdf_top``, receiving buffers                  detailed route  +1.534    0         +0.102     0         3        276,195
 ``sdf_top``, same layout, layout checks         sign-off        not run   not run   not run    not run   0        276,195
+``sdf_top``, scan, density 0.62                 placement       -28.429   -670.703  not run    not run   not run  not read
+``sdf_top``, scan chains                        detailed route  +0.766    0         +0.106     0         2        346,088
+``sdf_top``, scan chains, layout checks         sign-off        not run   not run   not run    not run   0        346,088
 ==============================================  ==============  ========  ========  =========  ========  =======  ==========

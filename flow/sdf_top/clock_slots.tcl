@@ -17,7 +17,7 @@ proc add_clock_stage {block net masters prefix x y} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net
-    set net [odb::dbNet_create $block "${prefix}_$index"]
+    set net [odb::dbNet_create $block "${prefix}_net_$index"]
     $net setSigType CLOCK
     [$inst findITerm X] connect $net
     lappend ::clock_ladder_cells $inst $net

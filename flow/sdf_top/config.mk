@@ -29,6 +29,7 @@ export TOP_REGION_WIDTH = 624.00
 export DIE_AREA := $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl $(PART_LEF) $(TOP_REGION_WIDTH) die)
 export CORE_AREA := $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl $(PART_LEF) $(TOP_REGION_WIDTH) core)
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/abutment.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/sdf_part/scan_swap.tcl
 export MACRO_PLACE_HALO = 0 0
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/partitions.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/pins.tcl
@@ -38,9 +39,11 @@ export POST_PDN_TCL = $(TOP_FLOW_DIR)/supply_pins.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
-# Placement
-export PLACE_DENSITY = 0.62
+# Placement. The scan flops fill 59 % of the top region's rows at global placement, and at a target
+# density of 0.62 the placer spread cells into the west strip.
+export PLACE_DENSITY = 0.68
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export DONT_BUFFER_PORTS = 1
 
 # Clock tree: IHP's fanout limit of 8 holds for clock nets too, so it bounds the sink clusters.

@@ -24,13 +24,12 @@ source $platform/setRC.tcl
 estimate_parasitics -placement
 
 # Unconstrained endpoints. An end that only a set_max_delay times is listed by check_setup too, so
-# each end is looked up again. The scan ports have no driver or load of their own until the chains
-# are stitched through the top's registers after placement, so they are left out here.
+# each end is looked up again.
 with_output_to_variable setup_messages {check_setup -verbose -unconstrained_endpoints -no_clock}
 puts -nonewline $setup_messages
 foreach line [split $setup_messages "\n"] {
   set endpoint [string trim $line]
-  if {$endpoint eq "" || [string match Warning* $endpoint] || [string match scan_* $endpoint]} {
+  if {$endpoint eq "" || [string match Warning* $endpoint]} {
     continue
   }
   set object [get_pins -quiet $endpoint]
@@ -87,8 +86,8 @@ foreach entry $partitions {
   set east_edge [$box xMax]
 }
 
-# Legal placement. Cells stand in the west strip and the top region, and under the partitions
-# only block port buffers stand, in the south row.
+# Legal placement. Cells stand in the top region, the west strip holds only the tie cells of
+# u_part0's inputs, and under the partitions only block port buffers stand, in the south row.
 if {[catch {check_placement -verbose} message]} {
   fail "check_placement: $message"
 }
@@ -116,6 +115,21 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[$box xMax] <= $strip_x} {
     set group strip
+    set west_tie [string match sg13g2_tie* [$master getName]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[$load getInst] getName] ne "u_part0"} {
+          set west_tie 0
+        }
+      }
+    }
+    if {!$west_tie} {
+      fail "[$inst getName] stands in the west strip but is no tie cell of u_part0"
+    }
   } elseif {[$box xMin] >= $region_x} {
     set group region
   } elseif {[$box yMax] <= $part_y} {

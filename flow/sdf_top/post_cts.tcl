@@ -19,6 +19,16 @@ foreach inst [[$block findGroup south_row] getInsts] {
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 
+# The flow leaves scan_en free, so that the shift paths get their hold repair with the rest.
+unset_case_analysis [get_ports scan_en]
+
+# In mode func the constraints hold scan_in low and give it no budget. The scan inputs are freed
+# and given the hold budget of mode shift, or the path into each chain's first flop goes unrepaired.
+unset_case_analysis [get_ports {scan_in[*]}]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+                                                                  scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}[at_mean_arrival ring_clk] -min 0.0 [get_ports {scan_in[8]}]
+
 # Receiving buffers at u_part3's outputs
 # The partition's views carry no fanout limit, and each lane bit from u_part3 feeds the twelve
 # entries of its lane buffer. Every partition output that the top's logic takes gets one buffer

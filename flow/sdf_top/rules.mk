@@ -29,7 +29,7 @@ TOP_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CON
                 WORK_HOME=$(TOP_WORK) SDC_FILE=$(abspath $(TOP_SDC)) PART_VIEWS=$(abspath $(PART_VIEWS)) \
                 NUM_CORES=$(NUM_CORES) $(FLOW_TOOL_VARS)
 TOP_HOOKS := $(addprefix $(TOP_FLOW)/,config.mk outline.tcl abutment.tcl partitions.tcl pins.tcl rows.tcl pdn.tcl \
-                                       supply_pins.tcl port_buffers.tcl)
+                                       supply_pins.tcl port_buffers.tcl scan_stitch.tcl) $(PART_FLOW)/scan_swap.tcl
 TOP_CHECK_VARS = TOP_RESULTS=$(TOP_RESULTS) TOP_OUT=$(TOP)/place PART_VIEWS=$(abspath $(PART_VIEWS)) \
                  SDC_FILE=$(abspath $(TOP_SDC))
 
@@ -63,7 +63,7 @@ $(TOP)/place/sdf_top.png: $(TOP)/place/sdf_top.def $(TOP_FLOW)/picture.tcl
 
 place-top: $(TOP)/place/sdf_top.def $(TOP)/place/sdf_top.png $(TOP)/place/checks.pass
 
-# Stage database and DEF, then timing at the slow and the fast corner
+# Stage database and DEF, then timing at the slow and the fast corner, and hold in mode shift
 # $(1) stage result in the flow, $(2) stage folder, $(3) parasitics
 TOP_REPORT = PLATFORM_DIR=$(PLATFORM_DIR) PART_VIEWS=$(abspath $(PART_VIEWS)) SDC_FILE=$(abspath $(TOP_SDC)) \
              PARTITION_CLOCK=$(abspath $(TOP)/partition_clock.txt) $(FLOW_TOOL_VARS) $(PNR) $(TOP_FLOW)/stage_report.tcl
@@ -74,7 +74,10 @@ define save_top_stage
 	  STAGE_ODB=$(2)/sdf_top.odb STAGE_CORNER=$$corner STAGE_PARASITICS=$(3) REPORT_OUT=$(2)/$$corner \
 	    $(TOP_REPORT) > $(2)/$$corner.log 2>&1; \
 	done
-	for corner in slow fast; do echo "$$corner corner"; cat $(2)/$$corner.summary; done | tee $(2)/summary.txt
+	SIGNOFF_MODE=shift STAGE_ODB=$(2)/sdf_top.odb STAGE_CORNER=fast STAGE_PARASITICS=$(3) REPORT_OUT=$(2)/shift_fast \
+	  $(TOP_REPORT) > $(2)/shift_fast.log 2>&1
+	{ for corner in slow fast; do echo "$$corner corner"; cat $(2)/$$corner.summary; done; \
+	  echo "fast corner, mode shift"; sed -n '/^hold/p' $(2)/shift_fast.summary; } | tee $(2)/summary.txt
 endef
 
 # Mean clock insertion of the routed partition against the slew at its clock pin

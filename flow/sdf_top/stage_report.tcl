@@ -128,4 +128,36 @@ foreach inst [$block getInsts] {
 figure cell_area_um2 [format %.0f $cell_area]
 figure region_utilization_pct [format %.1f [expr {100.0 * $region_area / $row_area}]]
 
+# Buffer trees of scan_en and test_mode, measured with the pins free
+proc buffer_tree {block port} {
+  set nets [list [[$block findBTerm $port] getNet]]
+  set buffers 0
+  set worst_fanout 0
+  set leaves {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set worst_fanout [expr {max($worst_fanout, [llength $loads])}]
+    foreach iterm $loads {
+      set inst [$iterm getInst]
+      if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        lappend leaves [$inst getName]/[[$iterm getMTerm] getName]
+        continue
+      }
+      incr buffers
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  set worst_slew [tcl::mathfunc::max {*}[lmap pin $leaves {get_property [get_pins $pin] slew_max}]]
+  figure "$port tree" [format "%d cells, %d loads, largest fanout %d, worst slew at a load %.3f ns" $buffers \
+                         [llength $leaves] $worst_fanout $worst_slew]
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_tree $block scan_en
+buffer_tree $block test_mode
+
 close $summary

@@ -1,0 +1,105 @@
+# Scan chains through the top's own flops, by location after global placement
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core_chains 8
+set column_width [expr {40.0 * $dbu}]
+set east_partition [$block findInst u_part3]
+
+# flops by clock
+set domains {core_clk {} ring_clk {}}
+set clocked {}
+foreach clock {core_clk ring_clk} {
+  foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst ne "NULL" && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      dict lappend domains $clock $inst
+      dict set clocked [$inst getName] $clock
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![dict exists $clocked [$inst getName]]} {
+    utl::error FLW 930 "Scan flop [$inst getName] is clocked by neither core_clk nor ring_clk."
+  }
+}
+
+# chain order: east to west in columns, snaking up and down
+proc chain_order {flops column_width} {
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set column [expr {int(-$x / $column_width)}]
+    set sense [expr {$column % 2 ? $y : -$y}]
+    lappend keyed [list $column $sense $inst]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+# Core flops in eight horizontal stripes, highest first, whose counts differ by one at most
+set by_height [lmap entry [lsort -integer -decreasing -index 0 [lmap inst [dict get $domains core_clk] {
+  list [lindex [$inst getLocation] 1] $inst
+}]] {lindex $entry 1}]
+set chains {}
+set first 0
+for {set stripe 1} {$stripe <= $core_chains} {incr stripe} {
+  set next [expr {$stripe * [llength $by_height] / $core_chains}]
+  lappend chains [chain_order [lrange $by_height $first [expr {$next - 1}]] $column_width]
+  set first $next
+}
+lappend chains [chain_order [dict get $domains ring_clk] $column_width]
+
+# output net of a port's buffer
+proc port_buffer_net {block name} {
+  foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+    set buffer [$iterm getInst]
+    if {[$iterm isInputSignal] && [$buffer isDoNotTouch]} {
+      return [[$buffer findITerm X] getNet]
+    }
+  }
+  utl::error FLW 931 "Port $name has no port buffer."
+}
+
+# The scan enables join u_part3's scan_en behind the port buffer. Placement repair then builds
+# the buffer tree under the fanout limit.
+set scan_enable [port_buffer_net $block scan_en]
+if {[[[$east_partition findITerm scan_en] getNet] getId] != [$scan_enable getId]} {
+  utl::error FLW 932 "u_part3/scan_en is not driven by the scan_en port buffer."
+}
+
+set chain 0
+foreach flops $chains {
+  if {[llength $flops] == 0} {
+    utl::error FLW 933 "Scan chain $chain has no flops."
+  }
+
+  # The crossings check fails a chain that ends on a synchronizer's first stage, so the nearest
+  # other flop takes the end.
+  set last [expr {[llength $flops] - 1}]
+  while {$last > 0 && [string match *stage1* [[lindex $flops $last] getName]]} {
+    incr last -1
+  }
+  set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
+
+  # port buffer, the top's flops, then u_part3's own chain
+  set partition_pin [$east_partition findITerm "scan_in\[$chain\]"]
+  set previous [port_buffer_net $block "scan_in\[$chain\]"]
+  if {[[$partition_pin getNet] getId] != [$previous getId]} {
+    utl::error FLW 934 "u_part3/scan_in\[$chain\] is not driven by its port buffer."
+  }
+  $partition_pin disconnect
+  foreach inst $flops {
+    [$inst findITerm SCD] connect $previous
+    [$inst findITerm SCE] connect $scan_enable
+    set output [$inst findITerm Q]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_q_[$inst getId]"]
+      $output connect $previous
+    }
+  }
+  $partition_pin connect $previous
+
+  utl::info FLW 935 "Scan chain $chain: [llength $flops] flops, from [[lindex $flops 0] getName] to [[lindex $flops end] getName]."
+  incr chain
+}
