@@ -118,3 +118,35 @@ FORCE:
 -include $(wildcard flow/*/rules.mk)
 -include tests/rules.mk
 -include signoff/rules.mk
+
+# Landing checks, as CI runs them
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
+# Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each level
+TOP_VIEWS := $(BUILD)/sdf_top/views
+HANDOFF := $(BUILD)/handoff
+
+$(TOP_VIEWS)/sdf_top.lef: $(BUILD)/sdf_top/final/sdf_top.gds flow/sdf_top/views.tcl constraints/sdf_top.sdc
+	mkdir -p $(TOP_VIEWS)
+	for corner in slow typ fast; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) PART_SRAM_LIB_DIR=$(abspath $(PART)/lib) PART_VIEWS=$(abspath $(PART)/views) \
+	    TOP_SDC_FILE=$(abspath constraints/sdf_top.sdc) STAGE_ODB=$(BUILD)/sdf_top/final/sdf_top.odb \
+	    STAGE_SPEF=$(BUILD)/sdf_top/final/sdf_top.spef VIEW_CORNER=$$corner VIEW_OUT=$(TOP_VIEWS) \
+	    $(PNR) flow/sdf_top/views.tcl > $(TOP_VIEWS)/$$corner.log 2>&1; \
+	done
+	test -s $(TOP_VIEWS)/sdf_top_slow.lib -a -s $(TOP_VIEWS)/sdf_top_typ.lib -a -s $(TOP_VIEWS)/sdf_top_fast.lib
+	test -s $@
+
+.PHONY: views views-top
+views-top: $(TOP_VIEWS)/sdf_top.lef
+
+views: views-part views-top
+	mkdir -p $(HANDOFF)
+	for level in sdf_part sdf_top; do \
+	  for kind in gds def v spef; do cp $(BUILD)/$$level/final/$$level.$$kind $(HANDOFF)/; done; \
+	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/; \
+	  cp constraints/$$level.sdc $(HANDOFF)/; \
+	done
+	ls -l $(HANDOFF)

@@ -62,7 +62,11 @@ foreach part {u_part3 u_part2 u_part1} {
 }
 
 # port drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+# The hand-off timing views are written with SDC_VIEWS set and no driving cell, which the chip's
+# own timing would otherwise count a second time.
+if {![info exists ::env(SDC_VIEWS)]} {
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 source /opt/signoff/sdc.tcl
