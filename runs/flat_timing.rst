@@ -73,6 +73,26 @@ reference, not from the layout. The top's constraints need a flat reading of the
 budgets that counts from the top's own registers. Until that exists, ``make flat-timing`` fails on these
 ports.
 
+Reference from the top's own registers
+--------------------------------------
+
+The top's constraints now take their port reference from a flat-only arrival when the flat script defines
+one (``top_port_arrival`` in the flat script), which ranks the top's own registers only, as the top's own
+timing does. The top's sign-off reading is unchanged. The run below is ``make flat-timing`` at 16:50 on the
+final layouts built from commit 4431ecf: the partition rebuilt with the stack gap and the SRAM clocks one
+level up, and the top with its scan chains.
+
+=====  ======  ============  ============  ===========  ===========  ==========================================
+Mode   Corner  Setup WNS     Setup TNS     Hold WNS     Hold TNS     Worst path across a partition edge
+=====  ======  ============  ============  ===========  ===========  ==========================================
+func   slow    +0.351 ns     0             +0.253 ns    0            hold +0.530 ns, block port into ``u_part1``
+func   fast    +3.513 ns     0             +0.070 ns    0            hold +0.127 ns, block port into ``u_part0``
+shift  slow    +5.943 ns     0             +0.291 ns    0            hold +0.530 ns, block port into ``u_part1``
+shift  fast    +7.850 ns     0             +0.087 ns    0            hold +0.127 ns, block port into ``u_part0``
+=====  ======  ============  ============  ===========  ===========  ==========================================
+
+Flat timing now meets the targets in both modes at both corners, with nominal parasitics at both corners.
+
 Parasitic corners
 -----------------
 
