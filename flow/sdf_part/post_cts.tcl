@@ -39,6 +39,28 @@ foreach inst $srams {
   puts "[$inst getName]: clock moved to [$parent_net getName]"
 }
 
+# Output port buffers at least sg13g2_buf_4, kept from repair. The neighbour's input pin brings its
+# own wire to its input buffer, about 0.19 pF, and a buf_1 may drive only 0.3 pF, which the ring
+# return outputs broke at the top by 26 to 29 fF.
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set driver [$iterm getInst]
+    if {![$iterm isOutputSignal] || [$driver isDoNotTouch]} {
+      continue
+    }
+    if {[regexp {^sg13g2_buf_[12]$} [[$driver getMaster] getName]]} {
+      $driver swapMaster $port_buffer
+    }
+    if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      $driver setDoNotTouch 1
+    }
+  }
+}
+
 # Port budgets count from the mean clock arrival, which exists only now, so the constraints are
 # read again before the repair.
 set ::clock_tree_built 1

@@ -1,4 +1,6 @@
-# Scan chains through the top's own flops, by location after global placement
+# Scan chains through the top's own flops, by location after global placement. The top's flops sit on
+# the return path, between u_part3's scan return and the scan_out port, so every partition input keeps
+# its RTL connection and the equivalence checks compare the partitions' pins unchanged.
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -24,12 +26,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# chain order: east to west in columns, snaking up and down
+# chain order: west to east in columns, snaking up and down
 proc chain_order {flops column_width} {
   set keyed {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
-    set column [expr {int(-$x / $column_width)}]
+    set column [expr {int($x / $column_width)}]
     set sense [expr {$column % 2 ? $y : -$y}]
     lappend keyed [list $column $sense $inst]
   }
@@ -60,6 +62,16 @@ proc port_buffer_net {block name} {
   utl::error FLW 931 "Port $name has no port buffer."
 }
 
+# buffer that drives an output port
+proc port_output_buffer {block name} {
+  foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  utl::error FLW 936 "Port $name has no port buffer."
+}
+
 # The scan enables join u_part3's scan_en behind the port buffer. Placement repair then builds
 # the buffer tree under the fanout limit.
 set scan_enable [port_buffer_net $block scan_en]
@@ -81,13 +93,15 @@ foreach flops $chains {
   }
   set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
 
-  # port buffer, the top's flops, then u_part3's own chain
-  set partition_pin [$east_partition findITerm "scan_in\[$chain\]"]
-  set previous [port_buffer_net $block "scan_in\[$chain\]"]
-  if {[[$partition_pin getNet] getId] != [$previous getId]} {
-    utl::error FLW 934 "u_part3/scan_in\[$chain\] is not driven by its port buffer."
+  # u_part3's scan return, the top's flops, then the scan_out port buffer
+  set previous [[$east_partition findITerm "scan_ret_out\[$chain\]"] getNet]
+  set port_buffer [port_output_buffer $block "scan_out\[$chain\]"]
+  set buffer_input [$port_buffer findITerm A]
+  if {[$buffer_input getNet] eq "NULL" || [[$buffer_input getNet] getId] != [$previous getId]} {
+    utl::error FLW 934 "scan_out\[$chain\] is not driven from u_part3/scan_ret_out\[$chain\] through its port buffer."
   }
-  $partition_pin disconnect
+  $port_buffer setDoNotTouch 0
+  $buffer_input disconnect
   foreach inst $flops {
     [$inst findITerm SCD] connect $previous
     [$inst findITerm SCE] connect $scan_enable
@@ -98,7 +112,8 @@ foreach flops $chains {
       $output connect $previous
     }
   }
-  $partition_pin connect $previous
+  $buffer_input connect $previous
+  $port_buffer setDoNotTouch 1
 
   utl::info FLW 935 "Scan chain $chain: [llength $flops] flops, from [[lindex $flops 0] getName] to [[lindex $flops end] getName]."
   incr chain
