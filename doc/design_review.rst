@@ -33,9 +33,10 @@ DR-4    high      A core reset alone after an odd number of ring transfers    Ea
 DR-5    medium    A core reset just before a clock edge moves the SRAM        The registers at SRAM control pins and at the singles       assertions in ``sram_flood`` and ``sram_table``, and
                   controls inside the macro's setup window and writes a       port take their reset synchronously. The maps survive a     bench ``test=resets`` (core resets at random phases,
                   random word. The singles port can drop valid mid-word.      core reset.                                                 maps read back afterwards)
-DR-6    medium    Sign-off asks for a buffer at each switching port, and the  Decided by an early sign-off run of the first top           early sign-off of the first placed top, recorded in
-                  648 block ports go straight into partition pins with no     floorplan. A row of top-level buffers along the south       runs/
-                  top-level row near them.                                    core edge is added if the ports are flagged.
+DR-6    medium    Sign-off asks for a buffer at each switching port, and the  The early sign-off has no electrical item, and the router    sign-off electrical check of the routed top (19 of
+                  648 block ports go straight into partition pins with no     found no access to 162 block pins under the partitions, so  19 items pass), early runs recorded in runs/
+                  top-level row near them.                                    one row of block-port buffers runs along the south core
+                                                                              edge, the only top row outside the strip and top region.
 DR-7    high      Lane heads 0x00000000, 0x60000000 and 0xC0000000 with the   The 4:1 merge is a fixed tournament (0 against 1, 2         bench ``test=merge`` (the cyclic case and equal
                   fourth lane empty have no head older than all others, so a  against 3, then the winners), in which the higher lane      timestamps in both merges)
                   one-hot select grants nothing and the output hangs.         wins only when strictly older. A lone head always wins.

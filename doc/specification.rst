@@ -6,7 +6,12 @@ SG13G2 for a 117.5 MHz core clock. Eight detector blocks deliver raw events, eac
 timestamp. A pipeline per block turns an event into a crystal number, a corrected energy and a corrected time,
 and the design merges the eight streams into one 64-bit singles stream on the east edge. The ports, registers
 and the exact arithmetic are in the interface page (Kernite-SDF interface). This page describes how the design
-does it: levels, units, cycle counts, clocks, floorplan and power.
+does it: levels, units, cycle counts, clocks and the ring. The floorplans, bus plan, power grid and clock
+trees are derived in the partition and top floorplan pages, and the constraints and port budgets in the
+timing page.
+
+The RTL is frozen at the commit that fixed the ring frame tails and the marker wait. A later RTL change
+needs a reason from a report, a review or a failing test, named in its commit.
 
 Levels
 ------
