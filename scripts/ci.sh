@@ -1,0 +1,44 @@
+#!/bin/bash
+# Landing checks: each step runs even when an earlier one failed, and the last line counts them.
+cd "$(dirname "$0")/.."
+out=build/ci
+mkdir -p $out
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  if "$@" > $out/$name.log 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name passed"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name FAILED, last lines of $out/$name.log:"
+    tail -25 $out/$name.log
+  fi
+}
+
+# function: model, testbench with mutants and coverage, lane latency
+step model make model
+step top_function signoff run signoff/sdf_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $out/top_function
+step part_function signoff run signoff/sdf_part.toml --only lock,design --out $out/part_function
+step lane_latency make lane-latency
+step reset_x_rtl make reset-x-rtl
+
+# partition flow through placement, floorplan targets, equivalence with the RTL, early sign-off
+step part_flow make ci-flow
+step part_early signoff run signoff/sdf_part.toml --early build/sdf_part/place/sdf_part.def --out $out/part_early
+
+# top placed on the partition's views, early sign-off
+step top_place make place-top
+step top_early signoff run signoff/sdf_top.toml --early build/sdf_top/place/sdf_top.def --out $out/top_early
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+test $failed -eq 0
