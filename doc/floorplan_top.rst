@@ -9,21 +9,25 @@ block port. Signals of the top use Metal2 to TopMetal1, and TopMetal2 carries po
 
 Every size below is computed by the flow from the partition's abstract (``sdf_part.lef``) and the
 width of the top region, which is the one number that we set by hand. The script that does it is
-``flow/sdf_top/outline.tcl``, and the placement and power hooks read their positions from it.
+``flow/sdf_top/outline.tcl``, and the placement and power hooks read their positions from it. Figures of
+the layout come from the final layout built from commit 1990269, unless a paragraph names another run.
 
 Outline
 -------
 
-The partition is 1,698.72 x 861.84 um. We keep three grids in mind when we place it. The partition
-columns repeat on the vertical track pitch (0.42 um, Metal2 and Metal4), so every south pin of every
-copy falls on a track of the top. The partitions start on a horizontal track (0.48 um, Metal3 and
-Metal5), so their east and west pins line up with the top's tracks as well. Rows start on whole row
-heights (3.78 um) from the die origin, because that is where the floorplan puts them.
+The partition is 1,698.72 x 861.84 um. Rows start on whole row heights (3.78 um) from the die origin,
+because that is where the floorplan puts them. The outline script places the partition columns on a
+multiple of 0.42 um and the partitions' lower edge on a multiple of 0.48 um, the platform's pitches for
+vertical and horizontal tracks. The partition keeps its pins on 0.48 um in x and 0.42 um in y, and
+the top lays its final tracks the same way before global routing (section Routing). As a result
+``u_part1`` and ``u_part3`` stand 0.24 um off the 0.48 um grid, and every east and west pin lies 0.18 um
+off the top's horizontal tracks. The router copes with both, and the routed top has no violation at a
+partition pin in sign-off's routing check.
 
 =============================  ==============  ==================================================
 Item                           Size (um)       Derivation
 =============================  ==============  ==================================================
-West strip                     20.16           42 sites of 0.48 um, 48 vertical tracks
+West strip                     20.16           42 sites of 0.48 um
 Partition column               1,718.64        1,698.72 + 20, rounded down to 0.42 um
 Channel between partitions     19.92           column minus partition width, at most 20
 Last channel                   19.92           top region starts on a site, at most 20 after
@@ -36,8 +40,8 @@ Die height                     870.00          8.16 + 861.84
 
 The south band holds one row. Its lower rail lies on y = 3.78, one row above the die edge, since a
 row on the die edge would put half of its rail outside the die. Its upper rail reaches y = 7.78, and
-the partitions start on the next horizontal track that keeps Metal1 spacing to it, which is
-y = 8.16. The 3.78 um under the row carry only the block port pins and their wires. For the same
+the partitions start on the next multiple of 0.48 um that keeps Metal1 spacing (0.18 um) to it,
+which is y = 8.16. The 3.78 um under the row carry only the block port pins and their wires. For the same
 reason the core ends a row below the north edge, where the rails and their vias up to TopMetal1
 would otherwise leave the die.
 
@@ -56,13 +60,13 @@ database directly, because the macro placement command only accepts positions in
 Top region size
 ---------------
 
-Synthesis gives the top 10,364 cells of its own with 244,300 um2 of cell area, of which 3,632 are
-flip-flops. Scan replaces every flip-flop with ``sg13g2_sdfrbpq_1``, which is 14.5 um2 larger, so the
-area grows by 52,700 um2 to 297,000 um2. The clock tree, hold buffers and repairs add another 15% or
-so, which gives about 341,500 um2 at the end of the flow. We aim at about 65% utilization of the rows
-after routing, so the region needs 525,000 um2. With 227 rows (858.06 um) that is 612 um, and we round
-up to 624 um. The region then holds 535,400 um2 of rows, and the final utilization should come out
-near 64%.
+The region was first sized at 624 um (1,300 sites) from the first synthesis of the top, and the figures
+of the current netlist confirm it. Synthesis gives the top 10,815 cells of its own with 251,700 um2 of
+cell area, of which 3,752 are flip-flops. Scan replaces every flip-flop with its scan twin, which is
+14.5 um2 larger, so the area grows by 54,500 um2 to 306,200 um2. The clock tree, hold buffers and repairs
+add about 10%, and the routed region holds 336,600 um2 of cells. We aim at no more than 65% utilization
+of the rows after routing, which asks for 517,800 um2, or 603 um with 227 rows (858.06 um). At 624 um the
+region holds 535,400 um2 of rows, and the routed top reads 62.9%.
 
 Rows
 ----
@@ -73,8 +77,8 @@ the abutment wires cross them with no cell in the way.
 ==================  =======  ================  ==================================================
 Rows                Count    Sites per row     Contents
 ==================  =======  ================  ==================================================
-South row           1        15,664            648 block port buffers, fixed, and the top region's
-                                               lowest row
+South row           1        15,664            648 block port buffers, fixed, their 648 antenna
+                                               diodes, and the top region's lowest row
 West strip          227      42                tie cells of ``u_part0``'s west inputs
 Top region          227      1,300             the top's logic
 ==================  =======  ================  ==================================================
@@ -117,14 +121,18 @@ south row, each of the 648 block ports would meet nothing but a partition pin, a
 other row near the south edge. The band below the partitions also gives the router its room. With the
 partitions on the die edge, every block port pin lay on its partition pin, inside the partition's
 obstruction, and the router found no access point for 162 of them. So the south row is the one
-top-level row outside the strip and the top region, and it holds exactly these buffers.
+top-level row outside the strip and the top region, and it holds these buffers and their antenna diodes
+alone.
 
 Pins
 ----
 
-Each block port sits on the south die edge directly under the partition pin that it feeds, on the
-same layer (Metal2 and Metal4 alternate, as in the partition). Its buffer in the south row lies
-between the two.
+Each block port sits on the south die edge under the partition pin that it feeds, on the same layer
+(Metal2 and Metal4 alternate, as in the partition). Its buffer in the south row lies between the two.
+The pin placer snaps every port to the platform's vertical tracks, 0.42 um apart, which the top still
+has at that step. The partition pins lie on 0.48 um, so a port lands up to 0.18 um beside its partition
+pin, and the router joins the two with a short jog. For the same reason the ports step 9.66 um, and
+9.24 um every seventh bit, where the partition pins step 9.60 um.
 
 =========  ==============  ======================  ====
 Port       Partition pin   x range (um)            Bits
@@ -139,28 +147,30 @@ Port       Partition pin   x range (um)            Bits
 ``blk7``   ``u_part3``     6,063.54 to 6,831.72    81
 =========  ==============  ======================  ====
 
-Each port carries ``valid``, ``amp[47:0]`` and ``time[31:0]``, in that order from west to east, 9.6 um
-apart. All other ports (94 bits) sit on the east edge on Metal3, 3.84 um apart and centred on the die
-height. From north to south they are ``ring_in_data`` (y = 613.44), ``ring_in_frame``,
-``ring_out_data``, ``ring_out_frame``, ``ring_clk``, ``ring_rst_n``, ``core_rst_n``, ``test_mode``,
-``scan_en``, ``scan_in[0..8]``, ``scan_out[0..8]``, ``core_clk`` (y = 509.76), ``singles_ready``,
-``singles_valid`` and ``singles_data[0..63]`` (down to y = 256.32). The singles port thus faces the
+Each port carries ``valid``, ``amp[47:0]`` and ``time[31:0]``, in that order from west to east. All
+other ports (94 bits) sit on the east edge on Metal3, 3.84 um apart and centred on the die height. From
+north to south they are ``ring_in_data`` (y = 613.44), ``ring_in_frame``, ``ring_out_data``,
+``ring_out_frame``, ``ring_clk``, ``ring_rst_n``, ``core_rst_n``, ``test_mode``, ``scan_en``,
+``scan_in[0..8]``, ``scan_out[0..8]``, ``core_clk`` (y = 509.76), ``singles_ready``, ``singles_valid`` and
+``singles_data[0..63]`` (down to y = 256.32). The singles port thus faces the
 link serializer off the east edge, with ``core_clk`` at its north end.
 
 Scan
 ----
 
-The top's own flip-flops join the nine chains ahead of the partitions. Right after the floorplan, before
-the power grid, the partition's swap script replaces each of the top's 3,752 flip-flops with its scan twin
-under the same name (``sg13g2_sdfrbpq_1`` or ``_2``). After global placement they are stitched by location.
-Chain k starts at the port buffer of ``scan_in[k]``, passes the top's flip-flops and ends on ``scan_in[k]``
-of ``u_part3``. The return from ``u_part3``'s ``scan_ret_out[k]`` to ``scan_out[k]`` stays a wire with its
-buffers.
+The top's own flip-flops join the nine chains behind the partitions, on the return path. Right after the
+floorplan, before the power grid, the partition's swap script replaces each of the top's 3,752 flip-flops
+with its scan twin under the same name (``sg13g2_sdfrbpq_1`` or ``_2``). After global placement they are
+stitched by location. Chain k goes from the port buffer of ``scan_in[k]`` straight into ``scan_in[k]`` of
+``u_part3``, west through all four partitions and back, and leaves ``u_part3`` at ``scan_ret_out[k]``. From
+there it passes the top's flip-flops and ends on the port buffer of ``scan_out[k]``. We first put the top's
+flip-flops at the head of the chains, and sign-off's equivalence checks then found ``u_part3``'s scan inputs
+wired apart from the RTL. On the return path every partition pin keeps its RTL connection.
 
 Chains 0 to 7 take the 3,677 ``core_clk`` flip-flops, cut into eight horizontal stripes whose counts differ
 by one at most, with the highest stripe on chain 0. Chain 8 takes the 75 ``ring_clk`` flip-flops. Inside a
-chain the order runs from east to west in columns 40 um wide and snakes up and down, as in the partition.
-A chain thus starts near the scan ports and ends near ``u_part3``. Sign-off's crossings check fails a chain
+chain the order runs from west to east in columns 40 um wide and snakes up and down, so a chain picks up
+its first flip-flop near ``u_part3`` and ends near the scan ports. Sign-off's crossings check fails a chain
 that ends on the first stage of a synchronizer. Such a flip-flop gives up the last place to its nearest
 neighbour in the chain.
 
@@ -184,18 +194,18 @@ reset synchronizers and ``u_part3`` the same way.
 From the clock tree on, the flow leaves ``scan_en`` free, as in the partition, so the shift paths get their
 hold repair together with the functional ones. Because the constraints of mode ``func`` hold ``scan_in`` low
 with no input delay, the flow also frees the scan inputs and gives them the hold budget of mode ``shift``.
-Without that, the paths from ``scan_in[1]`` and ``scan_in[2]`` into their first flip-flops missed hold by
-9 ps at the fast corner in mode ``shift``. Each stage report of the top ends with the hold of mode ``shift``
-at the fast corner.
+Without that, while the top's flip-flops stood at the head of the chains, the paths from ``scan_in[1]`` and
+``scan_in[2]`` into their first flip-flops missed hold by 9 ps at the fast corner in mode ``shift``. Each
+stage report of the top ends with the hold of mode ``shift`` at the fast corner.
 
-==============================================  ====================================
+==============================================  ==========================================
 Figure of the routed top                        Value
-==============================================  ====================================
-``scan_en`` tree                                659 cells, fanout 8 at most
-Worst slew at a scan enable, slow corner        0.43 ns
-``test_mode`` tree                              14 cells, 54 loads, fanout 8 at most
-Hold WNS in mode ``shift``, fast corner         +0.104 ns
-==============================================  ====================================
+==============================================  ==========================================
+``scan_en`` tree                                654 cells, 3,754 loads, fanout 8 at most
+Worst slew at a scan enable, slow corner        0.62 ns
+``test_mode`` tree                              16 cells, 54 loads, fanout 7 at most
+Hold WNS in mode ``shift``, fast corner         +0.009 ns (sign-off +0.007 ns)
+==============================================  ==========================================
 
 Power grid
 ----------
@@ -259,8 +269,10 @@ VDD     8.81 mV        0.73%     ``u_part2``, the middle of the die
 VSS     8.83 mV        0.74%     ``u_part2``
 ======  =============  ========  ===================================
 
-The top's grid therefore stays within its 1% up to a total power of about 245 mW. The sign-off power
-figure of the workload will replace the estimate.
+The top's grid therefore stays within its 1% up to a total power of about 245 mW. Sign-off's static
+analysis of the routed top built from commit 4431ecf used the testbench workload instead, 87.0 mW at the
+typical corner with each partition at 19.95 mW. It gives a worst drop of 2.97 mV (0.25%) on VDD and
+2.93 mV (0.24%) on VSS, both in ``u_part2``.
 
 Checks of the placed top
 ------------------------
@@ -280,38 +292,34 @@ The flow fails when one of these checks fails, in both modes (``func`` and ``shi
 Results
 -------
 
-These figures come from the placed top (``build/sdf_top/place``), with the partition's abstract and
-timing views from its routed database. The timing is at the slow corner in mode ``func``, with ideal
-clocks and wires estimated from the placement, so it leaves out the clock tree and extraction.
+These figures come from the placement checks of the placed top in the build from commit 1990269, with the
+partition's abstract and timing views from its routed database. The timing is at the slow corner in mode
+``func``, with ideal clocks and wires estimated from the placement, so it leaves out the clock tree and
+extraction.
 
 ===============================  ======================
 Figure                           Value
 ===============================  ======================
 Die                              7,518.72 x 870.00 um
-Top region cells                 11,225
-Top region cell area             249,150 um2
-Top region utilization           46.3%
+Top region cells                 12,770
+Top region cell area             320,227 um2
+Top region utilization           59.5%
 West strip cells                 195 ties
 South row cells                  648 buffers
-Setup WNS, ``core_clk``          +0.90 ns
+Setup WNS, ``core_clk``          +0.85 ns
 Setup TNS                        0.00 ns
-Run time to placement            15 s on 4 threads
+Run time to placement            8 s on 6 threads
 ===============================  ======================
 
-The worst path ends at ``u_feeder.marker_epoch``. The clock tree, routing, extraction and sign-off's
-electrical and IR checks have not run on the top yet, so these figures are estimates.
-
-In mode ``shift`` the checks find the reset pins ``core_rst_n`` and ``ring_rst_n`` of ``u_part0`` to
-``u_part2`` unconstrained, so the flow stops there for now. The constraints hold the resets at 1 on the
-top's ports in that mode, but the constant does not pass through the partitions' reset feedthroughs
-in their timing views.
+The worst path ends at ``u_feeder.marker_epoch[6]``. The checks pass in both modes, and in mode ``shift``
+the setup WNS is +7.38 ns.
 
 Clock tree
 ----------
 
-The top builds two trees of its own. The ``core_clk`` tree reaches the top's 3,558 sinks, its flip-flops
-and 48 clock gates. The ``ring_clk`` tree reaches the 74 flip-flops of the ring master and the ``ring_clk``
-pin of ``u_part3``, from which the ring clock passes the partitions in series. The partition's timing view
+The top builds two trees of its own. The ``core_clk`` tree reaches the top's 3,677 flip-flops on that
+clock. The ``ring_clk`` tree reaches the top's 75 flip-flops on ``ring_clk`` and the ``ring_clk`` pin of
+``u_part3``, from which the ring clock passes the partitions in series. The partition's timing view
 gives the tree builder the ring insertion behind that pin, and the builder balances the top's ring
 registers against it.
 
@@ -341,42 +349,48 @@ top             three stages, the delay ``E``, the tree      3S + E + T
 
 With ``S`` = ``F`` every partition sees 3F + I, and the top joins them when ``E`` = ``I`` - ``T``. We take
 ``F`` from the partition's timing view as the top times it, ``I`` as the mean over the 4,522 sinks of the
-routed partition for the slew at its clock pin, and ``T`` from the routed top.
+routed partition for the slew at its clock pin, and ``T`` from the routed top. The figures below are those
+of the routed top, read from the clock arrivals at the partitions' pins and registers.
 
-==================================  ==========  ==========
-Quantity                            Slow        Fast
-==================================  ==========  ==========
-``F``, one feedthrough              0.58 ns     0.26 ns
-``I``, at a 0.05 ns edge            2.09 ns     0.90 ns
-``T``, the top's own tree           0.99 ns     0.42 ns
-``E`` = ``I`` - ``T``               1.10 ns     0.48 ns
-==================================  ==========  ==========
+==========================================  ===============  ===============
+Quantity                                    Slow             Fast
+==========================================  ===============  ===============
+``F``, one feedthrough                      0.53 to 0.55 ns  0.24 to 0.25 ns
+``S``, one ladder stage                     0.55 to 0.58 ns  0.23 to 0.24 ns
+``I``, at a 0.05 ns edge                    2.457 ns         1.050 ns
+``E`` + ``T``, last tap to the top's        2.047 ns         0.880 ns
+registers
+==========================================  ===============  ===============
 
-The feedthrough is shorter here than the 0.63 to 0.66 ns of the partition's own report, because that report
+The feedthrough is shorter here than the 0.60 to 0.64 ns of the partition's own report, because that report
 drives the slot with the constraints' port driver and a 20 fF load, while the ladder gives it a sharp edge
 (0.06 ns at the slow corner).
 
-==================================  ======================================  ===============  ===============
-Stage                               Cells                                   Slow             Fast
-==================================  ======================================  ===============  ===============
-``S``, one slot stage               ``sg13g2_dlygate4sd1_1`` twice,         0.57 to 0.60 ns  0.23 to 0.25 ns
+==================================  ======================================
+Stage                               Cells
+==================================  ======================================
+``S``, one slot stage               ``sg13g2_dlygate4sd1_1`` twice,
                                     ``sg13g2_buf_4``
-``E``, ahead of the top's tree      ``sg13g2_dlygate4sd3_1``,               1.08 ns          0.46 ns
+``E``, ahead of the top's tree      ``sg13g2_dlygate4sd3_1``,
                                     ``sg13g2_dlygate4sd1_1``,
                                     ``sg13g2_buf_2``, ``sg13g2_buf_8``
-==================================  ======================================  ===============  ===============
+==================================  ======================================
 
-The last stage reads 0.60 ns, since it drives the 25 fF of ``u_part3``'s own clock pin rather than a slot
-pin. Delay cells and buffers are 0.41 to 0.43 times as slow at the fast corner as at the slow one, but a
-feedthrough, with its 1.7 mm of wire, is 0.45 times as slow. We match the stage at the slow corner, so at the
-fast corner each stage falls about 25 ps short of a feedthrough and ``u_part0`` ends up 80 ps after the top.
+Delay cells and buffers are 0.41 to 0.43 times as slow at the fast corner as at the slow one, but a
+feedthrough, with its 1.7 mm of wire, is 0.45 times as slow. We match the stage at the slow corner, so at
+the fast corner each stage falls about 10 ps short of a feedthrough.
 
-As an example, at the slow corner the first tap reaches slot 2 at 0.361 ns. Three feedthroughs bring it to
-``u_part0``'s clock pin at 2.105 ns, and the partition's own tree adds 2.088 ns for that pin's slew, so
-``u_part0``'s registers see the clock at 4.193 ns. The last tap reaches ``u_part3``'s clock pin at 2.100 ns,
-and ``E`` and ``T`` add 1.075 ns and 0.987 ns, so the top's registers see it at 4.162 ns.
+``E`` was chosen on the top built from commit d49428f, where it measured 1.08 ns at the slow corner and
+0.46 ns at the fast corner against a partition insertion ``I`` of 2.09 ns. The partition's insertion has
+since grown to 2.46 ns, while the top's own tree in this build is 0.92 to 0.96 ns deep, so ``E`` falls
+about 0.4 ns short at the slow corner (section Clock results).
 
-A root buffer (``sg13g2_buf_8``) stands beside the ``core_clk`` port and drives the 620 um to the ladder,
+As an example, at the slow corner the first tap reaches slot 2 at 0.364 ns. Three feedthroughs bring it to
+``u_part0``'s clock pin at 2.026 ns, and the partition's own tree adds 2.445 ns for that pin's slew, so
+``u_part0``'s registers see the clock at 4.471 ns. The last tap reaches ``u_part3``'s clock pin at 2.066 ns,
+and ``E`` and ``T`` add 2.047 ns, so the top's registers see it at 4.113 ns.
+
+A root buffer (``sg13g2_buf_8``) stands beside the ``core_clk`` port and drives the long wire to the ladder,
 which stands at the west edge of the top region at the height of the clock pins. The ladder's cells are kept
 from repair and fixed once they are legal, so that the buffers placed later beside ``u_part3``'s pins can't
 push them apart.
@@ -386,8 +400,8 @@ Tree settings
 
 Leaf buffers take at most 8 sinks, IHP's fanout limit, and skew is bounded at 150 ps. We leave the spacing of
 the root buffers to the builder. With a spacing of 150 to 200 um it built trees of 9 to 14 levels and 1.1 to
-1.8 ns, against 7 to 9 levels and 0.9 ns without one. The final tree has 706 buffers, a latency of 0.91 to
-0.96 ns on estimated wires, 46 ps of skew and at most 90 ps of slew at a register.
+1.8 ns, against 7 to 9 levels and 0.9 ns without one. The final tree has 729 buffers in 7 to 9 levels, a
+latency of 0.92 to 0.96 ns on estimated wires, 40 ps of skew and at most 90 ps of slew at a register.
 
 Timing repair follows the ladder, with the constraints read again, since the port budgets count from the
 mean clock arrival of the finished tree. Two things are set up before it:
@@ -413,17 +427,26 @@ trees across both levels).
 =============  ==========  ==========  ==========  ==========
 Registers      Slow        vs top      Fast        vs top
 =============  ==========  ==========  ==========  ==========
-top            4.162 ns                1.755 ns
-``u_part3``    4.207 ns    +0.045 ns   1.766 ns    +0.011 ns
-``u_part2``    4.162 ns    0.000 ns    1.772 ns    +0.016 ns
-``u_part1``    4.173 ns    +0.011 ns   1.803 ns    +0.048 ns
-``u_part0``    4.193 ns    +0.031 ns   1.837 ns    +0.082 ns
+top            4.113 ns                1.740 ns
+``u_part3``    4.523 ns    +0.410 ns   1.892 ns    +0.152 ns
+``u_part2``    4.492 ns    +0.379 ns   1.898 ns    +0.158 ns
+``u_part1``    4.479 ns    +0.366 ns   1.917 ns    +0.177 ns
+``u_part0``    4.471 ns    +0.358 ns   1.938 ns    +0.198 ns
 =============  ==========  ==========  ==========  ==========
 
-Neighbours lie at most 0.045 ns apart (``u_part3`` and ``u_part2``, slow) and the top and ``u_part0`` at
-most 0.082 ns apart (fast), inside the 0.05 ns and 0.15 ns that the port budgets assume (Kernite-SDF timing
-constraints, section What the partition sees). The top's ring registers see ``ring_clk`` at 0.962 ns and
-those of ``u_part3`` at 0.913 ns at the slow corner.
+The ladder keeps the partitions within 0.052 ns of each other at the slow corner and 0.046 ns at the fast
+corner. The top's own registers, however, see the clock 0.36 to 0.41 ns before the partitions at the slow
+corner and 0.15 to 0.20 ns before them at the fast corner. That is outside the 0.05 ns between neighbours
+and the 0.15 ns between the top and ``u_part0`` that the port budgets assume (Kernite-SDF timing
+constraints, section What the partition sees). To restore the balance, ``E`` must grow to about
+``I`` - ``T`` = 1.5 ns at the slow corner. Until then the block port paths into ``u_part0`` carry the
+offset, and sign-off's hold slack of the top is +0.007 ns on ``blk1_time[11]`` at the fast corner.
+
+The layouts built from commit 4431ecf had the same ``E`` and nearly the same partition, and the flat clock
+report (``make clock-report``) read every level within 0.054 ns at the slow corner and 0.090 ns at the fast
+corner. The top's own tree must therefore have come out about 0.4 ns longer in that build, with the same
+settings. The top's ring registers see ``ring_clk`` at 0.922 ns and those of ``u_part3`` at 0.838 ns at
+the slow corner.
 
 Routing
 -------
@@ -431,7 +454,9 @@ Routing
 The top routes its signals on Metal2 to TopMetal1 and keeps TopMetal2 for power. Before global routing the
 flow lays the tracks of Metal1 to Metal5 on the cell grid, 0.48 um apart in x and 0.42 um apart in y, as in
 the partition. The platform's own tracks swap the two pitches. The partitions start at y = 8.16 um, so their
-east and west pins lie 0.18 um off these horizontal tracks, which the router handles.
+east and west pins lie 0.18 um off these horizontal tracks. In x, ``u_part1`` and ``u_part3`` stand 0.24 um
+off the vertical tracks, and the block ports lie up to 0.18 um beside their partition pins (section Pins).
+The router handles all three.
 
 The 707 nets between partition pins stay dont_touch and run as straight wires across the channels, which
 hold no rows. Global routing keeps back 65% of Metal2 for pin access, 50% of Metal3 and 15% of the layers
@@ -457,33 +482,41 @@ diffusion protects them. With a diode on the net the repair gave the diode a tie
 
 After global routing, the hold repair buffers whole nets, so a hold buffer can take a net of more than 8
 sinks. The flow runs the electrical repair once more before detailed routing. The router's own antenna
-repair then finds 21 violations after detailed routing and cures them, and its last check finds none.
+repair then finds 17 violations after detailed routing and cures them, and its last check finds none.
 
 Results after routing
 ~~~~~~~~~~~~~~~~~~~~~
 
 Setup is timed at the slow corner and hold at the fast corner, in mode ``func``, with the partitions by
 their timing views. Wires are estimated before detailed routing and extracted after it, with the flow's
-nominal rules at both corners.
+nominal rules at both corners. The last row is sign-off's run on the same layout, with its own extraction
+at each corner.
 
 =================  ==========  ==========  ==========  ==========  ==============  ===========
 Stage              Setup WNS   Setup TNS   Hold WNS    Overflow    Router markers  Cell area
 =================  ==========  ==========  ==========  ==========  ==============  ===========
-Clock tree         +1.526 ns   0           +0.091 ns   not run     not run         270,819 um2
-Global route       +1.557 ns   0           +0.101 ns   0           not run         276,195 um2
-Detailed route     +1.534 ns   0           +0.102 ns   0           3               276,195 um2
+Clock tree         +1.204 ns   0           -0.011 ns   not run     not run         340,706 um2
+Global route       +1.281 ns   0           +0.001 ns   0           not run         346,249 um2
+Detailed route     +1.220 ns   0           +0.009 ns   0           4               346,249 um2
+Sign-off           +1.178 ns   0           +0.007 ns   not run     0               346,249 um2
 =================  ==========  ==========  ==========  ==========  ==============  ===========
 
-The worst setup path is still the one into ``u_feeder.marker_epoch``. Global routing uses 14% of Metal2,
-13% of Metal3 and under 6% of the layers above. The router leaves 3 markers, each a spacing between the top's
-wire on a partition edge pin and the obstruction that the partition's abstract lays over part of that pin.
-Sign-off's own routing check, which reads the same abstract, finds no violation. The flow reports 6
-capacitance violations on the ``credit_fwd`` pins of ``u_part1`` to ``u_part3``, whose views give the
-partition's own wire as 0.16 pF of pin capacitance, so they need a change in the partition.
+After the tree, 15 endpoints miss hold by up to 11 ps at the fast corner, and the hold repair of global
+routing mends them. After routing the worst setup path runs from ``u_merge.head_data[1][0]`` to
+``u_lane1.count[3]``, and the worst hold path is the block port ``blk1_time[11]`` into ``u_part0``, which
+carries the clock offset (section Clock results). Global routing uses 16% of Metal2, 17% of Metal3 and
+under 8% of the layers above. The router leaves 4 markers, each a spacing between the top's wire on an
+edge pin of ``u_part3`` and the obstruction that the partition's abstract lays over part of that pin (two
+on Metal3, two on Metal5). Sign-off's own routing check, which reads the same abstract, finds no violation.
+Neither the flow nor sign-off finds a slew, capacitance or fanout violation. The first sign-off found six
+partition outputs over their capacitance limit, which the partition's larger output buffers cleared
+(Kernite-SDF partition floorplan, section Clock tree).
 
 The rows are filled with plain fill cells, and the final GDS merges the partition's GDS into all four
 instances. From placement to the merged GDS the flow takes about a minute on 6 threads, stage reports
-included. The tree, global and detailed routing take 4, 3 and 3 s of it and the GDS merge 8 s.
+included. The tree, global and detailed routing take 6, 4 and 3 s of it and the GDS merge 9 s.
 
-Sign-off's checks of placement, antennas, the power grid, the macros and routing pass on the final layout.
-Its timing, electrical, DRC, LVS and IR checks have not run on the top yet.
+On the final layout, sign-off's timing, electrical, equivalence, RTL, structure, crossings, routing and
+antenna checks pass. Its DRC, LVS, grid, power and IR checks passed on the top built from commit 4431ecf
+and have not run again since the scan flip-flops moved to the return path. Flat timing across both levels
+has not run on these layouts either, and it must be repeated once the clock offset above is closed.

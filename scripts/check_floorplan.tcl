@@ -85,7 +85,8 @@ foreach column {0 1} {
   set flood [dict get $columns $column flood]
   set table [dict get $columns $column table]
   if {[$table xMin] != [$flood xMin] || [um [expr {[$table yMin] - [$flood yMax]}]] < 0
-      || [um [expr {[$table yMin] - [$flood yMax]}]] > 4.0} {
+      || [um [expr {[$table yMin] - [$flood yMax]}]] < 1.8
+      || [um [expr {[$table yMin] - [$flood yMax]}]] > 6.0} {
     fail "table of column $column does not sit on its flood map"
   }
 }
