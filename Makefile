@@ -150,3 +150,9 @@ views: views-part views-top
 	  cp constraints/$$level.sdc $(HANDOFF)/; \
 	done
 	ls -l $(HANDOFF)
+
+# Every level from the committed files to GDS, the sign-off command at each level and the project's
+# own checks. It takes about an hour and runs outside CI.
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh

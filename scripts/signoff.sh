@@ -1,0 +1,49 @@
+#!/bin/bash
+# Full sign-off of both levels from the committed files: layouts, the sign-off command at each level,
+# then the project's own scripts. Every step runs, and the last line counts them.
+cd "$(dirname "$0")/.."
+out=build/signoff_logs
+mkdir -p $out
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  if "$@" > $out/$name.log 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name passed: $(grep -h '^SIGNOFF' $out/$name.log | tail -1)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name FAILED, last lines of $out/$name.log:"
+    tail -25 $out/$name.log
+  fi
+}
+
+# layouts and views of both levels
+step layouts make views
+
+# the sign-off command, partition first, since the top's run reads the partition's verdict
+# Only SIGNOFF PASS counts: OPEN and PARTIAL also exit 0.
+step signoff_part bash -c 'signoff run signoff/sdf_part.toml | tee /dev/stderr | grep -q "^SIGNOFF PASS"'
+step signoff_top bash -c 'signoff run signoff/sdf_top.toml | tee /dev/stderr | grep -q "^SIGNOFF PASS"'
+
+# the project's own checks on the final layouts and netlists
+step flat_timing make flat-timing
+step clock_report make clock-report
+step clock_slew make clock-slew
+step utilization make utilization-part
+step scan_shift_part make scan-shift-part
+step scan_shift_top make scan-shift-top
+step reset_x make reset-x-rtl reset-x-part reset-x-top
+step lane_latency make lane-latency
+step floorplan make check-floorplan
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+test $failed -eq 0
