@@ -27,4 +27,8 @@ Run                                             Stage reached   WNS (ns)  TNS (n
 ``sdf_top``, scan, density 0.62                 placement       -28.429   -670.703  not run    not run   not run  not read
 ``sdf_top``, scan chains                        detailed route  +0.766    0         +0.106     0         2        346,088
 ``sdf_top``, scan chains, layout checks         sign-off        not run   not run   not run    not run   0        346,088
+``sdf_part``, stack gap, SRAM clocks            sign-off        +0.175    0         +0.025     8         0        464,630
+``sdf_part``, output buffers buf_4, final       sign-off        +0.146    0         +0.053     not read  0        468,643
+``sdf_top``, scan on the return path            sign-off        +1.178    0         +0.007     0         0        not read
+``sdf_top``, longer clock delay, final          sign-off        +1.185    0         +0.115     0         0        not read
 ==============================================  ==============  ========  ========  =========  ========  =======  ==========
