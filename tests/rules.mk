@@ -86,3 +86,9 @@ model:
 lane-latency:
 	$(call sim_files,$(SIMS)/lane_latency,,$(SIM_RTL) tb/sdf_model_pkg.sv,tests/lane_latency_tb.sv)
 	$(call sim_run,$(SIMS)/lane_latency,+period_ns=8.51,BENCH PASS)
+
+# The same lane latency test on the final netlists of both levels
+.PHONY: lane-latency-netlist
+lane-latency-netlist:
+	$(call sim_files,$(SIMS)/lane_latency_netlist,,$(TOP_NETLIST) $(PART_NETLIST) tb/sdf_model_pkg.sv,tests/lane_latency_tb.sv)
+	$(call sim_run,$(SIMS)/lane_latency_netlist,+period_ns=8.51,BENCH PASS)

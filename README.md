@@ -26,7 +26,7 @@ fast corner, both with 5% OCV and the specification's uncertainties.
 | Block port input delay | 3.0 ns | 3.3 ns budget | 3.0 ns | sign-off sdc |
 | Singles output delay | 3.4 ns | | 3.4 ns | sign-off sdc |
 | Ring port delays | 20 ns | | 20 ns | sign-off sdc |
-| Lane latency, each lane | 8 cycles at most | | 7, 6, 5, 4 (lanes 0 to 3, RTL) | `make lane-latency` |
+| Lane latency, each lane | 8 cycles at most | | 7, 6, 5, 4 (lanes 0 to 3, RTL and final netlists) | `make lane-latency`, `lane-latency-netlist` |
 | Sustained throughput | 995 singles per 1,000 cycles | | 1,000 | bench `test=workload` |
 | Static IR drop | 3% per rail, 2% + 1% | 0.083% | 0.247% | sign-off ir |
 | Partition utilization | 56% | 56% at the floorplan, 60.3% routed | | sign-off placement |
@@ -43,7 +43,7 @@ Both levels pass the sign-off command: `signoff run` gives SIGNOFF PASS for `sdf
 `sdf_top` (whose `levels` item takes the partition's passing run) on the layouts built from commit
 03b6866. The runs and their report excerpts are in runs/signoff_final.rst. Flat timing across both
 levels meets setup and hold in both modes at both corners, and all four lanes measure within 8 cycles on
-the RTL. The RTL is frozen.
+the RTL and on the final netlists. The RTL is frozen.
 
 The project's own checks pass on the final layouts and netlists: flat timing, clock balance and SRAM
 clocks, clock-tree slew, partition utilization, scan shift through all nine chains at both levels, the
@@ -55,7 +55,6 @@ Open:
   run from a clean checkout, which is the project's definition of signed off. The partition's and the
   top's stage rules were each exercised from clean in CI's flow through placement and in the rebuilds
   recorded in runs/.
-- The lane latency test runs on the RTL only, not yet on the final netlist.
 - The partition's IR drop (0.083%) is fed over all its TopMetal1 pins, the command's default, not at the
   points where the top's TopMetal2 straps cross them. Its margin to the 2% share is large, but the feed
   points are not modelled.
