@@ -5,14 +5,14 @@ FLAT_PART_DEF ?= $(BUILD)/sdf_part/final/sdf_part.def
 FLAT_PART_LEF ?= $(BUILD)/sdf_part/views/sdf_part.lef
 FLAT_TOP_DEF ?= $(BUILD)/sdf_top/final/sdf_top.def
 
-# One extraction serves both corners unless a corner is given its own, such as the minimum and
-# maximum RC extractions of a sign-off run.
-FLAT_PART_SPEF ?= $(BUILD)/sdf_part/final/sdf_part.spef
-FLAT_TOP_SPEF ?= $(BUILD)/sdf_top/final/sdf_top.spef
-FLAT_PART_SPEF_SLOW ?= $(FLAT_PART_SPEF)
-FLAT_PART_SPEF_FAST ?= $(FLAT_PART_SPEF)
-FLAT_TOP_SPEF_SLOW ?= $(FLAT_TOP_SPEF)
-FLAT_TOP_SPEF_FAST ?= $(FLAT_TOP_SPEF)
+# Each corner reads each level's extraction at that corner, as sign-off times it: maximum RC at the
+# slow corner and minimum RC at the fast corner, from the sign-off runs of the same layouts.
+FLAT_SIGNOFF ?= $(BUILD)/signoff
+FLAT_PART_SPEF_SLOW ?= $(FLAT_SIGNOFF)/sdf_part/parasitics/slow_1p08V_125C.spef
+FLAT_PART_SPEF_FAST ?= $(FLAT_SIGNOFF)/sdf_part/parasitics/fast_1p32V_m40C.spef
+FLAT_TOP_SPEF_SLOW ?= $(FLAT_SIGNOFF)/sdf_top/parasitics/slow_1p08V_125C.spef
+FLAT_TOP_SPEF_FAST ?= $(FLAT_SIGNOFF)/sdf_top/parasitics/fast_1p32V_m40C.spef
+FLAT_SPEFS = $(FLAT_PART_SPEF_SLOW) $(FLAT_PART_SPEF_FAST) $(if $(FLAT_TOP_DEF),$(FLAT_TOP_SPEF_SLOW) $(FLAT_TOP_SPEF_FAST))
 
 # With FLAT_TOP_DEF empty, the clock checks run on the partition alone under its own constraints.
 FLAT_SDC ?= $(if $(FLAT_TOP_DEF),constraints/sdf_top.sdc,constraints/sdf_part.sdc)
@@ -37,6 +37,15 @@ define flat_sessions
 	rm -rf $(2)
 	mkdir -p $(2)
 	touch $(2)/failed
+	for spef in $(FLAT_SPEFS); do \
+	  if ! test -s $$spef; then echo "FAIL: corner extraction $$spef is missing"; exit 1; fi; \
+	done
+	for entry in sdf_part:$(FLAT_PART_DEF) $(if $(FLAT_TOP_DEF),sdf_top:$(FLAT_TOP_DEF)); do \
+	  report=$(FLAT_SIGNOFF)/$${entry%%:*}/report.json; \
+	  if ! grep -q "\"$$(sha256sum $${entry#*:} | cut -c1-64)\"" $$report; then \
+	    echo "FAIL: $$report was not run on $${entry#*:}, so its extractions are of another layout"; exit 1; \
+	  fi; \
+	done
 	for mode in $(3); do \
 	  for corner in $(4); do \
 	    if test $$corner = slow; then \
@@ -75,6 +84,16 @@ flat-timing: $(FLAT_NETLISTS)
 	    fi; \
 	  done; \
 	done | tee $(FLAT)/timing/table.txt
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    report=$(FLAT)/timing/$${mode}_$$corner.crossings.rpt; \
+	    test -s $$report || { echo "FAIL: $$report is missing"; exit 1; }; \
+	    awk -v mode=$$mode -v corner=$$corner '/^[a-z_]+$$/ { group = $$1; next } \
+	      $$1 == "max" || $$1 == "min" { key = group " " $$1; if (!(key in seen)) { seen[key] = 1; \
+	        printf "%-6s %-6s %-12s %-5s %8s  %s %s %s\n", mode, corner, group, $$1 == "max" ? "setup" : "hold", $$2, $$3, $$4, $$5 } }' \
+	      $$report; \
+	  done; \
+	done | tee $(FLAT)/timing/crossings.txt
 	$(call flat_verdict,$(FLAT)/timing)
 
 # Insertion delay of every register clock pin by level, and the SRAM clocks
@@ -93,3 +112,36 @@ utilization-part:
 	mkdir -p $(FLAT)
 	UTILIZATION_DEF=$(FLAT_PART_DEF) UTILIZATION_OUT=$(FLAT)/utilization_part.txt \
 	  $(PNR) signoff/utilization.tcl 2>&1 | tee $(FLAT)/utilization_part.log
+
+# Supply feed points of the partition's IR drop, from the top's straps. The committed file must
+# equal a fresh copy, so a change of the top's straps or the partition's pins shows here.
+FEED_POINTS ?= signoff/sdf_part.feed.toml
+.PHONY: feed-points feed-points-update test-feed-points
+
+$(FLAT)/sdf_part.feed.toml: $(FLAT_PART_LEF) flow/sdf_top/config.mk flow/sdf_top/outline.tcl scripts/feed_points.tcl FORCE
+	mkdir -p $(@D)
+	tclsh scripts/feed_points.tcl $(FLAT_PART_LEF) flow/sdf_top/config.mk $@
+
+feed-points: $(FLAT)/sdf_part.feed.toml
+	@if cmp -s $< $(FEED_POINTS); then \
+	  echo "feed points: $(FEED_POINTS) matches the top's straps"; \
+	else \
+	  diff $< $(FEED_POINTS) | head -10 || true; \
+	  echo "FAIL: $(FEED_POINTS) differs from the feed points of the top's straps"; \
+	  exit 1; \
+	fi
+
+feed-points-update: $(FLAT)/sdf_part.feed.toml
+	cp $< signoff/sdf_part.feed.toml
+
+# The comparison must fail on a file with one point moved.
+test-feed-points: $(FLAT)/sdf_part.feed.toml
+	mkdir -p $(FLAT)/test_feed
+	sed '0,/TopMetal1", [0-9.]*, 20.62/s/20.62\]/60.62]/' signoff/sdf_part.feed.toml > $(FLAT)/test_feed/moved.toml
+	! cmp -s signoff/sdf_part.feed.toml $(FLAT)/test_feed/moved.toml
+	if $(MAKE) --no-print-directory feed-points FEED_POINTS=$(FLAT)/test_feed/moved.toml > $(FLAT)/test_feed/moved.log 2>&1; then \
+	  echo "FAIL: the feed point check passed a moved point"; exit 1; \
+	fi
+	grep -q '^FAIL: .* differs from the feed points' $(FLAT)/test_feed/moved.log
+	echo "pass: a moved feed point fails the check"
+	$(MAKE) --no-print-directory feed-points

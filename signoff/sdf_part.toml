@@ -1,5 +1,5 @@
 # Kernite-SDF partition: implementation settings
-include = "signoff/sdf_part.limits.toml"
+include = ["signoff/sdf_part.limits.toml", "signoff/sdf_part.feed.toml"]
 design = "designs/sdf_part.json"
 
 [vars]

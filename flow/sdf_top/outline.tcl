@@ -57,6 +57,22 @@ proc top_outline {lef_file region_width} {
   return $result
 }
 
+# TopMetal2 supply pairs, centred on the die height. Each pair is a VDD strap and a VSS strap above
+# it; the grid's offset counts from the core's lower edge to the first VDD strap's centre line.
+proc top_straps {outline width spacing pitch} {
+  set die_y [dict get $outline die_y]
+  set gap [expr {$pitch - 2.0 * $width - $spacing}]
+  set pairs [expr {int(($die_y + $gap) / $pitch)}]
+  set margin [expr {($die_y - ($pitch * $pairs - $gap)) / 2.0}]
+  set offset [expr {$margin + $width / 2.0}]
+  set centres {}
+  for {set pair 0} {$pair < $pairs} {incr pair} {
+    set vdd [expr {[dict get $outline core_y] + $offset + $pair * $pitch}]
+    lappend centres [list VDD $vdd] [list VSS [expr {$vdd + $width + $spacing}]]
+  }
+  return [dict create pairs $pairs margin $margin offset $offset centres $centres]
+}
+
 # From the shell: the die or core area for the flow
 if {[info exists argv0] && [file tail $argv0] eq "outline.tcl"} {
   lassign $argv lef_file region_width area

@@ -11,9 +11,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TopMetal2 pairs, centred on the die height. The straps are 12 um wide, so VDD and VSS keep 8 um
 # apart, above the 5 um that the kit asks between wide parallel TopMetal2 lines (TM2.bR).
-set die_y [dict get $outline die_y]
-set pairs [expr {int(($die_y + 8.0) / 40.0)}]
-set margin [expr {($die_y - (40.0 * $pairs - 8.0)) / 2.0}]
+set strap_width $::env(TOP_STRAP_WIDTH)
+set strap_spacing $::env(TOP_STRAP_SPACING)
+set strap_pitch $::env(TOP_STRAP_PITCH)
+set straps [top_straps $outline $strap_width $strap_spacing $strap_pitch]
+set margin [dict get $straps margin]
 
 # The core grid would also lay TopMetal1 straps over the partitions, onto their own supply pins.
 # A TopMetal1 blockage over each partition keeps them out while the grid is built, and the hook
@@ -21,7 +23,7 @@ set margin [expr {($die_y - (40.0 * $pairs - 8.0)) / 2.0}]
 # short TopMetal1 straps drop from that pair to the south row between the partitions' own straps.
 set block [ord::get_db_block]
 set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
-set blockage_y [ord::microns_to_dbu [expr {$margin + 34.0}]]
+set blockage_y [ord::microns_to_dbu [expr {$margin + 2.0 * $strap_width + $strap_spacing + 2.0}]]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sdf_part"} {
     set box [$inst getBBox]
@@ -36,8 +38,8 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -spacing 6.0 -offset 6.0 \
   -pitch [expr {[dict get $outline column] / 21}] -starts_with POWER
-add_pdn_stripe -grid top -layer TopMetal2 -width 12.0 -spacing 8.0 -pitch 40.0 \
-  -offset [format %.2f [expr {$margin + 6.0}]] -starts_with POWER -extend_to_boundary
+add_pdn_stripe -grid top -layer TopMetal2 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+  -offset [format %.2f [dict get $straps offset]] -starts_with POWER -extend_to_boundary
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
