@@ -37,10 +37,30 @@ westmost partition, and block ports 6 and 7 to ``u_part3``.
 Block ports
 -----------
 
-An event is taken in every core cycle in which ``blkN_valid`` is high. There is no ready signal. The port is
-built for a peak of one event every two cycles. Each event enters a ``FIFO_DEPTH``-entry input FIFO, and an
-event that finds the FIFO full is dropped and counted in the block's overflow counter. Events can arrive in
-any pattern, including back to back.
+An event is taken at every rising edge of ``core_clk`` at which ``blkN_valid`` is high. There is no ready
+signal. The port is built for a peak of one event every two cycles, and events can arrive in any pattern,
+including back to back. Each event enters the block's input FIFO, which holds ``FIFO_DEPTH`` = 8 events.
+
+Core edges are numbered from 1 at the first rising edge of ``core_clk`` at which ``core_rst_n`` is high. The
+FIFO hands its oldest event to the pipeline at odd-numbered edges only. While no back-pressure from the
+singles port or the merges reaches the block, it does so at every odd-numbered edge at which it holds an
+event taken at an earlier edge. An event is dropped when the FIFO holds 8 events just before the edge that
+takes it. The entry that an event leaves is free again only from the next edge on, so an event that arrives
+at the edge at which the oldest event leaves a full FIFO is dropped. The block's ``OVF`` counter counts each
+dropped event at the edge after the one that dropped it.
+
+For a burst into an idle block without back-pressure:
+
+======================================  ==========================================  ======================
+Burst                                   Events lost                                 ``OVF`` after N events
+======================================  ==========================================  ======================
+back to back, first at an even edge     the 16th and every second one after it      (N - 14) / 2
+back to back, first at an odd edge      the 15th and every second one after it      (N - 13) / 2
+one event every two cycles              none                                        0
+======================================  ==========================================  ======================
+
+The division rounds down, a negative result reads as 0, and ``OVF`` is taken to start from 0. A burst of 40
+back-to-back events, for example, loses 13 events whatever the parity of its first edge.
 
 Singles port
 ------------
@@ -140,6 +160,39 @@ later, because a core reset came while it was under way, sets the node's ``LOST`
 own result exactly. A refused write returns its write data unchanged in [15:0]. ``SRAM_WDATA`` and
 ``SRAM_RDATA`` read 0 after a core reset.
 
+Core access timing
+~~~~~~~~~~~~~~~~~~
+
+A ring edge is named after the frame bit that it samples at the port: the edge for bit N is the ring edge
+at which ``ring_in_data`` holds bit N, and the edge for bit 31 is the first one with ``ring_in_frame`` high.
+Each node samples the same bit a fixed number of ring cycles later.
+
+=========  ===========
+Node       Ring cycles
+=========  ===========
+4 (top)    1
+3          9
+2          17
+1          25
+0          33
+=========  ===========
+
+A node requests a read of a core register at its own edge for bit 23 and a write at its own edge for bit 0.
+The request passes a two-stage synchronizer and a request register in the core domain, and the 4th core edge
+after the node's edge serves it. For a read, that edge samples the register, and the read returns the value
+that the register held just before it. For a write, the register takes the new value at that edge. An
+``SRAM_CMD`` write is loaded at that edge as well, and its SRAM word is read or written at the ring's next
+slot, the first even-numbered core edge from the 6th on (numbered as in section Block ports). The pipeline
+reads the SRAMs at odd-numbered edges only.
+
+Because the clocks are asynchronous, the synchronizer can also catch the request one core edge later, when
+the node's ring edge falls just before a core edge. Each partition's ring clock comes through the
+feedthroughs of its east neighbours, which moves that point against the ring edge at the port. The access
+then takes place one edge later throughout, at the 5th core edge for a register and at the first
+even-numbered edge from the 7th on for an SRAM word. A zero-delay simulation of the RTL always gives the
+earlier edge. A read of a counter that moves under traffic therefore returns its value just before the 4th
+or the 5th core edge after the node's edge.
+
 Register map of a partition (node 0 to 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -216,6 +269,31 @@ For block port N, with baselines ``bA`` to ``bD`` of that block:
 
 Singles of one block leave in the order of their events. Singles of different blocks leave by the merges.
 
+Latency
+-------
+
+With ``singles_ready`` held high, no other traffic and no ring access, an event passes its block without a
+stall, and each step below comes a fixed number of core edges after the edge that took the event. The number
+depends on the parity of that edge, because the FIFO hands events on at odd-numbered edges only, and for a
+single also on the lane, since lane ``i`` passes the stations of the partitions east of partition ``i``.
+
+===============================================  ==========  =========
+Core edges after the edge that took the event    Even edge   Odd edge
+===============================================  ==========  =========
+``ZERO`` counts an event with E = 0              3           4
+``GAP`` counts a gap code                        12          13
+table word read from the SRAM                    13          14
+``WIN`` counts a window reject                   17          18
+single transferred, lane 3 (blocks 6 and 7)      23          24
+single transferred, lane 2 (blocks 4 and 5)      24          25
+single transferred, lane 1 (blocks 2 and 3)      25          26
+single transferred, lane 0 (blocks 0 and 1)      26          27
+===============================================  ==========  =========
+
+A single is transferred at the edge at which ``singles_valid`` and ``singles_ready`` are both high, and a
+counter counts at the edge after which it shows the new value. An event taken at edge 100 on block port 2,
+for example, is transferred at edge 125.
+
 Ordering where requests meet
 ----------------------------
 
@@ -225,9 +303,14 @@ Case                                              Outcome
 Pipeline read and ring access on one SRAM         The SRAM port alternates between the pipeline and the ring every core cycle.
                                                   A ring access waits at most one cycle, and never changes the read data
                                                   of an event that is waiting in the pipeline.
-Ring write and pipeline read of one table word    Served in slot order. An event whose table read comes before the write's slot
-                                                  uses the old word, a later one the new word. Which event that is depends on
-                                                  timing, so a loader changes a table only while its block is idle.
+Ring write and pipeline read of one table word    The word is written at the edge given in section Core access timing and read
+                                                  at the edge given in section Latency, and the two never fall on one edge. An
+                                                  event uses the new word when its read comes after the write and the old word
+                                                  otherwise. Once an event of the block has used the new word, no later one
+                                                  uses the old. Counted from the node's edge for bit 0 of the ``SRAM_CMD``
+                                                  frame, a read at or before the 6th core edge gets the old word and a read at
+                                                  the 8th or later the new word. A read at the 7th gets the new word in a
+                                                  zero-delay simulation and either word in the chip.
 Equal timestamps in the 2:1 merge                 Block 0 of the pair leaves first.
 Equal timestamps in the 4:1 merge                 The lower lane leaves first.
 Overflow in the cycle of a counter clear          The clear wins and the drop in that cycle is not counted. Likewise for
