@@ -85,7 +85,10 @@ Top region          227      1,300             the top's logic
 
 The west strip also carries the turnaround wires of ``u_part0`` (``ring_fwd_*`` to ``ring_ret_in_*``
 and ``scan_fwd_out`` to ``scan_ret_in``). ``u_part0``'s lane inputs (195 pins) each get a tie cell
-in the strip, next to the pin.
+in the strip, next to the pin. A tie cell drives at most 0.3 pF, and with the partition's views taken
+from its maximum-RC extraction one lane input (``lane_in_data[149]``, 0.298 pF) and its wire pass
+that, so the placement repair puts a buffer behind that tie cell in the strip. The floorplan checks
+accept a buffer there only when a tie cell drives it and it drives ``u_part0`` alone.
 
 Every net that joins partition pins and nothing else is marked dont_touch before the first timing
 repair. These are the abutment nets between neighbours and the turnarounds, 707 nets in all. Without

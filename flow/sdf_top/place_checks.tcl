@@ -115,18 +115,27 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[$box xMax] <= $strip_x} {
     set group strip
-    set west_tie [string match sg13g2_tie* [$master getName]]
+    # A tie cell may have a buffer behind it where the pin passes its capacitance limit.
+    set tie [string match sg13g2_tie* [$master getName]]
+    set behind_tie 0
+    set loads_ok 1
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      if {$net eq "NULL"} {
         continue
       }
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && [[$load getInst] getName] ne "u_part0"} {
-          set west_tie 0
+      foreach other [$net getITerms] {
+        set other_master [[[$other getInst] getMaster] getName]
+        if {[$iterm isInputSignal] && [$other isOutputSignal] && [string match sg13g2_tie* $other_master]} {
+          set behind_tie 1
+        }
+        if {[$iterm isOutputSignal] && [$other isInputSignal] && [[$other getInst] getName] ne "u_part0"
+            && !($tie && [string match sg13g2_buf_* $other_master])} {
+          set loads_ok 0
         }
       }
     }
+    set west_tie [expr {$loads_ok && ($tie || ($behind_tie && [string match sg13g2_buf_* [$master getName]]))}]
     if {!$west_tie} {
       fail "[$inst getName] stands in the west strip but is no tie cell of u_part0"
     }
