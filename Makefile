@@ -117,6 +117,7 @@ FORCE:
 
 -include $(wildcard flow/*/rules.mk)
 -include tests/rules.mk
+-include tests/floorplan_top.mk
 -include signoff/rules.mk
 
 # Landing checks, as CI runs them
@@ -128,12 +129,18 @@ ci:
 TOP_VIEWS := $(BUILD)/sdf_top/views
 HANDOFF := $(BUILD)/handoff
 
-$(TOP_VIEWS)/sdf_top.lef: $(BUILD)/sdf_top/final/sdf_top.gds flow/sdf_top/views.tcl constraints/sdf_top.sdc
+$(BUILD)/sdf_top/rc/report.json: $(BUILD)/sdf_top/final/sdf_top.gds
+	rm -f $@
+	signoff run signoff/sdf_top.toml --only parasitics --out $(BUILD)/sdf_top/rc
+	grep -q "\"$$(sha256sum $(BUILD)/sdf_top/final/sdf_top.def | cut -c1-64)\"" $@
+
+$(TOP_VIEWS)/sdf_top.lef: $(BUILD)/sdf_top/rc/report.json flow/sdf_top/views.tcl constraints/sdf_top.sdc
 	mkdir -p $(TOP_VIEWS)
-	for corner in slow typ fast; do \
+	for entry in $(RC_CORNERS); do \
+	  corner=$${entry%%:*}; \
 	  PLATFORM_DIR=$(PLATFORM_DIR) PART_SRAM_LIB_DIR=$(abspath $(PART)/lib) PART_VIEWS=$(abspath $(PART)/views) \
 	    TOP_SDC_FILE=$(abspath constraints/sdf_top.sdc) STAGE_ODB=$(BUILD)/sdf_top/final/sdf_top.odb \
-	    STAGE_SPEF=$(BUILD)/sdf_top/final/sdf_top.spef VIEW_CORNER=$$corner VIEW_OUT=$(TOP_VIEWS) \
+	    STAGE_SPEF=$(BUILD)/sdf_top/rc/parasitics/$${entry#*:}.spef VIEW_CORNER=$$corner VIEW_OUT=$(TOP_VIEWS) \
 	    $(PNR) flow/sdf_top/views.tcl > $(TOP_VIEWS)/$$corner.log 2>&1; \
 	done
 	test -s $(TOP_VIEWS)/sdf_top_slow.lib -a -s $(TOP_VIEWS)/sdf_top_typ.lib -a -s $(TOP_VIEWS)/sdf_top_fast.lib
@@ -143,12 +150,32 @@ $(TOP_VIEWS)/sdf_top.lef: $(BUILD)/sdf_top/final/sdf_top.gds flow/sdf_top/views.
 views-top: $(TOP_VIEWS)/sdf_top.lef
 
 views: views-part views-top
+
+# The hand-off set of both levels from the final layouts: GDS, LEF, Liberty at each corner, the
+# netlist, SPEF at each RC corner and the constraints of each mode written out flat
+HANDOFF_RC := slow_1p08V_125C:maxrc typ_1p20V_25C:nomrc fast_1p32V_m40C:minrc
+
+.PHONY: handoff
+handoff: views
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	for level in sdf_part sdf_top; do \
-	  for kind in gds def v spef; do cp $(BUILD)/$$level/final/$$level.$$kind $(HANDOFF)/; done; \
+	  cp $(BUILD)/$$level/final/$$level.gds $(BUILD)/$$level/final/$$level.v $(HANDOFF)/; \
 	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/; \
-	  cp constraints/$$level.sdc $(HANDOFF)/; \
+	  for entry in $(HANDOFF_RC); do \
+	    cp $(BUILD)/$$level/rc/parasitics/$${entry%%:*}.spef $(HANDOFF)/$${level}_$${entry#*:}.spef; \
+	  done; \
+	  for mode in func shift; do \
+	    env SIGNOFF_MODE=$$mode PLATFORM_DIR=$(PLATFORM_DIR) PART_SRAM_LIB_DIR=$(abspath $(PART)/lib) \
+	      $$(test $$level = sdf_top && echo PART_VIEWS=$(abspath $(PART)/views)) \
+	      STAGE_ODB=$(BUILD)/$$level/final/$$level.odb STAGE_SPEF=$(HANDOFF)/$${level}_maxrc.spef \
+	      MODE_SDC_FILE=$(abspath constraints/$$level.sdc) MODE_SDC_OUT=$(HANDOFF)/$${level}_$$mode.sdc \
+	      $(PNR) flow/mode_sdc.tcl > $(HANDOFF)/$${level}_$$mode.sdc.log 2>&1; \
+	    test -s $(HANDOFF)/$${level}_$$mode.sdc; \
+	  done; \
 	done
+	rm $(HANDOFF)/*.sdc.log
+	(cd $(HANDOFF) && sha256sum * > SHA256SUMS)
 	ls -l $(HANDOFF)
 
 # Every level from the committed files to GDS, the sign-off command at each level and the project's

@@ -35,6 +35,8 @@ step part_early signoff run signoff/sdf_part.toml --early build/sdf_part/place/s
 
 # top placed on the partition's views, early sign-off
 step top_place make place-top
+step feed_points make test-feed-points
+step top_floorplan make check-floorplan-top test-check-floorplan-top
 step top_early signoff run signoff/sdf_top.toml --early build/sdf_top/place/sdf_top.def --out $out/top_early
 
 for name in "${failures[@]}"; do

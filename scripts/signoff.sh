@@ -31,7 +31,11 @@ step layouts make views
 step signoff_part bash -c 'signoff run signoff/sdf_part.toml | tee /dev/stderr | grep -q "^SIGNOFF PASS"'
 step signoff_top bash -c 'signoff run signoff/sdf_top.toml | tee /dev/stderr | grep -q "^SIGNOFF PASS"'
 
+# hand-off set from the signed-off layouts and their extractions
+step handoff make handoff
+
 # the project's own checks on the final layouts and netlists
+step feed_points make feed-points
 step flat_timing make flat-timing
 step clock_report make clock-report
 step clock_slew make clock-slew
@@ -40,10 +44,10 @@ step scan_shift_part make scan-shift-part
 step scan_shift_top make scan-shift-top
 step reset_x make reset-x-rtl reset-x-part reset-x-top
 step lane_latency make lane-latency lane-latency-netlist
-step floorplan make check-floorplan
+step floorplan make check-floorplan check-floorplan-top
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, wall time $SECONDS s, commit $(git rev-parse --short HEAD)"
 test $failed -eq 0

@@ -6,12 +6,14 @@ FLAT_PART_LEF ?= $(BUILD)/sdf_part/views/sdf_part.lef
 FLAT_TOP_DEF ?= $(BUILD)/sdf_top/final/sdf_top.def
 
 # Each corner reads each level's extraction at that corner, as sign-off times it: maximum RC at the
-# slow corner and minimum RC at the fast corner, from the sign-off runs of the same layouts.
-FLAT_SIGNOFF ?= $(BUILD)/signoff
-FLAT_PART_SPEF_SLOW ?= $(FLAT_SIGNOFF)/sdf_part/parasitics/slow_1p08V_125C.spef
-FLAT_PART_SPEF_FAST ?= $(FLAT_SIGNOFF)/sdf_part/parasitics/fast_1p32V_m40C.spef
-FLAT_TOP_SPEF_SLOW ?= $(FLAT_SIGNOFF)/sdf_top/parasitics/slow_1p08V_125C.spef
-FLAT_TOP_SPEF_FAST ?= $(FLAT_SIGNOFF)/sdf_top/parasitics/fast_1p32V_m40C.spef
+# slow corner and minimum RC at the fast corner, from the sign-off command's extraction of the same
+# layouts.
+FLAT_PART_RC ?= $(BUILD)/sdf_part/rc
+FLAT_TOP_RC ?= $(BUILD)/sdf_top/rc
+FLAT_PART_SPEF_SLOW ?= $(FLAT_PART_RC)/parasitics/slow_1p08V_125C.spef
+FLAT_PART_SPEF_FAST ?= $(FLAT_PART_RC)/parasitics/fast_1p32V_m40C.spef
+FLAT_TOP_SPEF_SLOW ?= $(FLAT_TOP_RC)/parasitics/slow_1p08V_125C.spef
+FLAT_TOP_SPEF_FAST ?= $(FLAT_TOP_RC)/parasitics/fast_1p32V_m40C.spef
 FLAT_SPEFS = $(FLAT_PART_SPEF_SLOW) $(FLAT_PART_SPEF_FAST) $(if $(FLAT_TOP_DEF),$(FLAT_TOP_SPEF_SLOW) $(FLAT_TOP_SPEF_FAST))
 
 # With FLAT_TOP_DEF empty, the clock checks run on the partition alone under its own constraints.
@@ -40,8 +42,8 @@ define flat_sessions
 	for spef in $(FLAT_SPEFS); do \
 	  if ! test -s $$spef; then echo "FAIL: corner extraction $$spef is missing"; exit 1; fi; \
 	done
-	for entry in sdf_part:$(FLAT_PART_DEF) $(if $(FLAT_TOP_DEF),sdf_top:$(FLAT_TOP_DEF)); do \
-	  report=$(FLAT_SIGNOFF)/$${entry%%:*}/report.json; \
+	for entry in $(FLAT_PART_RC):$(FLAT_PART_DEF) $(if $(FLAT_TOP_DEF),$(FLAT_TOP_RC):$(FLAT_TOP_DEF)); do \
+	  report=$${entry%%:*}/report.json; \
 	  if ! grep -q "\"$$(sha256sum $${entry#*:} | cut -c1-64)\"" $$report; then \
 	    echo "FAIL: $$report was not run on $${entry#*:}, so its extractions are of another layout"; exit 1; \
 	  fi; \

@@ -78,15 +78,26 @@ $(PART_FINAL)/sdf_part.gds: $(PART)/route/sdf_part.odb
 
 final-part: $(PART_FINAL)/sdf_part.gds
 
+# Extractions of the final layout at each RC corner, by the sign-off command, so that the views and
+# flat timing read the parasitics that sign-off times: maximum RC at the slow corner, nominal at the
+# typical and minimum RC at the fast corner
+RC_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
+$(PART)/rc/report.json: $(PART_FINAL)/sdf_part.gds
+	rm -f $@
+	signoff run signoff/sdf_part.toml --only parasitics --out $(PART)/rc
+	grep -q "\"$$(sha256sum $(PART_FINAL)/sdf_part.def | cut -c1-64)\"" $@
+
 # Views for the top: the abstract, and one Liberty file for each corner, each written in a session
-# with only its own corner loaded
+# with only its own corner and its own extraction loaded
 PART_VIEWS := $(PART)/views
 
-$(PART_VIEWS)/sdf_part.lef: $(PART_FINAL)/sdf_part.gds $(PART_FLOW)/views.tcl
+$(PART_VIEWS)/sdf_part.lef: $(PART)/rc/report.json $(PART_FLOW)/views.tcl
 	mkdir -p $(PART_VIEWS)
-	for corner in slow typ fast; do \
+	for entry in $(RC_CORNERS); do \
+	  corner=$${entry%%:*}; \
 	  PLATFORM_DIR=$(PLATFORM_DIR) PART_SRAM_LIB_DIR=$(abspath $(PART_LIB)) PART_SDC_FILE=$(abspath $(PART_SDC)) \
-	    STAGE_ODB=$(PART_FINAL)/sdf_part.odb STAGE_SPEF=$(PART_FINAL)/sdf_part.spef \
+	    STAGE_ODB=$(PART_FINAL)/sdf_part.odb STAGE_SPEF=$(PART)/rc/parasitics/$${entry#*:}.spef \
 	    VIEW_CORNER=$$corner VIEW_OUT=$(PART_VIEWS) $(PNR) $(PART_FLOW)/views.tcl > $(PART_VIEWS)/$$corner.log 2>&1; \
 	done
 	test -s $(PART_VIEWS)/sdf_part_slow.lib -a -s $(PART_VIEWS)/sdf_part_typ.lib -a -s $(PART_VIEWS)/sdf_part_fast.lib

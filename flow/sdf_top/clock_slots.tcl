@@ -53,7 +53,7 @@ set net [add_clock_stage $block $port_net $::env(TOP_CLOCK_ROOT) clock_root \
 set net [add_clock_stage $block $net $::env(TOP_CLOCK_TAP) clock_ladder $ladder_x $pin_y]
 for {set tap 0} {$tap <= 3} {incr tap} {
   if {$tap > 0} {
-    set net [add_clock_stage $block $net $::env(TOP_CLOCK_SLOT_STAGE) clock_ladder $ladder_x $pin_y]
+    set net [add_clock_stage $block $net $::env(TOP_CLOCK_SLOT_STAGE_$tap) clock_ladder $ladder_x $pin_y]
   }
   foreach iterm [expr {[dict exists $taps $tap] ? [dict get $taps $tap] : {}}] {
     $iterm connect $net

@@ -62,8 +62,21 @@ export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 # the delay ahead of the top's tree makes up the partition's own tree less the top's.
 export TOP_CLOCK_ROOT = sg13g2_buf_8
 export TOP_CLOCK_TAP = sg13g2_buf_4
-export TOP_CLOCK_SLOT_STAGE = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4
+# Stage k of the ladder feeds the slot that passes 3 - k feedthroughs. With the partition's
+# extractions at their RC corners, the slots through two and three feedthroughs arrived 0.05 to
+# 0.06 ns late, so their stages end in a weaker buffer.
+export TOP_CLOCK_SLOT_STAGE_1 = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1
+export TOP_CLOCK_SLOT_STAGE_2 = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1
+export TOP_CLOCK_SLOT_STAGE_3 = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4
 export TOP_CLOCK_TREE_DELAY = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_8
+
+# The delay cells ahead of the top's tree are sized again after the tree is built. From placement
+# to the routed layout at its RC corners, the top's registers moved 0.12 ns (slow) and 0.03 ns
+# (fast) later against u_part3's, so the trim aims that much early.
+export PARTITION_CLOCK ?= $(PROJECT_DIR)/build/sdf_top/partition_clock.txt
+export TOP_CLOCK_TRIM_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
+export TOP_CLOCK_TRIM_TARGET_SLOW = -0.12
+export TOP_CLOCK_TRIM_TARGET_FAST = -0.03
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_FILE := $(SDC_FILE)
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl

@@ -10,7 +10,7 @@ set ::env(SDC_VIEWS) 1
 set ::clock_tree_built 1
 read_sdc $::env(PART_SDC_FILE)
 set_propagated_clock [all_clocks]
-read_spef $::env(PART_FINAL)/sdf_part.spef
+read_spef $::env(STAGE_SPEF)
 
 set out [open $::env(REPORT_OUT) w]
 foreach slew {0.03 0.05 0.1 0.2 0.4} {

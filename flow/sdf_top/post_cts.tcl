@@ -67,6 +67,8 @@ foreach inst [$block getInsts] {
 utl::info FLW 914 "Placed $receivers receiving buffers at partition outputs."
 set_max_fanout 8 [current_design]
 
+source $::env(TOP_FLOW_DIR)/clock_trim.tcl
+
 estimate_parasitics -placement
 repair_design
 repair_timing_helper

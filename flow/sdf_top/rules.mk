@@ -86,14 +86,15 @@ $(TOP)/partition_clock.txt: $(PART_VIEWS)/sdf_part.lef $(TOP_FLOW)/partition_clo
 	for corner in slow fast; do \
 	  PLATFORM_DIR=$(PLATFORM_DIR) PART_SRAM_LIB_DIR=$(abspath $(PART)/lib) PART_SDC_FILE=$(abspath $(PART_SDC)) \
 	    PART_FINAL=$(abspath $(PART)/final) STAGE_CORNER=$$corner REPORT_OUT=$(TOP)/partition_clock_$$corner.txt \
+	    STAGE_SPEF=$(abspath $(PART)/rc/parasitics)/$$(test $$corner = slow && echo slow_1p08V_125C || echo fast_1p32V_m40C).spef \
 	    $(PNR) $(TOP_FLOW)/partition_clock.tcl > $(TOP)/partition_clock_$$corner.log 2>&1; \
 	done
 	cat $(TOP)/partition_clock_slow.txt $(TOP)/partition_clock_fast.txt > $@
 
 # Clock tree, the clock slot ladder and the timing repair behind them
-$(TOP)/cts/inputs.sha256: $(TOP)/place/sdf_top.odb FORCE
-	$(call write_stamp,$(TOP)/place/inputs.sha256 $(addprefix $(TOP_FLOW)/,pre_cts.tcl clock_slots.tcl post_cts.tcl \
-	  stage_report.tcl),$(TOP_FLOW_MAKE))
+$(TOP)/cts/inputs.sha256: $(TOP)/place/sdf_top.odb $(TOP)/partition_clock.txt FORCE
+	$(call write_stamp,$(TOP)/place/inputs.sha256 $(TOP)/partition_clock.txt $(addprefix $(TOP_FLOW)/,pre_cts.tcl \
+	  clock_slots.tcl clock_trim.tcl post_cts.tcl stage_report.tcl),$(TOP_FLOW_MAKE))
 
 $(TOP)/cts/sdf_top.odb: $(TOP)/cts/inputs.sha256 $(TOP)/partition_clock.txt
 	$(TOP_FLOW_MAKE) do-cts
