@@ -277,6 +277,24 @@ analysis of the routed top built from commit 4431ecf used the testbench workload
 typical corner with each partition at 19.95 mW. It gives a worst drop of 2.97 mV (0.25%) on VDD and
 2.93 mV (0.24%) on VSS, both in ``u_part2``.
 
+The partition's own drop comes on top of that. In the chip a partition is fed only where the top's
+TopMetal2 straps cross its TopMetal1 supply pins, 23 pins by 21 straps, or 483 points per net. These
+points are written by scripts/feed_points.tcl from the partition's abstract and the top's outline and
+strap settings (the same procedure that places the straps), and the partition's sign-off reads them as
+its sources. ``make feed-points`` fails when the committed list no longer matches the straps. The
+``make signoff`` run of commit 9b95e62 gives:
+
+==================  ==============  ===========  ==========
+Level               Feed            Worst drop   Share
+==================  ==============  ===========  ==========
+``sdf_part``        483 crossings   0.99 mV      0.083%
+``sdf_top``         strap ends      2.96 mV      0.247%
+Sum, worst rail                     3.96 mV      0.33% of 3%
+==================  ==============  ===========  ==========
+
+Fed over all of its pins, the command's default, the partition read the same 0.083%, since TopMetal1
+between crossings 40 um apart adds almost nothing to the drop in the rails below.
+
 Checks of the placed top
 ------------------------
 

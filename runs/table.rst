@@ -32,3 +32,17 @@ Run                                             Stage reached   WNS (ns)  TNS (n
 ``sdf_top``, scan on the return path            sign-off        +1.178    0         +0.007     0         0        not read
 ``sdf_top``, longer clock delay, final          sign-off        +1.185    0         +0.115     0         0        not read
 ==============================================  ==============  ========  ========  =========  ========  =======  ==========
+
+Whole runs of make signoff
+--------------------------
+
+Each row is one uninterrupted ``make signoff`` in a clean checkout with an empty build folder, at four
+threads for the layouts. The own scripts are the project's checks after the sign-off command
+(listed in the README). Setup and hold are sign-off's, at the slow and the fast corner.
+
+=========  ========  =========  ===================  ===================  ==========  =================================
+Commit     Started   Wall time  ``sdf_part``         ``sdf_top``          Own scripts  Result
+=========  ========  =========  ===================  ===================  ==========  =================================
+3407dae    19:32     34 min     FAIL (mutants)       FAIL (levels)        9 of 9      tool fault in the mutants check
+9b95e62    20:16     33 min     PASS                 FAIL (record)        11 of 11    top's slacks moved, re-recorded
+=========  ========  =========  ===================  ===================  ==========  =================================

@@ -12,9 +12,13 @@ step() {
   local name=$1
   shift
   echo "=== $name: $*"
+  local verdict=""
   if "$@" > $out/$name.log 2>&1; then
+    if [[ $name == signoff_* ]]; then
+      verdict=$(grep -h '^SIGNOFF' $out/$name.log | tail -1)
+    fi
     passed=$((passed + 1))
-    echo "--- $name passed: $(grep -h '^SIGNOFF' $out/$name.log | tail -1)"
+    echo "--- $name passed${verdict:+: $verdict}"
   else
     failed=$((failed + 1))
     failures+=("$name")
