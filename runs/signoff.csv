@@ -20,16 +20,16 @@ sdf_top,bench_cycles,34933
 sdf_top,bench_events_per_kcycle,1000
 sdf_top,bench_steady_end_ns,237931
 sdf_top,bench_steady_start_ns,203074
-sdf_top,cell_area_um2,346304
+sdf_top,cell_area_um2,346676
 sdf_top,core_area_um2,6.47993e+06
 sdf_top,die_area_um2,6.54129e+06
 sdf_top,excepted_endpoints,170
 sdf_top,exceptions,16
-sdf_top,hold_slack_ns,0.1151
+sdf_top,hold_slack_ns,0.1027
 sdf_top,max_delays_ns,8.51
 sdf_top,period_ns,8.51
-sdf_top,power_mw,86.7958
-sdf_top,setup_slack_ns,1.18496
-sdf_top,synth_cells,10815
+sdf_top,power_mw,86.9041
+sdf_top,setup_slack_ns,1.4622
+sdf_top,synth_cells,10836
 sdf_top,timed_endpoints,18395
-sdf_top,wire_length_um,817474
+sdf_top,wire_length_um,833300
