@@ -139,43 +139,135 @@ copies, ``ring_fwd_*``, ``ring_ret_in_*``, ``scan_fwd_out[0..8]`` and ``scan_ret
 Bus plan
 --------
 
-A lane slot group holds the valid bit at its top, then data bits 0 to 63, then the slot's credit at its
-bottom. On the east edge these are ``lane_out_valid[k]``, ``lane_out_data[64k+63:64k]`` and
-``credit_in[k]``. On the west edge, at the same heights, they are ``lane_in_valid[k]``,
-``lane_in_data[64k+63:64k]`` and ``credit_fwd[k]`` for slots 0 to 2, and only ``credit_fwd[3]`` for slot
-3. Bit i of a slot lies 0.42 (i + 1) um below the valid bit, on Metal5 for even i and on Metal3 for odd i.
-The groups repeat every 42.00 um.
+Four lanes run east along the row of partitions to the top. Each partition edge carries four lane slots,
+each a group of a valid bit, 64 data bits and a credit. A partition sends its own singles on east slot 0,
+and its stations take west slot ``k`` to east slot ``k + 1`` one cycle later, so a lane moves down one
+slot, 42.00 um, at every partition it passes. The credits run the other way, from ``credit_in[k + 1]``
+on the east edge to ``credit_fwd[k]`` on the west edge, 42.00 um up. All figures in this section come from
+the final layout built from commit 9b95e62. The pins are read from its abstract and the cells from its
+final DEF.
 
-The table gives the pin heights in the final layout and the station of each slot, placed where the mean of
-its flip-flops lies.
+Lanes and partitions
+~~~~~~~~~~~~~~~~~~~~
 
-====  ===============  ===============  ==================  ===========================================
-Slot  Valid at (um)    Credit at (um)   Track range (um)    Station that drives the slot (x, y in um)
-====  ===============  ===============  ==================  ===========================================
-0     843.36, Metal3   816.06, Metal5   816.06 to 843.36    lane source near 1,407, 809
-1     801.36, Metal3   774.06, Metal5   774.06 to 801.36    slot 0 station near 453, 809
-2     759.36, Metal3   732.06, Metal5   732.06 to 759.36    slot 1 station near 265, 767
-3     717.36, Metal3   690.06, Metal5   690.06 to 717.36    slot 2 station near 1,020, 731
-====  ===============  ===============  ==================  ===========================================
+Lane ``i`` starts in partition ``i`` and passes one station in every partition east of it, so it reaches
+the top on ``u_part3``'s east slot ``3 - i``.
 
-The station that feeds slot k + 1 takes slot k from the west edge, so each station sits between two
-adjacent track ranges and the shift of a slot by one happens inside the partition, 42.00 um down. The
-credits move the other way. The register of ``credit_in[k + 1]`` drives ``credit_fwd[k]``, 42.00 um up,
-and the three credit registers sit near the middle of the partition (x = 859 to 1,004 um). The merge lies
-beside the lane source, near x = 1,378 um.
+========  ===================  ===================  ===================  ===================
+Lane      ``u_part0``          ``u_part1``          ``u_part2``          ``u_part3``
+========  ===================  ===================  ===================  ===================
+0         source, east 0       station 0, to 1      station 1, to 2      station 2, to 3
+1         none                 source, east 0       station 0, to 1      station 1, to 2
+2         none                 none                 source, east 0       station 0, to 1
+3         none                 none                 none                 source, east 0
+========  ===================  ===================  ===================  ===================
 
-We leave the station's x to the placer. A station path has the port budget of 4.2 ns on the outer side,
-which leaves about 3.8 ns inside the partition after uncertainty and setup, while the whole width of
-1.7 mm takes well under 1.5 ns with repeaters. The station can therefore stand anywhere along its track
-range, and the placer puts it where the neighbouring logic leaves room. As an example, the slot 1 station
-stands at the west end, 265 um from the west edge, and its outputs cross the rest of the partition to the
-east edge.
+Station ``k`` is the register stage ``u_station.g_slot[k]`` with ``u_station.valid_q[k]``, which takes west
+slot ``k`` and drives east slot ``k + 1``. The source is ``u_source``. ``u_part0``'s west inputs are tied
+low in the west strip, so its stations never load.
+
+Pins
+~~~~
+
+Each slot group holds the valid bit at its top, then data bits 0 to 63, then the slot's credit. Bit ``i``
+lies 0.42 (``i`` + 1) um below the valid bit, on Metal5 for even ``i`` and on Metal3 for odd ``i``, so
+each layer has a pin on every second track (0.84 um). On the east edge a group carries
+``lane_out_valid[k]``, ``lane_out_data[64k+63:64k]`` and ``credit_in[k]``. On the west edge, at the same
+heights and on the same layers, it carries ``lane_in_valid[k]``, ``lane_in_data[64k+63:64k]`` and
+``credit_fwd[k]`` for slots 0 to 2, and only ``credit_fwd[3]`` for slot 3, which a tie cell holds low. Every
+pin is 0.20 um wide and 0.72 um deep. The abstract gives these heights, in partition coordinates:
+
+====  ================  ================  ================  ================  ====================
+Slot  Valid (um)        Data bit 0 (um)   Data bit 63 (um)  Credit (um)       Tracks used (um)
+====  ================  ================  ================  ================  ====================
+0     843.36, Metal3    842.94, Metal5    816.48, Metal3    816.06, Metal5    816.06 to 843.36
+1     801.36, Metal3    800.94, Metal5    774.48, Metal3    774.06, Metal5    774.06 to 801.36
+2     759.36, Metal3    758.94, Metal5    732.48, Metal3    732.06, Metal5    732.06 to 759.36
+3     717.36, Metal3    716.94, Metal5    690.48, Metal3    690.06, Metal5    690.06 to 717.36
+====  ================  ================  ================  ================  ====================
+
+The groups repeat every 42.00 um and leave 14.70 um between them. At the top the partitions stand at
+y = 8.16 um, so a pin lies 8.16 um higher in the top's coordinates.
+
+Stations
+~~~~~~~~
+
+The placer puts each register stage where its neighbours leave room, and we do not constrain it. The
+table gives the mean and the extent of each stage's 65 registers (64 data bits and the valid bit) and the
+place of the clock gate that opens the data registers for a valid word.
+
+==========================  ====================  =====================  =====================
+Stage                       Mean x, y (um)        x extent (um)          Clock gate x, y (um)
+==========================  ====================  =====================  =====================
+source, east slot 0         1,409.8, 810.2        1,207.9 to 1,683.1     1,368.7, 784.4
+station 0, to east slot 1   459.8, 810.1          357.4 to 568.1         416.9, 788.1
+station 1, to east slot 2   274.0, 767.8          181.2 to 373.2         212.4, 776.8
+station 2, to east slot 3   1,027.6, 733.2        922.3 to 1,123.0       931.9, 735.2
+==========================  ====================  =====================  =====================
+
+The credit registers sit near the middle of the partition, and the source's four credit counter
+registers near the east end.
+
+=====================================  ===========================  ==========================
+Credit path                            Register                     x, y (um)
+=====================================  ===========================  ==========================
+``credit_in[0]``                       ``u_source.credits`` (4)     1,477.7 to 1,498.3, 776.8
+``credit_in[1]`` to ``credit_fwd[0]``  ``u_station.credit_q[0]``    924.7, 803.3
+``credit_in[2]`` to ``credit_fwd[1]``  ``u_station.credit_q[1]``    1,012.1, 769.2
+``credit_in[3]`` to ``credit_fwd[2]``  ``u_station.credit_q[2]``    867.1, 716.3
+=====================================  ===========================  ==========================
+
+At the top a station's place is the partition's origin plus these figures. The origins are x = 20.16,
+1,738.80, 3,457.44 and 5,176.08 um for ``u_part0`` to ``u_part3``, all at y = 8.16 um, which gives the
+mean register position of each lane in each partition in the top's coordinates:
+
+========  ===================  ===================  ===================  ===================
+Lane      ``u_part0`` (um)     ``u_part1`` (um)     ``u_part2`` (um)     ``u_part3`` (um)
+========  ===================  ===================  ===================  ===================
+0         1,430.0, 818.4       2,198.6, 818.3       3,731.4, 776.0       6,203.7, 741.4
+1         none                 3,148.6, 818.4       3,917.2, 818.3       5,450.1, 776.0
+2         none                 none                 4,867.2, 818.4       5,635.9, 818.3
+3         none                 none                 none                 6,585.9, 818.4
+========  ===================  ===================  ===================  ===================
+
+Wires and repeaters
+~~~~~~~~~~~~~~~~~~~
+
+A station path has the port budget of 4.2 ns on its outer side and about 3.8 ns inside the partition, so
+the station can stand anywhere along its track range. Timing and electrical repair put no repeater on the lane
+wires. Every lane path holds the port buffer, an ``sg13g2_buf_4`` at an output and an ``sg13g2_buf_1``
+at an input, which stands beside the station rather than at the pin, and on many bits hold cells between
+the register and the output buffer. The long wire is therefore the one between the port buffer and the
+pin, routed mostly on the pin's own layers, Metal5 and Metal3.
+
+=========================  ====================  ===========  ============  ==========================
+Ports                      Port buffers x (um)   Hold cells   Longest net   Routed on
+=========================  ====================  ===========  ============  ==========================
+east slot 0 (source)       1,524 to 1,692        96           193 um        Metal3 56 %, Metal5 38 %
+east slot 1 (station 0)    405 to 595            106          1,327 um      Metal5 80 %, Metal3 18 %
+east slot 2 (station 1)    256 to 457            16           1,508 um      Metal5 68 %, Metal3 29 %
+east slot 3 (station 2)    965 to 1,281          80           763 um        Metal5 69 %, Metal3 28 %
+west slot 0 (station 0)    199 to 379            20           402 um        Metal5 64 %, Metal3 32 %
+west slot 1 (station 1)    129 to 218            66           225 um        Metal5 47 %, Metal3 47 %
+west slot 2 (station 2)    876 to 1,088          none         1,209 um      Metal5 69 %, Metal3 28 %
+``credit_in[1..3]``        912 to 1,048          none         804 um        Metal5 73 to 91 %
+``credit_fwd[0..2]``       853 to 988            5            1,002 um      Metal5 78 to 99 %
+=========================  ====================  ===========  ============  ==========================
+
+A port buffer counts once per port, 65 in each lane slot. "Longest net" is the routed length of the
+longest port net of the group, and the layer shares are those of all its port nets. The longest wire, from
+station 1's output buffers to the east edge, is 1.5 mm on one ``sg13g2_buf_4``. Together with the next
+partition's input wire a lane bit can run about 2.7 mm on that buffer. The top's worst slew,
+1.536 ns at ``u_part1/lane_in_data[172]`` at the slow corner against a limit of 2.412 ns, lies on such a
+path, and every pin meets its slew and capacitance limits at every corner in ``make signoff`` at commit
+9b95e62. Flat timing on the same layouts gives the lanes at least 4.078 ns of setup slack at the slow
+corner (run record Flat timing across both levels).
 
 The feedthroughs without a register (clock slots, ``ring_clk``, resets, ``test_mode``, ``scan_en`` and the
 scan return path) each get a chain of three ``sg13g2_buf_8`` of their own, one at each pin and one
-midway, 17 chains in all. The chains of the clock slots are therefore alike. With estimated wires each
-crossing takes about 0.9 ns at the slow corner, and in the routed layout 0.60 to 0.70 ns, inside the
-bound of 1.0 ns in the constraints.
+midway, 17 chains in all. In the final layout the middle buffers stand between x = 833 and 869 um. The
+chains of the clock slots are therefore alike. With estimated wires each crossing takes about 0.9 ns at the
+slow corner, and in the routed layout 0.60 to 0.70 ns, inside the bound of 1.0 ns in the constraints.
 
 Power grid
 ----------

@@ -1,53 +1,362 @@
-Integration notes
-=================
+Kernite-SDF integration notes
+=============================
 
-Kernite-SDF is delivered as one hard macro, ``sdf_top``, which holds its four partitions. This page tells the
-chip integrator what the macro expects around it. Ports, registers and timing rules are in the interface page
-(Kernite-SDF interface), and the constraints behind the figures below are in the timing page (Kernite-SDF
-constraints and port budgets).
+Kernite-SDF is delivered as one hard macro, ``sdf_top``. It holds the four partitions ``u_part0`` (west) to
+``u_part3`` (east), the top's own logic at the east end and 16 SRAMs, and it takes ``core_clk`` at 8.51 ns
+and ``ring_clk`` at 40 ns. This page tells the chip team what the macro expects around it. The ports and
+registers are in the interface page (Kernite-SDF interface) and the constraints behind the budgets in the
+timing page (Kernite-SDF timing constraints).
 
-Placement and pins
+Every figure below comes from the layouts built from commit 9b95e62, and each names the run that gave it.
+``make signoff`` at commit 9b95e62 passed the partition (``SIGNOFF PASS sdf_part``, 30 checks). The top
+passed 30 checks and failed only its record check, because its setup slack moved from the recorded
++1.185 ns to +1.462 ns, further than the 0.17 ns that the record allows. The record must be renewed before
+the top counts as signed off.
+
+Outline and pins
+----------------
+
+The abstract (``sdf_top.lef``) gives a block of 7,518.72 x 870.00 um. The block ports sit on the south edge,
+every other signal on the east edge, and the supplies at both ends of the TopMetal2 straps on the west and
+east edges. The north edge carries nothing.
+
+=========  ===========================  =====  =============================================================
+Edge       Layer                        Pins   Content
+=========  ===========================  =====  =============================================================
+South      Metal2 (328), Metal4 (320)   648    ``blk0`` to ``blk7``, 81 pins each, layers alternating
+East       Metal3                       94     ring, clocks, resets, mode, scan and singles ports
+West       TopMetal2                    42     21 VDD and 21 VSS strap ends
+East       TopMetal2                    42     21 VDD and 21 VSS strap ends
+=========  ===========================  =====  =============================================================
+
+Every signal pin is 0.20 um wide and 0.72 um deep. The east pins stand 3.84 um apart. From north to south
+they are ``ring_in_data`` (y = 613.44 um), ``ring_in_frame``, ``ring_out_data``, ``ring_out_frame``,
+``ring_clk``, ``ring_rst_n``, ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[0..8]``,
+``scan_out[0..8]``, ``core_clk`` (y = 509.76 um), ``singles_ready``, ``singles_valid`` and
+``singles_data[0..63]`` (down to y = 256.32 um). The block ports lie in the order ``valid``, ``amp[47:0]``,
+``time[31:0]`` from west to east, 9.66 um apart and 9.24 um at every seventh bit, each block under its own
+column.
+
+=========  ===========  ======================
+Port       Partition    x range of pins (um)
+=========  ===========  ======================
+``blk0``   ``u_part0``  63.42 to 831.18
+``blk1``   ``u_part0``  907.62 to 1,675.80
+``blk2``   ``u_part1``  1,782.06 to 2,549.82
+``blk3``   ``u_part1``  2,626.26 to 3,394.44
+``blk4``   ``u_part2``  3,500.70 to 4,268.46
+``blk5``   ``u_part2``  4,344.90 to 5,113.08
+``blk6``   ``u_part3``  5,219.34 to 5,987.10
+``blk7``   ``u_part3``  6,063.54 to 6,831.72
+=========  ===========  ======================
+
+Obstructions
+~~~~~~~~~~~~
+
+The abstract is a detailed one. It obstructs the shapes of the layout with their spacing, not the whole
+outline, so some tracks over the macro appear free. The table gives the share of the outline that each
+layer's obstructions cover, read from ``sdf_top.lef`` with a 0.5 um raster.
+
+===========  ======  ========  =================================================================
+Layer        Shapes  Covered   Remark
+===========  ======  ========  =================================================================
+Metal1       10      97.7 %
+Metal2       8,346   84.2 %
+Metal3       7,867   87.6 %
+Metal4       21,965  67.8 %
+Metal5       7,218   59.0 %
+TopMetal1    596     19.9 %    straps and signal wires
+TopMetal2    17      96.6 %    y = 22.78 to 854.78 um over the whole width, and down to y = 4.5 um
+                               in two 403 um bands under each partition
+===========  ======  ========  =================================================================
+
+We recommend a routing blockage over the whole outline on every layer. Chip wires over the macro were
+never part of its timing or its DRC, and no crosstalk analysis was run at any level.
+
+Clocks
+------
+
+Both clocks enter once on the east edge, are asynchronous to each other and may come from unrelated
+sources. Inside the macro ``core_clk`` reaches the partitions through the slot ladder, which balances them
+against the top's own registers, and ``ring_clk`` passes the partitions in series.
+
+The insertion delay from the macro's clock pin to its registers was read from the flat design of both
+levels, each with its sign-off extraction at the corner. The slow and fast figures come from
+``make clock-report`` on the layouts of commit 9b95e62, and the typical ones from the same script at the
+typical corner with the typical extractions, run apart on the same layouts. Insertion is
+taken midway between the early and late arrival, so the 5% derates cancel.
+
+==================================  ==================  ==================  ==================
+Figure (ns)                         Slow                Typical             Fast
+==================================  ==================  ==================  ==================
+``core_clk``, all registers         4.552 to 4.994      2.822 to 3.100      1.831 to 2.047
+``core_clk``, level means           4.761 to 4.805      2.942 to 2.988      1.911 to 1.988
+``core_clk``, top's own registers   4.761               2.949               1.936
+``ring_clk``, top's own registers   1.289               0.810               0.537
+``ring_clk``, ``u_part3``           1.235               0.780               0.525
+``ring_clk``, ``u_part0``           3.007               1.903               1.271
+==================================  ==================  ==================  ==================
+
+The top's sign-off in ``make signoff`` at commit 9b95e62 gives the same mean arrival at the top's own
+registers (4.762, 2.950 and 1.937 ns for ``core_clk``, 1.289, 0.810 and 0.537 ns for ``ring_clk``).
+
+The port budgets below count from the mean arrival at the top's own registers, not from the clock pin.
+The chip's registers that drive the block ports and the ``singles_ready`` input, and those that take the
+singles port, must therefore see ``core_clk`` about as late as the macro's registers do, so the chip's
+tree must balance the macro's ``core_clk`` pin as a sink with its own insertion. The Liberty views give
+that insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on both clock pins (4.50 to
+4.95 ns at the slow corner for a sharp edge on ``core_clk``). As an example, at the slow corner
+``sdf_top_slow.lib`` asks the block port data to stay stable 3.4 to 4.0 ns after the ``core_clk`` edge at
+the pin, and lets it arrive 2.0 to 3.2 ns after that edge, depending on the pin. A register of the chip
+clocked at the pin's own edge could not hold that long. The singles outputs change 5.18 to 5.39 ns after
+the edge at the pin in the same view.
+
+``ring_clk`` needs no balance of the same kind, because its ports have 20 ns budgets. Each partition sees
+the ring clock one feedthrough after its east neighbour, 0.591 ns at the slow corner and 0.249 ns at the
+fast corner, which the ring budgets allow up to 2.0 ns.
+
+Supplies and power
 ------------------
 
-The macro is a long rectangle with the block ports on its south edge and every other pin on its east edge. The
-ADC and TDC macros belong along the south edge, each block's 81 pins under its own column, and the link
-serializer beside the east edge. The west edge carries no pins. Signals use Metal2 to TopMetal1 and the
-supplies are TopMetal2 straps, fed at both the west and the east die edge.
+The top's grid is fed at both ends of every TopMetal2 strap, and the supply pins are the strap ends. The
+settings are those of the top's flow (``TOP_STRAP_WIDTH``, ``TOP_STRAP_SPACING`` and ``TOP_STRAP_PITCH``),
+and the abstract and the final DEF carry exactly these pins:
 
-Clocks and resets
------------------
+===============================  ===================================================================
+Item                             Value
+===============================  ===================================================================
+Layer                            TopMetal2
+Straps                           21 VDD and 21 VSS, from the west to the east die edge
+Strap width                      12.00 um, VDD and VSS 8.00 um apart
+Pitch                            40.00 um for each net
+Pins                             10.00 um long pieces at both ends, 42 for each net, 84 in all
+VDD pins, y                      22.78 to 34.78 um, then every 40 um, up to 822.78 to 834.78 um
+VSS pins, y                      42.78 to 54.78 um, then every 40 um, up to 842.78 to 854.78 um
+===============================  ===================================================================
 
-``core_clk`` (8.51 ns) and ``ring_clk`` (40 ns) are independent and may come from unrelated sources. Each enters
-once on the east edge, and the macro balances ``core_clk`` across its partitions internally, so the integrator
-sees one clock pin with one insertion delay. Both resets are asynchronous and active low, and each must be held
-low for at least 4 ring cycles (160 ns) with both clocks running. They can be asserted in any order.
+The chip's grid must reach every one of the 84 pins. Sign-off's IR analysis fed the macro at all of them
+at once.
 
-Bring-up
---------
+The workload power is the sign-off figure of ``make signoff`` at commit 9b95e62: 86.9 mW at the typical
+corner (1.2 V, 25 C), in mode ``func``, on the bench's workload run, which offers exactly one single per
+core cycle from all eight blocks. Each partition counts with the 19.92 mW of its own run, and the top's own
+cells draw 7.24 mW. Power at the slow and fast corners was not measured. At 1.2 V the macro draws 72.42 mA
+on each rail. The table gives the current into each strap end, summed from the segment currents of the
+top's IR report (``ir/VDD.current.csv`` and ``ir/VSS.current.csv``).
 
-A typical start sends both resets, waits 4 ring cycles after their release, and loads each partition over
-the ring:
+=====  =============  =============  ============================  ==================
+Net    West edge      East edge      Per strap end                 Largest
+=====  =============  =============  ============================  ==================
+VDD    38.16 mA       34.26 mA       0.95 to 5.64 mA, mean 1.72    west, y = 428.78 um
+VSS    38.41 mA       34.02 mA       0.92 to 6.27 mA, mean 1.72    west, y = 448.78 um
+=====  =============  =============  ============================  ==================
+
+The straps near the middle of the die height carry the most. Current density was not judged.
+
+IR drop budget
+~~~~~~~~~~~~~~
+
+The specification allows 3% of the supply per rail from the chip's supply to the cells. The macro's own
+share has two parts, the drop inside a partition, fed at the points where the top's TopMetal2 straps cross
+its TopMetal1 pins (483 points per net), and the drop of the top's grid, fed at the strap ends. Both are
+static figures of ``make signoff`` at commit 9b95e62, at the workload power above.
+
+=====  ======================  ======================  ===================  ======================
+Rail   Partition               Top grid                Macro, at most       Left for the chip
+=====  ======================  ======================  ===================  ======================
+VDD    0.063 % (0.75 mV)       0.247 % (2.96 mV)       0.309 % (3.71 mV)    2.69 % (32.3 mV)
+VSS    0.083 % (0.99 mV)       0.244 % (2.93 mV)       0.327 % (3.92 mV)    2.67 % (32.1 mV)
+=====  ======================  ======================  ===================  ======================
+
+The two parts are added as if their worst points coincided, which they do not (the partition's worst
+point is a clock buffer, the top's lies in ``u_part2``), so the macro's share is an upper bound. A static
+drop scales with the current, so a workload with twice the power leaves about 2.35 % for the chip.
+
+Port budgets at the macro's pins
+--------------------------------
+
+The chip must meet these budgets at the macro's pins. Each counts from the mean clock arrival at the top's
+own registers (section Clocks). The budgets were closed with every input driven by ``sg13g2_buf_2`` and
+every output loaded with 20 fF, and an input delay is the time from that clock to the data at the pin.
+"Both" means that a budget holds in ``func`` and in ``shift``.
+
+======================================  ========  =====  ================  ================
+Ports                                   Clock     Mode   Input min, max    Output min, max
+======================================  ========  =====  ================  ================
+``blkN_valid``, ``_amp``, ``_time``     core_clk  both   0.0, 3.0 ns
+``singles_ready``                       core_clk  both   0.0, 3.4 ns
+``singles_valid``, ``singles_data``     core_clk  both                     0.0, 3.4 ns
+``ring_in_data``, ``ring_in_frame``     ring_clk  both   0.0, 20 ns
+``ring_out_data``, ``ring_out_frame``   ring_clk  both                     0.0, 20 ns
+``scan_in[7:0]``                        core_clk  shift  0.0, 20 ns
+``scan_in[8]``                          ring_clk  shift  0.0, 20 ns
+``scan_out[7:0]``                       core_clk  shift                    0.0, 20 ns
+``scan_out[7:0]``                       core_clk  func                     0.0, 1.0 ns
+``scan_out[8]``                         ring_clk  both                     0.0, 20 ns
+======================================  ========  =====  ================  ================
+
+In ``func`` the scan inputs must be held low, and ``scan_out`` is only timed so that it keeps a hold check,
+since the tester does not read it. ``core_rst_n`` and ``ring_rst_n`` are asynchronous and carry no budget.
+Inside the macro they reach every synchronizer within one core period. ``test_mode`` and ``scan_en`` are
+static.
+
+Every input but the two clocks meets one ``sg13g2_buf_1``. The slow view gives 2.8 to 3.1 fF on a block
+port, 9.4 fF on ``core_clk``, 17.3 fF on ``ring_clk``, 21.8 fF on ``singles_ready``, 25.0 fF on
+``ring_in_data`` and 41 to 78 fF on the scan inputs. Every output is driven by an ``sg13g2_buf_1`` and may
+carry 0.3 pF at most, the chip's wire included. In the top's sign-off of ``make signoff`` at commit 9b95e62
+the singles outputs had 4.07 ns of output setup slack at the slow corner and 0.142 ns of output hold slack
+at the fast corner, and the inputs 0.103 ns of hold slack at the fast corner (``singles_ready``).
+
+South edge and the converter macros
+-----------------------------------
+
+One row of cells runs along the south edge inside the macro, from y = 3.78 to 7.56 um over the whole
+width. It holds the 648 block port buffers (``sg13g2_buf_1``), each fixed within one site of its pin, and an
+antenna diode beside each buffer on its partition side. The 3.78 um between the die edge and the row carry
+only the wires from the pins to their buffers. The chip therefore needs no buffer of its own at the block
+ports, and the ADC and TDC macros can stand just below the south edge, with only the room that their own
+wires to these pins need.
+
+Each block's 81 pins lie within a window of 767.76 um under its column. The windows leave 76.44 um
+between the two blocks of a partition and 106.26 um between partitions, and the south edge has no pins
+east of x = 6,831.72 um, under the top region. The chip's wires reach each pin from the south on its own
+layer, Metal2 or Metal4. The abstract gives each block port the gate area of its buffer and no diffusion
+area, because the diodes sit behind the buffers, so a long chip wire into a block port needs protection of
+its own.
+
+Resets and bring-up
+-------------------
+
+Both resets are asynchronous and active low. Each must be held low for at least 4 ring cycles (160 ns)
+with both clocks running, and they can be asserted and released in any order. ``singles_valid`` and the
+SRAM controls fall at a core edge within three cycles of the fall of ``core_rst_n``. After ``core_rst_n``
+rises, events on the first two core edges are ignored. A frame that starts at least 4 ring cycles after
+``ring_rst_n`` rises is always answered. The reset simulations from an unknown state (``make reset-x-rtl
+reset-x-part reset-x-top`` in ``make signoff`` at commit 9b95e62) found every control output known at every
+clock edge of the 500 core cycles after the release, on the RTL and on the final netlists.
+
+A typical start releases both resets, waits 4 ring cycles and loads each partition over the ring:
 
 1. Write the baselines of each block (``BASE0_A`` to ``BASE1_D``).
 2. Write ``SRAM_ADDR`` with the block, the SRAM and word 0, then for each of the 512 flood map words write
-   ``SRAM_WDATA`` 0x10 to 0x13 and ``SRAM_CMD`` = 1. The word address increments by itself.
+   ``SRAM_WDATA`` (0x10 to 0x13) and ``SRAM_CMD`` = 1. The word address increments by itself.
 3. Load the 64 table words the same way with ``SRAM_ADDR`` [9] set.
 4. Read ``STATUS`` of each node and check that ``LOST`` is clear. If it is set, a core reset cut an access,
    and the load must be repeated.
 5. Set the epoch shift in the top's ``EPOCH`` register to suit the timestamp rate.
 
-The maps survive a core reset, so a core reset needs no reload. A ring reset leaves the core registers alone.
+Each frame returns on ``ring_out_*`` 46 ring cycles after it was sent. The maps survive a core reset, so a
+core reset needs no reload, and a ring reset leaves the core registers alone.
 
 Scan
 ----
 
-Nine chains run from ``scan_in`` to ``scan_out``. Chains 0 to 7 hold ``core_clk`` registers and chain 8
-``ring_clk`` registers. Shift with ``test_mode`` and ``scan_en`` high and both clocks at 25 MHz. ``test_mode``
-opens every clock gate and bypasses the reset synchronizers.
+Shift runs with ``test_mode`` and ``scan_en`` high, both clocks at 40 ns, and both resets held high, since
+``test_mode`` bypasses every reset synchronizer. ``test_mode`` also opens every clock gate. Chains 0 to 7
+hold ``core_clk`` registers and chain 8 ``ring_clk`` registers. Each chain runs from ``scan_in[k]`` through
+the top's own registers on its return path and all four partitions to ``scan_out[k]``.
+
+==========  ========  ==============  =============
+Chains      Clock     Top registers   Whole chain
+==========  ========  ==============  =============
+0, 2, 5     core_clk  459             2,719
+1, 3, 4, 6  core_clk  460             2,720
+7           core_clk  460             2,712
+8           ring_clk  75              431
+==========  ========  ==============  =============
+
+``make scan-shift-top`` in ``make signoff`` at commit 9b95e62 shifted a marker and a random pattern through
+every chain of the final netlists, and each came out after exactly these lengths with no bit wrong. Only
+the shift mode is timed. Capture with ``test_mode`` high and ``scan_en`` low has no timing mode of its own,
+and no fault coverage was measured.
+
+Lane latency
+------------
+
+The lane latency test (``make lane-latency lane-latency-netlist``) sends one event into block 0 of each
+partition and counts the core cycles from the word on that partition's own lane output to the word on
+``singles_data``. The specification bounds it at 8 cycles. ``make signoff`` at commit 9b95e62 ran it on the
+RTL and on the final netlists of both levels.
+
+======  ===========  ==================  ==================  =====
+Lane    Partition    RTL (cycles)        Final netlists      Bound
+======  ===========  ==================  ==================  =====
+0       ``u_part0``  7                   7                   8
+1       ``u_part1``  6                   6                   8
+2       ``u_part2``  5                   5                   8
+3       ``u_part3``  4                   4                   8
+======  ===========  ==================  ==================  =====
+
+The netlists run without cell delays, so the test checks their cycle counts, not their timing. Lane 0
+passes the stations of ``u_part1`` to ``u_part3``, the lane buffer, the merge head, the feeder's check
+register and its output register, as the specification's table (Kernite-SDF specification, section Lane
+latency) counts them.
 
 Views
 -----
 
-``make views`` writes the hand-off views of both levels under build/: GDS, LEF, Liberty for the slow, typical
-and fast corners, the netlist, SPEF and the SDC of each mode. Figures that rest on an SRAM model with typical
-timing only are marked as estimates where they are quoted.
+``make handoff`` writes the hand-off set into build/handoff from the final layouts, the views and the
+corner extractions. Each Liberty view is written in a session with only its own corner's libraries and
+its own extraction loaded, and without the constraints' driving cells.
+
+============================================  ================================================================
+File                                          Content
+============================================  ================================================================
+``sdf_top.gds``                               final layout, with the partition's GDS merged into all four
+                                              instances
+``sdf_top.lef``                               abstract of the macro
+``sdf_top.v``                                 final netlist, the partitions as instances of ``sdf_part``
+``sdf_top_slow.lib``                          timing view at slow_1p08V_125C, maximum RC
+``sdf_top_typ.lib``                           timing view at typ_1p20V_25C, nominal RC
+``sdf_top_fast.lib``                          timing view at fast_1p32V_m40C, minimum RC
+``sdf_top_maxrc.spef``                        extraction for the slow corner, maximum RC
+``sdf_top_nomrc.spef``                        extraction for the typical corner, nominal RC
+``sdf_top_minrc.spef``                        extraction for the fast corner, minimum RC
+``sdf_top_func.sdc``, ``sdf_top_shift.sdc``   constraints of each mode, as read on the final layout
+``sdf_part.*``, ``sdf_part_*``                the same eleven files for the partition
+``SHA256SUMS``                                checksums of the files above
+============================================  ================================================================
+
+The SRAMs' own fast Liberty files are characterized at -55 C, while the cells' fast corner is at -40 C. The
+flow pairs the two.
+
+Note that the written constraints of each mode carry the reference pins that ``at_mean_arrival`` chose at
+the slow corner with the maximum-RC extraction (``u_lane3.g_entry[4].word[36]$_DFF_P_/CLK`` for
+``core_clk`` and ``u_ring.u_port.frame_line[4]$_DFF_PP0_/CLK`` for ``ring_clk``). Sign-off reads the committed
+constraints at each corner instead, and there ``at_mean_arrival`` picks its reference at that corner (in
+flat timing the reference moves to ``u_lane3.g_entry[1].word[0]`` and ``u_ring.u_port.frame_line[0]`` at
+the fast corner). A
+chip-level run with the written files at the typical or fast corner therefore counts the budgets from
+another register than sign-off did. Both lie near the mean of the top's own registers, whose ``core_clk``
+arrivals spread over 0.116 ns at the slow corner and 0.048 ns at the fast corner. The written files also
+hold the constraints' driving cells and loads, and case analysis on the partitions' pins, which only
+matter when the macro is timed from its own netlist.
+
+The netlists leave out the antenna diodes that the extractions hold (920 at the top and 396 in each
+partition), so a netlist and its SPEF do not name the same instances. Flat timing writes the netlists again
+from the final DEFs for that reason. The checksums identify one build only. The set of ``make signoff`` at
+commit 9b95e62 and the working build's set differ in the date fields of the GDS and SPEF headers and agree in
+everything else.
+
+What was not checked
+--------------------
+
+- IR drop is static only, with ideal supplies at the feed points, and current density was not judged.
+  Dynamic drop and electromigration were not analysed.
+- No crosstalk analysis was run at either level or flat.
+- The kit's extraction rules are nominal only. Sign-off takes maximum and minimum RC as the nominal
+  capacitance times 1.12 and 0.88, so the RC corners are estimates.
+- Power comes from a simulation without cell delays, so glitch power is left out, and only the typical
+  corner was measured. The top counts each partition with its own run's 19.92 mW.
+- The top's sign-off times the partitions through their timing views. Flat timing across both levels
+  (run record Flat timing across both levels) covers the paths across the partition edges, at the slow
+  and fast corners only. The typical corner was not run flat.
+- Equivalence and the RTL check compare with ``scan_en`` and ``test_mode`` at 0, without the scan outputs,
+  and 50 of the partition's 15,233 compare points rest on random simulation, not on proof.
+- The SRAMs are the kit's macros and black boxes in DRC and LVS. DRC did not check density at either
+  level.
+- Capture mode is not timed and fault coverage was not measured (section Scan).
+- The verification page lists the bench's own limits (Kernite-SDF verification, section Known
+  weaknesses). ``make signoff`` at commit 9b95e62 left 3 of 20 control mutants alive at the top, the three
+  that page describes, and at the partition 1 of 30 mutants over all modules and 3 of 20 in control
+  logic.

@@ -159,25 +159,48 @@ flip-flop checks its scan data pin in every mode, and they take the lane budgets
 Partition budgets
 ~~~~~~~~~~~~~~~~~
 
-==================================================  ========  =========  =========  ===================
-Partition port                                      Clock     Minimum    Maximum    Derived from
-==================================================  ========  =========  =========  ===================
-``blk0_*``, ``blk1_*`` (in)                         core_clk  -0.15 ns   3.3 ns     top block ports
-``lane_in_*``, ``credit_in`` (in)                   core_clk  0.0 ns     4.2 ns     abutment
-``lane_out_*``, ``credit_fwd`` (out)                core_clk  -0.1 ns    4.2 ns     abutment
-``scan_in[7:0]`` (in), func                         core_clk  0.0 ns     4.2 ns     abutment
-``scan_fwd_out[7:0]`` (out), func                   core_clk  -0.1 ns    4.2 ns     abutment
-``scan_in[7:0]`` (in), shift                        core_clk  0.0 ns     20 ns      top scan ports
-``scan_fwd_out[7:0]`` (out), shift                  core_clk  -0.1 ns    25 ns      return path
-``ring_in_*``, ``ring_ret_in_*``, ``scan_in[8]``    ring_clk  0.0 ns     20 ns      top ring ports
-``ring_fwd_*`` (out)                                ring_clk  -2.0 ns    20 ns      forward ring path
-``ring_ret_out_*`` (out)                            ring_clk  0.0 ns     22 ns      return ring path
-``scan_fwd_out[8]`` (out)                           ring_clk  -2.0 ns    25 ns      forward and return
-==================================================  ========  =========  =========  ===================
+The table lists every port group of ``sdf_part`` that carries a budget. Each budget counts from the mean
+arrival of its clock at the partition's own registers, every input is driven by ``sg13g2_buf_2`` and every
+output carries 20 fF. "Both" means that the budget holds in ``func`` and in ``shift``.
 
-The same figures stand as port limits in the partition's sign-off configuration. The top's side of every
-``u_part3`` port (the lane buffers, the credit return and the ring master) must meet the complement of these
-budgets, which the top's own timing checks through the partition's views.
+============================================  ========  =====  ========  =========  ====================
+Partition port                                Clock     Mode   Minimum   Maximum    Derived from
+============================================  ========  =====  ========  =========  ====================
+``blk0_*``, ``blk1_*`` (in)                   core_clk  both   -0.15 ns  3.3 ns     top block ports
+``lane_in_*``, ``credit_in`` (in)             core_clk  both   0.0 ns    4.2 ns     abutment
+``lane_out_*``, ``credit_fwd`` (out)          core_clk  both   -0.1 ns   4.2 ns     abutment
+``scan_in[7:0]`` (in)                         core_clk  func   0.0 ns    4.2 ns     abutment
+``scan_fwd_out[7:0]`` (out)                   core_clk  func   -0.1 ns   4.2 ns     abutment
+``scan_in[7:0]`` (in)                         core_clk  shift  0.0 ns    20 ns      top scan ports
+``scan_fwd_out[7:0]`` (out)                   core_clk  shift  -0.1 ns   25 ns      return path
+``ring_in_*``, ``ring_ret_in_*`` (in)         ring_clk  both   0.0 ns    20 ns      top ring ports
+``scan_in[8]`` (in)                           ring_clk  both   0.0 ns    20 ns      top scan ports
+``ring_fwd_*`` (out)                          ring_clk  both   -2.0 ns   20 ns      forward ring path
+``ring_ret_out_*`` (out)                      ring_clk  both   0.0 ns    22 ns      return ring path
+``scan_fwd_out[8]`` (out)                     ring_clk  both   -2.0 ns   25 ns      forward and return
+============================================  ========  =====  ========  =========  ====================
+
+The same figures stand as port limits in the partition's sign-off configuration, and the constraint file
+sets exactly these values. Chain 8 keeps its ring budgets in both modes, since ``ring_clk`` runs at 40 ns
+in both. ``credit_fwd[3]`` keeps the abutment budget, although a tie cell drives it. The top's side of
+every ``u_part3`` port (the lane buffers, the credit return and the ring master) must meet the complement
+of these budgets, which the top's own timing checks through the partition's views.
+
+The other ports carry no budget. They are clocks, constants or feedthroughs:
+
+==============================================  ============================================================
+Partition port                                  Constraint
+==============================================  ============================================================
+``core_clk``, ``ring_clk`` (in)                 clock definitions
+``core_clk_slot[2:0]`` (in)                     feedthroughs, no clock inside the partition (see below)
+``ring_clk_fwd`` (out)                          generated clock from ``ring_clk``, at most 0.2 ns transition
+``core_rst_n``, ``ring_rst_n`` (in)             4.0 ns without clock latency and no hold check, held at 1 by
+                                                case analysis in ``shift``
+``part_id`` (in)                                4.0 ns without clock latency and no hold check
+``test_mode``, ``scan_en`` (in)                 case analysis, 0 in ``func`` and 1 in ``shift``
+``test_mode_fwd``, ``scan_en_fwd`` (out)        none, since the inputs behind them are constant in each mode
+``core_clk_slot_fwd[2]`` (out)                  tied low, a constant output in the sign-off settings
+==============================================  ============================================================
 
 Feedthroughs
 ~~~~~~~~~~~~
@@ -193,17 +216,42 @@ Path                                                                Bound    Rea
 ``core_rst_n`` to ``core_rst_n_fwd``, ``ring_rst_n`` likewise       1.0 ns   reset chain
 ``part_id`` to ``part_id_fwd``                                      1.0 ns   decrement and line
 ``scan_ret_in`` to ``scan_ret_out``                                 1.0 ns   scan return path
+``ring_clk`` to ``ring_clk_fwd``                                    none     generated clock, ``D``
 ==================================================================  =======  ==========================
 
-``test_mode`` and ``scan_en`` are constant in both modes and need no bound. The match of the clock slots,
-not their delay, is what balances the partitions, and it is checked by the top's timing and by flat timing.
-The forwarded clock ports are also limited to a 0.2 ns transition, because the neighbour's own sign-off
-assumes the sharp edge of a small buffer at its clock pins.
+``test_mode`` and ``scan_en`` are constant in both modes and need no bound. The ring clock's chain is not
+bounded inside the partition, since ``ring_clk_fwd`` is a clock there. Its delay is the ``D`` of the ring
+budgets, which the flat clock report holds to 2.0 ns. The match of the clock slots, not their delay, is
+what balances the partitions, and it is checked by the top's timing and by flat timing. The forwarded
+clock ports are also limited to a 0.2 ns transition, because the neighbour's own sign-off assumes the
+sharp edge of a small buffer at its clock pins.
 
 The raw resets pass three partitions before they reach ``u_part0``'s synchronizers, and the top bounds the
 whole chain to one core period. The top wiring of 0.5 ns, three feedthroughs of 1.0 ns and
 4.0 ns inside ``u_part0`` add up to 7.5 ns, which fits. So inside a partition the raw resets and
 ``part_id`` are bounded to 4.0 ns.
+
+Checked on the final layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets rest on the clock offsets and the ring delay in section What the partition sees. The flat
+clock report (``make clock-report``, and the same script at the typical corner) on the layouts built from
+commit 9b95e62, each level with its sign-off extraction at the corner, finds them inside their bounds:
+
+==========================================  ========  =========  ========  ===========
+Figure                                      Slow      Typical    Fast      Assumed
+==========================================  ========  =========  ========  ===========
+``core_clk``, largest offset of neighbours  0.029 ns  0.021 ns   0.032 ns  0.05 ns
+``core_clk``, top against ``u_part0``       0.012 ns  0.039 ns   0.051 ns  0.15 ns
+``ring_clk`` delay ``D`` per partition      0.591 ns  0.374 ns   0.249 ns  0 to 2.0 ns
+==========================================  ========  =========  ========  ===========
+
+The top counts as ``u_part3``'s east neighbour here. Flat timing on the same layouts meets every path
+across a partition edge in both modes (run record Flat timing across both levels). The tightest are the
+block ports, with 2.274 ns of setup slack at the slow corner and 0.134 ns of hold slack at the fast
+corner. The partition's own sign-off in ``make signoff`` at commit 9b95e62 meets the budgets in both modes
+at all three corners, with a worst setup slack of +0.146 ns at the slow corner and a worst hold slack of
++0.053 ns at the fast corner over all its paths.
 
 Exceptions
 ----------

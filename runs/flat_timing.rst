@@ -3,134 +3,142 @@ Flat timing across both levels
 
 This run times the whole chip as one design: the top ``sdf_top`` with its four partitions ``u_part0`` to
 ``u_part3`` linked as netlists, so that every path across a partition edge is timed from register to
-register with real clocks on both sides. The inputs were the final layouts of both levels, the top's as
-written at 15:50 (copied to ``build/flat/inputs``) and the partition's in ``build/sdf_part/final``.
-``make flat-timing`` writes the netlists again from each level's final DEF, because the flow's final
-netlists leave out the antenna diodes that the extractions hold (919 at the top and 397 in each
-partition). It then reads the top's SPEF once and the partition's SPEF once for each instance, and times
-each mode at each corner in a session of its own, under the top's constraints with their 5% derates and
-uncertainties. Every driver of the design carried parasitics, apart from the tie cells. A session takes
-about 4 s on 4 threads. The top's final layout was written several times during these runs, so we ran on
-the copy, with ``FLAT_TOP_DEF`` and ``FLAT_TOP_SPEF`` pointing at it. One run that met a new SPEF halfway
-stopped on 835 drivers without parasitics, as it should.
+register with real clocks on both sides. The current results are those of ``make flat-timing`` on the
+layouts built from commit 9b95e62. The working build (written at 20:11) and the flat timing step of
+``make signoff`` from a clean checkout of the same commit read identical DEFs and gave identical tables.
+
+``make flat-timing`` writes each level's netlist again from its final DEF, because the flow's final
+netlists leave out the antenna diodes that the extractions hold (920 at the top and 396 in each
+partition). Each corner then reads each level's own sign-off extraction of the same layout, maximum RC at
+the slow corner (slow_1p08V_125C) and minimum RC at the fast corner (fast_1p32V_m40C). The recipe checks
+that each extraction's report names the hash of the DEF it reads. The partition's SPEF is read once for
+each instance. Each mode is timed at each corner in a session of its own, under the top's constraints
+with their 5% derates and uncertainties. Every driver carried parasitics, apart from the tie cells.
+
+The top's port budgets count from the top's own registers, as in the top's own timing. The flat script
+picks the reference register per corner. At the slow corner that is
+``u_lane3.g_entry[4].word[36]$_DFF_P_/CLK`` for ``core_clk`` and ``u_ring.u_port.frame_line[4]$_DFF_PP0_/CLK``
+for ``ring_clk``, and at the fast corner ``u_lane3.g_entry[1].word[0]`` and ``u_ring.u_port.frame_line[0]``.
 
 Results
 -------
 
-=====  ======  ============  ============  ===========  ===========  ==========================================
-Mode   Corner  Setup WNS     Setup TNS     Hold WNS     Hold TNS     Worst path across a partition edge
-=====  ======  ============  ============  ===========  ===========  ==========================================
-func   slow    +0.444 ns     0             -0.251 ns    -0.502 ns    hold +0.592 ns, block port into ``u_part3``
-func   fast    +3.521 ns     0             -0.160 ns    -1.475 ns    hold +0.156 ns, block port into ``u_part0``
-shift  slow    +6.385 ns     0             -0.251 ns    -0.502 ns    hold +0.592 ns, block port into ``u_part3``
-shift  fast    +7.644 ns     0             -0.160 ns    -1.494 ns    hold +0.157 ns, block port into ``u_part0``
-=====  ======  ============  ============  ===========  ===========  ==========================================
+``build/flat/timing/table.txt``::
 
-The worst setup path lies inside a partition (``u_blk1.u_corr.product_low[2]`` to ``out_valid``), the same
-path and slack as in the partition alone. Every path that crosses a partition edge meets setup and hold. In
-mode ``func`` the worst of each group are:
+  func   slow      0.375     0.000    0.278     0.000  hold 0.480 block_ports u_part2/u_blk1.u_fifo.g_entry[2].data[17]$_DFF_PP0_/D
+  func   fast      3.559     0.000    0.054     0.000  hold 0.134 block_ports u_part0/u_blk0.u_fifo.g_entry[7].data[72]$_DFF_PP0_/D
+  shift  slow      6.733     0.000    0.278     0.000  hold 0.480 block_ports u_part2/u_blk1.u_fifo.g_entry[2].data[17]$_DFF_PP0_/D
+  shift  fast      7.848     0.000    0.072     0.000  hold 0.134 block_ports u_part0/u_blk0.u_fifo.g_entry[7].data[72]$_DFF_PP0_/D
 
-==============  ===============  ===============  ============================================================
-Crossing        Setup, slow      Hold, fast       Worst hold path
-==============  ===============  ===============  ============================================================
-lanes           +4.580 ns        +0.284 ns        ``u_part3/u_source`` to the top's ``u_lane3``
-credits         +4.959 ns        +0.387 ns        ``u_lane1.credit`` to ``u_part3/u_station.credit_q[1]``
-ring            +27.452 ns       +0.464 ns        ``u_part3/ret_data_q`` to ``u_ring.out_data_q``
-block ports     +2.238 ns        +0.156 ns        ``blk0_time[22]`` to the ``u_part0`` input FIFO
-scan            +2.337 ns        +0.381 ns        ``u_part1/u_station`` to ``u_part0/u_source``
-resets          +4.825 ns        no hold check    ``core_rst_n`` to the ``u_part0`` synchronizer
-==============  ===============  ===============  ============================================================
+=====  ======  ==========  ==========  ==========  ==========  ========================================
+Mode   Corner  Setup WNS   Setup TNS   Hold WNS    Hold TNS    Tightest across a partition edge
+=====  ======  ==========  ==========  ==========  ==========  ========================================
+func   slow    +0.375 ns   0           +0.278 ns   0           hold +0.480 ns, block port into ``u_part2``
+func   fast    +3.559 ns   0           +0.054 ns   0           hold +0.134 ns, block port into ``u_part0``
+shift  slow    +6.733 ns   0           +0.278 ns   0           hold +0.480 ns, block port into ``u_part2``
+shift  fast    +7.848 ns   0           +0.072 ns   0           hold +0.134 ns, block port into ``u_part0``
+=====  ======  ==========  ==========  ==========  ==========  ========================================
 
-In mode ``shift`` the tightest hold across an edge is +0.246 ns, from ``scan_in[0]`` into ``u_part3``.
+Every path meets setup and hold, and the violator report of every session is empty. The worst paths lie
+inside a partition:
 
-Failing paths
--------------
+=====  ======  =====  ===========  ======================================================================
+Mode   Corner  Check  Slack        Path
+=====  ======  =====  ===========  ======================================================================
+func   slow    setup  +0.375 ns    ``u_part1/u_blk1.u_corr.data_energy[10]`` to ``product_high[21]``
+func   fast    hold   +0.054 ns    ``u_part1/u_node.g_wdata[2].value[13]`` to the block 0 flood map's data
+                                   pin
+shift  slow    setup  +6.733 ns    ``u_part3/u_node.u_port.cmd_wdata[6]`` to ``core_wdata_q[6]``, a ring to
+                                   core crossing bounded to 8.51 ns
+shift  fast    hold   +0.072 ns    ``u_part1/u_node.g_wdata[2].value[10]`` to ``u_blk1.u_corr.data_word[10]``
+=====  ======  =====  ===========  ======================================================================
 
-Only output ports fail, on hold, in both modes. At the slow corner these are the two ring outputs, and at
-the fast corner ``singles_valid`` and 52 bits of ``singles_data`` join them::
+Across the partition edges
+--------------------------
 
-  ring_out_data (output)                  1.575    1.324   -0.251 (VIOLATED)      (slow)
-  ring_out_data (output)                  0.731    0.571   -0.160 (VIOLATED)      (fast)
-  singles_data[31] (output)               1.887    1.844   -0.043 (VIOLATED)      (fast)
+The flat script groups the paths by the partition pins that they pass. Lanes and credits include the hops
+between neighbours and those to and from the top's lane buffers, the ring both directions and the
+turnaround in the west strip, and the scan group the abutment paths and the return path.
 
-The paths themselves are short. ``u_ring.out_frame_q`` is clocked at 0.916 ns and ``ring_out_frame``
-changes at 1.324 ns. The required time comes from the reference pin of the output delay, which the constraints take
-from the sign-off helper's mean clock arrival. Flat, the helper averages every register of the chip on the
-clock, not only the top's own::
+==============  ===========  ===========  ==========  ==========
+Mode ``func``   Setup, slow  Setup, fast  Hold, slow  Hold, fast
+==============  ===========  ===========  ==========  ==========
+lanes           +4.078 ns    +6.674 ns    +0.917 ns   +0.323 ns
+credits         +4.883 ns    +6.970 ns    +1.063 ns   +0.379 ns
+ring            +27.806 ns   +34.836 ns   +0.935 ns   +0.355 ns
+block ports     +2.274 ns    +4.087 ns    +0.480 ns   +0.134 ns
+scan            +2.679 ns    +5.757 ns    +1.230 ns   +0.387 ns
+resets          +3.165 ns    +6.342 ns    no check    no check
+==============  ===========  ===========  ==========  ==========
 
-  1.552 ^ u_part2/u_node.u_port.read_data[11]$_DFFE_PP0P_/CLK (sg13g2_sdfrbpq_1)         (ring_clk, slow)
-  1.877 ^ u_part1/u_blk0.u_fifo.g_entry[3].data[57]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)   (core_clk, fast)
+==============  ===========  ===========  ==========  ==========
+Mode ``shift``  Setup, slow  Setup, fast  Hold, slow  Hold, fast
+==============  ===========  ===========  ==========  ==========
+lanes           +35.568 ns   +38.163 ns   +0.917 ns   +0.323 ns
+credits         +36.373 ns   +38.460 ns   +1.063 ns   +0.379 ns
+ring            +27.806 ns   +34.836 ns   +0.936 ns   +0.355 ns
+block ports     +33.764 ns   +35.577 ns   +0.480 ns   +0.134 ns
+scan            +17.525 ns   +18.879 ns   +0.652 ns   +0.216 ns
+resets          no path      no path      no path     no path
+==============  ===========  ===========  ==========  ==========
 
-The ring clock passes the partitions in series, so their registers see it 0.55 ns apart at the slow
-corner, and the mean lands in ``u_part2``, about 0.5 ns after the top's own ring registers. For ``core_clk``
-the levels agree within 0.08 ns, but a reference pin in ``u_part1`` shares little of its clock path with the
-singles registers, so the 5% derates open about 0.1 ns between them at the fast corner.
+The resets have no hold check, since they are asynchronous inputs bounded to one core period, and in
+``shift`` the constraints hold them at 1. The worst path of each group in mode ``func``:
 
-The budgets of the top's ports count from the top's own registers (Kernite-SDF timing constraints, section
-Port budgets). The top's own report of the same routed layout, with the partitions as views, reads them
-that way and has no hold violation (+0.102 ns at the fast corner). So these failures come from the
-reference, not from the layout. The top's constraints need a flat reading of these
-budgets that counts from the top's own registers. Until that exists, ``make flat-timing`` fails on these
-ports.
+==============  =====  ================================================================================
+Group           Check  Path
+==============  =====  ================================================================================
+lanes           setup  ``u_part3/u_station.valid_q[0]`` to the clock gate of ``u_lane2.g_entry[4]`` (slow)
+lanes           hold   ``u_part3/u_source.data_q[54]`` to ``u_lane3.g_entry[2].word[54]`` (fast)
+credits         setup  ``u_part1/u_station.credit_q[0]`` to ``u_part0/u_source.credits[3]`` (slow)
+credits         hold   ``u_part1/u_station.credit_q[1]`` to ``u_part0/u_station.credit_q[0]`` (fast)
+ring            hold   ``u_part3/ret_frame_q`` to ``u_ring.out_frame_q`` (fast)
+block ports     setup  ``blk1_valid`` to the clock gate of ``u_part0/u_blk1.u_fifo.g_entry[7]`` (slow)
+block ports     hold   ``blk0_time[24]`` to ``u_part0/u_blk0.u_fifo.g_entry[7].data[72]`` (fast)
+scan            setup  ``u_part0/u_blk0.u_fifo.g_entry[7].data[54]`` to ``u_lane0.g_entry[8].word[12]``
+                       (slow)
+scan            hold   ``u_part1/u_station.g_slot[1].data_q[60]`` to ``u_part0/u_source.data_q[61]`` (fast)
+resets          setup  ``core_rst_n`` to the first stage of ``u_part0``'s core reset synchronizer (slow)
+==============  =====  ================================================================================
 
-Reference from the top's own registers
---------------------------------------
+In mode ``shift`` the tightest hold across an edge after the block ports is +0.216 ns, from
+``scan_in[1]`` into ``u_part3``'s first scan register of chain 1, at the fast corner.
 
-The top's constraints now take their port reference from a flat-only arrival when the flat script defines
-one (``top_port_arrival`` in the flat script), which ranks the top's own registers only, as the top's own
-timing does. The top's sign-off reading is unchanged. The run below is ``make flat-timing`` at 16:50 on the
-final layouts built from commit 4431ecf: the partition rebuilt with the stack gap and the SRAM clocks one
-level up, and the top with its scan chains.
+The block ports into ``u_part0`` stay the path to watch. Their hold rests on the clock balance between the
+top's registers and ``u_part0``, which the flat clock report of the same layouts puts 0.051 ns apart at the
+fast corner, inside the 0.15 ns that the port budgets assume.
 
-=====  ======  ============  ============  ===========  ===========  ==========================================
-Mode   Corner  Setup WNS     Setup TNS     Hold WNS     Hold TNS     Worst path across a partition edge
-=====  ======  ============  ============  ===========  ===========  ==========================================
-func   slow    +0.351 ns     0             +0.253 ns    0            hold +0.530 ns, block port into ``u_part1``
-func   fast    +3.513 ns     0             +0.070 ns    0            hold +0.127 ns, block port into ``u_part0``
-shift  slow    +5.943 ns     0             +0.291 ns    0            hold +0.530 ns, block port into ``u_part1``
-shift  fast    +7.850 ns     0             +0.087 ns    0            hold +0.127 ns, block port into ``u_part0``
-=====  ======  ============  ============  ===========  ===========  ==========================================
+Earlier runs
+------------
 
-Flat timing now meets the targets in both modes at both corners, with nominal parasitics at both corners.
+These are runs on earlier layouts, kept as history. Both levels read the flow's nominal extraction at both
+corners, and the results do not describe the hand-off layouts.
 
-Parasitic corners
------------------
+==========================  =====================  =====================  =====================
+Figure                      15:50 top, nominal RC  4431ecf, nominal RC    9b95e62, RC corners
+==========================  =====================  =====================  =====================
+Setup WNS, func, slow       +0.444 ns              +0.351 ns              +0.375 ns
+Hold WNS, func, fast        -0.160 ns              +0.070 ns              +0.054 ns
+Hold WNS, shift, fast       -0.160 ns              +0.087 ns              +0.072 ns
+Block port hold, fast       +0.156 ns              +0.127 ns              +0.134 ns
+==========================  =====================  =====================  =====================
 
-Both extractions are the flow's, at nominal RC, and each serves both corners. Sign-off extracts each corner
-on its own (maximum RC at the slow corner, minimum at the fast corner). To see what that changes, we ran the
-same layouts with the partition's sign-off extractions (``FLAT_PART_SPEF_SLOW`` and ``FLAT_PART_SPEF_FAST``,
-from ``build/sdf_part/signoff_slack/parasitics``) and the top's nominal one:
-
-==========================  ==============  ========================
-Figure                      Nominal RC      Partition at RC corners
-==========================  ==============  ========================
-Setup WNS, func, slow       +0.444 ns       +0.336 ns
-Hold WNS, func, fast        -0.160 ns       -0.203 ns
-Output ports failing, fast  55              67
-Block port hold, fast       +0.156 ns       +0.053 ns
-Lane hold, fast             +0.284 ns       +0.272 ns
-==========================  ==============  ========================
-
-The slower partition trees move the chip's mean arrival later, so more output ports fail, for the same
-reason as above. No path across a partition edge fails there either. The block port hold into ``u_part0``
-shrinks to +0.053 ns, and it is the path to watch when the top's own sign-off extractions exist.
-
-Dry runs
---------
-
-Before the top was routed we ran the same scripts on its placed database and on its database after the
-clock tree, each with wires estimated from the placement. They exercised the scripts only.
-
-======================  ===========  ==========  ==================================================
-Top database            Setup WNS    Hold WNS    Remark
-======================  ===========  ==========  ==================================================
-placed                  -3.505 ns    -3.873 ns   no clock tree at the top
-after the clock tree    -2.473 ns    -0.259 ns   a block port net of 0.62 pF in that database
-routed, final           +0.444 ns    -0.251 ns   output ports, see above
-======================  ===========  ==========  ==================================================
+On the top written at 15:50 only output ports failed hold, 55 of them at the fast corner. The constraints
+took the reference of the top's port budgets from the mean clock arrival over every register of the chip,
+and flat that mean lands in ``u_part1`` or ``u_part2``, a ring hop or two after the top's own ring registers.
+The top's constraints now take the reference from the top's own registers when the flat script defines
+``top_port_arrival``, and the run on the layouts of commit 4431ecf met setup and hold in both modes. On the
+15:50 top, a run with the partition's corner extractions and the top's nominal one had cut the block port
+hold at the fast corner to +0.053 ns. Dry runs on the placed top and on the top after its clock tree
+exercised the scripts only.
 
 Not checked
 -----------
 
-The typical corner was not run, and neither was crosstalk. The top's parasitics are nominal at both corners
-in every run above.
+The typical corner was not timed flat. The clock insertion at the typical corner was read with the clock
+report's script on the same layouts, outside ``make flat-timing``. No crosstalk analysis was run. The kit's
+extraction rules are nominal only, and sign-off's maximum and minimum RC scale the nominal capacitance by
+1.12 and 0.88, so both corners rest on that estimate. The SRAMs are timed by the kit's Liberty files, whose
+fast corner is characterized at -55 C against the cells' -40 C. Under the top's constraints the partitions'
+own bounds on their feedthroughs and raw resets do not apply, and the paths behind them are timed in
+full instead.
