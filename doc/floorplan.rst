@@ -285,10 +285,11 @@ Metal5 carries straps only over the SRAMs, so the lanes in band B keep all their
 ``VDDARRAY!`` is joined to VDD.
 
 The static drop inside the partition may be 2 % of the supply, as the specification shares out the 3 %
-budget between the partition and the top. Sign-off's static analysis of the routed partition built from
-commit 4431ecf, fed at the TopMetal1 pins and loaded with the testbench workload's 19.95 mW at the
-typical corner, gives a worst drop of 0.75 mV (0.063 %) on VDD and 1.05 mV (0.088 %) on VSS, both at
-clock buffers.
+budget between the partition and the top. In the chip the partition is fed only where the top's TopMetal2
+straps cross its TopMetal1 pins, 483 points per net, and its sign-off reads those points as its sources.
+On the layout of ``make signoff`` at commit 9b95e62, loaded with the testbench workload's 19.9 mW at the
+typical corner, the worst drop is 0.75 mV (0.063 %) on VDD and 0.99 mV (0.083 %) on VSS. The top's
+own share and the sum are in the top-level floorplan, section IR drop budget.
 
 Scan
 ----

@@ -537,7 +537,8 @@ The rows are filled with plain fill cells, and the final GDS merges the partitio
 instances. From placement to the merged GDS the flow takes about a minute on 6 threads, stage reports
 included. The tree, global and detailed routing take 6, 4 and 3 s of it and the GDS merge 9 s.
 
-On the final layout, sign-off's timing, electrical, equivalence, RTL, structure, crossings, routing and
-antenna checks pass. Its DRC, LVS, grid, power and IR checks passed on the top built from commit 4431ecf
-and have not run again since the scan flip-flops moved to the return path. Flat timing across both levels
-has not run on these layouts either, and it must be repeated once the clock offset above is closed.
+The table above is the layout of the scan return path. Since then the top is built on the partition's
+views at their RC corners, with the clock ladder and tree delay trim of the run record "Clock balance with
+the views at their RC corners". On that layout (``make signoff`` at commit 9b95e62) sign-off's setup slack
+is +1.462 ns and hold slack +0.103 ns, every sign-off check of the top passes (DRC, LVS, grid, power and
+IR included), and flat timing across both levels meets setup and hold in both modes at both corners.

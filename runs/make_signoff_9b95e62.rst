@@ -5,7 +5,7 @@ The second uninterrupted ``make signoff`` ran from a clean clone of commit 9b95e
 folder, in 2,000 s. Its layouts are the same, DEF for DEF, as those of the working build of that
 commit, so the runs on the working build below name the same layouts. Against the first whole run it
 carries the partition's IR feed at the top's strap crossings, views and flat timing on the corner
-extractions, the top's clock ladder and tree delay trim (runs/sdf_top_clock_trim.rst), the hand-off
+extractions, the top's clock ladder and tree delay trim (run record "Clock balance with the views at their RC corners"), the hand-off
 set and the top's floorplan check.
 
 Results
