@@ -64,7 +64,9 @@
       "+test=drops",
       "+test=epoch",
       "+test=ids",
-      "+test=merge"
+      "+test=merge",
+      "+test=timing",
+      "+test=shift"
     ]
   },
   "spec": "doc/specification.rst",

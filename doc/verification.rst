@@ -5,7 +5,7 @@ We verify ``sdf_top`` against a reference model that was written from the interf
 and the specification, without looking at the RTL. The testbench ``sdf_tb`` treats the design as a black box: it
 drives the block ports, the singles handshake and the register ring, and judges only what it sees at the ports.
 Registers and counters are checked by reading them over the ring. The same bench runs in Verilator and in the
-four-state simulator, so it keeps to constructs that both accept. tools/README.rst gives the command lines.
+four-state simulator, so it keeps to constructs that both accept. The Tools page gives the command lines.
 
 Reference model
 ---------------
@@ -29,6 +29,16 @@ Part                        What it does
 ``ring_transaction``        One frame on the ring, the rules its returned frame must keep, and the bits it may
                             still return when a ring reset cuts it
 ``aim_event``               Amplitudes that land an event on a chosen bin with a chosen energy sum
+``fifo_model``              The input FIFO of one block without back-pressure, edge by edge: an event is
+                            dropped when 8 events are held before its edge, and the oldest one leaves at every
+                            odd-numbered edge
+``burst_loses``,            The burst table of the interface page: which events of a burst into an idle block
+``burst_overflow``          are lost, and the ``OVF`` count after it
+``block_latency``           The latency table, by step, lane and parity of the taking edge
+``node_delay``              Ring cycles from a bit's edge at ``ring_in_data`` to the edge at which a node
+                            samples it
+``timed_read``              A counter read whose access edge the bench judges, with the counter's value from
+                            before the traffic
 ==========================  ==================================================================================
 
 The model draws its stimulus from a pseudo-random source of its own, so both simulators see exactly the same
@@ -38,7 +48,9 @@ The model runner ``model_main`` reads the cases in tests/cases and compares the 
 outputs. The script tests/cases/gen_cases.py writes those files from a second implementation of the same rules
 in Python, so the two have to agree case by case. It covers every drop reason, the bin and energy clamps,
 offsets at both ends of their range, the interface page's epoch example, random epoch sequences across field
-wraps at S = 4 to 24, the cyclic heads of the tournament, frame fields and saturating counters.
+wraps at S = 4 to 24, the cyclic heads of the tournament, frame fields and saturating counters. The runner
+also takes the FIFO model through bursts of 1 to 60 events from both parities of the first edge, back to back
+and one every two cycles, and compares what it loses with the burst table.
 
 Testbench
 ---------
@@ -96,6 +108,57 @@ minus the group, so that consecutive events differ in the top bit of both Anger 
 legally drop or refuse is marked as such, and the run judges it by the rules of the ordering table on the
 interface page. Frames still queued when a core reset falls expect no particular data.
 
+Timing rules
+~~~~~~~~~~~~
+
+The bench numbers core edges as the interface page does, from 1 at the first rising edge of ``core_clk`` at
+which ``core_rst_n`` is high, and it records for every ring edge how many core edges came before it. From these
+two counts it finds, for any frame, the node's edge for a given bit and the core edge that serves the access.
+We call the latter the access edge. It is the 4th core edge after the node's edge for bit 23 of a read or for
+bit 0 of a write. For a frame that has not reached its node yet, the bench predicts the count from the two
+clock periods, and it checks the prediction once the ring edge has passed. The timing and drops runs use these
+rules as follows.
+
+=============================  ==============================================================================
+Rule                           Check
+=============================  ==============================================================================
+Overflow point                 A block whose traffic meets no back-pressure runs through the FIFO model.
+                               Events that the model drops leave the block's expected queue, so every single
+                               that must be lost and every one that must not is judged by identity, and
+                               ``OVF`` must read the exact count. For back-to-back bursts and for one event
+                               every two cycles, the bench also checks that the model loses exactly the
+                               events that the burst table names.
+Block latency                  The single of an isolated event is transferred the table's number of core
+                               edges after the edge that took it, by lane and parity. Isolated means that
+                               ``singles_ready`` is high, no other event is in the design and no frame is on
+                               the ring.
+Counter rows                   For ``ZERO``, ``GAP`` and ``WIN`` one drop event is placed so that, by the
+                               table, the counter counts from one edge after a read's access edge to two
+                               edges before it. Every row is covered from both parities of the taking edge.
+Read under traffic             A read returns the counter's value from before the access edge, or in the chip
+                               from before the next edge. The bench works out both from its own count of port
+                               events. ``OVF`` counts at the edge after the one that dropped the event, by the
+                               FIFO model, and ``RATE`` at the edge after the transfer.
+Table word write               Each event of the block is decoded with the old and the new word, and its
+                               single must match one of them. A table read falls 13 or 14 core edges after
+                               the taking edge. Counted from the node's edge for bit 0 of the ``SRAM_CMD``
+                               frame, a read at the 6th edge or before must use the old word and one at the
+                               8th or later the new word. Once a single has used the new word, no later one
+                               may use the old.
+Counter clear                  A clear lands at the access edge of its frame and wins over a count at that
+                               edge, so the counter then holds the counts of later edges only. This is judged
+                               for ``OVF`` and ``RATE`` in the drops run.
+Zero-delay edge                The interface page states that a zero-delay simulation of the RTL always gives
+                               the earlier edge, and every simulation of this bench is zero-delay. Unless a run
+                               gets ``+late_access``, a read must return the value from before the access
+                               edge itself, a clear must land at that edge, and a table read at the 7th edge
+                               must use the new word.
+=============================  ==============================================================================
+
+The latency table assumes that no ring access is under way, but a counter can only be seen through a read.
+A read of a counter register touches no SRAM and no pipeline stage, so we take the counter rows to hold for
+it. Each counter-row read is a single frame with nothing else on the ring.
+
 Runs
 ~~~~
 
@@ -121,23 +184,28 @@ resets      20 ns       A power-up in scan mode, then each reset alone and both 
                         bit of a ``BASE0_A`` read and write of every partition, with
                         REFUSED, LOST and the final value judged. Ring resets at bits 0, 1,
                         7, 16, 24 and 31 of a frame that is leaving ``ring_out_*``, with
-                        the next frame still in the ring. Afterwards every loaded SRAM word
-                        reads back intact and traffic runs normally.
+                        the next frame still in the ring. At every node a ring reset while
+                        a core read is under way, then a core reset alone, after which
+                        ``LOST`` must be clear. Afterwards every loaded SRAM word reads
+                        back intact and traffic runs normally.
 ring        12.5 ns     All sixteen SRAMs loaded and read back, with both ends of the        DR-2, SRAM address
                         flood map, table addresses 127 and 128 that wrap onto words 63 and   rules, overflow
-                        0, and the address auto-increment. Read-backs and writes of every
-                        SRAM while events wait behind ``singles_ready`` low. A stall
-                        released with full FIFOs 0 to 7 core cycles after a read-back's
-                        command, with exact overflow accounting and equal losses in the
-                        four partitions.
+                        0, and the address auto-increment. ``SRAM_RDATA`` keeps the word
+                        of the last read command through a write to ``SRAM_ADDR`` and a
+                        write command to the other block of the partition. Read-backs and
+                        writes of every SRAM while events wait behind ``singles_ready``
+                        low. A stall released with full FIFOs 0 to 7 core cycles after a
+                        read-back's command, with exact overflow accounting and equal
+                        losses in the four partitions.
 drops       12.5 ns     Gap codes 0xFF, 0x40, 0x80 and 0xFE, window rejects at and around    Drop counters, clear
                         both edges, E = 0 with baselines, the energy clamp, FIFO overflow,   in the cycle of a drop,
                         and clears of OVF, GAP, WIN, ZERO and RATE while every cycle or      saturation
-                        every other cycle brings a drop or a single. Each counter is
-                        cleared alone while the others hold counts. Three passes of 131,200
-                        cycles with a drop event on every block in every cycle take every
-                        OVF, GAP, WIN and ZERO counter past 65,536 drops, and each must
-                        read 0xFFFF. The ring clock runs at 400 ns during these passes.
+                        every other cycle brings a drop or a single, with the OVF and RATE
+                        clears judged to the core edge. Each counter is cleared alone
+                        while the others hold counts. Three passes of 131,200 cycles with
+                        a drop event on every block in every cycle take every OVF, GAP,
+                        WIN and ZERO counter past 65,536 drops, and each must read 0xFFFF.
+                        The ring clock runs at 400 ns during these passes.
 epoch       12.5 ns     Full load with 6% gap events at S = 3 (taken as 4), 6 and 8, over    DR-1
                         212, 81 and 81 epochs, each crossing the 2^32 timestamp wrap, with
                         offsets near 0, +32,767 and -32,768. Every single's full epoch is
@@ -149,16 +217,44 @@ merge       12.5 ns     Output held until every word waits at its merge, then th
                         output order from the tournament: equal and near-equal times in      heads
                         both merges, and heads 0x00000000, 0x60000000 and 0xC0000000 with
                         lane 3 empty.
+timing      12.5 ns     Isolated singles from every block, four each, from even and odd      Burst table, latency
+                        taking edges. ``ZERO``, ``GAP`` and ``WIN`` reads around their       table, core access
+                        counting edge. At every block port bursts of 40 events back to       timing, ordering table
+                        back from both parities and one every two cycles, a random burst
+                        of 60, and bursts of 13 to 17 events on blocks 2 and 5. Four
+                        ``OVF`` reads of every block during a 260-event burst, and 32
+                        ``RATE`` reads while singles leave under a random ready. Then at
+                        least six ``SRAM_CMD`` writes of a table word while the block's
+                        events read it, until the 7th core edge after the frame has been
+                        seen at both parities.
+shift       12.5 ns     Full load over 81 epochs at S = 8 after a core reset, then at S =    Epochs after a change
+                        5, 12, 2 (taken as 4) and 24 without one, each crossing the 2^32     of S
+                        timestamp wrap. After each change, singles whose field at the new
+                        S equals the marked number or lies one below it must bring no
+                        marker, and the markers that follow carry the kept wrap count.
 ==========  ==========  ===================================================================  =======================
 
 The workload run applies the 40 ns ring period of the interface page. The other runs use a faster ring clock
 to keep the map loads short, which is legal because the clocks are asynchronous. The resets run keeps 20 ns so
 that its minimum reset of four ring cycles is still longer than nine core cycles.
 
+The shift run changes S only while no single is under way, and a receiver's rebuild of a single's epoch is
+checked only once a marker has been sent at the current S. The page leaves open which word a marker sent
+before the change gives a receiver afterwards.
+
 At the epoch run's load the number of markers is set by the free output cycles rather than by the epochs. At
 S = 6 the run sees 35 markers over 81 epochs, and every free cycle with a marker due carries it. The run
 therefore asks for one marker in every 31 epochs, which the tag rebuild needs, and leaves the prompt sending
 to the marker wait check.
+
+Long runs
+~~~~~~~~~
+
+The rates run brings every ``RATE`` counter to saturation. It sends 65,534 singles from every block at one word
+per port cycle, reads every counter as 0xFFFE, sends one more single per block and reads 0xFFFF, sends 200 more
+and reads 0xFFFF again, then clears the counters and counts three. It takes 554,581 core cycles, 12 s in
+Verilator and 14 s in the four-state simulator, so it stays out of the sign-off set and out of CI.
+``make bench-rates`` runs it on the RTL in the four-state simulator, and ``BENCH_SEED`` gives it a seed.
 
 Lane latency test
 ~~~~~~~~~~~~~~~~~
@@ -194,38 +290,70 @@ that the reset check fails on a missing synchronous reset of ``singles_valid`` a
 Results
 -------
 
-The figures below come from ``signoff run signoff/sdf_top.toml --only bench`` and ``--only coverage,mutants``
-on the frozen RTL and the bench as committed.
+The figures below come from ``signoff run signoff/sdf_top.toml --only bench,coverage,mutants -j 4`` and the same
+command on signoff/sdf_part.toml, each given ``--out`` to a scratch folder, on the frozen RTL and the bench of
+this page. Times are those of the top-level run.
 
 ==========  ======  ============  ========  =================================================================
 Run         Result  Core cycles   Time (s)  Notes
 ==========  ======  ============  ========  =================================================================
-workload    pass    34,933        1.1       1,000 singles per 1,000 cycles in the steady window
-resets      pass    172,597       5.4       682 singles, 28 events ignored after resets
-ring        pass    58,793        2.4
-drops       pass    451,427       12.3      three saturation passes take 10 s
+workload    pass    34,933        1.0       1,000 singles per 1,000 cycles in the steady window
+resets      pass    174,136       3.7       682 singles, 28 events ignored after resets
+ring        pass    67,249        2.9
+drops       pass    451,427       8.9       the three saturation passes take most of the time
 epoch       pass    22,405        1.0       121, 35 and 44 markers at S = 4, 6 and 8
-ids         pass    50,373        2.0
-merge       pass    9,658         0.4
+ids         pass    50,373        2.1
+merge       pass    9,658         0.3
+timing      pass    45,451        1.8       28 of 32 ``OVF`` reads and 7 of 32 ``RATE`` reads fell on an edge
+                                            at which the counter moved
+shift       pass    28,387        0.8       202 markers over the five settings of S
 ==========  ======  ============  ========  =================================================================
 
-Together the seven runs take 24.5 s in Verilator, against the 40 s allowed. On the RTL they also pass in the
+Together the nine runs take 22.4 s in Verilator, against the 40 s allowed. On the RTL they also pass in the
 four-state simulator, and in Verilator from five random start states and from all ones. Sign-off's gate-level
-check (``--only gatesim``) passes all seven runs on the synthesized and on the final netlist, from three random
-starts and from all ones, in 340 s. There the drops run takes about 100 s on the final netlist.
+check (``--only gatesim``) passes all nine runs on the synthesized and on the final netlist of each level, from
+three random starts and from all ones, in 390 s at the top and 608 s at the partition. There the drops run takes
+about 100 s on the final netlist. The rates run passes with ``make bench-rates`` in 14 s.
 
-==============================  =====================  ========
-Check                           Figure                 Bar
-==============================  =====================  ========
-Line coverage                   100 %                  90 %
-Branch coverage                 100 %                  90 %
-Mutants over all modules        30 of 30 caught        26
-Mutants in control logic        17 of 20 caught        14
-==============================  =====================  ========
+==============================  =====================  =====================  ========
+Check                           ``sdf_top``            ``sdf_part``           Bar
+==============================  =====================  =====================  ========
+Line coverage                   100 % (617 lines)      100 % (466 lines)      90 %
+Branch coverage                 100 % (318 branches)   100 % (242 branches)   90 %
+Mutants over all modules        30 of 30 caught        29 of 30 caught        26
+Mutants in control logic        18 of 20 caught        19 of 20 caught        14
+==============================  =====================  =====================  ========
 
-Five drawn mutants were proved equivalent and five were set aside by the sign-off rules (idle RAM pins and
-scan mode). The model runner passes all 2,952 cases. Lane latency measured 7, 6, 5 and 4 cycles for lanes 0 to
-3, against the bound of 8.
+At the top, five drawn mutants were proved equivalent and five were set aside by the sign-off rules (idle RAM
+pins, unused reads and scan mode). At the partition four were proved equivalent and two were set aside. The
+model runner passes all 3,432 cases. Lane latency measured 7, 6, 5 and 4 cycles for lanes 0 to 3, against the
+bound of 8.
+
+Every new check was seen to fail once. We ran a scratch copy of the bench with one expectation moved, in the
+four-state simulator, and the run failed with the message of that check.
+
+========================================  ========  ==========================================================
+Expectation moved                         Run       Failure
+========================================  ========  ==========================================================
+``FIFO_DEPTH`` of the model 9             timing    singles of the wrong events, and ``OVF`` above the model's
+                                                    count. The model runner fails 93 burst cases.
+Burst table loses the 18th, not the 16th  timing    FIFO model and burst table disagree on event 16
+``OVF`` after a burst one higher          timing    ``OVF`` read back one below the expectation
+Lane latency one edge later               timing    every isolated single transferred one edge early
+Counter rows one edge later               timing    ``ZERO``, ``GAP`` and ``WIN`` reads one edge late
+Access edge the 5th                       timing    counter reads outside the window, ``OVF`` and ``RATE``
+                                                    among them
+Access edge the 3rd                       timing    counter reads one edge late by the zero-delay rule
+Table write one edge earlier              timing    a read at the 7th edge used the old word
+Table write one edge later                timing    a read at the 6th edge used the new word
+Old word injected after a new one         timing    old word after the new one, and at the 25th edge
+Clear landing one edge later              drops     ``OVF1`` and ``OVF0`` one count above the expectation
+Wrap count cleared by a change of S       shift     markers without the wrap count, and wrong rebuilds
+Equal field taken as newer                shift     expected marker never sent
+``SRAM_RDATA`` following ``SRAM_ADDR``    ring      ``SRAM_RDATA`` reads kept the word of the last read
+``LOST`` expected after the two resets    resets    ``STATUS`` read 0 at all five nodes
+``RATE`` expected to wrap at 0x10000      rates     ``RATE`` read 0xFFFF where the wrap expects 199
+========================================  ========  ==========================================================
 
 Two RTL faults were found by the bench and fixed before the freeze.
 
@@ -239,32 +367,70 @@ epoch                           A due marker waited 34 to 190 free cycles at ful
                                 rebuilt to the wrong epoch
 ==============================  ======================================================  ======================
 
+The frozen RTL keeps every rule that the new checks hold it to: the burst table, the latency table for every
+lane and both parities, the access edge of reads, writes and clears, and the table word ordering.
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+Three mutants that survived before are now caught. The inverted acknowledge of a partition node (ring_node.v
+line 221) makes every register read sample its register one core edge late. That lies inside the chip's window,
+so only the zero-delay edge of the timing run's reads catches it. The inverted load of ``rdata_block``
+(ring_node.v line 145) makes ``SRAM_RDATA`` follow ``SRAM_ADDR[10]``, which the ring run now catches. An
+``access`` bit without a reset (ring_port.v line 133) outlives a ring reset, and a later core reset then sets
+``LOST``, which the resets run now catches. The other survivors cannot be told apart at the ports.
+
+===============  =========  ===========================================================================
+Mutant           Level      Change, and why the ports never show it
+===============  =========  ===========================================================================
+ring_port.v 235  top        ``core_busy`` stuck at 1 on the core side of a partition node's crossing.
+                            ``core_busy`` only gates the acknowledge, and ``core_ack`` is high only for a
+                            request under way, so the mutant differs only if an SRAM command ends after a
+                            ring reset has cleared the crossing. A command ends at most 5 core edges after
+                            it is loaded. A ring reset holds the crossing's core side for at least 4 ring
+                            cycles and two core edges of synchronizer, which is longer even at the bench's
+                            12.5 ns ring clock, so the end always falls inside the reset.
+crystal_corr.v   top        ``issue`` inverted as the load enable of ``read_energy`` (line 77), which then
+                            loads at every edge but the issue edge. The flood lookup's output register
+                            holds its energy up to the issue edge, because it only reloads after its valid
+                            has fallen. The edge after the issue therefore loads the issued energy, and the
+                            capture one edge later takes it.
+crystal_corr.v   partition  Table SRAM enabled in every cycle (line 86). The extra cycles only read, at the
+                            last address. The pipeline's data register and the ring capture register load
+                            only at the edge right after a read that the design makes in any case, and
+                            writes keep their own enable, so no register ever takes an extra read.
+reset_sync.v 19  partition  Ring reset synchronizer of a partition bypassed (all draw). The node then
+                            leaves its reset two ring edges early. The top's input register passes no frame
+                            until its own synchronized reset has released and it has seen
+                            ``ring_in_frame`` low, and a frame reaches node 3 nine ring cycles after the
+                            port. By then every partition has left its reset, so no frame meets the two
+                            edges. The return registers only pass the zeros of the cleared delay lines in
+                            those edges.
+===============  =========  ===========================================================================
+
 Known weaknesses
 ----------------
 
-- Three control mutants survive, and we found no legal stimulus that shows them at the ports. A stuck busy bit
-  on the core side of a partition node's crossing (ring_port.v line 235) acts only if an SRAM command finishes
-  after a ring reset has released the crossing, but every command ends within a few core cycles and the reset
-  lasts at least 160 ns. The inverted acknowledge of a partition node (ring_node.v line 221) acknowledges an
-  SRAM command before its access and every other access one core cycle late. Neither shows, because frames
-  are at least 34 ring cycles apart and the interface page does not fix when a read samples its register. The
-  inverted load of the energy in the table read stage (crystal_corr.v line 77) reloads a value that cannot
-  change before it is used, because the stage before holds its word until the read is captured.
-- A counter clear in the cycle of a drop is checked by bounds, not by cycle. The bench catches a drop that wins
-  over the clear, because the counter then keeps its old value, but it cannot tell a clear that wins from one
-  that leaves a count of 1, since the crossing delay is not given to the cycle.
-- The ``RATE`` counters are never driven to saturation. Each takes 65,536 singles from one block, which is
-  131,072 cycles for every pair of blocks.
-- The exact overflow point is not checked, because the interface page does not give ``FIFO_DEPTH``. Overflow
-  runs accept any subsequence of the events, check that OVF equals the number lost, and check that the four
-  partitions lose the same number of events.
-- The latency of a single through a block pipeline is not checked, because the pages fix the cycles of each
-  unit but not the alignment to the SRAM port schedule.
+- The four survivors above rest on arguments, not on a proof.
+- The exact overflow point is checked only for traffic without back-pressure, which is where the interface page
+  fixes it. Runs with the output stalled still accept any subsequence of the events, check that ``OVF`` equals
+  the number lost, and check that the four partitions lose the same number of events.
+- The block latency is checked only for isolated events, as the page gives it. The counter rows are seen
+  through counter reads, which the latency table's premise of no ring access does not strictly cover.
+- A ``GAP``, ``WIN`` or ``ZERO`` clear in the cycle of a drop is still checked by bounds. In the drops run these
+  counters move while four blocks carry traffic, and the latency table holds only without other traffic. The
+  ``OVF`` and ``RATE`` clears are judged to the edge.
+- The zero-delay edge of every access is a property of the simulation. In the chip a read or clear can act one
+  edge later, and ``+late_access`` relaxes the bench to that window. Without the zero-delay edge, the inverted
+  acknowledge of ring_node.v line 221 survives.
+- The rates run is outside the sign-off set, so no mutant meets a saturating ``RATE`` counter.
+- S changes only between traffic. Which singles are tagged at the old and which at the new S when S changes
+  under load is not checked, because the page does not tie the feeder's check register to a port edge.
+- The page does not say what counts as a wrap when S grows so far that the kept marked field no longer fits the
+  new field width. The shift run keeps to changes in which it fits.
+- A ring write and a pipeline read of one flood map word are never issued together.
 - ``singles_data`` is not checked while ``singles_valid`` is low, and ``scan_out`` is not checked at all.
 - Whether a marker waits is judged from the port, where an idle cycle stands for a free cycle. A free cycle in
   which the output still holds an earlier word is not seen.
 - REFUSED for a read whose crossing a core reset hits is only judged at the extremes. Between them, REFUSED and
   LOST must agree, and the data must be the old value when the read was not refused.
-- The marked epoch after a change of S is not checked. The bench changes S only right after a core reset.
-- A write and a pipeline read of the same table word, whose outcome depends on timing, are never issued
-  together.

@@ -92,3 +92,11 @@ lane-latency:
 lane-latency-netlist:
 	$(call sim_files,$(SIMS)/lane_latency_netlist,,$(TOP_NETLIST) $(PART_NETLIST) tb/sdf_model_pkg.sv,tests/lane_latency_tb.sv)
 	$(call sim_run,$(SIMS)/lane_latency_netlist,+period_ns=8.51,BENCH PASS)
+
+# Runs of the top-level testbench that are too long for the sign-off set, on the RTL
+BENCH_SEED ?= 1
+
+.PHONY: bench-rates
+bench-rates:
+	$(call sim_files,$(SIMS)/bench_rates,,$(SIM_RTL) tb/sdf_model_pkg.sv,tb/sdf_tb.sv)
+	$(call sim_run,$(SIMS)/bench_rates,+test=rates +seed=$(BENCH_SEED) +period_ns=8.51,BENCH PASS)
