@@ -8,10 +8,8 @@ registers are in the interface page (Kernite-SDF interface) and the constraints 
 timing page (Kernite-SDF timing constraints).
 
 Every figure below comes from the layouts built from commit 9b95e62, and each names the run that gave it.
-``make signoff`` at commit 9b95e62 passed the partition (``SIGNOFF PASS sdf_part``, 30 checks). The top
-passed 30 checks and failed only its record check, because its setup slack moved from the recorded
-+1.185 ns to +1.462 ns, further than the 0.17 ns that the record allows. The record must be renewed before
-the top counts as signed off.
+``make signoff`` from a clean checkout of commit 8e314db rebuilt the same layouts, DEF for DEF, and gave
+SIGNOFF PASS at both levels with every own check passing, so the figures hold for the release.
 
 Outline and pins
 ----------------

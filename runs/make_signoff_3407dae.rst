@@ -3,7 +3,7 @@ First whole make signoff, commit 3407dae
 
 The first uninterrupted ``make signoff`` ran from a clean clone of commit 3407dae (the layouts of the
 frozen RTL, the locked limits with their outline goals) with an empty build folder. It took 2,024 s:
-the layouts of both levels about 4 minutes, the partition's sign-off 11 minutes, the top's 13.5 minutes
+the layouts of both levels about 4 minutes, the partition's sign-off 15 minutes, the top's 13.5 minutes
 and the own scripts the rest.
 
 What failed
