@@ -40,7 +40,7 @@ with 5% OCV and the specification's uncertainties.
 | Power, workload | | 19.9 mW | 86.9 mW with partitions | sign-off power |
 | Coverage, mutants | 90%, 26 of 30, 14 of 20 | 100% lines and branches, 29 of 30, 19 of 20 | 100% lines and branches, 30 of 30, 18 of 20 | sign-off coverage, mutants |
 
-The placed counts hold every standard cell but fill: per partition 15,992 synthesised cells, 1,093 clock
+The placed counts hold every standard cell but fill. Sorted by instance name, a partition holds 15,992 synthesised cells, 1,093 clock
 tree cells, 4,191 repair and port buffers, 906 hold buffers, 889 tie cells and 396 antenna diodes. The
 design places 109,424 such cells, 40% over the specification's estimate of about 78,000. The synthesised
 logic alone (74,555) lies within 5% of it, and the rest is buffering that timing, hold and the ports need.
@@ -53,10 +53,10 @@ the locked limits with their outline goals, and every own script passed on the s
 set, the feed point check, flat timing on each level's corner extractions, clock balance and SRAM clocks,
 clock-tree slew, partition utilization, scan shift through all nine chains at both levels, the four-state
 reset simulation, lane latency on the RTL and the final netlists, and the floorplan checks of both levels.
-The run took 1,784 s. Report excerpts are in the run record "Sign-off of the final layouts" and the layout pictures of both levels in doc/. The RTL is
-frozen.
+The run took 1,784 s. Report excerpts are in the run record "Sign-off of the final layouts", and the layout
+pictures of both levels are in doc/. The RTL is frozen.
 
-Closed since the previous release of these figures:
+Closed in this round of work:
 
 - The partition's IR drop is computed at its real feed points, the 483 crossings per net of the top's
   TopMetal2 straps with its TopMetal1 pins, written by a script from the top's straps and checked by `make feed-points`.
