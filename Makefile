@@ -118,6 +118,7 @@ FORCE:
 -include $(wildcard flow/*/rules.mk)
 -include tests/rules.mk
 -include tests/floorplan_top.mk
+-include tests/class_table.mk
 -include signoff/rules.mk
 
 # Landing checks, as CI runs them
