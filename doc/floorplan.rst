@@ -26,61 +26,68 @@ which is 3,519 sites of 0.48 um.
 
 The height follows from the utilization target of 56 %, counted as cell and macro area over the core
 area. The scan flip-flops are swapped in at the floorplan, so their extra area (14.5 um2 for each of the
-4,607 flip-flops) is counted from the start.
+4,607 flip-flops) is counted from the start. The figures are those of the gated pipeline (Kernite-SDF
+specification, section Clock gating), whose flip-flops load without an enable multiplexer.
 
-=======================================  ==============
-Item                                     Area (um2)
-=======================================  ==============
-Standard cells after synthesis           342,361
-Scan flip-flops, added area              66,872
-Four SRAMs (2 x 150,102 + 2 x 50,489)    401,183
-Total                                    810,416
-Core at 56 %                             1,447,171
-=======================================  ==============
+=======================================  ==============  ==============
+Item                                     Area (um2)      Release 1.0
+=======================================  ==============  ==============
+Standard cells after synthesis           311,363         342,361
+Scan flip-flops, added area              66,872          66,872
+Four SRAMs (2 x 150,102 + 2 x 50,489)    401,183         401,183
+Total                                    779,418         810,416
+Core at 56 %                             1,391,818       1,447,171
+=======================================  ==============  ==============
 
-1,447,171 um2 over 1,689.12 um is 856.8 um, or 226.7 rows of 3.78 um. We take 226 rows (854.28 um), the
-largest count that keeps the synthesized design at 56 % or above. It reads 56.2 %. The die adds 4.80 um at
-the east and west edges and one row (3.78 um) at the south and north edges for the pins, so the die is
-1,698.72 x 861.84 um and the core runs from (4.80, 3.78) to (1,693.92, 858.06).
+1,391,818 um2 over 1,689.12 um is 824.0 um, or 218.0 rows of 3.78 um. We take 217 rows (820.26 um), the
+largest count that keeps the synthesized design at 56 % or above. It reads 56.25 %, and 218 rows would read
+55.997 %. The die adds 4.80 um at the east and west edges and one row (3.78 um) at the south and north
+edges for the pins, so the die is 1,698.72 x 827.82 um (1,406,245 um2, against 1,464,025 um2 with the 226
+rows of release 1.0) and the core runs from (4.80, 3.78) to (1,693.92, 824.04).
 
 ``FIFO_DEPTH`` changes only band A. The architects allow 2 to 8 entries, and the core rows would follow
-the depth like this:
+the depth like this (``make synth-depths``):
 
 ============  ======  ==========  ==========  =========
 FIFO_DEPTH    Cells   Flip-flops  Cell area   Core rows
 ============  ======  ==========  ==========  =========
-2             15,176  3,627       337,096     206
-4             15,887  3,955       362,311     213
-8             16,989  4,607       409,232     226
+2             11,588  3,627       306,602     197
+4             12,261  3,955       331,491     204
+8             13,391  4,607       378,235     217
 ============  ======  ==========  ==========  =========
 
 The cell area in this table includes the scan flip-flops.
 
-Placement adds port buffers, feedthrough chains and slew repair, about 2 % of the core, so the placed
-partition reads 58.2 %. The clock tree and timing repair bring the routed partition to 60.3 % (468,643 um2
-of cells and 401,183 um2 of SRAMs over 1,442,981 um2 of core). The build from commit 4431ecf, before the
-output buffers grew, read 60.0 % (464,630 um2 of cells). The floorplan check accepts 55 to 60 % at
-placement.
+Placement adds port buffers, feedthrough chains, tie cells and slew repair, and the clock tree, hold
+buffers and timing repair follow, so the routed partition reads several points more. Release 1.0 went
+from 56.2 % at the floorplan to 58.2 % placed and 60.3 % routed. The floorplan check accepts 55 to 60 %
+at placement.
 
 Columns and bands
 -----------------
 
 We size band A and band B by the area of the logic that belongs to each. A synthesis at ``FIFO_DEPTH`` = 4
-with the module boundaries kept gives, per column, about 90,800 um2 for band A (FIFO 19,200, front end
+with the module boundaries kept gave, per column, about 90,800 um2 for band A (FIFO 19,200, front end
 15,100, two dividers 19,500, flood map interface 18,300, block glue and divider delay line 17,800, flood map
 wrapper 900) and about 64,400 um2 for band B (corrections 37,900, table wrapper 900, and half of the shared
 logic: ring node 31,800, lane stations 9,700, merge 5,100, lane source 3,500). Going from 4 to 8 entries
-adds 37,457 um2 to the synthesized partition, nearly all of it in the two FIFOs, so band A grows to about
-109,500 um2 per column. Band A therefore takes 63.0 % of the 158 rows that the first 68-row SRAM stack
-left free, which is 100 rows. The stack later grew to 69 rows (see below), and band B gave up that row.
+adds about 18,700 um2 a column, nearly all of it in the FIFO, so band A held about 109,500 um2 per column
+in release 1.0.
+
+Gating the pipeline removes an enable multiplexer from 966 flip-flops per block, 31,000 um2 per partition
+in synthesis, or about 16 um2 a flip-flop. Of those flip-flops 702 sit in band A (front end, dividers and
+flood map interface) and 264 in band B (correction), so band A loses about 11,300 um2 a column and gains
+700 um2 for the FIFO's input gates, and band B loses about 4,200 um2. That leaves about 98,900 um2 in band
+A and 60,200 um2 in band B, and band A takes 62.2 % of the 148 rows that the 69-row SRAM stack leaves
+free. That is 92.1 rows, so band A has 92 rows and band B 56.
 
 =================  ==============  ==============  ======================================
 Region             y from (um)     y to (um)       Content
 =================  ==============  ==============  ======================================
-Band A             3.78            381.78          100 rows
-Flood map          381.78          573.12          R0, pins on its south edge
-Table              578.24          642.60          MX, pins on its north edge
-Band B             646.60          858.06          rows from the table's halo to the core top
+Band A             3.78            351.54          92 rows
+Flood map          351.54          542.88          R0, pins on its south edge
+Table              548.00          612.36          MX, pins on its north edge
+Band B             616.36          824.04          rows from the table's halo to the core top
 =================  ==============  ==============  ======================================
 
 The flood map and the table are 191.34 um and 64.36 um high. The two must keep at least 2 um apart,
@@ -95,10 +102,10 @@ touches a macro.
 =================================  ==========  ==========  ===========  ===========
 Macro                              x (um)      y (um)      Orientation  Pins face
 =================================  ==========  ==========  ===========  ===========
-Block 0 flood map (512 x 64)       34.80       381.78      R0           band A
-Block 0 table (64 x 64)            34.80       578.24      MX           band B
-Block 1 flood map (512 x 64)       879.44      381.78      R0           band A
-Block 1 table (64 x 64)            879.44      578.24      MX           band B
+Block 0 flood map (512 x 64)       34.80       351.54      R0           band A
+Block 0 table (64 x 64)            34.80       548.00      MX           band B
+Block 1 flood map (512 x 64)       879.44      351.54      R0           band A
+Block 1 table (64 x 64)            879.44      548.00      MX           band B
 =================================  ==========  ==========  ===========  ===========
 
 Both SRAMs have all their signal pins on the edge at y = 0 of the cell, on Metal2, which is why R0 and MX

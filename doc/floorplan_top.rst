@@ -15,7 +15,7 @@ the layout come from the final layout built from commit 1990269, unless a paragr
 Outline
 -------
 
-The partition is 1,698.72 x 861.84 um. Rows start on whole row heights (3.78 um) from the die origin,
+The partition is 1,698.72 x 827.82 um. Rows start on whole row heights (3.78 um) from the die origin,
 because that is where the floorplan puts them. The outline script places the partition columns on a
 multiple of 0.42 um and the partitions' lower edge on a multiple of 0.48 um, the platform's pitches for
 vertical and horizontal tracks. The partition keeps its pins on 0.48 um in x and 0.42 um in y, and
@@ -32,10 +32,10 @@ Partition column               1,718.64        1,698.72 + 20, rounded down to 0.
 Channel between partitions     19.92           column minus partition width, at most 20
 Last channel                   19.92           top region starts on a site, at most 20 after
                                                ``u_part3``
-Top region                     624.00          see below, 1,300 sites
-Die width                      7,518.72        20.16 + 3 x 1,718.64 + 1,698.72 + 19.92 + 624
+Top region                     628.80          see below, 1,310 sites
+Die width                      7,523.52        20.16 + 3 x 1,718.64 + 1,698.72 + 19.92 + 628.80
 South band                     8.16            see below
-Die height                     870.00          8.16 + 861.84
+Die height                     835.98          8.16 + 827.82
 =============================  ==============  ==================================================
 
 The south band holds one row. Its lower rail lies on y = 3.78, one row above the die edge, since a
@@ -60,13 +60,15 @@ database directly, because the macro placement command only accepts positions in
 Top region size
 ---------------
 
-The region was first sized at 624 um (1,300 sites) from the first synthesis of the top, and the figures
-of the current netlist confirm it. Synthesis gives the top 10,815 cells of its own with 251,700 um2 of
-cell area, of which 3,752 are flip-flops. Scan replaces every flip-flop with its scan twin, which is
-14.5 um2 larger, so the area grows by 54,500 um2 to 306,200 um2. The clock tree, hold buffers and repairs
-add about 10%, and the routed region holds 336,600 um2 of cells. We aim at no more than 65% utilization
-of the rows after routing, which asks for 517,800 um2, or 603 um with 227 rows (858.06 um). At 624 um the
-region holds 535,400 um2 of rows, and the routed top reads 62.9%.
+The region was first sized from the first synthesis of the top. Synthesis gives the top 10,815 cells of
+its own with 251,700 um2 of cell area, of which 3,752 are flip-flops. Scan replaces every flip-flop with its
+scan twin, which is 14.5 um2 larger, so the area grows by 54,500 um2 to 306,200 um2. The clock tree, hold
+buffers and repairs add about 10%, and the routed region holds 336,600 um2 of cells. We aim at no more than
+65% utilization of the rows after routing, which asks for 517,800 um2. With the partition's 217 core rows
+the region has 218 rows (824.04 um), so it must be 628.4 um wide, which we round up to 1,310 sites
+(628.80 um). In release 1.0 the partition had 226 core rows, the region 227 rows and 624 um (1,300 sites),
+and the routed top read 62.9%. The die is 7,523.52 x 835.98 um (6,289,512 um2, against 6,541,286 um2 in
+release 1.0).
 
 Rows
 ----
@@ -77,10 +79,10 @@ the abutment wires cross them with no cell in the way.
 ==================  =======  ================  ==================================================
 Rows                Count    Sites per row     Contents
 ==================  =======  ================  ==================================================
-South row           1        15,664            648 block port buffers, fixed, their 648 antenna
+South row           1        15,674            648 block port buffers, fixed, their 648 antenna
                                                diodes, and the top region's lowest row
-West strip          227      42                tie cells of ``u_part0``'s west inputs
-Top region          227      1,300             the top's logic
+West strip          218      42                tie cells of ``u_part0``'s west inputs
+Top region          218      1,310             the top's logic
 ==================  =======  ================  ==================================================
 
 The west strip also carries the turnaround wires of ``u_part0`` (``ring_fwd_*`` to ``ring_ret_in_*``

@@ -58,6 +58,54 @@ its east ``core_clk`` pin and passes three more slots west through matched buffe
 one insertion delay. ``ring_clk`` runs as a plain series feedthrough (``ring_clk`` to ``ring_clk_fwd``), since a
 ring hop has 40 ns.
 
+Clock gating
+~~~~~~~~~~~~
+
+Every register group of the block pipeline that loads on a valid bit or an enable is clocked through its
+own ``clock_gate``, so that a stage without an event sees no clock edge. At the workload a block carries
+about one event in eight cycles, and a scan flip-flop on a free-running clock draws about 4.5 uW at the
+typical corner whether it loads or not (run record Release 1.0 by class). The gate's enable is
+the load condition that the group had as a multiplexer select, so every register takes the same value at
+the same edge as before, and behaviour at the ports does not change.
+
+=====================  ================================================  =====  ===================================
+Gate (per block)       Registers                                         Flops  Enable
+=====================  ================================================  =====  ===================================
+``u_fifo`` entry k     one FIFO entry                                    80     ``push`` at write index k
+``u_front`` corner     ``corner_a`` to ``corner_d``, ``corner_time``     80     ``in_valid & ~corner_valid``
+``u_front`` out        ``out_energy``, ``out_num_x/y``, ``out_time``     72     ``advance & ~zero``
+stage k (0 to 4)       ``divider_energy[k]``, ``divider_time[k]`` and    76 to  ``divider_load[k]``
+                       step k + 1 of ``u_div_x`` and ``u_div_y``         84
+``u_lookup`` read      ``read_byte``, ``read_energy``, ``read_time``     49     ``issue``
+``u_lookup`` data      ``data_word``, ``data_byte/energy/time``          113    ``capture``
+``u_lookup`` out       ``out_crystal``, ``out_energy``, ``out_time``     52     ``advance``
+``u_lookup`` capture   ``ring_rdata``                                    64     ``ring_capture``
+``u_corr`` read        ``read_crystal``, ``read_energy``, ``read_time``  52     ``issue``
+``u_corr`` data        ``data_word``, ``data_crystal/energy/time``       116    ``capture``
+``u_corr`` product     ``product_*``, ``window_low/high``                106    ``product_load``
+``u_corr`` out         ``out_crystal``, ``out_energy``, ``out_time``     54     ``advance``
+``u_corr`` capture     ``ring_rdata``                                    64     ``ring_capture``
+=====================  ================================================  =====  ===================================
+
+A block has 8 FIFO entry gates and 16 more, so a partition holds 48 gates in its two blocks, 26 in the ring
+node, merge, lane source and station, 74 in all, against 50 before the pipeline was gated. The top keeps its
+48, one per lane buffer entry. Only single control bits stay on the free clock with a load enable, such as
+the valid bits, the FIFO's occupancy and indices and the drop pulses, together with the ring port's
+request, command and read data registers (about 90 flip-flops per partition). Those carry the clock-domain
+crossing of the register access, which is written around their load enables, and they change only on a
+ring access.
+
+The FIFO entries were gated from the start, yet each drew about 2.4 uW, ten times a gated lane register,
+because data that changes on an idle block port reached the D pin of every entry in every cycle. The port
+data now passes an AND with ``blkN_valid`` on its way to the entries (80 two-input gates per block), so an
+idle port leaves the entries' inputs at zero. An entry loads only on ``push``, which implies
+``blkN_valid``, so the stored values are the same.
+
+Every ``clock_gate`` takes ``scan_en`` on its test pin (SCE of sg13g2_slgcp_1). Shift holds ``scan_en`` high,
+so every gated register shifts. Capture leaves it low, so a gate follows its enable and a stuck enable shows
+in the captured data. With ``test_mode`` on the test pin, as in release 1.0, every gate would pass every
+capture clock and hide its enable from the patterns.
+
 Data flow and cycle counts
 --------------------------
 
@@ -71,7 +119,8 @@ the SRAM port schedule below, and it matches the block port's peak rate.
 Unit                Cycles  Work
 ==================  ======  ===========================================================================================
 ``blk_fifo``        1       ``FIFO_DEPTH`` entries of 81 bits (amplitudes, timestamp and a valid bit). Write at the
-                            port, drop and count when full (occupancy before the edge). Entries are clock gated.
+                            port, drop and count when full (occupancy before the edge). Entries are clock gated, and
+                            the port data reaches them only while ``blkN_valid`` is high.
 ``blk_front``       2       baseline subtraction with clamp, then the sum E and the two Anger numerators b + d and c + d
 ``anger_div`` x2    6       restoring division, one quotient bit per stage. Five bits are registered and the sixth goes
                             straight into the flood address register. The clamp at 63 falls out of the algorithm.
@@ -199,7 +248,7 @@ Each of the nine scan chains runs from ``scan_in`` at the top, through the top's
 ``scan_fwd_out`` into ``scan_ret_in``, and returns east through each partition's ``scan_ret_in`` to
 ``scan_ret_out`` feedthrough to the top's ``scan_out``. Chains 0 to 7 hold ``core_clk`` registers and chain 8
 ``ring_clk`` registers. Scan flip-flops are swapped in after the floorplan and stitched by location after the
-first placement. Clock gates take ``test_mode`` on their scan enable.
+first placement. Clock gates take ``scan_en`` on their test pin (section Clock gating).
 
 Partition ports
 ---------------
