@@ -475,6 +475,38 @@ the library's unit. The kit's files give it as 6.4e-14 in a library whose unit i
 timer would hold every read data pin to 0.064 aF. The copies give 0.064 pF, the end of the pins' own
 tables, which is also what sign-off reads.
 
+Tie cells
+---------
+
+The constant pins of the partition are mostly the SRAMs' write mask (``A_BM``, tied high) and their BIST
+inputs (tied low), about 205 pins per SRAM, and the reset pins of registers without a reset. One tie cell
+serves up to eight of them that lie close together and share a value. The kit's Liberty gives the tie
+cells no limits of their own, so its defaults hold, a fanout of 8 and 0.3 pF, and repair keeps 20 % of the
+capacitance back, which leaves 0.24 pF. Eight loads of at most 15 fF take 0.12 pF, so 0.12 pF is left for
+wire. At 0.183 fF/um (Metal3, the worst of the lower layers) that is 656 um of wire, or 82 um for each of
+eight loads if each is counted as a wire of its own from the tie cell. We take 50 um from the tie cell to
+its farthest load. The mask pins of one SRAM repeat every 11.24 um along its edge, so eight of them span
+79 um and lie within 45 um of a tie cell at their centre. A pin over 15 fF keeps its own tie cell, and so
+does every pin that selects a mode or a clock (``A_BIST_EN``, ``A_BIST_CLK`` and ``A_DLY``), so that no
+shared wire can couple onto it. The grouping runs after the placement repair
+(``flow/sdf_part/tie_groups.tcl``), holds each shared tie cell and its net from later repair, and fails on
+a tie cell with more than eight loads or 0.24 pF. The top's tie cells are left one per pin, because its
+west strip holds ``u_part0``'s lane inputs, which carry 22 to 298 fF of the partition's wire each.
+
+Repair margins
+--------------
+
+Slew and capacitance are repaired inside the Liberty limits by a margin that covers the gap between the
+flow's estimate and the sign-off extraction, measured on the layouts of release 1.0 at both corners (run
+record "Repair margins from the estimate gap"). The gap was first hidden by a fault: the platform's layer
+values give every via a tenth of the technology's resistance (2 ohm for 20 ohm), so the router's own
+extraction after routing read 5.9 times less net resistance than sign-off on the median net. With the
+technology's via resistance restored for the estimates and the extraction, the routed reading matches
+sign-off within 2 % on resistance, and the worst signal net near a limit reads 1.18 times its routed slew
+and 1.16 times its load. So the repair on the extracted routes takes 15 % for both, against 40 % and 20 %
+before. Before routing, global routing reads near-limit loads 1.34 times low, so the capacitance margin is
+25 %, and the slew margin stays at 20 %, which covers the 99th percentile of all signal nets.
+
 Results after routing
 ---------------------
 

@@ -88,12 +88,16 @@ stage k (0 to 4)       ``divider_energy[k]``, ``divider_time[k]`` and    76 to  
 =====================  ================================================  =====  ===================================
 
 A block has 8 FIFO entry gates and 16 more, so a partition holds 48 gates in its two blocks, 26 in the ring
-node, merge, lane source and station, 74 in all, against 50 before the pipeline was gated. The top keeps its
-48, one per lane buffer entry. Only single control bits stay on the free clock with a load enable, such as
+node, merge, lane source and station, 74 in all, against 50 before the pipeline was gated. The top has 48
+gates in its lane buffers, one per entry, and six more on the singles path: one for each of the merge's
+four head registers (``head_free[i] & lane_valid[i]``, 58 flip-flops each after synthesis), one for the
+feeder's check register (``check_load``) and one for its skid register (``accept & ~port_free``). The
+feeder's output register keeps its synchronous reset and enable. Only single control bits stay on the free clock with a load enable, such as
 the valid bits, the FIFO's occupancy and indices and the drop pulses, together with the ring port's
-request, command and read data registers (about 90 flip-flops per partition). Those carry the clock-domain
-crossing of the register access, which is written around their load enables, and they change only on a
-ring access.
+request, command and read data registers (about 90 flip-flops per partition) and the top's ``RATE``
+counters (128). The ring port registers carry the clock-domain crossing of the register access, which is
+written around their load enables, and they change only on a ring access. The counters are not gated in this
+release; at 4.5 uW a flip-flop they draw about 0.6 mW.
 
 The FIFO entries were gated from the start, yet each drew about 2.4 uW, ten times a gated lane register,
 because data that changes on an idle block port reached the D pin of every entry in every cycle. The port
@@ -161,6 +165,25 @@ epoch is compared with the marked one from registers alone. A newer epoch update
 the edge where the single enters a two-word output buffer, so a due marker leaves in the first free cycle
 with the newest epoch, and the buffer only ever takes a word from a register. The buffer also registers
 ``singles_ready`` before it reaches the merge. The feeder counts singles per block for the ``RATE`` registers.
+
+Long wires
+~~~~~~~~~~
+
+The longest wires of the design carry the lanes. Inside a partition a lane bit runs from its west pin to
+its station register and on to its east pin, 1.7 mm in all, and at the top the lanes of ``u_part3`` fan out
+to the lane buffers over up to 980 um. Each wire is driven by a port buffer, and at the top a receiving
+buffer stands beside each partition output pin that drives a long net. The partition's abstract carries
+no antenna values, so the top puts an antenna diode beside each partition input and beside each gate that
+a partition drives. No repeaters are planned. At the slow corner the wire length at which a
+repeater gives the least delay per micron is 1,050 um for ``sg13g2_buf_8`` and 1,250 um for ``sg13g2_buf_4``,
+longer than every net of the top, and repeaters at 400 um cost 110 cells and 0.24 ns of slack on the top's
+lane nets in a trial at placement (run record "Long wires of the top"). Port buffers placed before the
+first repair gained 0.35 ns on those nets for 156 cells, which the top's +2.7 ns on them does not need.
+
+The longest single wire is inside the partition: a lane output buffer (``sg13g2_buf_4``) drives up to
+1.5 mm to its east pin, with a slew of 1.54 ns against the limit of 2.41 ns at the slow corner in release
+1.0. That is only a little past the repeater length of ``sg13g2_buf_4``, and the wire has a whole cycle from
+the station register to the next partition's, so it keeps its port buffer alone.
 
 Lane latency
 ~~~~~~~~~~~~
