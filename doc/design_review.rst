@@ -49,3 +49,56 @@ DR-9    medium    A node sends a write's status bits before its data, so a    Ea
                   the frame has reported it accepted.                         clears an access. The host reads and clears it after a
                                                                               load.
 ======  ========  ==========================================================  ==========================================================  ==================================================
+
+Release 1.1
+-----------
+
+The power and area recovery of release 1.1 changes the architecture (clock gating of the pipeline, the
+outline, tie cells and repair margins), so the changed specification was reviewed once more against the
+requirements alone, before any RTL or flow change. R1.1-1 to R1.1-5 were found on the plan of the work,
+R1.1-6 to R1.1-15 on the changed specification.
+
+=========  ========  ==========================================================  ==========================================================  ==================================================
+ID         Severity  Failing case                                                Fix                                                         Test or run
+=========  ========  ==========================================================  ==========================================================  ==================================================
+R1.1-1     medium    Targets loose enough that gating part of the pipeline       Targets per partition (11.0 mW), for the top's own logic    ``make class-table`` (fails on a missed target,
+                     meets them, and a design total that would hide growth at    (7.2 mW), for the design (52 mW) and for the placed cells   seen failing on release 1.0) in ``make signoff``
+                     the top.                                                    of the design (95,000).
+R1.1-2     medium    Removing the enable multiplexers and most tie cells at      The outline is derived again at 56 %: 217 core rows, band   floorplan check at placement (55 to 60 %),
+                     226 rows leaves the partition near 53.8 % at the            A 92 rows, and the top region and die follow.               ``make check-floorplan check-floorplan-top``
+                     floorplan, under the floorplan check's 55 %.
+R1.1-3     high      Gated stages lose the multiplexer's delay and put launch    Hold margin stays at 0.1 ns, hold buffers are no source of  sign-off timing at the fast corner of both levels,
+                     and capture on separate gated subtrees. The worst hold      recovery, and those that gating adds count in the cell      flat timing on the corner extractions, and the
+                     path signed off at +0.053 ns in release 1.0.                target.                                                     class table's hold buffer row
+R1.1-4     medium    A gate whose test pin is held by ``test_mode`` passes       Every clock gate takes ``scan_en`` on its test pin, which   scan shift simulation of both levels (shift with
+                     every clock in capture, so a stuck enable cannot be seen    shift holds high and capture leaves low.                    every gate open), sign-off equivalence
+                     by any pattern.
+R1.1-5     low       The specification, the FIFO remedy and the form of the      Specification, then review, then RTL and flow, in that      commit order of the release
+                     top's wires must come before the RTL and the flow.          order.
+R1.1-6     medium    A slew margin of 15 % covers a ratio of 1.176, and the      Routed slew margin 18 %, capacitance margin before routing  sign-off electrical check of both levels
+                     worst routed net reads 1.18 at sign-off. A capacitance      26 %.
+                     ratio of 1.34 needs 25.4 %, not 25 %.
+R1.1-7     medium    Shared tie nets of up to 130 um into asynchronous reset     ``RESET_B`` pins, and the SRAMs' BIST enable, BIST clock    tie count in the class table, and the grouping's
+                     pins beside switching buses: a coupled glitch clears up to  and delay pins, keep a tie cell of their own.               own check (eight loads, capacitance budget)
+                     eight registers. No sign-off check sees crosstalk.
+R1.1-8     medium    The interface page and the top floorplan still put the      Both pages state that the gates open with ``scan_en``.      scan shift simulation; the interface page's Scan
+                     gates on ``test_mode``, which predicts a capture of a                                                                   section changes in this one sentence
+                     gated group whose enable is low.
+R1.1-9     medium    The plan's own figures give about 99,250 placed cells, not  The cells are counted by class for each level from the      ``make class-table`` at every recovery layout
+                     95,000, and the partition page's counts disagree (16,989    final DEF, release 1.0 included, and the page quotes the
+                     against 4,607 + 16,101).                                    synthesis of the gated RTL (13,391 cells).
+R1.1-10    medium    At a 40 um pitch the TopMetal2 pairs end 2 um from the      Pitch 39 um: the pairs span 812 um and end 12 um inside.    sign-off DRC of the top, ``make feed-points``
+                     north and south die edges, where a chip's wide TopMetal2
+                     line would break TM2.bR.
+R1.1-11    medium    A gated register with a synchronous reset would keep its    Every gated group has an asynchronous reset or none, and    sign-off bench at both levels, four-state reset
+                     old value through a reset while its gate is closed.         the specification says so.                                  simulation
+R1.1-12    low       Band rows are counted before the halo cuts, and the split   Rows net of halos given, the split of the 966 flip-flops    floorplan check at placement
+                     of the 966 gated flip-flops did not follow from the gate    explained by group.
+                     table.
+R1.1-13    low       Eight mask pins lie 48.8 um from a centred tie cell, not    Distance stated, budget taken from the capacitance margin   the grouping's own check
+                     45 um, and a 0.24 pF budget exceeds the new margin.         (0.222 pF).
+R1.1-14    low       Top region 336,820 um2 asks for 1,311 sites, and two        Region 1,311 sites, figures corrected.                      ``make check-floorplan-top``
+                     partition figures were rounded wrongly.
+R1.1-15    low       The longest lane net is about 2.7 mm (the neighbour's       Stated as such, covered by flat timing and the top's        ``make flat-timing``, sign-off electrical check of
+                     wire included), not 1.5 mm.                                 electrical check.                                           the top
+=========  ========  ==========================================================  ==========================================================  ==================================================

@@ -11,7 +11,7 @@ credits and all other east-west pins run through band B, above the SRAMs.
 
 The same hardened layout is placed four times at the top, unmirrored, with 20 um channels between the
 partitions. The sizes below are derived from the synthesis of the complete RTL at ``FIFO_DEPTH`` = 8
-(16,989 cells, of which 4,607 are flip-flops and 16,101 are logic cells) and are set in the partition
+(13,391 cells, of which 4,607 are flip-flops) and are set in the partition
 flow's settings (``PART_CORE_ROWS``, ``PART_BAND_A_ROWS``, ``PART_EDGE_GAP``, ``PART_MACRO_HALO``,
 ``PART_PIN_STEP`` and the strap settings). Figures of the layout come from the final layout built from
 commit 1990269, unless a paragraph names another run.
@@ -25,7 +25,7 @@ that join band A to band B on Metal2 and Metal4. That gives 2 x 784.48 + 2 x 30 
 which is 3,519 sites of 0.48 um.
 
 The height follows from the utilization target of 56 %, counted as cell and macro area over the core
-area. The scan flip-flops are swapped in at the floorplan, so their extra area (14.5 um2 for each of the
+area. The scan flip-flops are swapped in at the floorplan, so their extra area (14.52 um2 for each of the
 4,607 flip-flops) is counted from the start. The figures are those of the gated pipeline (Kernite-SDF
 specification, section Clock gating), whose flip-flops load without an enable multiplexer.
 
@@ -42,7 +42,7 @@ Core at 56 %                             1,391,818       1,447,171
 1,391,818 um2 over 1,689.12 um is 824.0 um, or 218.0 rows of 3.78 um. We take 217 rows (820.26 um), the
 largest count that keeps the synthesized design at 56 % or above. It reads 56.25 %, and 218 rows would read
 55.997 %. The die adds 4.80 um at the east and west edges and one row (3.78 um) at the south and north
-edges for the pins, so the die is 1,698.72 x 827.82 um (1,406,245 um2, against 1,464,025 um2 with the 226
+edges for the pins, so the die is 1,698.72 x 827.82 um (1,406,234 um2, against 1,464,025 um2 with the 226
 rows of release 1.0) and the core runs from (4.80, 3.78) to (1,693.92, 824.04).
 
 ``FIFO_DEPTH`` changes only band A. The architects allow 2 to 8 entries, and the core rows would follow
@@ -75,11 +75,15 @@ adds about 18,700 um2 a column, nearly all of it in the FIFO, so band A held abo
 in release 1.0.
 
 Gating the pipeline removes an enable multiplexer from 966 flip-flops per block, 31,000 um2 per partition
-in synthesis, or about 16 um2 a flip-flop. Of those flip-flops 702 sit in band A (front end, dividers and
-flood map interface) and 264 in band B (correction), so band A loses about 11,300 um2 a column and gains
-700 um2 for the FIFO's input gates, and band B loses about 4,200 um2. That leaves about 98,900 um2 in band
-A and 60,200 um2 in band B, and band A takes 62.2 % of the 148 rows that the 69-row SRAM stack leaves
-free. That is 92.1 rows, so band A has 92 rows and band B 56.
+in synthesis, or about 16 um2 a flip-flop. These are the groups of the gate table in the specification
+that release 1.0 loaded through a multiplexer, so the FIFO entries, the two data words and the two ring
+capture registers, which were gated already, do not count. Of the 966, 702 sit in band A (front end 152,
+divider stages 400, flood map read, data and output registers 150) and 264 in band B (correction read,
+data, product and output registers). Band A loses about 11,300 um2 a column and gains 700 um2 for the
+FIFO's input gates, and band B loses about 4,200 um2. That leaves about 98,900 um2 in band A and 60,200 um2
+in band B, and band A takes 62.2 % of the 148 rows that the 69-row SRAM stack leaves free. That is 92.1
+rows, so band A has 92 rows and band B 56. The macro halos cut the top row of band A and the lowest two
+rows of band B under the SRAM columns, so 91 and 54 rows run the full width there.
 
 =================  ==============  ==============  ======================================
 Region             y from (um)     y to (um)       Content
@@ -480,18 +484,21 @@ Tie cells
 
 The constant pins of the partition are mostly the SRAMs' write mask (``A_BM``, tied high) and their BIST
 inputs (tied low), about 205 pins per SRAM, and the reset pins of registers without a reset. One tie cell
-serves up to eight of them that lie close together and share a value. The kit's Liberty gives the tie
-cells no limits of their own, so its defaults hold, a fanout of 8 and 0.3 pF, and repair keeps 20 % of the
-capacitance back, which leaves 0.24 pF. Eight loads of at most 15 fF take 0.12 pF, so 0.12 pF is left for
-wire. At 0.183 fF/um (Metal3, the worst of the lower layers) that is 656 um of wire, or 82 um for each of
-eight loads if each is counted as a wire of its own from the tie cell. We take 50 um from the tie cell to
-its farthest load. The mask pins of one SRAM repeat every 11.24 um along its edge, so eight of them span
-79 um and lie within 45 um of a tie cell at their centre. A pin over 15 fF keeps its own tie cell, and so
-does every pin that selects a mode or a clock (``A_BIST_EN``, ``A_BIST_CLK`` and ``A_DLY``), so that no
-shared wire can couple onto it. The grouping runs after the placement repair
+serves up to eight SRAM pins that lie close together and share a value. The kit's Liberty gives the tie
+cells no limits of their own, so its defaults hold, a fanout of 8 and 0.3 pF, and repair keeps the
+capacitance margin of 26 % back (section Repair margins), which leaves 0.222 pF. Eight loads of at most
+15 fF take 0.12 pF, so about 0.1 pF is left for wire. At 0.183 fF/um (Metal3, the worst of the lower
+layers) that is 560 um of wire, or 70 um for each of eight loads if each is counted as a wire of its own
+from the tie cell. We take 50 um from the tie cell to its farthest load. The mask pins of one SRAM repeat
+every 11.24 um along its edge, so eight of them span 79 um, and a tie cell in the first row beyond the
+halo at their centre lies about 49 um from the outer two. Legalization moves a tie cell by a site or two,
+so some runs of eight split into two groups. A pin over 15 fF keeps its own tie cell, and so does every pin
+whose glitch would act at once: the SRAMs' ``A_BIST_EN``, ``A_BIST_CLK`` and ``A_DLY``, and the
+asynchronous reset pin (``RESET_B``) of every flip-flop. The grouping runs after the placement repair
 (``flow/sdf_part/tie_groups.tcl``), holds each shared tie cell and its net from later repair, and fails on
-a tie cell with more than eight loads or 0.24 pF. The top's tie cells are left one per pin, because its
-west strip holds ``u_part0``'s lane inputs, which carry 22 to 298 fF of the partition's wire each.
+a tie cell with more than eight loads or more than the capacitance budget. The top's tie cells are left one
+per pin, because its west strip holds ``u_part0``'s lane inputs, which carry 22 to 298 fF of the
+partition's wire each.
 
 Repair margins
 --------------
@@ -503,9 +510,12 @@ values give every via a tenth of the technology's resistance (2 ohm for 20 ohm),
 extraction after routing read 5.9 times less net resistance than sign-off on the median net. With the
 technology's via resistance restored for the estimates and the extraction, the routed reading matches
 sign-off within 2 % on resistance, and the worst signal net near a limit reads 1.18 times its routed slew
-and 1.16 times its load. So the repair on the extracted routes takes 15 % for both, against 40 % and 20 %
-before. Before routing, global routing reads near-limit loads 1.34 times low, so the capacitance margin is
-25 %, and the slew margin stays at 20 %, which covers the 99th percentile of all signal nets.
+and 1.16 times its load. A margin m covers a ratio of 1 / (1 - m), so the repair on the extracted routes
+takes 18 % on slew (covering 1.22) and 15 % on capacitance (covering 1.18). Before routing, global routing
+reads near-limit loads 1.34 times low, so the capacitance margin is 26 % (covering 1.35), and the slew
+margin stays at 20 %, which covers the 99th percentile of all signal nets. The ratios were taken over the
+nets near a limit in release 1.0, so a net that comes near its limit only in this layout is covered by the
+sign-off electrical check alone.
 
 Results after routing
 ---------------------

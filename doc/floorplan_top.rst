@@ -32,8 +32,8 @@ Partition column               1,718.64        1,698.72 + 20, rounded down to 0.
 Channel between partitions     19.92           column minus partition width, at most 20
 Last channel                   19.92           top region starts on a site, at most 20 after
                                                ``u_part3``
-Top region                     628.80          see below, 1,310 sites
-Die width                      7,523.52        20.16 + 3 x 1,718.64 + 1,698.72 + 19.92 + 628.80
+Top region                     629.28          see below, 1,311 sites
+Die width                      7,524.00        20.16 + 3 x 1,718.64 + 1,698.72 + 19.92 + 629.28
 South band                     8.16            see below
 Die height                     835.98          8.16 + 827.82
 =============================  ==============  ==================================================
@@ -63,11 +63,11 @@ Top region size
 The region was first sized from the first synthesis of the top. Synthesis gives the top 10,815 cells of
 its own with 251,700 um2 of cell area, of which 3,752 are flip-flops. Scan replaces every flip-flop with its
 scan twin, which is 14.5 um2 larger, so the area grows by 54,500 um2 to 306,200 um2. The clock tree, hold
-buffers and repairs add about 10%, and the routed region holds 336,600 um2 of cells. We aim at no more than
-65% utilization of the rows after routing, which asks for 517,800 um2. With the partition's 217 core rows
-the region has 218 rows (824.04 um), so it must be 628.4 um wide, which we round up to 1,310 sites
-(628.80 um). In release 1.0 the partition had 226 core rows, the region 227 rows and 624 um (1,300 sites),
-and the routed top read 62.9%. The die is 7,523.52 x 835.98 um (6,289,512 um2, against 6,541,286 um2 in
+buffers and repairs add about 10%, so the routed region holds about 336,800 um2 of cells. We aim at no more
+than 65% utilization of the rows after routing, which asks for 518,200 um2. With the partition's 217 core
+rows the region has 218 rows (824.04 um), so it must be 628.8 um wide, which we round up to 1,311 sites
+(629.28 um). In release 1.0 the partition had 226 core rows, the region 227 rows and 624 um (1,300 sites),
+and the routed top read 62.9%. The die is 7,524.00 x 835.98 um (6,289,914 um2, against 6,541,286 um2 in
 release 1.0).
 
 Rows
@@ -79,10 +79,10 @@ the abutment wires cross them with no cell in the way.
 ==================  =======  ================  ==================================================
 Rows                Count    Sites per row     Contents
 ==================  =======  ================  ==================================================
-South row           1        15,674            648 block port buffers, fixed, their 648 antenna
+South row           1        15,675            648 block port buffers, fixed, their 648 antenna
                                                diodes, and the top region's lowest row
 West strip          218      42                tie cells of ``u_part0``'s west inputs
-Top region          218      1,310             the top's logic
+Top region          218      1,311             the top's logic
 ==================  =======  ================  ==================================================
 
 The west strip also carries the turnaround wires of ``u_part0`` (``ring_fwd_*`` to ``ring_ret_in_*``
@@ -193,8 +193,8 @@ chains 0 to 6, 563 on chain 7 and 89 on chain 8. The flow reports each chain's l
 placement log, and the scan shift simulation of the final netlists checks exactly these lengths.
 
 ``scan_en`` reaches the scan enables and ``u_part3``'s ``scan_en`` pin through a buffer tree that placement
-repair builds behind the port buffer under the fanout limit of 8. ``test_mode`` reaches the clock gates, the
-reset synchronizers and ``u_part3`` the same way.
+repair builds behind the port buffer under the fanout limit of 8, and it also reaches the test pins of the
+top's 54 clock gates. ``test_mode`` reaches the reset synchronizers and ``u_part3`` the same way.
 
 From the clock tree on, the flow leaves ``scan_en`` free, as in the partition, so the shift paths get their
 hold repair together with the functional ones. Because the constraints of mode ``func`` hold ``scan_in`` low
@@ -222,7 +222,7 @@ the partitions' TopMetal1 supply pins wherever they cross them.
 ==================  =========================================================================
 Layer               Shapes
 ==================  =========================================================================
-TopMetal2           21 VDD and VSS pairs, 12 um wide, 8 um apart, pitch 40 um, centred on the
+TopMetal2           21 VDD and VSS pairs, 12 um wide, 8 um apart, pitch 39 um, centred on the
                     die height, from the west to the east die edge
 TopMetal1           2.2 um straps, VDD and VSS 8.2 um apart, at a pitch of 81.84 um (the
                     partition column divided by 21), so one pair falls in the strip and one in
@@ -235,7 +235,10 @@ Metal1              rails of every row
 The kit asks for 5 um between TopMetal2 lines where one of them is wider than 5 um and they run side
 by side for more than 50 um (TM2.bR). Our straps are 12 um wide and run the full die length, so we keep
 8 um between them. The placement checks measure every pair of TopMetal2 shapes, and the narrowest gap
-between wide lines is 8.00 um.
+between wide lines is 8.00 um. The same rule applies to the chip's own wide TopMetal2 lines just outside
+the die. At a pitch of 40 um the 21 pairs would span 832 um of the 835.98 um die and end 2 um from its
+north and south edges, so the pitch is 39 um. The pairs then span 812 um, end 12 um inside the edges and
+keep 7 um between neighbouring pairs.
 
 The die is fed at both ends of every TopMetal2 strap. The supply pins are therefore only 10 um long
 pieces at the strap ends on the west and east die edges (42 per net), and not the whole straps, so an
@@ -243,7 +246,7 @@ IR analysis sees the real feed points.
 
 Each partition's TopMetal1 straps (2.2 um, pitch 75.6 um) take a via array from every TopMetal2 strap
 that crosses them. While the grid is built, a TopMetal1 blockage over each partition keeps the top's
-own TopMetal1 straps off the partition above y = 53 um, just clear of the lowest TopMetal2 pair. Below
+own TopMetal1 straps off the partition above y = 46 um, 2 um above the lowest TopMetal2 pair. Below
 that the short straps drop between the partition's straps to the south row. The blockages are removed
 once the grid is built. Without the short straps the south row would be fed only from the channels,
 1.7 mm apart, and its rails alone would drop about 12 mV between them.

@@ -349,6 +349,6 @@ so refused frames still come back.
 Scan
 ----
 
-With ``test_mode`` high, the clock gates are open and the reset synchronizers are bypassed. With ``scan_en`` also
-high, each of the nine chains shifts one bit per rising edge of its clock from ``scan_in[k]`` to
+With ``test_mode`` high, the reset synchronizers are bypassed. With ``scan_en`` also high, the clock gates are
+open and each of the nine chains shifts one bit per rising edge of its clock from ``scan_in[k]`` to
 ``scan_out[k]``. Chains 0 to 7 hold only ``core_clk`` registers and chain 8 only ``ring_clk`` registers.

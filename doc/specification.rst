@@ -66,7 +66,8 @@ own ``clock_gate``, so that a stage without an event sees no clock edge. At the 
 about one event in eight cycles, and a scan flip-flop on a free-running clock draws about 4.5 uW at the
 typical corner whether it loads or not (run record Release 1.0 by class). The gate's enable is
 the load condition that the group had as a multiplexer select, so every register takes the same value at
-the same edge as before, and behaviour at the ports does not change.
+the same edge as before, and behaviour at the ports does not change. Every gated group has an
+asynchronous reset or none, so a reset never waits for its gate to open.
 
 =====================  ================================================  =====  ===================================
 Gate (per block)       Registers                                         Flops  Enable
@@ -180,10 +181,11 @@ longer than every net of the top, and repeaters at 400 um cost 110 cells and 0.2
 lane nets in a trial at placement (run record "Long wires of the top"). Port buffers placed before the
 first repair gained 0.35 ns on those nets for 156 cells, which the top's +2.7 ns on them does not need.
 
-The longest single wire is inside the partition: a lane output buffer (``sg13g2_buf_4``) drives up to
-1.5 mm to its east pin, with a slew of 1.54 ns against the limit of 2.41 ns at the slow corner in release
-1.0. That is only a little past the repeater length of ``sg13g2_buf_4``, and the wire has a whole cycle from
-the station register to the next partition's, so it keeps its port buffer alone.
+The longest single net starts inside a partition: a lane output buffer (``sg13g2_buf_4``) drives up to
+1.5 mm to its east pin and on through the channel into the neighbour's input, about 2.7 mm in all, with a
+slew of 1.54 ns at the far end against the limit of 2.41 ns at the slow corner in release 1.0. The net has a
+whole cycle from the station register to the next partition's, with 4.1 ns of flat setup slack in release
+1.0, so it keeps its port buffer alone. Flat timing and the top's electrical check cover it.
 
 Lane latency
 ~~~~~~~~~~~~
