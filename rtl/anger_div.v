@@ -1,12 +1,11 @@
 // Restoring divider for one Anger ratio, giving floor(64 * numerator / divisor) in six bits. Each
 // step doubles the remainder and subtracts the divisor where it fits, which yields one quotient bit.
 // The numerator never exceeds the divisor, and where the two are equal every step fits, so the
-// result saturates at 63 by itself. Steps 1 to 5 end in registers that load with the enables of the
+// result saturates at 63 by itself. Steps 1 to 5 end in registers on the gated stage clocks of the
 // surrounding pipeline, which also carries the divisor, and step 6 is left to the flood address.
 module anger_div (
-  input  wire        clk,
+  input  wire [4:0]  stage_clk,
   input  wire        rst_n,
-  input  wire [4:0]  load,
   input  wire [12:0] numerator,
   input  wire [83:0] divisor,
   output wire [5:0]  quotient
@@ -44,51 +43,51 @@ module anger_div (
   wire [14:0] step5 = divide_step(remainder4, divisor[69:56]);
   wire last_bit = {remainder5, 1'b0} >= {1'b0, divisor[83:70]};
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge stage_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       remainder1 <= 14'd0;
       bits1 <= 1'd0;
-    end else if (load[0]) begin
+    end else begin
       remainder1 <= step1[13:0];
       bits1 <= step1[14];
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge stage_clk[1] or negedge rst_n) begin
     if (!rst_n) begin
       remainder2 <= 14'd0;
       bits2 <= 2'd0;
-    end else if (load[1]) begin
+    end else begin
       remainder2 <= step2[13:0];
       bits2 <= {bits1, step2[14]};
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge stage_clk[2] or negedge rst_n) begin
     if (!rst_n) begin
       remainder3 <= 14'd0;
       bits3 <= 3'd0;
-    end else if (load[2]) begin
+    end else begin
       remainder3 <= step3[13:0];
       bits3 <= {bits2, step3[14]};
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge stage_clk[3] or negedge rst_n) begin
     if (!rst_n) begin
       remainder4 <= 14'd0;
       bits4 <= 4'd0;
-    end else if (load[3]) begin
+    end else begin
       remainder4 <= step4[13:0];
       bits4 <= {bits3, step4[14]};
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge stage_clk[4] or negedge rst_n) begin
     if (!rst_n) begin
       remainder5 <= 14'd0;
       bits5 <= 5'd0;
-    end else if (load[4]) begin
+    end else begin
       remainder5 <= step5[13:0];
       bits5 <= {bits4, step5[14]};
     end

@@ -10,6 +10,7 @@ module blk_decoder #(
   input  wire        rst_n,
   input  wire        srst_n,
   input  wire        test_mode,
+  input  wire        scan_en,
   input  wire [2:0]  block_id,
   input  wire        phase,
   input  wire        ev_valid,
@@ -60,7 +61,7 @@ module blk_decoder #(
   ) u_fifo (
     .clk        (clk),
     .rst_n      (rst_n),
-    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .phase      (phase),
     .ev_valid   (ev_valid),
     .ev_amp     (ev_amp),
@@ -75,6 +76,7 @@ module blk_decoder #(
   blk_front u_front (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .baseline   (baseline),
     .in_valid   (head_valid),
     .in_ready   (head_ready),
@@ -103,24 +105,38 @@ module blk_decoder #(
       divider_valid <= (divider_valid & stage_stay) | divider_load;
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  // one clock gate per divider stage, shared by both dividers and the energy and time lines
+  wire [4:0] stage_clk;
+
+  genvar k;
+  generate
+    for (k = 0; k < 5; k = k + 1) begin : g_stage
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (divider_load[k]),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clk[k])
+      );
+    end
+  endgenerate
+
+  always @(posedge stage_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       divider_energy[0] <= 14'd0;
       divider_time[0] <= 32'd0;
-    end else if (divider_load[0]) begin
+    end else begin
       divider_energy[0] <= front_energy;
       divider_time[0] <= front_time;
     end
   end
 
-  genvar k;
   generate
     for (k = 1; k < 5; k = k + 1) begin : g_divider
-      always @(posedge clk or negedge rst_n) begin
+      always @(posedge stage_clk[k] or negedge rst_n) begin
         if (!rst_n) begin
           divider_energy[k] <= 14'd0;
           divider_time[k] <= 32'd0;
-        end else if (divider_load[k]) begin
+        end else begin
           divider_energy[k] <= divider_energy[k-1];
           divider_time[k] <= divider_time[k-1];
         end
@@ -129,18 +145,16 @@ module blk_decoder #(
   endgenerate
 
   anger_div u_div_x (
-    .clk       (clk),
+    .stage_clk (stage_clk),
     .rst_n     (rst_n),
-    .load      (divider_load),
     .numerator (front_num_x),
     .divisor   (divisor),
     .quotient  (bin_x)
   );
 
   anger_div u_div_y (
-    .clk       (clk),
+    .stage_clk (stage_clk),
     .rst_n     (rst_n),
-    .load      (divider_load),
     .numerator (front_num_y),
     .divisor   (divisor),
     .quotient  (bin_y)
@@ -179,6 +193,7 @@ module blk_decoder #(
     .rst_n        (rst_n),
     .srst_n       (srst_n),
     .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .phase        (phase),
     .in_valid     (divider_valid[4]),
     .in_ready     (lookup_ready),
@@ -205,6 +220,7 @@ module blk_decoder #(
     .rst_n        (rst_n),
     .srst_n       (srst_n),
     .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .phase        (phase),
     .block_id     (block_id),
     .in_valid     (lookup_valid),

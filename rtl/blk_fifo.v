@@ -1,13 +1,14 @@
 // Block input FIFO. An event from the block port is written into the entry at the write index when
 // that entry is free, and dropped with a pulse on ovf_drop when it is not. Every entry has a clock
-// gate of its own. The head is offered only in cycles with phase 0, which puts an event that runs
-// through the pipeline without a stall into the flood map's pipeline slot.
+// gate of its own, and the port data reaches the entries only with ev_valid, so that data changing on
+// an idle port does not toggle them. The head is offered only in cycles with phase 0, which puts an
+// event that runs through the pipeline without a stall into the flood map's pipeline slot.
 module blk_fifo #(
   parameter FIFO_DEPTH = 4
 ) (
   input  wire        clk,
   input  wire        rst_n,
-  input  wire        test_mode,
+  input  wire        scan_en,
   input  wire        phase,
   input  wire        ev_valid,
   input  wire [47:0] ev_amp,
@@ -48,6 +49,9 @@ module blk_fifo #(
   assign head_amp = entries[80*read_index +: 48];
   assign head_time = entries[80*read_index+48 +: 32];
 
+  // idle port data held off the entries
+  wire [79:0] write_data = {ev_time, ev_amp} & {80{ev_valid}};
+
   // entry storage
   genvar i;
   generate
@@ -57,7 +61,7 @@ module blk_fifo #(
       clock_gate u_gate (
         .clk         (clk),
         .enable      (push && write_index == i),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (entry_clk[i])
       );
 
@@ -65,7 +69,7 @@ module blk_fifo #(
         if (!rst_n)
           data <= 80'd0;
         else
-          data <= {ev_time, ev_amp};
+          data <= write_data;
       end
 
       assign entries[80*i +: 80] = data;

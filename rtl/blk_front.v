@@ -2,6 +2,7 @@
 module blk_front (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire [47:0] baseline,
   input  wire        in_valid,
   output wire        in_ready,
@@ -29,6 +30,9 @@ module blk_front (
   wire [12:0] diff_c = {1'b0, in_amp[35:24]} - {1'b0, baseline[35:24]};
   wire [12:0] diff_d = {1'b0, in_amp[47:36]} - {1'b0, baseline[47:36]};
 
+  wire corner_clk;
+  wire out_clk;
+
   assign in_ready = ~corner_valid;
 
   always @(posedge clk or negedge rst_n) begin
@@ -38,14 +42,21 @@ module blk_front (
       corner_valid <= corner_valid ? out_valid : in_valid;
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  clock_gate u_corner_gate (
+    .clk         (clk),
+    .enable      (in_valid & ~corner_valid),
+    .test_enable (scan_en),
+    .gated_clk   (corner_clk)
+  );
+
+  always @(posedge corner_clk or negedge rst_n) begin
     if (!rst_n) begin
       corner_a <= 12'd0;
       corner_b <= 12'd0;
       corner_c <= 12'd0;
       corner_d <= 12'd0;
       corner_time <= 32'd0;
-    end else if (in_valid && !corner_valid) begin
+    end else begin
       corner_a <= diff_a[12] ? 12'd0 : diff_a[11:0];
       corner_b <= diff_b[12] ? 12'd0 : diff_b[11:0];
       corner_c <= diff_c[12] ? 12'd0 : diff_c[11:0];
@@ -68,13 +79,20 @@ module blk_front (
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (advance & ~zero),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always @(posedge out_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_energy <= 14'd0;
       out_num_x <= 13'd0;
       out_num_y <= 13'd0;
       out_time <= 32'd0;
-    end else if (advance && !zero) begin
+    end else begin
       out_energy <= {2'b00, corner_a} + {2'b00, corner_b} + {2'b00, corner_c} + {2'b00, corner_d};
       out_num_x <= {1'b0, corner_b} + {1'b0, corner_d};
       out_num_y <= {1'b0, corner_c} + {1'b0, corner_d};

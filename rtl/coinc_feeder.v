@@ -8,6 +8,7 @@ module coinc_feeder (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        srst_n,
+  input  wire        scan_en,
   input  wire [4:0]  epoch_shift,
   input  wire        marker_enable,
   input  wire        in_valid,
@@ -45,10 +46,12 @@ module coinc_feeder (
   // check register
   reg        check_valid;
   reg [63:0] check_data;
+  wire       check_clk;
 
   // output buffer
   reg        skid_valid;
   reg [63:0] skid_data;
+  wire       skid_clk;
 
   // A single waits in the check register for the cycle after a change of S, while the marked field is
   // shifted anew, so that no shifter sits in front of the compare.
@@ -67,9 +70,15 @@ module coinc_feeder (
       check_valid <= 1'b0;
   end
 
-  always @(posedge clk) begin
-    if (check_load)
-      check_data <= in_data;
+  clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (check_load),
+    .test_enable (scan_en),
+    .gated_clk   (check_clk)
+  );
+
+  always @(posedge check_clk) begin
+    check_data <= in_data;
   end
 
   // marked epoch
@@ -157,10 +166,15 @@ module coinc_feeder (
     end
   end
 
-  always @(posedge clk) begin
-    if (accept & ~port_free) begin
-      skid_data <= next_word;
-    end
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (accept & ~port_free),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always @(posedge skid_clk) begin
+    skid_data <= next_word;
   end
 
   // The port registers take the synchronous reset, so that singles_valid

@@ -8,6 +8,7 @@ module crystal_corr (
   input  wire        rst_n,
   input  wire        srst_n,
   input  wire        test_mode,
+  input  wire        scan_en,
   input  wire        phase,
   input  wire [2:0]  block_id,
   input  wire        in_valid,
@@ -40,8 +41,11 @@ module crystal_corr (
   reg  [5:0]  data_crystal;
   reg  [13:0] data_energy;
   reg  [31:0] data_time;
+  wire        read_clk;
   wire        data_clk;
   wire        capture_clk;
+  wire        product_clk;
+  wire        out_clk;
   reg         product_valid;
   reg  [13:0] product_low;
   reg  [21:0] product_high;
@@ -69,12 +73,19 @@ module crystal_corr (
       read_valid <= issue;
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_crystal <= 6'd0;
       read_energy <= 14'd0;
       read_time <= 32'd0;
-    end else if (issue) begin
+    end else begin
       read_crystal <= in_crystal;
       read_energy <= in_energy;
       read_time <= in_time;
@@ -111,7 +122,7 @@ module crystal_corr (
   clock_gate u_data_gate (
     .clk         (clk),
     .enable      (capture),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
 
@@ -129,12 +140,12 @@ module crystal_corr (
       data_valid <= data_valid ? product_valid : capture;
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
       data_crystal <= 6'd0;
       data_energy <= 14'd0;
       data_time <= 32'd0;
-    end else if (capture) begin
+    end else begin
       data_crystal <= read_crystal;
       data_energy <= read_energy;
       data_time <= read_time;
@@ -158,7 +169,14 @@ module crystal_corr (
       product_valid <= product_valid ? out_valid : data_valid;
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_load),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_low <= 14'd0;
       product_high <= 22'd0;
@@ -166,7 +184,7 @@ module crystal_corr (
       window_high <= 16'd0;
       product_crystal <= 6'd0;
       product_time <= 32'd0;
-    end else if (product_load) begin
+    end else begin
       product_low <= low_product[21:8];
       product_high <= data_energy * gain[15:8];
       window_low <= data_word[47:32];
@@ -196,12 +214,19 @@ module crystal_corr (
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always @(posedge out_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_crystal <= 6'd0;
       out_energy <= 16'd0;
       out_time <= 32'd0;
-    end else if (advance) begin
+    end else begin
       out_crystal <= product_crystal;
       out_energy <= energy;
       out_time <= product_time;
@@ -214,7 +239,7 @@ module crystal_corr (
   clock_gate u_capture_gate (
     .clk         (clk),
     .enable      (ring_capture),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
 

@@ -8,6 +8,7 @@ module flood_lookup (
   input  wire        rst_n,
   input  wire        srst_n,
   input  wire        test_mode,
+  input  wire        scan_en,
   input  wire        phase,
   input  wire        in_valid,
   output wire        in_ready,
@@ -42,8 +43,10 @@ module flood_lookup (
   reg  [2:0]  data_byte;
   reg  [13:0] data_energy;
   reg  [31:0] data_time;
+  wire        read_clk;
   wire        data_clk;
   wire        capture_clk;
+  wire        out_clk;
 
   // issue rule
   wire capture = phase & read_valid;
@@ -61,12 +64,19 @@ module flood_lookup (
       read_valid <= issue;
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_byte <= 3'd0;
       read_energy <= 14'd0;
       read_time <= 32'd0;
-    end else if (issue) begin
+    end else begin
       read_byte <= in_byte;
       read_energy <= in_energy;
       read_time <= in_time;
@@ -103,7 +113,7 @@ module flood_lookup (
   clock_gate u_data_gate (
     .clk         (clk),
     .enable      (capture),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
 
@@ -121,12 +131,12 @@ module flood_lookup (
       data_valid <= data_valid ? out_valid : capture;
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
       data_byte <= 3'd0;
       data_energy <= 14'd0;
       data_time <= 32'd0;
-    end else if (capture) begin
+    end else begin
       data_byte <= read_byte;
       data_energy <= read_energy;
       data_time <= read_time;
@@ -149,12 +159,19 @@ module flood_lookup (
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always @(posedge out_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_crystal <= 6'd0;
       out_energy <= 14'd0;
       out_time <= 32'd0;
-    end else if (advance) begin
+    end else begin
       out_crystal <= code[5:0];
       out_energy <= data_energy;
       out_time <= data_time;
@@ -165,7 +182,7 @@ module flood_lookup (
   clock_gate u_capture_gate (
     .clk         (clk),
     .enable      (ring_capture),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
 

@@ -6,7 +6,7 @@ module lane_buffer #(
 ) (
   input  wire        clk,
   input  wire        rst_n,
-  input  wire        test_mode,
+  input  wire        scan_en,
   input  wire        in_valid,
   input  wire [63:0] in_data,
   output wire        out_valid,
@@ -34,7 +34,7 @@ module lane_buffer #(
       clock_gate u_gate (
         .clk         (clk),
         .enable      (push & (write_ptr == i)),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
 

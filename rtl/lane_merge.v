@@ -8,6 +8,7 @@
 module lane_merge (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
   input  wire [3:0]   lane_valid,
   input  wire [255:0] lane_data,
   output wire [3:0]   lane_ready,
@@ -72,6 +73,8 @@ module lane_merge (
 
   assign lane_ready = head_free;
 
+  wire [3:0] head_clk;
+
   genvar i;
   generate
     for (i = 0; i < 4; i = i + 1) begin : g_head
@@ -83,10 +86,15 @@ module lane_merge (
         end
       end
 
-      always @(posedge clk) begin
-        if (head_free[i] & lane_valid[i]) begin
-          head_data[i] <= lane_data[64*i+63:64*i];
-        end
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (head_free[i] & lane_valid[i]),
+        .test_enable (scan_en),
+        .gated_clk   (head_clk[i])
+      );
+
+      always @(posedge head_clk[i]) begin
+        head_data[i] <= lane_data[64*i+63:64*i];
       end
     end
   endgenerate

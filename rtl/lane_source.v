@@ -4,7 +4,7 @@ module lane_source #(
 ) (
   input  wire        clk,
   input  wire        rst_n,
-  input  wire        test_mode,
+  input  wire        scan_en,
   input  wire        in_valid,
   output wire        in_ready,
   input  wire [63:0] in_word,
@@ -34,7 +34,7 @@ module lane_source #(
   clock_gate u_gate (
     .clk         (clk),
     .enable      (send),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
 

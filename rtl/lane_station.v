@@ -2,7 +2,7 @@
 module lane_station (
   input  wire         clk,
   input  wire         rst_n,
-  input  wire         test_mode,
+  input  wire         scan_en,
   input  wire [2:0]   in_valid,
   input  wire [191:0] in_data,
   output wire [2:0]   out_valid,
@@ -34,7 +34,7 @@ module lane_station (
       clock_gate u_gate (
         .clk         (clk),
         .enable      (in_valid[k]),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (slot_clk)
       );
 

@@ -2,7 +2,7 @@
 module pair_merge (
   input  wire        clk,
   input  wire        rst_n,
-  input  wire        test_mode,
+  input  wire        scan_en,
   input  wire        in0_valid,
   output wire        in0_ready,
   input  wire [63:0] in0_word,
@@ -37,7 +37,7 @@ module pair_merge (
   clock_gate u_gate (
     .clk         (clk),
     .enable      (take),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (word_clk)
   );
 

@@ -9,7 +9,7 @@ module ring_node (
   input  wire        core_rst_ring_n,
   input  wire        core_rst_n,
   input  wire        ring_rst_core_n,
-  input  wire        test_mode,
+  input  wire        scan_en,
   input  wire [1:0]  part_id,
   input  wire        ring_in_data,
   input  wire        ring_in_frame,
@@ -78,7 +78,7 @@ module ring_node (
       clock_gate u_gate (
         .clk         (core_clk),
         .enable      (register_write & (core_addr == 5'h04 + i)),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (base_clk)
       );
 
@@ -105,7 +105,7 @@ module ring_node (
       clock_gate u_gate (
         .clk         (core_clk),
         .enable      (register_write & (core_addr == 5'h10 + i)),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (wdata_clk)
       );
 
@@ -149,7 +149,7 @@ module ring_node (
   clock_gate u_sram_addr_gate (
     .clk         (core_clk),
     .enable      (sram_addr_write | command_done),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (sram_addr_clk)
   );
 
@@ -186,7 +186,7 @@ module ring_node (
       clock_gate u_gate (
         .clk         (core_clk),
         .enable      (clear | (drops[i] & ~&value)),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (count_clk)
       );
 

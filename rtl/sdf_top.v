@@ -342,7 +342,7 @@ module sdf_top (
   lane_buffer u_lane0 (
     .clk       (core_clk),
     .rst_n     (core_rst_sync_n),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .in_valid  (p3_lane_valid[3]),
     .in_data   (p3_lane_data[255:192]),
     .out_valid (buffer_valid[0]),
@@ -354,7 +354,7 @@ module sdf_top (
   lane_buffer u_lane1 (
     .clk       (core_clk),
     .rst_n     (core_rst_sync_n),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .in_valid  (p3_lane_valid[2]),
     .in_data   (p3_lane_data[191:128]),
     .out_valid (buffer_valid[1]),
@@ -366,7 +366,7 @@ module sdf_top (
   lane_buffer u_lane2 (
     .clk       (core_clk),
     .rst_n     (core_rst_sync_n),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .in_valid  (p3_lane_valid[1]),
     .in_data   (p3_lane_data[127:64]),
     .out_valid (buffer_valid[2]),
@@ -378,7 +378,7 @@ module sdf_top (
   lane_buffer u_lane3 (
     .clk       (core_clk),
     .rst_n     (core_rst_sync_n),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .in_valid  (p3_lane_valid[0]),
     .in_data   (p3_lane_data[63:0]),
     .out_valid (buffer_valid[3]),
@@ -398,6 +398,7 @@ module sdf_top (
   lane_merge u_merge (
     .clk        (core_clk),
     .rst_n      (core_rst_sync_n),
+    .scan_en    (scan_en),
     .lane_valid (buffer_valid),
     .lane_data  (buffer_data),
     .lane_ready (buffer_ready),
@@ -410,6 +411,7 @@ module sdf_top (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
     .srst_n        (core_srst_n),
+    .scan_en       (scan_en),
     .epoch_shift   (epoch_shift),
     .marker_enable (marker_enable),
     .in_valid      (merged_valid),
