@@ -35,6 +35,9 @@ step layouts make views
 step signoff_part bash -c 'signoff run signoff/sdf_part.toml | tee /dev/stderr | grep -q "^SIGNOFF PASS"'
 step signoff_top bash -c 'signoff run signoff/sdf_top.toml | tee /dev/stderr | grep -q "^SIGNOFF PASS"'
 
+# power, placed cells and area by class from the sign-off power reports, against the design's targets
+step class_table make class-table
+
 # hand-off set from the signed-off layouts and their extractions
 step handoff make handoff
 

@@ -25,6 +25,10 @@ else
   status=1
 fi
 
+# east edge of the die, less 0.36 um, for a pin moved there
+east_x=$(awk '/^DIEAREA/ {print $7 - 360; exit}' "$placed")
+test -n "$east_x" || { echo "FAIL: no DIEAREA in $placed"; exit 1; }
+
 # Each case: name, the file it breaks, the message the check must give, and a sed edit of that file.
 cases=(
   "partition_mirrored|def|u_part2 is MY, not R0|s/^\\(    - u_part2 sdf_part + FIXED ( [0-9]* [0-9]* )\\) N ;/\\1 FN ;/"
@@ -33,7 +37,7 @@ cases=(
   "channel_row|def|row CHANNEL_ROW .* runs over the partitions or channels|/^ROW ROW_0 /a ROW CHANNEL_ROW CoreSite 1718880 400680 N DO 41 BY 1 STEP 480 0 ;"
   "south_row_cell|def|cell [^ ]* (sg13g2_[^ ]*) in the south row serves no block port|0,/^    - [^ ]* sg13g2_[^ ]* + PLACED /s/^\\(    - [^ ]* sg13g2_[^ ]* + PLACED \\)( [0-9]* [0-9]* ) [NSEWF]* ;/\\1( 1000080 3780 ) N ;/"
   "strip_cell|def|cell _[0-9]*_ (sg13g2_[^ ]*) in the west strip is no tie cell of u_part0|0,/^    - _[0-9]*_ sg13g2_[^ ]* + PLACED /s/^\\(    - _[0-9]*_ sg13g2_[^ ]* + PLACED \\)( [0-9]* [0-9]* ) [NSEWF]* ;/\\1( 960 400680 ) N ;/"
-  "block_port_east|def|block pin blk3_amp\\[7\\] is on Metal2 on the east edge|/^    - blk3_amp\\[7\\] + NET/,/FIXED/s/FIXED ( [0-9]* [0-9]* ) N/FIXED ( 7518360 300000 ) N/"
+  "block_port_east|def|block pin blk3_amp\\[7\\] is on Metal2 on the east edge|/^    - blk3_amp\\[7\\] + NET/,/FIXED/s/FIXED ( [0-9]* [0-9]* ) N/FIXED ( $east_x 300000 ) N/"
   "signal_top_metal2|def|net core_rst_n has [0-9]* shapes on TopMetal2|/^    - core_rst_n ( PIN/s/ + USE SIGNAL ;/ + ROUTED TopMetal2 ( 7400000 590400 ) ( 7510000 * ) + USE SIGNAL ;/"
   "buffer_unfixed|def|buffer [^ ]* of blk[0-9]_[^ ]* is PLACED, not fixed|0,/+ FIXED ( [0-9]* 3780 )/s/+ FIXED ( \\([0-9]*\\) 3780 )/+ PLACED ( \\1 3780 )/"
   "region_rows_cut|def|top region utilization [0-9.]* % lies outside|/^ROW TOP_ROW_2[0-9][0-9] /d"

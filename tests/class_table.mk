@@ -11,6 +11,9 @@ CLASS_PART_POWER ?= $(BUILD)/signoff/sdf_part/power/instances.tsv
 CLASS_TOP_DEF ?= $(BUILD)/sdf_top/final/sdf_top.def
 CLASS_TOP_POWER ?= $(BUILD)/signoff/sdf_top/power/instances.tsv
 CLASS_PART_LEF ?= $(BUILD)/sdf_part/views/sdf_part.lef
+# Power and cell targets of the design at the typical corner and the workload
+CLASS_TARGETS ?= --max-power-mw sdf_part 11.0 --max-power-mw sdf_top 7.2 --max-design-power-mw 52 \
+                 --max-design-cells 95000
 CLASS_TABLE_RUN = $(CLASS_TABLE_PYTHON) $(CLASS_TABLE_SCRIPT) --lef-dir $(PLATFORM_DIR)/lef --root $(CLASS_TABLE_ROOT)
 
 # The cases name their inputs from /, so that inputs from another build folder are still read.
@@ -22,6 +25,10 @@ class-table:
 	$(CLASS_TABLE_RUN) --partition-lef $(CLASS_PART_LEF) --level sdf_top $(CLASS_TOP_DEF) $(CLASS_TOP_POWER) \
 	  -o $(CLASS_TABLE_OUT)/sdf_top.rst
 	cat $(CLASS_TABLE_OUT)/sdf_part.rst $(CLASS_TABLE_OUT)/sdf_top.rst
+	$(CLASS_TABLE_RUN) --partition-lef $(CLASS_PART_LEF) --level sdf_part $(CLASS_PART_DEF) $(CLASS_PART_POWER) \
+	  --level sdf_top $(CLASS_TOP_DEF) $(CLASS_TOP_POWER) $(CLASS_TARGETS) -o $(CLASS_TABLE_OUT)/design.rst \
+	  || { cat $(CLASS_TABLE_OUT)/design.rst; exit 1; }
+	sed -n '/^Targets/,$$p' $(CLASS_TABLE_OUT)/design.rst
 
 # $(1) case, $(2) message the script must print, $(3) DEF, $(4) power report
 define class_table_fails
@@ -58,4 +65,6 @@ test-class-table:
 
 	{ cat $(CLASS_PART_POWER); printf 'stray\tsg13g2_buf_1\t1.0e-6\n'; } > $(CLASS_TABLE_TESTS)/short_line.tsv
 	$(call class_table_fails,short_line,unparsed line,$(CLASS_PART_DEF),$(CLASS_TABLE_TESTS)/short_line.tsv)
+	$(call class_table_fails,target_missed,target missed: sdf_part power,$(CLASS_PART_DEF),$(CLASS_PART_POWER) \
+	  --max-power-mw sdf_part 0.001)
 	@echo "test-class-table: every bad input failed"

@@ -29,8 +29,8 @@ export CORNERS = slow fast
 
 # Floorplan: the outline and the band heights are derived in the floorplan document. The core is
 # two SRAM widths plus the edge and centre gaps wide, and PART_CORE_ROWS rows of 3.78 um high.
-export PART_CORE_ROWS = 226
-export PART_BAND_A_ROWS = 100
+export PART_CORE_ROWS = 217
+export PART_BAND_A_ROWS = 92
 export CORE_AREA = 4.80 3.78 1693.92 $(shell awk 'BEGIN { printf "%.2f", 3.78 * ($(PART_CORE_ROWS) + 1) }')
 export DIE_AREA = 0 0 1698.72 $(shell awk 'BEGIN { printf "%.2f", 3.78 * ($(PART_CORE_ROWS) + 2) }')
 export PART_EDGE_GAP = 30
@@ -66,10 +66,15 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PART_FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(PART_FLOW_DIR)/feedthroughs.tcl
 
-# Slew and capacitance repair aims 20 % inside the limits, which the extraction at sign-off
-# (maximum RC at the slow corner) uses up on long nets into the SRAM pins.
+# Tie cells shared by up to eight nearby loads, after the placement repair. Pins that select a mode
+# or a clock keep a tie cell of their own.
+export POST_RESIZE_TCL = $(PART_FLOW_DIR)/tie_groups.tcl
+export TIE_SINGLE_PINS = A_BIST_EN A_BIST_CLK A_DLY RESET_B
+
+# Slew and capacitance margins cover the gap between the estimate and the sign-off extraction,
+# derived in the floorplan document (section Repair margins).
 export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
+export CAP_MARGIN = 26
 
 # Clock tree: IHP's fanout limit of 8 holds for clock nets too, so it bounds the sink clusters.
 # The flags are given in full because CTS_ARGS replaces the single settings.
@@ -92,8 +97,8 @@ export PART_GRT_METAL3_ADJUSTMENT = 0.2
 
 # Detailed route, then electrical repair on the extracted routes (POST_DETAIL_ROUTE_TCL), then fill.
 export POST_DETAIL_ROUTE_TCL = $(PART_FLOW_DIR)/post_detail_route.tcl
-export PART_ROUTED_SLEW_MARGIN = 40
-export PART_ROUTED_CAP_MARGIN = 20
+export PART_ROUTED_SLEW_MARGIN = 18
+export PART_ROUTED_CAP_MARGIN = 15
 
 # Fill. Decap cells break the kit's Metal1 spacing rule (M1.b), so the rows are filled with plain
 # fill cells.

@@ -25,7 +25,7 @@ export CORNERS = slow fast
 ifeq ($(wildcard $(PART_LEF)),)
   $(error sdf_part abstract $(PART_LEF) is missing)
 endif
-export TOP_REGION_WIDTH = 624.00
+export TOP_REGION_WIDTH = 629.28
 export DIE_AREA := $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl $(PART_LEF) $(TOP_REGION_WIDTH) die)
 export CORE_AREA := $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl $(PART_LEF) $(TOP_REGION_WIDTH) core)
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/abutment.tcl
@@ -37,7 +37,7 @@ export TAPCELL_TCL = $(TOP_FLOW_DIR)/rows.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export TOP_STRAP_WIDTH = 12.0
 export TOP_STRAP_SPACING = 8.0
-export TOP_STRAP_PITCH = 40.0
+export TOP_STRAP_PITCH = 39.0
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/supply_pins.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
