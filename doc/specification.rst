@@ -281,25 +281,25 @@ Partition ports
 Every east-edge input has a west-edge partner output at exactly its height, so abutment wires run straight and
 every input of ``u_part0`` to ``u_part2`` is driven by its neighbour.
 
-=============================  ====  =====  ==== =================================  ===================================
-East edge                      Dir   Width        West edge partner                 Relation
-=============================  ====  =====  ==== =================================  ===================================
-``core_clk``                   in    1           ``core_clk_fwd``                   buffered ``core_clk_slot[0]``
-``core_clk_slot``              in    3           ``core_clk_slot_fwd``              ``{0, slot[2], slot[1]}`` buffered
-``ring_clk``                   in    1           ``ring_clk_fwd``                   buffered feedthrough
-``core_rst_n``                 in    1           ``core_rst_n_fwd``                 feedthrough
-``ring_rst_n``                 in    1           ``ring_rst_n_fwd``                 feedthrough
-``test_mode``                  in    1           ``test_mode_fwd``                  feedthrough
-``scan_en``                    in    1           ``scan_en_fwd``                    feedthrough
-``part_id``                    in    2           ``part_id_fwd``                    ``part_id - 1``
-``lane_out_valid``             out   4           ``lane_in_valid`` [2:0]            slot ``k+1`` out = slot ``k`` in, one cycle later
-``lane_out_data``              out   256         ``lane_in_data`` [191:0]           slot ``k`` in bits ``[64k+63:64k]``
-``credit_in``                  in    4           ``credit_fwd``                     ``credit_fwd[k]`` = ``credit_in[k+1]`` a cycle later
-``ring_in_data``, ``_frame``   in    1, 1        ``ring_fwd_data``, ``_frame``      through the node, 8 cycles
-``ring_ret_out_data``, ``_fr`` out   1, 1        ``ring_ret_in_data``, ``_frame``   one register, ring clock
-``scan_in``                    in    9           ``scan_fwd_out``                   through the partition's chains
-``scan_ret_out``               out   9           ``scan_ret_in``                    feedthrough
-=============================  ====  =====  ==== =================================  ===================================
+===============================  ====  =====  =================================  ===================================
+East edge                        Dir   Width   West edge partner                 Relation
+===============================  ====  =====  =================================  ===================================
+``core_clk``                     in    1      ``core_clk_fwd``                   buffered ``core_clk_slot[0]``
+``core_clk_slot``                in    3      ``core_clk_slot_fwd``              ``{0, slot[2], slot[1]}`` buffered
+``ring_clk``                     in    1      ``ring_clk_fwd``                   buffered feedthrough
+``core_rst_n``                   in    1      ``core_rst_n_fwd``                 feedthrough
+``ring_rst_n``                   in    1      ``ring_rst_n_fwd``                 feedthrough
+``test_mode``                    in    1      ``test_mode_fwd``                  feedthrough
+``scan_en``                      in    1      ``scan_en_fwd``                    feedthrough
+``part_id``                      in    2      ``part_id_fwd``                    ``part_id - 1``
+``lane_out_valid``               out   4      ``lane_in_valid`` [2:0]            slot ``k+1`` out = slot ``k`` in, one cycle later
+``lane_out_data``                out   256    ``lane_in_data`` [191:0]           slot ``k`` in bits ``[64k+63:64k]``
+``credit_in``                    in    4      ``credit_fwd``                     ``credit_fwd[k]`` = ``credit_in[k+1]`` a cycle later
+``ring_in_data``, ``_frame``     in    1, 1   ``ring_fwd_data``, ``_frame``      through the node, 8 cycles
+``ring_ret_out_data``, ``_fr``   out   1, 1   ``ring_ret_in_data``, ``_frame``   one register, ring clock
+``scan_in``                      in    9      ``scan_fwd_out``                   through the partition's chains
+``scan_ret_out``                 out   9      ``scan_ret_in``                    feedthrough
+===============================  ====  =====  =================================  ===================================
 
 The return frame port names are ``ring_ret_out_data`` and ``ring_ret_out_frame``. The south edge carries
 ``blk0_valid``, ``blk0_amp``, ``blk0_time``, ``blk1_valid``, ``blk1_amp`` and ``blk1_time``, each block's pins
