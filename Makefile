@@ -119,6 +119,7 @@ FORCE:
 -include tests/rules.mk
 -include tests/floorplan_top.mk
 -include tests/class_table.mk
+-include tests/power_corners.mk
 -include signoff/rules.mk
 
 # Landing checks, as CI runs them

@@ -87,9 +87,9 @@ R1.1-8     medium    The interface page and the top floorplan still put the     
 R1.1-9     medium    The plan's own figures give about 99,250 placed cells, not  The cells are counted by class for each level from the      ``make class-table`` at every recovery layout
                      95,000, and the partition page's counts disagree (16,989    final DEF, release 1.0 included, and the page quotes the
                      against 4,607 + 16,101).                                    synthesis of the gated RTL (13,391 cells).
-R1.1-10    medium    At a 40 um pitch the TopMetal2 pairs end 2 um from the      Pitch 39 um: the pairs span 812 um and end 12 um inside.    sign-off DRC of the top, ``make feed-points``
-                     north and south die edges, where a chip's wide TopMetal2
-                     line would break TM2.bR.
+R1.1-10    medium    At a 40 um pitch the TopMetal2 pairs end 2 um from the      Pitch 39 um and 7.5 um between straps, the least pitch      sign-off DRC of the top, ``make feed-points``
+                     north and south die edges, where a chip's wide TopMetal2    that the grid builder takes: the pairs span 811.5 um and
+                     line would break TM2.bR.                                    end 12.2 um inside.
 R1.1-11    medium    A gated register with a synchronous reset would keep its    Every gated group has an asynchronous reset or none, and    sign-off bench at both levels, four-state reset
                      old value through a reset while its gate is closed.         the specification says so.                                  simulation
 R1.1-12    low       Band rows are counted before the halo cuts, and the split   Rows net of halos given, the split of the 966 flip-flops    floorplan check at placement

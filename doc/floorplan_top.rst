@@ -222,7 +222,7 @@ the partitions' TopMetal1 supply pins wherever they cross them.
 ==================  =========================================================================
 Layer               Shapes
 ==================  =========================================================================
-TopMetal2           21 VDD and VSS pairs, 12 um wide, 8 um apart, pitch 39 um, centred on the
+TopMetal2           21 VDD and VSS pairs, 12 um wide, 7.5 um apart, pitch 39 um, centred on the
                     die height, from the west to the east die edge
 TopMetal1           2.2 um straps, VDD and VSS 8.2 um apart, at a pitch of 81.84 um (the
                     partition column divided by 21), so one pair falls in the strip and one in
@@ -234,11 +234,12 @@ Metal1              rails of every row
 
 The kit asks for 5 um between TopMetal2 lines where one of them is wider than 5 um and they run side
 by side for more than 50 um (TM2.bR). Our straps are 12 um wide and run the full die length, so we keep
-8 um between them. The placement checks measure every pair of TopMetal2 shapes, and the narrowest gap
-between wide lines is 8.00 um. The same rule applies to the chip's own wide TopMetal2 lines just outside
-the die. At a pitch of 40 um the 21 pairs would span 832 um of the 835.98 um die and end 2 um from its
-north and south edges, so the pitch is 39 um. The pairs then span 812 um, end 12 um inside the edges and
-keep 7 um between neighbouring pairs.
+7.5 um between them. The placement checks measure every pair of TopMetal2 shapes. The same rule applies to
+the chip's own wide TopMetal2 lines just outside the die. In release 1.0 the straps stood 8 um apart at a
+pitch of 40 um, and on the lower die of this release those 21 pairs would span 832 um of 835.98 um and end
+2 um from the north and south edges. The grid builder asks for a pitch of at least twice the width plus
+the spacing, so we take 7.5 um and 39 um. The pairs then span 811.5 um, end 12.2 um inside the edges, and
+keep 7.5 um between neighbouring pairs as well.
 
 The die is fed at both ends of every TopMetal2 strap. The supply pins are therefore only 10 um long
 pieces at the strap ends on the west and east die edges (42 per net), and not the whole straps, so an

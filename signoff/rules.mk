@@ -139,7 +139,8 @@ feed-points-update: $(FLAT)/sdf_part.feed.toml
 # The comparison must fail on a file with one point moved.
 test-feed-points: $(FLAT)/sdf_part.feed.toml
 	mkdir -p $(FLAT)/test_feed
-	sed '0,/TopMetal1", [0-9.]*, 20.62/s/20.62\]/60.62]/' signoff/sdf_part.feed.toml > $(FLAT)/test_feed/moved.toml
+	sed '0,/"TopMetal1", [0-9.]*, [0-9.]*\]/s/\("TopMetal1", [0-9.]*, \)[0-9.]*\]/\1999.99]/' signoff/sdf_part.feed.toml \
+	  > $(FLAT)/test_feed/moved.toml
 	! cmp -s signoff/sdf_part.feed.toml $(FLAT)/test_feed/moved.toml
 	if $(MAKE) --no-print-directory feed-points FEED_POINTS=$(FLAT)/test_feed/moved.toml > $(FLAT)/test_feed/moved.log 2>&1; then \
 	  echo "FAIL: the feed point check passed a moved point"; exit 1; \

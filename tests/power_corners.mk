@@ -43,7 +43,7 @@ define power_session
 endef
 
 # Sum of the sign-off's per-instance report in mW
-power_signoff_mw = $$(awk -F'\t' 'NR > 1 { sum += $$6 } END { printf "%.3f", sum * 1e3 }' $(1)/power/instances.tsv)
+power_signoff_mw = $$(awk -F'\t' 'NR > 1 { sum += $$6 } END { printf "%.6f", sum * 1e3 }' $(1)/power/instances.tsv)
 power_hash = $$(sha256sum $(1) | cut -c1-12)
 
 power-corners:

@@ -9,7 +9,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# TopMetal2 pairs, centred on the die height. The straps are 12 um wide, so VDD and VSS keep 8 um
+# TopMetal2 pairs, centred on the die height. The straps are 12 um wide, so VDD and VSS keep 7.5 um
 # apart, above the 5 um that the kit asks between wide parallel TopMetal2 lines (TM2.bR).
 set strap_width $::env(TOP_STRAP_WIDTH)
 set strap_spacing $::env(TOP_STRAP_SPACING)
