@@ -4,51 +4,12 @@
 # partition's, but the tree builder's insertion moves with the placement (0.92 to 1.19 ns between
 # two builds of one netlist). Each delay cell of the chain is therefore sized again here, once the
 # tree exists, so that the top's registers meet u_part3's at both corners.
-#
-# Both corners are loaded, so the early arrival is the fast corner's and the late one the slow
-# corner's. Each is scaled back by its derate to the mean insertion that the partition table gives.
-set ::corner_scale {slow 1.05 fast 0.95}
-set ::insertion {}
-set table [open $::env(PARTITION_CLOCK)]
-foreach line [split [read $table] "\n"] {
-  if {[llength $line] == 4 && [lindex $line 1] eq "core_clk"} {
-    dict lappend ::insertion [lindex $line 0] [lindex $line 2] [lindex $line 3]
-  }
-}
-close $table
+source $::env(TOP_FLOW_DIR)/clock_balance.tcl
 
-proc trim_interpolate {points x} {
-  set count [expr {[llength $points] / 2}]
-  for {set index 1} {$index < $count - 1 && $x > [lindex $points [expr {2 * $index}]]} {incr index} {}
-  lassign [lrange $points [expr {2 * $index - 2}] [expr {2 * $index + 1}]] x0 y0 x1 y1
-  expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}
-}
-
-set ::top_clock_pins {}
-foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
-  set cell [$pin instance]
-  if {![get_property $cell is_macro] && [get_property $cell ref_name] ne "sdf_part"} {
-    lappend ::top_clock_pins $pin
-  }
-}
-
-# offset of the top's registers after u_part3's at each corner, less the target
+# offset of the top's registers after u_part3's at each corner
 proc trim_offsets {} {
-  set result {}
-  set part_pin [get_pins u_part3/core_clk]
-  foreach {corner scale} $::corner_scale {
-    set property [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]
-    set total 0.0
-    foreach pin $::top_clock_pins {
-      set total [expr {$total + [get_property $pin $property]}]
-    }
-    set top_mean [expr {$total / [llength $::top_clock_pins] / $scale}]
-    set slew [get_property $part_pin [expr {$corner eq "slow" ? "slew_max" : "slew_min"}]]
-    set part_mean [expr {[get_property $part_pin $property] / $scale \
-                         + [trim_interpolate [dict get $::insertion $corner] $slew]}]
-    dict set result $corner [expr {$top_mean - $part_mean}]
-  }
-  return $result
+  set offsets [neighbour_offsets]
+  dict create slow [dict get $offsets slow top] fast [dict get $offsets fast top]
 }
 
 proc trim_cost {offsets} {

@@ -62,12 +62,12 @@ export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 # the delay ahead of the top's tree makes up the partition's own tree less the top's.
 export TOP_CLOCK_ROOT = sg13g2_buf_8
 export TOP_CLOCK_TAP = sg13g2_buf_4
-# Stage k of the ladder feeds the slot that passes 3 - k feedthroughs. With the partition's
-# extractions at their RC corners, the slots through two and three feedthroughs arrived 0.05 to
-# 0.06 ns late, so their stages end in a weaker buffer.
+# Stage k of the ladder feeds the slot that passes 3 - k feedthroughs. The stages are sized to the
+# partition's feedthrough chains on the routed top at the RC corners (run record "Clock balance of
+# the gated partition"): stage 2 has one delay cell less and stage 3 ends in a weaker buffer.
 export TOP_CLOCK_SLOT_STAGE_1 = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1
-export TOP_CLOCK_SLOT_STAGE_2 = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1
-export TOP_CLOCK_SLOT_STAGE_3 = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4
+export TOP_CLOCK_SLOT_STAGE_2 = sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_1
+export TOP_CLOCK_SLOT_STAGE_3 = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2
 export TOP_CLOCK_TREE_DELAY = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_8
 
 # The delay cells ahead of the top's tree are sized again after the tree is built. From placement
@@ -86,6 +86,10 @@ export HOLD_SLACK_MARGIN = 0.1
 # PRE_GLOBAL_ROUTE_TCL.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl
+
+# Detailed route, then the ladder and tree delay sized once more on the router's extraction, so that
+# every level meets its west neighbour (POST_DETAIL_ROUTE_TCL).
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_detail_route.tcl
 
 # Fill. Decap cells break the kit's Metal1 spacing rule (M1.b), so the rows are filled with plain
 # fill cells.

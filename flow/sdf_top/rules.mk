@@ -95,7 +95,7 @@ $(TOP)/partition_clock.txt: $(PART_VIEWS)/sdf_part.lef $(TOP_FLOW)/partition_clo
 # Clock tree, the clock slot ladder and the timing repair behind them
 $(TOP)/cts/inputs.sha256: $(TOP)/place/sdf_top.odb $(TOP)/partition_clock.txt FORCE
 	$(call write_stamp,$(TOP)/place/inputs.sha256 $(TOP)/partition_clock.txt $(addprefix $(TOP_FLOW)/,pre_cts.tcl \
-	  clock_slots.tcl clock_trim.tcl post_cts.tcl stage_report.tcl),$(TOP_FLOW_MAKE))
+	  clock_slots.tcl clock_balance.tcl clock_trim.tcl post_cts.tcl stage_report.tcl),$(TOP_FLOW_MAKE))
 
 $(TOP)/cts/sdf_top.odb: $(TOP)/cts/inputs.sha256 $(TOP)/partition_clock.txt
 	$(TOP_FLOW_MAKE) do-cts
@@ -116,9 +116,9 @@ $(TOP)/grt/sdf_top.odb: $(TOP)/grt/inputs.sha256
 
 grt-top: $(TOP)/grt/sdf_top.odb
 
-# Detailed route, antenna repair and fill
+# Detailed route, antenna repair, the clock trim on the routed wires and fill
 $(TOP)/route/inputs.sha256: $(TOP)/grt/sdf_top.odb FORCE
-	$(call write_stamp,$(TOP)/grt/inputs.sha256,$(TOP_FLOW_MAKE))
+	$(call write_stamp,$(TOP)/grt/inputs.sha256 $(addprefix $(TOP_FLOW)/,clock_balance.tcl post_detail_route.tcl),$(TOP_FLOW_MAKE))
 
 $(TOP)/route/sdf_top.odb: $(TOP)/route/inputs.sha256
 	$(TOP_FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

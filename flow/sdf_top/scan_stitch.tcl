@@ -72,10 +72,30 @@ proc port_output_buffer {block name} {
   utl::error FLW 936 "Port $name has no port buffer."
 }
 
-# The scan enables join u_part3's scan_en behind the port buffer. Placement repair then builds
-# the buffer tree under the fanout limit.
+# The scan enables join the net behind the port buffer. Placement repair then builds the buffer tree
+# under the fanout limit. The top's clock gates take scan_en too, so repair may already have put
+# buffers or pairs of inverters between the port buffer and u_part3's scan_en.
 set scan_enable [port_buffer_net $block scan_en]
-if {[[[$east_partition findITerm scan_en] getNet] getId] != [$scan_enable getId]} {
+set driver [[$east_partition findITerm scan_en] getNet]
+set inverted 0
+while {$driver ne "NULL" && [$driver getId] != [$scan_enable getId]} {
+  set source ""
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set source [$iterm getInst]
+    }
+  }
+  if {$source eq ""} {
+    break
+  }
+  set cell [get_lib_cells -of_objects [get_cells [$source getName]]]
+  if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+    break
+  }
+  set inverted [expr {$inverted ^ [get_property $cell is_inverter]}]
+  set driver [[$source findITerm A] getNet]
+}
+if {$driver eq "NULL" || [$driver getId] != [$scan_enable getId] || $inverted} {
   utl::error FLW 932 "u_part3/scan_en is not driven by the scan_en port buffer."
 }
 
