@@ -399,6 +399,20 @@ crystal_corr.v   partition  Table SRAM enabled in every cycle (line 86). The ext
                             last address. The pipeline's data register and the ring capture register load
                             only at the edge right after a read that the design makes in any case, and
                             writes keep their own enable, so no register ever takes an extra read.
+sync_2ff.v 12    partition  Second stage of the ring-side acknowledge synchronizer without its reset (all
+                            draw). This one is not equivalent. After an odd number of accesses the stage
+                            keeps a 1 through a reset of the crossing, and for two ring edges after the
+                            reset ends the node sees an acknowledge that never came. An access accepted at
+                            the first of those edges ends at once with stale read data, and the RTL's
+                            ``request_held`` assertion fires. The resets run did not reach that edge with
+                            seeds 1 to 8 in a scratch run with this mutant alone, and the bench is locked
+                            in this release, so the survivor stays as a listed weakness. Release 1.0's run
+                            set this mutant aside by rule and drew another.
+sram_flood.v 14  partition  Flood map enable no longer blocked by ``test_mode`` (all draw). In functional
+                            mode ``test_mode`` is 0 and the term is 1 anyway. The mutant differs only in
+                            scan capture, which the bench does not run. Release 1.0's run set it aside as a
+                            scan mode mutant. Release 1.1 moved the clock gates' test pins from
+                            ``test_mode`` to ``scan_en``, and the rule no longer takes it.
 reset_sync.v 19  partition  Ring reset synchronizer of a partition bypassed (all draw). The node then
                             leaves its reset two ring edges early. The top's input register passes no frame
                             until its own synchronized reset has released and it has seen
@@ -411,7 +425,9 @@ reset_sync.v 19  partition  Ring reset synchronizer of a partition bypassed (all
 Known weaknesses
 ----------------
 
-- The four survivors above rest on arguments, not on a proof.
+- Five of the six survivors above rest on arguments, not on a proof, and the ``sync_2ff.v`` survivor is a real
+  escape of the resets run. The partition's all draw catches 27 of 30 in release 1.1, against 29 of 30 in
+  release 1.0, because sign-off no longer sets two of the same mutants aside.
 - The exact overflow point is checked only for traffic without back-pressure, which is where the interface page
   fixes it. Runs with the output stalled still accept any subsequence of the events, check that ``OVF`` equals
   the number lost, and check that the four partitions lose the same number of events.
