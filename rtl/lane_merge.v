@@ -18,7 +18,7 @@ module lane_merge (
 );
 
   reg [3:0]  head_valid;
-  reg [63:0] head_data [0:3];
+  wire [63:0] head_data [0:3];
 
   wire [31:0] time0 = head_data[0][31:0];
   wire [31:0] time1 = head_data[1][31:0];
@@ -78,6 +78,8 @@ module lane_merge (
   genvar i;
   generate
     for (i = 0; i < 4; i = i + 1) begin : g_head
+      reg [63:0] data;
+
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           head_valid[i] <= 1'b0;
@@ -94,8 +96,10 @@ module lane_merge (
       );
 
       always @(posedge head_clk[i]) begin
-        head_data[i] <= lane_data[64*i+63:64*i];
+        data <= lane_data[64*i+63:64*i];
       end
+
+      assign head_data[i] = data;
     end
   endgenerate
 
