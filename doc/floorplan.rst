@@ -13,8 +13,8 @@ The same hardened layout is placed four times at the top, unmirrored, with 20 um
 partitions. The sizes below are derived from the synthesis of the complete RTL at ``FIFO_DEPTH`` = 8
 (13,391 cells, of which 4,607 are flip-flops) and are set in the partition
 flow's settings (``PART_CORE_ROWS``, ``PART_BAND_A_ROWS``, ``PART_EDGE_GAP``, ``PART_MACRO_HALO``,
-``PART_PIN_STEP`` and the strap settings). Figures of the layout come from the final layout built from
-commit 1990269, unless a paragraph names another run.
+``PART_PIN_STEP`` and the strap settings). Figures of the layout come from the release 1.1 layouts
+(commit ebfe69a), unless a paragraph names another run.
 
 Outline
 -------
@@ -123,7 +123,7 @@ Every east-west pair of the specification (Kernite-SDF specification, section "P
 the same height and on the same layer on both edges, so the wires across a 20 um channel are straight.
 The pins lie on the horizontal routing tracks, 0.42 um apart, and alternate between Metal3 and Metal5,
 which keeps each layer at 0.84 um, two of its tracks. The five groups are spread evenly over band B, with
-14.70 um between neighbouring groups.
+14.28 um between neighbouring groups.
 
 ========  ==============  ===================================================================
 Edge      Layers          Pins
@@ -142,7 +142,7 @@ changes layer, so ``blk0_time[31]`` ends at 811.20 um and ``blk1_time[31]`` at 1
 The control group lies below the lanes and holds, from the top down: ``core_clk``,
 ``core_clk_slot[0..2]``, ``ring_clk``, ``core_rst_n``, ``ring_rst_n``, ``test_mode``, ``scan_en``,
 ``part_id[0..1]``, ``ring_in_data``, ``ring_in_frame``, ``ring_ret_out_data``, ``ring_ret_out_frame``,
-``scan_in[0..8]`` and ``scan_ret_out[0..8]``, from y = 675.36 um down to 661.92 um. On the west edge
+``scan_in[0..8]`` and ``scan_ret_out[0..8]``, from y = 643.44 um down to 630.00 um. On the west edge
 the same heights carry ``core_clk_fwd``, ``core_clk_slot_fwd[0..2]``, ``ring_clk_fwd``, the ``_fwd``
 copies, ``ring_fwd_*``, ``ring_ret_in_*``, ``scan_fwd_out[0..8]`` and ``scan_ret_in[0..8]``.
 ``core_clk_slot_fwd[2]`` and ``credit_fwd[3]`` have no slot to serve and are tied low.
@@ -153,10 +153,9 @@ Bus plan
 Four lanes run east along the row of partitions to the top. Each partition edge carries four lane slots,
 each a group of a valid bit, 64 data bits and a credit. A partition sends its own singles on east slot 0,
 and its stations take west slot ``k`` to east slot ``k + 1`` one cycle later, so a lane moves down one
-slot, 42.00 um, at every partition it passes. The credits run the other way, from ``credit_in[k + 1]``
-on the east edge to ``credit_fwd[k]`` on the west edge, 42.00 um up. All figures in this section come from
-the final layout built from commit 9b95e62. The pins are read from its abstract and the cells from its
-final DEF.
+slot, 41.58 um, at every partition it passes. The credits run the other way, from ``credit_in[k + 1]``
+on the east edge to ``credit_fwd[k]`` on the west edge, 41.58 um up. All figures in this section come from
+the release 1.1 layouts (commit ebfe69a). The pins and the cells are read from the partition's final DEF.
 
 Lanes and partitions
 ~~~~~~~~~~~~~~~~~~~~
@@ -186,18 +185,18 @@ each layer has a pin on every second track (0.84 um). On the east edge a group c
 ``lane_out_valid[k]``, ``lane_out_data[64k+63:64k]`` and ``credit_in[k]``. On the west edge, at the same
 heights and on the same layers, it carries ``lane_in_valid[k]``, ``lane_in_data[64k+63:64k]`` and
 ``credit_fwd[k]`` for slots 0 to 2, and only ``credit_fwd[3]`` for slot 3, which a tie cell holds low. Every
-pin is 0.20 um wide and 0.72 um deep. The abstract gives these heights, in partition coordinates:
+pin is 0.20 um wide and 0.72 um deep. The final DEF gives these heights, in partition coordinates:
 
 ====  ================  ================  ================  ================  ====================
 Slot  Valid (um)        Data bit 0 (um)   Data bit 63 (um)  Credit (um)       Tracks used (um)
 ====  ================  ================  ================  ================  ====================
-0     843.36, Metal3    842.94, Metal5    816.48, Metal3    816.06, Metal5    816.06 to 843.36
-1     801.36, Metal3    800.94, Metal5    774.48, Metal3    774.06, Metal5    774.06 to 801.36
-2     759.36, Metal3    758.94, Metal5    732.48, Metal3    732.06, Metal5    732.06 to 759.36
-3     717.36, Metal3    716.94, Metal5    690.48, Metal3    690.06, Metal5    690.06 to 717.36
+0     809.76, Metal3    809.34, Metal5    782.88, Metal3    782.46, Metal5    782.46 to 809.76
+1     768.18, Metal3    767.76, Metal5    741.30, Metal3    740.88, Metal5    740.88 to 768.18
+2     726.60, Metal3    726.18, Metal5    699.72, Metal3    699.30, Metal5    699.30 to 726.60
+3     685.02, Metal3    684.60, Metal5    658.14, Metal3    657.72, Metal5    657.72 to 685.02
 ====  ================  ================  ================  ================  ====================
 
-The groups repeat every 42.00 um and leave 14.70 um between them. At the top the partitions stand at
+The groups repeat every 41.58 um and leave 14.28 um between them. At the top the partitions stand at
 y = 8.16 um, so a pin lies 8.16 um higher in the top's coordinates.
 
 Stations
@@ -205,27 +204,28 @@ Stations
 
 The placer puts each register stage where its neighbours leave room, and we do not constrain it. The
 table gives the mean and the extent of each stage's 65 registers (64 data bits and the valid bit) and the
-place of the clock gate that opens the data registers for a valid word.
+place of the clock gate that opens the data registers for a valid word, all taken at the cell centres.
 
 ==========================  ====================  =====================  =====================
 Stage                       Mean x, y (um)        x extent (um)          Clock gate x, y (um)
 ==========================  ====================  =====================  =====================
-source, east slot 0         1,409.8, 810.2        1,207.9 to 1,683.1     1,368.7, 784.4
-station 0, to east slot 1   459.8, 810.1          357.4 to 568.1         416.9, 788.1
-station 1, to east slot 2   274.0, 767.8          181.2 to 373.2         212.4, 776.8
-station 2, to east slot 3   1,027.6, 733.2        922.3 to 1,123.0       931.9, 735.2
+source, east slot 0         1,515.7, 786.1        1,328.4 to 1,677.8     1,436.9, 746.5
+station 0, to east slot 1   383.4, 778.4          270.0 to 782.2         468.2, 761.7
+station 1, to east slot 2   292.7, 739.0          191.3 to 781.7         434.2, 761.7
+station 2, to east slot 3   999.6, 694.1          928.6 to 1,066.8       939.6, 720.1
 ==========================  ====================  =====================  =====================
 
-The credit registers sit near the middle of the partition, and the source's four credit counter
-registers near the east end.
+The station's credit registers sit in the west quarter of the partition, and the source's four credit
+counter registers near the east end.
 
 =====================================  ===========================  ==========================
 Credit path                            Register                     x, y (um)
 =====================================  ===========================  ==========================
-``credit_in[0]``                       ``u_source.credits`` (4)     1,477.7 to 1,498.3, 776.8
-``credit_in[1]`` to ``credit_fwd[0]``  ``u_station.credit_q[0]``    924.7, 803.3
-``credit_in[2]`` to ``credit_fwd[1]``  ``u_station.credit_q[1]``    1,012.1, 769.2
-``credit_in[3]`` to ``credit_fwd[2]``  ``u_station.credit_q[2]``    867.1, 716.3
+``credit_in[0]``                       ``u_source.credits`` (4)     1,452.7 to 1,482.5, 731.4 to
+                                                                    746.6
+``credit_in[1]`` to ``credit_fwd[0]``  ``u_station.credit_q[0]``    430.8, 754.1
+``credit_in[2]`` to ``credit_fwd[1]``  ``u_station.credit_q[1]``    399.6, 727.7
+``credit_in[3]`` to ``credit_fwd[2]``  ``u_station.credit_q[2]``    400.1, 674.7
 =====================================  ===========================  ==========================
 
 At the top a station's place is the partition's origin plus these figures. The origins are x = 20.16,
@@ -235,10 +235,10 @@ mean register position of each lane in each partition in the top's coordinates:
 ========  ===================  ===================  ===================  ===================
 Lane      ``u_part0`` (um)     ``u_part1`` (um)     ``u_part2`` (um)     ``u_part3`` (um)
 ========  ===================  ===================  ===================  ===================
-0         1,430.0, 818.4       2,198.6, 818.3       3,731.4, 776.0       6,203.7, 741.4
-1         none                 3,148.6, 818.4       3,917.2, 818.3       5,450.1, 776.0
-2         none                 none                 4,867.2, 818.4       5,635.9, 818.3
-3         none                 none                 none                 6,585.9, 818.4
+0         1,535.9, 794.3       2,122.2, 786.6       3,750.1, 747.2       6,175.6, 702.3
+1         none                 3,254.5, 794.3       3,840.8, 786.6       5,468.8, 747.2
+2         none                 none                 4,973.2, 794.3       5,559.4, 786.6
+3         none                 none                 none                 6,691.8, 794.3
 ========  ===================  ===================  ===================  ===================
 
 Wires and repeaters
@@ -254,31 +254,32 @@ pin, routed mostly on the pin's own layers, Metal5 and Metal3.
 =========================  ====================  ===========  ============  ==========================
 Ports                      Port buffers x (um)   Hold cells   Longest net   Routed on
 =========================  ====================  ===========  ============  ==========================
-east slot 0 (source)       1,524 to 1,692        96           193 um        Metal3 56 %, Metal5 38 %
-east slot 1 (station 0)    405 to 595            106          1,327 um      Metal5 80 %, Metal3 18 %
-east slot 2 (station 1)    256 to 457            16           1,508 um      Metal5 68 %, Metal3 29 %
-east slot 3 (station 2)    965 to 1,281          80           763 um        Metal5 69 %, Metal3 28 %
-west slot 0 (station 0)    199 to 379            20           402 um        Metal5 64 %, Metal3 32 %
-west slot 1 (station 1)    129 to 218            66           225 um        Metal5 47 %, Metal3 47 %
-west slot 2 (station 2)    876 to 1,088          none         1,209 um      Metal5 69 %, Metal3 28 %
-``credit_in[1..3]``        912 to 1,048          none         804 um        Metal5 73 to 91 %
-``credit_fwd[0..2]``       853 to 988            5            1,002 um      Metal5 78 to 99 %
+east slot 0 (source)       1,560 to 1,692        76           141 um        Metal3 61 %, Metal5 31 %
+east slot 1 (station 0)    311 to 834            27           1,435 um      Metal5 73 %, Metal3 25 %
+east slot 2 (station 1)    247 to 822            none         1,501 um      Metal5 75 %, Metal3 23 %
+east slot 3 (station 2)    943 to 1,204          41           773 um        Metal5 72 %, Metal3 26 %
+west slot 0 (station 0)    94 to 288             89           308 um        Metal3 49 %, Metal5 45 %
+west slot 1 (station 1)    68 to 240             81           247 um        Metal3 52 %, Metal5 42 %
+west slot 2 (station 2)    813 to 933            none         963 um        Metal5 73 %, Metal3 25 %
+``credit_in[1..3]``        432 to 459            none         1,290 um      Metal5 81 %, Metal3 18 %
+``credit_fwd[0..2]``       178 to 214            4            231 um        Metal5 59 %, Metal3 36 %
 =========================  ====================  ===========  ============  ==========================
 
-A port buffer counts once per port, 65 in each lane slot. "Longest net" is the routed length of the
-longest port net of the group, and the layer shares are those of all its port nets. The longest wire, from
-station 1's output buffers to the east edge, is 1.5 mm on one ``sg13g2_buf_4``. Together with the next
-partition's input wire a lane bit can run about 2.7 mm on that buffer. The top's worst slew,
-1.536 ns at ``u_part1/lane_in_data[172]`` at the slow corner against a limit of 2.412 ns, lies on such a
-path, and every pin meets its slew and capacitance limits at every corner in ``make signoff`` at commit
-9b95e62. Flat timing on the same layouts gives the lanes at least 4.078 ns of setup slack at the slow
-corner (run record Flat timing across both levels).
+A port buffer counts once per port, 65 in each lane slot, and its place is that of its cell centre.
+"Longest net" is the routed length of the longest port net of the group, and the layer shares are those
+of all its port nets. The longest wire, from station 1's output buffers to the east edge, is 1.5 mm on one
+``sg13g2_buf_4``. Together with the next partition's input wire a lane bit can run about 2.7 mm on that
+buffer. The top's worst slew, 1.494 ns at ``u_part2/lane_in_data[135]`` at the slow corner against a limit
+of 2.397 ns, lies on such a path, and every pin meets its slew and capacitance limits at every corner in
+the top's sign-off of the release 1.1 layouts. Flat timing on the same layouts gives the lanes at least
+4.238 ns of setup slack at the slow corner (run record Flat timing across both levels).
 
 The feedthroughs without a register (clock slots, ``ring_clk``, resets, ``test_mode``, ``scan_en`` and the
 scan return path) each get a chain of three ``sg13g2_buf_8`` of their own, one at each pin and one
-midway, 17 chains in all. In the final layout the middle buffers stand between x = 833 and 869 um. The
-chains of the clock slots are therefore alike. With estimated wires each crossing takes about 0.9 ns at the
-slow corner, and in the routed layout 0.60 to 0.70 ns, inside the bound of 1.0 ns in the constraints.
+midway, 17 chains in all. In the final layout the middle buffers stand between x = 829 and 865 um. The
+chains of the clock slots are therefore alike. With estimated wires each crossing takes 0.91 to 0.93 ns at
+the slow corner at placement, and in the routed layout the slowest, the scan return path from
+``scan_ret_in[5]`` to ``scan_ret_out[5]``, takes 0.83 ns, inside the bound of 1.0 ns in the constraints.
 
 Power grid
 ----------
@@ -298,9 +299,9 @@ Metal5 carries straps only over the SRAMs, so the lanes in band B keep all their
 The static drop inside the partition may be 2 % of the supply, as the specification shares out the 3 %
 budget between the partition and the top. In the chip the partition is fed only where the top's TopMetal2
 straps cross its TopMetal1 pins, 483 points per net, and its sign-off reads those points as its sources.
-On the layout of ``make signoff`` at commit 9b95e62, loaded with the testbench workload's 19.9 mW at the
-typical corner, the worst drop is 0.75 mV (0.063 %) on VDD and 0.99 mV (0.083 %) on VSS. The top's
-own share and the sum are in the top-level floorplan, section IR drop budget.
+On the release 1.1 layouts, loaded with the testbench workload's 4.596 mW at the typical corner, the worst
+drop is 0.585 mV (0.049 %) on VDD and 0.544 mV (0.045 %) on VSS. The top's own share and the sum are in
+the top-level floorplan, section IR drop budget.
 
 Scan
 ----
@@ -331,30 +332,30 @@ between 55 and 60 %, Metal2 to Metal5 as signal layers, a macro halo of at least
 it, the orientation, column and stacking of the four SRAMs, the side and layer of every pin, the equal
 height of every abutment pair, the supply pins on TopMetal1, and the nine scan chains (every flip-flop a
 scan flip-flop on one chain of its own clock, each chain from ``scan_in[k]`` to ``scan_fwd_out[k]``,
-``scan_en`` on every scan enable). Note that the check still allows at most 4 um between a flood map and
-its table. On the placement of the final layout it fails both columns for the 5.12 um gap and meets every
-other target.
+``scan_en`` on every scan enable). The check wants 1.8 to 6 um between a flood map and its table. On the
+placement of the release 1.1 layouts (``make signoff`` at commit ebfe69a) it met every target, with 58.1 %
+utilization and 232 abutment pairs.
 
 Results at placement
 --------------------
 
-The table gives the placed partition of the final layout at the slow corner (1.08 V, 125 C) with the
-project's constraints, 5 % OCV, the uncertainties, the scan flip-flops and the clock gates, with ideal
+The table gives the placed partition of the release 1.1 layouts at the slow corner (1.08 V, 125 C) with
+the project's constraints, 5 % OCV, the uncertainties, the scan flip-flops and the clock gates, with ideal
 clocks and estimated wires.
 
 ==========================  ==========================================================
 Figure                      Value
 ==========================  ==========================================================
-Core                        1,689.12 x 854.28 um (die 1,698.72 x 861.84 um)
-Utilization                 58.2 % (cells and macros over the core)
-Worst setup slack           -0.829 ns, ``u_blk1.u_corr.product_low[5]`` to ``out_valid``
-Total negative slack        -2.292 ns
-Worst feedthrough slack     -0.793 ns, ``part_id[0]`` to ``part_id_fwd[1]``, bound 1.0 ns
+Core                        1,689.12 x 820.26 um (die 1,698.72 x 827.82 um)
+Utilization                 58.1 % (cells and macros over the core)
+Worst register slack        -0.023 ns, ``u_core_srst.stage2`` to ``u_blk0.u_lookup.sram_addr[5]``
+Total negative slack        -0.162 ns
+Worst feedthrough slack     -0.119 ns, ``part_id[0]`` to ``part_id_fwd[1]``, bound 1.0 ns
 ==========================  ==========================================================
 
-Three kinds of path miss: the multiplier behind ``u_blk1.u_corr.out_valid``, the decrement on the
-``part_id`` feedthrough, and ``ring_rst_n_fwd`` by 1 ps. They are left to timing repair after the clock
-tree, which closes all of them.
+Three paths miss: the decrement on the ``part_id`` feedthrough into ``part_id_fwd[1]`` and
+``part_id_fwd[0]``, and the synchronized core reset into the flood map address register of block 0. They
+are left to timing repair after the clock tree, which closes all of them.
 
 Clock tree
 ----------
@@ -365,14 +366,14 @@ IHP's Liberty limits every driver to a fanout of 8, clock nets included, so a le
 sinks (``CTS_CLUSTER_SIZE``) and the ``core_clk`` tree needs at least 566 leaves. We ask for root buffers
 at most 160 um apart (``CTS_BUF_DISTANCE``), but the SRAM stack leaves 260.82 um without rows, so the
 segments that cross it are longer. Skew is bounded at 150 ps, which is 1.8 % of the period. Without that
-bound the builder spends skew on timing. The tree builder reported the following for the final layout,
-on estimated wires.
+bound the builder spends skew on timing. The tree builder reported the following for the release 1.1
+layouts, on estimated wires. It counts the 151 ps of ``core_clk`` as passing its bound.
 
 ==============  =====  =================  ============  ============  ==========
 Clock           Sinks  Buffers            Latency (ns)  Skew (ps)     Wire (um)
 ==============  =====  =================  ============  ============  ==========
-``core_clk``    4,522  1,076 (612 leaf)   2.30 to 2.43  129           108,664
-``ring_clk``    89     21 (12 leaf)       0.56 to 0.57  6             2,796
+``core_clk``    4,522  1,415 (691 leaf)   2.16 to 2.31  151           130,568
+``ring_clk``    89     26 (12 leaf)       0.75 to 0.76  6             3,473
 ==============  =====  =================  ============  ============  ==========
 
 The SRAMs read on the same edge that their read registers capture, and the flood map read takes 6.42 ns of
@@ -385,34 +386,26 @@ after the tree is built, onto the net that drives its leaf buffer, and removes t
 ================================  ==========  ====================  ==========  ====================
 SRAM                              Slow clock  Slow read registers   Fast clock  Fast read registers
 ================================  ==========  ====================  ==========  ====================
-Block 0 flood map                 2.385 ns    2.538 to 2.602 ns     1.000 ns    1.063 to 1.090 ns
-Block 1 flood map                 2.393 ns    2.526 to 2.593 ns     1.008 ns    1.059 to 1.090 ns
-Block 0 table                     2.372 ns    2.534 to 2.597 ns     1.003 ns    1.076 to 1.111 ns
-Block 1 table                     2.375 ns    2.591 to 2.777 ns     1.004 ns    1.096 to 1.163 ns
+Block 0 flood map                 2.150 ns    2.474 to 2.735 ns     0.942 ns    1.082 to 1.176 ns
+Block 1 flood map                 2.219 ns    2.468 to 2.618 ns     0.969 ns    1.082 to 1.111 ns
+Block 0 table                     2.218 ns    2.372 to 2.827 ns     0.964 ns    1.027 to 1.198 ns
+Block 1 table                     2.179 ns    2.370 to 2.438 ns     0.949 ns    1.036 to 1.068 ns
 ================================  ==========  ====================  ==========  ====================
 
-Every SRAM clock now leads its first read register, by 133 to 216 ps at the slow corner and by 51 to
-92 ps at the fast corner. The flat clock report of both levels (``make clock-report``) on the layouts built
-from commit 4431ecf finds the same in all four partitions, 130 to 201 ps at the slow corner and 49 to
-85 ps at the fast corner.
+Every SRAM clock now leads its first read register, by 154 to 324 ps at the slow corner and by 63 to
+140 ps at the fast corner. The flat clock report of both levels (``make clock-report``) on the release 1.1
+layouts finds the same in all four partitions, 139 to 314 ps at the slow corner and 59 to 129 ps at the
+fast corner.
 
 The feedthrough chains stay out of the tree. Their buffers and nets carry ``dont_touch``, so repair leaves
 them alike. The chain of ``ring_clk_fwd`` starts on the ``ring_clk`` port net, and the tree builder would
 hang its first buffer on a leaf of the ``ring_clk`` tree and delay the forwarded clock by the whole tree
 (0.6 ns). The flow therefore takes that buffer off the net while the tree is built and puts it back on the
-port afterwards. The routed chains have these delays from input port to output port, timed with the
-constraints' port driver and load and the flow's extraction.
-
-==================================================  ==============  ==============
-Chain                                               Slow (ns)       Fast (ns)
-==================================================  ==============  ==============
-``core_clk_slot[0]`` to ``core_clk_fwd``            0.599           0.266
-``core_clk_slot[1]`` to ``core_clk_slot_fwd[0]``    0.639           0.288
-``core_clk_slot[2]`` to ``core_clk_slot_fwd[1]``    0.632           0.285
-``ring_clk`` to ``ring_clk_fwd``                    0.60 to 0.66    0.26 to 0.29
-==================================================  ==============  ==============
-
-The three clock slots differ by 40 ps at the slow corner and 22 ps at the fast corner.
+port afterwards. The delay of each routed chain from input port to output port, timed with the
+constraints' port driver and load, was not measured on the release 1.1 layouts. At the slow corner every
+chain meets its bound of 1.0 ns after routing. In the flat design of both levels, with sign-off's
+extraction, the ring clock reaches each partition 0.622 ns after its east neighbour at the slow corner and
+0.262 ns after it at the fast corner.
 
 Timing repair follows the tree. The port budgets count from the mean clock arrival at the registers,
 which exists only once the tree is built, so the flow reads the constraints again before it repairs
@@ -429,9 +422,9 @@ the neighbour's input pin, which brings about 0.19 pF of the neighbour's own wir
 the feedthrough chains and the ``part_id`` logic, on the hold cells of ``scan_fwd_out[0..7]``, and on the
 two tie cells.
 
-``scan_en`` reaches the 4,607 scan enables through a buffer tree of 785 cells with a fanout of 8 at
-most. Its worst slew at an enable in the routed layout is 1.08 ns at the slow corner, against the library
-limit of 2.5 ns.
+``scan_en`` reaches the 4,607 scan enables and the test pins of the 74 clock gates through a buffer tree of
+811 cells with a fanout of 8 at most. Its worst slew at an enable in the routed layout is 0.75 ns at the
+slow corner, against the library limit of 2.5 ns.
 
 Routing
 -------
@@ -470,8 +463,8 @@ After detailed routing the flow extracts the routed wires and repairs slew and c
 routes again only the nets whose pins changed. The estimates before routing miss some long nets into
 SRAM data pins and some port buffers that the placer left far from their port, and the extraction at
 sign-off (maximum RC at the slow corner) reads them slower still. This repair therefore aims 40 % inside
-the slew limit and 20 % inside the capacitance limit. In the final run it added 32 buffers on 29 nets and
-routed 89 nets again. The rows are then filled with plain fill cells, because decap cells break the kit's
+the slew limit and 20 % inside the capacitance limit. In the release 1.1 layouts it resized 19 cells,
+added 36 buffers on 22 nets and routed 58 nets again. The rows are then filled with plain fill cells, because decap cells break the kit's
 Metal1 spacing rule (M1.b).
 
 The SRAM views in the flow are run-time copies in which the read data pins' capacitance limit is given in
@@ -520,25 +513,25 @@ sign-off electrical check alone.
 Results after routing
 ---------------------
 
-The table gives the partition at each stage of the final run, built from commit 1990269. Setup is timed at
-the slow corner and hold at the fast corner, with estimated wires before detailed routing and extracted
-wires after it. The last row is the last whole sign-off of the partition, on the build from commit
-4431ecf, with sign-off's own extraction at each corner.
+The table gives the partition at each stage of the release 1.1 layouts (commit ebfe69a). Setup is timed
+at the slow corner and hold at the fast corner, with estimated wires before detailed routing and extracted
+wires after it. The last row is the partition's sign-off of the same layout, with sign-off's own
+extraction at each corner.
 
 ==========================  ==========  ===========  ==========  ==========  ===========  ===========
 Stage                       Setup WNS   Setup TNS    Hold WNS    Overflow    DRC markers  Utilization
 ==========================  ==========  ===========  ==========  ==========  ===========  ===========
-Clock tree                  +0.174 ns   0            +0.090 ns   not run     not run      59.9 %
-Global route                +0.121 ns   0            +0.086 ns   2 tracks    not run      60.2 %
-Detailed route              +0.198 ns   0            +0.072 ns   not run     0            60.3 %
-Sign-off, commit 4431ecf    +0.175 ns   0            +0.025 ns   not run     0            60.0 %
+Clock tree                  +0.220 ns   0            +0.054 ns   not run     not run      59.9 %
+Global route                +0.220 ns   0            +0.050 ns   2 tracks    not run      60.4 %
+Detailed route              +0.174 ns   0            +0.029 ns   not run     0            60.4 %
+Sign-off                    +0.132 ns   0            +0.062 ns   not run     0            60.4 %
 ==========================  ==========  ===========  ==========  ==========  ===========  ===========
 
-After detailed routing the worst setup path is the ``part_id`` decrement into ``part_id_fwd[1]`` and the
-worst hold path runs from ``lane_in_data[24]`` into the slot 0 station. The global router leaves an
-overflow of 2 tracks, one on Metal2 and one on Metal3, at the lower mouth of the centre gap, where the
-detailed router finds free tracks.
+After detailed routing the worst setup path is the scan return feedthrough from ``scan_ret_in[5]`` to
+``scan_ret_out[5]``, and the worst register path (+0.575 ns) runs from ``u_blk1.u_corr.data_energy[11]``
+into the product register. The worst hold path runs from the slot 2 station to ``lane_out_data[206]``. The
+global router leaves an overflow of 2 tracks, one on Metal2 and one on Metal3, with its tightest area
+beside the centre gap just above the flood maps, where the detailed router finds free tracks.
 
-The sign-off run on the build from commit 4431ecf passed timing in both modes at three corners, the
-electrical limits, equivalence with the RTL, DRC, LVS, the grid and static IR drop. The build from commit
-1990269 differs from it by the output buffers and has not been through sign-off yet.
+The sign-off of the release 1.1 layouts passed timing in both modes at three corners, the electrical
+limits, equivalence with the RTL, DRC, LVS, the grid and static IR drop.

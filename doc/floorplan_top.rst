@@ -10,7 +10,7 @@ block port. Signals of the top use Metal2 to TopMetal1, and TopMetal2 carries po
 Every size below is computed by the flow from the partition's abstract (``sdf_part.lef``) and the
 width of the top region, which is the one number that we set by hand. The script that does it is
 ``flow/sdf_top/outline.tcl``, and the placement and power hooks read their positions from it. Figures of
-the layout come from the final layout built from commit 1990269, unless a paragraph names another run.
+the layout come from the release 1.1 layouts (commit ebfe69a), unless a paragraph names another run.
 
 Outline
 -------
@@ -87,10 +87,11 @@ Top region          218      1,311             the top's logic
 
 The west strip also carries the turnaround wires of ``u_part0`` (``ring_fwd_*`` to ``ring_ret_in_*``
 and ``scan_fwd_out`` to ``scan_ret_in``). ``u_part0``'s lane inputs (195 pins) each get a tie cell
-in the strip, next to the pin. A tie cell drives at most 0.3 pF, and with the partition's views taken
-from its maximum-RC extraction one lane input (``lane_in_data[149]``, 0.298 pF) and its wire pass
-that, so the placement repair puts a buffer behind that tie cell in the strip. The floorplan checks
-accept a buffer there only when a tie cell drives it and it drives ``u_part0`` alone.
+in the strip, next to the pin. A tie cell drives at most 0.3 pF. In release 1.0, with the partition's
+views taken from its maximum-RC extraction, one lane input (``lane_in_data[149]``, 0.298 pF) and its wire
+passed that, so the placement repair put a buffer behind that tie cell in the strip. The floorplan checks
+accept a buffer there only when a tie cell drives it and it drives ``u_part0`` alone. In the release 1.1
+layouts the strip holds the 195 tie cells and nothing else.
 
 Every net that joins partition pins and nothing else is marked dont_touch before the first timing
 repair. These are the abutment nets between neighbours and the turnarounds, 707 nets in all. Without
@@ -154,10 +155,10 @@ Port       Partition pin   x range (um)            Bits
 
 Each port carries ``valid``, ``amp[47:0]`` and ``time[31:0]``, in that order from west to east. All
 other ports (94 bits) sit on the east edge on Metal3, 3.84 um apart and centred on the die height. From
-north to south they are ``ring_in_data`` (y = 613.44), ``ring_in_frame``, ``ring_out_data``,
+north to south they are ``ring_in_data`` (y = 596.64), ``ring_in_frame``, ``ring_out_data``,
 ``ring_out_frame``, ``ring_clk``, ``ring_rst_n``, ``core_rst_n``, ``test_mode``, ``scan_en``,
-``scan_in[0..8]``, ``scan_out[0..8]``, ``core_clk`` (y = 509.76), ``singles_ready``, ``singles_valid`` and
-``singles_data[0..63]`` (down to y = 256.32). The singles port thus faces the
+``scan_in[0..8]``, ``scan_out[0..8]``, ``core_clk`` (y = 492.96), ``singles_ready``, ``singles_valid`` and
+``singles_data[0..63]`` (down to y = 239.52). The singles port thus faces the
 link serializer off the east edge, with ``core_clk`` at its north end.
 
 Scan
@@ -206,10 +207,10 @@ stage report of the top ends with the hold of mode ``shift`` at the fast corner.
 ==============================================  ==========================================
 Figure of the routed top                        Value
 ==============================================  ==========================================
-``scan_en`` tree                                654 cells, 3,754 loads, fanout 8 at most
-Worst slew at a scan enable, slow corner        0.62 ns
-``test_mode`` tree                              16 cells, 54 loads, fanout 7 at most
-Hold WNS in mode ``shift``, fast corner         +0.009 ns (sign-off +0.007 ns)
+``scan_en`` tree                                655 cells, 3,808 loads, fanout 8 at most
+Worst slew at a scan enable, slow corner        1.03 ns
+``test_mode`` tree                              1 cell, 6 loads
+Hold WNS in mode ``shift``, fast corner         +0.073 ns (sign-off +0.097 ns)
 ==============================================  ==========================================
 
 Power grid
@@ -264,12 +265,14 @@ I R / 8. With all straps of one net in parallel this is
 
    \Delta V = \frac{I \, \rho \, L}{8 \, W}
 
-where ρ = 0.0145 Ω/sq (TopMetal2), L = 7,518.72 um and W = 21 x 12 um = 252 um per net.
+where ρ = 0.0145 Ω/sq (TopMetal2), L = 7,524.00 um and W = 21 x 12 um = 252 um per net.
 
-The power is an estimate. The routed partition reports 42.9 mW at the typical corner with the
-default switching activity (clock tree included), and we take 45 mW per partition. The top's own cells
-report 3.5 mW in the same way, so the total is 183 mW, or 153 mA at 1.2 V. The formula then gives
-8.3 mV (0.69%). An analysis of the placed grid with these powers and the feed pins as sources gives:
+The grid was sized in release 1.0 on an estimate. The routed partition of that release reported 42.9 mW
+at the typical corner with the default switching activity (clock tree included), and we took 45 mW per
+partition. The top's own cells reported 3.5 mW in the same way, so the total was 183 mW, or 153 mA at
+1.2 V. The formula gives 8.3 mV (0.69%) for that current with the die length of this release. An analysis
+of the placed grid of release 1.0 (straps 8 um apart at a 40 um pitch) with these powers and the feed pins
+as sources gave:
 
 ======  =============  ========  ===================================
 Net     Worst drop     Share     Where
@@ -278,28 +281,30 @@ VDD     8.81 mV        0.73%     ``u_part2``, the middle of the die
 VSS     8.83 mV        0.74%     ``u_part2``
 ======  =============  ========  ===================================
 
-The top's grid therefore stays within its 1% up to a total power of about 245 mW. Sign-off's static
-analysis of the routed top built from commit 4431ecf used the testbench workload instead, 87.0 mW at the
-typical corner with each partition at 19.95 mW. It gives a worst drop of 2.97 mV (0.25%) on VDD and
-2.93 mV (0.24%) on VSS, both in ``u_part2``.
+The top's grid therefore stays within its 1% up to a total power of about 245 mW. The estimate was not
+repeated on the grid of release 1.1. Sign-off's static analysis of the release 1.1 layouts uses the
+testbench workload instead, 23.54 mW at the typical corner with each partition at 4.596 mW. It gives a
+worst drop of 0.819 mV (0.068%) on VDD and 1.152 mV (0.096%) on VSS, both at the east edge of the top
+region, beside the ports.
 
 The partition's own drop comes on top of that. In the chip a partition is fed only where the top's
 TopMetal2 straps cross its TopMetal1 supply pins, 23 pins by 21 straps, or 483 points per net. These
 points are written by scripts/feed_points.tcl from the partition's abstract and the top's outline and
 strap settings (the same procedure that places the straps), and the partition's sign-off reads them as
 its sources. ``make feed-points`` fails when the committed list no longer matches the straps. The
-``make signoff`` run of commit 9b95e62 gives:
+sign-off of the release 1.1 layouts gives, for the worse rail of each level:
 
 ==================  ==============  ===========  ==========
 Level               Feed            Worst drop   Share
 ==================  ==============  ===========  ==========
-``sdf_part``        483 crossings   0.99 mV      0.083%
-``sdf_top``         strap ends      2.96 mV      0.247%
-Sum, worst rail                     3.96 mV      0.33% of 3%
+``sdf_part``        483 crossings   0.585 mV     0.049%
+``sdf_top``         strap ends      1.152 mV     0.096%
+Sum, at most                        1.737 mV     0.145% of 3%
 ==================  ==============  ===========  ==========
 
-Fed over all of its pins, the command's default, the partition read the same 0.083%, since TopMetal1
-between crossings 40 um apart adds almost nothing to the drop in the rails below.
+In release 1.0 the partition, fed over all of its pins (the command's default), read the same drop as at
+the crossings, since TopMetal1 between crossings 40 um apart adds almost nothing to the drop in the rails
+below. That comparison was not repeated on the release 1.1 layouts.
 
 Checks of the placed top
 ------------------------
@@ -319,27 +324,28 @@ The flow fails when one of these checks fails, in both modes (``func`` and ``shi
 Results
 -------
 
-These figures come from the placement checks of the placed top in the build from commit 1990269, with the
-partition's abstract and timing views from its routed database. The timing is at the slow corner in mode
-``func``, with ideal clocks and wires estimated from the placement, so it leaves out the clock tree and
-extraction.
+The top's floorplan and scan check passed on the release 1.1 placement in ``make signoff`` at commit
+ebfe69a: the top region holds 11,782 cells with 311,968 um2 in 520,931 um2 of rows (59.9 %), the south
+row its 648 block port buffers and the west strip its 195 tie cells, and the nine chains hold 459 or 460
+of the top's flip-flops on ``core_clk`` (75 on ``ring_clk``). The timing of the placed top in mode
+``shift`` was not read. The figures below come from the flow's own report of
+the placed top of the release 1.1 layouts (commit ebfe69a) and from its final DEF, with the partition's
+abstract and timing views from its routed database. The timing is in mode ``func``, with wires estimated
+from the placement, so it leaves out the clock tree and extraction.
 
 ===============================  ======================
 Figure                           Value
 ===============================  ======================
-Die                              7,518.72 x 870.00 um
-Top region cells                 12,770
-Top region cell area             320,227 um2
-Top region utilization           59.5%
+Die                              7,524.00 x 835.98 um
+Standard cells placed            12,625
+Standard cell area               318,086 um2
 West strip cells                 195 ties
 South row cells                  648 buffers
-Setup WNS, ``core_clk``          +0.85 ns
+Setup WNS, ``core_clk``          +0.92 ns
 Setup TNS                        0.00 ns
-Run time to placement            8 s on 6 threads
 ===============================  ======================
 
-The worst path ends at ``u_feeder.marker_epoch[6]``. The checks pass in both modes, and in mode ``shift``
-the setup WNS is +7.38 ns.
+The placement checks last passed in both modes on the placed top of release 1.0.
 
 Clock tree
 ----------
@@ -377,45 +383,54 @@ top             three stages, the delay ``E``, the tree      3S + E + T
 With ``S`` = ``F`` every partition sees 3F + I, and the top joins them when ``E`` = ``I`` - ``T``. We take
 ``F`` from the partition's timing view as the top times it, ``I`` as the mean over the 4,522 sinks of the
 routed partition for the slew at its clock pin, and ``T`` from the routed top. The figures below are those
-of the routed top, read from the clock arrivals at the partitions' pins and registers.
+of the routed top, read from the clock arrivals at the ladder taps, the partitions' pins and the
+registers. ``F`` is the mean over the feedthroughs between a tap and a partition's pin, and ``I`` is read
+with sign-off's extraction of the partition.
 
 ==========================================  ===============  ===============
 Quantity                                    Slow             Fast
 ==========================================  ===============  ===============
-``F``, one feedthrough                      0.53 to 0.55 ns  0.24 to 0.25 ns
-``S``, one ladder stage                     0.55 to 0.58 ns  0.23 to 0.24 ns
-``I``, at a 0.05 ns edge                    2.457 ns         1.050 ns
-``E`` + ``T``, last tap to the top's        2.047 ns         0.880 ns
+``F``, one feedthrough                      0.64 to 0.72 ns  0.29 to 0.32 ns
+``S``, one ladder stage                     0.59 to 0.72 ns  0.25 to 0.29 ns
+``I``, at a 0.05 ns edge                    2.276 ns         0.947 ns
+``E`` + ``T``, last tap to the top's        2.300 ns         0.981 ns
 registers
 ==========================================  ===============  ===============
 
-The feedthrough is shorter here than the 0.60 to 0.64 ns of the partition's own report, because that report
-drives the slot with the constraints' port driver and a 20 fF load, while the ladder gives it a sharp edge
-(0.06 ns at the slow corner).
+The first feedthrough in ``u_part3`` is the slowest, because the tap ahead of it drives its slot with an
+edge of 0.15 ns at the slow corner.
 
 ==================================  ======================================
-Stage                               Cells
+Stage                               Cells after the trim
 ==================================  ======================================
-``S``, one slot stage               ``sg13g2_dlygate4sd1_1`` twice,
+``S``, first slot stage             ``sg13g2_dlygate4sd1_1`` twice,
                                     ``sg13g2_buf_4``
-``E``, ahead of the top's tree      ``sg13g2_dlygate4sd3_1``,
+``S``, second slot stage            ``sg13g2_dlygate4sd2_1``,
+                                    ``sg13g2_buf_1`` twice
+``S``, third slot stage             ``sg13g2_dlygate4sd1_1`` twice,
+                                    ``sg13g2_buf_2``
+``E``, ahead of the top's tree      ``sg13g2_buf_1`` twice,
+                                    ``sg13g2_buf_2``,
                                     ``sg13g2_dlygate4sd1_1``,
-                                    ``sg13g2_buf_2``, ``sg13g2_buf_8``
+                                    ``sg13g2_buf_4``
 ==================================  ======================================
 
 Delay cells and buffers are 0.41 to 0.43 times as slow at the fast corner as at the slow one, but a
 feedthrough, with its 1.7 mm of wire, is 0.45 times as slow. We match the stage at the slow corner, so at
 the fast corner each stage falls about 10 ps short of a feedthrough.
 
-``E`` was chosen on the top built from commit d49428f, where it measured 1.08 ns at the slow corner and
-0.46 ns at the fast corner against a partition insertion ``I`` of 2.09 ns. The partition's insertion has
-since grown to 2.46 ns, while the top's own tree in this build is 0.92 to 0.96 ns deep, so ``E`` falls
-about 0.4 ns short at the slow corner (section Clock results).
+``E`` was first chosen on the top built from commit d49428f, where it measured 1.08 ns at the slow corner
+and 0.46 ns at the fast corner against a partition insertion ``I`` of 2.09 ns. A fixed ``E`` fell short
+whenever the partition's tree changed, so the flow now sizes ``E`` and the ladder itself. After the clock
+tree it trims ``E``: in the release 1.1 layouts the top's registers came 0.541 ns (slow) and 0.256 ns (fast)
+after ``u_part3``'s before the trim and 0.129 ns and 0.028 ns before them after it. After routing it sizes
+the nine slot cells and the cells of ``E`` again on the routed wires (run record "Clock balance of the gated
+partition"), which gives the cells in the table above.
 
-As an example, at the slow corner the first tap reaches slot 2 at 0.364 ns. Three feedthroughs bring it to
-``u_part0``'s clock pin at 2.026 ns, and the partition's own tree adds 2.445 ns for that pin's slew, so
-``u_part0``'s registers see the clock at 4.471 ns. The last tap reaches ``u_part3``'s clock pin at 2.066 ns,
-and ``E`` and ``T`` add 2.047 ns, so the top's registers see it at 4.113 ns.
+As an example, at the slow corner the first tap reaches slot 2 at 0.383 ns. Three feedthroughs bring it to
+``u_part0``'s clock pin at 2.314 ns, and the partition's own tree adds 2.280 ns for that pin's slew, so
+``u_part0``'s registers see the clock at 4.594 ns. The last tap reaches ``u_part3``'s clock pin at 2.319 ns,
+and ``E`` and ``T`` add 2.300 ns, so the top's registers see it at 4.619 ns.
 
 A root buffer (``sg13g2_buf_8``) stands beside the ``core_clk`` port and drives the long wire to the ladder,
 which stands at the west edge of the top region at the height of the clock pins. The ladder's cells are kept
@@ -427,8 +442,9 @@ Tree settings
 
 Leaf buffers take at most 8 sinks, IHP's fanout limit, and skew is bounded at 150 ps. We leave the spacing of
 the root buffers to the builder. With a spacing of 150 to 200 um it built trees of 9 to 14 levels and 1.1 to
-1.8 ns, against 7 to 9 levels and 0.9 ns without one. The final tree has 729 buffers in 7 to 9 levels, a
-latency of 0.92 to 0.96 ns on estimated wires, 40 ps of skew and at most 90 ps of slew at a register.
+1.8 ns, against 7 to 9 levels and 0.9 ns without one. The tree of the release 1.1 layouts has 738 buffers
+(538 leaves) in 7 to 8 levels, a latency of 1.30 to 1.36 ns on estimated wires, 62 ps of skew and at most
+94 ps of slew at a register.
 
 Timing repair follows the ladder, with the constraints read again, since the port budgets count from the
 mean clock arrival of the finished tree. Two things are set up before it:
@@ -446,34 +462,31 @@ Hold is repaired at both corners to a margin of 0.1 ns.
 Clock results
 ~~~~~~~~~~~~~
 
-The table gives the mean clock arrival at the registers of the routed top, with extracted wires. The
-partitions' figures are the arrival at their clock pin plus ``I`` for that pin's slew. On an earlier layout
-built the same way, a flat timing run found the means that this method gives within 3 ps (run record Clock
-trees across both levels).
+The table gives the mean clock arrival at the registers of the routed top of the release 1.1 layouts,
+with the flow's extraction, after the trim that follows routing. The partitions' figures are the arrival
+at their clock pin plus ``I`` for that pin's slew. On an earlier layout built the same way, a flat timing
+run found the means that this method gives within 3 ps (run record Clock trees across both levels).
 
 =============  ==========  ==========  ==========  ==========
 Registers      Slow        vs top      Fast        vs top
 =============  ==========  ==========  ==========  ==========
-top            4.113 ns                1.740 ns
-``u_part3``    4.523 ns    +0.410 ns   1.892 ns    +0.152 ns
-``u_part2``    4.492 ns    +0.379 ns   1.898 ns    +0.158 ns
-``u_part1``    4.479 ns    +0.366 ns   1.917 ns    +0.177 ns
-``u_part0``    4.471 ns    +0.358 ns   1.938 ns    +0.198 ns
+top            4.619 ns                1.950 ns
+``u_part3``    4.638 ns    +0.019 ns   1.922 ns    -0.028 ns
+``u_part2``    4.607 ns    -0.012 ns   1.946 ns    -0.004 ns
+``u_part1``    4.593 ns    -0.026 ns   1.955 ns    +0.005 ns
+``u_part0``    4.594 ns    -0.025 ns   1.975 ns    +0.025 ns
 =============  ==========  ==========  ==========  ==========
 
-The ladder keeps the partitions within 0.052 ns of each other at the slow corner and 0.046 ns at the fast
-corner. The top's own registers, however, see the clock 0.36 to 0.41 ns before the partitions at the slow
-corner and 0.15 to 0.20 ns before them at the fast corner. That is outside the 0.05 ns between neighbours
-and the 0.15 ns between the top and ``u_part0`` that the port budgets assume (Kernite-SDF timing
-constraints, section What the partition sees). To restore the balance, ``E`` must grow to about
-``I`` - ``T`` = 1.5 ns at the slow corner. Until then the block port paths into ``u_part0`` carry the
-offset, and sign-off's hold slack of the top is +0.007 ns on ``blk1_time[11]`` at the fast corner.
+Neighbours differ by 0.031 ns at most at the slow corner and 0.028 ns at the fast corner, and the top's
+registers lie within 0.025 ns of ``u_part0``'s at both corners. That is inside the 0.05 ns between
+neighbours and the 0.15 ns between the top and ``u_part0`` that the port budgets assume (Kernite-SDF
+timing constraints, section What the partition sees). Sign-off's hold slack of the top is +0.097 ns, on
+``singles_ready`` at the fast corner.
 
-The layouts built from commit 4431ecf had the same ``E`` and nearly the same partition, and the flat clock
-report (``make clock-report``) read every level within 0.054 ns at the slow corner and 0.090 ns at the fast
-corner. The top's own tree must therefore have come out about 0.4 ns longer in that build, with the same
-settings. The top's ring registers see ``ring_clk`` at 0.922 ns and those of ``u_part3`` at 0.838 ns at
-the slow corner.
+The flat clock report (``make clock-report``) on the same layouts, with sign-off's extraction of both
+levels, reads every neighbour within 0.031 ns at the slow corner and 0.032 ns at the fast corner, and the
+top within 0.044 ns and 0.091 ns of ``u_part0``. The top's ring registers see ``ring_clk`` at 1.461 ns and
+those of ``u_part3`` at 1.404 ns at the slow corner.
 
 Routing
 -------
@@ -509,42 +522,38 @@ diffusion protects them. With a diode on the net the repair gave the diode a tie
 
 After global routing, the hold repair buffers whole nets, so a hold buffer can take a net of more than 8
 sinks. The flow runs the electrical repair once more before detailed routing. The router's own antenna
-repair then finds 17 violations after detailed routing and cures them, and its last check finds none.
+repair then finds 20 violations after detailed routing and cures them, and its last check finds none.
 
 Results after routing
 ~~~~~~~~~~~~~~~~~~~~~
 
-Setup is timed at the slow corner and hold at the fast corner, in mode ``func``, with the partitions by
-their timing views. Wires are estimated before detailed routing and extracted after it, with the flow's
-nominal rules at both corners. The last row is sign-off's run on the same layout, with its own extraction
-at each corner.
+The table gives the release 1.1 layouts (commit ebfe69a). Setup is timed at the slow corner and hold at
+the fast corner, in mode ``func``, with the partitions by their timing views. Wires are estimated before
+detailed routing and extracted after it, with the flow's nominal rules at both corners. The last row is
+sign-off's run on the same layout, with its own extraction at each corner.
 
 =================  ==========  ==========  ==========  ==========  ==============  ===========
 Stage              Setup WNS   Setup TNS   Hold WNS    Overflow    Router markers  Cell area
 =================  ==========  ==========  ==========  ==========  ==============  ===========
-Clock tree         +1.204 ns   0           -0.011 ns   not run     not run         340,706 um2
-Global route       +1.281 ns   0           +0.001 ns   0           not run         346,249 um2
-Detailed route     +1.220 ns   0           +0.009 ns   0           4               346,249 um2
-Sign-off           +1.178 ns   0           +0.007 ns   not run     0               346,249 um2
+Clock tree         +1.037 ns   0           +0.093 ns   not run     not run         333,822 um2
+Global route       +0.955 ns   0           +0.093 ns   0           not run         339,042 um2
+Detailed route     +0.855 ns   0           +0.073 ns   not run     1               339,050 um2
+Sign-off           +0.888 ns   0           +0.097 ns   not run     0               339,050 um2
 =================  ==========  ==========  ==========  ==========  ==============  ===========
 
-After the tree, 15 endpoints miss hold by up to 11 ps at the fast corner, and the hold repair of global
-routing mends them. After routing the worst setup path runs from ``u_merge.head_data[1][0]`` to
-``u_lane1.count[3]``, and the worst hold path is the block port ``blk1_time[11]`` into ``u_part0``, which
-carries the clock offset (section Clock results). Global routing uses 16% of Metal2, 17% of Metal3 and
-under 8% of the layers above. The router leaves 4 markers, each a spacing between the top's wire on an
-edge pin of ``u_part3`` and the obstruction that the partition's abstract lays over part of that pin (two
-on Metal3, two on Metal5). Sign-off's own routing check, which reads the same abstract, finds no violation.
-Neither the flow nor sign-off finds a slew, capacitance or fanout violation. The first sign-off found six
-partition outputs over their capacitance limit, which the partition's larger output buffers cleared
-(Kernite-SDF partition floorplan, section Clock tree).
+The hold repair after the tree finds 13 endpoints short of the 0.1 ns margin and adds 3 hold buffers.
+After routing the worst setup path is the block port ``blk3_valid`` into ``u_part1``, and the worst hold
+path runs from ``singles_ready`` into ``u_feeder.single_sent[0]``. Global routing uses 16% of Metal2, 16%
+of Metal3 and under 7% of the layers above. The router leaves 1 marker, a Metal3 spacing between the top's
+wire at an east edge pin of ``u_part3`` (x = 6,874.4 um, y = 817.8 um) and the obstruction that the
+partition's abstract lays over that pin. Sign-off's own routing check, which reads the same abstract,
+finds no violation. Neither the flow nor sign-off finds a slew, capacitance or fanout violation. The first
+sign-off of release 1.0 found six partition outputs over their capacitance limit, which the partition's
+larger output buffers cleared (Kernite-SDF partition floorplan, section Clock tree).
 
 The rows are filled with plain fill cells, and the final GDS merges the partition's GDS into all four
-instances. From placement to the merged GDS the flow takes about a minute on 6 threads, stage reports
-included. The tree, global and detailed routing take 6, 4 and 3 s of it and the GDS merge 9 s.
+instances. The run time of each stage was not measured on the release 1.1 layouts.
 
-The table above is the layout of the scan return path. Since then the top is built on the partition's
-views at their RC corners, with the clock ladder and tree delay trim of the run record "Clock balance with
-the views at their RC corners". On that layout (``make signoff`` at commit 9b95e62) sign-off's setup slack
-is +1.462 ns and hold slack +0.103 ns, every sign-off check of the top passes (DRC, LVS, grid, power and
-IR included), and flat timing across both levels meets setup and hold in both modes at both corners.
+On the release 1.1 layouts every check of the top's sign-off passes (DRC, LVS, grid, power and IR
+included), with SIGNOFF PASS in ``make signoff`` at commit ebfe69a, and flat timing across both levels
+meets setup and hold in both modes at both corners.

@@ -7,14 +7,14 @@ and ``ring_clk`` at 40 ns. This page tells the chip team what the macro expects 
 registers are in the interface page (Kernite-SDF interface) and the constraints behind the budgets in the
 timing page (Kernite-SDF timing constraints).
 
-Every figure below comes from the layouts built from commit 9b95e62, and each names the run that gave it.
-``make signoff`` from a clean checkout of commit 8e314db rebuilt the same layouts, DEF for DEF, and gave
-SIGNOFF PASS at both levels with every own check passing, so the figures hold for the release.
+Every figure below comes from the release 1.1 layouts (commit ebfe69a), and each names the run that gave
+it. One uninterrupted ``make signoff`` from a clean checkout of that commit gave SIGNOFF PASS at both levels,
+and every own check of the project passed on the same layouts.
 
 Outline and pins
 ----------------
 
-The abstract (``sdf_top.lef``) gives a block of 7,518.72 x 870.00 um. The block ports sit on the south edge,
+The abstract (``sdf_top.lef``) gives a block of 7,524.00 x 835.98 um. The block ports sit on the south edge,
 every other signal on the east edge, and the supplies at both ends of the TopMetal2 straps on the west and
 east edges. The north edge carries nothing.
 
@@ -28,10 +28,10 @@ East       TopMetal2                    42     21 VDD and 21 VSS strap ends
 =========  ===========================  =====  =============================================================
 
 Every signal pin is 0.20 um wide and 0.72 um deep. The east pins stand 3.84 um apart. From north to south
-they are ``ring_in_data`` (y = 613.44 um), ``ring_in_frame``, ``ring_out_data``, ``ring_out_frame``,
+they are ``ring_in_data`` (y = 596.64 um), ``ring_in_frame``, ``ring_out_data``, ``ring_out_frame``,
 ``ring_clk``, ``ring_rst_n``, ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[0..8]``,
-``scan_out[0..8]``, ``core_clk`` (y = 509.76 um), ``singles_ready``, ``singles_valid`` and
-``singles_data[0..63]`` (down to y = 256.32 um). The block ports lie in the order ``valid``, ``amp[47:0]``,
+``scan_out[0..8]``, ``core_clk`` (y = 492.96 um), ``singles_ready``, ``singles_valid`` and
+``singles_data[0..63]`` (down to y = 239.52 um). The block ports lie in the order ``valid``, ``amp[47:0]``,
 ``time[31:0]`` from west to east, 9.66 um apart and 9.24 um at every seventh bit, each block under its own
 column.
 
@@ -59,12 +59,12 @@ layer's obstructions cover, read from ``sdf_top.lef`` with a 0.5 um raster.
 Layer        Shapes  Covered   Remark
 ===========  ======  ========  =================================================================
 Metal1       10      97.7 %
-Metal2       8,346   84.2 %
-Metal3       7,867   87.6 %
-Metal4       21,965  67.8 %
-Metal5       7,218   59.0 %
-TopMetal1    596     19.9 %    straps and signal wires
-TopMetal2    17      96.6 %    y = 22.78 to 854.78 um over the whole width, and down to y = 4.5 um
+Metal2       8,432   84.1 %
+Metal3       8,137   86.7 %
+Metal4       19,688  67.5 %
+Metal5       6,578   57.2 %
+TopMetal1    594     18.8 %    straps and signal wires
+TopMetal2    17      97.7 %    y = 16.02 to 827.52 um over the whole width, and down to y = 4.5 um
                                in two 403 um bands under each partition
 ===========  ======  ========  =================================================================
 
@@ -79,38 +79,38 @@ sources. Inside the macro ``core_clk`` reaches the partitions through the slot l
 against the top's own registers, and ``ring_clk`` passes the partitions in series.
 
 The insertion delay from the macro's clock pin to its registers was read from the flat design of both
-levels, each with its sign-off extraction at the corner. The slow and fast figures come from
-``make clock-report`` on the layouts of commit 9b95e62, and the typical ones from the same script at the
-typical corner with the typical extractions, run apart on the same layouts. Insertion is
-taken midway between the early and late arrival, so the 5% derates cancel.
+levels, each with its sign-off extraction at the corner, by ``make clock-report`` on the release 1.1
+layouts. The flat design was not read at the typical corner on these layouts. Insertion is taken midway
+between the early and late arrival, so the 5% derates cancel.
 
 ==================================  ==================  ==================  ==================
 Figure (ns)                         Slow                Typical             Fast
 ==================================  ==================  ==================  ==================
-``core_clk``, all registers         4.552 to 4.994      2.822 to 3.100      1.831 to 2.047
-``core_clk``, level means           4.761 to 4.805      2.942 to 2.988      1.911 to 1.988
-``core_clk``, top's own registers   4.761               2.949               1.936
-``ring_clk``, top's own registers   1.289               0.810               0.537
-``ring_clk``, ``u_part3``           1.235               0.780               0.525
-``ring_clk``, ``u_part0``           3.007               1.903               1.271
+``core_clk``, all registers         4.290 to 5.154      not measured        1.775 to 2.074
+``core_clk``, level means           4.608 to 4.661      not measured        1.875 to 1.966
+``core_clk``, top's own registers   4.652               not measured        1.875
+``ring_clk``, top's own registers   1.461               not measured        0.602
+``ring_clk``, ``u_part3``           1.404               not measured        0.586
+``ring_clk``, ``u_part0``           3.268               not measured        1.372
 ==================================  ==================  ==================  ==================
 
-The top's sign-off in ``make signoff`` at commit 9b95e62 gives the same mean arrival at the top's own
-registers (4.762, 2.950 and 1.937 ns for ``core_clk``, 1.289, 0.810 and 0.537 ns for ``ring_clk``).
+The top's sign-off of the same layouts gives nearly the same mean arrival at the top's own registers
+(4.656, 2.878 and 1.879 ns for ``core_clk`` at the slow, typical and fast corner, 1.461, 0.911 and
+0.602 ns for ``ring_clk``).
 
 The port budgets below count from the mean arrival at the top's own registers, not from the clock pin.
 The chip's registers that drive the block ports and the ``singles_ready`` input, and those that take the
 singles port, must therefore see ``core_clk`` about as late as the macro's registers do, so the chip's
 tree must balance the macro's ``core_clk`` pin as a sink with its own insertion. The Liberty views give
-that insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on both clock pins (4.50 to
-4.95 ns at the slow corner for a sharp edge on ``core_clk``). As an example, at the slow corner
-``sdf_top_slow.lib`` asks the block port data to stay stable 3.4 to 4.0 ns after the ``core_clk`` edge at
-the pin, and lets it arrive 2.0 to 3.2 ns after that edge, depending on the pin. A register of the chip
-clocked at the pin's own edge could not hold that long. The singles outputs change 5.18 to 5.39 ns after
-the edge at the pin in the same view.
+that insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on both clock pins (4.24 to
+5.11 ns at the slow corner for a sharp edge on ``core_clk``). As an example, at the slow corner
+``sdf_top_slow.lib`` asks the block port data to stay stable 3.1 to 3.7 ns after the ``core_clk`` edge at
+the pin, and lets it arrive 0.5 to 2.9 ns after that edge, depending on the pin, for sharp edges. A
+register of the chip clocked at the pin's own edge could not hold that long. The singles outputs change
+5.06 to 5.44 ns after the edge at the pin in the same view.
 
 ``ring_clk`` needs no balance of the same kind, because its ports have 20 ns budgets. Each partition sees
-the ring clock one feedthrough after its east neighbour, 0.591 ns at the slow corner and 0.249 ns at the
+the ring clock one feedthrough after its east neighbour, 0.622 ns at the slow corner and 0.262 ns at the
 fast corner, which the ring budgets allow up to 2.0 ns.
 
 Supplies and power
@@ -125,28 +125,39 @@ Item                             Value
 ===============================  ===================================================================
 Layer                            TopMetal2
 Straps                           21 VDD and 21 VSS, from the west to the east die edge
-Strap width                      12.00 um, VDD and VSS 8.00 um apart
-Pitch                            40.00 um for each net
+Strap width                      12.00 um, VDD and VSS 7.50 um apart
+Pitch                            39.00 um for each net
 Pins                             10.00 um long pieces at both ends, 42 for each net, 84 in all
-VDD pins, y                      22.78 to 34.78 um, then every 40 um, up to 822.78 to 834.78 um
-VSS pins, y                      42.78 to 54.78 um, then every 40 um, up to 842.78 to 854.78 um
+VDD pins, y                      16.02 to 28.02 um, then every 39 um, up to 796.02 to 808.02 um
+VSS pins, y                      35.52 to 47.52 um, then every 39 um, up to 815.52 to 827.52 um
 ===============================  ===================================================================
 
 The chip's grid must reach every one of the 84 pins. Sign-off's IR analysis fed the macro at all of them
 at once.
 
-The workload power is the sign-off figure of ``make signoff`` at commit 9b95e62: 86.9 mW at the typical
-corner (1.2 V, 25 C), in mode ``func``, on the bench's workload run, which offers exactly one single per
-core cycle from all eight blocks. Each partition counts with the 19.92 mW of its own run, and the top's own
-cells draw 7.24 mW. Power at the slow and fast corners was not measured. At 1.2 V the macro draws 72.42 mA
+The workload power comes from the bench's workload run, in mode ``func``, which offers exactly one single
+per core cycle from all eight blocks. Each level is read from its final DEF with its own extraction at the
+corner, and the design counts the top's own cells and four partitions:
+
+=========================  ==========  ==========  ==========
+Power (mW)                 Slow        Typical     Fast
+=========================  ==========  ==========  ==========
+``sdf_top``, own cells     4.175       5.160       6.279
+``sdf_part``, each         3.869       4.596       5.634
+Macro                      19.65       23.54       28.81
+=========================  ==========  ==========  ==========
+
+The slow corner is 1.08 V and 125 C, the typical corner 1.2 V and 25 C and the fast corner 1.32 V and
+-40 C. The typical figures equal those of the sign-off of both levels. At 1.2 V the macro draws 19.62 mA
 on each rail. The table gives the current into each strap end, summed from the segment currents of the
-top's IR report (``ir/VDD.current.csv`` and ``ir/VSS.current.csv``).
+top's IR report (``ir/VDD.current.csv`` and ``ir/VSS.current.csv``) at the typical corner, with the strap
+centre for the largest.
 
 =====  =============  =============  ============================  ==================
 Net    West edge      East edge      Per strap end                 Largest
 =====  =============  =============  ============================  ==================
-VDD    38.16 mA       34.26 mA       0.95 to 5.64 mA, mean 1.72    west, y = 428.78 um
-VSS    38.41 mA       34.02 mA       0.92 to 6.27 mA, mean 1.72    west, y = 448.78 um
+VDD    9.08 mA        10.54 mA       0.23 to 1.32 mA, mean 0.47    west, y = 412.02 um
+VSS    9.14 mA        10.48 mA       0.22 to 1.47 mA, mean 0.47    west, y = 431.52 um
 =====  =============  =============  ============================  ==================
 
 The straps near the middle of the die height carry the most. Current density was not judged.
@@ -157,18 +168,20 @@ IR drop budget
 The specification allows 3% of the supply per rail from the chip's supply to the cells. The macro's own
 share has two parts, the drop inside a partition, fed at the points where the top's TopMetal2 straps cross
 its TopMetal1 pins (483 points per net), and the drop of the top's grid, fed at the strap ends. Both are
-static figures of ``make signoff`` at commit 9b95e62, at the workload power above.
+static figures of the sign-off of the release 1.1 layouts, at the typical workload power above.
 
 =====  ======================  ======================  ===================  ======================
 Rail   Partition               Top grid                Macro, at most       Left for the chip
 =====  ======================  ======================  ===================  ======================
-VDD    0.063 % (0.75 mV)       0.247 % (2.96 mV)       0.309 % (3.71 mV)    2.69 % (32.3 mV)
-VSS    0.083 % (0.99 mV)       0.244 % (2.93 mV)       0.327 % (3.92 mV)    2.67 % (32.1 mV)
+VDD    0.049 % (0.585 mV)      0.068 % (0.819 mV)      0.117 % (1.404 mV)   2.88 % (34.6 mV)
+VSS    0.045 % (0.544 mV)      0.096 % (1.152 mV)      0.141 % (1.696 mV)   2.86 % (34.3 mV)
 =====  ======================  ======================  ===================  ======================
 
 The two parts are added as if their worst points coincided, which they do not (the partition's worst
-point is a clock buffer, the top's lies in ``u_part2``), so the macro's share is an upper bound. A static
-drop scales with the current, so a workload with twice the power leaves about 2.35 % for the chip.
+points lie inside ``u_part0`` to ``u_part3`` near their east edge, the top's at the east edge of the top
+region), so the macro's share is an upper bound. A static drop scales with the current, so a workload with
+twice the power leaves about 2.72 % for the chip. The drop was not analysed at the fast corner, where the
+macro draws 28.81 mW.
 
 Port budgets at the macro's pins
 --------------------------------
@@ -199,11 +212,11 @@ Inside the macro they reach every synchronizer within one core period. ``test_mo
 static.
 
 Every input but the two clocks meets one ``sg13g2_buf_1``. The slow view gives 2.8 to 3.1 fF on a block
-port, 9.4 fF on ``core_clk``, 17.3 fF on ``ring_clk``, 21.8 fF on ``singles_ready``, 25.0 fF on
-``ring_in_data`` and 41 to 78 fF on the scan inputs. Every output is driven by an ``sg13g2_buf_1`` and may
-carry 0.3 pF at most, the chip's wire included. In the top's sign-off of ``make signoff`` at commit 9b95e62
-the singles outputs had 4.07 ns of output setup slack at the slow corner and 0.142 ns of output hold slack
-at the fast corner, and the inputs 0.103 ns of hold slack at the fast corner (``singles_ready``).
+port, 9.3 fF on ``core_clk``, 17.3 fF on ``ring_clk``, 29.5 fF on ``singles_ready``, 2.6 fF on
+``ring_in_data`` and 43 to 69 fF on the scan inputs. Every output is driven by an ``sg13g2_buf_1`` and may
+carry 0.3 pF at most, the chip's wire included. In the top's sign-off of the release 1.1 layouts the
+singles outputs had 3.90 ns of output setup slack at the slow corner and 0.152 ns of output hold slack at
+the fast corner, and the inputs 0.097 ns of hold slack at the fast corner (``singles_ready``).
 
 South edge and the converter macros
 -----------------------------------
@@ -230,8 +243,8 @@ with both clocks running, and they can be asserted and released in any order. ``
 SRAM controls fall at a core edge within three cycles of the fall of ``core_rst_n``. After ``core_rst_n``
 rises, events on the first two core edges are ignored. A frame that starts at least 4 ring cycles after
 ``ring_rst_n`` rises is always answered. The reset simulations from an unknown state (``make reset-x-rtl
-reset-x-part reset-x-top`` in ``make signoff`` at commit 9b95e62) found every control output known at every
-clock edge of the 500 core cycles after the release, on the RTL and on the final netlists.
+reset-x-part reset-x-top`` in ``make signoff`` at commit ebfe69a) found every control output known at every
+clock edge of the 500 core cycles after the release, on the RTL and on the final netlists of release 1.1.
 
 A typical start releases both resets, waits 4 ring cycles and loads each partition over the ring:
 
@@ -263,9 +276,10 @@ Chains      Clock     Top registers   Whole chain
 8           ring_clk  75              431
 ==========  ========  ==============  =============
 
-``make scan-shift-top`` in ``make signoff`` at commit 9b95e62 shifted a marker and a random pattern through
-every chain of the final netlists, and each came out after exactly these lengths with no bit wrong. Only
-the shift mode is timed. Capture with ``test_mode`` high and ``scan_en`` low has no timing mode of its own,
+The chain lengths are those of the release 1.1 layouts. ``make scan-shift-top`` in ``make signoff`` at
+commit 9b95e62 shifted a marker and a random pattern through every chain of the final netlists of release
+1.0, which have the same lengths, and each came out after exactly these lengths with no bit wrong. The
+shift was not simulated on the release 1.1 netlists. Only the shift mode is timed. Capture with ``test_mode`` high and ``scan_en`` low has no timing mode of its own,
 and no fault coverage was measured.
 
 Lane latency
@@ -273,8 +287,8 @@ Lane latency
 
 The lane latency test (``make lane-latency lane-latency-netlist``) sends one event into block 0 of each
 partition and counts the core cycles from the word on that partition's own lane output to the word on
-``singles_data``. The specification bounds it at 8 cycles. ``make signoff`` at commit 9b95e62 ran it on the
-RTL and on the final netlists of both levels.
+``singles_data``. The specification bounds it at 8 cycles. ``make signoff`` at commit ebfe69a ran it on the
+RTL and on the final netlists of both levels of release 1.1, which give the same cycles as release 1.0.
 
 ======  ===========  ==================  ==================  =====
 Lane    Partition    RTL (cycles)        Final netlists      Bound
@@ -294,7 +308,7 @@ Views
 -----
 
 ``make handoff`` writes the hand-off set into build/handoff from the final layouts, the views and the
-corner extractions. Each Liberty view is written in a session with only its own corner's libraries and
+corner extractions, and ``make signoff`` at commit ebfe69a wrote it from the release 1.1 layouts. Each Liberty view is written in a session with only its own corner's libraries and
 its own extraction loaded, and without the constraints' driving cells.
 
 ============================================  ================================================================
@@ -326,15 +340,16 @@ flat timing the reference moves to ``u_lane3.g_entry[1].word[0]`` and ``u_ring.u
 the fast corner). A
 chip-level run with the written files at the typical or fast corner therefore counts the budgets from
 another register than sign-off did. Both lie near the mean of the top's own registers, whose ``core_clk``
-arrivals spread over 0.116 ns at the slow corner and 0.048 ns at the fast corner. The written files also
+arrivals spread over 0.082 ns at the slow corner and 0.038 ns at the fast corner in the flat design of
+the release 1.1 layouts. The written files also
 hold the constraints' driving cells and loads, and case analysis on the partitions' pins, which only
 matter when the macro is timed from its own netlist.
 
-The netlists leave out the antenna diodes that the extractions hold (920 at the top and 396 in each
-partition), so a netlist and its SPEF do not name the same instances. Flat timing writes the netlists again
-from the final DEFs for that reason. The checksums identify one build only. The set of ``make signoff`` at
-commit 9b95e62 and the working build's set differ in the date fields of the GDS and SPEF headers and agree in
-everything else.
+The netlists leave out the antenna diodes that the extractions hold (919 at the top and 396 in each
+partition in release 1.1), so a netlist and its SPEF do not name the same instances. Flat timing writes
+the netlists again from the final DEFs for that reason. The checksums identify one build only. In
+release 1.0 the set of ``make signoff`` at commit 9b95e62 and the working build's set differed in the date
+fields of the GDS and SPEF headers and agreed in everything else.
 
 What was not checked
 --------------------
@@ -344,17 +359,18 @@ What was not checked
 - No crosstalk analysis was run at either level or flat.
 - The kit's extraction rules are nominal only. Sign-off takes maximum and minimum RC as the nominal
   capacitance times 1.12 and 0.88, so the RC corners are estimates.
-- Power comes from a simulation without cell delays, so glitch power is left out, and only the typical
-  corner was measured. The top counts each partition with its own run's 19.92 mW.
+- Power comes from a simulation without cell delays, so glitch power is left out. The top counts each
+  partition with its own run at the same corner (4.596 mW at the typical corner).
 - The top's sign-off times the partitions through their timing views. Flat timing across both levels
   (run record Flat timing across both levels) covers the paths across the partition edges, at the slow
   and fast corners only. The typical corner was not run flat.
-- Equivalence and the RTL check compare with ``scan_en`` and ``test_mode`` at 0, without the scan outputs,
-  and 50 of the partition's 15,233 compare points rest on random simulation, not on proof.
+- Equivalence and the RTL check compare with ``scan_en`` and ``test_mode`` at 0, without the scan outputs.
+  In the partition's check against the RTL, 52 of the 4,607 registers' next states rest on random
+  simulation (64 runs of 20,000 cycles without a difference), not on proof.
 - The SRAMs are the kit's macros and black boxes in DRC and LVS. DRC did not check density at either
   level.
 - Capture mode is not timed and fault coverage was not measured (section Scan).
 - The verification page lists the bench's own limits (Kernite-SDF verification, section Known
-  weaknesses). ``make signoff`` at commit 9b95e62 left 3 of 20 control mutants alive at the top, the three
-  that page describes, and at the partition 1 of 30 mutants over all modules and 3 of 20 in control
-  logic.
+  weaknesses). The sign-off of the release 1.1 layouts left 3 of 20 control mutants alive at the top (all
+  three proved equivalent), and at the partition 3 of 30 mutants over all modules (one proved equivalent
+  and one set aside) and 1 of 20 in control logic.

@@ -235,23 +235,24 @@ Checked on the final layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The budgets rest on the clock offsets and the ring delay in section What the partition sees. The flat
-clock report (``make clock-report``, and the same script at the typical corner) on the layouts built from
-commit 9b95e62, each level with its sign-off extraction at the corner, finds them inside their bounds:
+clock report (``make clock-report``) on the release 1.1 layouts (commit ebfe69a), each level with its
+sign-off extraction at the corner, finds them inside their bounds. The typical corner was not read flat
+on these layouts.
 
-==========================================  ========  =========  ========  ===========
-Figure                                      Slow      Typical    Fast      Assumed
-==========================================  ========  =========  ========  ===========
-``core_clk``, largest offset of neighbours  0.029 ns  0.021 ns   0.032 ns  0.05 ns
-``core_clk``, top against ``u_part0``       0.012 ns  0.039 ns   0.051 ns  0.15 ns
-``ring_clk`` delay ``D`` per partition      0.591 ns  0.374 ns   0.249 ns  0 to 2.0 ns
-==========================================  ========  =========  ========  ===========
+==========================================  ========  ============  ========  ===========
+Figure                                      Slow      Typical       Fast      Assumed
+==========================================  ========  ============  ========  ===========
+``core_clk``, largest offset of neighbours  0.031 ns  not measured  0.032 ns  0.05 ns
+``core_clk``, top against ``u_part0``       0.044 ns  not measured  0.091 ns  0.15 ns
+``ring_clk`` delay ``D`` per partition      0.622 ns  not measured  0.262 ns  0 to 2.0 ns
+==========================================  ========  ============  ========  ===========
 
 The top counts as ``u_part3``'s east neighbour here. Flat timing on the same layouts meets every path
 across a partition edge in both modes (run record Flat timing across both levels). The tightest are the
-block ports, with 2.274 ns of setup slack at the slow corner and 0.134 ns of hold slack at the fast
-corner. The partition's own sign-off in ``make signoff`` at commit 9b95e62 meets the budgets in both modes
-at all three corners, with a worst setup slack of +0.146 ns at the slow corner and a worst hold slack of
-+0.053 ns at the fast corner over all its paths.
+block ports, with 0.891 ns of setup slack at the slow corner and 0.137 ns of hold slack at the fast
+corner. The partition's own sign-off of the same layouts meets the budgets in both modes at all three
+corners, with a worst setup slack of +0.132 ns at the slow corner and a worst hold slack of +0.062 ns at
+the fast corner over all its paths.
 
 Exceptions
 ----------

@@ -320,11 +320,13 @@ Check                           ``sdf_top``            ``sdf_part``           Ba
 ==============================  =====================  =====================  ========
 Line coverage                   100 % (617 lines)      100 % (466 lines)      90 %
 Branch coverage                 100 % (318 branches)   100 % (242 branches)   90 %
-Mutants over all modules        30 of 30 caught        29 of 30 caught        26
-Mutants in control logic        18 of 20 caught        19 of 20 caught        14
+Mutants over all modules        27 of 30 caught        27 of 30 caught        26
+Mutants in control logic        17 of 20 caught        19 of 20 caught        14
 ==============================  =====================  =====================  ========
 
-At the top, five drawn mutants were proved equivalent and five were set aside by the sign-off rules (idle RAM
+The mutant rows are those of release 1.1 (``make signoff`` at commit ebfe69a). Release 1.0 caught 30 of 30
+and 18 of 20 at the top, 29 of 30 and 19 of 20 at the partition. In release 1.0, at the top, five drawn
+mutants were proved equivalent and five were set aside by the sign-off rules (idle RAM
 pins, unused reads and scan mode). At the partition four were proved equivalent and two were set aside. The
 model runner passes all 3,432 cases. Lane latency measured 7, 6, 5 and 4 cycles for lanes 0 to 3, against the
 bound of 8.
@@ -390,15 +392,17 @@ ring_port.v 235  top        ``core_busy`` stuck at 1 on the core side of a parti
                             it is loaded. A ring reset holds the crossing's core side for at least 4 ring
                             cycles and two core edges of synchronizer, which is longer even at the bench's
                             12.5 ns ring clock, so the end always falls inside the reset.
-crystal_corr.v   top        ``issue`` inverted as the load enable of ``read_energy`` (line 77), which then
+crystal_corr.v   top        Release 1.0 only, where the register still had a load enable.
+                            ``issue`` inverted as the load enable of ``read_energy`` (line 77), which then
                             loads at every edge but the issue edge. The flood lookup's output register
                             holds its energy up to the issue edge, because it only reloads after its valid
                             has fallen. The edge after the issue therefore loads the issued energy, and the
                             capture one edge later takes it.
-crystal_corr.v   partition  Table SRAM enabled in every cycle (line 86). The extra cycles only read, at the
-                            last address. The pipeline's data register and the ring capture register load
-                            only at the edge right after a read that the design makes in any case, and
-                            writes keep their own enable, so no register ever takes an extra read.
+crystal_corr.v   partition  Table SRAM enabled in every cycle (line 86, line 97 in release 1.1). The extra
+                            cycles only read, at the last address. The pipeline's data register and the
+                            ring capture register load only at the edge right after a read that the
+                            design makes in any case, and writes keep their own enable, so no register
+                            ever takes an extra read.
 sync_2ff.v 12    partition  Second stage of the ring-side acknowledge synchronizer without its reset (all
                             draw). This one is not equivalent. After an odd number of accesses the stage
                             keeps a 1 through a reset of the crossing, and for two ring edges after the
@@ -413,6 +417,21 @@ sram_flood.v 14  partition  Flood map enable no longer blocked by ``test_mode`` 
                             scan capture, which the bench does not run. Release 1.0's run set it aside as a
                             scan mode mutant. Release 1.1 moved the clock gates' test pins from
                             ``test_mode`` to ``scan_en``, and the rule no longer takes it.
+clock_gate.v 9   top        Clock inverted at the clock pin of one gate, the output register gate of a
+                            correction (all draw). Its registers then load at the falling edge before the
+                            rising edge that would load them, with the same data, since the product
+                            registers feeding them change only at rising edges. They load only while their
+                            valid bit is low, and the merge takes them only once that valid bit, set at the
+                            rising edge, is high, so the ports never see the half cycle.
+sram_table.v 14  top        Table enable no longer blocked by ``test_mode`` (all draw), as the flood map's
+                            at the partition: it differs only in scan capture.
+reset_sync.v 19  top        A core reset synchronizer's bypass never taken (all draw). ``test_mode`` is 0
+                            in every run of the bench, so the mutant differs only in scan mode.
+flood_lookup.v   top        ``data_valid`` of a flood lookup without its reset (control draw, twice, in two
+127                         blocks). Not shown equivalent: a core reset that meets the one cycle in which a
+                            flood map word waits in the data register leaves the bit set, and the first
+                            edge after the reset can pass the stale word on. The resets run did not meet
+                            that cycle. The bench is locked in this release, so it stays a weakness.
 reset_sync.v 19  partition  Ring reset synchronizer of a partition bypassed (all draw). The node then
                             leaves its reset two ring edges early. The top's input register passes no frame
                             until its own synchronized reset has released and it has seen
@@ -425,8 +444,8 @@ reset_sync.v 19  partition  Ring reset synchronizer of a partition bypassed (all
 Known weaknesses
 ----------------
 
-- Five of the six survivors above rest on arguments, not on a proof, and the ``sync_2ff.v`` survivor is a real
-  escape of the resets run. The partition's all draw catches 27 of 30 in release 1.1, against 29 of 30 in
+- The survivors above rest on arguments, not on a proof. The ``sync_2ff.v`` survivor is a real escape of the
+  resets run, and the ``flood_lookup.v`` survivors may be one. The partition's all draw catches 27 of 30 in release 1.1, against 29 of 30 in
   release 1.0, because sign-off no longer sets two of the same mutants aside.
 - The exact overflow point is checked only for traffic without back-pressure, which is where the interface page
   fixes it. Runs with the output stalled still accept any subsequence of the events, check that ``OVF`` equals
