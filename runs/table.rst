@@ -31,6 +31,9 @@ Run                                             Stage reached   WNS (ns)  TNS (n
 ``sdf_part``, output buffers buf_4, final       sign-off        +0.146    0         +0.053     not read  0        468,643
 ``sdf_top``, scan on the return path            sign-off        +1.178    0         +0.007     0         0        not read
 ``sdf_top``, longer clock delay, final          sign-off        +1.185    0         +0.115     0         0        not read
+``sdf_part``, gated pipeline, 217 rows          sign-off        +0.132    0         +0.062     2         0        436,182
+``sdf_top``, gated partition, fixed ladder      detailed route  +0.789    0         not read   0         0        not read
+``sdf_top``, ladder trimmed after routing       sign-off        +0.888    0         +0.097     0         0        339,050
 ==============================================  ==============  ========  ========  =========  ========  =======  ==========
 
 Whole runs of make signoff
@@ -40,10 +43,11 @@ Each row is one uninterrupted ``make signoff`` in a clean checkout with an empty
 threads for the layouts. The own scripts are the project's checks after the sign-off command
 (listed in the README). Setup and hold are sign-off's, at the slow and the fast corner.
 
-=========  ========  =========  ===================  ===================  ==========  =================================
-Commit     Started   Wall time  ``sdf_part``         ``sdf_top``          Own scripts  Result
-=========  ========  =========  ===================  ===================  ==========  =================================
-3407dae    19:32     34 min     FAIL (mutants)       FAIL (levels)        9 of 9      tool fault in the mutants check
-9b95e62    20:16     33 min     PASS                 FAIL (record)        11 of 11    top's slacks moved, re-recorded
-8e314db    22:55     30 min     PASS                 PASS                 11 of 11    signed off
-=========  ========  =========  ===================  ===================  ==========  =================================
+=======  =======  =========  ==============  =============  ===========  ===============================
+Commit   Started  Wall time  ``sdf_part``    ``sdf_top``    Own scripts  Result
+=======  =======  =========  ==============  =============  ===========  ===============================
+3407dae  19:32    34 min     FAIL (mutants)  FAIL (levels)  9 of 9       tool fault in the mutants check
+9b95e62  20:16    33 min     PASS            FAIL (record)  11 of 11     top's slacks moved, re-recorded
+8e314db  22:55    30 min     PASS            PASS           11 of 11     signed off, release 1.0
+ebfe69a  03:03    39 min     PASS            PASS           13 of 13     signed off, release 1.1
+=======  =======  =========  ==============  =============  ===========  ===============================
