@@ -49,5 +49,5 @@ Commit   Started  Wall time  ``sdf_part``    ``sdf_top``    Own scripts  Result
 3407dae  19:32    34 min     FAIL (mutants)  FAIL (levels)  9 of 9       tool fault in the mutants check
 9b95e62  20:16    33 min     PASS            FAIL (record)  11 of 11     top's slacks moved, re-recorded
 8e314db  22:55    30 min     PASS            PASS           11 of 11     signed off, release 1.0
-ebfe69a  03:03    39 min     PASS            PASS           13 of 13     signed off, release 1.1
+ebfe69a  03:03    39 min     PASS            PASS           12 of 12     signed off, release 1.1
 =======  =======  =========  ==============  =============  ===========  ===============================
