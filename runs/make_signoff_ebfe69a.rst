@@ -39,6 +39,10 @@ fast). The clock report read every neighbour offset within 0.032 ns at both corn
 targets: 4.60 mW a partition, 5.16 mW for the top, 23.54 mW and 93,275 placed standard cells for the
 design.
 
+The release bars were run on the same build in the same checkout, ``signoff run signoff/NAME.toml
+--release --out build/release/NAME`` for each level, and both gave SIGNOFF PASS with nothing open (30 and
+31 checks passed).
+
 ==========================  ==========
 Step                        ebfe69a
 ==========================  ==========
