@@ -70,6 +70,18 @@ Total                 15,556          14,603          7.236           5.160
 The design places 4 x 19,668 + 14,603 = 93,275 standard cells (109,424 in release 1.0) and draws
 4 x 4.596 + 5.160 = 23.5 mW (86.9 mW).
 
+Gated clocks
+~~~~~~~~~~~~
+
+4,343 of a partition's 4,607 flip-flops (94 %) and 3,138 of the top's 3,752 (84 %) now sit behind a clock
+gate. The activity of each gated clock at the workload is tabled in the run record "Clock gate
+activity" (``make gate-activity``, generated from the sign-off run's activity annotation). Every pipeline
+stage gate of a block passes 1.74 % of the core clock edges, one event in 57 cycles, the FIFO entry
+gates 0.22 % each, the merge, source and station gates 3.48 %, and the feeder's check register 13.9 %.
+That is the load of the sign-off power run, which release 1.0 was judged at as well. The sustained
+throughput run carries about seven times as many events per block (one in eight cycles), where the
+gated registers and their subtrees would draw correspondingly more. Power at that load was not measured.
+
 What stays, and why
 ~~~~~~~~~~~~~~~~~~~
 

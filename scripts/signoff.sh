@@ -36,7 +36,7 @@ step signoff_part bash -c 'signoff run signoff/sdf_part.toml | tee /dev/stderr |
 step signoff_top bash -c 'signoff run signoff/sdf_top.toml | tee /dev/stderr | grep -q "^SIGNOFF PASS"'
 
 # power, placed cells and area by class from the sign-off power reports, against the design's targets
-step class_table make class-table
+step class_table make class-table gate-activity
 
 # hand-off set from the signed-off layouts and their extractions
 step handoff make handoff

@@ -1,6 +1,6 @@
 # Power, placed cells and area by class, both levels
 
-.PHONY: class-table test-class-table
+.PHONY: class-table test-class-table gate-activity
 CLASS_TABLE_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 CLASS_TABLE_SCRIPT ?= scripts/class_table.py
 CLASS_TABLE_ROOT ?= $(BUILD)
@@ -15,6 +15,16 @@ CLASS_PART_LEF ?= $(BUILD)/sdf_part/views/sdf_part.lef
 CLASS_TARGETS ?= --max-power-mw sdf_part 11.0 --max-power-mw sdf_top 7.2 --max-design-power-mw 52 \
                  --max-design-cells 95000
 CLASS_TABLE_RUN = $(CLASS_TABLE_PYTHON) $(CLASS_TABLE_SCRIPT) --lef-dir $(PLATFORM_DIR)/lef --root $(CLASS_TABLE_ROOT)
+
+# Share of core clock edges that pass each clock gate at the workload
+CLASS_PART_ACTIVITY ?= $(BUILD)/signoff/sdf_part/activity/activity.tcl
+CLASS_TOP_ACTIVITY ?= $(BUILD)/signoff/sdf_top/activity/activity.tcl
+
+gate-activity:
+	mkdir -p $(CLASS_TABLE_OUT)
+	$(CLASS_TABLE_PYTHON) scripts/gate_activity.py --root $(CLASS_TABLE_ROOT) --level sdf_part $(CLASS_PART_ACTIVITY) \
+	  --level sdf_top $(CLASS_TOP_ACTIVITY) -o $(CLASS_TABLE_OUT)/gate_activity.rst
+	cat $(CLASS_TABLE_OUT)/gate_activity.rst
 
 # The cases name their inputs from /, so that inputs from another build folder are still read.
 CLASS_TABLE_CASE = $(CLASS_TABLE_PYTHON) $(CLASS_TABLE_SCRIPT) --lef-dir $(PLATFORM_DIR)/lef --root /
@@ -67,4 +77,9 @@ test-class-table:
 	$(call class_table_fails,short_line,unparsed line,$(CLASS_PART_DEF),$(CLASS_TABLE_TESTS)/short_line.tsv)
 	$(call class_table_fails,target_missed,target missed: sdf_part power,$(CLASS_PART_DEF),$(CLASS_PART_POWER) \
 	  --max-power-mw sdf_part 0.001)
+	sed '5s/.*/garbage line/' $(CLASS_PART_ACTIVITY) > $(CLASS_TABLE_TESTS)/bad_activity.tcl
+	@if $(CLASS_TABLE_PYTHON) scripts/gate_activity.py --root / --level sdf_part $(CLASS_TABLE_TESTS)/bad_activity.tcl \
+	    -o $(CLASS_TABLE_TESTS)/bad_activity.rst 2>&1 | tee $(CLASS_TABLE_TESTS)/bad_activity.log; then \
+	  echo "FAIL: case bad_activity passed"; exit 1; fi
+	@grep -q 'unparsed line 5' $(CLASS_TABLE_TESTS)/bad_activity.log
 	@echo "test-class-table: every bad input failed"

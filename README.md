@@ -99,6 +99,10 @@ Open in release 1.1:
   Mutant survivors).
 - 264 flip-flops per partition and 614 at the top stay on the free clock, among them the ring port's
   crossing registers and the top's `RATE` counters.
+- Power is judged, as in release 1.0, at the activity of sign-off's power run, in which a block's pipeline
+  gates pass 1.74% of the core clock edges (run record "Clock gate activity"). At the sustained throughput
+  of one event in eight cycles per block the gated registers would switch about seven times as often;
+  power at that load was not measured.
 
 ## Release 1.0
 
