@@ -120,6 +120,7 @@ FORCE:
 -include tests/floorplan_top.mk
 -include tests/class_table.mk
 -include tests/power_corners.mk
+-include tests/reset_flight.mk
 -include signoff/rules.mk
 
 # Landing checks, as CI runs them

@@ -287,6 +287,16 @@ are not checked. We made sure that the scan check fails on a cut chain and on a 
 that the reset check fails on a missing synchronous reset of ``singles_valid`` and on an open at
 ``lane_out_valid[0]``. Both top runs need the routed top with its chains stitched.
 
+``make reset-flight`` runs a directed test on the top's RTL (tests/reset_flight_tb.sv). It loads one flood
+map word and one table word through the ring, sends one event into block 0, and asserts ``core_rst_n`` for
+the minimum of 4 ring cycles at every offset from 0 to 21 core cycles after the edge that took the event, at
+both parities of that edge (44 trials). After each release a probe event must come out bit for bit at the
+edge that the latency table gives, and no other single may appear (Kernite-SDF interface, section Resets).
+The trial stops short of the feeder's output buffer, from which a single may still leave in the three edges
+that the interface allows after a reset. It runs in about a second. ``make test-reset-flight`` also builds a
+copy of the RTL in which a flood lookup's ``data_valid`` keeps its value through a reset, and passes only if
+the test fails on it (offsets 10 and 11).
+
 Results
 -------
 
@@ -428,10 +438,14 @@ sram_table.v 14  top        Table enable no longer blocked by ``test_mode`` (all
 reset_sync.v 19  top        A core reset synchronizer's bypass never taken (all draw). ``test_mode`` is 0
                             in every run of the bench, so the mutant differs only in scan mode.
 flood_lookup.v   top        ``data_valid`` of a flood lookup without its reset (control draw, twice, in two
-127                         blocks). Not shown equivalent: a core reset that meets the one cycle in which a
-                            flood map word waits in the data register leaves the bit set, and the first
-                            edge after the reset can pass the stale word on. The resets run did not meet
-                            that cycle. The bench is locked in this release, so it stays a weakness.
+127                         blocks). Not equivalent: a core reset that meets the one cycle in which a flood
+                            map word waits in the data register leaves the bit set, and the stale word
+                            comes out after the reset. The resets run did not meet that cycle, and the
+                            bench is locked in this release. A directed test of its own
+                            (``make test-reset-flight``, tests/reset_flight_tb.sv) puts a core reset at
+                            every offset from 0 to 21 cycles after an event, at both parities, and catches
+                            this mutant at offsets 10 and 11. Sign-off's mutant count runs the bench
+                            alone, so the survivor stays in that count.
 reset_sync.v 19  partition  Ring reset synchronizer of a partition bypassed (all draw). The node then
                             leaves its reset two ring edges early. The top's input register passes no frame
                             until its own synchronized reset has released and it has seen
@@ -445,7 +459,8 @@ Known weaknesses
 ----------------
 
 - The survivors above rest on arguments, not on a proof. The ``sync_2ff.v`` survivor is a real escape of the
-  resets run, and the ``flood_lookup.v`` survivors may be one. The partition's all draw catches 27 of 30 in release 1.1, against 29 of 30 in
+  resets run, with no test of the project that catches it. The ``flood_lookup.v`` survivors escape the
+  bench as well, and only the directed reset test catches them. The partition's all draw catches 27 of 30 in release 1.1, against 29 of 30 in
   release 1.0, because sign-off no longer sets two of the same mutants aside.
 - The exact overflow point is checked only for traffic without back-pressure, which is where the interface page
   fixes it. Runs with the output stalled still accept any subsequence of the events, check that ``OVF`` equals

@@ -28,6 +28,7 @@ step top_function signoff run signoff/sdf_top.toml --only lock,design,bench,cove
 step part_function signoff run signoff/sdf_part.toml --only lock,design --out $out/part_function
 step lane_latency make lane-latency
 step reset_x_rtl make reset-x-rtl
+step reset_flight make test-reset-flight
 
 # partition flow through placement, floorplan targets, equivalence with the RTL, early sign-off
 step part_flow make ci-flow

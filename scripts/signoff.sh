@@ -50,6 +50,7 @@ step utilization make utilization-part
 step scan_shift_part make scan-shift-part
 step scan_shift_top make scan-shift-top
 step reset_x make reset-x-rtl reset-x-part reset-x-top
+step reset_flight make test-reset-flight
 step lane_latency make lane-latency lane-latency-netlist
 step floorplan make check-floorplan check-floorplan-top
 

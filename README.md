@@ -94,9 +94,11 @@ Open in release 1.1:
   fanout limit of 8 and the slew and capacitance limits leave them.
 - Mutants: the partition's all draw catches 27 of 30 (29 in release 1.0) and the top's 27 of 30 (30), within
   the bars of 26 and 14. One partition survivor, the acknowledge synchronizer's second stage without reset,
-  is a real escape of the resets run, and the top's two survivors of a flood lookup's `data_valid` without
-  reset may be; the bench is locked, so they stay listed weaknesses (Kernite-SDF verification, section
-  Mutant survivors).
+  is a real escape of the resets run, and so are the top's two survivors of a flood lookup's `data_valid`
+  without reset. The bench is locked, so they stay listed weaknesses (Kernite-SDF verification, section
+  Mutant survivors). A directed test of the project's own, `make test-reset-flight` (in CI and `make
+  signoff`), puts a core reset at every cycle of an event's way through a block and catches the
+  `data_valid` mutant; nothing catches the synchronizer's.
 - 264 flip-flops per partition and 614 at the top stay on the free clock, among them the ring port's
   crossing registers and the top's `RATE` counters.
 - Power is judged, as in release 1.0, at the activity of sign-off's power run, in which a block's pipeline
@@ -135,7 +137,8 @@ The test command, which CI runs on every landing (about 20 minutes):
 
     make ci
 
-It runs the model, the testbench with coverage and mutants, the lane latency and reset tests, the partition's
+It runs the model, the testbench with coverage and mutants, the lane latency and reset tests (the
+directed reset of an event in flight among them), the partition's
 flow through placement with its floorplan check and equivalence proof, the top's placement with its floorplan
 and scan check, the feed point check and the early sign-off of both levels. `make signoff` rebuilds both levels
 from a clean checkout to GDS, runs the sign-off command on each and then the project's own checks, and prints
