@@ -135,9 +135,13 @@ VSS pins, y                      35.52 to 47.52 um, then every 39 um, up to 815.
 The chip's grid must reach every one of the 84 pins. Sign-off's IR analysis fed the macro at all of them
 at once.
 
-The workload power comes from the bench's workload run, in mode ``func``, which offers exactly one single
-per core cycle from all eight blocks. Each level is read from its final DEF with its own extraction at the
-corner, and the design counts the top's own cells and four partitions:
+The workload power comes from sign-off's power run, whose activity is that of the bench's workload run in
+mode ``func`` averaged over the whole run. The run offers one single per core cycle from all eight blocks in
+its steady window, which covers 35 us of the run's 297 us, so over the whole run a block's pipeline stages
+take a clock edge in 1.74 % of the cycles (run record "Clock gate activity"). At the full
+rate the gated registers would switch about seven times as often, which was not measured. Each level is
+read from its final DEF with its own extraction at the corner, and the design counts the top's own cells
+and four partitions:
 
 =========================  ==========  ==========  ==========
 Power (mW)                 Slow        Typical     Fast
@@ -276,11 +280,11 @@ Chains      Clock     Top registers   Whole chain
 8           ring_clk  75              431
 ==========  ========  ==============  =============
 
-The chain lengths are those of the release 1.1 layouts. ``make scan-shift-top`` in ``make signoff`` at
-commit 9b95e62 shifted a marker and a random pattern through every chain of the final netlists of release
-1.0, which have the same lengths, and each came out after exactly these lengths with no bit wrong. The
-shift was not simulated on the release 1.1 netlists. Only the shift mode is timed. Capture with ``test_mode`` high and ``scan_en`` low has no timing mode of its own,
-and no fault coverage was measured.
+The chain lengths are those of the release 1.1 layouts. ``make scan-shift-part`` and ``scan-shift-top`` in
+``make signoff`` at commit ebfe69a shifted a marker and a random pattern through every chain of the final
+netlists of release 1.1, and each came out after exactly these lengths with no bit wrong. Only the shift
+mode is timed. Capture with ``test_mode`` high and ``scan_en`` low has no timing mode of its own, and no
+fault coverage was measured.
 
 Lane latency
 ------------
