@@ -51,3 +51,14 @@ Layouts of both levels      5.6 min
 ``sdf_top`` sign-off        15.3 min
 Own steps                   2.2 min
 ==========================  ==========
+
+Second run, commit ea85681
+--------------------------
+
+Commit ea85681 adds two own steps to ``make signoff``, the clock gate activity table and the directed
+reset of an event in flight, and changes no design, constraint or flow file. Its uninterrupted ``make
+signoff`` from a clean clone gave the same layouts, DEF for DEF, and passed every step::
+
+  --- signoff_part passed: SIGNOFF PASS sdf_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  --- signoff_top passed: SIGNOFF PASS sdf_top: 31 passed; not applicable: frozen, rebuilt, faults
+  16 passed, 0 failed, wall time 2486 s, commit ea85681

@@ -50,4 +50,5 @@ Commit   Started  Wall time  ``sdf_part``    ``sdf_top``    Own scripts  Result
 9b95e62  20:16    33 min     PASS            FAIL (record)  11 of 11     top's slacks moved, re-recorded
 8e314db  22:55    30 min     PASS            PASS           11 of 11     signed off, release 1.0
 ebfe69a  03:03    39 min     PASS            PASS           12 of 12     signed off, release 1.1
+ea85681  04:13    41 min     PASS            PASS           13 of 13     same layouts, two more own steps
 =======  =======  =========  ==============  =============  ===========  ===============================
