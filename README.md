@@ -18,7 +18,7 @@ own step passes. The release 1.0 column is that of commit 8e314db. Setup is read
 (1.08 V, 125 C, maximum RC) and hold at the fast corner (minimum RC), both with 5% OCV and the
 specification's uncertainties.
 
-| Target | Specification | `sdf_part` 1.1 | `sdf_top` 1.1 | Release 1.0 | Run |
+| Target | Specification, or release target | `sdf_part` 1.1 | `sdf_top` 1.1 | Release 1.0 | Run |
 |---|---|---|---|---|---|
 | Core clock, setup | 8.51 ns | +0.132 ns | +0.888 ns | +0.146 ns, +1.462 ns | sign-off slack |
 | Hold, fast corner | 50 ps uncertainty | +0.062 ns | +0.097 ns | +0.053 ns, +0.103 ns | sign-off slack |
@@ -35,9 +35,9 @@ specification's uncertainties.
 | Partition utilization | 56% | 56.25% at the floorplan, 60.4% routed | | 56.2%, 60.3% | sign-off placement |
 | Channels between partitions | 20 um at most | | 19.92 um | 19.92 um | `make check-floorplan-top` |
 | Cells, synthesised logic | about 17,000 a partition, 10,000 top | 12,989 | 9,419 | 16,101, 10,151 | sign-off size |
-| Standard cells as placed | 95,000 at most for the design | 19,668 and 4 SRAMs | 14,603; 93,275 and 16 SRAMs for the design | 23,467, 15,556; 109,424 | `make class-table` |
-| Power, workload, typical corner | 11.0 mW a partition, 7.2 mW top, 52 mW design | 4.60 mW | 5.16 mW; 23.54 mW for the design | 19.92 mW, 7.24 mW, 86.90 mW | `make class-table` |
-| Power, slow and fast corners | reported | 3.87, 5.63 mW | 4.18, 6.28 mW; design 19.65, 28.81 mW | not measured | `make power-corners` |
+| Standard cells as placed | about 78,000 estimated; release target 95,000 at most | 19,668 and 4 SRAMs | 14,603; 93,275 and 16 SRAMs for the design | 23,467, 15,556; 109,424 | `make class-table` |
+| Power, workload, typical corner | release target 11.0 mW a partition, 7.2 mW top, 52 mW design | 4.60 mW | 5.16 mW; 23.54 mW for the design | 19.92 mW, 7.24 mW, 86.90 mW | `make class-table` |
+| Power, slow and fast corners | release target: reported | 3.87, 5.63 mW | 4.18, 6.28 mW; design 19.65, 28.81 mW | not measured | `make power-corners` |
 | SRAM read data registered at once | clock no later than read registers | 0.14 to 0.31 ns earlier (slow) | | 0.14 to 0.20 ns | `make clock-report` |
 | Clock balance across levels | 0.05 ns between neighbours | within 0.032 ns, both corners | | within 0.032 ns | `make clock-report` |
 | Coverage, mutants | 90%, 26 of 30, 14 of 20 | 100% lines and branches, 27 of 30, 19 of 20 | 100% lines and branches, 27 of 30, 17 of 20 | 29 of 30, 19 of 20; 30 of 30, 18 of 20 | sign-off coverage, mutants |
