@@ -121,6 +121,7 @@ FORCE:
 -include tests/class_table.mk
 -include tests/power_corners.mk
 -include tests/reset_flight.mk
+-include tests/ack_reset.mk
 -include signoff/rules.mk
 
 # Landing checks, as CI runs them

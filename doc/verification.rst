@@ -297,6 +297,16 @@ that the interface allows after a reset. It runs in about a second. ``make test-
 copy of the RTL in which a flood lookup's ``data_valid`` keeps its value through a reset, and passes only if
 the test fails on it (offsets 10 and 11).
 
+``make ack-reset`` (tests/ack_reset_tb.sv) works on the top node's ``EPOCH`` register, which lives in the core
+domain. After an odd number of accesses it resets the core alone for 4 ring cycles and moves a read, or a
+write and its read-back, so that the node accepts it at each ring edge from 4 before to 6 after the
+release. Each offset has one answer by the interface page (Kernite-SDF interface, section Resets): cut,
+refused, or accepted with the right data and flags, with ``LOST`` read back each time, and no assertion of
+the RTL may fire. The first accepted edge is the third after the release in this zero-delay run. The test
+also reads the ring port's toggles by hierarchy, so it runs on the RTL only. ``make test-ack-reset`` runs it
+on a copy of the RTL whose acknowledge synchronizer keeps its second stage through a reset, and passes only
+if the test fails there.
+
 Results
 -------
 
@@ -414,14 +424,17 @@ crystal_corr.v   partition  Table SRAM enabled in every cycle (line 86, line 97 
                             design makes in any case, and writes keep their own enable, so no register
                             ever takes an extra read.
 sync_2ff.v 12    partition  Second stage of the ring-side acknowledge synchronizer without its reset (all
-                            draw). This one is not equivalent. After an odd number of accesses the stage
-                            keeps a 1 through a reset of the crossing, and for two ring edges after the
-                            reset ends the node sees an acknowledge that never came. An access accepted at
-                            the first of those edges ends at once with stale read data, and the RTL's
-                            ``request_held`` assertion fires. The resets run did not reach that edge with
-                            seeds 1 to 8 in a scratch run with this mutant alone, and the bench is locked
-                            in this release, so the survivor stays as a listed weakness. Release 1.0's run
-                            set this mutant aside by rule and drew another.
+                            draw). Not equivalent. After an odd number of accesses the stage keeps a 1
+                            through a reset of the crossing, and the node sees an acknowledge that never
+                            came. An access accepted at the first edge that the node takes after a core
+                            reset ends at once: a write is dropped while the frame reports it done, and the
+                            RTL's ``request_held`` assertion fires. The resets run did not reach that edge
+                            with seeds 1 to 8, and the bench is locked in this release. A directed test of
+                            its own (``make test-ack-reset``, tests/ack_reset_tb.sv) moves a read and a
+                            write over every ring edge from 4 before to 6 after the release and catches
+                            this mutant at the first accepted edge. Sign-off's mutant count runs the bench
+                            alone, so the survivor stays in that count. Release 1.0's run set this mutant
+                            aside by rule and drew another.
 sram_flood.v 14  partition  Flood map enable no longer blocked by ``test_mode`` (all draw). In functional
                             mode ``test_mode`` is 0 and the term is 1 anyway. The mutant differs only in
                             scan capture, which the bench does not run. Release 1.0's run set it aside as a
@@ -458,9 +471,8 @@ reset_sync.v 19  partition  Ring reset synchronizer of a partition bypassed (all
 Known weaknesses
 ----------------
 
-- The survivors above rest on arguments, not on a proof. The ``sync_2ff.v`` survivor is a real escape of the
-  resets run, with no test of the project that catches it. The ``flood_lookup.v`` survivors escape the
-  bench as well, and only the directed reset test catches them. The partition's all draw catches 27 of 30 in release 1.1, against 29 of 30 in
+- The survivors above rest on arguments, not on a proof. The ``sync_2ff.v`` and ``flood_lookup.v`` survivors
+  are real escapes of the locked bench, and only the two directed reset tests catch them. The partition's all draw catches 27 of 30 in release 1.1, against 29 of 30 in
   release 1.0, because sign-off no longer sets two of the same mutants aside.
 - The exact overflow point is checked only for traffic without back-pressure, which is where the interface page
   fixes it. Runs with the output stalled still accept any subsequence of the events, check that ``OVF`` equals

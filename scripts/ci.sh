@@ -29,6 +29,7 @@ step part_function signoff run signoff/sdf_part.toml --only lock,design --out $o
 step lane_latency make lane-latency
 step reset_x_rtl make reset-x-rtl
 step reset_flight make test-reset-flight
+step ack_reset make test-ack-reset
 
 # partition flow through placement, floorplan targets, equivalence with the RTL, early sign-off
 step part_flow make ci-flow

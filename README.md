@@ -98,9 +98,9 @@ Open in release 1.1:
   the bars of 26 and 14. One partition survivor, the acknowledge synchronizer's second stage without reset,
   is a real escape of the resets run, and so are the top's two survivors of a flood lookup's `data_valid`
   without reset. The bench is locked, so they stay listed weaknesses (Kernite-SDF verification, section
-  Mutant survivors). A directed test of the project's own, `make test-reset-flight` (in CI and `make
-  signoff`), puts a core reset at every cycle of an event's way through a block and catches the
-  `data_valid` mutant; nothing catches the synchronizer's.
+  Mutant survivors). Two directed tests of the project's own, in CI and `make signoff`, catch both:
+  `make test-reset-flight` puts a core reset at every cycle of an event's way through a block, and `make
+  test-ack-reset` moves a ring access over every edge around the end of a core reset.
 - 264 flip-flops per partition and 614 at the top stay on the free clock, among them the ring port's
   crossing registers and the top's `RATE` counters.
 - Power is judged, as in release 1.0, at the activity of sign-off's power run, in which a block's pipeline
@@ -140,7 +140,7 @@ The test command, which CI runs on every landing (about 20 minutes):
     make ci
 
 It runs the model, the testbench with coverage and mutants, the lane latency and reset tests (the
-directed reset of an event in flight among them), the partition's
+two directed reset tests among them), the partition's
 flow through placement with its floorplan check and equivalence proof, the top's placement with its floorplan
 and scan check, the feed point check and the early sign-off of both levels. `make signoff` rebuilds both levels
 from a clean checkout to GDS, runs the sign-off command on each and then the project's own checks, and prints
