@@ -62,3 +62,12 @@ signoff`` from a clean clone gave the same layouts, DEF for DEF, and passed ever
   --- signoff_part passed: SIGNOFF PASS sdf_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
   --- signoff_top passed: SIGNOFF PASS sdf_top: 31 passed; not applicable: frozen, rebuilt, faults
   16 passed, 0 failed, wall time 2486 s, commit ea85681
+
+Third run, commit 8a93459
+-------------------------
+
+Commit 8a93459 adds the directed test of a ring access around the end of a core reset as a further own
+step, again with no design, constraint or flow file changed. Its clean ``make signoff`` gave the same
+layouts and passed every step::
+
+  17 passed, 0 failed, wall time 2539 s, commit 8a93459

@@ -51,4 +51,5 @@ Commit   Started  Wall time  ``sdf_part``    ``sdf_top``    Own scripts  Result
 8e314db  22:55    30 min     PASS            PASS           11 of 11     signed off, release 1.0
 ebfe69a  03:03    39 min     PASS            PASS           12 of 12     signed off, release 1.1
 ea85681  04:13    41 min     PASS            PASS           13 of 13     same layouts, two more own steps
+8a93459  05:16    42 min     PASS            PASS           14 of 14     same layouts, three more own steps
 =======  =======  =========  ==============  =============  ===========  ===============================

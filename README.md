@@ -62,9 +62,9 @@ pictures of both levels in doc/ are of the same layouts.
 
 Release 1.1 is commit ebfe69a, whose clean `make signoff` gave the figures above. On the same build,
 `signoff run signoff/NAME.toml --release` (each with its own `--out`) gave SIGNOFF PASS at both levels with
-nothing open. Later commits add two own checks (the clock gate activity table and a directed reset test)
-and change documents and run records, but no design, constraint or flow file; a second clean `make signoff`
-at commit ea85681 gave the same layouts and passed all 16 steps. The release recovers power and area with
+nothing open. Later commits add three own checks (the clock gate activity table and two directed reset
+tests) and change documents and run records, but no design, constraint or flow file; clean runs of `make
+signoff` at commits ea85681 and 8a93459 gave the same layouts and passed all their steps (17 at 8a93459). The release recovers power and area with
 no change of behaviour at the functional ports:
 
 - Every block pipeline register group that loaded on a valid or an enable, and the top's merge heads and
