@@ -18,6 +18,13 @@ sdc = ["constraints/sdf_part.sdc"]
 name = "shift"
 sdc = ["constraints/sdf_part.sdc"]
 
+# Power is judged over the workload run's steady window of sustained throughput, which the
+# bench prints (Kernite-SDF specification, section Power).
+[power]
+workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
