@@ -122,6 +122,7 @@ FORCE:
 -include tests/power_corners.mk
 -include tests/reset_flight.mk
 -include tests/ack_reset.mk
+-include tests/abstract.mk
 -include signoff/rules.mk
 
 # Landing checks, as CI runs them

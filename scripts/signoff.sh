@@ -40,6 +40,7 @@ step class_table make class-table gate-activity
 
 # hand-off set from the signed-off layouts and their extractions
 step handoff make handoff
+step abstract make test-abstract-obstructions
 
 # the project's own checks on the final layouts and netlists
 step feed_points make feed-points

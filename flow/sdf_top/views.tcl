@@ -18,6 +18,9 @@ read_spef $::env(STAGE_SPEF)
 
 write_timing_model -library_name sdf_top_$corner $out/sdf_top_$corner.lib
 
+# The chip sees the top as one hard macro. Its abstract blocks the whole outline on every layer
+# that the layout uses, so a chip router never takes a track over it that our timing and DRC
+# never saw. The pins stay as they are, on the edges.
 if {$corner eq "slow"} {
-  write_abstract_lef $out/sdf_top.lef
+  write_abstract_lef -bloat_occupied_layers $out/sdf_top.lef
 }
