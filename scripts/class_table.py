@@ -9,6 +9,8 @@ import re
 import sys
 
 FILL = re.compile(r"sg13g2_fill_\d+$")
+DECAP = re.compile(r"sg13g2_decap_\d+$")
+SPARE = re.compile(r"spare_")
 FLOP = re.compile(r"sg13g2_s?df\w+$")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_1$")
 BUFFER = re.compile(r"sg13g2_(buf|inv|dlygate4sd\d)_\d+$")
@@ -32,10 +34,15 @@ CLASSES = [
     ("hold buffers", True),
     ("tie cells", False),
     ("antenna diodes", False),
+    ("spare cells", False),
+    ("decap cells", False),
     ("SRAMs", False),
     ("partitions", False),
 ]
 BUFFER_ONLY = {name for name, only in CLASSES if only}
+
+# Classes left out of the placed standard-cell count, as fill is
+UNCOUNTED = ("spare cells", "decap cells", "SRAMs", "partitions")
 
 # Instance names that the flow gives, first match wins
 NAME_RULES = [
@@ -227,6 +234,10 @@ def trace_clocks(components, nets, macros):
 
 
 def classify(name, cell, clock_network, origin, partition_cells, problems):
+    if SPARE.match(name):
+        return "spare cells"
+    if DECAP.match(cell):
+        return "decap cells"
     if re.match(r"RM_IHPSG13_", cell):
         return "SRAMs"
     if cell in partition_cells:
@@ -347,7 +358,7 @@ def render(level, inputs, rows, fill, flop_power):
         else:
             share = 100.0 * power / total_power if total_power else 0.0
             body.append([name, f"{count:,}", f"{area:,.0f}", f"{power * 1e3:.3f}", f"{share:.1f}%"])
-    standard = [rows[name] for name, _ in CLASSES if name not in ("SRAMs", "partitions")]
+    standard = [rows[name] for name, _ in CLASSES if name not in UNCOUNTED]
     body.append(["standard cells", f"{sum(row[0] for row in standard):,}",
                  f"{sum(row[1] for row in standard):,.0f}", f"{sum(row[2] for row in standard) * 1e3:.3f}",
                  f"{100.0 * sum(row[2] for row in standard) / total_power:.1f}%" if total_power else ""])
@@ -392,7 +403,15 @@ def check_targets(args, totals):
         if level not in totals:
             raise InputError(f"power target for {level}, which is not tabled")
         judge(f"{level} power (mW)", totals[level]["power"], float(limit), "{:.2f}")
-    if args.max_design_power_mw is not None or args.max_design_cells is not None:
+
+    # A baseline target allows a level the power of its own spare and decap cells on top.
+    for level, baseline in args.baseline_mw:
+        if level not in totals:
+            raise InputError(f"baseline for {level}, which is not tabled")
+        limit = float(baseline) + totals[level]["added"]
+        judge(f"{level} power (mW), baseline {float(baseline):.4f} + spare and decap", totals[level]["power"],
+              limit, "{:.4f}")
+    if args.max_design_power_mw is not None or args.design_baseline_mw is not None or args.max_design_cells is not None:
         tops = [level for level, total in totals.items() if total["partitions"]]
         if len(tops) != 1 or len(totals) != 2:
             raise InputError("a design target needs exactly one top and one partition level")
@@ -402,6 +421,11 @@ def check_targets(args, totals):
         if args.max_design_power_mw is not None:
             power = totals[top]["power"] + copies * totals[part]["power"]
             judge("design power (mW)", power, args.max_design_power_mw, "{:.2f}")
+        if args.design_baseline_mw is not None:
+            power = totals[top]["power"] + copies * totals[part]["power"]
+            added = totals[top]["added"] + copies * totals[part]["added"]
+            judge(f"design power (mW), baseline {args.design_baseline_mw:.4f} + spare and decap", power,
+                  args.design_baseline_mw + added, "{:.4f}")
         if args.max_design_cells is not None:
             cells = totals[top]["cells"] + copies * totals[part]["cells"]
             judge("design standard cells", cells, args.max_design_cells, "{:,}")
@@ -428,6 +452,10 @@ def main():
     parser.add_argument("--max-design-power-mw", type=float,
                         help="power target of the design, each partition counted once per instance")
     parser.add_argument("--max-design-cells", type=int, help="placed standard cell target of the design")
+    parser.add_argument("--baseline-mw", nargs=2, action="append", default=[], metavar=("LEVEL", "MW"),
+                        help="power of one level that it may exceed only by its spare and decap cells' own")
+    parser.add_argument("--design-baseline-mw", type=float,
+                        help="design power that it may exceed only by its spare and decap cells' own")
     args = parser.parse_args()
 
     try:
@@ -453,9 +481,10 @@ def main():
         for level, def_path, power_path in args.level:
             inputs = [("DEF", def_path), ("power", power_path)]
             rows, fill, flop_power = table_level(level, def_path, power_path, macros, partition_cells)
-            standard = [rows[name][0] for name, _ in CLASSES if name not in ("SRAMs", "partitions")]
+            standard = [rows[name][0] for name, _ in CLASSES if name not in UNCOUNTED]
             totals[level] = {"power": sum(row[2] for row in rows.values()) * 1e3, "cells": sum(standard),
-                             "partitions": rows["partitions"][0]}
+                             "partitions": rows["partitions"][0],
+                             "added": (rows["spare cells"][2] + rows["decap cells"][2]) * 1e3}
             if rows["partitions"][0]:
                 inputs.append(("partition LEF", args.partition_lef))
             names += [relative(path, args.root) for _, path in inputs]

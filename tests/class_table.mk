@@ -11,8 +11,10 @@ CLASS_PART_POWER ?= $(BUILD)/signoff/sdf_part/power/instances.tsv
 CLASS_TOP_DEF ?= $(BUILD)/sdf_top/final/sdf_top.def
 CLASS_TOP_POWER ?= $(BUILD)/signoff/sdf_top/power/instances.tsv
 CLASS_PART_LEF ?= $(BUILD)/sdf_part/views/sdf_part.lef
-# Power and cell targets of the design at the typical corner and the workload
-CLASS_TARGETS ?= --max-power-mw sdf_part 11.0 --max-power-mw sdf_top 7.2 --max-design-power-mw 52 \
+# Power and cell targets at the typical corner over the workload's steady window. Each level and the
+# design may exceed the release 1.1 layouts' power at the same window (run record "Release 1.1 at the
+# steady window") only by the own power of their spare and decap cells.
+CLASS_TARGETS ?= --baseline-mw sdf_part 11.6579 --baseline-mw sdf_top 7.7832 --design-baseline-mw 54.4147 \
                  --max-design-cells 95000
 CLASS_TABLE_RUN = $(CLASS_TABLE_PYTHON) $(CLASS_TABLE_SCRIPT) --lef-dir $(PLATFORM_DIR)/lef --root $(CLASS_TABLE_ROOT)
 
@@ -39,6 +41,8 @@ class-table:
 	  --level sdf_top $(CLASS_TOP_DEF) $(CLASS_TOP_POWER) $(CLASS_TARGETS) -o $(CLASS_TABLE_OUT)/design.rst \
 	  || { cat $(CLASS_TABLE_OUT)/design.rst; exit 1; }
 	sed -n '/^Targets/,$$p' $(CLASS_TABLE_OUT)/design.rst
+
+comma := ,
 
 # $(1) case, $(2) message the script must print, $(3) DEF, $(4) power report
 define class_table_fails
@@ -77,6 +81,8 @@ test-class-table:
 	$(call class_table_fails,short_line,unparsed line,$(CLASS_PART_DEF),$(CLASS_TABLE_TESTS)/short_line.tsv)
 	$(call class_table_fails,target_missed,target missed: sdf_part power,$(CLASS_PART_DEF),$(CLASS_PART_POWER) \
 	  --max-power-mw sdf_part 0.001)
+	$(call class_table_fails,baseline_missed,target missed: sdf_part power (mW)$(comma) baseline,$(CLASS_PART_DEF),$(CLASS_PART_POWER) \
+	  --baseline-mw sdf_part 0.001)
 	sed '5s/.*/garbage line/' $(CLASS_PART_ACTIVITY) > $(CLASS_TABLE_TESTS)/bad_activity.tcl
 	@if $(CLASS_TABLE_PYTHON) scripts/gate_activity.py --root / --level sdf_part $(CLASS_TABLE_TESTS)/bad_activity.tcl \
 	    -o $(CLASS_TABLE_TESTS)/bad_activity.rst 2>&1 | tee $(CLASS_TABLE_TESTS)/bad_activity.log; then \
