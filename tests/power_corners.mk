@@ -70,7 +70,7 @@ power-corners:
 	  echo "==============================="; \
 	  echo; \
 	  echo "Each level is read from its final DEF with the corner's Liberty files, its own extraction at that"; \
-	  echo "corner and the sign-off's port loads and testbench activity. The slow corner (1.08 V, 125 C) takes"; \
+	  echo "corner and the sign-off's port loads and testbench activity (over the power check's window). The slow corner (1.08 V, 125 C) takes"; \
 	  echo "maximum RC, the fast corner (1.32 V, -40 C, SRAMs at -55 C) minimum RC. The partition instances"; \
 	  echo "have no power in the top's views, so each design row is sdf_top plus four times sdf_part."; \
 	  echo "Figures are in mW."; \
