@@ -170,7 +170,7 @@ handoff: views
 	  for entry in $(HANDOFF_RC); do \
 	    cp $(BUILD)/$$level/rc/parasitics/$${entry%%:*}.spef $(HANDOFF)/$${level}_$${entry#*:}.spef; \
 	  done; \
-	  for mode in func shift; do \
+	  for mode in func shift capture; do \
 	    env SIGNOFF_MODE=$$mode PLATFORM_DIR=$(PLATFORM_DIR) PART_SRAM_LIB_DIR=$(abspath $(PART)/lib) \
 	      $$(test $$level = sdf_top && echo PART_VIEWS=$(abspath $(PART)/views)) \
 	      STAGE_ODB=$(BUILD)/$$level/final/$$level.odb STAGE_SPEF=$(HANDOFF)/$${level}_maxrc.spef \

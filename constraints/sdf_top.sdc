@@ -1,14 +1,16 @@
-# sdf_top constraints, modes func and shift
+# sdf_top constraints, modes func, shift and capture
 
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {func shift}} {
+if {$mode ni {func shift capture}} {
   error "sdf_top.sdc: unknown mode $mode"
 }
 
 # clocks
+# Capture keeps the functional core period, so that a launch and capture pair of core_clk pulses is
+# timed as in operation.
 set core_period [expr {$mode eq "shift" ? 40.0 : 8.51}]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
@@ -25,14 +27,14 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # mode pins
-set test_value [expr {$mode eq "shift" ? 1 : 0}]
-# test_mode and scan_en are static, both low in func and both high in shift.
-set_case_analysis $test_value [get_ports test_mode]
-set_case_analysis $test_value [get_ports scan_en]
+# test_mode and scan_en are static, both low in func and both high in shift. Capture holds
+# test_mode high and scan_en low, so every clock gate follows its enable.
+set_case_analysis [expr {$mode eq "func" ? 0 : 1}] [get_ports test_mode]
+set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 
-if {$mode eq "shift"} {
-  # The tester holds both resets released while it shifts, because test_mode bypasses the
-  # reset synchronizers and the raw resets then reach every register.
+if {$mode ne "func"} {
+  # The tester holds both resets released while it shifts and captures, because test_mode
+  # bypasses the reset synchronizers and the raw resets then reach every register.
   set_case_analysis 1 [get_ports core_rst_n]
   set_case_analysis 1 [get_ports ring_rst_n]
 
@@ -42,8 +44,9 @@ if {$mode eq "shift"} {
     set_case_analysis 1 [get_pins $part/core_rst_n]
     set_case_analysis 1 [get_pins $part/ring_rst_n]
   }
-} else {
-  # In functional operation the tester holds the scan inputs low.
+}
+if {$mode ne "shift"} {
+  # In functional operation and in capture the tester holds the scan inputs low.
   set_case_analysis 0 [get_ports {scan_in[*]}]
 }
 
@@ -110,9 +113,9 @@ if {$mode eq "shift"} {
   set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[8]}]
 }
 
-# The tester reads the scan outputs only while shifting. In func they still follow the last
-# register of their chain, so they keep an output delay and a hold check. Chains 0 to 7 get
-# 1.0 ns there, which the return path from u_part0 through four partitions meets with room.
+# The tester reads the scan outputs only while shifting. In func and capture they still follow
+# the last register of their chain, so they keep an output delay and a hold check. Chains 0 to 7
+# get 1.0 ns there, which the return path from u_part0 through four partitions meets with room.
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]
                               scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set core_scan_out_budget [expr {$mode eq "shift" ? 20.0 : 1.0}]
@@ -130,9 +133,12 @@ set_max_delay -ignore_clock_latency 8.51 -from [get_ports {core_rst_n ring_rst_n
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # ring and core crossings
-# Every path between the two clocks ends in a two-stage synchronizer or in a register that
-# loads only after the synchronized handshake, so it is bounded to one core period and its hold
-# check is dropped.
+# In func and shift every path between the two clocks ends in a two-stage synchronizer or in a
+# register that loads only after the synchronized handshake. In capture a pulse clocks one domain
+# only, and the other clock pulses a 40 ns tester cycle later at the earliest, so a crossing
+# launches and captures a tester cycle apart. In every mode the path is bounded to one core period
+# and its hold check is dropped. Both clocks on one tester edge would break hold from ring_clk
+# into core_clk.
 set_max_delay -ignore_clock_latency 8.51 -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 8.51 -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

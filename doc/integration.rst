@@ -267,9 +267,9 @@ Scan
 ----
 
 Shift runs with ``test_mode`` and ``scan_en`` high, both clocks at 40 ns, and both resets held high, since
-``test_mode`` bypasses every reset synchronizer. ``test_mode`` also opens every clock gate. Chains 0 to 7
-hold ``core_clk`` registers and chain 8 ``ring_clk`` registers. Each chain runs from ``scan_in[k]`` through
-the top's own registers on its return path and all four partitions to ``scan_out[k]``.
+``test_mode`` bypasses every reset synchronizer. ``scan_en`` opens every clock gate. Chains 0 to 7 hold
+``core_clk`` registers and chain 8 ``ring_clk`` registers. Each chain runs from ``scan_in[k]`` through the
+top's own registers on its return path and all four partitions to ``scan_out[k]``.
 
 ==========  ========  ==============  =============
 Chains      Clock     Top registers   Whole chain
@@ -282,9 +282,33 @@ Chains      Clock     Top registers   Whole chain
 
 The chain lengths are those of the release 1.1 layouts. ``make scan-shift-part`` and ``scan-shift-top`` in
 ``make signoff`` at commit ebfe69a shifted a marker and a random pattern through every chain of the final
-netlists of release 1.1, and each came out after exactly these lengths with no bit wrong. Only the shift
-mode is timed. Capture with ``test_mode`` high and ``scan_en`` low has no timing mode of its own, and no
-fault coverage was measured.
+netlists of release 1.1, and each came out after exactly these lengths with no bit wrong.
+
+Capture follows each shift. The tester keeps ``test_mode`` and both resets high and the scan inputs low,
+lowers ``scan_en``, and then pulses one clock at a time:
+
+=====================  ========================================================  ==========================
+Step                   Pins                                                      When
+=====================  ========================================================  ==========================
+end of shift           both clocks low, ``scan_en`` falls                        after the last shift edge
+core capture           ``core_clk`` pulses once, or twice 8.51 ns apart, with    40 ns or more later
+                       ``ring_clk`` low
+ring capture           ``ring_clk`` pulses once, with ``core_clk`` low           40 ns or more after the
+                                                                                 last ``core_clk`` pulse
+shift out              ``scan_en`` rises, and shifting starts again              40 ns or more later
+=====================  ========================================================  ==========================
+
+Either capture step may be left out, but both clocks must never pulse on one tester edge. ``ring_clk``
+reaches the ring ports' registers more than a nanosecond before ``core_clk`` reaches the core side of the
+same crossings, so hold there would fail by up to 1.19 ns at the fast corner and 2.92 ns at the slow
+corner (run record "Capture timing"). ``test_mode`` holds the memory enable of every SRAM low, so patterns
+neither read nor write the SRAMs, and their read data keeps its last word. The functional inputs must meet
+their ``func`` budgets (section Port budgets at the macro's pins) around each pulse.
+
+The hand-off set holds the constraints of mode ``capture`` for both levels (``sdf_top_capture.sdc`` and
+``sdf_part_capture.sdc``), and ``make capture-timing`` times that mode flat on the final layouts of both
+levels. On the release 1.1 layouts capture met setup by 0.302 ns at the slow corner and hold by 0.066 ns at
+the fast corner, against 0.302 ns and 0.062 ns in ``func``. No fault coverage was measured.
 
 Lane latency
 ------------

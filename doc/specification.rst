@@ -275,6 +275,58 @@ Each of the nine scan chains runs from ``scan_in`` at the top, through the top's
 ``ring_clk`` registers. Scan flip-flops are swapped in after the floorplan and stitched by location after the
 first placement. Clock gates take ``scan_en`` on their test pin (section Clock gating).
 
+Capture
+~~~~~~~
+
+Between two shifts the tester captures the design's response in mode ``capture``, with ``test_mode`` high
+and ``scan_en`` low. Every register then loads its functional input, every clock gate follows its enable,
+and the raw resets still bypass the reset synchronizers. ``test_mode`` also holds the memory enable of every
+SRAM low (``sram_flood``, ``sram_table``), so a pattern neither reads nor writes the macros and their read
+data keeps its last word.
+
+Each capture pulse clocks one domain only. Pulsing both clocks on one tester edge would not work, because
+the two trees are far apart in insertion. At the fast corner ``ring_clk`` reaches the ring registers of the
+top and ``u_part3`` about 0.6 ns after the edge and ``core_clk`` reaches the core registers about 1.9 ns
+after it. The ring port's address, write data and request toggle would then change about 1.2 ns before the
+core side samples them, and the core side would capture the new values. So the tester works in this
+order:
+
+1. After the last shift edge it holds both clocks low and lowers ``scan_en``.
+2. At least one tester cycle (40 ns) later it pulses ``core_clk`` once, or twice 8.51 ns apart for a launch
+   and capture pair, while ``ring_clk`` stays low.
+3. At least one tester cycle after the last ``core_clk`` pulse it pulses ``ring_clk`` once, while
+   ``core_clk`` stays low.
+4. At least one tester cycle later it raises ``scan_en`` and shifts the response out.
+
+A pattern may leave out the pulses of either domain. A path between the two clocks therefore launches on
+one clock and is captured by the other at least 40 ns later, and no register sees an edge of the other
+clock near its own.
+
+=================================  =============  ==========================================================
+Pin                                In capture     Reason
+=================================  =============  ==========================================================
+``test_mode``                      1              bypasses the reset synchronizers and holds the SRAMs off,
+                                                  as in shift
+``scan_en``                        0              registers take their functional inputs and clock gates
+                                                  their enables. It changes only while both clocks are low.
+``core_rst_n``, ``ring_rst_n``     1              with the synchronizers bypassed, a raw reset reaches every
+                                                  register's reset pin in no relation to the pulses
+``scan_in``                        0              no register takes its scan input, and held inputs leave
+                                                  the scan ports untimed, as in func
+clock without a pulse              0              the clock gates' latches stay transparent and no register
+                                                  sees an edge
+=================================  =============  ==========================================================
+
+``core_clk`` runs at its functional period of 8.51 ns in capture. A single pulse a tester cycle would give
+every core path 40 ns, but a launch and capture pair must meet the period that operation meets, and the
+shorter period covers both kinds of pattern. The tester may space the pulses further apart, never closer.
+``ring_clk`` keeps its 40 ns, which is its functional period and the tester cycle.
+
+In capture the paths between the clocks keep the bound of one core period and the dropped hold check of
+``func``. In ``func`` both rest on the synchronizers. In capture they rest on the order above, which puts
+launch and capture a tester cycle apart (Kernite-SDF timing constraints, section Mode capture). Capture
+does not exercise the resets, the SRAMs or the switch of ``scan_en``.
+
 Partition ports
 ---------------
 

@@ -284,6 +284,80 @@ top's raw core reset lets an assertion reach the SRAM control synchronizer of ev
 cycle, so that the SRAM controls and ``singles_valid`` fall within the three cycles that the interface page
 (Kernite-SDF interface, section Resets) allows.
 
+Mode capture
+------------
+
+Mode ``capture`` times the pulses of a scan pattern, with ``test_mode`` high and ``scan_en`` low, under the
+tester's order of pulses (Kernite-SDF specification, section Capture). Both constraint files take it with
+``SIGNOFF_MODE`` = ``capture``. It is not a sign-off mode. ``make capture-timing`` times it flat across both
+levels at the slow corner with maximum RC and the fast corner with minimum RC, and ``make handoff`` writes
+its constraints for both levels.
+
+==========================  =========  ======================================================================
+Clock                       capture    Reason
+==========================  =========  ======================================================================
+``core_clk``                8.51 ns    a launch and capture pair of pulses at the functional period
+``ring_clk``                40 ns      one pulse, at the functional period and the tester cycle
+``ring_clk_fwd``            40 ns      forwarded from ``ring_clk`` in the partition, as in the other modes
+==========================  =========  ======================================================================
+
+==========================  =======  ========================================================================
+Port                        capture  Reason
+==========================  =======  ========================================================================
+``test_mode``               1        mode pin
+``scan_en``                 0        mode pin, switched only while both clocks are held low
+``core_rst_n``              1        the tester keeps the resets released, since ``test_mode`` bypasses
+                                     every reset synchronizer
+``ring_rst_n``              1        as ``core_rst_n``
+``scan_in`` (top only)      0        held low by the tester, as in func
+==========================  =======  ========================================================================
+
+Apart from the mode pins and the resets, capture is ``func``. Every port keeps its ``func`` budget at both
+levels, among them the 1.0 ns of ``scan_out[7:0]`` and the abutment budgets of the partition's scan ports,
+because the registers check their inputs at the functional period, and a tester at 25 MHz drives and
+strobes the ports well inside those budgets. The held resets take away the recovery and removal checks and
+the paths from the raw resets. The SRAMs' pin checks go too, since their memory enable is held low and the
+kit's Liberty checks the other pins only while it is high. Their read data is still timed into the
+registers that take it.
+
+Every exception of ``func`` stays in capture:
+
+========================================  ========  ==========================================================
+Exception                                 Level     Reason in capture
+========================================  ========  ==========================================================
+case analysis, mode pins                  both      ``test_mode`` at 1 and ``scan_en`` at 0
+case analysis, raw resets at 1            both      the resets stay released through capture
+case analysis, partition resets at 1      top       reset pins of ``u_part2`` to ``u_part0``, as in shift
+case analysis, ``scan_in`` at 0           top       held low by the tester
+case analysis, partition straps           top       as in every mode
+generated clock ``ring_clk_fwd``          sdf_part  as in every mode
+8.51 ns between the clocks                both      maximum delay without clock latency and no hold check,
+                                                    since each pulse clocks one domain and a pulse of the
+                                                    other clock comes at least one tester cycle later
+8.51 ns from the raw resets               top       matches no path, the resets being held
+4.0 ns from raw resets and ``part_id``    sdf_part  ``part_id`` is a static strap, and the resets are held
+1.0 ns on each feedthrough                sdf_part  as in every mode
+========================================  ========  ==========================================================
+
+Only the crossings change their reason. Let ``T`` = 40 ns be the tester cycle, ``L_launch`` and
+``L_capture`` the clock arrivals at the two registers and ``d`` the path with the capturing register's
+setup time. A crossing meets setup when::
+
+    L_launch + d + U  <=  T + L_capture
+
+The bound holds ``d`` to 8.51 ns. The flat clock report of the release 1.1 layouts puts the latest
+register clock at 5.154 ns (``core_clk`` at the slow corner, 5.41 ns with the late derate) and the earliest
+at 0.581 ns (``ring_clk`` in ``u_part3`` at the fast corner, 0.55 ns with the early derate). So
+``L_launch - L_capture + d + U`` comes to 5.41 - 0.55 + 8.51 + 0.25 = 13.6 ns at most, and more than 26 ns
+of ``T`` are left. For hold, the nearest edge of the other clock lies 40 ns away on either side, while the
+two trees differ by less than 5 ns, so a check would pass by more than 35 ns. The bound is the one that
+``func`` already needs, and capture gets no exception of its own.
+
+The flat run also lists the crossings with their exceptions lifted, which is how they would be timed if one
+tester edge pulsed both clocks. Hold from ``ring_clk`` into ``core_clk`` then fails by up to 1.19 ns at the
+fast corner and 2.92 ns at the slow corner, in the ring ports of the top and ``u_part3`` (run record
+"Capture timing"). The protocol is therefore a requirement on the tester, not a convenience.
+
 Limits of these checks
 ----------------------
 

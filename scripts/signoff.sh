@@ -45,6 +45,7 @@ step abstract make test-abstract-obstructions
 # the project's own checks on the final layouts and netlists
 step feed_points make feed-points
 step flat_timing make flat-timing
+step capture_timing make capture-timing test-capture-timing
 step clock_report make clock-report
 step clock_slew make clock-slew
 step utilization make utilization-part

@@ -81,7 +81,16 @@ report_checks -path_delay max -format full_clock_expanded -fields {slew cap fano
 report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $out.hold.rpt
 report_check_types -max_delay -min_delay -recovery -removal -violators -format end -digits 3 > $out.violators.rpt
 
-if {$setup_wns < 0 || $hold_wns < 0} {
+set slack_failed [expr {$setup_wns < 0 || $hold_wns < 0}]
+if {$slack_failed} {
   puts "FAIL: negative slack in mode $mode at the $corner corner"
+}
+
+# The crossings' report comes last, because it lifts the capture exceptions.
+if {$mode eq "capture"} {
+  source [file join [file dirname [info script]] capture_crossings.tcl]
+}
+
+if {$slack_failed} {
   exit 1
 }

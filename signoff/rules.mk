@@ -22,7 +22,7 @@ FLAT_NETLISTS := $(FLAT)/sdf_part.v $(if $(FLAT_TOP_DEF),$(FLAT)/sdf_top.v)
 FLAT_VARS = PART_SRAM_LIB_DIR=$(abspath $(BUILD)/sdf_part/lib) FLAT_SDC=$(FLAT_SDC) \
             FLAT_PART_NETLIST=$(FLAT)/sdf_part.v FLAT_TOP_NETLIST=$(if $(FLAT_TOP_DEF),$(FLAT)/sdf_top.v)
 
-.PHONY: flat-timing clock-report clock-slew utilization-part
+.PHONY: flat-timing capture-timing clock-report clock-slew utilization-part
 
 # Netlists with the antenna diodes, which the flow's final netlists leave out
 $(FLAT)/sdf_part.v: $(FLAT_PART_DEF) signoff/flat_netlist.tcl
@@ -69,12 +69,11 @@ define flat_verdict
 	fi
 endef
 
-# Setup and hold across both levels, with a table of the four sessions
-flat-timing: $(FLAT_NETLISTS)
-	$(call flat_sessions,signoff/flat_timing.tcl,$(FLAT)/timing,func shift,slow fast)
-	for mode in func shift; do \
+# $(1) output folder, $(2) modes: one line of figures for each session
+define flat_table
+	for mode in $(2); do \
 	  for corner in slow fast; do \
-	    summary=$(FLAT)/timing/$${mode}_$$corner.summary; \
+	    summary=$(1)/$${mode}_$$corner.summary; \
 	    if test -s $$summary; then \
 	      awk -v mode=$$mode -v corner=$$corner '{ value[$$1] = $$2; slack[$$1] = $$2 + 0; path[$$1] = $$3 " " $$4 } \
 	        END { worst = slack["setup_boundary"] <= slack["hold_boundary"] ? "setup_boundary" : "hold_boundary"; \
@@ -85,18 +84,47 @@ flat-timing: $(FLAT_NETLISTS)
 	      printf '%-6s %-6s no result\n' $$mode $$corner; \
 	    fi; \
 	  done; \
-	done | tee $(FLAT)/timing/table.txt
-	for mode in func shift; do \
+	done | tee $(1)/table.txt
+endef
+
+# $(1) output folder, $(2) modes: the worst path of each group across the partition edges
+define flat_edges
+	for mode in $(2); do \
 	  for corner in slow fast; do \
-	    report=$(FLAT)/timing/$${mode}_$$corner.crossings.rpt; \
+	    report=$(1)/$${mode}_$$corner.crossings.rpt; \
 	    test -s $$report || { echo "FAIL: $$report is missing"; exit 1; }; \
 	    awk -v mode=$$mode -v corner=$$corner '/^[a-z_]+$$/ { group = $$1; next } \
 	      $$1 == "max" || $$1 == "min" { key = group " " $$1; if (!(key in seen)) { seen[key] = 1; \
 	        printf "%-6s %-6s %-12s %-5s %8s  %s %s %s\n", mode, corner, group, $$1 == "max" ? "setup" : "hold", $$2, $$3, $$4, $$5 } }' \
 	      $$report; \
 	  done; \
-	done | tee $(FLAT)/timing/crossings.txt
+	done | tee $(1)/crossings.txt
+endef
+
+# Setup and hold across both levels, with a table of the four sessions
+flat-timing: $(FLAT_NETLISTS)
+	$(call flat_sessions,signoff/flat_timing.tcl,$(FLAT)/timing,func shift,slow fast)
+	$(call flat_table,$(FLAT)/timing,func shift)
+	$(call flat_edges,$(FLAT)/timing,func shift)
 	$(call flat_verdict,$(FLAT)/timing)
+
+# Mode capture across both levels. The clock crossings are listed under the capture exceptions and
+# again with them lifted, which is what one tester edge on both clocks would give. That list is
+# information and fails nothing, but every group must hold paths.
+CAPTURE_OUT ?= $(FLAT)/capture
+
+capture-timing: $(FLAT_NETLISTS)
+	$(call flat_sessions,signoff/flat_timing.tcl,$(CAPTURE_OUT),capture,slow fast)
+	$(call flat_table,$(CAPTURE_OUT),capture)
+	$(call flat_edges,$(CAPTURE_OUT),capture)
+	for corner in slow fast; do \
+	  report=$(CAPTURE_OUT)/capture_$$corner.cdc.rpt; \
+	  test -s $$report || { echo "FAIL: $$report is missing"; exit 1; }; \
+	  awk -v corner=$$corner '{ key = $$1 " " $$2 " " $$3 " " $$4; if (!(key in seen)) { seen[key] = 1; \
+	    printf "%-6s %-11s %-8s -> %-8s %-5s %8s  %s %s %s\n", corner, $$1, $$2, $$3, $$4, $$5, $$6, $$7, $$8 } }' \
+	    $$report; \
+	done | tee $(CAPTURE_OUT)/clock_crossings.txt
+	$(call flat_verdict,$(CAPTURE_OUT))
 
 # Insertion delay of every register clock pin by level, and the SRAM clocks
 clock-report: $(FLAT_NETLISTS)
@@ -148,3 +176,5 @@ test-feed-points: $(FLAT)/sdf_part.feed.toml
 	grep -q '^FAIL: .* differs from the feed points' $(FLAT)/test_feed/moved.log
 	echo "pass: a moved feed point fails the check"
 	$(MAKE) --no-print-directory feed-points
+
+-include tests/capture_timing.mk
