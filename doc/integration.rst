@@ -352,8 +352,9 @@ File                                          Content
 ``sdf_top_maxrc.spef``                        extraction for the slow corner, maximum RC
 ``sdf_top_nomrc.spef``                        extraction for the typical corner, nominal RC
 ``sdf_top_minrc.spef``                        extraction for the fast corner, minimum RC
-``sdf_top_func.sdc``, ``sdf_top_shift.sdc``   constraints of each mode, as read on the final layout
-``sdf_part.*``, ``sdf_part_*``                the same eleven files for the partition
+``sdf_top_func.sdc``, ``sdf_top_shift.sdc``,  constraints of each mode, as read on the final layout
+``sdf_top_capture.sdc``
+``sdf_part.*``, ``sdf_part_*``                the same twelve files for the partition
 ``SHA256SUMS``                                checksums of the files above
 ============================================  ================================================================
 
@@ -397,7 +398,8 @@ What was not checked
   simulation (64 runs of 20,000 cycles without a difference), not on proof.
 - The SRAMs are the kit's macros and black boxes in DRC and LVS. DRC did not check density at either
   level.
-- Capture mode is not timed and fault coverage was not measured (section Scan).
+- Capture is timed flat at the slow and fast corners only, with the capture protocol argued rather than
+  timed pulse by pulse (section Scan). Fault coverage was not measured.
 - The verification page lists the bench's own limits (Kernite-SDF verification, section Known
   weaknesses). The sign-off of the release 1.1 layouts left 3 of 20 control mutants alive at the top (all
   three proved equivalent), and at the partition 3 of 30 mutants over all modules (one proved equivalent

@@ -37,12 +37,13 @@ Clocks and modes
 =============  ===============================================================================================
 Clock          Use
 =============  ===============================================================================================
-``core_clk``   8.51 ns in mode ``func``, 40 ns in mode ``shift``. All event logic, lanes and the singles port.
+``core_clk``   8.51 ns in modes ``func`` and ``capture``, 40 ns in mode ``shift``. All event logic, lanes and the
+               singles port.
 ``ring_clk``   40 ns, asynchronous to ``core_clk``. Ring frame logic and ring-domain registers.
 =============  ===============================================================================================
 
 Mode ``shift`` holds ``test_mode`` = 1 and ``scan_en`` = 1 and runs both clocks at 25 MHz. Mode ``func`` holds
-both at 0.
+both at 0. Mode ``capture`` holds ``test_mode`` = 1 and ``scan_en`` = 0 between two shifts (section Capture).
 
 Clock slots
 ~~~~~~~~~~~

@@ -1,8 +1,8 @@
 Kernite-SDF timing constraints
 ==============================
 
-The design is timed at two levels, the top (``sdf_top``) and the hardened partition (``sdf_part``), in two
-modes, ``func`` and ``shift``. Each level has one constraint file, ``constraints/sdf_top.sdc`` and
+The design is timed at two levels, the top (``sdf_top``) and the hardened partition (``sdf_part``), in the
+modes ``func`` and ``shift``, which sign-off times, and ``capture``, which the project's flat timing times. Each level has one constraint file, ``constraints/sdf_top.sdc`` and
 ``constraints/sdf_part.sdc``. The file takes its mode from the environment variable ``SIGNOFF_MODE``, which
 sign-off sets, and falls back to ``func`` when it is unset, as it is in synthesis and layout. This page
 explains the clocks, how we split the top's port budgets into the partition's, and why each exception is
@@ -70,7 +70,7 @@ unconstrained endpoints.
 Port budgets
 ------------
 
-Every budget counts from the mean clock arrival at the level's own registers, which the sign-off helper
+Every budget counts from the mean clock arrival at the level's own registers, which the sign-off command's SDC procedure
 (``at_mean_arrival``) finds once the clock tree is built. Every input is driven by ``sg13g2_buf_2`` and every
 output carries 20 fF, at both levels. The top's budgets are the specification's targets, apart from the
 scan outputs in ``func``, for which the specification gives none:
@@ -371,7 +371,7 @@ at the top, and the generated clock on ``ring_clk_fwd``, which gives the view an
 so that the top loses the ring clock. Without it the feedthrough stays the combinational arc that carries
 ``ring_clk`` west at the top. Because every view comes from ``func``, the top's ``shift`` mode times the
 partitions through ``func`` views, and only the partition's own sign-off covers its inside in ``shift``.
-Synthesis reads the constraint files with the sign-off helper's folder (``/opt/signoff``) open, since both
+Synthesis reads the constraint files with the sign-off command's folder (``/opt/signoff``) open, since both
 files source ``sdc.tcl`` from it.
 
 The early sign-off run keeps clocks ideal, so it sees neither the lag ``D`` between partitions nor the

@@ -63,7 +63,7 @@ if {[llength $missing]} {
 # The top's constraints hold the partitions' straps and, in shift, their reset pins by case analysis.
 # Flat, these are hierarchical pins, and the values agree with what the netlists drive. The port
 # budgets count from the mean clock arrival at the registers once the trees are marked as built.
-# Top ports count from the top's own registers: the arrival helper's sinks, less the partitions'.
+# Top ports count from the top's own registers: the arrival procedure's sinks, less the partitions'.
 proc top_port_arrival {clock} {
   set own {}
   dict for {corner pins} [::clock_arrival::sinks $clock] {
