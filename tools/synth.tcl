@@ -34,7 +34,7 @@ foreach parameter $parameters {
 }
 read_rtl -top $top -ignore_assertions $files
 
-# The constraints source a helper of the sign-off tool.
+# The constraints source the sign-off command's SDC procedures.
 read_sdc -read_dir /opt/signoff $sdc_file
 set_thread_count $::env(NUM_CORES)
 synthesize -stages $out_dir/stages
