@@ -123,6 +123,8 @@ FORCE:
 -include tests/reset_flight.mk
 -include tests/ack_reset.mk
 -include tests/abstract.mk
+-include tests/current_density.mk
+-include tests/macro_power.mk
 -include signoff/rules.mk
 
 # Landing checks, as CI runs them

@@ -306,6 +306,63 @@ In release 1.0 the partition, fed over all of its pins (the command's default), 
 the crossings, since TopMetal1 between crossings 40 um apart adds almost nothing to the drop in the rails
 below. That comparison was not repeated on the release 1.1 layouts.
 
+Current density
+---------------
+
+Besides the drop, every supply wire and via must stay within the kit's average DC current limit, which
+the technology LEF gives for each layer (``DCCURRENTDENSITY AVERAGE``). A metal's limit is a current per
+micron of drawn width and a via layer's a current per cut. For the shapes that carry most of the supply
+current that gives:
+
+=============  ===============  ==================================  =================
+Layer          Limit            Supply shape                        Carries at most
+=============  ===============  ==================================  =================
+Metal1         1 mA/um          rail, 0.44 um                       0.44 mA
+Via1 to Via4   0.4 mA per cut   rail stack, 5 cuts                  2.0 mA
+Metal4         2 mA/um          SRAM supply pin, 2.81 um            5.6 mA
+Metal5         2 mA/um          strap over an SRAM, 2.0 um          4.0 mA
+TopVia1        1.4 mA per cut   rail stack, 2 cuts                  2.8 mA
+TopMetal1      15 mA/um         strap or partition pin, 2.2 um      33 mA
+TopVia2        10 mA per cut    strap crossing, 6 cuts              60 mA
+TopMetal2      16 mA/um         strap, 12 um                        192 mA
+=============  ===============  ==================================  =================
+
+The straps leave a wide margin. The whole macro draws about 45 mA per rail at the workload, fed at 42
+strap ends, so even the whole current in one TopMetal2 strap would use less than a quarter of it. The rails
+are the tightest layer. A rail segment next to a via stack carries what the cells on that rail draw up to
+about halfway to the next stack, and the stacks stand 75.6 um apart in a partition and 81.84 um in the top
+region.
+
+The sign-off IR analysis writes the current of every segment and via of each supply net
+(``ir/VDD.current.csv`` and ``ir/VSS.current.csv``), and ``make current-density`` judges them with
+scripts/current_density.py against each level's final DEF. A segment takes the width of the special wire
+or macro pin that holds it. The solver also models the supply pins of the standard cells, so about one
+Metal1 segment in ten runs from the rail into a cell pin. Such a segment takes the width of the narrowest
+wire it crosses, and a segment inside cell pins alone takes the width of the pin, which can only overstate
+its density.
+
+The solver does not give every cut a resistor of its own. It joins a via array to the nodes it keeps on
+each of the two layers, with one edge for each pair of nodes. The rail stacks and the 4 x 6 arrays on the
+SRAM pins come out as one edge each, and a 6 x 1 TopVia2 array as two or three edges, whose TopMetal2
+node can lie up to 4 um outside the array on the strap's 10 um grid of nodes. The check therefore gives
+each via edge to the nearest array of its layer pair in the DEF, adds up the edges of every array and
+divides the sum by the array's cut count, which assumes that the cuts of an array share the current
+evenly. A via edge with no array within 5 um, a segment with no shape under it, a layer without a limit in
+the technology LEF, an unreadable line and a missing or empty report all fail the check. ``make
+test-current-density`` shows each of these on a small case cut from the partition's sign-off output.
+
+The check sees what the IR analysis sees, that is the average DC current at the workload's power at the
+typical corner, with ideal supplies at the feed points. RMS and peak current, the signal wires and any
+dependence of the limit on temperature or width are not judged, since the LEF gives one figure per layer.
+The report holds current magnitudes only, so the edges of one array are added as if they all carried
+current the same way, which can only overstate a via. At the top, the solver loads each supply pin of a
+partition at the pin's centre, half way up the die, and not at the 483 crossings through which the
+partition draws its current in the chip. The TopMetal2 straps near the middle and the partition pins next
+to them so read more current than they will carry. We read the cut layers' figures per cut. Read per
+square micron of cut instead, they would allow 0.0144 mA per cut on Via1 to Via4 (0.19 um cuts), 0.25 mA
+on TopVia1 and 8.1 mA on TopVia2. The figures of the release 1.1 layouts are in the integration notes
+(Kernite-SDF integration notes, section Supplies and power).
+
 Checks of the placed top
 ------------------------
 

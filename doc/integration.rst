@@ -164,7 +164,7 @@ VDD    9.08 mA        10.54 mA       0.23 to 1.32 mA, mean 0.47    west, y = 412
 VSS    9.14 mA        10.48 mA       0.22 to 1.47 mA, mean 0.47    west, y = 431.52 um
 =====  =============  =============  ============================  ==================
 
-The straps near the middle of the die height carry the most. Current density was not judged.
+The straps near the middle of the die height carry the most. Their current density is in section Current density.
 
 IR drop budget
 ~~~~~~~~~~~~~~
@@ -186,6 +186,114 @@ points lie inside ``u_part0`` to ``u_part3`` near their east edge, the top's at 
 region), so the macro's share is an upper bound. A static drop scales with the current, so a workload with
 twice the power leaves about 2.72 % for the chip. The drop was not analysed at the fast corner, where the
 macro draws 28.81 mW.
+
+Current density
+~~~~~~~~~~~~~~~
+
+Every supply segment and via of both levels is within the kit's average DC current limit at the
+workload, and the worst reaches 11 % of its limit, on a Metal1 rail in the top region. The method and the
+limits of each layer are in the top-level floorplan (section Current density). The currents are those of
+sign-off's static IR analysis over the workload's steady window at the typical corner, in which a
+partition draws 11.658 mW (9.72 mA on each rail). The top's own window run gave the partitions no power,
+so its straps carried only the top's own 7.78 mW. The top's figures below therefore come from sign-off's
+power and IR steps run again on the same layout with each partition at its window power
+(``power.macro_mw``), 54.42 mW for the macro or 45.35 mA on each rail. For each layer the table gives the
+worse of the two nets:
+
+============  ============  ======================================  ========  =============  ============  ======
+Level         Layer         Worst segment or via (um)               Current   Width or cuts  Density       Share
+============  ============  ======================================  ========  =============  ============  ======
+``sdf_part``  Metal1        VDD rail, (780.60, 650.16)              0.040 mA  0.44 um        0.091 mA/um   9.1 %
+              Via1 to Via4  VDD stack, (1687.80, 650.16)            0.033 mA  5 cuts         0.0065 mA     1.6 %
+              Metal4        VDD SRAM pin, (414.17, 447.21)          0.018 mA  2.81 um        0.0065 mA/um  0.3 %
+              Metal5        VDD strap, (251.40, 556.00)             0.016 mA  2.00 um        0.0080 mA/um  0.4 %
+              TopVia1       VDD stack, (1687.80, 650.16)            0.033 mA  2 cuts         0.016 mA      1.2 %
+              TopMetal1     VDD strap, (1687.80, 635.04)            0.037 mA  2.20 um        0.017 mA/um   0.1 %
+``sdf_top``   Metal1        VDD rail, (7454.92, 491.40)             0.048 mA  0.44 um        0.110 mA/um   11.0 %
+              Via1 to Via4  VSS stack, (7461.64, 495.18)            0.038 mA  5 cuts         0.0076 mA     1.9 %
+              TopVia1       VSS stack, (7461.64, 495.18)            0.038 mA  2 cuts         0.019 mA      1.4 %
+              TopMetal1     VSS, ``u_part0`` pin, (38.56, 421.87)   1.98 mA   2.20 um        0.90 mA/um    6.0 %
+              TopVia2       VSS crossing, (38.56, 431.52)           1.36 mA   6 cuts         0.23 mA       2.3 %
+              TopMetal2     VSS strap, west end, y = 431.52         3.71 mA   12.00 um       0.31 mA/um    1.9 %
+============  ============  ======================================  ========  =============  ============  ======
+
+A via's density is per cut. The rails and their via stacks are the tightest layers at both levels, and
+their worst segments sit next to a stack, where the rail gathers the current of its cells. If the kit's
+via figures were read per square micron of cut instead of per cut, the worst Via1 to Via4 stack would stand
+at 53 % of its limit, and TopVia1 and TopVia2 at 8 % and 3 %.
+
+The top's analysis loads each supply pin of a partition at the pin's centre, at about y = 422 um, and not at
+the 483 crossings through which a partition draws its current in the chip. The current of a partition
+therefore runs along its pins to mid-height, which gives the TopMetal1 worst on a pin of ``u_part0`` beside
+the TopMetal2 strap with the largest feed, and the straps near the middle of the die height carry more than
+they will in the chip. Both figures are pessimistic.
+
+The chip feeds the macro at both ends of its TopMetal2 straps. The current out of each strap end at the
+workload's steady window is:
+
+=================  =========  =========  =================  =========  =========
+VDD strap, y (um)  West (mA)  East (mA)  VSS strap, y (um)  West (mA)  East (mA)
+=================  =========  =========  =================  =========  =========
+22.02              0.57       0.84       41.52              0.58       0.90
+61.02              0.57       0.87       80.52              0.58       0.91
+100.02             0.58       0.91       119.52             0.59       0.96
+139.02             0.61       0.98       158.52             0.62       1.02
+178.02             0.65       1.04       197.52             0.67       1.08
+217.02             0.71       1.10       236.52             0.75       1.13
+256.02             0.82       1.16       275.52             0.89       1.21
+295.02             1.01       1.26       314.52             1.15       1.30
+334.02             1.35       1.34       353.52             1.64       1.37
+373.02             2.00       1.40       392.52             2.62       1.41
+412.02             3.30       1.43       431.52             3.67       1.41
+451.02             2.72       1.39       470.52             2.14       1.35
+490.02             1.71       1.32       509.52             1.40       1.27
+529.02             1.20       1.22       548.52             1.02       1.16
+568.02             0.93       1.11       587.52             0.82       1.05
+607.02             0.78       1.02       626.52             0.70       0.97
+646.02             0.69       0.96       665.52             0.64       0.91
+685.02             0.63       0.91       704.52             0.59       0.86
+724.02             0.60       0.87       743.52             0.57       0.81
+763.02             0.58       0.83       782.52             0.55       0.78
+802.02             0.57       0.81       821.52             0.54       0.76
+=================  =========  =========  =================  =========  =========
+
+The strap ends carry 22.59 mA (VDD) and 22.73 mA (VSS) at the west edge and 22.76 mA and 22.62 mA at the
+east edge, 1.08 mA per strap end on average. The middle straps take the most because of the loading at
+mid-height described above. Even so, the largest end current, 3.67 mA, uses 1.9 % of a strap's 192 mA.
+
+Inside a partition, each TopMetal1 strap takes its current from the 21 TopMetal2 straps that cross it and
+hands it down the rail stacks. The current that each strap delivers at the workload's steady window is:
+
+=================  ============  =================  ============
+VDD strap, x (um)  Current (mA)  VSS strap, x (um)  Current (mA)
+=================  ============  =================  ============
+24.60              0.088         18.40              0.082
+100.20             0.280         94.00              0.272
+175.80             0.360         169.60             0.349
+251.40             0.420         245.20             0.416
+327.00             0.470         320.80             0.471
+402.60             0.521         396.40             0.517
+478.20             0.532         472.00             0.526
+553.80             0.476         547.60             0.485
+629.40             0.435         623.20             0.440
+705.00             0.412         698.80             0.416
+780.60             0.433         774.40             0.430
+856.20             0.515         850.00             0.513
+931.80             0.486         925.60             0.483
+1007.40            0.466         1001.20            0.463
+1083.00            0.457         1076.80            0.455
+1158.60            0.484         1152.40            0.481
+1234.20            0.533         1228.00            0.530
+1309.80            0.518         1303.60            0.516
+1385.40            0.483         1379.20            0.493
+1461.00            0.440         1454.80            0.448
+1536.60            0.401         1530.40            0.403
+1612.20            0.331         1606.00            0.340
+1687.80            0.174         1681.60            0.184
+=================  ============  =================  ============
+
+Since every strap is fed at 21 points, no segment of it carries more than 0.037 mA (0.1 % of its limit).
+The outer straps, which serve only one side, carry the least.
 
 Port budgets at the macro's pins
 --------------------------------
@@ -383,7 +491,8 @@ fields of the GDS and SPEF headers and agreed in everything else.
 What was not checked
 --------------------
 
-- IR drop is static only, with ideal supplies at the feed points, and current density was not judged.
+- IR drop is static only, with ideal supplies at the feed points. Current density is judged as the average DC
+  current of the supply grid at the workload's steady window, not as RMS or peak current, and not on signal wires.
   Dynamic drop and electromigration were not analysed.
 - No crosstalk analysis was run at either level or flat.
 - The kit's extraction rules are nominal only. Sign-off takes maximum and minimum RC as the nominal

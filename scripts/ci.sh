@@ -31,6 +31,10 @@ step reset_x_rtl make reset-x-rtl
 step reset_flight make test-reset-flight
 step ack_reset make test-ack-reset
 
+# own checks that need no layout: current density on its committed case, the partition power check
+step current_density make test-current-density
+step macro_power make test-macro-power
+
 # partition flow through placement, floorplan targets, equivalence with the RTL, early sign-off
 step part_flow make ci-flow
 step part_early signoff run signoff/sdf_part.toml --early build/sdf_part/place/sdf_part.def --out $out/part_early
