@@ -93,13 +93,58 @@ A block has 8 FIFO entry gates and 16 more, so a partition holds 48 gates in its
 node, merge, lane source and station, 74 in all, against 50 before the pipeline was gated. The top has 48
 gates in its lane buffers, one per entry, and six more on the singles path: one for each of the merge's
 four head registers (``head_free[i] & lane_valid[i]``, 58 flip-flops each after synthesis), one for the
-feeder's check register (``check_load``) and one for its skid register (``accept & ~port_free``). The
-feeder's output register keeps its synchronous reset and enable. Only single control bits stay on the free clock with a load enable, such as
-the valid bits, the FIFO's occupancy and indices and the drop pulses, together with the ring port's
-request, command and read data registers (about 90 flip-flops per partition) and the top's ``RATE``
-counters (128). The ring port registers carry the clock-domain crossing of the register access, which is
-written around their load enables, and they change only on a ring access. The counters are not gated in this
-release; at 4.5 uW a flip-flop they draw about 0.6 mW.
+feeder's check register (``check_load``) and one for its skid register (``accept & ~port_free``). Only
+single control bits stay on the free clock with a load enable, such as the valid bits, the FIFO's occupancy
+and indices and the drop pulses, together with the ring port's request, command and read data registers
+(about 90 flip-flops per partition).
+
+In release 1.2 the top gates its slowly changing registers as well. The reason is sign-off's power report
+of the release 1.1 top over the workload's steady window, the specified load of one event per eight cycles
+per block. It gave the top's own cells 7.783 mW at the typical corner, and 2.83 mW of that (36%) went to
+the 614 flip-flops on the free-running clocks, most of which hold their value for thousands of cycles. The
+epoch registers change only when the epoch field wraps or S changes, and a ``RATE`` counter counts the
+singles of one block. By the report's register groups, the registers gated below drew about 1.7 mW of
+the 2.83 mW. Fourteen gates were added, and the top now holds 68.
+
+===========================  ===================================================  =====  ===========================
+Gate                         Registers                                            Flops  Enable
+===========================  ===================================================  =====  ===========================
+``u_ring`` rate k (0 to 7)   ``RATE`` k counter                                   16     ``clear | (single_sent[k]
+                                                                                         & ~&value)``
+``u_ring`` epoch             ``shift_q``, ``marker_q`` (``EPOCH``)                6      write of ``EPOCH``
+``u_feeder`` shift           ``shift``, ``field_width``, ``field_mask``           38     ``next_shift != shift``
+``u_feeder`` marker          ``marked_field``, ``marker_tag``, ``marker_epoch``   70     ``update``
+``u_feeder`` aligned         ``marked_aligned``                                   28     ``update | realign``
+``u_feeder`` wraps           ``wraps``                                            31     ``update & wrapped``
+``u_feeder`` wrap base       ``wrap_base``, ``wrap_next``                         64     ``wrap_fresh | realign``
+===========================  ===================================================  =====  ===========================
+
+The counters, ``EPOCH`` and the marker registers take the load condition that they had as a multiplexer
+select. The shift and wrap base groups loaded a new value at every edge in release 1.1, so their enables
+are derived. ``field_width`` (32 - S) and ``field_mask`` follow from S alone, and the group changes exactly
+when ``next_shift`` differs from ``shift``. ``wrap_base`` and ``wrap_next`` are ``wraps`` and ``wraps + 1``
+shifted by ``field_width``, and both of these change only at an edge that also sets ``wrap_fresh`` or
+``realign``. The shifted counts can therefore differ from the value they hold only in the cycle after such
+an edge, when the gate is open. Every register takes the same value at the same edge as in release 1.1.
+
+3,503 of the top's 3,752 flip-flops now sit behind a gate, against 3,138 in release 1.1, and 249 stay on
+the free clocks (174 on ``core_clk``, 75 on ``ring_clk``):
+
+=================================================================================================  =====
+Free-running registers of the top                                                                  Flops
+=================================================================================================  =====
+ring port ``u_ring.u_port`` (34 in the core domain, 66 in the ring domain)                         100
+feeder output register, ``singles_data`` and ``singles_valid``                                     65
+lane buffer occupancy, pointers and credit                                                         52
+reset synchronizers                                                                                10
+delivery pulses ``single_sent``                                                                    8
+ring input and output registers                                                                    5
+control bits: check, skid and four head valids, ``marker_due``, ``realign`` and ``wrap_fresh``     9
+=================================================================================================  =====
+
+The ring port registers carry the clock-domain crossing of the register access, which is written around
+their load enables, and they change only on a ring access. The feeder's output register keeps its
+synchronous reset and enable.
 
 The FIFO entries were gated from the start, yet each drew about 2.4 uW, ten times a gated lane register,
 because data that changes on an idle block port reached the D pin of every entry in every cycle. The port

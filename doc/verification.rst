@@ -307,6 +307,24 @@ also reads the ring port's toggles by hierarchy, so it runs on the RTL only. ``m
 on a copy of the RTL whose acknowledge synchronizer keeps its second stage through a reset, and passes only
 if the test fails there.
 
+Gated registers of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 puts the top's slowly changing registers behind clock gates (Kernite-SDF specification,
+section Clock gating). Two of the feeder's groups loaded at every edge before, so their enables are derived
+and get a test of their own. ``make feeder-hold`` (tests/feeder_hold_tb.sv) drives the feeder alone for
+150,000 core cycles with random singles whose timestamps wrap the epoch field often, a random ready, a new
+S from 0 to 31 every 200 to 3,000 cycles, under load as well, and core resets that fall between edges. At
+every edge at which the shift gate or the wrap base gate is closed, its registers must hold exactly what
+release 1.1 loaded there, and the run fails if it meets fewer than 40 changes of S (10 with a single
+waiting), 200 wraps, 2,000 marker updates or 4 resets. It reads the feeder's registers by hierarchy, so it
+runs on the RTL only. ``make test-feeder-hold`` also runs it on three copies of the feeder with one enable
+narrowed, and passes only if each copy fails with its group named. One of them, a shift gate that compares
+only bits 4 to 2 of S, passes all nine runs of the locked bench. ``make equivalence-gating`` proves the
+netlists of the gated feeder and ring master equal to the release 1.1 RTL and to their own RTL, from reset
+with ``scan_en`` low, and ``make test-equivalence-gating`` checks that the proof finds a feeder whose wrap
+base gate ignores ``realign`` unequal.
+
 Results
 -------
 

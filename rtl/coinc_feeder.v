@@ -28,18 +28,34 @@ module coinc_feeder (
   reg [4:0]  field_width;
   reg [27:0] field_mask;
   reg        realign;
+  wire       shift_clk;
+
+  // The width and the mask follow from S alone, so all three registers change together and only when S does.
+  wire shift_load = next_shift != shift;
 
   always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      realign <= 1'b0;
+    else
+      realign <= shift_load;
+  end
+
+  clock_gate u_shift_gate (
+    .clk         (clk),
+    .enable      (shift_load),
+    .test_enable (scan_en),
+    .gated_clk   (shift_clk)
+  );
+
+  always @(posedge shift_clk or negedge rst_n) begin
     if (!rst_n) begin
       shift <= 5'd24;
       field_width <= 5'd8;
       field_mask <= 28'hFF0_0000;
-      realign <= 1'b0;
     end else begin
       shift <= next_shift;
       field_width <= 5'd0 - next_shift;  // 32 - S in five bits
       field_mask <= 28'hFFF_FFFF << (next_shift - 5'd4);
-      realign <= next_shift != shift;
     end
   end
 
@@ -91,6 +107,10 @@ module coinc_feeder (
   reg [5:0]  marker_tag;
   reg [31:0] marker_epoch;
   reg        marker_due;
+  wire       marker_clk;
+  wire       aligned_clk;
+  wire       wraps_clk;
+  wire       wrap_base_clk;
 
   // We keep the marked field shifted up by S as well, so that the modulo 2^(32 - S) rule becomes the sign
   // of one difference of two registers, and its borrow tells a wrap past zero.
@@ -104,7 +124,7 @@ module coinc_feeder (
   wire [30:0] wraps_plus = wraps + 31'd1;
 
   // The extended epoch is the wrap count above the field, so the field is simply ORed in. The count and the
-  // count plus one are shifted into registers every cycle, which keeps the shifters behind registers alone.
+  // count plus one are shifted into registers of their own, which keeps the shifters behind registers alone.
   // In the cycle after a wrap the second register holds the current count. The next single cannot wrap
   // again, because the marked field has just passed zero and a newer field lies less than half the range on.
   wire [31:0] wrap_now = wrap_fresh ? wrap_next : wrap_base;
@@ -122,37 +142,95 @@ module coinc_feeder (
   wire update = single_leaves & newer;
   wire port_free = srst_n & (~singles_valid | singles_ready);
 
+  wire aligned_load = update | realign;
+  wire wraps_load = update & wrapped;
+
+  // marker due and wrap flag
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      marked_field <= 32'd0;
-      marked_aligned <= 28'd0;
-      wraps <= 31'd0;
-      wrap_base <= 32'd0;
-      wrap_next <= 32'h0000_0100;
       wrap_fresh <= 1'b0;
-      marker_tag <= 6'd0;
-      marker_epoch <= 32'd0;
       marker_due <= 1'b0;
     end else begin
-      if (update) begin
-        marked_field <= check_field;
-        marked_aligned <= check_aligned;
-        marker_tag <= check_field[5:0];
-        marker_epoch <= check_epoch;
+      if (update)
         marker_due <= 1'b1;
-      end else begin
-        if (realign)
-          marked_aligned <= marked_shifted[31:4];
-        if (accept & ~check_valid)
-          marker_due <= 1'b0;
-      end
+      else if (accept & ~check_valid)
+        marker_due <= 1'b0;
 
-      if (update & wrapped)
-        wraps <= wraps_plus;
+      wrap_fresh <= wraps_load;
+    end
+  end
 
+  // marker word and marked field
+  clock_gate u_marker_gate (
+    .clk         (clk),
+    .enable      (update),
+    .test_enable (scan_en),
+    .gated_clk   (marker_clk)
+  );
+
+  always @(posedge marker_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marked_field <= 32'd0;
+      marker_tag <= 6'd0;
+      marker_epoch <= 32'd0;
+    end else begin
+      marked_field <= check_field;
+      marker_tag <= check_field[5:0];
+      marker_epoch <= check_epoch;
+    end
+  end
+
+  // aligned marked field
+  clock_gate u_aligned_gate (
+    .clk         (clk),
+    .enable      (aligned_load),
+    .test_enable (scan_en),
+    .gated_clk   (aligned_clk)
+  );
+
+  always @(posedge aligned_clk or negedge rst_n) begin
+    if (!rst_n)
+      marked_aligned <= 28'd0;
+    else if (update)
+      marked_aligned <= check_aligned;
+    else
+      marked_aligned <= marked_shifted[31:4];
+  end
+
+  // wrap count
+  clock_gate u_wraps_gate (
+    .clk         (clk),
+    .enable      (wraps_load),
+    .test_enable (scan_en),
+    .gated_clk   (wraps_clk)
+  );
+
+  always @(posedge wraps_clk or negedge rst_n) begin
+    if (!rst_n)
+      wraps <= 31'd0;
+    else
+      wraps <= wraps_plus;
+  end
+
+  // Both shifted counts follow from wraps and field_width, which change only at an edge that sets
+  // wrap_fresh or realign. The counts can therefore differ from what they hold only in the cycle after
+  // such an edge, and that is when the gate opens.
+  wire wrap_base_load = wrap_fresh | realign;
+
+  clock_gate u_wrap_base_gate (
+    .clk         (clk),
+    .enable      (wrap_base_load),
+    .test_enable (scan_en),
+    .gated_clk   (wrap_base_clk)
+  );
+
+  always @(posedge wrap_base_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wrap_base <= 32'd0;
+      wrap_next <= 32'h0000_0100;
+    end else begin
       wrap_base <= {1'b0, wraps} << field_width;
       wrap_next <= {1'b0, wraps_plus} << field_width;
-      wrap_fresh <= update & wrapped;
     end
   end
 

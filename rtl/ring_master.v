@@ -6,6 +6,7 @@ module ring_master (
   input  wire       core_rst_ring_n,
   input  wire       core_rst_n,
   input  wire       ring_rst_core_n,
+  input  wire       scan_en,
   input  wire       ring_in_data,
   input  wire       ring_in_frame,
   output wire       ring_out_data,
@@ -82,12 +83,20 @@ module ring_master (
   // EPOCH
   reg [4:0] shift_q;
   reg       marker_q;
+  wire      epoch_clk;
 
-  always @(posedge core_clk or negedge core_rst_n) begin
+  clock_gate u_epoch_gate (
+    .clk         (core_clk),
+    .enable      (register_write & (core_addr == ADDR_EPOCH)),
+    .test_enable (scan_en),
+    .gated_clk   (epoch_clk)
+  );
+
+  always @(posedge epoch_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       shift_q <= 5'd24;
       marker_q <= 1'b1;
-    end else if (register_write & (core_addr == ADDR_EPOCH)) begin
+    end else begin
       shift_q <= core_wdata[4:0];
       marker_q <= core_wdata[8];
     end
@@ -102,16 +111,24 @@ module ring_master (
   genvar i;
   generate
     for (i = 0; i < 8; i = i + 1) begin : g_rate
+      wire       rate_clk;
       reg [15:0] value;
       wire       clear = register_write & (core_addr == 5'h08 + i);
 
       // a clear wins over a single in the same cycle
-      always @(posedge core_clk or negedge core_rst_n) begin
+      clock_gate u_gate (
+        .clk         (core_clk),
+        .enable      (clear | (single_sent[i] & ~&value)),
+        .test_enable (scan_en),
+        .gated_clk   (rate_clk)
+      );
+
+      always @(posedge rate_clk or negedge core_rst_n) begin
         if (!core_rst_n)
           value <= 16'd0;
         else if (clear)
           value <= 16'd0;
-        else if (single_sent[i] & ~&value)
+        else
           value <= value + 16'd1;
       end
 

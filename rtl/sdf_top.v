@@ -431,6 +431,7 @@ module sdf_top (
     .core_rst_ring_n (core_rst_ring_n),
     .core_rst_n      (core_rst_sync_n),
     .ring_rst_core_n (ring_rst_core_n),
+    .scan_en         (scan_en),
     .ring_in_data    (ring_in_data),
     .ring_in_frame   (ring_in_frame),
     .ring_out_data   (ring_out_data),
