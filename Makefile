@@ -125,6 +125,7 @@ FORCE:
 -include tests/abstract.mk
 -include tests/current_density.mk
 -include tests/macro_power.mk
+-include tests/top_gating.mk
 -include signoff/rules.mk
 
 # Landing checks, as CI runs them

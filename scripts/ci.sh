@@ -30,6 +30,8 @@ step lane_latency make lane-latency
 step reset_x_rtl make reset-x-rtl
 step reset_flight make test-reset-flight
 step ack_reset make test-ack-reset
+step feeder_hold make test-feeder-hold
+step equivalence_gating make test-equivalence-gating
 
 # own checks that need no layout: current density on its committed case, the partition power check
 step current_density make test-current-density

@@ -58,6 +58,7 @@ step scan_shift_top make scan-shift-top
 step reset_x make reset-x-rtl reset-x-part reset-x-top
 step reset_flight make test-reset-flight
 step ack_reset make test-ack-reset
+step feeder_hold make test-feeder-hold
 step lane_latency make lane-latency lane-latency-netlist
 step floorplan make check-floorplan check-floorplan-top
 
