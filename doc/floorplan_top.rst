@@ -195,7 +195,7 @@ placement log, and the scan shift simulation of the final netlists checks exactl
 
 ``scan_en`` reaches the scan enables and ``u_part3``'s ``scan_en`` pin through a buffer tree that placement
 repair builds behind the port buffer under the fanout limit of 8, and it also reaches the test pins of the
-top's 54 clock gates. ``test_mode`` reaches the reset synchronizers and ``u_part3`` the same way.
+top's 68 clock gates (spare clock gates aside). ``test_mode`` reaches the reset synchronizers and ``u_part3`` the same way.
 
 From the clock tree on, the flow leaves ``scan_en`` free, as in the partition, so the shift paths get their
 hold repair together with the functional ones. Because the constraints of mode ``func`` hold ``scan_in`` low
