@@ -493,6 +493,87 @@ a tie cell with more than eight loads or more than the capacitance budget. The t
 per pin, because its west strip holds ``u_part0``'s lane inputs, which carry 22 to 298 fF of the
 partition's wire each.
 
+Spare cells
+-----------
+
+The spare sets of the specification (Kernite-SDF specification, section Spare cells) must lie within
+300 um of every site of the two bands, and they must fit on the fixed outline of 217 rows, where the
+floorplan check allows 60 % at placement. Their number follows from the area of one set, how far a set
+spreads around its centre, and the shape of the bands.
+
+=======================================  =====  ==========
+Part of a set                            Cells  Area (um2)
+=======================================  =====  ==========
+Gates                                    40     406.4
+Scan flip-flops (``sg13g2_sdfrbpq_1``)   8      508.0
+Clock gate (``sg13g2_slgcp_1``)          1      30.8
+Tie-lo cells, 8 pins each                11     79.8
+Set                                      60     1,025.1
+=======================================  =====  ==========
+
+The 78 gate inputs and the 8 D pins take 11 tie-lo cells. A spare input carries 1.4 to 10.6 fF, under the
+15 fF of section Tie cells, so the wire budget of 70 um to each of eight loads holds for them too.
+
+After global placement about 58 % of the rows are free, since the placer puts cells of 0.42 times the rows'
+area on them. A set placed on the free sites nearest its centre therefore covers about 1,800 um2 of rows.
+Its cells lie up to 40 um from that centre, and up to 49 um from their mean once detailed placement has
+moved them. We allow 50 um for the spread. The sets stand on a grid over each band, and a site at the corner
+of a grid cell lies W / 2n\ :sub:`x` + H / 2n\ :sub:`y` from its set's centre. That distance and the spread
+must stay within the target, and the flow takes the grid with the fewest sets. Band A is 1,689.12 x 347.76
+um and band B 1,689.12 x 211.68 um. The table gives the grids for a few targets, with the utilization that
+the spares would add to the 58.1 % of the placed partition of release 1.1.
+
+==========  ==============  ==============  ==========  ===========  ==============  ============
+Distance    Band A          Band B          Sets        Area (um2)   Share of rows   Utilization
+==========  ==============  ==============  ==========  ===========  ==============  ============
+200 um      14 x 2          9 x 2           46          47,155       5.1 %           61.5 %
+250 um      8 x 2           9 x 1           25          25,627       2.8 %           59.9 %
+300 um      12 x 1          6 x 1           18          18,452       2.0 %           59.4 %
+==========  ==============  ==============  ==========  ===========  ==============  ============
+
+Within 200 um the spares would push the placed partition past the floorplan check's 60 %, and 250 um would
+leave 0.1 points for the placement repair, whose cell area changes from one layout to the next. We take 300
+um, with 18 sets. The bands are thin against the distance, so a set covers a strip of its band rather than a
+full diamond, and that makes the count higher than the area of a diamond of 300 um would suggest. Sets of
+half the size (20 gates and 4 flip-flops, 532 um2, spreading about 35 um) would lie within 200 um for the
+same area, 37 of them, but a change of the planned size would then draw on two sets.
+
+Band A holds 12 sets on a line at half its height (y = 177.66 um), 140.76 um apart, and band B 6 sets at
+y = 718.20 um, 281.52 um apart. The flow places them after global placement and ahead of the scan stitch
+(``flow/sdf_part/spares.tcl``, with ``SPARE_DISTANCE`` and ``SPARE_SPREAD`` in the settings). It finds the
+free sites from the placed cells of each row, counting a cell in the row that holds its centre, and keeps
+20 um inside every edge of a band, clear of the port buffers at the pins and of the SRAM interface
+registers at the stack. The halos need no rule of their own, since the rows are cut there. Each set's
+cells go widest first onto the free sites nearest its centre, and detailed placement then legalizes them
+with the rest. The tie-lo cells take the set's pins row by row, eight at a time, and carry ``dont_touch``
+with their nets like the shared ties of section Tie cells. The tie grouping after the placement repair
+leaves them alone and counts them in its own check.
+
+The floorplan check (``make check-floorplan``) counts the complete sets and fails on fewer than 18. A set is
+complete when it holds the mix of the specification, every gate input and D is on a tie-lo cell of at most
+eight loads, the clock gate takes ``scan_en`` on GATE and SCE and ``core_clk`` on CLK, every flip-flop
+takes its clock from that gate and its reset from ``test_mode``, and every flip-flop is on one of chains 0
+to 7. The check fails when a site of the bands lies more than 300 um from the farthest cell of its nearest
+complete set, and it prints the spares' share beside the utilization. The DEF that it reads carries no
+``dont_touch``, so the placement checks hold the gates and ties to it on the database and write the sets
+and their coverage to ``build/sdf_part/place/spares.rpt``.
+
+The flow's timer, unlike sign-off's, does not see the cleared flip-flops' outputs as constant, so in mode
+``func`` it finds the scan paths that leave them unconstrained. The placement checks accept such an end
+only when it is timed once ``scan_en`` opens the gates.
+
+==========================================  ============  ============
+Figure of the placed partition              Release 1.1   With spares
+==========================================  ============  ============
+Standard cells placed                       16,540        17,698
+Spare cells (18 sets)                                     1,080
+Utilization, of it the spares               58.1 %        59.4 %, 1.33 %
+Coverage, worst site                                      282.5 um
+Utilization after routing                   60.4 %        61.9 %
+==========================================  ============  ============
+
+The run record "Spare cells" gives the timing and the clock tree of the same layout against release 1.1.
+
 Repair margins
 --------------
 

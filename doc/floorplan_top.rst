@@ -130,6 +130,49 @@ obstruction, and the router found no access point for 162 of them. So the south 
 top-level row outside the strip and the top region, and it holds these buffers and their antenna diodes
 alone.
 
+Spare cells
+-----------
+
+The top's spare sets are those of the partition (Kernite-SDF specification, section Spare cells), 1,025.1
+um2 and 60 cells each, placed by the same script after global placement (Kernite-SDF partition floorplan,
+section Spare cells). They go to the top region alone. The south row is the block port buffers' exclusive
+region, and the west strip holds the tie cells of ``u_part0``, so neither takes a spare, and the 300 um are
+judged over the top region's 218 rows.
+
+Two places in the region are kept free. The clock ladder is built after the tree, 25 um east of
+``u_part3``'s clock pins at about y = 650 um, and its 16 cells need some 60 um of row there. So no spare
+goes within 85 um east of those pins (65 um into the region) and 20 um above or below them. Every set also
+keeps 20 um inside the region's edges, where the receiving buffers stand beside ``u_part3``'s pins and the
+port buffers beside the east ports.
+
+The region is 629.28 x 824.04 um. Its rows are fuller than the partition's bands at global placement
+(the placer puts cells of 0.61 times their area on them), so a set spreads up to about 54 um, and we allow
+55 um (``SPARE_SPREAD``). The smallest grid whose corner lies within 300 um after that allowance is 3 x 3,
+with its corner 242.2 um from a set's centre, so the top holds 9 sets. The centres lie at x = 6,999.6,
+7,209.4 and 7,419.1 um and y = 144.9, 419.6 and 694.3 um. The grid rule is cautious here. With the middle
+set moved onto the south-east one the coverage still read 281.4 um, but a 2 x 4 grid misses the
+target at its corners.
+
+The top's spare flip-flops join chains 0 to 7 on the return path with the other top flip-flops, in their
+stripes, and no chain starts or ends on one. In mode ``func`` the placement checks accept the scan paths
+that the cleared spare flip-flops leave untimed, and mode ``shift`` runs the same check with no exception.
+The floorplan check (``make check-floorplan-top``) fails on fewer than 9 complete sets, with the same rules
+for a complete set as the partition's, and on a site of the region farther than 300 um from the farthest
+cell of its nearest set. It prints the spares' share beside the region's utilization, and the placement
+checks write ``build/sdf_top/place/spares.rpt``.
+
+=================================================  ============  =================
+Figure of the placed top region                    Release 1.1   With spares
+=================================================  ============  =================
+Cells                                              11,782        12,157
+Cell area                                          311,968 um2   320,075 um2
+Utilization, of it the spares                      59.9 %        61.4 %, 1.77 %
+Coverage, worst site                                             279.3 um
+=================================================  ============  =================
+
+The region stays inside the floorplan check's window of 58.8 to 64.6 %. The top was built with the views
+of the partition with spares, and only through placement (run record "Spare cells").
+
 Pins
 ----
 

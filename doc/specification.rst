@@ -373,6 +373,68 @@ In capture the paths between the clocks keep the bound of one core period and th
 launch and capture a tester cycle apart (Kernite-SDF timing constraints, section Mode capture). Capture
 does not exercise the resets, the SRAMs or the switch of ``scan_en``.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a logic change found after the release can be made in the metal
+layers alone. They come in sets, and every set holds the same cells, sized for a change of 40 gates and 8
+flip-flops. The mix follows the synthesized netlist, in which two-input NAND and NOR, inverters,
+``a22oi``, ``o21ai`` and the XOR gates are the commonest cells. Most cells have drive 1, and a few of
+drive 2 and 4 can drive a long wire or a larger fanout.
+
+========================  =====  ==============================================
+Cell                      Count  Use in an ECO
+========================  =====  ==============================================
+``sg13g2_inv_1``          4      inversion, or a constant 1 from its tied input
+``sg13g2_inv_4``          2      inversion with drive
+``sg13g2_buf_2``          2      buffering
+``sg13g2_buf_4``          2      long wires and fanout
+``sg13g2_dlygate4sd3_1``  2      hold repair
+``sg13g2_nand2_1``        6      logic
+``sg13g2_nand2_2``        2      logic with drive
+``sg13g2_nor2_1``         6      logic
+``sg13g2_nor2_2``         2      logic with drive
+``sg13g2_a22oi_1``        2      AND-OR-invert
+``sg13g2_a21oi_1``        2      AND-OR-invert
+``sg13g2_o21ai_1``        2      OR-AND-invert
+``sg13g2_xnor2_1``        2      compares and counters
+``sg13g2_xor2_1``         2      compares and counters
+``sg13g2_mux2_1``         2      selects
+``sg13g2_sdfrbpq_1``      8      new registers, already on a scan chain
+``sg13g2_slgcp_1``        1      clock of the set's flip-flops
+========================  =====  ==============================================
+
+Every gate input and every flip-flop's D is tied low, through tie cells that serve up to eight pins of
+the set each. The gates, their tie cells and the tie nets carry ``dont_touch``, so that repair and buffer
+removal leave them alone.
+
+The flip-flops are the scan flip-flop of the design and take their clock from a clock gate of the set,
+whose CLK hangs on ``core_clk`` before the clock tree is built. GATE and SCE of that gate both take
+``scan_en``, so the flip-flops see clock edges only while ``scan_en`` is high. On the free clock each would draw about 3.6 uW
+at the workload, like the ungated flip-flops of release 1.1 (run record "Release 1.1 by class"). GATE is
+not tied low, because the sign-off timer passes the clock of this gate only where GATE can be high. With GATE tied
+low it saw the flip-flops unclocked in mode ``shift`` as well, and the scan paths that leave them
+unconstrained. The reset pins take ``test_mode``, so the flip-flops stay cleared while ``test_mode`` is
+low. In mode ``func`` the timer then sees their outputs as constant, and those scan paths need no clock.
+The flip-flops and the gate carry no ``dont_touch``, because the tree builder must connect their clock
+pins. They are stitched by location into chains 0 to 7 with the other ``core_clk`` flip-flops, but never
+at either end of a chain, so every scan port keeps a clocked flip-flop in both modes.
+
+The sets are spread so that a whole set lies within 300 um of every standard-cell site of a partition's
+bands and of the top region. The distance is counted along the routing directions, from the site to the
+farthest cell of the nearest set. The south row and the west strip of the top take no spares. The
+partition floorplan derives the set count and the distance together, and both floorplan pages give the
+number of sets and their places (Kernite-SDF partition floorplan, section Spare cells, and Top-level
+floorplan, section Spare cells).
+
+An ECO takes its cells from the nearest set. An input of a spare gate moves from its tie net to the new
+signal, and the output is wired to the load. A flip-flop taken into use gets its D from the new logic, its
+reset from the level's synchronized core reset (or a constant 1 from a spare inverter), and its Q to the
+loads. It keeps its scan connections, so it is on a chain already. The clock gate of the set then takes the
+register's enable on GATE in place of ``scan_en``, or a constant 1 for a register that loads on every edge,
+and the other flip-flops of the set stay cleared. The buffers and delay cells serve slew and hold repair of
+the changed nets. The spares are not meant for changes to the clock tree, the SRAM pins or the ports.
+
 Partition ports
 ---------------
 

@@ -40,17 +40,25 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 
 # utilization: cells and macros over the core, 56 % at the floorplan, with room for placement repair
+# and the spare cells
 set cell_area 0
+set spare_area 0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+  }
   if {[$master isBlock]} {
     lappend macros $inst
   }
 }
-set utilization [expr {100.0 * $cell_area / ([um [$core dx]] * [um [$core dy]])}]
-puts [format "utilization %.1f %%" $utilization]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * $cell_area / $core_area}]
+puts [format "utilization %.1f %%, of which spare cells %.2f %% (%.0f um2)" $utilization \
+  [expr {100.0 * $spare_area / $core_area}] $spare_area]
 if {$utilization < 55.0 || $utilization > 60.0} {
   fail [format "utilization %.1f %% lies outside 55 to 60 %%" $utilization]
 }
@@ -288,6 +296,7 @@ for {set chain 0} {$chain < 9} {incr chain} {
       break
     }
     dict set flops $name 1
+    set chain_of($name) $chain
     if {$last eq ""} {
       set last $name
     }
@@ -308,6 +317,156 @@ for {set chain 0} {$chain < 9} {incr chain} {
 set unchained [llength [lmap {name seen} $flops {expr {$seen ? [continue] : $name}}]]
 if {$unchained > 0} {
   fail "$unchained scan flops are on no chain"
+}
+
+# Spare sets of the floorplan document (section Spare cells): the mix of each set, its ties, its
+# clock gate, resets and chains, and the distance from every site of the bands to the nearest
+# complete set
+set planned_sets 18
+set planned_distance 300.0
+set mix {
+  sg13g2_inv_1 4 sg13g2_inv_4 2 sg13g2_buf_2 2 sg13g2_buf_4 2 sg13g2_dlygate4sd3_1 2
+  sg13g2_nand2_1 6 sg13g2_nand2_2 2 sg13g2_nor2_1 6 sg13g2_nor2_2 2 sg13g2_a22oi_1 2
+  sg13g2_a21oi_1 2 sg13g2_o21ai_1 2 sg13g2_xnor2_1 2 sg13g2_xor2_1 2 sg13g2_mux2_1 2
+  sg13g2_sdfrbpq_1 8 sg13g2_slgcp_1 1
+}
+set mix [dict create {*}$mix]
+
+# A pin is tied low when a tie-lo cell of at most eight loads drives its net.
+proc tied_low {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [driver_of $net] eq "NULL"} {
+    return 0
+  }
+  set master [[[driver_of $net] getInst] getMaster]
+  expr {[$master getName] eq "sg13g2_tielo" && [llength [$net getITerms]] <= 9}
+}
+# input port that drives a pin through buffers, or empty
+proc port_behind {iterm} {
+  set source [source_of [$iterm getNet]]
+  if {$source eq "" || [catch {$source getInst}] == 0} {
+    return ""
+  }
+  $source getName
+}
+
+set spare_sets {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d+)_(gate|flop|clock_gate)(_\d+)?$} [$inst getName] -> index kind]} {
+    dict lappend spare_sets $index $inst
+  }
+}
+set complete {}
+dict for {index members} $spare_sets {
+  set counts {}
+  set clock_gates {}
+  foreach inst $members {
+    dict incr counts [[$inst getMaster] getName]
+    if {[string match *_clock_gate [$inst getName]]} {
+      lappend clock_gates $inst
+    }
+  }
+  if {[lsort -stride 2 $counts] ne [lsort -stride 2 $mix]} {
+    fail "spare set $index holds [lsort -stride 2 $counts], not the planned mix"
+    continue
+  }
+  set whole 1
+  set gate [lindex $clock_gates 0]
+  foreach {pin port} {GATE scan_en SCE scan_en CLK core_clk} {
+    if {[port_behind [$gate findITerm $pin]] ne $port} {
+      fail "spare clock gate [$gate getName] does not take $port on $pin"
+      set whole 0
+    }
+  }
+  foreach inst $members {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {$inst eq $gate} {
+      continue
+    }
+    if {[string match *_flop_* $name]} {
+      set clock_net [[$inst findITerm CLK] getNet]
+      if {$clock_net eq "NULL" || [driver_of $clock_net] eq "NULL" || [[driver_of $clock_net] getInst] ne $gate} {
+        fail "spare flop $name is not clocked by [$gate getName]"
+        set whole 0
+      }
+      if {![tied_low [$inst findITerm D]]} {
+        fail "spare flop $name has its D input not tied low"
+        set whole 0
+      }
+      if {[port_behind [$inst findITerm RESET_B]] ne "test_mode"} {
+        fail "spare flop $name is not held in reset by test_mode"
+        set whole 0
+      }
+      if {![info exists chain_of($name)] || $chain_of($name) >= 8} {
+        fail "spare flop $name is on no core_clk chain"
+        set whole 0
+      }
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && ![tied_low $iterm]} {
+        fail "spare gate $name ($master) input [[$iterm getMTerm] getName] is not tied low"
+        set whole 0
+      }
+    }
+  }
+  if {$whole} {
+    lappend complete $index
+  }
+}
+puts "spare sets: [dict size $spare_sets], [llength $complete] complete"
+if {[llength $complete] != $planned_sets} {
+  fail "[llength $complete] complete spare sets, not $planned_sets"
+}
+
+# Coverage: Manhattan distance from each site centre of the bands to the farthest cell of the nearest
+# complete set. Along a row a set's distance is max(x + a, b - x), so the worst site lies at a row
+# end or next to a point where one set's rising edge meets another's falling edge.
+set stack_bottom [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] yMin}]]
+set stack_top [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] yMax}]]
+set coverage [expr {[llength $complete] ? 0 : 1e12}]
+set band_sites 0
+foreach row [expr {[llength $complete] ? [$block getRows] : {}}] {
+  set box [$row getBBox]
+  if {[$box yMax] > $stack_bottom && [$box yMin] < $stack_top} {
+    continue
+  }
+  set site [[$row getSite] getWidth]
+  set count [expr {[$box dx] / $site}]
+  incr band_sites $count
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set edges {}
+  foreach index $complete {
+    set a -1e12
+    set b -1e12
+    foreach inst [dict get $spare_sets $index] {
+      set cell [$inst getBBox]
+      set cell_x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+      set cell_dy [expr {abs($y - ([$cell yMin] + [$cell yMax]) / 2)}]
+      set a [expr {max($a, $cell_dy - $cell_x)}]
+      set b [expr {max($b, $cell_dy + $cell_x)}]
+    }
+    lappend edges [list $a $b]
+  }
+  set candidates [list 0 [expr {$count - 1}]]
+  foreach rise $edges {
+    foreach fall $edges {
+      set k [expr {int(floor((([lindex $fall 1] - [lindex $rise 0]) / 2.0 - [$box xMin]) / $site - 0.5))}]
+      lappend candidates [expr {max(0, min($count - 1, $k))}] [expr {max(0, min($count - 1, $k + 1))}]
+    }
+  }
+  foreach k [lsort -unique -integer $candidates] {
+    set x [expr {[$box xMin] + ($k + 0.5) * $site}]
+    set nearest [tcl::mathfunc::min {*}[lmap edge $edges {
+      expr {max($x + [lindex $edge 0], [lindex $edge 1] - $x)}
+    }]]
+    set coverage [expr {max($coverage, $nearest)}]
+  }
+}
+puts [format "spare coverage %.1f um over %d sites of the bands" [um $coverage] $band_sites]
+if {[um $coverage] > $planned_distance} {
+  fail [format "spare coverage %.1f um lies over %.0f um" [um $coverage] $planned_distance]
 }
 
 if {[llength $failures] > 0} {

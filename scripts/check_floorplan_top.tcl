@@ -301,6 +301,7 @@ proc holds_part0 {inst} {
 # partitions only block port buffers; in the west strip only the tie cells of u_part0
 set region_cells 0
 set region_area 0
+set spare_area 0
 set south_cells 0
 set strip_cells 0
 foreach inst [$block getInsts] {
@@ -336,6 +337,9 @@ foreach inst [$block getInsts] {
   if {[$box xMin] >= $region_x} {
     incr region_cells
     set region_area [expr {$region_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[string match spare_* $name]} {
+      set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
   }
 }
 puts "cells: $south_cells in the south row under the partitions, $strip_cells in the west strip"
@@ -360,8 +364,9 @@ if {abs($row_area - $planned_rows) > 1.0} {
 set utilization [expr {100.0 * $region_area / $row_area}]
 set floor [expr {100.0 * 306200 / $planned_rows}]
 set ceiling [expr {100.0 * 336600 / $planned_rows}]
-puts [format "top region: %d cells, %.0f um2 in %.0f um2 of rows (%.0f planned), utilization %.1f %%" \
-  $region_cells $region_area $row_area $planned_rows $utilization]
+puts [format "top region: %d cells, %.0f um2 in %.0f um2 of rows (%.0f planned), utilization %.1f %%, of which\
+  spare cells %.2f %% (%.0f um2)" $region_cells $region_area $row_area $planned_rows $utilization \
+  [expr {100.0 * $spare_area / $row_area}] $spare_area]
 if {$utilization < $floor || $utilization > $ceiling} {
   fail [format "top region utilization %.1f %% lies outside %.1f to %.1f %%" $utilization $floor $ceiling]
 }
@@ -502,6 +507,7 @@ for {set chain 0} {$chain < 9} {incr chain} {
       break
     }
     dict set flops $name 1
+    set chain_of($name) $chain
     if {$last eq ""} {
       set last $name
     }
@@ -537,6 +543,143 @@ for {set chain 0} {$chain < 9} {incr chain} {
 set unchained [llength [lmap {name seen} $flops {expr {$seen ? [continue] : $name}}]]
 if {$unchained > 0} {
   fail "$unchained scan flops are on no chain"
+}
+
+# Spare sets of the top floorplan document (section Spare cells): the mix of each set, its ties, its
+# clock gate, resets and chains, and the distance from every site of the top region to the nearest
+# complete set
+set planned_sets 9
+set planned_distance 300.0
+set mix {
+  sg13g2_inv_1 4 sg13g2_inv_4 2 sg13g2_buf_2 2 sg13g2_buf_4 2 sg13g2_dlygate4sd3_1 2
+  sg13g2_nand2_1 6 sg13g2_nand2_2 2 sg13g2_nor2_1 6 sg13g2_nor2_2 2 sg13g2_a22oi_1 2
+  sg13g2_a21oi_1 2 sg13g2_o21ai_1 2 sg13g2_xnor2_1 2 sg13g2_xor2_1 2 sg13g2_mux2_1 2
+  sg13g2_sdfrbpq_1 8 sg13g2_slgcp_1 1
+}
+set mix [dict create {*}$mix]
+
+# A pin is tied low when a tie-lo cell of at most eight loads drives its net.
+proc tied_low {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [driver_of $net] eq "NULL"} {
+    return 0
+  }
+  set master [[[driver_of $net] getInst] getMaster]
+  expr {[$master getName] eq "sg13g2_tielo" && [llength [$net getITerms]] <= 9}
+}
+
+set spare_sets {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d+)_(gate|flop|clock_gate)(_\d+)?$} [$inst getName] -> index kind]} {
+    dict lappend spare_sets $index $inst
+  }
+}
+set complete {}
+dict for {index members} $spare_sets {
+  set counts {}
+  set clock_gates {}
+  foreach inst $members {
+    dict incr counts [[$inst getMaster] getName]
+    if {[string match *_clock_gate [$inst getName]]} {
+      lappend clock_gates $inst
+    }
+  }
+  if {[lsort -stride 2 $counts] ne [lsort -stride 2 $mix]} {
+    fail "spare set $index holds [lsort -stride 2 $counts], not the planned mix"
+    continue
+  }
+  set whole 1
+  set gate [lindex $clock_gates 0]
+  foreach {pin port} {GATE scan_en SCE scan_en CLK core_clk} {
+    if {[pin_name [source_of [[$gate findITerm $pin] getNet]]] ne "port $port"} {
+      fail "spare clock gate [$gate getName] does not take $port on $pin"
+      set whole 0
+    }
+  }
+  foreach inst $members {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {$inst eq $gate} {
+      continue
+    }
+    if {[string match *_flop_* $name]} {
+      set clock_net [[$inst findITerm CLK] getNet]
+      if {$clock_net eq "NULL" || [driver_of $clock_net] eq "NULL" || [[driver_of $clock_net] getInst] ne $gate} {
+        fail "spare flop $name is not clocked by [$gate getName]"
+        set whole 0
+      }
+      if {![tied_low [$inst findITerm D]]} {
+        fail "spare flop $name has its D input not tied low"
+        set whole 0
+      }
+      if {[pin_name [source_of [[$inst findITerm RESET_B] getNet]]] ne "port test_mode"} {
+        fail "spare flop $name is not held in reset by test_mode"
+        set whole 0
+      }
+      if {![info exists chain_of($name)] || $chain_of($name) >= 8} {
+        fail "spare flop $name is on no core_clk chain"
+        set whole 0
+      }
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && ![tied_low $iterm]} {
+        fail "spare gate $name ($master) input [[$iterm getMTerm] getName] is not tied low"
+        set whole 0
+      }
+    }
+  }
+  if {$whole} {
+    lappend complete $index
+  }
+}
+puts "spare sets: [dict size $spare_sets], [llength $complete] complete"
+if {[llength $complete] != $planned_sets} {
+  fail "[llength $complete] complete spare sets, not $planned_sets"
+}
+
+# Coverage: Manhattan distance from each site centre of the top region to the farthest cell of the
+# nearest complete set. Along a row a set's distance is max(x + a, b - x), so the worst site lies at
+# a row end or next to a point where one set's rising edge meets another's falling edge.
+set coverage [expr {[llength $complete] ? 0 : 1e12}]
+set region_sites 0
+foreach row [expr {[llength $complete] ? $region_rows : {}}] {
+  set box [$row getBBox]
+  set site [[$row getSite] getWidth]
+  set count [expr {[$box dx] / $site}]
+  incr region_sites $count
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set edges {}
+  foreach index $complete {
+    set a -1e12
+    set b -1e12
+    foreach inst [dict get $spare_sets $index] {
+      set cell [$inst getBBox]
+      set cell_x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+      set cell_dy [expr {abs($y - ([$cell yMin] + [$cell yMax]) / 2)}]
+      set a [expr {max($a, $cell_dy - $cell_x)}]
+      set b [expr {max($b, $cell_dy + $cell_x)}]
+    }
+    lappend edges [list $a $b]
+  }
+  set candidates [list 0 [expr {$count - 1}]]
+  foreach rise $edges {
+    foreach fall $edges {
+      set k [expr {int(floor((([lindex $fall 1] - [lindex $rise 0]) / 2.0 - [$box xMin]) / $site - 0.5))}]
+      lappend candidates [expr {max(0, min($count - 1, $k))}] [expr {max(0, min($count - 1, $k + 1))}]
+    }
+  }
+  foreach k [lsort -unique -integer $candidates] {
+    set x [expr {[$box xMin] + ($k + 0.5) * $site}]
+    set nearest [tcl::mathfunc::min {*}[lmap edge $edges {
+      expr {max($x + [lindex $edge 0], [lindex $edge 1] - $x)}
+    }]]
+    set coverage [expr {max($coverage, $nearest)}]
+  }
+}
+puts [format "spare coverage %.1f um over %d sites of the top region" [um $coverage] $region_sites]
+if {[um $coverage] > $planned_distance} {
+  fail [format "spare coverage %.1f um lies over %.0f um" [um $coverage] $planned_distance]
 }
 
 # core_clk chains: counts within one flop, stripes from north to south

@@ -26,6 +26,14 @@ cases=(
   "table_r0|table map .* is R0, not MX|0,/RM_IHPSG13_1P_64x64_c2_bm_bist + FIXED/s/\\( RM_IHPSG13_1P_64x64_c2_bm_bist + FIXED ( [0-9]* [0-9]* )\\) FS/\\1 N/"
   "west_pin_moved|is not at the height and layer of|/^    - lane_in_data\\[5\\] /,/FIXED/s/FIXED ( \\([0-9]*\\) \\([0-9]*\\) )/FIXED ( \\1 1000 )/"
   "chain_cut|chain [0-9] does not start at scan_in|0,/ SCD ) /s/ ( [^()]* SCD )//"
+  "spare_set_short|17 complete spare sets, not 18|s/^\\(    - spare_3_gate_0 \\)sg13g2_inv_1 /\\1sg13g2_inv_2 /"
+  "spare_flop_unchained|spare flop spare_1_flop_3 is on no core_clk chain|s/ ( spare_1_flop_3 Q )//"
+  "spare_input_floating|spare gate spare_0_gate_0 (sg13g2_inv_1) input A is not tied low|s/ ( spare_0_gate_0 A )//"
+  "spare_coverage|spare coverage [0-9.]* um lies over 300 um|/^    - spare_5_/s/PLACED ( [0-9]* [0-9]* )/PLACED ( 696960 176400 )/"
+  "spare_gate_open|spare clock gate spare_2_clock_gate does not take scan_en on GATE|s/ ( spare_2_clock_gate GATE )//"
+  "spare_flop_unclocked|spare flop spare_2_flop_2 is not clocked by spare_2_clock_gate|s/ ( spare_2_flop_2 CLK )//"
+  "spare_data_floating|spare flop spare_2_flop_3 has its D input not tied low|s/ ( spare_2_flop_3 D )//"
+  "spare_reset_free|spare flop spare_2_flop_1 is not held in reset by test_mode|s/ ( spare_2_flop_1 RESET_B )//"
 )
 for entry in "${cases[@]}"; do
   IFS='|' read -r name message edit <<< "$entry"

@@ -66,6 +66,13 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PART_FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(PART_FLOW_DIR)/feedthroughs.tcl
 
+# Spare cells, placed after global placement and ahead of the stitch, which takes their flops into
+# the chains. Sets and distance are derived in the floorplan document (section Spare cells).
+export SPARE_CELLS_TCL = $(PART_FLOW_DIR)/spares.tcl
+export SPARE_REGION = bands
+export SPARE_DISTANCE = 300
+export SPARE_SPREAD = 50
+
 # Tie cells shared by up to eight nearby loads, after the placement repair. Pins that select a mode
 # or a clock keep a tie cell of their own.
 export POST_RESIZE_TCL = $(PART_FLOW_DIR)/tie_groups.tcl

@@ -47,6 +47,61 @@ foreach line [lrange [split [exec cat $out/unconstrained.rpt] "\n"] 1 end] {
     lappend unconstrained $endpoint
   }
 }
+
+# The spare clock gates stay closed in mode func, so the spare flops and the scan paths that they
+# launch are untimed there. Such an end passes only if it is timed once scan_en opens the gates.
+proc spare_launched {block endpoint} {
+  set pin [get_pins -quiet $endpoint]
+  if {$pin ne ""} {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[string match spare_*_flop_* [$inst getName]]} {
+      return 1
+    }
+    if {[get_property $pin lib_pin_name] ne "SCD"} {
+      return 0
+    }
+    set net [[$inst findITerm SCD] getNet]
+  } else {
+    set net [[$block findBTerm $endpoint] getNet]
+  }
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    if {[string match spare_*_flop_* [$driver getName]]} {
+      return 1
+    }
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+set behind_spares [lmap endpoint $unconstrained {expr {[spare_launched $block $endpoint] ? $endpoint : [continue]}}]
+set unconstrained [lmap endpoint $unconstrained {expr {$endpoint in $behind_spares ? [continue] : $endpoint}}]
+set_case_analysis 1 [get_ports scan_en]
+set timed 0
+foreach endpoint $behind_spares {
+  set object [get_pins -quiet $endpoint]
+  if {$object eq ""} {
+    set object [get_ports -quiet $endpoint]
+  }
+  with_output_to_variable paths {report_checks -to $object -format end}
+  if {[regexp {\((MET|VIOLATED)\)} $paths]} {
+    incr timed
+  } else {
+    lappend unconstrained $endpoint
+  }
+}
+set_case_analysis 0 [get_ports scan_en]
+puts "$timed of [llength $behind_spares] ends behind the closed spare clock gates in mode func are timed with scan_en high"
 if {[llength $unconstrained] > 0} {
   lappend failures "unconstrained endpoints: [join $unconstrained {, }]"
 }
@@ -103,6 +158,112 @@ foreach net {VDD VSS} {
     lappend failures "grid $net: $message"
   }
 }
+
+# spare cells: gates and ties held from repair, flops and clock gates left to the tree builder
+set spare_sets {}
+set spare_masters {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+)_(gate|flop|clock_gate|low)(_\d+)?$} [$inst getName] -> index kind]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  dict incr spare_masters $master
+  set held [$inst isDoNotTouch]
+  if {$kind in {gate low} && !$held} {
+    lappend failures "spare cell [$inst getName] ($master) is not dont_touch"
+  } elseif {$kind in {flop clock_gate} && $held} {
+    lappend failures "spare cell [$inst getName] ($master) is dont_touch, which stops the tree builder"
+  }
+  if {$kind eq "low"} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && ([$iterm getNet] eq "NULL" || ![[$iterm getNet] isDoNotTouch])} {
+        lappend failures "net of spare tie cell [$inst getName] is not dont_touch"
+      }
+    }
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend spare_sets $index [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+if {![dict size $spare_sets]} {
+  lappend failures "no spare cells"
+}
+
+# Coverage: the largest Manhattan distance from a site centre of the bands to the farthest cell of
+# the nearest set. Along a row a set's distance is max(x + a, b - x), so the worst site lies at a
+# row end or next to a point where one set's rising edge meets another's falling edge.
+set stack_bottom [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] yMin}]]
+set stack_top [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] yMax}]]
+set coverage 0
+set worst_site {0 0}
+set band_sites 0
+foreach row [expr {[dict size $spare_sets] ? [$block getRows] : {}}] {
+  set box [$row getBBox]
+  if {[$box yMax] > $stack_bottom && [$box yMin] < $stack_top} {
+    continue
+  }
+  set site [[$row getSite] getWidth]
+  set count [expr {[$box dx] / $site}]
+  incr band_sites $count
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set edges [dict values [dict map {index cells} $spare_sets {
+    set a -1e12
+    set b -1e12
+    foreach cell $cells {
+      lassign $cell cell_x cell_y
+      set a [expr {max($a, abs($y - $cell_y) - $cell_x)}]
+      set b [expr {max($b, abs($y - $cell_y) + $cell_x)}]
+    }
+    list $a $b
+  }]]
+  set candidates [list 0 [expr {$count - 1}]]
+  foreach rise $edges {
+    foreach fall $edges {
+      set k [expr {int(floor((([lindex $fall 1] - [lindex $rise 0]) / 2.0 - [$box xMin]) / $site - 0.5))}]
+      lappend candidates [expr {max(0, min($count - 1, $k))}] [expr {max(0, min($count - 1, $k + 1))}]
+    }
+  }
+  foreach k [lsort -unique -integer $candidates] {
+    set x [expr {[$box xMin] + ($k + 0.5) * $site}]
+    set nearest [tcl::mathfunc::min {*}[lmap edge $edges {
+      expr {max($x + [lindex $edge 0], [lindex $edge 1] - $x)}
+    }]]
+    if {$nearest > $coverage} {
+      set coverage $nearest
+      set worst_site [list $x $y]
+    }
+  }
+}
+
+set report [open $out/spares.rpt w]
+puts $report "Spare cells of the placed partition"
+puts $report ""
+puts $report [format "%-24s %6s" Cell Count]
+dict for {master count} $spare_masters {
+  puts $report [format "%-24s %6d" $master $count]
+}
+puts $report ""
+puts $report [format "%-4s %10s %10s %6s %12s" Set "x (um)" "y (um)" Cells "Spread (um)"]
+dict for {index cells} $spare_sets {
+  set sum_x 0
+  set sum_y 0
+  foreach cell $cells {
+    incr sum_x [lindex $cell 0]
+    incr sum_y [lindex $cell 1]
+  }
+  set centre_x [expr {$sum_x / [llength $cells]}]
+  set centre_y [expr {$sum_y / [llength $cells]}]
+  set spread [tcl::mathfunc::max {*}[lmap cell $cells {
+    expr {abs([lindex $cell 0] - $centre_x) + abs([lindex $cell 1] - $centre_y)}
+  }]]
+  puts $report [format "%-4d %10.2f %10.2f %6d %12.1f" $index [expr {$centre_x / double($dbu)}] \
+    [expr {$centre_y / double($dbu)}] [llength $cells] [expr {$spread / double($dbu)}]]
+}
+puts $report ""
+puts $report [format "coverage %.1f um over %d sites of the bands, worst at (%.2f, %.2f) um" \
+  [expr {$coverage / double($dbu)}] $band_sites {*}[lmap value $worst_site {expr {$value / double($dbu)}}]]
+close $report
+puts [exec cat $out/spares.rpt]
 
 # timing at the slow corner, with the OCV derates of the constraints
 report_worst_slack -max -digits 3 > $out/timing.rpt

@@ -1,6 +1,10 @@
 # Scan chains by location after global placement. Chains 0 to 7 hold the core_clk flops and
 # chain 8 the ring_clk flops. Each chain runs from scan_in on the east edge to scan_fwd_out on
 # the west edge.
+
+# Spare cells first, so that their flops join the chains
+source $::env(SPARE_CELLS_TCL)
+
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core_chains 8
@@ -76,11 +80,15 @@ foreach flops $chains {
     utl::error FLW 921 "Scan chain $chain has no flops."
   }
 
-  # A chain must not end on the first stage of a synchronizer.
-  set last [lindex $flops end]
-  if {[string match *stage1* [$last getName]]} {
-    set flops [linsert [lrange $flops 0 end-1] end-1 $last]
-  }
+  # A chain must not end on the first stage of a synchronizer, nor start or end on a spare flop,
+  # whose gate stays closed in mode func. The chain's port would then lose its arcs in the
+  # partition's timing views. The nearest other flop takes the end.
+  set names [lmap inst $flops {$inst getName}]
+  set head [lsearch -not -glob $names spare_*]
+  set flops [linsert [lreplace $flops $head $head] 0 [lindex $flops $head]]
+  set names [lmap inst $flops {$inst getName}]
+  set tail [lindex [lsearch -all -not -regexp $names {^spare_|stage1}] end]
+  set flops [linsert [lreplace $flops $tail $tail] end [lindex $flops $tail]]
 
   # A buffer at the port, so no chain input drives a flop straight from the pin
   set input [$block findBTerm "scan_in\[$chain\]"]

@@ -49,6 +49,12 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/port_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export DONT_BUFFER_PORTS = 1
 
+# Spare cells in the top region, ahead of the stitch (top floorplan document, section Spare cells)
+export SPARE_CELLS_TCL = $(PROJECT_DIR)/flow/sdf_part/spares.tcl
+export SPARE_REGION = top
+export SPARE_DISTANCE = 300
+export SPARE_SPREAD = 55
+
 # Clock tree: IHP's fanout limit of 8 holds for clock nets too, so it bounds the sink clusters.
 # The flags are given in full because CTS_ARGS replaces the single settings. The builder is left
 # to space the root buffers itself. Distances of 150 to 200 um gave trees of 9 to 14 levels and

@@ -25,8 +25,46 @@ estimate_parasitics -placement
 
 # Unconstrained endpoints. An end that only a set_max_delay times is listed by check_setup too, so
 # each end is looked up again.
+# The spare clock gates stay closed in mode func, so the spare flops and the scan paths that they
+# launch have no clock there. Mode shift opens the gates and runs the same check without exception.
+proc spare_launched {endpoint} {
+  set block [ord::get_db_block]
+  set pin [get_pins -quiet $endpoint]
+  if {$pin ne ""} {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[string match spare_*_flop_* [$inst getName]]} {
+      return 1
+    }
+    if {[get_property $pin lib_pin_name] ne "SCD"} {
+      return 0
+    }
+    set net [[$inst findITerm SCD] getNet]
+  } else {
+    set net [[$block findBTerm $endpoint] getNet]
+  }
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    if {[string match spare_*_flop_* [$driver getName]]} {
+      return 1
+    }
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
 with_output_to_variable setup_messages {check_setup -verbose -unconstrained_endpoints -no_clock}
 puts -nonewline $setup_messages
+set behind_spares 0
 foreach line [split $setup_messages "\n"] {
   set endpoint [string trim $line]
   if {$endpoint eq "" || [string match Warning* $endpoint]} {
@@ -38,9 +76,14 @@ foreach line [split $setup_messages "\n"] {
   }
   with_output_to_variable paths {report_checks -to $object -format end}
   if {![regexp {\((MET|VIOLATED)\)} $paths]} {
+    if {$mode eq "func" && [spare_launched $endpoint]} {
+      incr behind_spares
+      continue
+    }
     fail "unconstrained endpoint in mode $mode: $endpoint"
   }
 }
+puts "$behind_spares ends behind the closed spare clock gates, untimed in mode $mode"
 
 # Partitions: fixed, unmirrored, inside the die, on the grid, up to the north edge and apart by at
 # most a channel
@@ -161,6 +204,113 @@ foreach inst [$block getInsts] {
   set area($group) [expr {$area($group) + double([$master getWidth]) * [$master getHeight]}]
 }
 
+# Spare cells: gates and ties held from repair, flops and clock gates left to the tree builder, and
+# the report of the sets and their coverage over the top region's rows
+set spare_sets {}
+set spare_masters {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+)_(gate|flop|clock_gate|low)(_\d+)?$} [$inst getName] -> index kind]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  dict incr spare_masters $master
+  set held [$inst isDoNotTouch]
+  if {$kind in {gate low} && !$held} {
+    fail "spare cell [$inst getName] ($master) is not dont_touch"
+  } elseif {$kind in {flop clock_gate} && $held} {
+    fail "spare cell [$inst getName] ($master) is dont_touch, which stops the tree builder"
+  }
+  if {$kind eq "low"} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && ([$iterm getNet] eq "NULL" || ![[$iterm getNet] isDoNotTouch])} {
+        fail "net of spare tie cell [$inst getName] is not dont_touch"
+      }
+    }
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend spare_sets $index [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+if {![dict size $spare_sets]} {
+  fail "no spare cells"
+}
+
+# Coverage: the largest Manhattan distance from a site centre of the top region to the farthest cell
+# of the nearest set. Along a row a set's distance is max(x + a, b - x), so the worst site lies at a
+# row end or next to a point where one set's rising edge meets another's falling edge.
+set coverage 0
+set worst_site {0 0}
+set region_sites 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] < $region_x || ![dict size $spare_sets]} {
+    continue
+  }
+  set site [[$row getSite] getWidth]
+  set count [expr {[$box dx] / $site}]
+  incr region_sites $count
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set edges [dict values [dict map {index spare_cells} $spare_sets {
+    set a -1e12
+    set b -1e12
+    foreach cell $spare_cells {
+      lassign $cell cell_x cell_y
+      set a [expr {max($a, abs($y - $cell_y) - $cell_x)}]
+      set b [expr {max($b, abs($y - $cell_y) + $cell_x)}]
+    }
+    list $a $b
+  }]]
+  set candidates [list 0 [expr {$count - 1}]]
+  foreach rise $edges {
+    foreach fall $edges {
+      set k [expr {int(floor((([lindex $fall 1] - [lindex $rise 0]) / 2.0 - [$box xMin]) / $site - 0.5))}]
+      lappend candidates [expr {max(0, min($count - 1, $k))}] [expr {max(0, min($count - 1, $k + 1))}]
+    }
+  }
+  foreach k [lsort -unique -integer $candidates] {
+    set x [expr {[$box xMin] + ($k + 0.5) * $site}]
+    set nearest [tcl::mathfunc::min {*}[lmap edge $edges {
+      expr {max($x + [lindex $edge 0], [lindex $edge 1] - $x)}
+    }]]
+    if {$nearest > $coverage} {
+      set coverage $nearest
+      set worst_site [list $x $y]
+    }
+  }
+}
+
+if {$mode eq "func"} {
+  set dbu [$block getDbUnitsPerMicron]
+  set report [open $::env(TOP_OUT)/spares.rpt w]
+  puts $report "Spare cells of the placed top"
+  puts $report ""
+  puts $report [format "%-24s %6s" Cell Count]
+  dict for {master count} $spare_masters {
+    puts $report [format "%-24s %6d" $master $count]
+  }
+  puts $report ""
+  puts $report [format "%-4s %10s %10s %6s %12s" Set "x (um)" "y (um)" Cells "Spread (um)"]
+  dict for {index spare_cells} $spare_sets {
+    set sum_x 0
+    set sum_y 0
+    foreach cell $spare_cells {
+      incr sum_x [lindex $cell 0]
+      incr sum_y [lindex $cell 1]
+    }
+    set centre_x [expr {$sum_x / [llength $spare_cells]}]
+    set centre_y [expr {$sum_y / [llength $spare_cells]}]
+    set spread [tcl::mathfunc::max {*}[lmap cell $spare_cells {
+      expr {abs([lindex $cell 0] - $centre_x) + abs([lindex $cell 1] - $centre_y)}
+    }]]
+    puts $report [format "%-4d %10.2f %10.2f %6d %12.1f" $index [expr {$centre_x / double($dbu)}] \
+      [expr {$centre_y / double($dbu)}] [llength $spare_cells] [expr {$spread / double($dbu)}]]
+  }
+  puts $report ""
+  puts $report [format "coverage %.1f um over %d sites of the top region, worst at (%.2f, %.2f) um" \
+    [expr {$coverage / double($dbu)}] $region_sites {*}[lmap value $worst_site {expr {$value / double($dbu)}}]]
+  close $report
+}
+
 # Every supply pin on its net, and each net in one piece
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -232,6 +382,8 @@ puts "mode: $mode"
 puts [format "die: %.2f x %.2f um" [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
 puts [format "top region: %d cells, %.0f um2, utilization %.1f %%" $cells(region) \
   [expr {$area(region) / $dbu_area}] [expr {100.0 * $area(region) / $row_area(region)}]]
+puts [format "spare cells: %d sets, coverage %.1f um" [dict size $spare_sets] \
+  [expr {$coverage / double([$block getDbUnitsPerMicron])}]]
 puts [format "west strip: %d cells, %.0f um2" $cells(strip) [expr {$area(strip) / $dbu_area}]]
 puts [format "south row: %d cells, %.0f um2" $cells(south) [expr {$area(south) / $dbu_area}]]
 puts [format "TopMetal2: %d shapes, narrowest gap between wide lines %.2f um" [llength $lines] \

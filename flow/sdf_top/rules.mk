@@ -29,7 +29,7 @@ TOP_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CON
                 WORK_HOME=$(TOP_WORK) SDC_FILE=$(abspath $(TOP_SDC)) PART_VIEWS=$(abspath $(PART_VIEWS)) \
                 NUM_CORES=$(NUM_CORES) $(FLOW_TOOL_VARS)
 TOP_HOOKS := $(addprefix $(TOP_FLOW)/,config.mk outline.tcl abutment.tcl partitions.tcl pins.tcl rows.tcl pdn.tcl \
-                                       supply_pins.tcl port_buffers.tcl scan_stitch.tcl) $(PART_FLOW)/scan_swap.tcl \
+                                       supply_pins.tcl port_buffers.tcl scan_stitch.tcl) $(PART_FLOW)/scan_swap.tcl $(PART_FLOW)/spares.tcl \
              $(TOOLS_DIR)/parasitics.tcl
 TOP_CHECK_VARS = TOP_RESULTS=$(TOP_RESULTS) TOP_OUT=$(TOP)/place PART_VIEWS=$(abspath $(PART_VIEWS)) \
                  SDC_FILE=$(abspath $(TOP_SDC))

@@ -2,6 +2,9 @@
 # the return path, between u_part3's scan return and the scan_out port, so every partition input keeps
 # its RTL connection and the equivalence checks compare the partitions' pins unchanged.
 
+# Spare cells first, so that their flops join the chains
+source $::env(SPARE_CELLS_TCL)
+
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core_chains 8
@@ -106,9 +109,15 @@ foreach flops $chains {
   }
 
   # The crossings check fails a chain that ends on a synchronizer's first stage, so the nearest
-  # other flop takes the end.
+  # other flop takes the end. Spare flops keep off both ends too, since their gates stay closed in
+  # mode func and would leave the chain's ends there untimed.
+  set first 0
+  while {$first < [llength $flops] - 1 && [string match spare_* [[lindex $flops $first] getName]]} {
+    incr first
+  }
+  set flops [concat [list [lindex $flops $first]] [lreplace $flops $first $first]]
   set last [expr {[llength $flops] - 1}]
-  while {$last > 0 && [string match *stage1* [[lindex $flops $last] getName]]} {
+  while {$last > 0 && [regexp {^spare_|stage1} [[lindex $flops $last] getName]]} {
     incr last -1
   }
   set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
