@@ -552,7 +552,7 @@ leaves them alone and counts them in its own check.
 The floorplan check (``make check-floorplan``) counts the complete sets and fails on fewer than 18. A set is
 complete when it holds the mix of the specification, every gate input and D is on a tie-lo cell of at most
 eight loads, the clock gate takes ``scan_en`` on GATE and SCE and ``core_clk`` on CLK, every flip-flop
-takes its clock from that gate and its reset from ``test_mode``, and every flip-flop is on one of chains 0
+takes its clock from that gate and its reset from ``scan_en``, and every flip-flop is on one of chains 0
 to 7. The check fails when a site of the bands lies more than 300 um from the farthest cell of its nearest
 complete set, and it prints the spares' share beside the utilization. The DEF that it reads carries no
 ``dont_touch``, so the placement checks hold the gates and ties to it on the database and write the sets

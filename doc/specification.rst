@@ -414,8 +414,10 @@ whose CLK hangs on ``core_clk`` before the clock tree is built. GATE and SCE of 
 at the workload, like the ungated flip-flops of release 1.1 (run record "Release 1.1 by class"). GATE is
 not tied low, because the sign-off timer passes the clock of this gate only where GATE can be high. With GATE tied
 low it saw the flip-flops unclocked in mode ``shift`` as well, and the scan paths that leave them
-unconstrained. The reset pins take ``test_mode``, so the flip-flops stay cleared while ``test_mode`` is
-low. In mode ``func`` the timer then sees their outputs as constant, and those scan paths need no clock.
+unconstrained. The reset pins take ``scan_en`` too, so the flip-flops stay cleared while ``scan_en`` is
+low. In modes ``func`` and ``capture`` their outputs are then constant, and the scan paths that leave them
+need no clock. A reset pin on ``test_mode`` would release them in ``capture`` with no clock, which leaves
+those paths untimed there.
 The flip-flops and the gate carry no ``dont_touch``, because the tree builder must connect their clock
 pins. They are stitched by location into chains 0 to 7 with the other ``core_clk`` flip-flops, but never
 at either end of a chain, so every scan port keeps a clocked flip-flop in both modes.

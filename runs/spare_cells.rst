@@ -36,7 +36,10 @@ timer holds the gate's output at 0 whenever GATE is 0, whatever SCE does, so it 
 unclocked in mode ``shift`` too, and in mode ``func`` their outputs were neither clocked nor constant. GATE
 now takes ``scan_en`` as SCE does, which leaves the gate's behaviour as it was, and the resets take
 ``test_mode``, which clears the flip-flops in mode ``func``. The constrained check then passed 19 of 19
-items, and the 8 tie-hi cells of a set went away.
+items, and the 8 tie-hi cells of a set went away. The review of the specification then found that
+``test_mode`` releases the flip-flops in mode ``capture``, where they have no clock (design review,
+R1.2-6), so the resets now take ``scan_en``, which clears them in ``func`` and ``capture`` alike. The runs
+of this record used ``test_mode``.
 
 The parasitics step of sign-off first failed on 248 nets with "no or partial parasitics". Each tie net
 carried the name of its tie cell, and those nets lost their parasitics. The nets are now named apart

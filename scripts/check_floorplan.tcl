@@ -394,8 +394,8 @@ dict for {index members} $spare_sets {
         fail "spare flop $name has its D input not tied low"
         set whole 0
       }
-      if {[port_behind [$inst findITerm RESET_B]] ne "test_mode"} {
-        fail "spare flop $name is not held in reset by test_mode"
+      if {[port_behind [$inst findITerm RESET_B]] ne "scan_en"} {
+        fail "spare flop $name is not held in reset by scan_en"
         set whole 0
       }
       if {![info exists chain_of($name)] || $chain_of($name) >= 8} {

@@ -612,8 +612,8 @@ dict for {index members} $spare_sets {
         fail "spare flop $name has its D input not tied low"
         set whole 0
       }
-      if {[pin_name [source_of [[$inst findITerm RESET_B] getNet]]] ne "port test_mode"} {
-        fail "spare flop $name is not held in reset by test_mode"
+      if {[pin_name [source_of [[$inst findITerm RESET_B] getNet]]] ne "port scan_en"} {
+        fail "spare flop $name is not held in reset by scan_en"
         set whole 0
       }
       if {![info exists chain_of($name)] || $chain_of($name) >= 8} {

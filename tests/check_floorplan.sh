@@ -33,7 +33,7 @@ cases=(
   "spare_gate_open|spare clock gate spare_2_clock_gate does not take scan_en on GATE|s/ ( spare_2_clock_gate GATE )//"
   "spare_flop_unclocked|spare flop spare_2_flop_2 is not clocked by spare_2_clock_gate|s/ ( spare_2_flop_2 CLK )//"
   "spare_data_floating|spare flop spare_2_flop_3 has its D input not tied low|s/ ( spare_2_flop_3 D )//"
-  "spare_reset_free|spare flop spare_2_flop_1 is not held in reset by test_mode|s/ ( spare_2_flop_1 RESET_B )//"
+  "spare_reset_free|spare flop spare_2_flop_1 is not held in reset by scan_en|s/ ( spare_2_flop_1 RESET_B )//"
 )
 for entry in "${cases[@]}"; do
   IFS='|' read -r name message edit <<< "$entry"

@@ -305,7 +305,6 @@ foreach area $areas {
 
 set clock_net [[$block findBTerm core_clk] getNet]
 set scan_enable [spares::port_load_net scan_en]
-set test_mode [spares::port_load_net test_mode]
 
 set set_index 0
 set tie_cells 0
@@ -318,8 +317,8 @@ foreach centre $centres {
 
   # The clock gate opens only while scan_en is high. Its GATE takes scan_en as well as its SCE,
   # because the sign-off timer passes this gate's clock only where GATE may be high, and with GATE
-  # tied low it saw the flops unclocked in mode shift too. The flops stay cleared while test_mode is
-  # low, so that timer sees their outputs constant in mode func, where they have no clock.
+  # tied low it saw the flops unclocked in mode shift too. The flops stay cleared while scan_en is
+  # low, so their outputs are constant in func and capture, where they have no clock.
   set gate [spares::add_cell ${prefix}_clock_gate $spares::clock_gate $set_x $set_y]
   set gated_clock [spares::add_net ${prefix}_gclk]
   [$gate findITerm CLK] connect $clock_net
@@ -330,7 +329,7 @@ foreach centre $centres {
   for {set index 0} {$index < $spares::flops} {incr index} {
     set flop [spares::add_cell ${prefix}_flop_$index $spares::flop $set_x $set_y]
     [$flop findITerm CLK] connect $gated_clock
-    [$flop findITerm RESET_B] connect $test_mode
+    [$flop findITerm RESET_B] connect $scan_enable
     [$flop findITerm Q] connect [spares::add_net ${prefix}_q_$index]
     lappend low_loads [concat [$flop findITerm D] [spares::centre $flop]]
     lappend set_flops $flop
