@@ -549,7 +549,7 @@ with the rest. The tie-lo cells take the set's pins row by row, eight at a time,
 with their nets like the shared ties of section Tie cells. The tie grouping after the placement repair
 leaves them alone and counts them in its own check.
 
-The floorplan check (``make check-floorplan``) counts the complete sets and fails on fewer than 18. A set is
+The floorplan check (``make check-floorplan``) counts the complete sets and fails unless there are exactly 18. A set is
 complete when it holds the mix of the specification, every gate input and D is on a tie-lo cell of at most
 eight loads, the clock gate takes ``scan_en`` on GATE and SCE and ``core_clk`` on CLK, every flip-flop
 takes its clock from that gate and its reset from ``scan_en``, and every flip-flop is on one of chains 0
@@ -557,6 +557,12 @@ to 7. The check fails when a site of the bands lies more than 300 um from the fa
 complete set, and it prints the spares' share beside the utilization. The DEF that it reads carries no
 ``dont_touch``, so the placement checks hold the gates and ties to it on the database and write the sets
 and their coverage to ``build/sdf_part/place/spares.rpt``.
+
+Coverage is judged over the two bands only. The rows in the gaps beside and between the SRAM stacks (30,
+60 and 30 um wide, 69 rows) hold logic too, and they are not judged. From the set positions, a site in the
+middle gap at (849, 480) um lies about 370 um from the nearest set's centre and about 410 um from its
+farthest cell, so an ECO there draws on a set above 300 um away. This is an estimate from the positions,
+not a figure of the check.
 
 The flow's timer, unlike sign-off's, does not see the cleared flip-flops' outputs as constant, so in mode
 ``func`` it finds the scan paths that leave them unconstrained. The placement checks accept such an end

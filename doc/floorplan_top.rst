@@ -140,7 +140,8 @@ region, and the west strip holds the tie cells of ``u_part0``, so neither takes 
 judged over the top region's 218 rows.
 
 Two places in the region are kept free. The clock ladder is built after the tree, 25 um east of
-``u_part3``'s clock pins at about y = 650 um, and its 16 cells need some 60 um of row there. So no spare
+``u_part3``'s clock pins at about y = 650 um, and its 16 cells (10 ladder and 6 tree delay cells, with the
+root buffer at the port 17 in the class table) need some 60 um of row there. So no spare
 goes within 85 um east of those pins (65 um into the region) and 20 um above or below them. Every set also
 keeps 20 um inside the region's edges, where the receiving buffers stand beside ``u_part3``'s pins and the
 port buffers beside the east ports.
@@ -156,7 +157,7 @@ target at its corners.
 The top's spare flip-flops join chains 0 to 7 on the return path with the other top flip-flops, in their
 stripes, and no chain starts or ends on one. In mode ``func`` the placement checks accept the scan paths
 that the cleared spare flip-flops leave untimed, and mode ``shift`` runs the same check with no exception.
-The floorplan check (``make check-floorplan-top``) fails on fewer than 9 complete sets, with the same rules
+The floorplan check (``make check-floorplan-top``) fails unless it counts exactly 9 complete sets, with the same rules
 for a complete set as the partition's, and on a site of the region farther than 300 um from the farthest
 cell of its nearest set. It prints the spares' share beside the region's utilization, and the placement
 checks write ``build/sdf_top/place/spares.rpt``.

@@ -410,8 +410,9 @@ removal leave them alone.
 
 The flip-flops are the scan flip-flop of the design and take their clock from a clock gate of the set,
 whose CLK hangs on ``core_clk`` before the clock tree is built. GATE and SCE of that gate both take
-``scan_en``, so the flip-flops see clock edges only while ``scan_en`` is high. On the free clock each would draw about 3.6 uW
-at the workload, like the ungated flip-flops of release 1.1 (run record "Release 1.1 by class"). GATE is
+``scan_en``, so the flip-flops see clock edges only while ``scan_en`` is high. On the free clock each would draw
+3.9 to 4.6 uW at the workload's steady window, like the ungated flip-flops of release 1.1 (run record
+"Release 1.1 at the steady window"). GATE is
 not tied low, because the sign-off timer passes the clock of this gate only where GATE can be high. With GATE tied
 low it saw the flip-flops unclocked in mode ``shift`` as well, and the scan paths that leave them
 unconstrained. The reset pins take ``scan_en`` too, so the flip-flops stay cleared while ``scan_en`` is
@@ -435,7 +436,11 @@ reset from the level's synchronized core reset (or a constant 1 from a spare inv
 loads. It keeps its scan connections, so it is on a chain already. The clock gate of the set then takes the
 register's enable on GATE in place of ``scan_en``, or a constant 1 for a register that loads on every edge,
 and the other flip-flops of the set stay cleared. The buffers and delay cells serve slew and hold repair of
-the changed nets. The spares are not meant for changes to the clock tree, the SRAM pins or the ports.
+the changed nets. The spares are not meant for changes to the clock tree, the SRAM pins or the ports. Every spare
+flip-flop and clock gate is on ``core_clk``. A change to a ``ring_clk`` register (the ring node's 89
+flip-flops per partition and the top's ring master) has no spare flip-flop, since moving a spare gate's
+clock pin to ``ring_clk`` changes the clock tree. Such a change must be made from spare gates alone or
+needs new base layers.
 
 Partition ports
 ---------------
