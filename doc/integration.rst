@@ -410,7 +410,10 @@ Either capture step may be left out, but both clocks must never pulse on one tes
 reaches the ring ports' registers more than a nanosecond before ``core_clk`` reaches the core side of the
 same crossings, so hold there would fail by up to 1.19 ns at the fast corner and 2.92 ns at the slow
 corner (run record "Capture timing"). ``test_mode`` holds the memory enable of every SRAM low, so patterns
-neither read nor write the SRAMs, and their read data keeps its last word. The functional inputs must meet
+neither read nor write the SRAMs, and their read data keeps its last word. After power-up, or with no
+functional read since, that word is unknown, so the registers that take SRAM read data (the flood map and
+table data registers of each block) capture an unknown value, and the patterns must mask them. The
+spare flip-flops are held cleared while ``scan_en`` is low and capture 0. The functional inputs must meet
 their ``func`` budgets (section Port budgets at the macro's pins) around each pulse.
 
 The hand-off set holds the constraints of mode ``capture`` for both levels (``sdf_top_capture.sdc`` and
