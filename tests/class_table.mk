@@ -15,7 +15,7 @@ CLASS_PART_LEF ?= $(BUILD)/sdf_part/views/sdf_part.lef
 # design may exceed the release 1.1 layouts' power at the same window (run record "Release 1.1 at the
 # steady window") only by the own power of their spare and decap cells.
 # The top's second figure is what its new gates are expected to leave: 1.4 to 1.7 mW less at the
-# window (run record "Top clock gating, release 1.2"), so 6.5 mW with its own spare and decap cells.
+# window (run record "Clock gating of the top's slow registers, release 1.2"), so 6.5 mW with its own spare and decap cells.
 CLASS_TARGETS ?= --baseline-mw sdf_part 11.6579 --baseline-mw sdf_top 7.7832 --baseline-mw sdf_top 6.5 \
                  --design-baseline-mw 54.4147 --max-design-cells 95000
 CLASS_TABLE_RUN = $(CLASS_TABLE_PYTHON) $(CLASS_TABLE_SCRIPT) --lef-dir $(PLATFORM_DIR)/lef --root $(CLASS_TABLE_ROOT)
