@@ -303,6 +303,42 @@ On the release 1.1 layouts, loaded with the testbench workload's 4.596 mW at the
 drop is 0.585 mV (0.049 %) on VDD and 0.544 mV (0.045 %) on VSS. The top's own share and the sum are in
 the top-level floorplan, section IR drop budget.
 
+Decap
+-----
+
+Decap fills the free sites of every row before detailed routing, except near the SRAMs
+(Kernite-SDF specification, section Decoupling capacitance). The repair after routing (section Routing)
+works on the long nets into the SRAM pins and beside the stack. In the release 1.1 layouts it added 36
+buffers and resized 19 cells, 16 of which kept their new size, and antenna repair added two diodes. All 54
+of these cells lie within 30.24 um of an SRAM outline along x and y, half of them within 15.12 um. Of
+them, 32 stand in the top nine rows of band A under the flood maps, 12 in the lowest eight rows of band B
+over the tables and 10 in the gaps beside the stack. The legalizer then moved no cell, because every new
+buffer found free sites where the repair put it. The reserve keeps those places free. No decap stands
+within 40 um of an SRAM outline, which is two and a half rows beyond the farthest repair cell. The
+repair's new cells took 279 sites, and the resized cells gave back 141.
+
+The table gives the routed partition of release 1.2, built from the same netlist as release 1.1 (run
+record "Decoupling capacitance, release 1.2").
+
+=============================================  ==========  ==============
+Item                                           Sites       Capacitance
+=============================================  ==========  ==============
+Free sites before detailed routing             282,169
+``sg13g2_decap_8``, 31,291 cells               219,037     1,110.8 pF
+``sg13g2_decap_4``, 2,973 cells                11,892      53.2 pF
+Reserve within 40 um of the SRAMs              40,975
+Ends of runs, one to three sites               10,265
+Fill after the repair                          51,102
+=============================================  ==========  ==============
+
+The decap takes 82 % of the free sites and gives 1,164 pF between VDD and VSS. Without the reserve the
+same rows would hold 1,359 pF, so the reserve costs 195 pF. With the decap in place the router made the
+same wires as in release 1.1, with no violation on Metal1 in any pass and none left at the end. The repair
+after routing again resized 19 cells, added 36 buffers on 22 nets and routed 58 nets again, with each cell
+in its release 1.1 place. Every decap cell stands as placed after detailed routing, after the repair and after fill,
+and setup and hold after routing differ from release 1.1 by 1 ps at most. Decap counts as fill in every
+utilization figure, so the routed partition still reads 60.4 %.
+
 Scan
 ----
 

@@ -407,6 +407,43 @@ square micron of cut instead, they would allow 0.0144 mA per cut on Via1 to Via4
 on TopVia1 and 8.1 mA on TopVia2. The figures of the release 1.1 layouts are in the integration notes
 (Kernite-SDF integration notes, section Supplies and power).
 
+Decap
+-----
+
+The top places decap in the free sites of the top region's rows before detailed routing (Kernite-SDF
+specification, section Decoupling capacitance). The south row and the west strip take none, since the
+checks of the placed top allow only block port buffers and tie cells there. The only step after routing
+that moves cells is the clock trim (section Clock tree), which sizes the nine slot cells and five cells of
+the tree delay again and legalizes them. In the release 1.1 layouts it made ``clock_ladder_4`` four sites
+wider (``sg13g2_buf_1`` to ``sg13g2_buf_4``), and the legalizer moved nine cells beside the ladder to make
+room, by up to 14.3 um (a tie cell of ``u_part3``, two rows up). The farthest of them stood 15.8 um from a
+ladder cell. At most the trim can widen its 14 cells by 5 sites each (``sg13g2_buf_1`` to
+``sg13g2_dlygate4sd3_1``), 70 sites in all. The reserve therefore holds every site within 30 um of a cell
+of the ladder or the tree delay, about twice the distance of the farthest moved cell, and keeps 200 sites
+free there.
+
+The table gives the routed top of release 1.2, built from the same netlist and partition views as release
+1.1 (run record "Decoupling capacitance, release 1.2").
+
+=============================================  ==========  ==============
+Item                                           Sites       Capacitance
+=============================================  ==========  ==============
+Free sites of the top region's rows            104,252
+``sg13g2_decap_8``, 12,554 cells               87,878      445.7 pF
+``sg13g2_decap_4``, 2,134 cells                8,536       38.2 pF
+Reserve within 30 um of the ladder             200
+Ends of runs, one to three sites               7,638
+Fill after the clock trim                      7,832
+=============================================  ==========  ==============
+
+The decap takes 92 % of the region's free sites and gives 484 pF between VDD and VSS. The reserve
+costs 0.7 pF, because the ladder stands among the receiving buffers and diodes at ``u_part3``'s east
+edge, where few sites are free. With the decap in place the router made the same wires as in release 1.1,
+with no violation on Metal1, and the trim chose the same cells and moved the same neighbours by 43.9 um
+in all. Every decap cell stands as placed after detailed routing, after the trim and after fill. The
+level offsets after the trim and the stage timing differ from release 1.1 by 1 ps at most. Decap counts
+as fill in the utilization figures, so the routed top region still reads 63.5 % of its rows.
+
 Checks of the placed top
 ------------------------
 

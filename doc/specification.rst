@@ -306,6 +306,61 @@ Each reset is synchronized into both domains. While either is asserted, both sid
 The node refuses a frame to a core register while its copy of the core reset is asserted, so a core reset alone
 leaves no half-done transfer to replay, and a ring reset alone loses no core state.
 
+Decoupling capacitance
+----------------------
+
+Both levels fill their free row sites with the kit's decap cells before detailed routing, and plain fill
+cells take what is left after routing. A decap cell is a thin-oxide NMOS and PMOS pair wired as a capacitor
+between VDD and VSS, so it gives charge to the cells around it at each clock edge and the same capacitance
+stands on each rail. The cells are placed FIXED under the instance prefix ``decap_``. The kit makes them
+CORE SPACER like its fill cells, and the legalizer treats them as fill, so the partition's
+repair after routing or the top's clock trim could push one against Metal1 that is already routed, which
+breaks the kit's rule M1.b. The flow therefore stops when a decap cell has moved, gone, changed master or
+lost its FIXED status after detailed routing, after the repair or trim, and after fill.
+
+==================  =====  ================  ====================  ===========
+Cell                Sites  Capacitance (fF)  Slow to fast (fF)     fF per um2
+==================  =====  ================  ====================  ===========
+``sg13g2_decap_8``  7      35.5              33.8 to 36.9          2.80
+``sg13g2_decap_4``  4      17.9              17.1 to 18.6          2.47
+==================  =====  ================  ====================  ===========
+
+The capacitance is that of an AC analysis at 10 MHz in ngspice, of the cell's netlist from the kit's SPICE
+library with the kit's typical MOS models, at 1.2 V and 25 C. The slow figure is taken at 1.08 V and
+125 C with the slow models, and the fast one at 1.32 V and -40 C with the fast models. As a check, the
+gate area of ``sg13g2_decap_8`` is 2.84 um2, and at the models' oxide of 2.24 nm (15.4 fF/um2) it would
+give 43.8 fF. The simulated 35.5 fF is 81 % of that, as expected of a gate in inversion. The gate
+leakage is 0.67 nA for ``sg13g2_decap_8`` at the typical corner and 2.26 nA at the fast corner.
+
+The flow fills each free run of sites with ``sg13g2_decap_8`` from its west end and adds one
+``sg13g2_decap_4`` where four sites or more remain, so a run keeps at most three sites for fill. The sites
+near the cells that the steps after routing resize, buffer or legalize take no decap, so those steps
+still find room beside the cells they change. In the partition these are all sites within 40 um of an SRAM
+outline, and at the top all sites within 30 um of a cell of the clock ladder or the tree delay, both
+measured along x and along y. The floorplan pages derive the two distances from what these steps did in
+the release 1.1 layouts (Kernite-SDF partition floorplan, section Decap, and Top-level floorplan, section
+Decap). The top takes decap only in the rows of the top region.
+
+At the specified load of one event in eight cycles per block, sign-off's power run of the release 1.1
+layouts over the workload's steady window (203.1 to 237.9 us of the bench run) gives the dynamic power
+below at the typical corner. A level
+draws the charge Q = P / (V f) from its rails in a cycle, at 1.2 V and 117.5 MHz, which is the charge of
+a switched capacitance Q / V. If the decap alone had to supply a whole cycle's charge, the rails would
+lose Q / C between them.
+
+==========================  =============  ==============  ===========  ============  =========
+Level                       Dynamic power  Charge a cycle  Switched C   Decap C       Q / C
+==========================  =============  ==============  ===========  ============  =========
+``sdf_part``                11.65 mW       82.6 pC         68.9 pF      1,164 pF      71 mV
+``sdf_top``, own cells      7.78 mW        55.2 pC         46.0 pF      484 pF        114 mV
+==========================  =============  ==============  ===========  ============  =========
+
+The decap column is that of the release 1.2 layouts (run record "Decoupling capacitance, release
+1.2"). It is about 17 times the switched capacitance in a partition and 10 times at the top. Q / C is an
+upper bound of the droop in one cycle, because the grid brings in charge within the cycle and the
+cells that do not switch add capacitance of their own. The figures are 5.9 % and 9.5 % of the supply.
+Dynamic drop was not analysed.
+
 Resets and scan
 ---------------
 

@@ -40,12 +40,15 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 
 # utilization: cells and macros over the core, 56 % at the floorplan, with room for placement repair
-# and the spare cells
+# and the spare cells. Fill and decap cells (both CORE SPACER in the kit) count as empty sites.
 set cell_area 0
 set spare_area 0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master isFiller]} {
+    continue
+  }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   set cell_area [expr {$cell_area + $area}]
   if {[string match spare_* [$inst getName]]} {

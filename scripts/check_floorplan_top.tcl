@@ -334,7 +334,7 @@ foreach inst [$block getInsts] {
       fail "cell $name ([$master getName]) in the west strip is no tie cell of u_part0"
     }
   }
-  if {[$box xMin] >= $region_x} {
+  if {[$box xMin] >= $region_x && ![$master isFiller]} {
     incr region_cells
     set region_area [expr {$region_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     if {[string match spare_* $name]} {
@@ -347,7 +347,8 @@ if {$south_cells != [dict size $block_buffers]} {
   fail "$south_cells cells stand in the south row under the partitions, for [dict size $block_buffers] block ports"
 }
 
-# utilization of the top region's rows, its share of the south row included. Against the planned rows,
+# utilization of the top region's rows, its share of the south row included, with fill and decap
+# (CORE SPACER) counted as empty sites. Against the planned rows,
 # the scan netlist (306,200 um2) sets the floor and the routed estimate that sized the region
 # (336,600 um2) the ceiling.
 set row_area 0

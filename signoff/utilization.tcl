@@ -1,4 +1,4 @@
-# Partition utilization from the final DEF: cells and macros over the core area, fill left out
+# Partition utilization from the final DEF: cells and macros over the core area, fill and decap left out
 
 set platform $::env(PLATFORM_DIR)
 set def $::env(UTILIZATION_DEF)
@@ -18,9 +18,12 @@ set dbu [$block getDefUnits]
 set cells 0
 set cell_area 0.0
 set macro_area 0.0
+set spacers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  # The kit's fill and decap cells are both CORE SPACER.
   if {[$master isFiller]} {
+    incr spacers
     continue
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -36,9 +39,9 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 
 set summary [open $::env(UTILIZATION_OUT) w]
-foreach {name value} [list cells $cells cell_area_um2 [format %.0f $cell_area] macro_area_um2 [format %.0f $macro_area] \
-                        core_area_um2 [format %.0f $core_area] utilization_pct [format %.2f $utilization] \
-                        target_pct [format %.1f $target]] {
+foreach {name value} [list cells $cells fill_and_decap $spacers cell_area_um2 [format %.0f $cell_area] \
+                        macro_area_um2 [format %.0f $macro_area] core_area_um2 [format %.0f $core_area] \
+                        utilization_pct [format %.2f $utilization] target_pct [format %.1f $target]] {
   puts $summary [format "%-16s %s" $name $value]
   puts [format "%-16s %s" $name $value]
 }

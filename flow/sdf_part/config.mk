@@ -102,11 +102,22 @@ export PRE_GLOBAL_ROUTE_TCL = $(PART_FLOW_DIR)/pre_global_route.tcl
 export PART_GRT_BAND_METAL2_ADJUSTMENT = 0.4
 export PART_GRT_METAL3_ADJUSTMENT = 0.2
 
+# Decap before detailed routing, fixed, in every free site but those within DECAP_RESERVE_DISTANCE
+# of an SRAM, where the electrical repair after routing put or resized all its cells in release 1.1
+# (Kernite-SDF partition floorplan, section Decap). Each cell is given with its capacitance in fF.
+export DECAP_TCL = $(PART_FLOW_DIR)/decap.tcl
+export PRE_DETAIL_ROUTE_TCL = $(DECAP_TCL)
+export DECAP_CELLS = sg13g2_decap_8 35.5 sg13g2_decap_4 17.9
+export DECAP_PREFIX = decap_
+export DECAP_ROWS = *
+export DECAP_RESERVE_INSTANCES = *.u_sram.u_sram
+export DECAP_RESERVE_DISTANCE = 40
+
 # Detailed route, then electrical repair on the extracted routes (POST_DETAIL_ROUTE_TCL), then fill.
 export POST_DETAIL_ROUTE_TCL = $(PART_FLOW_DIR)/post_detail_route.tcl
 export PART_ROUTED_SLEW_MARGIN = 18
 export PART_ROUTED_CAP_MARGIN = 15
 
-# Fill. Decap cells break the kit's Metal1 spacing rule (M1.b), so the rows are filled with plain
-# fill cells.
+# Fill of the sites that the decap and the repair left. Decap placed as fill after routing breaks
+# the kit's Metal1 spacing rule (M1.b), so this step takes plain fill cells only.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

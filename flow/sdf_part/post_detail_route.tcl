@@ -16,6 +16,10 @@ proc net_pins {block} {
   return $pins
 }
 
+# decap_check comes from the decap hook, which the flow sources in this session before routing.
+set decap_record $::env(RESULTS_DIR)/5_2_decap.txt
+decap_check $decap_record "detailed routing"
+
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -44,3 +48,6 @@ detailed_route {*}$::all_args
 if {[repair_antennas]} {
   detailed_route {*}$::all_args
 }
+
+# The legalizer takes decap for fill, so a moved one would meet Metal1 that is routed already.
+decap_check $decap_record "the electrical repair"

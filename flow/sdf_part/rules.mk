@@ -52,13 +52,24 @@ $(PART)/grt/sdf_part.odb: $(PART)/grt/inputs.sha256
 
 grt-part: $(PART)/grt/sdf_part.odb
 
-# Detailed route, antenna repair and fill
+# Decap cells of a routed and filled stage against the record of their placement
+# $(1) flow work folder, $(2) stage folder, $(3) level
+define check_decap
+	cp $(1)/results/ihp-sg13g2/$(3)/base/5_2_decap.txt $(2)/decap.txt
+	cp $(1)/reports/ihp-sg13g2/$(3)/base/5_2_decap.rpt $(2)/decap.rpt
+	STAGE_ODB=$(2)/$(3).odb DECAP_RECORD=$(2)/decap.txt DECAP_STAGE=fill \
+	  $(PNR) $(PART_FLOW)/decap.tcl > $(2)/decap_check.log 2>&1 || { tail -3 $(2)/decap_check.log; exit 1; }
+	cat $(2)/decap.rpt
+endef
+
+# Decap, detailed route, antenna repair and fill
 $(PART)/route/inputs.sha256: $(PART)/grt/sdf_part.odb FORCE
-	$(call write_stamp,$(PART)/grt/inputs.sha256 $(PART_FLOW)/post_detail_route.tcl,$(FLOW_MAKE))
+	$(call write_stamp,$(PART)/grt/inputs.sha256 $(PART_FLOW)/decap.tcl $(PART_FLOW)/post_detail_route.tcl,$(FLOW_MAKE))
 
 $(PART)/route/sdf_part.odb: $(PART)/route/inputs.sha256
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call save_stage,5_route.odb,$(PART)/route,extracted)
+	$(call check_decap,$(PART_WORK),$(PART)/route,sdf_part)
 
 route-part: $(PART)/route/sdf_part.odb
 

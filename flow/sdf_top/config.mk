@@ -93,12 +93,23 @@ export HOLD_SLACK_MARGIN = 0.1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl
 
+# Decap before detailed routing, fixed, in the top region's free sites but those within
+# DECAP_RESERVE_DISTANCE of the clock ladder and the tree delay, which the clock trim after routing
+# resizes and legalizes (Top-level floorplan, section Decap).
+export DECAP_TCL = $(PROJECT_DIR)/flow/sdf_part/decap.tcl
+export PRE_DETAIL_ROUTE_TCL = $(DECAP_TCL)
+export DECAP_CELLS = sg13g2_decap_8 35.5 sg13g2_decap_4 17.9
+export DECAP_PREFIX = decap_
+export DECAP_ROWS = TOP_ROW_*
+export DECAP_RESERVE_INSTANCES = clock_ladder_* clock_tree_delay_*
+export DECAP_RESERVE_DISTANCE = 30
+
 # Detailed route, then the ladder and tree delay sized once more on the router's extraction, so that
 # every level meets its west neighbour (POST_DETAIL_ROUTE_TCL).
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_detail_route.tcl
 
-# Fill. Decap cells break the kit's Metal1 spacing rule (M1.b), so the rows are filled with plain
-# fill cells.
+# Fill of the sites that the decap and the trim left. Decap placed as fill after routing breaks
+# the kit's Metal1 spacing rule (M1.b), so this step takes plain fill cells only.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # Final layout with the partitions' own GDS

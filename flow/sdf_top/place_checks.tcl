@@ -200,8 +200,11 @@ foreach inst [$block getInsts] {
     fail "[$inst getName] lies in a channel or over a partition"
     continue
   }
-  incr cells($group)
-  set area($group) [expr {$area($group) + double([$master getWidth]) * [$master getHeight]}]
+  # Fill and decap cells (CORE SPACER) count as empty sites.
+  if {![$master isFiller]} {
+    incr cells($group)
+    set area($group) [expr {$area($group) + double([$master getWidth]) * [$master getHeight]}]
+  }
 }
 
 # Spare cells: gates and ties held from repair, flops and clock gates left to the tree builder, and

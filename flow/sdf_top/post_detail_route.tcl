@@ -16,6 +16,10 @@ proc net_pins {block} {
   return $pins
 }
 
+# decap_check comes from the decap hook, which the flow sources in this session before routing.
+set decap_record $::env(RESULTS_DIR)/5_2_decap.txt
+decap_check $decap_record "detailed routing"
+
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
@@ -122,3 +126,6 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(RESULTS_DIR)/5_2_clock_balance.spef
 read_spef $::env(RESULTS_DIR)/5_2_clock_balance.spef
 report_offsets 921 "after routing again"
+
+# The legalizer takes decap for fill, so a moved one would meet Metal1 that is routed already.
+decap_check $decap_record "the clock trim"

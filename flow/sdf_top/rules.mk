@@ -116,13 +116,15 @@ $(TOP)/grt/sdf_top.odb: $(TOP)/grt/inputs.sha256
 
 grt-top: $(TOP)/grt/sdf_top.odb
 
-# Detailed route, antenna repair, the clock trim on the routed wires and fill
+# Decap, detailed route, antenna repair, the clock trim on the routed wires and fill
 $(TOP)/route/inputs.sha256: $(TOP)/grt/sdf_top.odb FORCE
-	$(call write_stamp,$(TOP)/grt/inputs.sha256 $(addprefix $(TOP_FLOW)/,clock_balance.tcl post_detail_route.tcl),$(TOP_FLOW_MAKE))
+	$(call write_stamp,$(TOP)/grt/inputs.sha256 $(PART_FLOW)/decap.tcl $(addprefix $(TOP_FLOW)/,clock_balance.tcl \
+	  post_detail_route.tcl),$(TOP_FLOW_MAKE))
 
 $(TOP)/route/sdf_top.odb: $(TOP)/route/inputs.sha256
 	$(TOP_FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call save_top_stage,5_route.odb,$(TOP)/route,extracted)
+	$(call check_decap,$(TOP_WORK),$(TOP)/route,sdf_top)
 
 route-top: $(TOP)/route/sdf_top.odb
 
