@@ -102,3 +102,74 @@ R1.1-14    low       Top region 336,820 um2 asks for 1,311 sites, and two       
 R1.1-15    low       The longest lane net is about 2.7 mm (the neighbour's       Stated as such, covered by flat timing and the top's        ``make flat-timing``, sign-off electrical check of
                      wire included), not 1.5 mm.                                 electrical check.                                           the top
 =========  ========  ==========================================================  ==========================================================  ==================================================
+
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells and decap, measures power at the specified load, judges the supply grid's
+current density, blocks the top's abstract and times scan capture. R1.2-1 to R1.2-5 were found on the plan
+of the work. The changed pages (the specification's sections Clock gating, Decoupling capacitance,
+Capture and Spare cells, the floorplan pages' sections Spare cells, Decap and Current density, the timing
+page's section Mode capture and the integration notes) were then given with the requirements to one
+review, which found R1.2-6 to R1.2-17. The review read the pages, the run records and the scripts named
+in them and ran no tool.
+
+=========  ========  ==========================================================  ==========================================================  ==================================================
+ID         Severity  Failing case                                                Fix                                                         Test or run
+=========  ========  ==========================================================  ==========================================================  ==================================================
+R1.2-1     high      Power at the window: scaled to the specified load a         Release 1.1's targets stay with the whole-run figures they  run record Release 1.1 at the steady window;
+                     partition comes to 10 to 13 mW, the top's own cells to      were met on. Release 1.2 measures the release 1.1 layouts   ``make class-table`` (baseline targets, seen
+                     about 9.8 mW and the design to 51 to 62 mW, so release      at the window first (11.658, 7.783 and 54.415 mW) and each  failing in ``make test-class-table``)
+                     1.1's targets (11.0, 7.2 and 52 mW, met at the whole run's  level may exceed that only by its own spare and decap
+                     activity) would fail with no recovery step in the plan.     cells.
+R1.2-2     medium    A 40-gate, 8-flip-flop change within 100 um of every site   Set size and distance derived together: 40 gates and 8      ``make check-floorplan check-floorplan-top`` (set
+                     needs at least 3.3 % of the partition's rows, past the      flip-flops within 300 um of every site of the bands and     count and coverage), planted faults in ``make
+                     floorplan check's 60 % on the fixed outline, and the top's  the top region, 18 and 9 sets, 1.33 % of the partition's    test-check-floorplan``
+                     south row and west strip admit no spares.                   placed area.
+R1.2-3     medium    Spare flip-flops with tied inputs fail the floorplan and    Scan flip-flops on chains 0 to 7, D tied, behind a spare    sign-off constrained and clocks checks of both
+                     scan checks (no scan, an enable not from ``scan_en``, a     clock gate whose SCE takes ``scan_en``. GATE takes          levels; ``make scan-shift-part scan-shift-top``
+                     scan flop on no chain), and on the free clock each draws    ``scan_en`` too, not a tie: with GATE tied low sign-off's   (chain lengths with spares)
+                     about 3.65 uW.                                              timer saw the flops unclocked in ``shift`` and failed the
+                                                                                 constrained check on 82 ends.
+R1.2-4     high      One tester edge on both clocks puts ``ring_clk`` at         The specification states the capture protocol: each pulse   ``make capture-timing`` (setup slow, hold fast,
+                     ``u_part3``'s ring registers about 1.3 ns before            clocks one domain, a tester cycle from the other's. The     crossings report), ``make test-capture-timing``
+                     ``core_clk`` at the core side, and a capture check built    crossings' exceptions in capture carry that reason, and a
+                     on the false hold paths of ``func`` would pass.             report shows them lifted (hold -1.19 ns fast, -2.92 ns
+                                                                                 slow).
+R1.2-5     medium    Decap cells are CORE SPACER, so the detailed placement of   Decap FIXED at insertion, a reserve of free sites near      post-route decap checks of both levels, ``make
+                     the partition's post-route repair and the top's clock trim  what the release 1.1 repair and trim touched, and the       test-decap``; sign-off DRC of both levels
+                     can move one against routed Metal1 (M1.b).                  post-route stages fail if a decap moved, went or changed
+                                                                                 master.
+R1.2-6     medium    Spare flip-flops reset from ``test_mode`` are released in   Their resets take ``scan_en``: cleared in ``func`` and      ``make check-floorplan check-floorplan-top``
+                     capture, where their gate passes no clock, so the scan      capture, released in shift.                                 (reset source), ``make capture-timing`` on the
+                     paths out of them go untimed in capture.                                                                                release 1.2 layouts
+R1.2-7     medium    No spare flip-flop can clock a ``ring_clk`` register (89    Stated as a limit of the spares in the specification: a     none; a limit stated in Kernite-SDF specification,
+                     per partition on chain 8, 75 at the top).                   ring-domain change uses spare gates alone or new base       section Spare cells
+                                                                                 layers.
+R1.2-8     medium    The spare clock gates load the clock tree, whose power is   The class table books spare and decap cells as classes and  ``make class-table`` on the release 1.2 layouts,
+                     booked to tree buffers, about 30 to 75 uW a partition       states their power; the clock load of the spare gates is    ``make power-corners``
+                     outside the allowance; decap gate leakage is about 26 uW a  reported with the figures, not allowed.
+                     partition at typical and 0.43 mW for the design at the
+                     fast corner, unstated.
+R1.2-9     medium    The top's target (7.7832 mW plus its own spares and decap)  A second top target at the gating's expected figure, 6.5    ``make class-table`` on the release 1.2 layouts
+                     passes even if the new top gating saves nothing.            mW plus the top's own spare and decap cells.
+R1.2-10    medium    The enables of the top's new gates (``update`` into         Measured on the routed top: sign-off setup of the top and   sign-off slack of the top, ``make flat-timing``
+                     ``u_wraps_gate``) had +0.21 ns with ideal clocks, and a     flat timing.
+                     gate's clock arrives ahead of its own registers.
+R1.2-11    medium    The release 1.2 figures of spares and decap came from       Every figure of the release is taken from one merged        the clean ``make signoff`` of the release
+                     separate layouts, none with both.                           build.
+R1.2-12    medium    The decap record lacked the top's sign-off lines.           Report lines of both levels in the record.                  run record Decoupling capacitance
+R1.2-13    medium    The decap reserve rested on figures with no run behind      A script writes the distances of the release 1.1 repair     run record Decoupling capacitance
+                     them.                                                       and trim cells into the record.
+R1.2-14    low       Q / C was called an upper bound of the droop, but no decap  Called an estimate, with the reserve band stated.           none (wording)
+                     stands within 40 um of an SRAM, where the SRAMs and their
+                     pin registers draw.
+R1.2-15    low       The coverage check leaves out the rows in the gaps beside   The exclusion and the estimated distance are stated.        none (a limit stated in the partition floorplan,
+                     and between the SRAM stacks, where a site lies about 410                                                                section Spare cells)
+                     um from its nearest set.
+R1.2-16    low       In capture the SRAMs' read data is unknown after power-up,  The integration notes tell the test engineer to mask those  none (integration notes, section Scan)
+                     and the read registers capture it.                          registers.
+R1.2-17    low       Wording: the set count check, the ladder's cell count, one  Corrected.                                                  none (wording)
+                     strap current, a rounded power, the spare flop power from
+                     the whole run.
+=========  ========  ==========================================================  ==========================================================  ==================================================
