@@ -51,25 +51,16 @@ Port       Partition    x range of pins (um)
 Obstructions
 ~~~~~~~~~~~~
 
-The abstract is a detailed one. It obstructs the shapes of the layout with their spacing, not the whole
-outline, so some tracks over the macro appear free. The table gives the share of the outline that each
-layer's obstructions cover, read from ``sdf_top.lef`` with a 0.5 um raster.
+The abstract of the macro, ``sdf_top.lef``, blocks the whole outline on every layer that the layout uses,
+Metal1 to TopMetal2, with one rectangle per layer. Only the pins are open, on the edges and, for the
+supplies, on TopMetal2. A chip router therefore takes no track over the macro, whose timing, DRC and
+crosstalk were never judged with chip wires above it. ``make test-abstract-obstructions`` in ``make signoff``
+checks that each of the seven layers is blocked over the whole outline, and it fails on the detailed
+abstract of release 1.1.
 
-===========  ======  ========  =================================================================
-Layer        Shapes  Covered   Remark
-===========  ======  ========  =================================================================
-Metal1       10      97.7 %
-Metal2       8,432   84.1 %
-Metal3       8,137   86.7 %
-Metal4       19,688  67.5 %
-Metal5       6,578   57.2 %
-TopMetal1    594     18.8 %    straps and signal wires
-TopMetal2    17      97.7 %    y = 16.02 to 827.52 um over the whole width, and down to y = 4.5 um
-                               in two 403 um bands under each partition
-===========  ======  ========  =================================================================
-
-We recommend a routing blockage over the whole outline on every layer. Chip wires over the macro were
-never part of its timing or its DRC, and no crosstalk analysis was run at any level.
+The partition's abstract, ``sdf_part.lef``, is a detailed one, because the top routes TopMetal1 between the
+partition's supply pins. It obstructs the partition's shapes with their spacing, and the same check holds
+TopMetal1 open in it. It is part of the hand-off set for the top's own views and is not a macro of the chip.
 
 Clocks
 ------
