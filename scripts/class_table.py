@@ -49,7 +49,7 @@ NAME_RULES = [
     (re.compile(r"hold\d+$"), "hold buffers"),
     (re.compile(r"(input|output|port_buffer)\d+$"), "port buffers"),
     (re.compile(r"partition_receiver\d+$"), "receiving buffers"),
-    (re.compile(r"scan_in_buffer_\d+$"), "port buffers"),
+    (re.compile(r"scan_(in|out)_buffer_\d+$"), "port buffers"),
     (re.compile(r"(rebuffer|load_slew|fanout|max_cap|max_length|split|wire)\d+$"), "repair buffers"),
     (re.compile(r"remap\d+$"), "repair gates"),
     (re.compile(r"feedthrough_buffer_\w+_\d+$"), "feedthrough buffers"),

@@ -116,8 +116,17 @@ foreach flops $chains {
     }
     set driver_inst [$driver getInst]
     if {[string match sg13g2_tie* [[$driver_inst getMaster] getName]]} {
+      # A port that the tie drove straight gets a buffer of its own, since the last flop's Q also
+      # feeds logic and sign-off wants a buffer between every port and the logic.
       $bterm disconnect
-      $bterm connect $previous
+      set buffer [odb::dbInst_create $block $input_buffer "scan_out_buffer_$chain"]
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      $buffer setLocation [expr {max([$box xMax], [$core xMin])}] [$box yMin]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $previous
+      set output [odb::dbNet_create $block "scan_out_buffered_$chain"]
+      [$buffer findITerm X] connect $output
+      $bterm connect $output
       if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
         odb::dbInst_destroy $driver_inst
         odb::dbNet_destroy $net
