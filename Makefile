@@ -124,7 +124,6 @@ FORCE:
 -include tests/ack_reset.mk
 -include tests/abstract.mk
 -include tests/current_density.mk
--include tests/macro_power.mk
 -include tests/top_gating.mk
 -include signoff/rules.mk
 

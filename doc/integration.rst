@@ -185,9 +185,10 @@ Every supply segment and via of both levels is within the kit's average DC curre
 workload, and the worst reaches 11 % of its limit, on a Metal1 rail in the top region. The method and the
 limits of each layer are in the top-level floorplan (section Current density). The currents are those of
 sign-off's static IR analysis over the workload's steady window at the typical corner, in which a
-partition draws 11.658 mW (9.72 mA on each rail). The top's own window run gave the partitions no power,
-so its straps carried only the top's own 7.78 mW. The top's figures below therefore come from sign-off's
-power and IR steps run again on the same layout with each partition at its window power
+partition draws 11.658 mW (9.72 mA on each rail). The top's window run of release 1.1 ran power and IR
+alone, without the partition's sign-off report that a whole run counts each partition with, so its
+straps carried only the top's own 7.78 mW. The top's figures below therefore come from sign-off's power
+and IR steps run again on the same layout with each partition stated at its window power
 (``power.macro_mw``), 54.42 mW for the macro or 45.35 mA on each rail. For each layer the table gives the
 worse of the two nets:
 

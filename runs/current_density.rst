@@ -25,7 +25,9 @@ Steady window, loaded       sdf_top     again, each partition at 11.658 mW      
 ==========================  ==========  ==============================================  ==============
 
 The top's window run counted each partition at 0 W. Its power report gives ``macro_power_mw`` 0.0, and
-the IR script sets ``u_part0`` to ``u_part3`` to 0.0 W, so its straps carried only the top's own cells. We
+the IR script sets ``u_part0`` to ``u_part3`` to 0.0 W, so its straps carried only the top's own cells. A
+whole sign-off run of the top takes each partition's power from the partition's own sign-off report under
+build/signoff, which this ``--only`` run did not have beside it. We
 ran the top's power and IR steps again on the same layout, from a copy of its window configuration with
 ``macro_mw.sdf_part = 11.658`` under ``[power]``::
 

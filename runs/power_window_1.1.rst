@@ -33,7 +33,7 @@ Figure                  Whole run (1.1)     Steady window
 ``sdf_part`` power      4.596 mW            11.658 mW
 ``sdf_part`` IR drop    0.049 %             0.050 %
 ``sdf_top`` own power   5.160 mW            7.783 mW
-``sdf_top`` IR drop     0.096 %             0.091 %, 0.146 % with the partitions loaded
+``sdf_top`` IR drop     0.096 %             0.146 % (0.091 % with the partitions at 0 W)
 Design, typical         23.54 mW            54.42 mW
 Design, slow            19.65 mW            45.85 mW
 Design, fast            28.81 mW            66.52 mW
@@ -44,11 +44,12 @@ The design is the top's own cells plus four partitions. At the window the design
 the 52 mW that release 1.1 met on the whole run. The release 1.1 targets stay with the whole-run figures
 they were met on, and release 1.2 is held to this baseline plus the stated own power of its spare and
 decap cells. The partition's SRAMs go from 0.586 to 3.313 mW, one flood map and one table read per
-event. With 483 feed points on its TopMetal1 pins, the partition's drop stays near 0.05 %. The top's IR check of
-release 1.1 gave the four partitions no power, because their timing views carry none, so its 0.096 % and
-the window's 0.091 % hold the top's own cells alone. Run again at the window with each partition loaded at
-its own 11.658 mW (``power.macro_mw``, run record "Current density of the supply grid, release 1.1"), the top drops 0.146 %.
-The top's configuration now states that load.
+event. With 483 feed points on its TopMetal1 pins, the partition's drop stays near 0.05 %. A whole sign-off run
+of the top counts each partition with the power of the partition's own sign-off run, found under
+build/signoff, as release 1.1's did (18.38 mW for the four). This ``--only`` run had no such report beside
+it, so it counted the partitions at 0 W, and its 0.091 % holds the top's own cells alone. Run again at the
+window with each partition stated at 11.658 mW (``power.macro_mw``, run record "Current density of the
+supply grid, release 1.1"), the top drops 0.146 %.
 
 By class at the window
 ----------------------

@@ -33,9 +33,8 @@ step ack_reset make test-ack-reset
 step feeder_hold make test-feeder-hold
 step equivalence_gating make test-equivalence-gating
 
-# own checks that need no layout: current density on its committed case, the partition power check
+# own checks that need no layout: current density on its committed case
 step current_density make test-current-density
-step macro_power make test-macro-power
 
 # partition flow through placement, floorplan targets, equivalence with the RTL, early sign-off
 step part_flow make ci-flow

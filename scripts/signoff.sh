@@ -38,8 +38,7 @@ step signoff_top bash -c 'signoff run signoff/sdf_top.toml | tee /dev/stderr | g
 # power, placed cells and area by class from the sign-off power reports, against the design's targets
 step class_table make class-table gate-activity
 
-# supply grids: partition power as the top's IR check loads it, and average current density
-step macro_power make macro-power test-macro-power
+# average DC current density of both levels' supply grids
 step current_density make current-density
 
 # hand-off set from the signed-off layouts and their extractions

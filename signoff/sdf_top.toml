@@ -25,9 +25,6 @@ sdc = ["constraints/sdf_top.sdc"]
 workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
-# The partitions' timing views carry no power, so the IR check loads each instance with the
-# partition's own sign-off power at the same window. make macro-power holds the two together.
-macro_mw.sdf_part = 11.658
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
