@@ -78,8 +78,8 @@ read_def $def
 # parasitics
 read_spef $spef
 
-# Tie cells and open outputs (such as the first partition's forwarded ports) may have no net in the
-# extraction. Every other driver must be annotated.
+# Tie cells and open outputs (such as the first partition's forwarded ports and the spare gates) may
+# have no net in the extraction. Every other driver must be annotated.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set missing {}
 set open_outputs 0
@@ -89,7 +89,9 @@ foreach line [split $annotation "\n"] {
     continue
   }
   set net [get_nets -quiet -of_objects [get_pins -quiet $line]]
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] == 1
+  if {$net eq "" && [llength [get_pins -quiet $line]] == 1} {
+    incr open_outputs
+  } elseif {$net ne "" && [llength [get_pins -quiet -of_objects $net]] == 1
       && [llength [get_ports -quiet -of_objects $net]] == 0} {
     incr open_outputs
   } else {

@@ -44,16 +44,24 @@ if {$flat} {
   read_spef $part_spef
 }
 
-# Every driver must have parasitics, except tie cells, whose constant nets the extraction may skip.
+# Every driver must have parasitics, except tie cells, whose constant nets the extraction may skip,
+# and outputs on no net, such as those of the spare gates.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set missing {}
+set open_outputs 0
 foreach line [split $annotation "\n"] {
   set line [string trim $line]
-  if {$line ne "" && ![string match Found* $line] && ![regexp {/L_(HI|LO)$} $line]} {
-    lappend missing $line
+  if {$line eq "" || [string match Found* $line] || [regexp {/L_(HI|LO)$} $line]} {
+    continue
   }
+  set pin [get_pins -quiet $line]
+  if {[llength $pin] == 1 && [llength [get_nets -quiet -of_objects $pin]] == 0} {
+    incr open_outputs
+    continue
+  }
+  lappend missing $line
 }
-puts "parasitics: [llength $missing] drivers without, beside tie cells"
+puts "parasitics: [llength $missing] drivers without, beside tie cells, and $open_outputs outputs on no net"
 if {[llength $missing]} {
   puts [join [lrange $missing 0 19] "\n"]
   error "[llength $missing] drivers lack parasitics"
