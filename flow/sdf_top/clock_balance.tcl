@@ -19,10 +19,13 @@ proc trim_interpolate {points x} {
   expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}
 }
 
+# The spare flip-flops see no clock edge in mode func, so they count in no level's mean, as in the
+# clock report of the final layouts.
 set ::top_clock_pins {}
 foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
   set cell [$pin instance]
-  if {![get_property $cell is_macro] && [get_property $cell ref_name] ne "sdf_part"} {
+  if {![get_property $cell is_macro] && [get_property $cell ref_name] ne "sdf_part"
+      && ![string match spare_* [get_full_name $cell]]} {
     lappend ::top_clock_pins $pin
   }
 }
