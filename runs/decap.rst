@@ -62,7 +62,7 @@ Command                                                                         
 ``make final-part NUM_CORES=4``                                                         2 min 39 s
 ``make final-top NUM_CORES=4 -o build/sdf_part/views/sdf_part.lef``                     1 min 14 s
 ``signoff run signoff/sdf_part.toml --only routing,placement,drc -j 4 --out ...``       15 min 11 s
-``signoff run signoff/sdf_top.toml --only routing,placement,drc -j 4 --out ...``        see below
+``signoff run signoff/sdf_top.toml --only routing,placement,drc -j 4 --out ...``        131 min 10 s
 ``make place-top check-floorplan check-floorplan-top``, on the new placements           under 1 min
 ``make -f Makefile -f tests/decap.mk test-decap``                                       51 s
 ======================================================================================  ===========
@@ -133,7 +133,7 @@ Repair after routing                          19 resized, 36      the same, same
 Setup WNS after routing, slow                 +0.174 ns           +0.174 ns           +0.855 ns           +0.854 ns
 Hold WNS after routing, fast                  +0.029 ns           +0.029 ns           +0.073 ns           +0.072 ns
 Utilization after routing                     60.4 %              60.4 %              63.5 % of region    63.5 % of region
-Sign-off placement, routing, DRC              pass                pass                pass                see below
+Sign-off placement, routing, DRC              pass                pass                pass                pass, pass, error
 ============================================  ==================  ==================  ==================  ==================
 
 Every standard cell other than fill and decap has the same name, master and place in both releases at
@@ -141,6 +141,28 @@ both levels. The DRC deck found no marker on the partition, its rule M1.b includ
 more Activ shapes than in release 1.1, two for each decap cell, so the deck saw the cells. The utilization
 checks on the new placements read as before: 58.1 % in the partition's floorplan check, and 11,782 cells
 with 311,968 um2 (59.9 %) in the top region in the top's floorplan check and placement checks.
+
+DRC of the top
+--------------
+
+The top's sign-off passed placement (3 of 3) and routing (6 of 6, no violation), and ended its DRC in an
+error::
+
+   ERROR drc          2 of 3 items passed, 7869 s
+           error run: klayout exited with -9: no output; see .../signoff_decap_top/drc/extra0.log
+   SIGNOFF FAIL sdf_top (not signed off): 2 passed; failed: drc
+
+In release 1.1 the top's DRC left the partitions as black boxes, because a passing sign-off of the
+partition lay in ``build/signoff/sdf_part``. This build holds only the partial run above, so the deck
+read all four partitions inside the top, and its six extra rule sets ran flat, one core each. They took
+53 to 86 minutes where release 1.1 took 3 to 7, and needed up to 20 GB each. With four at once and other
+work on the machine, the kernel's out-of-memory killer ended extra sets 0, 3 and 5. Sets 1, 2 and 4 ran
+to the end with no marker. The main deck ran to the end over the whole chip in 37 minutes. Its front and
+well parts found nothing, and its back part found 16,384 markers, all ``metal1_pin_Offgrid``, at 4,096
+places in each partition. They all lie in the kit's SRAM layouts, which hold 1,024 Metal1 pin corners off
+the 5 nm grid in each macro, and the partition's own sign-off leaves these macros as black boxes. No
+marker lies in a decap cell or in the top region, and M1.b found nothing. In the top's ``make signoff``
+the partition's sign-off comes first, so its DRC will again take the partitions as black boxes.
 
 Tests
 -----
@@ -151,20 +173,21 @@ removed, or joined by a decap under another name, each with its own message. The
 each level with fill and decap, without them, and with decap made a logic cell (CORE in the LEF, or in the
 database for the top's placement checks):
 
-====================================  ====================  ==================
-Check                                 Fill and decap, none  Decap as logic
-====================================  ====================  ==================
-sign-off utilization of the partition 60.44 %               90.68 %
-partition floorplan check             60.4 %                90.7 %
-top floorplan check                   63.2 %                96.8 %
-top placement checks                  63.2 %                96.8 %
-====================================  ====================  ==================
+=======================================  ====================  ==================
+Check                                    Fill and decap, none  Decap as logic
+=======================================  ====================  ==================
+sign-off utilization of the partition    60.44 %               90.68 %
+partition floorplan check                60.4 %                90.7 %
+top floorplan check                      63.2 %                96.8 %
+top placement checks                     63.2 %                96.8 %
+=======================================  ====================  ==================
 
 The partition gives 8 passed, 0 failed, and the top 8 passed, 0 failed.
 
 Not checked
 -----------
 
+- The top's extra DRC sets 0, 3 and 5 did not finish, so the top has no complete DRC with decap.
 - LVS, timing, the electrical limits, power and IR drop of sign-off were not run on these layouts. The
   flow's netlist leaves out every cell without signal pins, and the decap cells' transistors are in the
   GDS, so LVS must be seen to take them before release.
