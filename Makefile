@@ -124,6 +124,7 @@ FORCE:
 -include tests/ack_reset.mk
 -include tests/abstract.mk
 -include tests/current_density.mk
+-include tests/decap.mk
 -include tests/top_gating.mk
 -include signoff/rules.mk
 

@@ -60,6 +60,7 @@ step ack_reset make test-ack-reset
 step feeder_hold make test-feeder-hold
 step lane_latency make lane-latency lane-latency-netlist
 step floorplan make check-floorplan check-floorplan-top
+step decap make test-decap
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
