@@ -500,8 +500,9 @@ routes again only the nets whose pins changed. The estimates before routing miss
 SRAM data pins and some port buffers that the placer left far from their port, and the extraction at
 sign-off (maximum RC at the slow corner) reads them slower still. This repair therefore aims 40 % inside
 the slew limit and 20 % inside the capacitance limit. In the release 1.1 layouts it resized 19 cells,
-added 36 buffers on 22 nets and routed 58 nets again. The rows are then filled with plain fill cells, because decap cells break the kit's
-Metal1 spacing rule (M1.b).
+added 36 buffers on 22 nets and routed 58 nets again. Decap placed as fill after routing broke the kit's
+Metal1 spacing rule (M1.b), so decap goes in before detailed routing (section Decap), and plain fill
+cells take the sites that are left after the repair.
 
 The SRAM views in the flow are run-time copies in which the read data pins' capacitance limit is given in
 the library's unit. The kit's files give it as 6.4e-14 in a library whose unit is the picofarad, and the

@@ -689,7 +689,8 @@ finds no violation. Neither the flow nor sign-off finds a slew, capacitance or f
 sign-off of release 1.0 found six partition outputs over their capacitance limit, which the partition's
 larger output buffers cleared (Kernite-SDF partition floorplan, section Clock tree).
 
-The rows are filled with plain fill cells, and the final GDS merges the partition's GDS into all four
+Decap goes into the top region's free sites before detailed routing (section Decap), plain fill cells
+take the rest after the clock trim, and the final GDS merges the partition's GDS into all four
 instances. The run time of each stage was not measured on the release 1.1 layouts.
 
 On the release 1.1 layouts every check of the top's sign-off passes (DRC, LVS, grid, power and IR

@@ -2,7 +2,7 @@
 
 # The flow's final netlist leaves out the antenna diodes, whose pins the extracted parasitics still
 # hold. So we write the netlist again from the DEF and leave out only the cells without signal pins,
-# which are the fill cells.
+# which are the fill and decap cells.
 set platform $::env(PLATFORM_DIR)
 set def $::env(FLAT_DEF)
 if {![file isfile $def]} {
