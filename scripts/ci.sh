@@ -44,6 +44,7 @@ step part_early signoff run signoff/sdf_part.toml --early build/sdf_part/place/s
 step top_place make place-top
 step feed_points make test-feed-points
 step top_floorplan make check-floorplan-top test-check-floorplan-top
+step spare_faults make test-check-floorplan test-spare-hold
 step top_early signoff run signoff/sdf_top.toml --early build/sdf_top/place/sdf_top.def --out $out/top_early
 
 for name in "${failures[@]}"; do
