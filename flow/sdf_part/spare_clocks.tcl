@@ -21,8 +21,10 @@ proc spare_clocks_off {} {
   utl::info FLW 961 "Took [llength $::spare_clock_gates] spare clock gates off the clock."
 }
 
-# Each gate goes to the net, among those that a tree buffer drives into register clock pins with
-# room under the fanout limit of 8, that has a pin nearest to it.
+# Each gate takes the place of a leaf buffer: it goes to the net, among those that a tree buffer
+# drives into leaf buffers with room under the fanout limit of 8, that has a pin nearest to it. The
+# spare flops then see an edge about when the registers on the leaves do, which keeps the shift
+# paths into and out of them near the others in time.
 proc spare_clocks_on {} {
   set block [ord::get_db_block]
   set leaves {}
@@ -36,16 +38,16 @@ proc spare_clocks_on {} {
       }
       set net [$iterm getNet]
       set sinks 0
-      set registers 0
+      set leaves 0
       foreach load [$net getITerms] {
         if {[$load isInputSignal]} {
           incr sinks
-          if {[string match sg13g2_sdf* [[[$load getInst] getMaster] getName]]} {
-            incr registers
+          if {[string match clkbuf_leaf_* [[$load getInst] getName]]} {
+            incr leaves
           }
         }
       }
-      if {$registers > 0 && $sinks < 8} {
+      if {$leaves > 0 && $sinks < 8} {
         set points [lmap pin [$net getITerms] {[$pin getInst] getLocation}]
         lappend leaves [list $net $points $sinks]
       }

@@ -85,7 +85,7 @@ figure() {
     place_checks)
       mkdir -p "$work/$variant"
       ln -sf "$work/$variant.odb" "$work/$variant/3_place.odb"
-      PLATFORM_DIR=$platform SIGNOFF_MODE=func TOP_RESULTS=$work/$variant PART_VIEWS=$PART_VIEWS \
+      PLATFORM_DIR=$platform SIGNOFF_MODE=func TOP_RESULTS=$work/$variant TOP_OUT=$work/$variant PART_VIEWS=$PART_VIEWS \
         SDC_FILE=$root/constraints/sdf_top.sdc $PNR "$root/flow/sdf_top/place_checks.tcl" > "$log" 2>&1
       grep '^top region: ' "$log" ;;
   esac
