@@ -1,10 +1,6 @@
 # Clock slot ladder, then timing repair behind the built tree
 source $::env(TOP_FLOW_DIR)/clock_slots.tcl
 
-# spare clock gates onto leaves of the built tree
-source [file join $::env(TOP_FLOW_DIR) .. sdf_part spare_clocks.tcl]
-spare_clocks_on
-
 # The south row has room for the block port buffers alone, so a repair cell on a block port net
 # would land far off in the top region and load the port with a long wire. These nets keep their
 # single buffer, and their hold rests on the clock balance.

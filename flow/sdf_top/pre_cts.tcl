@@ -13,6 +13,3 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 utl::info FLW 910 "Took [expr {[llength $::clock_slot_pins] / 2}] partition clock pins off core_clk."
-
-source [file join $::env(TOP_FLOW_DIR) .. sdf_part spare_clocks.tcl]
-spare_clocks_off

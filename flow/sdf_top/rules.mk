@@ -94,7 +94,7 @@ $(TOP)/partition_clock.txt: $(PART_VIEWS)/sdf_part.lef $(TOP_FLOW)/partition_clo
 
 # Clock tree, the clock slot ladder and the timing repair behind them
 $(TOP)/cts/inputs.sha256: $(TOP)/place/sdf_top.odb $(TOP)/partition_clock.txt FORCE
-	$(call write_stamp,$(TOP)/place/inputs.sha256 $(TOP)/partition_clock.txt $(PART_FLOW)/spare_clocks.tcl $(addprefix $(TOP_FLOW)/,pre_cts.tcl \
+	$(call write_stamp,$(TOP)/place/inputs.sha256 $(TOP)/partition_clock.txt $(addprefix $(TOP_FLOW)/,pre_cts.tcl \
 	  clock_slots.tcl clock_balance.tcl clock_trim.tcl post_cts.tcl stage_report.tcl),$(TOP_FLOW_MAKE))
 
 $(TOP)/cts/sdf_top.odb: $(TOP)/cts/inputs.sha256 $(TOP)/partition_clock.txt
