@@ -317,27 +317,25 @@ buffer found free sites where the repair put it. The reserve keeps those places 
 within 40 um of an SRAM outline, which is two and a half rows beyond the farthest repair cell. The
 repair's new cells took 279 sites, and the resized cells gave back 141.
 
-The table gives the routed partition of release 1.2, built from the same netlist as release 1.1 (run
-record "Decoupling capacitance, release 1.2").
+The table gives the routed partition of release 1.2, with the spare cells, from the decap report of
+the flow (``build/sdf_part/route/decap.rpt``).
 
 =============================================  ==========  ==============
 Item                                           Sites       Capacitance
 =============================================  ==========  ==============
-Free sites before detailed routing             282,169
-``sg13g2_decap_8``, 31,291 cells               219,037     1,110.8 pF
-``sg13g2_decap_4``, 2,973 cells                11,892      53.2 pF
-Reserve within 40 um of the SRAMs              40,975
-Ends of runs, one to three sites               10,265
-Fill after the repair                          51,102
+Free sites before detailed routing             270,893
+``sg13g2_decap_8``, 29,775 cells               208,425     1,057.0 pF
+``sg13g2_decap_4``, 2,837 cells                11,348      50.8 pF
+Reserve within 40 um of the SRAMs              40,782
+Ends of runs, one to three sites               10,338
+Free for the repair and fill                   51,120
 =============================================  ==========  ==============
 
-The decap takes 82 % of the free sites and gives 1,164 pF between VDD and VSS. Without the reserve the
-same rows would hold 1,359 pF, so the reserve costs 195 pF. With the decap in place the router made the
-same wires as in release 1.1, with no violation on Metal1 in any pass and none left at the end. The repair
-after routing again resized 19 cells, added 36 buffers on 22 nets and routed 58 nets again, with each cell
-in its release 1.1 place. Every decap cell stands as placed after detailed routing, after the repair and after fill,
-and setup and hold after routing differ from release 1.1 by 1 ps at most. Decap counts as fill in every
-utilization figure, so the routed partition still reads 60.4 %.
+The decap takes 81 % of the free sites and gives 1,108 pF between VDD and VSS. In the trial without
+spares (run record "Decoupling capacitance, release 1.2") the same rows would have held 1,359 pF without
+the reserve, so the reserve costs about 195 pF. With the decap in place the router left no violation on
+Metal1 in any pass, and every decap cell stands as placed after detailed routing, after the repair and
+after fill. Decap counts as fill in every utilization figure.
 
 Scan
 ----

@@ -422,27 +422,25 @@ ladder cell. At most the trim can widen its 14 cells by 5 sites each (``sg13g2_b
 of the ladder or the tree delay, about twice the distance of the farthest moved cell, and keeps 200 sites
 free there.
 
-The table gives the routed top of release 1.2, built from the same netlist and partition views as release
-1.1 (run record "Decoupling capacitance, release 1.2").
+The table gives the routed top of release 1.2, with the spare cells and the gated RTL, from the decap
+report of the flow (``build/sdf_top/route/decap.rpt``).
 
 =============================================  ==========  ==============
 Item                                           Sites       Capacitance
 =============================================  ==========  ==============
-Free sites of the top region's rows            104,252
-``sg13g2_decap_8``, 12,554 cells               87,878      445.7 pF
-``sg13g2_decap_4``, 2,134 cells                8,536       38.2 pF
-Reserve within 30 um of the ladder             200
-Ends of runs, one to three sites               7,638
-Fill after the clock trim                      7,832
+Free sites of the top region's rows            100,629
+``sg13g2_decap_8``, 12,092 cells               84,644      429.3 pF
+``sg13g2_decap_4``, 2,091 cells                8,364       37.4 pF
+Reserve within 30 um of the ladder             46
+Ends of runs, one to three sites               7,575
+Free for the clock trim and fill               7,621
 =============================================  ==========  ==============
 
-The decap takes 92 % of the region's free sites and gives 484 pF between VDD and VSS. The reserve
-costs 0.7 pF, because the ladder stands among the receiving buffers and diodes at ``u_part3``'s east
-edge, where few sites are free. With the decap in place the router made the same wires as in release 1.1,
-with no violation on Metal1, and the trim chose the same cells and moved the same neighbours by 43.9 um
-in all. Every decap cell stands as placed after detailed routing, after the trim and after fill. The
-level offsets after the trim and the stage timing differ from release 1.1 by 1 ps at most. Decap counts
-as fill in the utilization figures, so the routed top region still reads 63.5 % of its rows.
+The decap takes 92 % of the region's free sites and gives 467 pF between VDD and VSS. The reserve
+holds few sites, because the ladder stands among the receiving buffers and diodes at ``u_part3``'s east
+edge, where few sites are free. With the decap in place the router left no violation on Metal1, and every
+decap cell stands as placed after detailed routing, after the trim and after fill. Decap counts as fill in
+the utilization figures.
 
 Checks of the placed top
 ------------------------

@@ -351,15 +351,16 @@ lose Q / C between them.
 ==========================  =============  ==============  ===========  ============  =========
 Level                       Dynamic power  Charge a cycle  Switched C   Decap C       Q / C
 ==========================  =============  ==============  ===========  ============  =========
-``sdf_part``                11.65 mW       82.6 pC         68.9 pF      1,164 pF      71 mV
-``sdf_top``, own cells      7.78 mW        55.2 pC         46.0 pF      484 pF        114 mV
+``sdf_part``                11.66 mW       82.6 pC         68.9 pF      1,108 pF      75 mV
+``sdf_top``, own cells      7.78 mW        55.2 pC         46.0 pF      467 pF        118 mV
 ==========================  =============  ==============  ===========  ============  =========
 
-The decap column is that of the release 1.2 layouts (run record "Decoupling capacitance, release
-1.2"). It is about 17 times the switched capacitance in a partition and 10 times at the top. Q / C is an
-upper bound of the droop in one cycle, because the grid brings in charge within the cycle and the
-cells that do not switch add capacitance of their own. The figures are 5.9 % and 9.5 % of the supply.
-Dynamic drop was not analysed.
+The decap column is that of the release 1.2 layouts, with the spare cells. It is about 16 times the
+switched capacitance in a partition and 10 times at the top. Q / C (6.2 % and 9.8 % of the supply) is an
+estimate of the droop in one cycle, not a bound. The grid brings in charge within the cycle and the cells
+that do not switch add capacitance of their own, which lowers it, but no decap stands within 40 um of an
+SRAM, where the SRAMs (3.3 mW of a partition's 11.7 mW) and their pin registers draw, so the droop near
+them can be larger. No target is set on it, and dynamic drop was not analysed.
 
 Resets and scan
 ---------------
