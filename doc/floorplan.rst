@@ -603,17 +603,18 @@ The flow's timer, unlike sign-off's, does not see the cleared flip-flops' output
 ``func`` it finds the scan paths that leave them unconstrained. The placement checks accept such an end
 only when it is timed once ``scan_en`` opens the gates.
 
-==========================================  ============  ============
-Figure of the placed partition              Release 1.1   With spares
-==========================================  ============  ============
-Standard cells placed                       16,540        17,698
+==========================================  ============  ==============
+Figure of the placed partition              Release 1.1   Release 1.2
+==========================================  ============  ==============
 Spare cells (18 sets)                                     1,080
 Utilization, of it the spares               58.1 %        59.4 %, 1.33 %
-Coverage, worst site                                      282.5 um
+Coverage, worst site                                      281.9 um
 Utilization after routing                   60.4 %        61.9 %
-==========================================  ============  ============
+==========================================  ============  ==============
 
-The run record "Spare cells" gives the timing and the clock tree of the same layout against release 1.1.
+The release 1.2 column is that of the layouts with spares and decap that ``make signoff`` builds. The run
+record "Spare cells" gives the timing and the clock tree of the first layout with spares against release
+1.1.
 
 Repair margins
 --------------

@@ -163,16 +163,18 @@ cell of its nearest set. It prints the spares' share beside the region's utiliza
 checks write ``build/sdf_top/place/spares.rpt``.
 
 =================================================  ============  =================
-Figure of the placed top region                    Release 1.1   With spares
+Figure of the placed top region                    Release 1.1   Release 1.2
 =================================================  ============  =================
-Cells                                              11,782        12,157
-Cell area                                          311,968 um2   320,075 um2
-Utilization, of it the spares                      59.9 %        61.4 %, 1.77 %
-Coverage, worst site                                             279.3 um
+Cells                                              11,782        11,709
+Cell area                                          311,968 um2   315,853 um2
+Utilization, of it the spares                      59.9 %        60.6 %, 1.77 %
+Coverage, worst site                                             279.6 um
 =================================================  ============  =================
 
-The region stays inside the floorplan check's window of 58.8 to 64.6 %. The top was built with the views
-of the partition with spares, and only through placement (run record "Spare cells").
+The region stays inside the floorplan check's window of 58.8 to 64.6 %. The release 1.2 column is that of
+the placed top with spares and the gated RTL that ``make signoff`` builds. It holds fewer cells than the
+first placement with spares (12,157, run record "Spare cells"), because the top's slow registers are now
+gated.
 
 Pins
 ----
