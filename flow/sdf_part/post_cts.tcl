@@ -7,10 +7,6 @@ foreach {port inst pin} $::clock_chain_inputs {
   $inst setDoNotTouch 1
 }
 
-# spare clock gates onto leaves of the built tree
-source [file join [file dirname [info script]] spare_clocks.tcl]
-spare_clocks_on
-
 # SRAM clocks one level up the tree. The tree gives each SRAM a leaf buffer of its own, which
 # put one flood map's clock 16 ps after its read registers. The read takes 6.42 ns of the cycle,
 # so the macro's clock must not arrive later than the registers that capture its data.

@@ -19,6 +19,3 @@ foreach clock [all_clocks] {
   }
 }
 utl::info FLW 950 "Took [expr {[llength $::clock_chain_inputs] / 3}] feedthrough chains off their clock nets."
-
-source [file join [file dirname [info script]] spare_clocks.tcl]
-spare_clocks_off
