@@ -147,11 +147,13 @@ R1.2-7     medium    No spare flip-flop can clock a ``ring_clk`` register (89   
                      per partition on chain 8, 75 at the top).                   ring-domain change uses spare gates alone or new base       section Spare cells
                                                                                  layers.
 R1.2-8     medium    The spare clock gates load the clock tree, whose power is   The class table books spare and decap cells as classes and  ``make class-table`` on the release 1.2 layouts,
-                     booked to tree buffers, about 30 to 75 uW a partition       states their power. The tree's own cost was found larger    ``make power-corners``; run record Power at the
-                     outside the allowance; decap gate leakage is about 26 uW a  (0.16 mW a partition, the tree balancing the spare flops),  steady window, release 1.2
-                     partition at typical and 0.43 mW for the design at the      so the partition's spare gates leave the clock while the
-                     fast corner, unstated.                                      tree is built and take a leaf after it; the clock load is
-                                                                                 not allowed for.
+                     booked to tree buffers, about 30 to 75 uW a partition       states their power. The tree's own cost came out larger,    ``make power-corners``; run record Power at the
+                     outside the allowance; decap gate leakage is about 26 uW a  0.16 mW a partition, since the tree balances the spare      steady window, release 1.2
+                     partition at typical and 0.43 mW for the design at the      flops with every register. Taking the spare gates off the
+                     fast corner, unstated.                                      tree while it is built did not bring the partition under
+                                                                                 its limit and broke the scan shift at the top or the clock
+                                                                                 slew, so the partition's power target stands missed
+                                                                                 (README, open items).
 R1.2-9     medium    The top's target (7.7832 mW plus its own spares and decap)  A second top target at the gating's expected figure, 6.5    ``make class-table`` on the release 1.2 layouts
                      passes even if the new top gating saves nothing.            mW plus the top's own spare and decap cells.
 R1.2-10    medium    The enables of the top's new gates (``update`` into         Measured on the routed top: sign-off setup of the top and   sign-off slack of the top, ``make flat-timing``
