@@ -3,19 +3,19 @@ sdf_part,bench_cycles,34933
 sdf_part,bench_events_per_kcycle,1000
 sdf_part,bench_steady_end_ns,237931
 sdf_part,bench_steady_start_ns,203074
-sdf_part,cell_area_um2,436182
+sdf_part,cell_area_um2,456599
 sdf_part,core_area_um2,1.38552e+06
 sdf_part,die_area_um2,1.40623e+06
 sdf_part,excepted_endpoints,362
 sdf_part,exceptions,17
-sdf_part,hold_slack_ns,0.062372
+sdf_part,hold_slack_ns,0.047744
 sdf_part,max_delays_ns,13.51
 sdf_part,period_ns,8.51
-sdf_part,power_mw,4.59552
-sdf_part,setup_slack_ns,0.131668
+sdf_part,power_mw,11.8601
+sdf_part,setup_slack_ns,0.149935
 sdf_part,synth_cells,13387
-sdf_part,timed_endpoints,23690
-sdf_part,wire_length_um,1.7383e+06
+sdf_part,timed_endpoints,23735
+sdf_part,wire_length_um,1.759e+06
 sdf_top,bench_cycles,34933
 sdf_top,bench_events_per_kcycle,1000
 sdf_top,bench_steady_end_ns,237931

@@ -36,7 +36,8 @@ step signoff_part bash -c 'signoff run signoff/sdf_part.toml | tee /dev/stderr |
 step signoff_top bash -c 'signoff run signoff/sdf_top.toml | tee /dev/stderr | grep -q "^SIGNOFF PASS"'
 
 # power, placed cells and area by class from the sign-off power reports, against the design's targets
-step class_table make class-table gate-activity
+step class_table make class-table
+step gate_activity make gate-activity
 
 # average DC current density of both levels' supply grids
 step current_density make current-density
