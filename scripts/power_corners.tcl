@@ -88,10 +88,12 @@ foreach line [split $annotation "\n"] {
   if {$line eq "" || [string match Found* $line] || [regexp {/L_(HI|LO)$} $line]} {
     continue
   }
-  set net [get_nets -quiet -of_objects [get_pins -quiet $line]]
-  if {$net eq "" && [llength [get_pins -quiet $line]] == 1} {
+  # A pin on no net reads as the net NULL here.
+  set pin [get_pins -quiet $line]
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $pin] == 1 && ([llength $net] == 0 || $net eq "NULL")} {
     incr open_outputs
-  } elseif {$net ne "" && [llength [get_pins -quiet -of_objects $net]] == 1
+  } elseif {[llength $net] == 1 && [llength [get_pins -quiet -of_objects $net]] == 1
       && [llength [get_ports -quiet -of_objects $net]] == 0} {
     incr open_outputs
   } else {
