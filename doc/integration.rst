@@ -127,32 +127,36 @@ The chip's grid must reach every one of the 84 pins. Sign-off's IR analysis fed 
 at once.
 
 The workload power comes from sign-off's power run, whose activity is that of the bench's workload run in
-mode ``func`` averaged over the whole run. The run offers one single per core cycle from all eight blocks in
-its steady window, which covers 35 us of the run's 297 us, so over the whole run a block's pipeline stages
-take a clock edge in 1.74 % of the cycles (run record "Clock gate activity"). At the full
-rate the gated registers would switch about seven times as often, which was not measured. Each level is
-read from its final DEF with its own extraction at the corner, and the design counts the top's own cells
-and four partitions:
+mode ``func`` over its steady window (203.1 to 237.9 us of the run), in which every block carries one event
+every eight cycles, the specified load. Each level is read from its final DEF with its own extraction at
+the corner, and the design counts the top's own cells and four partitions (``make power-corners``, release
+1.2 layouts):
 
 =========================  ==========  ==========  ==========
 Power (mW)                 Slow        Typical     Fast
 =========================  ==========  ==========  ==========
-``sdf_top``, own cells     4.175       5.160       6.279
-``sdf_part``, each         3.869       4.596       5.634
-Macro                      19.65       23.54       28.81
+``sdf_top``, own cells     4.832       5.726       6.955
+``sdf_part``, each         9.993       11.860      14.576
+Macro                      44.80       53.17       65.26
 =========================  ==========  ==========  ==========
 
+Of a partition's power, the spare cells draw 0.038 mW and the decap's leakage 0.025 mW at the typical
+corner. At the fast corner the macro's leakage is 0.472 mW against 0.064 mW in release 1.1, about what the
+decap's gate leakage gives there (0.43 mW for the design, estimated from the kit's models). Over the whole bench run,
+which is mostly register loading with the pipeline idle, release 1.1 drew 23.54 mW at the typical corner;
+that figure is not comparable with the window's.
+
 The slow corner is 1.08 V and 125 C, the typical corner 1.2 V and 25 C and the fast corner 1.32 V and
--40 C. The typical figures equal those of the sign-off of both levels. At 1.2 V the macro draws 19.62 mA
-on each rail. The table gives the current into each strap end, summed from the segment currents of the
-top's IR report (``ir/VDD.current.csv`` and ``ir/VSS.current.csv``) at the typical corner, with the strap
-centre for the largest.
+-40 C. The typical figures equal those of the sign-off of both levels. At 1.2 V the macro draws 44.3 mA
+on each rail at the window. The table gives the current into each strap end, from the top's IR report
+(``ir/VDD.current.csv`` and ``ir/VSS.current.csv``) at the typical corner, as ``make current-density``
+sums it, with the strap centre for the largest.
 
 =====  =============  =============  ============================  ==================
 Net    West edge      East edge      Per strap end                 Largest
 =====  =============  =============  ============================  ==================
-VDD    9.08 mA        10.54 mA       0.23 to 1.32 mA, mean 0.47    west, y = 412.02 um
-VSS    9.14 mA        10.48 mA       0.22 to 1.47 mA, mean 0.47    west, y = 431.52 um
+VDD    22.92 mA       21.38 mA       0.58 to 3.35 mA, mean 1.05    west, y = 412.02 um
+VSS    23.05 mA       21.25 mA       0.55 to 3.73 mA, mean 1.05    west, y = 431.52 um
 =====  =============  =============  ============================  ==================
 
 The straps near the middle of the die height carry the most. Their current density is in section Current density.
@@ -162,57 +166,55 @@ IR drop budget
 
 The specification allows 3% of the supply per rail from the chip's supply to the cells. The macro's own
 share has two parts, the drop inside a partition, fed at the points where the top's TopMetal2 straps cross
-its TopMetal1 pins (483 points per net), and the drop of the top's grid, fed at the strap ends. Both are
-static figures of the sign-off of the release 1.1 layouts, at the typical workload power above.
+its TopMetal1 pins (483 points per net), and the drop of the top's grid, fed at the strap ends, with each
+partition loaded at its own power. Both are static figures of the sign-off of the release 1.2 layouts, at
+the window's typical power above.
 
 =====  ======================  ======================  ===================  ======================
 Rail   Partition               Top grid                Macro, at most       Left for the chip
 =====  ======================  ======================  ===================  ======================
-VDD    0.049 % (0.585 mV)      0.068 % (0.819 mV)      0.117 % (1.404 mV)   2.88 % (34.6 mV)
-VSS    0.045 % (0.544 mV)      0.096 % (1.152 mV)      0.141 % (1.696 mV)   2.86 % (34.3 mV)
+VDD    0.053 % (0.634 mV)      0.173 % (2.08 mV)       0.226 % (2.71 mV)    2.77 % (33.3 mV)
+VSS    0.045 % (0.540 mV)      0.146 % (1.75 mV)       0.191 % (2.29 mV)    2.81 % (33.7 mV)
 =====  ======================  ======================  ===================  ======================
 
 The two parts are added as if their worst points coincided, which they do not (the partition's worst
 points lie inside ``u_part0`` to ``u_part3`` near their east edge, the top's at the east edge of the top
 region), so the macro's share is an upper bound. A static drop scales with the current, so a workload with
-twice the power leaves about 2.72 % for the chip. The drop was not analysed at the fast corner, where the
-macro draws 28.81 mW.
+twice the power leaves about 2.55 % for the chip. The drop was not analysed at the fast corner, where the
+macro draws 65.26 mW at the window.
 
 Current density
 ~~~~~~~~~~~~~~~
 
 Every supply segment and via of both levels is within the kit's average DC current limit at the
-workload, and the worst reaches 11 % of its limit, on a Metal1 rail in the top region. The method and the
-limits of each layer are in the top-level floorplan (section Current density). The currents are those of
-sign-off's static IR analysis over the workload's steady window at the typical corner, in which a
-partition draws 11.658 mW (9.72 mA on each rail). The top's window run of release 1.1 ran power and IR
-alone, without the partition's sign-off report that a whole run counts each partition with, so its
-straps carried only the top's own 7.78 mW. The top's figures below therefore come from sign-off's power
-and IR steps run again on the same layout with each partition stated at its window power
-(``power.macro_mw``), 54.42 mW for the macro or 45.35 mA on each rail. For each layer the table gives the
-worse of the two nets:
+workload's steady window, and the worst reaches 12.1 % of its limit, on a Metal1 rail in the top region.
+The method and the limits of each layer are in the top-level floorplan (section Current density). The
+currents are those of sign-off's static IR analysis of the release 1.2 layouts at the typical corner, in
+which a partition draws 11.860 mW and the top loads each partition with that power (53.17 mW for the
+macro, 44.3 mA on each rail). For each layer the table gives the worse of the two nets, density in mA/um
+of width on a metal and mA per cut on a via layer:
 
-============  ============  ======================================  ========  =============  ============  ======
-Level         Layer         Worst segment or via (um)               Current   Width or cuts  Density       Share
-============  ============  ======================================  ========  =============  ============  ======
-``sdf_part``  Metal1        VDD rail, (780.60, 650.16)              0.040 mA  0.44 um        0.091 mA/um   9.1 %
-              Via1 to Via4  VDD stack, (1687.80, 650.16)            0.033 mA  5 cuts         0.0065 mA     1.6 %
-              Metal4        VDD SRAM pin, (414.17, 447.21)          0.018 mA  2.81 um        0.0065 mA/um  0.3 %
-              Metal5        VDD strap, (251.40, 556.00)             0.016 mA  2.00 um        0.0080 mA/um  0.4 %
-              TopVia1       VDD stack, (1687.80, 650.16)            0.033 mA  2 cuts         0.016 mA      1.2 %
-              TopMetal1     VDD strap, (1687.80, 635.04)            0.037 mA  2.20 um        0.017 mA/um   0.1 %
-``sdf_top``   Metal1        VDD rail, (7454.92, 491.40)             0.048 mA  0.44 um        0.110 mA/um   11.0 %
-              Via1 to Via4  VSS stack, (7461.64, 495.18)            0.038 mA  5 cuts         0.0076 mA     1.9 %
-              TopVia1       VSS stack, (7461.64, 495.18)            0.038 mA  2 cuts         0.019 mA      1.4 %
-              TopMetal1     VSS, ``u_part0`` pin, (38.56, 421.87)   1.98 mA   2.20 um        0.90 mA/um    6.0 %
-              TopVia2       VSS crossing, (38.56, 431.52)           1.36 mA   6 cuts         0.23 mA       2.3 %
-              TopMetal2     VSS strap, west end, y = 431.52         3.71 mA   12.00 um       0.31 mA/um    1.9 %
-============  ============  ======================================  ========  =============  ============  ======
+============  ============  ==============================  =========  =============  ==========  ======
+Level         Layer         Worst segment or via (um)       Current    Width or cuts  Density     Share
+============  ============  ==============================  =========  =============  ==========  ======
+``sdf_part``  Metal1        VDD, (853.95, 650.16)           0.038 mA   0.44 um        0.0874      8.7 %
+              Via1 to Via4  VDD, (1687.80, 650.16)          0.035 mA   5 cuts         0.0069      1.7 %
+              Metal4        VDD, (414.17, 447.21)           0.018 mA   2.81 um        0.0065      0.3 %
+              Metal5        VDD, (251.40, 556.00)           0.016 mA   2.00 um        0.0080      0.4 %
+              TopVia1       VDD, (1687.80, 650.16)          0.035 mA   2 cuts         0.0172      1.2 %
+              TopMetal1     VDD, (1687.80, 635.04)          0.034 mA   2.20 um        0.0156      0.1 %
+``sdf_top``   Metal1        VDD, (6954.53, 657.72)          0.053 mA   0.44 um        0.1213      12.1 %
+              Via1 to Via4  VDD, (6962.40, 657.72)          0.037 mA   5 cuts         0.0073      1.8 %
+              TopVia1       VDD, (6962.40, 657.72)          0.037 mA   2 cuts         0.0183      1.3 %
+              TopMetal1     VSS, (38.56, 421.87)            2.008 mA   2.20 um        0.9127      6.1 %
+              TopVia2       VSS, (38.56, 431.52)            1.375 mA   6 cuts         0.2291      2.3 %
+              TopMetal2     VSS, (15.00, 431.52)            3.760 mA   12.00 um       0.3133      2.0 %
+============  ============  ==============================  =========  =============  ==========  ======
 
 A via's density is per cut. The rails and their via stacks are the tightest layers at both levels, and
 their worst segments sit next to a stack, where the rail gathers the current of its cells. If the kit's
 via figures were read per square micron of cut instead of per cut, the worst Via1 to Via4 stack would stand
-at 53 % of its limit, and TopVia1 and TopVia2 at 8 % and 3 %.
+at about 51 % of its limit, and TopVia1 and TopVia2 at 7 % and 3 %.
 
 The top's analysis loads each supply pin of a partition at the pin's centre, at about y = 422 um, and not at
 the 483 crossings through which a partition draws its current in the chip. The current of a partition
@@ -226,35 +228,37 @@ workload's steady window is:
 =================  =========  =========  =================  =========  =========
 VDD strap, y (um)  West (mA)  East (mA)  VSS strap, y (um)  West (mA)  East (mA)
 =================  =========  =========  =================  =========  =========
-22.02              0.57       0.84       41.52              0.58       0.90
-61.02              0.57       0.87       80.52              0.58       0.91
-100.02             0.58       0.91       119.52             0.59       0.96
-139.02             0.61       0.98       158.52             0.62       1.02
-178.02             0.65       1.04       197.52             0.67       1.08
-217.02             0.71       1.10       236.52             0.75       1.13
-256.02             0.82       1.16       275.52             0.89       1.21
-295.02             1.01       1.26       314.52             1.15       1.30
-334.02             1.35       1.34       353.52             1.64       1.37
-373.02             2.00       1.40       392.52             2.62       1.41
-412.02             3.30       1.43       431.52             3.67       1.41
-451.02             2.72       1.39       470.52             2.14       1.35
-490.02             1.71       1.32       509.52             1.40       1.27
-529.02             1.20       1.22       548.52             1.02       1.16
-568.02             0.93       1.11       587.52             0.82       1.05
-607.02             0.78       1.02       626.52             0.70       0.97
-646.02             0.69       0.96       665.52             0.64       0.91
-685.02             0.63       0.91       704.52             0.59       0.86
-724.02             0.60       0.87       743.52             0.57       0.81
-763.02             0.58       0.83       782.52             0.55       0.78
-802.02             0.57       0.81       821.52             0.54       0.76
+22.02              0.58       0.80       41.52              0.59       0.84
+61.02              0.58       0.82       80.52              0.58       0.85
+100.02             0.59       0.85       119.52             0.60       0.88
+139.02             0.62       0.88       158.52             0.63       0.90
+178.02             0.66       0.91       197.52             0.68       0.93
+217.02             0.72       0.96       236.52             0.76       0.99
+256.02             0.83       1.03       275.52             0.91       1.08
+295.02             1.02       1.12       314.52             1.17       1.17
+334.02             1.37       1.22       353.52             1.66       1.27
+373.02             2.03       1.32       392.52             2.65       1.35
+412.02             3.35       1.38       431.52             3.73       1.37
+451.02             2.76       1.34       470.52             2.17       1.29
+490.02             1.74       1.25       509.52             1.42       1.19
+529.02             1.22       1.14       548.52             1.04       1.09
+568.02             0.94       1.06       587.52             0.83       1.01
+607.02             0.79       0.99       626.52             0.71       0.94
+646.02             0.70       0.94       665.52             0.64       0.89
+685.02             0.64       0.89       704.52             0.60       0.85
+724.02             0.61       0.85       743.52             0.57       0.81
+763.02             0.59       0.83       782.52             0.56       0.78
+802.02             0.58       0.82       821.52             0.55       0.76
 =================  =========  =========  =================  =========  =========
 
-The strap ends carry 22.59 mA (VDD) and 22.73 mA (VSS) at the west edge and 22.76 mA and 22.62 mA at the
-east edge, 1.08 mA per strap end on average. The middle straps take the most because of the loading at
-mid-height described above. Even so, the largest end current, 3.67 mA, uses 1.9 % of a strap's 192 mA.
+The strap ends carry 22.92 mA (VDD) and 23.05 mA (VSS) at the west edge and 21.38 mA and 21.25 mA at the
+east edge, 1.05 mA per strap end on average. The middle straps take the most because of the loading at
+mid-height described above. Even so, the largest end current, 3.76 mA, uses 2.0 % of a strap's 192 mA.
 
 Inside a partition, each TopMetal1 strap takes its current from the 21 TopMetal2 straps that cross it and
-hands it down the rail stacks. The current that each strap delivers at the workload's steady window is:
+hands it down the rail stacks. The current that each strap delivered at the workload's steady window in
+the release 1.1 layouts (11.658 mW) is below. The release 1.2 partition draws 1.7 % more, and ``make
+current-density`` writes its own strap table for every build (``build/current_density/sdf_part.txt``).
 
 =================  ============  =================  ============
 VDD strap, x (um)  Current (mA)  VSS strap, x (um)  Current (mA)

@@ -20,16 +20,16 @@ sdf_top,bench_cycles,34933
 sdf_top,bench_events_per_kcycle,1000
 sdf_top,bench_steady_end_ns,237931
 sdf_top,bench_steady_start_ns,203074
-sdf_top,cell_area_um2,339050
+sdf_top,cell_area_um2,345821
 sdf_top,core_area_um2,6.22852e+06
 sdf_top,die_area_um2,6.28991e+06
 sdf_top,excepted_endpoints,170
 sdf_top,exceptions,16
-sdf_top,hold_slack_ns,0.096875
+sdf_top,hold_slack_ns,0.101612
 sdf_top,max_delays_ns,8.51
 sdf_top,period_ns,8.51
-sdf_top,power_mw,23.5426
-sdf_top,setup_slack_ns,0.888191
-sdf_top,synth_cells,10059
-sdf_top,timed_endpoints,18407
-sdf_top,wire_length_um,780613
+sdf_top,power_mw,53.1658
+sdf_top,setup_slack_ns,0.85555
+sdf_top,synth_cells,9577
+sdf_top,timed_endpoints,18453
+sdf_top,wire_length_um,784760
