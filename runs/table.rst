@@ -34,6 +34,8 @@ Run                                             Stage reached   WNS (ns)  TNS (n
 ``sdf_part``, gated pipeline, 217 rows          sign-off        +0.132    0         +0.062     2         0        436,182
 ``sdf_top``, gated partition, fixed ladder      detailed route  +0.789    0         not read   0         0        not read
 ``sdf_top``, ladder trimmed after routing       sign-off        +0.888    0         +0.097     0         0        339,050
+``sdf_part``, spares and decap, release 1.2      sign-off        +0.150    0         +0.048     1         0        456,599
+``sdf_top``, spares, decap, gated slow regs     sign-off        +0.856    0         +0.102     0         0        345,821
 ==============================================  ==============  ========  ========  =========  ========  =======  ==========
 
 Whole runs of make signoff
@@ -52,4 +54,5 @@ Commit   Started  Wall time  ``sdf_part``    ``sdf_top``    Own scripts  Result
 ebfe69a  03:03    39 min     PASS            PASS           12 of 12     signed off, release 1.1
 ea85681  04:13    41 min     PASS            PASS           13 of 13     same layouts, two more own steps
 8a93459  05:16    42 min     PASS            PASS           14 of 14     same layouts, three more own steps
+5a1f376  12:42    39 min     PASS            PASS           19 of 20     release 1.2; partition power missed
 =======  =======  =========  ==============  =============  ===========  ===============================

@@ -12,55 +12,112 @@ two blocks and four SRAMs each) in a row, and a top (`sdf_top`) at the east end.
 
 ## Targets and results
 
-Every figure of release 1.1 comes from one uninterrupted `make signoff` from a clean checkout of commit
-ebfe69a (run record "Whole make signoff, commit ebfe69a"), in which both levels give SIGNOFF PASS and every
-own step passes. The release 1.0 column is that of commit 8e314db. Setup is read at the slow corner
+Every figure of release 1.2 comes from one uninterrupted `make signoff` from a clean checkout of commit
+5a1f376 (run record "Whole make signoff, commit 5a1f376"), in which both levels give SIGNOFF PASS
+and every own step passes but the class table, which reports the partition's missed power target. The release 1.1 column is that of commit ebfe69a. Setup is read at the slow corner
 (1.08 V, 125 C, maximum RC) and hold at the fast corner (minimum RC), both with 5% OCV and the
-specification's uncertainties.
+specification's uncertainties. Power is now read over the workload's steady window, the specified load;
+release 1.1's power at that window is its re-measurement (run record "Release 1.1 at the steady window"),
+and its whole-run figures stay as they were measured.
 
-| Target | Specification, or release target | `sdf_part` 1.1 | `sdf_top` 1.1 | Release 1.0 | Run |
+| Target | Specification, or release target | `sdf_part` 1.2 | `sdf_top` 1.2 | Release 1.1 | Run |
 |---|---|---|---|---|---|
-| Core clock, setup | 8.51 ns | +0.132 ns | +0.888 ns | +0.146 ns, +1.462 ns | sign-off slack |
-| Hold, fast corner | 50 ps uncertainty | +0.062 ns | +0.097 ns | +0.053 ns, +0.103 ns | sign-off slack |
-| Flat timing, both levels | 8.51 ns, both modes | setup +0.302 ns, hold +0.062 ns | | setup +0.375 ns, hold +0.054 ns | `make flat-timing`, corner extractions |
+| Core clock, setup | 8.51 ns | +0.150 ns | +0.856 ns | +0.132 ns, +0.888 ns | sign-off slack |
+| Hold, fast corner | 50 ps uncertainty, repaired with 0.1 ns margin | +0.048 ns | +0.102 ns | +0.062 ns, +0.097 ns | sign-off slack |
+| Flat timing, both levels | 8.51 ns, +0.20 ns setup (release target) | setup +0.228 ns, hold +0.048 ns | | setup +0.302 ns, hold +0.062 ns | `make flat-timing`, corner extractions |
+| Scan capture, both levels | setup slow, hold fast, met or listed | setup +0.228 ns, hold +0.048 ns | | not timed | `make capture-timing` |
 | Ring clock | 25 MHz, asynchronous | met | met | met | sign-off slack, crossings |
-| Modes | func and shift | both timed | both timed | both timed | sign-off slack |
-| Block port input delay | 3.0 ns | 3.3 ns budget | 3.0 ns | the same | sign-off sdc |
-| Singles output delay | 3.4 ns | | 3.4 ns | the same | sign-off sdc |
-| Ring port delays | 20 ns | | 20 ns | the same | sign-off sdc |
+| Modes | func and shift; capture | both signed off | both signed off | func and shift | sign-off slack; `make capture-timing` |
 | Lane latency, each lane | 8 cycles at most | | 7, 6, 5, 4 (lanes 0 to 3, RTL and final netlists) | 7, 6, 5, 4 | `make lane-latency`, `lane-latency-netlist` |
 | Sustained throughput | 995 singles per 1,000 cycles | | 1,000 | 1,000 | bench `test=workload` |
-| Static IR drop | 3% per rail, 2% + 1% | 0.049% at its 483 feed points | 0.096%, 0.145% for both | 0.083%, 0.247%, 0.33% | sign-off ir |
-| Outline | die area goals (upper bounds) | 1,406,234 um2 (goal 1,464,100) | 6,289,914 um2 (goal 6,541,300) | 1,464,025 um2, 6,541,286 um2 | sign-off goals |
-| Partition utilization | 56% | 56.25% at the floorplan, 60.4% routed | | 56.2%, 60.3% | sign-off placement |
-| Channels between partitions | 20 um at most | | 19.92 um | 19.92 um | `make check-floorplan-top` |
-| Cells, synthesised logic | about 17,000 a partition, 10,000 top | 12,989 | 9,419 | 16,101, 10,151 | sign-off size |
-| Standard cells as placed | about 78,000 estimated; release target 95,000 at most | 19,668 and 4 SRAMs | 14,603; 93,275 and 16 SRAMs for the design | 23,467, 15,556; 109,424 | `make class-table` |
-| Power, workload, typical corner | release target 11.0 mW a partition, 7.2 mW top, 52 mW design | 4.60 mW | 5.16 mW; 23.54 mW for the design | 19.92 mW, 7.24 mW, 86.90 mW | `make class-table` |
-| Power, slow and fast corners | release target: reported | 3.87, 5.63 mW | 4.18, 6.28 mW; design 19.65, 28.81 mW | not measured | `make power-corners` |
-| SRAM read data registered at once | clock no later than read registers | 0.14 to 0.31 ns earlier (slow) | | 0.14 to 0.20 ns | `make clock-report` |
-| Clock balance across levels | 0.05 ns between neighbours | within 0.032 ns, both corners | | within 0.032 ns | `make clock-report` |
-| Coverage, mutants | 90%, 26 of 30, 14 of 20 | 100% lines and branches, 27 of 30, 19 of 20 | 100% lines and branches, 27 of 30, 17 of 20 | 29 of 30, 19 of 20; 30 of 30, 18 of 20 | sign-off coverage, mutants |
+| Static IR drop, at the window | 3% per rail, 2% + 1% | 0.053% at its 483 feed points | 0.174%, partitions loaded at their own power | 0.050%, 0.146% at the window (0.049%, 0.096% whole run) | sign-off ir |
+| Grid current density, at the window | technology LEF average limits | worst 8.7% of its limit | worst 12.1% of its limit (a Metal1 rail) | not judged | `make current-density` |
+| Outline | die area goals (upper bounds), 217 rows | 1,406,234 um2 (goal 1,464,100) | 6,289,914 um2 (goal 6,541,300) | the same | sign-off goals |
+| Partition utilization | 56% | 56.25% at the floorplan, 61.9% routed, decap as fill | | 56.25%, 60.4% | sign-off placement, `make utilization-part` |
+| Spare cells | sets and coverage of the specification | 18 sets, every band site within 281.9 um of a whole set (300 um) | 9 sets, within 279.6 um | none | `make check-floorplan check-floorplan-top` |
+| Decap | before detailed routing, fixed | 32,612 cells, 1,108 pF | 14,183 cells, 467 pF | none | decap report, `make test-decap` |
+| Standard cells as placed, without fill, decap and spares | release target 95,000 at most | 19,753 and 4 SRAMs | 14,244; 93,256 for the design | 19,668, 14,603; 93,275 | `make class-table` |
+| Power at the window, typical | release 1.1 at the window plus own spares and decap | 11.860 mW, missed (limit 11.721 mW) | 5.726 mW (limits 7.812 and 6.529 mW); design 53.17 mW (limit 54.70 mW) | 11.658, 7.783 mW; design 54.415 mW | `make class-table` |
+| Power at the window, slow and fast corners | reported | 9.99, 14.58 mW | 4.83, 6.96 mW; design 44.80, 65.26 mW | design 45.85, 66.52 mW | `make power-corners` |
+| SRAM read data registered at once | clock no later than read registers | 0.15 to 0.22 ns earlier (slow) | | 0.14 to 0.31 ns | `make clock-report` |
+| Clock balance across levels | 0.05 ns between neighbours | within 0.036 ns, both corners | | within 0.032 ns | `make clock-report` |
+| Coverage, mutants | 90%, 26 of 30, 14 of 20 | 100% lines and branches, 27 of 30, 19 of 20 | 100% lines and branches, 27 of 30, 17 of 20 | 27 of 30, 19 of 20; 27 of 30, 17 of 20 | sign-off coverage, mutants |
 
-The placed counts hold every standard cell but fill, by class in the run record "Power and area recovery,
-release 1.1". A partition holds 8,194 logic cells, 4,607 flip-flops (4,343 of them behind a clock gate), 74
-clock gates, 1,437 clock tree buffers, 2,927 repair, 645 port and 51 feedthrough buffers, 1,134 hold
-buffers, 185 tie cells and 396 antenna diodes.
+The placed counts hold every standard cell but fill, decap and spare cells, by class in the run record "Power at the steady window, release 1.2". A partition holds 19,753 standard cells (8,160 logic cells, 4,607 flip-flops, 74 clock gates, 1,417 clock tree buffers, 2,993 repair, 654 port and 51 feedthrough buffers, 1,177 hold buffers, 185 tie cells, 395 antenna diodes and 40 repair gates), 1,080 spare cells and 32,612 decap cells; the top 14,244 standard cells, 540 spare cells and 14,183 decap cells.
 
 ## Status
 
-Both levels are signed off for release 1.1. One uninterrupted `make signoff` from a clean checkout of commit
-ebfe69a gave SIGNOFF PASS for `sdf_part` and for `sdf_top` under the locked limits with their outline goals,
-and every own step passed on the same layouts: the class table with the power and cell targets, the
-hand-off set, the feed point check, flat timing on each level's corner extractions, clock balance and SRAM
-clocks, clock-tree slew, partition utilization, scan shift through all nine chains at both levels, the
-four-state reset simulation, lane latency on the RTL and the final netlists, and the floorplan checks of
-both levels. Report excerpts are in the run record "Whole make signoff, commit ebfe69a", and the layout
-pictures of both levels in doc/ are of the same layouts.
+Both levels are signed off for release 1.2. One uninterrupted `make signoff` from a clean checkout of commit
+5a1f376 gave SIGNOFF PASS for `sdf_part` and for `sdf_top` under the locked limits with their outline goals,
+and 19 of its 20 own steps passed on the same layouts. The one step that failed is the class table, whose power target for the partition is missed
+by 0.139 mW (section Release 1.2, open items); the top, the design and the cell count meet theirs. The
+steps that passed are gate activity, the supply grid's current density, the hand-off set and the
+abstracts' obstructions, the feed point check, flat timing and capture timing on each level's corner
+extractions, clock balance and SRAM clocks, clock-tree slew, partition utilization, scan shift through all
+nine chains at both levels, the four-state reset simulation, the directed reset tests, the feeder hold
+test, lane latency on the RTL and the final netlists, the floorplan checks of both levels with the spare
+sets, and the decap checks on planted faults. Report excerpts are in the run record "Whole make signoff,
+commit 5a1f376", and the layout pictures of both levels in doc/ are of the same layouts. The tools that
+the build names are listed, with their versions and steps, in tools/ (tools/README.rst).
+
+## Release 1.2
+
+Release 1.2 makes the released base ready for a metal-only ECO, measures power at the load that the
+specification states, and closes the hand-off gaps of release 1.1, with no change of behaviour at the
+ports and the outline of release 1.1 (217 rows, the same dies). The specification and floorplan pages
+were written first and reviewed once against the requirements (Kernite-SDF design review, section
+Release 1.2, R1.2-1 to R1.2-17).
+
+- Power is judged over the workload's steady window at both levels, the sustained throughput of one
+  event in eight cycles per block (sign-off's `[power]` `from_ns` and `to_ns`). The release 1.1 layouts
+  measured at the same window are the baseline (run record "Release 1.1 at the steady window"):
+  11.658 mW a partition, 7.783 mW for the top's own cells, 54.415 mW for the design. The whole-run
+  figures of release 1.1 stay as measured, and the IR drop and current density are judged at the window's
+  power.
+- Spare cells at both levels (Kernite-SDF specification, section Spare cells): sets of 40 gates, 8 scan
+  flip-flops and a spare clock gate, 18 in a partition's bands and 9 in the top region, within 300 um of
+  every site there. The gates' inputs are on shared tie cells and `dont_touch`. The flip-flops are on
+  chains 0 to 7, held cleared by `scan_en` outside shift, and clocked through a gate whose GATE and SCE
+  take `scan_en` (run record "Spare cells").
+- Decap (`sg13g2_decap_8` and `_4`, 35.5 and 17.9 fF each) in the free sites before detailed routing,
+  fixed, with a reserve near the SRAMs and the top's clock ladder; the post-route stages stop if a decap
+  moved (run record "Decoupling capacitance, release 1.2", `make test-decap`).
+- The supply grid's average current density is judged at both levels against the technology LEF
+  (`make current-density`, seen failing on eight bad inputs).
+- The top's hand-off abstract blocks its whole outline on every layer it uses; the partition's stays
+  detailed (`make test-abstract-obstructions`).
+- Scan capture has a constraint set and a protocol of its own, and is timed flat at the slow and fast
+  corners (`make capture-timing`; Kernite-SDF specification, section Capture).
+- The top's slowly changing registers (the `RATE` counters, `EPOCH` and the feeder's epoch and mask
+  registers) are clock-gated, on the report of the window (run record "Clock gating of the top's slow
+  registers, release 1.2"). The top's own power at the window falls from 7.783 to 5.726 mW.
+
+The pictures are of the layouts of that run (commit 5a1f376): the routed top at the head of this page and
+the routed partition here, with its spare sets on a line through each band.
+
+![Routed partition, 1.70 x 0.83 mm, release 1.2](doc/sdf_part.png)
+
+Open in release 1.2:
+
+- The partition's power target is missed: 11.860 mW against 11.721 mW (the baseline and its own spare and
+  decap cells). The whole excess is the clock tree's (2.532 against 2.374 mW), which balances the 144
+  spare flip-flops with every register. Taking the spare gates off the tree while it is built brought the
+  tree to 2.481 mW but either broke the top's zero-delay scan shift or, at the partition alone, the clock
+  slew at the spare flops' pins in shift, and one level up no tree net had room. The attempts are in the
+  run record "Power at the steady window, release 1.2"; the design (53.17 mW) and the top meet their
+  targets. `make class-table` fails on it in `make signoff`.
+- A spare flip-flop has no `ring_clk` gate, so an ECO on a ring-domain register must use spare gates alone.
+  The rows in the gaps beside and between the SRAM stacks lie outside the spare coverage, up to about
+  410 um from a set.
+- The droop per cycle that the decap allows is an estimate (6.2% and 9.8% of the supply if the decap
+  alone gave a cycle's charge); dynamic IR drop was not analysed.
+- Capture is timed at the slow and fast corners only; the protocol (one domain a pulse) is argued, not
+  simulated pulse by pulse. Fault coverage was not measured.
+- The locked limits' cell counts (34,000 and 20,000) remain twice the specification's estimates.
 
 ## Release 1.1
 
-Release 1.1 is commit ebfe69a, whose clean `make signoff` gave the figures above. On the same build,
+Release 1.1 is commit ebfe69a, whose clean `make signoff` gave the release 1.1 column above, with power over the whole bench run (run record "Whole make signoff, commit ebfe69a"). On the same build,
 `signoff run signoff/NAME.toml --release` (each with its own `--out`) gave SIGNOFF PASS at both levels with
 nothing open. Later commits add three own checks (the clock gate activity table and two directed reset
 tests) and change documents and run records, but no design, constraint or flow file; clean runs of `make
@@ -106,7 +163,7 @@ Open in release 1.1:
 - Power is judged, as in release 1.0, at the activity of sign-off's power run, in which a block's pipeline
   gates pass 1.74% of the core clock edges (run record "Clock gate activity"). At the sustained throughput
   of one event in eight cycles per block the gated registers would switch about seven times as often;
-  power at that load was not measured.
+  power at that load was measured in release 1.2 (run record "Release 1.1 at the steady window").
 
 ## Release 1.0
 
@@ -135,16 +192,18 @@ Known weaknesses and unchecked items:
 
 ## Building and testing
 
-The test command, which CI runs on every landing (about 20 minutes):
+The test command, which CI runs on every landing (about 25 minutes):
 
     make ci
 
 It runs the model, the testbench with coverage and mutants, the lane latency and reset tests (the
-two directed reset tests among them), the partition's
-flow through placement with its floorplan check and equivalence proof, the top's placement with its floorplan
-and scan check, the feed point check and the early sign-off of both levels. `make signoff` rebuilds both levels
-from a clean checkout to GDS, runs the sign-off command on each and then the project's own checks, and prints
-its wall time (about 35 minutes on four threads). `make handoff` writes the hand-off set into build/handoff, and `make bench-rates` runs the long `RATE` saturation test outside CI.
+two directed reset tests among them), the feeder hold test and the equivalence of the gated top modules
+with release 1.1, the current density check on its committed case, the partition's flow through placement
+with its floorplan check and equivalence proof, the top's placement with its floorplan and scan check, the
+planted floorplan and spare faults, the feed point check and the early sign-off of both levels. `make
+signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command on each and then the
+project's own checks, and prints its wall time (about 45 minutes on four threads). `make handoff` writes the
+hand-off set into build/handoff, and `make bench-rates` runs the long `RATE` saturation test outside CI.
 
 The project needs the `signoff` command, which is its sign-off, and the tools that the tools page (tools/) lists with
 their versions and the steps they run, besides OpenROAD-flow-scripts, OpenROAD, KLayout and Verilator. Build
