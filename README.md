@@ -93,7 +93,7 @@ Release 1.2, R1.2-1 to R1.2-17).
   registers, release 1.2"). The top's own power at the window falls from 7.783 to 5.726 mW.
 
 The pictures are of the layouts of that run (commit 5a1f376): the routed top at the head of this page and
-the routed partition here, with its spare sets on a line through each band.
+the routed partition here (routing and the supply straps over the cells; the spare and decap cells are not drawn apart).
 
 ![Routed partition, 1.70 x 0.83 mm, release 1.2](doc/sdf_part.png)
 
