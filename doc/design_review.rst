@@ -162,8 +162,12 @@ R1.2-10    medium    The enables of the top's new gates (``update`` into        
 R1.2-11    medium    The release 1.2 figures of spares and decap came from       Every figure of the release is taken from one merged        the clean ``make signoff`` of the release
                      separate layouts, none with both.                           build.
 R1.2-12    medium    The decap record lacked the top's sign-off lines.           Report lines of both levels in the record.                  run record Decoupling capacitance
-R1.2-13    medium    The decap reserve rested on figures with no run behind      A script writes the distances of the release 1.1 repair     run record Decoupling capacitance
-                     them.                                                       and trim cells into the record.
+R1.2-13    medium    The decap reserve rested on figures with no run behind      Not fixed in this release. The distances of the release     none; listed open in the README
+                     them.                                                       1.1 repair and trim cells in the floorplan pages were read
+                                                                                 from the release 1.1 databases without a committed script,
+                                                                                 and stand as such; the post-route stages of release 1.2
+                                                                                 completed with every decap in place, which is the only
+                                                                                 check of the reserve.
 R1.2-14    low       Q / C was called an upper bound of the droop, but no decap  Called an estimate, with the reserve band stated.           none (wording)
                      stands within 40 um of an SRAM, where the SRAMs and their
                      pin registers draw.

@@ -113,6 +113,13 @@ Open in release 1.2:
   alone gave a cycle's charge); dynamic IR drop was not analysed.
 - Capture is timed at the slow and fast corners only; the protocol (one domain a pulse) is argued, not
   simulated pulse by pulse. Fault coverage was not measured.
+- The decap reserve's distances (the release 1.1 repair cells within 30.24 um of an SRAM, the trim's
+  moved cells within 15.8 um of the ladder) were read from the release 1.1 databases without a committed
+  script (design review R1.2-13); the post-route stages of release 1.2 kept every decap in place.
+- The spare clock gate's GATE takes `scan_en`, not a tie low as the plan had it, because sign-off's timer
+  holds a gate closed whenever GATE is 0 and then saw the spare flops unclocked in shift (design review
+  R1.2-3).
+- The release bars (`signoff run --release`) were not run on the release 1.2 build.
 - The locked limits' cell counts (34,000 and 20,000) remain twice the specification's estimates.
 
 ## Release 1.1
