@@ -49,5 +49,11 @@ its IR check loads each partition with that power. Flat timing on the corner ext
 every neighbour offset within 0.036 ns at both corners. Scan shift passed through all nine chains at both
 levels, with the spare flip-flops on chains 0 to 7 (583 flip-flops a partition chain but chain 7's 581).
 
-CI (``.ci/run``, a clean clone of the same commit, HOME unset) passed 17 of 17 steps in about 25 minutes.
-The release bars (``signoff run --release``) were not run on this build.
+CI (``.ci/run``, a clean clone of the same commit, HOME unset) passed 17 of 17 steps in about 25 minutes,
+and again at commit ca131c2, which adds documents only.
+
+The release bars were run on the working build, whose DEFs and GDS are those of this run, with
+``signoff run signoff/NAME.toml --release --out build/release/NAME`` for each level::
+
+  SIGNOFF PASS sdf_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS sdf_top: 31 passed; not applicable: frozen, rebuilt, faults

@@ -49,7 +49,8 @@ The placed counts hold every standard cell but fill, decap and spare cells, by c
 
 Both levels are signed off for release 1.2. One uninterrupted `make signoff` from a clean checkout of commit
 5a1f376 gave SIGNOFF PASS for `sdf_part` and for `sdf_top` under the locked limits with their outline goals,
-and 19 of its 20 own steps passed on the same layouts. The one step that failed is the class table, whose power target for the partition is missed
+and 19 of its 20 own steps passed on the same layouts. On the same layouts, `signoff run
+signoff/NAME.toml --release` (each with its own `--out`) gave SIGNOFF PASS at both levels with nothing open. The one step that failed is the class table, whose power target for the partition is missed
 by 0.139 mW (section Release 1.2, open items); the top, the design and the cell count meet theirs. The
 steps that passed are gate activity, the supply grid's current density, the hand-off set and the
 abstracts' obstructions, the feed point check, flat timing and capture timing on each level's corner
@@ -119,7 +120,6 @@ Open in release 1.2:
 - The spare clock gate's GATE takes `scan_en`, not a tie low as the plan had it, because sign-off's timer
   holds a gate closed whenever GATE is 0 and then saw the spare flops unclocked in shift (design review
   R1.2-3).
-- The release bars (`signoff run --release`) were not run on the release 1.2 build.
 - The locked limits' cell counts (34,000 and 20,000) remain twice the specification's estimates.
 
 ## Release 1.1
