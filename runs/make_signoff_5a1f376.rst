@@ -52,7 +52,7 @@ levels, with the spare flip-flops on chains 0 to 7 (583 flip-flops a partition c
 CI (``.ci/run``, a clean clone of the same commit, HOME unset) passed 17 of 17 steps in about 25 minutes,
 and again at commit ca131c2, which adds documents only.
 
-The release bars were run on the working build, whose DEFs and GDS are those of this run, with
+The release bars were run on the working build, whose DEFs are those of this run, with
 ``signoff run signoff/NAME.toml --release --out build/release/NAME`` for each level::
 
   SIGNOFF PASS sdf_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
