@@ -10,3 +10,6 @@ FLOW_TOOL_VARS = OPENROAD_EXE=$(shell command -v laypnr) LAYER_PARASITICS_FILE=$
 # equivalence of a netlist with the RTL
 EQUIVALENCE = $(TOOLS_DIR)/equivalence.sh
 SIMULATE = poppy sim -nospecify --threads 2
+
+# per-net routing layers of the ECO stage
+ECO_ROUTE_HOOK = $(abspath $(TOOLS_DIR)/eco_route.tcl)
