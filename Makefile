@@ -115,6 +115,7 @@ clean-part:
 
 FORCE:
 
+-include eco/rules.mk
 -include $(wildcard flow/*/rules.mk)
 -include tests/rules.mk
 -include tests/floorplan_top.mk

@@ -100,8 +100,7 @@ marker's tag is the low six bits of the marked epoch field.
 
 After a core reset the marked field and the wrap count are 0 and no marker is due. A single counts as leaving
 when it enters the feeder's output buffer, and a due marker can leave up to three cycles after the first free
-cycle. A change of ``S`` takes effect one cycle after the register write, and the marked field and wrap count
-are kept as numbers. ``RATE`` counts a single one cycle after it is delivered. A receiver rebuilds a single's extended
+cycle. ``RATE`` counts a single one cycle after it is delivered. A receiver rebuilds a single's extended
 epoch as the value nearest to the last marker's extended epoch whose low six bits equal the tag. This holds
 while the single lies within 31 epochs of the marker, and the feeder sends a due marker in the first free
 cycle, so at any load below one word per cycle markers keep up. A receiver that needs a wider window can use
@@ -110,6 +109,46 @@ the whole field ``t >> S`` of the single's timestamp in place of the tag.
 Example with ``S`` = 8: singles at times 0x000001F0 and 0x00000210 have fields 1 and 2 and tags 1 and 2.
 After the second single leaves, a marker with extended epoch 2 (word 0x8002_0000_0000_0002) waits for a
 free output cycle.
+
+Changes of S
+~~~~~~~~~~~~
+
+A change of ``S`` takes effect one cycle after the register write, and the marked field and the wrap count
+are kept as numbers. A write that leaves the effective ``S`` as it was (3 after 4, say) is no change. A
+change arms a rebase, a further change before the rebase arms it again, and a core reset clears it.
+
+The rebase single is the first single whose field is compared at the new ``S``. A single that waits in the
+check register through the change is compared at the new ``S`` and can be the rebase single, and its tag is
+taken at the new ``S`` as well. The rebase single's field counts as newer whatever the kept field, so it sets
+the marked field, the marker's tag and the marker's extended epoch. The wrap count goes up by one at a rebase
+only when the timestamp has wrapped since the last marked single, which the feeder reads as bit 31 of the
+last marked single's timestamp being 1 and bit 31 of the rebase single's being 0. This is exact for gaps
+under 2^31 ticks, the same bound as at a fixed ``S``. No other wrap is counted at a rebase. After a core
+reset the last marked timestamp counts as having bit 31 clear.
+
+While markers are enabled the rebase single waits in the check register until the rebase marker has left,
+so no single tagged at the new ``S`` leaves ahead of a marker at the new ``S``. Singles already in the output
+buffer leave first, in order. The rebase single's first cycle in the check register after the change takes
+its field into the marker, the rebase marker enters the output buffer in the next cycle with room, and the
+single follows in the cycle after that. A marker that was already due may leave in the first of these
+cycles. A change of ``S`` therefore costs two output cycles while markers are enabled, and the sustained
+throughput is judged at a fixed ``S``.
+
+While markers are disabled the rebase single is not held, and the rebase marker stays owed. When the enable
+is set again, the next single waits in the check register until the owed marker has left. The owed marker
+carries the marked epoch of that time, which later newer singles may have moved on. A marker that a single
+waits for is sent in the first cycle in which the output buffer has room.
+
+The receiver rule above then holds across a change. Example: with ``S`` = 8 and marked field 0x1234, the host
+writes ``S`` = 24, with no timestamp wrap since the reset. The next single, at t = 0x0012_3500, is the rebase
+single. Its field at the new ``S`` is 0 and so is its tag, and the feeder sends the marker
+0x8000_0000_0000_0000 (extended epoch 0) ahead of it. The receiver rebuilds epoch 0 for it and for the
+singles that follow at the new ``S``, where the marker of ``S`` = 8 (extended epoch 0x1234) would have given
+0x1240.
+
+In release 1.2 no single is a rebase single. There, the first single after the change in the example counts
+as older than the kept field taken modulo 2^8, no marker is due until ``t >> 24`` reaches 0x35, and every
+single until then is rebuilt against the marker of ``S`` = 8.
 
 Merges and equal timestamps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
