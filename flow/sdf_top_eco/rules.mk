@@ -57,6 +57,31 @@ $(ECO_FINAL)/sdf_top.gds: $(ECO_TOP)/eco/sdf_top.odb $(PART)/final/sdf_part.gds
 	cp $(TOP)/final/sdf_top.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_FLOW_MAKE) PART_GDS=$(abspath $(PART)/final/sdf_part.gds) do-6_report do-gds
 	for kind in odb def v sdc spef; do cp $(ECO_RESULTS)/6_final.$$kind $(ECO_FINAL)/sdf_top.$$kind; done
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PART_VIEWS=$(abspath $(PART_VIEWS)) ECO_FINAL=$(ECO_FINAL) \
+	  ECO_REPORT=$(ECO_TOP)/eco/eco_report.txt $(OPENROAD) $(ECO_TOP_FLOW)/picture.tcl > $(ECO_FINAL)/picture.log 2>&1
 	cp $(ECO_RESULTS)/6_final.gds $@
 
 final-top-eco: $(ECO_FINAL)/sdf_top.gds
+
+# Setup and hold of the paths through the spare cells taken, with sign-off's extraction of the ECO.
+# New paths keep the flow's hold margin of 0.1 ns at the fast corner.
+ECO_SIGNOFF ?= $(BUILD)/signoff/sdf_top_eco
+ECO_HOLD_MARGIN := 0.1
+
+.PHONY: eco-paths
+eco-paths:
+	mkdir -p $(ECO_TOP)/paths
+	for entry in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	  corner=$${entry%%:*}; \
+	  test -s $(ECO_SIGNOFF)/parasitics/$${entry#*:}.spef || { echo "FAIL: no extraction in $(ECO_SIGNOFF)"; exit 1; }; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) PART_VIEWS=$(abspath $(PART_VIEWS)) STAGE_CORNER=$$corner STAGE_MODE=func \
+	    STAGE_ODB=$(ECO_FINAL)/sdf_top.odb STAGE_SPEF=$(ECO_SIGNOFF)/parasitics/$${entry#*:}.spef \
+	    SDC_FILE=$(abspath $(TOP_SDC)) REPORT_OUT=$(ECO_TOP)/paths/$$corner.txt \
+	    $(PNR) $(ECO_TOP_FLOW)/new_paths.tcl > $(ECO_TOP)/paths/$$corner.log 2>&1 \
+	    || { tail -5 $(ECO_TOP)/paths/$$corner.log; exit 1; }; \
+	done
+	cat $(ECO_TOP)/paths/slow.txt $(ECO_TOP)/paths/fast.txt
+	awk '/^setup worst/ { if ($$3 < 0) bad = 1 } END { exit bad }' $(ECO_TOP)/paths/slow.txt \
+	  || { echo "FAIL: a new path misses setup"; exit 1; }
+	awk -v margin=$(ECO_HOLD_MARGIN) '/^hold worst/ { if ($$3 < margin) bad = 1 } END { exit bad }' $(ECO_TOP)/paths/fast.txt \
+	  || { echo "FAIL: a new path has less than $(ECO_HOLD_MARGIN) ns of hold"; exit 1; }
