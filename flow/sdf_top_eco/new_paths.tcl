@@ -12,7 +12,31 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # Spare cells in use: gates whose output is wired, flops whose D is off the set's tie cells, and
-# clock gates whose GATE is off scan_en
+# clock gates whose GATE does not come from scan_en
+# source of a net behind the buffers that repair put in: a port name or an instance pin
+proc source_of {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq {}} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return [$inst getName]/[[$driver getMTerm] getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
 proc net_of {inst pin} {
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
@@ -36,7 +60,7 @@ foreach inst [[ord::get_db_block] getInsts] {
       lappend outputs $name/Q
     }
   } elseif {[regexp {^spare_[0-9]+_clock_gate$} $name]} {
-    if {[net_of $inst GATE] ne [net_of $inst SCE]} {
+    if {[source_of [[$inst findITerm GATE] getNet]] ne "scan_en"} {
       lappend used $name
     }
   }

@@ -85,3 +85,13 @@ eco-paths:
 	  || { echo "FAIL: a new path misses setup"; exit 1; }
 	awk -v margin=$(ECO_HOLD_MARGIN) '/^hold worst/ { if ($$3 < margin) bad = 1 } END { exit bad }' $(ECO_TOP)/paths/fast.txt \
 	  || { echo "FAIL: a new path has less than $(ECO_HOLD_MARGIN) ns of hold"; exit 1; }
+
+# Spare cells taken by type, the sets left whole and their coverage, for release 1.2 and the ECO
+.PHONY: eco-spares
+eco-spares: $(ECO_FINAL)/sdf_top.gds
+	for entry in release_1.2:$(TOP)/final eco:$(ECO_FINAL); do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) PART_LEF=$(PART_VIEWS)/sdf_part.lef SPARE_DEF=$${entry#*:}/sdf_top.def \
+	    REPORT_OUT=$(ECO_TOP)/spares_$${entry%%:*}.txt $(OPENROAD) $(ECO_TOP_FLOW)/spare_report.tcl \
+	    > $(ECO_TOP)/spares_$${entry%%:*}.log 2>&1 || { tail -5 $(ECO_TOP)/spares_$${entry%%:*}.log; exit 1; }; \
+	  echo "$${entry%%:*}:"; cat $(ECO_TOP)/spares_$${entry%%:*}.txt; \
+	done
