@@ -11,7 +11,9 @@ trees are derived in the partition and top floorplan pages, and the constraints 
 timing page.
 
 The RTL is frozen at the commit that fixed the ring frame tails and the marker wait. A later RTL change
-needs a reason from a report, a review or a failing test, named in its commit.
+needs a reason from a report, a review or a failing test, named in its commit. Release 1.3 changes the
+feeder after the release 1.2 layouts were signed off, so rtl/ stays at release 1.2 and the change is a
+patch that the build applies to a copy of the RTL and a metal-only ECO of the routed top (Kernite-SDF ECO).
 
 Levels
 ------
@@ -212,6 +214,17 @@ epoch is compared with the marked one from registers alone. A newer epoch update
 the edge where the single enters a two-word output buffer, so a due marker leaves in the first free cycle
 with the newest epoch, and the buffer only ever takes a word from a register. The buffer also registers
 ``singles_ready`` before it reaches the merge. The feeder counts singles per block for the ``RATE`` registers.
+
+From release 1.3 a change of S arms a rebase (``rebase_armed``). The first single compared at the new S then
+counts as newer whatever the kept field, and a wrap is read from bit 31 of its timestamp against that of the
+last marked single, which a register of its own keeps (``marked_top``). While markers are enabled the single
+is held in the check register by ``hold``, which the rest of the feeder sees as an empty check register. In
+the single's first cycle there the marker registers take its epoch and ``marker_owed`` is set, so in the next
+cycle with room the feeder sends the marker from its registers as it sends any due marker, and the single
+follows. While markers are disabled the single leaves as usual and the marker stays owed, and once markers
+are enabled again the next single waits in the check register until the owed marker has left. The rules
+are in the interface page (section Changes of S). Three registers and 21 gates implement this on the spare
+cells of the top region (Kernite-SDF ECO).
 
 Long wires
 ~~~~~~~~~~
