@@ -127,6 +127,9 @@ FORCE:
 -include tests/current_density.mk
 -include tests/decap.mk
 -include tests/top_gating.mk
+-include tests/eco.mk
+-include tests/changed_masks.mk
+-include tests/epoch_rebase.mk
 -include signoff/rules.mk
 
 # Landing checks, as CI runs them
@@ -155,17 +158,44 @@ $(TOP_VIEWS)/sdf_top.lef: $(BUILD)/sdf_top/rc/report.json flow/sdf_top/views.tcl
 	test -s $(TOP_VIEWS)/sdf_top_slow.lib -a -s $(TOP_VIEWS)/sdf_top_typ.lib -a -s $(TOP_VIEWS)/sdf_top_fast.lib
 	test -s $@
 
-.PHONY: views views-top
+.PHONY: views views-top views-top-eco
 views-top: $(TOP_VIEWS)/sdf_top.lef
 
 views: views-part views-top
 
+# Release 1.3 top views from the ECO's layout and the extraction of its own sign-off run. The ECO
+# keeps every cell, pin and the outline, and its abstract must equal release 1.2's.
+ECO_SIGNOFF ?= $(BUILD)/signoff/sdf_top_eco
+ECO_VIEWS ?= $(ECO_TOP)/views
+same_abstract = cmp $(1) $(2) || { echo "FAIL: $(2) differs from $(1)"; exit 1; }
+
+$(ECO_SIGNOFF)/report.json:
+	@echo "FAIL: $@ is missing: the ECO's views need the extraction of its sign-off run"; exit 1
+
+$(ECO_VIEWS)/sdf_top.lef: $(ECO_SIGNOFF)/report.json $(ECO_FINAL)/sdf_top.gds $(TOP_VIEWS)/sdf_top.lef \
+                          flow/sdf_top/views.tcl constraints/sdf_top.sdc
+	grep -q "\"$$(sha256sum $(ECO_FINAL)/sdf_top.def | cut -c1-64)\"" $(ECO_SIGNOFF)/report.json \
+	  || { echo "FAIL: $(ECO_SIGNOFF)/report.json was not run on $(ECO_FINAL)/sdf_top.def"; exit 1; }
+	mkdir -p $(ECO_VIEWS)
+	for entry in $(RC_CORNERS); do \
+	  corner=$${entry%%:*}; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) PART_SRAM_LIB_DIR=$(abspath $(PART)/lib) PART_VIEWS=$(abspath $(PART)/views) \
+	    TOP_SDC_FILE=$(abspath constraints/sdf_top.sdc) STAGE_ODB=$(ECO_FINAL)/sdf_top.odb \
+	    STAGE_SPEF=$(ECO_SIGNOFF)/parasitics/$${entry#*:}.spef VIEW_CORNER=$$corner VIEW_OUT=$(ECO_VIEWS) \
+	    $(PNR) flow/sdf_top/views.tcl > $(ECO_VIEWS)/$$corner.log 2>&1; \
+	done
+	test -s $(ECO_VIEWS)/sdf_top_slow.lib -a -s $(ECO_VIEWS)/sdf_top_typ.lib -a -s $(ECO_VIEWS)/sdf_top_fast.lib
+	$(call same_abstract,$(TOP_VIEWS)/sdf_top.lef,$@)
+
+views-top-eco: $(ECO_VIEWS)/sdf_top.lef
+
 # The hand-off set of both levels from the final layouts: GDS, LEF, Liberty at each corner, the
-# netlist, SPEF at each RC corner and the constraints of each mode written out flat
+# netlist, SPEF at each RC corner and the constraints of each mode written out flat. The release 1.3
+# top goes beside them as sdf_top_eco, with the one abstract that both releases share.
 HANDOFF_RC := slow_1p08V_125C:maxrc typ_1p20V_25C:nomrc fast_1p32V_m40C:minrc
 
 .PHONY: handoff
-handoff: views
+handoff: views views-top-eco
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	for level in sdf_part sdf_top; do \
@@ -182,6 +212,20 @@ handoff: views
 	      $(PNR) flow/mode_sdc.tcl > $(HANDOFF)/$${level}_$$mode.sdc.log 2>&1; \
 	    test -s $(HANDOFF)/$${level}_$$mode.sdc; \
 	  done; \
+	done
+
+	cp $(ECO_FINAL)/sdf_top.gds $(HANDOFF)/sdf_top_eco.gds
+	cp $(ECO_FINAL)/sdf_top.v $(HANDOFF)/sdf_top_eco.v
+	for corner in slow typ fast; do cp $(ECO_VIEWS)/sdf_top_$$corner.lib $(HANDOFF)/sdf_top_eco_$$corner.lib; done
+	for entry in $(HANDOFF_RC); do \
+	  cp $(ECO_SIGNOFF)/parasitics/$${entry%%:*}.spef $(HANDOFF)/sdf_top_eco_$${entry#*:}.spef; \
+	done
+	for mode in func shift capture; do \
+	  SIGNOFF_MODE=$$mode PLATFORM_DIR=$(PLATFORM_DIR) PART_SRAM_LIB_DIR=$(abspath $(PART)/lib) \
+	    PART_VIEWS=$(abspath $(PART)/views) STAGE_ODB=$(ECO_FINAL)/sdf_top.odb STAGE_SPEF=$(HANDOFF)/sdf_top_eco_maxrc.spef \
+	    MODE_SDC_FILE=$(abspath constraints/sdf_top.sdc) MODE_SDC_OUT=$(HANDOFF)/sdf_top_eco_$$mode.sdc \
+	    $(PNR) flow/mode_sdc.tcl > $(HANDOFF)/sdf_top_eco_$$mode.sdc.log 2>&1; \
+	  test -s $(HANDOFF)/sdf_top_eco_$$mode.sdc; \
 	done
 	rm $(HANDOFF)/*.sdc.log
 	(cd $(HANDOFF) && sha256sum * > SHA256SUMS)

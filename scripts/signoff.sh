@@ -1,6 +1,7 @@
 #!/bin/bash
-# Full sign-off of both levels from the committed files: layouts, the sign-off command at each level,
-# then the project's own scripts. Every step runs, and the last line counts them.
+# Full sign-off of both levels and of the release 1.3 top from the committed files: layouts, the
+# sign-off command at each level, then the project's own scripts. Every step runs, and the last line
+# counts them.
 cd "$(dirname "$0")/.."
 out=build/signoff_logs
 mkdir -p $out
@@ -35,6 +36,11 @@ step layouts make views
 step signoff_part bash -c 'signoff run signoff/sdf_part.toml | tee /dev/stderr | grep -q "^SIGNOFF PASS"'
 step signoff_top bash -c 'signoff run signoff/sdf_top.toml | tee /dev/stderr | grep -q "^SIGNOFF PASS"'
 
+# The release 1.3 ECO of the routed top and its sign-off come ahead of the hand-off, which carries
+# the top views of both releases.
+step eco_layout make eco synth-top-eco final-top-eco
+step signoff_top_eco bash -c 'signoff run signoff/sdf_top_eco.toml | tee /dev/stderr | grep -q "^SIGNOFF PASS"'
+
 # power, placed cells and area by class from the sign-off power reports, against the design's targets
 step class_table make class-table
 step gate_activity make gate-activity
@@ -62,6 +68,22 @@ step feeder_hold make test-feeder-hold
 step lane_latency make lane-latency lane-latency-netlist
 step floorplan make check-floorplan check-floorplan-top
 step decap make test-decap
+
+# release 1.3: masks against release 1.2, the directed test, and our checks on the ECO's top
+step changed_masks make changed-masks
+step eco_paths make eco-paths
+step eco_spares make eco-spares
+step epoch_rebase make test-epoch-rebase
+step eco_class_table make eco-class-table
+step eco_test_checks make eco-test-checks
+step eco_current_density make eco-current-density
+step eco_flat_timing make eco-flat-timing
+step eco_capture_timing make eco-capture-timing
+step eco_clock_report make eco-clock-report
+step eco_clock_slew make eco-clock-slew
+step eco_scan_shift_top make eco-scan-shift-top
+step eco_reset_x_top make eco-reset-x-top
+step eco_lane_latency make eco-lane-latency-netlist
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
