@@ -11,17 +11,26 @@
  module coinc_feeder (
    input  wire        clk,
    input  wire        rst_n,
-@@ -69,10 +69,19 @@
+@@ -69,10 +69,28 @@
    reg [63:0] skid_data;
    wire       skid_clk;
  
 +  // rebase after a change of S
 +  reg        rebase_armed;
 +  reg        marker_owed;
++  reg  [1:0] marked_top;
++  wire [1:0] check_top;
++
++  // Singles arrive out of time order by up to the crystal offsets. One from before the timestamp wrap,
++  // while the last marked single lies after it, cannot be rebased on, since the wrap count already holds
++  // that wrap. It leaves unheld, and the rebase waits for the next single. After a core reset the marked
++  // quarter reads 01, so the first rebase neither counts a wrap nor refuses a single.
++  wire before_wrap = (marked_top == 2'b00) & (check_top == 2'b11);
++  wire rebase_ready = rebase_armed & ~before_wrap;
 +
 +  // While markers are enabled, the rebase single and the first single after an owed marker wait until
 +  // that marker has left.
-+  wire hold = marker_enable & (rebase_armed | marker_owed);
++  wire hold = marker_enable & (rebase_ready | marker_owed);
 +  wire check_ready = check_valid & ~hold;
 +
    // A single waits in the check register for the cycle after a change of S, while the marked field is
@@ -32,27 +41,25 @@
    wire check_load = in_valid & in_ready;
  
    assign in_ready = ~check_valid | check_free;
-@@ -107,6 +116,7 @@
-   reg [5:0]  marker_tag;
-   reg [31:0] marker_epoch;
-   reg        marker_due;
-+  reg        marked_top;
-   wire       marker_clk;
-   wire       aligned_clk;
-   wire       wraps_clk;
-@@ -119,7 +129,10 @@
+@@ -117,9 +135,16 @@
+   wire [31:0] check_time = check_data[31:0];
+   wire [31:0] check_field = check_time >> shift;
    wire [27:0] check_aligned = check_time[31:4] & field_mask;
++
++  // The timestamp's top quarter, taken from the aligned field, where the mask keeps both bits for S up to 30
++  assign check_top = check_aligned[27:26];
    wire [28:0] difference = {1'b0, check_aligned} - {1'b0, marked_aligned};
    wire        newer = (difference[27:0] != 28'd0) & ~difference[27];
 -  wire        wrapped = difference[28];
-+  // At a rebase the kept field says nothing, so a wrap is read from the top timestamp bits, which is exact
-+  // for gaps under 2^31 ticks.
-+  wire        rebase_wrap = marked_top & ~check_time[31];
++  // At a rebase the kept field says nothing, so a wrap is read from the top two timestamp bits: the
++  // marked quarter lies at least two above the rebase single's. That is exact for singles up to 2^31
++  // ticks after the marked one and up to 2^30 before it.
++  wire        rebase_wrap = {1'b0, marked_top} >= {1'b0, check_top} + 3'd2;
 +  wire        wrapped = rebase_armed ? rebase_wrap : difference[28];
    wire [31:0] marked_shifted = marked_field << shift;
    wire [30:0] wraps_plus = wraps + 31'd1;
  
-@@ -133,13 +146,15 @@
+@@ -133,13 +158,17 @@
    // single or due marker into the buffer
    wire [63:0] single_word = {check_data[63:54], check_field[5:0], check_data[47:0]};
    wire [63:0] marker_word = {1'b1, 9'd0, marker_tag, 16'd0, marker_epoch};
@@ -68,12 +75,14 @@
 -  wire update = single_leaves & newer;
 +  wire single_leaves = accept & check_ready;
 +  wire marker_sent = accept & ~check_ready;
-+  wire rebase_take = rebase_armed & check_valid & ~realign & (marker_enable | room);
-+  wire update = (single_leaves & newer) | rebase_take;
++  // wrap_fresh is low whenever a rebase is armed outside the realign cycle, so the wrap base's load
++  // condition (realign | wrap_fresh) stands in for realign here, as the ECO's netlist has it.
++  wire rebase_take = rebase_ready & check_valid & ~(realign | wrap_fresh) & (marker_enable | room);
++  wire update = (single_leaves & newer & ~rebase_armed) | rebase_take;
    wire port_free = srst_n & (~singles_valid | singles_ready);
  
    wire aligned_load = update | realign;
-@@ -153,13 +168,31 @@
+@@ -153,13 +182,31 @@
      end else begin
        if (update)
          marker_due <= 1'b1;
@@ -106,16 +115,16 @@
    // marker word and marked field
    clock_gate u_marker_gate (
      .clk         (clk),
-@@ -173,10 +206,12 @@
+@@ -173,10 +220,12 @@
        marked_field <= 32'd0;
        marker_tag <= 6'd0;
        marker_epoch <= 32'd0;
-+      marked_top <= 1'b0;
++      marked_top <= 2'b01;
      end else begin
        marked_field <= check_field;
        marker_tag <= check_field[5:0];
        marker_epoch <= check_epoch;
-+      marked_top <= check_time[31];
++      marked_top <= check_top;
      end
    end
  
