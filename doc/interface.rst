@@ -114,25 +114,48 @@ Changes of S
 ~~~~~~~~~~~~
 
 A change of ``S`` takes effect one cycle after the register write, and the marked field and the wrap count
-are kept as numbers. A write that leaves the effective ``S`` as it was (3 after 4, say) is no change. A
-change arms a rebase, a further change before the rebase arms it again, and a core reset clears it.
+are kept as numbers. A write that leaves the effective ``S`` as it was (3 after 4, say) is no change, and a
+write that only sets or clears the enable must repeat the current ``S``. A change arms a rebase, a further
+change before the rebase arms it again, and a core reset clears it. ``S`` must lie between 4 and 26, since
+from 27 up the low six bits of the extended epoch hold wrap bits and the receiver rule below no longer
+holds. The feeder takes 27 to 31 as given.
 
 The rebase single is the first single whose field is compared at the new ``S``. A single that waits in the
 check register through the change is compared at the new ``S`` and can be the rebase single, and its tag is
 taken at the new ``S`` as well. The rebase single's field counts as newer whatever the kept field, so it sets
-the marked field, the marker's tag and the marker's extended epoch. The wrap count goes up by one at a rebase
-only when the timestamp has wrapped since the last marked single, which the feeder reads as bit 31 of the
-last marked single's timestamp being 1 and bit 31 of the rebase single's being 0. This is exact for gaps
-under 2^31 ticks, the same bound as at a fixed ``S``. No other wrap is counted at a rebase. After a core
-reset the last marked timestamp counts as having bit 31 clear.
+the marked field, the marker's tag and the marker's extended epoch.
+
+Singles reach the feeder out of time order by up to the crystals' time offsets, so the rebase single can be
+older than the last marked single. The feeder keeps the top two bits of the last marked single's
+timestamp (its quarter) for the wrap. At the rebase the wrap count goes up by one when the marked quarter
+lies two or more above the rebase single's (10 or 11 against 00, or 11 against 01), and no other wrap is
+counted. That is exact for a rebase single up to 2^31 ticks after the last marked single, the bound of a
+fixed ``S``, and up to 2^30 ticks before it. A single in the last quarter (11) while the marked one lies in
+the first (00) comes from before a wrap that the count already holds. It is no rebase single: it leaves
+unheld and is rebuilt against the marker before it, and the rebase waits for the next single. After a core
+reset the marked quarter reads 01, so the first rebase after a reset neither counts a wrap nor passes a
+single by.
 
 While markers are enabled the rebase single waits in the check register until the rebase marker has left,
 so no single tagged at the new ``S`` leaves ahead of a marker at the new ``S``. Singles already in the output
-buffer leave first, in order. The rebase single's first cycle in the check register after the change takes
-its field into the marker, the rebase marker enters the output buffer in the next cycle with room, and the
-single follows in the cycle after that. A marker that was already due may leave in the first of these
-cycles. A change of ``S`` therefore costs two output cycles while markers are enabled, and the sustained
-throughput is judged at a fixed ``S``.
+buffer leave first, in order. With the input busy and the port ready, and the register write taking
+effect at edge W, the cycles run as follows.
+
+==============  =====================================================================================
+Cycle           Feeder
+==============  =====================================================================================
+W               the last single compared at the old ``S`` may leave
+W + 1           realign: the marked field is shifted anew and no single is compared
+W + 2           the rebase single's compare takes its field, tag and extended epoch into the marker
+W + 3           the rebase marker enters the output buffer
+W + 4           the rebase single enters the output buffer
+==============  =====================================================================================
+
+A marker that was already due may leave in cycle W + 1 or W + 2, while the check register holds its
+single. A due marker that is still waiting at the rebase single's compare is replaced by the rebase marker
+and never sent. Where the output buffer is full, the marker and the single wait for room in that order. A
+change of ``S`` therefore takes three output cycles at the port compared with a fixed ``S``, two more than
+in release 1.2, and the sustained throughput is judged at a fixed ``S``.
 
 While markers are disabled the rebase single is not held, and the rebase marker stays owed. When the enable
 is set again, the next single waits in the check register until the owed marker has left. The owed marker
@@ -145,6 +168,11 @@ single. Its field at the new ``S`` is 0 and so is its tag, and the feeder sends 
 0x8000_0000_0000_0000 (extended epoch 0) ahead of it. The receiver rebuilds epoch 0 for it and for the
 singles that follow at the new ``S``, where the marker of ``S`` = 8 (extended epoch 0x1234) would have given
 0x1240.
+
+No word carries ``S``. A receiver that needs the extended epoch's wrap count takes ``S`` from its own
+register writes. A core reset clears a rebase, and the marked field is then 0, so at ``S`` = 24 the first
+marker can be up to 2^31 ticks away. A host that wants a marker soon after a reset writes ``EPOCH`` with an
+``S`` other than 24 first, which arms a rebase, and then the ``S`` it wants.
 
 In release 1.2 no single is a rebase single. There, the first single after the change in the example counts
 as older than the kept field taken modulo 2^8, no marker is due until ``t >> 24`` reaches 0x35, and every
@@ -268,7 +296,8 @@ Address    Name            Domain  Access  Content
 =========  ==============  ======  ======  ======================================================================
 0x00       ``ID``          ring    R       [2:0] 4
 0x01       ``STATUS``      ring    R/W     as in a partition
-0x02       ``EPOCH``       core    R/W     [4:0] epoch shift S (reset 24), [8] marker enable (reset 1)
+0x02       ``EPOCH``       core    R/W     [4:0] epoch shift S (reset 24), [8] marker enable (reset 1); a change of S
+                                           arms a rebase (section Changes of S)
 0x08-0x0F  ``RATE0-7``     core    R/W     single words delivered on the singles port from block 0 to 7; any write clears
 =========  ==============  ======  ======  ======================================================================
 
@@ -358,7 +387,9 @@ Frame to a node whose core domain is in reset     Core registers and SRAMs are n
                                                   is 0, and ``LOST`` is set. Ring registers (``ID``, ``STATUS``) still answer.
 Core reset while a core access is under way       The access is cleared on both sides of the crossing and ``LOST`` is set. A
                                                   write may or may not have taken effect. A read returns 0 with REFUSED set.
-Marker due while singles are waiting              The singles go first. The marker waits for a free cycle.
+Marker due while singles are waiting              The singles go first. The marker waits for a free cycle. After a change of
+                                                  ``S``, and after the enable is set with a marker owed, the marker goes
+                                                  ahead of the next single (section Changes of S).
 ================================================  ==========================================================================
 
 Resets

@@ -216,15 +216,16 @@ with the newest epoch, and the buffer only ever takes a word from a register. Th
 ``singles_ready`` before it reaches the merge. The feeder counts singles per block for the ``RATE`` registers.
 
 From release 1.3 a change of S arms a rebase (``rebase_armed``). The first single compared at the new S then
-counts as newer whatever the kept field, and a wrap is read from bit 31 of its timestamp against that of the
-last marked single, which a register of its own keeps (``marked_top``). While markers are enabled the single
-is held in the check register by ``hold``, which the rest of the feeder sees as an empty check register. In
-the single's first cycle there the marker registers take its epoch and ``marker_owed`` is set, so in the next
-cycle with room the feeder sends the marker from its registers as it sends any due marker, and the single
-follows. While markers are disabled the single leaves as usual and the marker stays owed, and once markers
-are enabled again the next single waits in the check register until the owed marker has left. The rules
-are in the interface page (section Changes of S). Three registers and 21 gates implement this on the spare
-cells of the top region (Kernite-SDF ECO).
+counts as newer whatever the kept field, and the wrap at the rebase is read from the top quarter of its
+timestamp against that of the last marked single, which two registers keep (``marked_top``). A single from
+before the timestamp wrap, against a marked one after it, is not rebased on. While markers are enabled the
+rebase single is held in the check register by ``hold``, which the rest of the feeder sees as an empty check
+register. In the single's first compare the marker registers take its epoch and ``marker_owed`` is set, so in
+the next cycle with room the feeder sends the marker from its registers as it sends any due marker, and the
+single follows. While markers are disabled the single leaves as usual and the marker stays owed, and once
+markers are enabled again the next single waits in the check register until the owed marker has left. The
+rules and the cycles are in the interface page (section Changes of S). Four registers and 32 gates
+implement this on the spare cells of the top region (Kernite-SDF ECO).
 
 Long wires
 ~~~~~~~~~~
@@ -510,6 +511,13 @@ flip-flop and clock gate is on ``core_clk``. A change to a ``ring_clk`` register
 flip-flops per partition and the top's ring master) has no spare flip-flop, since moving a spare gate's
 clock pin to ``ring_clk`` changes the clock tree. Such a change must be made from spare gates alone or
 needs new base layers.
+
+Registers of an ECO that share a set share its clock gate, so the gate takes the OR of their load
+conditions and each register holds its value through its own D logic. The inner sets of a region cover no
+edge or corner of it alone, so an ECO takes them before the sets on the region's edge. Release 1.3 takes sets
+4 and 5 of the top region (Kernite-SDF ECO), whose clock gates then take the ECO's enables. The seven sets
+left whole cover every site of the top region within 415.6 um, where the 300 um above holds for the
+released base before any ECO.
 
 Partition ports
 ---------------
