@@ -70,7 +70,7 @@ step floorplan make check-floorplan check-floorplan-top
 step decap make test-decap
 
 # release 1.3: masks against release 1.2, the directed test, and our checks on the ECO's top
-step changed_masks make changed-masks
+step changed_masks make changed-masks test-changed-masks
 step eco_paths make eco-paths
 step eco_spares make eco-spares
 step epoch_rebase make test-epoch-rebase
