@@ -487,6 +487,47 @@ the netlists again from the final DEFs for that reason. The checksums identify o
 release 1.0 the set of ``make signoff`` at commit 9b95e62 and the working build's set differed in the date
 fields of the GDS and SPEF headers and agreed in everything else.
 
+Release 1.3
+-----------
+
+Release 1.3 is a metal-only ECO of the release 1.2 macro (Kernite-SDF ECO). Only the coincidence feeder's
+behaviour at a change of the epoch shift S differs (Kernite-SDF interface, section Changes of S). The
+outline, pins, abstract, partitions and every cell and its place are those of release 1.2, and only the
+drawn Metal1 to Metal4 and Via1 to Via3 of the top differ, near the feeder at the east end. A chip that
+was laid out with the release 1.2 macro takes release 1.3 with new masks for those layers alone.
+
+What a receiver of the singles stream sees:
+
+- After a change of S, the first single compared at the new S is the rebase single, and its marker comes
+  ahead of it while markers are enabled. The receiver's rule (nearest value to the last marker's extended
+  epoch whose low six bits equal the tag) then holds across the change, which it did not in release 1.2.
+- A change of S costs the port three output cycles against a fixed S, two more than release 1.2. The
+  sustained throughput at a fixed S is unchanged.
+- With markers disabled across a change, the rebase marker is owed and comes ahead of the first single after
+  the enable is set again.
+- No word carries S. A receiver that needs the extended epoch's wrap count takes S from its own writes.
+  S must lie between 4 and 26 for the rule to hold.
+
+``make handoff`` writes the release 1.3 top beside release 1.2's, under names that start with
+``sdf_top_eco``:
+
+============================================  ================================================================
+File                                          Content
+============================================  ================================================================
+``sdf_top_eco.gds``                           final layout of the ECO, partitions merged as in release 1.2
+``sdf_top_eco.v``                             final netlist of the ECO
+``sdf_top_eco_slow.lib``, ``_typ``,          timing views of the ECO at the three corners
+``_fast``
+``sdf_top_eco_maxrc.spef``, ``_nomrc``,       extractions of the ECO at the three RC corners
+``_minrc``
+``sdf_top_eco_func.sdc``, ``_shift``,         constraints of each mode, as read on the ECO's layout
+``_capture``
+============================================  ================================================================
+
+The ECO's abstract is checked equal to release 1.2's ``sdf_top.lef`` when the views are written, so the set
+has one LEF for both. The ECO's Liberty views keep the library and cell name ``sdf_top``, so a chip-level
+run loads one release or the other, never both. The partition's files are release 1.2's, unchanged.
+
 What was not checked
 --------------------
 
