@@ -516,7 +516,7 @@ File                                          Content
 ============================================  ================================================================
 ``sdf_top_eco.gds``                           final layout of the ECO, partitions merged as in release 1.2
 ``sdf_top_eco.v``                             final netlist of the ECO
-``sdf_top_eco_slow.lib``, ``_typ``,          timing views of the ECO at the three corners
+``sdf_top_eco_slow.lib``, ``_typ``,           timing views of the ECO at the three corners
 ``_fast``
 ``sdf_top_eco_maxrc.spef``, ``_nomrc``,       extractions of the ECO at the three RC corners
 ``_minrc``
