@@ -162,7 +162,9 @@ is set again, the next single waits in the check register until the owed marker 
 carries the marked epoch of that time, which later newer singles may have moved on. A marker that a single
 waits for is sent in the first cycle in which the output buffer has room.
 
-The receiver rule above then holds across a change. Example: with ``S`` = 8 and marked field 0x1234, the host
+The receiver rule above then holds across a change, for every single but a refused one, which carries its
+tag at the new ``S`` and is rebuilt against a marker of the old ``S``. A refused single moves neither the marked
+field nor the wrap count. Example: with ``S`` = 8 and marked field 0x1234, the host
 writes ``S`` = 24, with no timestamp wrap since the reset. The next single, at t = 0x0012_3500, is the rebase
 single. Its field at the new ``S`` is 0 and so is its tag, and the feeder sends the marker
 0x8000_0000_0000_0000 (extended epoch 0) ahead of it. The receiver rebuilds epoch 0 for it and for the

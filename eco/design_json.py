@@ -8,6 +8,7 @@ parser.add_argument("design")
 parser.add_argument("copy")
 parser.add_argument("output")
 parser.add_argument("--run", action="append", default=[])
+parser.add_argument("--data", action="append", default=[])
 args = parser.parse_args()
 
 with open(args.design) as handle:
@@ -23,6 +24,9 @@ def moved(path):
 design["files"] = [moved(path) for path in design["files"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
 design["model"] = moved(design["model"])
+for path in args.data:
+    if path not in design["bench"]["data"]:
+        design["bench"]["data"].append(path)
 for run in args.run:
     if f"+test={run}" not in design["bench"]["plusargs"]:
         design["bench"]["plusargs"].append(f"+test={run}")
