@@ -33,6 +33,11 @@ step ack_reset make test-ack-reset
 step feeder_hold make test-feeder-hold
 step equivalence_gating make test-equivalence-gating
 
+# release 1.3: the ECO's patched copy, its bench on the patched RTL, and the directed rebase run on both
+# releases' RTL with its own check seen failing
+step eco_function bash -c 'make eco && signoff run signoff/sdf_top_eco.toml --only design,bench --out build/ci/eco_function'
+step epoch_rebase make test-epoch-rebase-rtl test-epoch-rebase-check
+
 # own checks that need no layout: current density on its committed case
 step current_density make test-current-density
 
