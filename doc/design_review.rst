@@ -180,3 +180,72 @@ R1.2-17    low       Wording: the set count check, the ladder's cell count, one 
                      strap current, a rounded power, the spare flop power from
                      the whole run.
 =========  ========  ==========================================================  ==========================================================  ==================================================
+
+Release 1.3
+-----------
+
+Release 1.3 changes the feeder at a change of the epoch shift, as a metal-only ECO of the release 1.2
+top. R1.3-1 to R1.3-5 were found on the plan of the work. The changed pages (the interface page's sections
+Epochs and Changes of S, the specification's feeder text and section Spare cells, and the ECO page) were
+then given with the requirements to one review, which found R1.3-6 to R1.3-15. The review worked its cases
+in a simulation of the patched feeder of its own and read the RTL patch and the ECO script.
+
+=========  ========  ==========================================================  ==========================================================  ==================================================
+ID         Severity  Failing case                                                Fix                                                         Test or run
+=========  ========  ==========================================================  ==========================================================  ==================================================
+R1.3-1     high      A single that waits in the check register through a change  The rebase single is the first single compared at the new   ``make test-epoch-rebase`` (phases with the port
+                     of S (port stalled) leaves tagged at the new S, compares    S, a waiting one included, and every change arms the        stalled and two changes back to back)
+                     older than the kept field and is rebuilt against the old    rebase again.
+                     marker.
+R1.3-2     medium    Markers disabled, S changed under load, markers enabled:    The rebase marker stays owed while markers are disabled,    ``make test-epoch-rebase`` (two phases with
+                     at one word per cycle no free cycle comes, and every        and after the enable the next single waits in the check     markers off and on again under load)
+                     single until one does is rebuilt against the old marker.    register until it has left.
+R1.3-3     medium    Last marked single at 0xFFFF_FF80 with S = 8, then S = 24   A timestamp wrap between the two is counted at the rebase,  ``make test-epoch-rebase`` (phase across the wrap)
+                     and a rebase single at 0x0000_0040 after a pause: a rebase  exact for a rebase single up to 2^31 ticks after the last
+                     that counts no wrap sends epoch w << 8 for (w + 1) << 8,    marked one (see R1.3-7 for the rule).
+                     and every later marker is a wrap short.
+R1.3-4     low       With the planned keeps, a spare taken into use changes      No ``except`` in ``[frozen]``.                              sign-off frozen check of sdf_top_eco (12 of 12
+                     only wires that are not held, so no kept item reports it,                                                               items)
+                     and sign-off's frozen check fails an ``except`` that
+                     matches no change.
+R1.3-5     medium    With the partition unchanged the class table keeps failing  Every own step passes but that listed miss. Hold must be    ``make signoff`` steps class_table and
+                     on release 1.2's listed partition power miss, and flat      at least 0 at sign-off with the 50 ps uncertainty and flat  eco_class_table (the listed miss), ``make
+                     hold (+0.048 ns, inside the partition) lies under a 0.1 ns  hold no worse than +0.048 ns, and the ECO's new paths keep  eco-flat-timing``, ``make eco-paths``
+                     bar read as a slack.                                        the flow's 0.1 ns margin.
+R1.3-6     high      The ECO page named a bench patch that was not in the tree.  ``eco/bench.patch`` with the model's rebase rules, the      sign-off bench of sdf_top_eco; ``make
+                     The rebase run did not exist, the bench's epoch model       shift run's rebase single and the rebase run. ``make eco``  test-epoch-rebase``
+                     followed release 1.2, and the patched RTL failed the        now fails when a patch is missing.
+                     release 1.2 shift and epoch runs (12 and 10 failures).
+R1.3-7     medium    Singles arrive out of time order by up to the crystal       The marked quarter (timestamp bits 31 and 30, reading 01    ``make test-epoch-rebase`` (phases with late
+                     offsets. A rebase single at 0x7FFF_FFF0 behind a marked     after a reset) gives the wrap when it lies two or more      singles across bit 31 and across the wrap);
+                     0x8000_0010 counted a wrap by the bit-31 rule, and one at   above the rebase single's, exact up to 2^31 ticks after     sign-off equiv of sdf_top_eco
+                     0xFFFF_FFC0 behind a marked 0x0000_0040 (wrap already       and 2^30 before. A single in the last quarter against a
+                     counted) was rebased with a wrap too many, so the next      marked one in the first is refused: it leaves unheld and
+                     single counted the same wrap again. Both put every later    is rebuilt against the old marker, and the rebase waits
+                     epoch off for good.                                         for the next single.
+R1.3-8     medium    The first patch took three sets, one of them a corner set,  Registers share a set's clock gate in two groups, with the  ``make eco-spares``
+                     and left the top region's coverage at 514.0 um against the  OR of their load conditions on GATE and their own hold
+                     300 um of the released base. The premise that each          logic. The inner set goes first, then the edge set nearest
+                     register needs a set of its own was wrong.                  to the feeder: sets 4 and 5, coverage 415.6 um. The patch
+                                                                                 needs more inverters and NAND gates than one set holds.
+R1.3-9     medium    The cycle statements for a change were one cycle early:     A per-cycle table in the interface page (realign, compare,  none (wording); the rebase run checks the order of
+                     the rebase single's first cycle after the change is the     marker, single) and the cost stated as three cycles         words, not the cycles
+                     realign cycle, so the change costs three output cycles      against a fixed S and two more than release 1.2.
+                     against a fixed S, not two.
+R1.3-10    medium    No word carries S, and without a due marker the stream      None in this ECO. Carrying S in the marker's zero bits      none
+                     around a change has the shape of an ordinary single,        needs a multiplexer on five more output bits. The pages
+                     marker, single, so a receiver cannot tell where S changed.  say that a receiver takes S from its own register writes.
+R1.3-11    medium    After a core reset no marker comes until a field is newer   None in hardware: the reset clears a rebase as specified.   none
+                     than 0, up to 2^31 + 2^24 ticks at S = 24, and a wrap in    The interface page gives the host a procedure, a write of
+                     between is never counted.                                   another S before the S it wants, which arms a rebase.
+R1.3-12    low       The ordering table and the EPOCH register row still         Both updated and pointed to section Changes of S.           none (wording)
+                     described release 1.2.
+R1.3-13    low       A due old-S marker is dropped when the port stalls across   The page states that the rebase marker replaces a marker    ``make test-epoch-rebase`` (both cases of a due
+                     a change, which a bench written from 'may leave' would      still waiting at the rebase single's compare.               marker seen)
+                     wait for.
+R1.3-14    low       From S = 27 the low six bits of the extended epoch hold     The valid range of S, 4 to 26, is stated. The feeder takes  none (a limit stated in the interface page)
+                     wrap bits, so the receiver rule fails (S = 28, wraps 1,     27 to 31 as given, as in release 1.2.
+                     field 3 rebuilds to 3 for 19).
+R1.3-15    low       ``make changed-masks`` had no rule, and sign-off's frozen   ``scripts/changed_masks.py`` and its targets, with 13       ``make changed-masks``, ``make
+                     check compares the DEF, not the GDS.                        planted cases.                                              test-changed-masks``
+=========  ========  ==========================================================  ==========================================================  ==================================================
