@@ -504,10 +504,13 @@ Known weaknesses
   edge later, and ``+late_access`` relaxes the bench to that window. Without the zero-delay edge, the inverted
   acknowledge of ring_node.v line 221 survives.
 - The rates run is outside the sign-off set, so no mutant meets a saturating ``RATE`` counter.
-- S changes only between traffic. Which singles are tagged at the old and which at the new S when S changes
-  under load is not checked, because the page does not tie the feeder's check register to a port edge.
-- The page does not say what counts as a wrap when S grows so far that the kept marked field no longer fits the
-  new field width. The shift run keeps to changes in which it fits.
+- In the locked bench S changes only between traffic, and the page of release 1.2 does not say what counts
+  as a wrap when S grows so far that the kept field no longer fits. Release 1.3 answers both (Kernite-SDF
+  interface, section Changes of S), and its patched bench (``eco/bench.patch``) adds the rebase run, which
+  changes S under full load, with the port stalled, back to back, with markers off and across the wrap,
+  and rebuilds every single by the receiver rule. It checks the order of words at the port, not the cycles of
+  the page's table, and it takes the output buffer as full after three stalled cycles, which the port does
+  not show. The locked bench's own runs keep their release 1.2 rules.
 - A ring write and a pipeline read of one flood map word are never issued together.
 - ``singles_data`` is not checked while ``singles_valid`` is low, and ``scan_out`` is not checked at all.
 - Whether a marker waits is judged from the port, where an idle cycle stands for a free cycle. A free cycle in
