@@ -33,3 +33,20 @@ sdf_top,setup_slack_ns,0.85555
 sdf_top,synth_cells,9577
 sdf_top,timed_endpoints,18453
 sdf_top,wire_length_um,784760
+sdf_top_eco,bench_cycles,34933
+sdf_top_eco,bench_events_per_kcycle,1000
+sdf_top_eco,bench_steady_end_ns,237931
+sdf_top_eco,bench_steady_start_ns,203074
+sdf_top_eco,cell_area_um2,345821
+sdf_top_eco,core_area_um2,6.22852e+06
+sdf_top_eco,die_area_um2,6.28991e+06
+sdf_top_eco,excepted_endpoints,170
+sdf_top_eco,exceptions,16
+sdf_top_eco,hold_slack_ns,0.10161
+sdf_top_eco,max_delays_ns,8.51
+sdf_top_eco,period_ns,8.51
+sdf_top_eco,power_mw,53.1681
+sdf_top_eco,setup_slack_ns,0.376232
+sdf_top_eco,synth_cells,9611
+sdf_top_eco,timed_endpoints,18493
+sdf_top_eco,wire_length_um,790570
