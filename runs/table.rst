@@ -36,6 +36,8 @@ Run                                             Stage reached   WNS (ns)  TNS (n
 ``sdf_top``, ladder trimmed after routing       sign-off        +0.888    0         +0.097     0         0        339,050
 ``sdf_part``, spares and decap, release 1.2      sign-off        +0.150    0         +0.048     1         0        456,599
 ``sdf_top``, spares, decap, gated slow regs     sign-off        +0.856    0         +0.102     0         0        345,821
+``sdf_top_eco``, first patch (3 sets)           sign-off        +0.828    0         +0.102     0         0        345,821
+``sdf_top_eco``, final patch (2 sets), 1.3      sign-off        +0.376    0         +0.102     0         0        345,821
 ==============================================  ==============  ========  ========  =========  ========  =======  ==========
 
 Whole runs of make signoff
@@ -55,4 +57,6 @@ ebfe69a  03:03    39 min     PASS            PASS           12 of 12     signed 
 ea85681  04:13    41 min     PASS            PASS           13 of 13     same layouts, two more own steps
 8a93459  05:16    42 min     PASS            PASS           14 of 14     same layouts, three more own steps
 5a1f376  12:42    39 min     PASS            PASS           19 of 20     release 1.2; partition power missed
+6113712  17:15    66 min     PASS            PASS           32 of 34     release 1.3, ``sdf_top_eco`` PASS;
+                                                                         partition power missed twice
 =======  =======  =========  ==============  =============  ===========  ===============================

@@ -12,54 +12,110 @@ two blocks and four SRAMs each) in a row, and a top (`sdf_top`) at the east end.
 
 ## Targets and results
 
-Every figure of release 1.2 comes from one uninterrupted `make signoff` from a clean checkout of commit
-5a1f376 (run record "Whole make signoff, commit 5a1f376"), in which both levels give SIGNOFF PASS
-and every own step passes but the class table, which reports the partition's missed power target. The release 1.1 column is that of commit ebfe69a. Setup is read at the slow corner
+Every figure of releases 1.2 and 1.3 comes from one uninterrupted `make signoff` from a clean checkout of
+commit 6113712 (run record "Whole make signoff, release 1.3"), which builds release 1.2's two levels and then
+the release 1.3 ECO of the top, and gives SIGNOFF PASS for `sdf_part`, `sdf_top` and `sdf_top_eco`; every
+own step passes but the class table's listed partition power miss. Release 1.2 was first signed off at
+commit 5a1f376 with the same layouts (run record "Whole make signoff, commit 5a1f376"). The release 1.1
+column is that of commit ebfe69a. Setup is read at the slow corner
 (1.08 V, 125 C, maximum RC) and hold at the fast corner (minimum RC), both with 5% OCV and the
-specification's uncertainties. Power is now read over the workload's steady window, the specified load;
+specification's uncertainties. Power is read over the workload's steady window, the specified load;
 release 1.1's power at that window is its re-measurement (run record "Release 1.1 at the steady window"),
 and its whole-run figures stay as they were measured.
 
-| Target | Specification, or release target | `sdf_part` 1.2 | `sdf_top` 1.2 | Release 1.1 | Run |
-|---|---|---|---|---|---|
-| Core clock, setup | 8.51 ns | +0.150 ns | +0.856 ns | +0.132 ns, +0.888 ns | sign-off slack |
-| Hold, fast corner | 50 ps uncertainty, repaired with 0.1 ns margin | +0.048 ns | +0.102 ns | +0.062 ns, +0.097 ns | sign-off slack |
-| Flat timing, both levels | 8.51 ns, +0.20 ns setup (release target) | setup +0.228 ns, hold +0.048 ns | | setup +0.302 ns, hold +0.062 ns | `make flat-timing`, corner extractions |
-| Scan capture, both levels | setup slow, hold fast, met or listed | setup +0.228 ns, hold +0.048 ns | | not timed | `make capture-timing` |
-| Ring clock | 25 MHz, asynchronous | met | met | met | sign-off slack, crossings |
-| Modes | func and shift; capture | both signed off | both signed off | func and shift | sign-off slack; `make capture-timing` |
-| Lane latency, each lane | 8 cycles at most | | 7, 6, 5, 4 (lanes 0 to 3, RTL and final netlists) | 7, 6, 5, 4 | `make lane-latency`, `lane-latency-netlist` |
-| Sustained throughput | 995 singles per 1,000 cycles | | 1,000 | 1,000 | bench `test=workload` |
-| Static IR drop, at the window | 3% per rail, 2% + 1% | 0.053% at its 483 feed points | 0.174%, partitions loaded at their own power | 0.050%, 0.146% at the window (0.049%, 0.096% whole run) | sign-off ir |
-| Grid current density, at the window | technology LEF average limits | worst 8.7% of its limit | worst 12.1% of its limit (a Metal1 rail) | not judged | `make current-density` |
-| Outline | die area goals (upper bounds), 217 rows | 1,406,234 um2 (goal 1,464,100) | 6,289,914 um2 (goal 6,541,300) | the same | sign-off goals |
-| Partition utilization | 56% | 56.25% at the floorplan, 61.9% routed, decap as fill | | 56.25%, 60.4% | sign-off placement, `make utilization-part` |
-| Spare cells | sets and coverage of the specification | 18 sets, every band site within 281.9 um of a whole set (300 um) | 9 sets, within 279.6 um | none | `make check-floorplan check-floorplan-top` |
-| Decap | before detailed routing, fixed | 32,612 cells, 1,108 pF | 14,183 cells, 467 pF | none | decap report, `make test-decap` |
-| Standard cells as placed, without fill, decap and spares | release target 95,000 at most | 19,753 and 4 SRAMs | 14,244; 93,256 for the design | 19,668, 14,603; 93,275 | `make class-table` |
-| Power at the window, typical | release 1.1 at the window plus own spares and decap | 11.860 mW, missed (limit 11.721 mW) | 5.726 mW (limits 7.812 and 6.529 mW); design 53.17 mW (limit 54.70 mW) | 11.658, 7.783 mW; design 54.415 mW | `make class-table` |
-| Power at the window, slow and fast corners | reported | 9.99, 14.58 mW | 4.83, 6.96 mW; design 44.80, 65.26 mW | design 45.85, 66.52 mW | `make power-corners` |
-| SRAM read data registered at once | clock no later than read registers | 0.15 to 0.22 ns earlier (slow) | | 0.14 to 0.31 ns | `make clock-report` |
-| Clock balance across levels | 0.05 ns between neighbours | within 0.036 ns, both corners | | within 0.032 ns | `make clock-report` |
-| Coverage, mutants | 90%, 26 of 30, 14 of 20 | 100% lines and branches, 27 of 30, 19 of 20 | 100% lines and branches, 27 of 30, 17 of 20 | 27 of 30, 19 of 20; 27 of 30, 17 of 20 | sign-off coverage, mutants |
+| Target | Specification, or release target | `sdf_part` 1.2 | `sdf_top` 1.2 | `sdf_top` 1.3 (ECO) | Release 1.1 | Run |
+|---|---|---|---|---|---|---|
+| Core clock, setup | 8.51 ns | +0.150 ns | +0.856 ns | +0.376 ns | +0.132 ns, +0.888 ns | sign-off slack |
+| Hold, fast corner | 50 ps uncertainty, repaired with 0.1 ns margin | +0.048 ns | +0.102 ns | +0.102 ns | +0.062 ns, +0.097 ns | sign-off slack |
+| Flat timing, both levels | 8.51 ns, +0.20 ns setup (release target) | setup +0.228 ns, hold +0.048 ns |  | setup +0.228 ns, hold +0.048 ns | setup +0.302 ns, hold +0.062 ns | `make flat-timing`, corner extractions; `make eco-flat-timing` |
+| Scan capture, both levels | setup slow, hold fast, met or listed | setup +0.228 ns, hold +0.048 ns |  | setup +0.228 ns, hold +0.048 ns | not timed | `make capture-timing`; `make eco-capture-timing` |
+| Ring clock | 25 MHz, asynchronous | met | met | met | met | sign-off slack, crossings |
+| Modes | func and shift; capture | both signed off | both signed off | both signed off | func and shift | sign-off slack; `make capture-timing` |
+| Lane latency, each lane | 8 cycles at most |  | 7, 6, 5, 4 (lanes 0 to 3, RTL and final netlists) | 7, 6, 5, 4 (final netlists) | 7, 6, 5, 4 | `make lane-latency`, `lane-latency-netlist`; `make eco-lane-latency-netlist` |
+| Sustained throughput | 995 singles per 1,000 cycles |  | 1,000 | 1,000 | 1,000 | bench `test=workload` |
+| Static IR drop, at the window | 3% per rail, 2% + 1% | 0.053% at its 483 feed points | 0.174%, partitions loaded at their own power | 0.174% | 0.050%, 0.146% at the window (0.049%, 0.096% whole run) | sign-off ir |
+| Grid current density, at the window | technology LEF average limits | worst 8.7% of its limit | worst 12.1% of its limit (a Metal1 rail) | worst 12.1% of its limit | not judged | `make current-density`; `make eco-current-density` |
+| Outline | die area goals (upper bounds), 217 rows | 1,406,234 um2 (goal 1,464,100) | 6,289,914 um2 (goal 6,541,300) | the same | the same | sign-off goals |
+| Partition utilization | 56% | 56.25% at the floorplan, 61.9% routed, decap as fill |  |  | 56.25%, 60.4% | sign-off placement, `make utilization-part` |
+| Spare cells | sets and coverage of the specification | 18 sets, every band site within 281.9 um of a whole set (300 um) | 9 sets, within 279.6 um | 7 sets whole, within 415.6 um; sets 4 and 5 in use | none | `make check-floorplan check-floorplan-top`; `make eco-spares` |
+| Decap | before detailed routing, fixed | 32,612 cells, 1,108 pF | 14,183 cells, 467 pF | unchanged | none | decap report, `make test-decap` |
+| Standard cells as placed, without fill, decap and spares | release target 95,000 at most | 19,753 and 4 SRAMs | 14,244; 93,256 for the design | unchanged | 19,668, 14,603; 93,275 | `make class-table` |
+| Power at the window, typical | release 1.1 at the window plus own spares and decap | 11.860 mW, missed (limit 11.721 mW) | 5.726 mW (limits 7.812 and 6.529 mW); design 53.17 mW (limit 54.70 mW) | 5.728 mW (release 1.2 5.726 mW, bound 0.05 mW); design 53.17 mW | 11.658, 7.783 mW; design 54.415 mW | `make class-table`; `make eco-class-table` |
+| Power at the window, slow and fast corners | reported | 9.99, 14.58 mW | 4.83, 6.96 mW; design 44.80, 65.26 mW | not run | design 45.85, 66.52 mW | `make power-corners` |
+| SRAM read data registered at once | clock no later than read registers | 0.15 to 0.22 ns earlier (slow) |  |  | 0.14 to 0.31 ns | `make clock-report` |
+| Clock balance across levels | 0.05 ns between neighbours | within 0.036 ns, both corners |  | within 0.036 ns, both corners | within 0.032 ns | `make clock-report`; `make eco-clock-report` |
+| Coverage, mutants | 90%, 26 of 30, 14 of 20 | 100% lines and branches, 27 of 30, 19 of 20 | 100% lines and branches, 27 of 30, 17 of 20 | 100% lines and branches, 27 of 30, 17 of 20 | 27 of 30, 19 of 20; 27 of 30, 17 of 20 | sign-off coverage, mutants |
 
 The placed counts hold every standard cell but fill, decap and spare cells, by class in the run record "Power at the steady window, release 1.2". A partition holds 19,753 standard cells (8,160 logic cells, 4,607 flip-flops, 74 clock gates, 1,417 clock tree buffers, 2,993 repair, 654 port and 51 feedthrough buffers, 1,177 hold buffers, 185 tie cells, 395 antenna diodes and 40 repair gates), 1,080 spare cells and 32,612 decap cells; the top 14,244 standard cells, 540 spare cells and 14,183 decap cells.
 
 ## Status
 
-Both levels are signed off for release 1.2. One uninterrupted `make signoff` from a clean checkout of commit
-5a1f376 gave SIGNOFF PASS for `sdf_part` and for `sdf_top` under the locked limits with their outline goals,
-and 19 of its 20 own steps passed on the same layouts. On the same layouts, `signoff run
-signoff/NAME.toml --release` (each with its own `--out`) gave SIGNOFF PASS at both levels with nothing open. The one step that failed is the class table, whose power target for the partition is missed
-by 0.139 mW (section Release 1.2, open items); the top, the design and the cell count meet theirs. The
-steps that passed are gate activity, the supply grid's current density, the hand-off set and the
-abstracts' obstructions, the feed point check, flat timing and capture timing on each level's corner
-extractions, clock balance and SRAM clocks, clock-tree slew, partition utilization, scan shift through all
-nine chains at both levels, the four-state reset simulation, the directed reset tests, the feeder hold
-test, lane latency on the RTL and the final netlists, the floorplan checks of both levels with the spare
-sets, and the decap checks on planted faults. Report excerpts are in the run record "Whole make signoff,
-commit 5a1f376", and the layout pictures of both levels in doc/ are of the same layouts. The tools that
+Releases 1.2 and 1.3 are signed off. One uninterrupted `make signoff` from a clean checkout of commit
+6113712 gave SIGNOFF PASS for `sdf_part`, for `sdf_top` (release 1.2) and for `sdf_top_eco` (release 1.3)
+under the locked limits with their goals, and every one of its own steps passed but the two that carry
+the partition's listed power miss (the class table of release 1.2 and its run on the ECO's top, whose own
+bound on the top's power is met). The steps that passed are gate activity, the supply grid's current
+density, the hand-off set of both releases and the abstracts' obstructions, the feed point check, flat
+timing and capture timing on each level's corner extractions, clock balance and SRAM clocks, clock-tree
+slew, partition utilization, scan shift through all nine chains at both levels, the four-state reset
+simulation, the directed reset tests, the feeder hold test, lane latency on the RTL and the final
+netlists, the floorplan checks of both levels with the spare sets, the decap checks on planted faults,
+and for release 1.3 the changed masks with their planted cases, the directed rebase test on both
+releases' RTL and netlists, the new paths' timing, the spare report, the ECO checks' bad inputs, and
+flat timing, capture timing, clock balance and slew, scan shift, the reset simulation and lane latency
+on the ECO's top. Report excerpts are in the run record "Whole make signoff, release 1.3". The tools that
 the build names are listed, with their versions and steps, in tools/ (tools/README.rst).
+
+## Release 1.3
+
+Release 1.3 is commit 6113712. It changes what the coincidence feeder does at a change of the epoch shift S,
+as a metal-only ECO of the release 1.2 routed top (Kernite-SDF ECO). In release 1.2 the first singles after
+a change of S were compared with the kept marked field as if S had not changed, so up to 2^24 ticks of
+singles could be rebuilt against a marker of the old S (11,742 of 11,742 singles wrong in the directed test,
+run record "Directed rebase test, releases 1.2 and 1.3"). From release 1.3 the first single compared at the
+new S is a rebase single: it sets the marked epoch, its marker goes ahead of it while markers are enabled
+and is owed while they are disabled, and a wrap between it and the last marked single is read from the top
+quarter of both timestamps (Kernite-SDF interface, section Changes of S). The RTL of release 1.2 and its
+flow stay as they are, so `make` still rebuilds the release 1.2 database; the RTL and bench changes are the
+patches in eco/, which `make eco` applies to a copy. The interface page and the ECO page were written first
+and reviewed once (Kernite-SDF design review, section Release 1.3, R1.3-1 to R1.3-15).
+
+- The ECO stage (`flow/sdf_top_eco/eco.tcl`) finds its signals in the routed top by query, binds four
+  registers and 32 gates to spare cells of two sets of the top region (sets 4 and 5: 4 flip-flops, 2 clock
+  gates, 8 `inv_1`, 4 `inv_4`, 10 `nand2_1`, a `nand2_2`, 3 `nor2_1`, 2 `o21ai_1`, 3 `a21oi_1` and a
+  `mux2_1`), and routes only the nets whose pins change, on Metal2 to Metal4. No cell is added, removed,
+  resized or moved (sign-off's figures 0, 0, 0 and 0, with 73 nets routed again), and no spare buffer or
+  delay cell was needed for timing.
+- Changed masks, by an XOR of the two top GDS files layer by layer (`make changed-masks`): Metal2, Via1,
+  Via2, Metal3, Via3 and Metal4, all within x = 7,188 to 7,456 um and y = 203 to 441 um. Every base layer,
+  Metal1, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged, and sign-off's frozen
+  check finds the same on the DEF.
+- The seven sets left whole cover the top region within 415.6 um (`make eco-spares`), where the nine sets
+  of release 1.2 gave 284.7 um by the same measure.
+- `signoff/sdf_top_eco.toml` signs the ECO off with the locked limits of the top, the release 1.2
+  partition views, the patched bench and RTL and the patched top's synthesized netlist, which sign-off's
+  equivalence check proves the ECO's netlist equal to. The ECO's hand-off views stand beside release 1.2's,
+  with one LEF for both (Kernite-SDF integration notes, section Release 1.3).
+
+The picture shows the top region after the ECO, with the spare cells in use in green and the ECO's nets in
+yellow, from the layout of that run.
+
+![Top region of release 1.3, 0.66 x 0.84 mm, spare cells in use and the ECO's nets marked](doc/sdf_top_eco.png)
+
+Open in release 1.3:
+
+- A change of S costs three output cycles at the port against a fixed S, two more than release 1.2, while
+  markers are enabled; the plan asked for one more. A marker in the rebase single's own compare cycle would
+  need a multiplexer on 38 bits of the output word from spare cells (Kernite-SDF ECO, section Limits).
+- A single from before the timestamp wrap that arrives after a later one has been marked is refused as a
+  rebase single and is rebuilt against a marker of the old S, once in 2^32 ticks at most and only at a
+  change of S. No word carries S (R1.3-10), and a core reset clears a rebase, so the first marker after a
+  reset can be late unless the host writes another S first (R1.3-11).
+- The directed test checks the order of words at the port, not the cycles of the interface page's table.
+- The new paths cost the top 0.48 ns of setup slack (+0.376 ns against +0.856 ns), through about ten spare
+  gates and three crossings of the 200 um between sets 4 and 5.
+- The partition's power miss of release 1.2 stands unchanged (the ECO does not touch the partition).
+- The ECO's power at the slow and fast corners (`make power-corners`) was not run.
 
 ## Release 1.2
 
@@ -207,10 +263,14 @@ It runs the model, the testbench with coverage and mutants, the lane latency and
 two directed reset tests among them), the feeder hold test and the equivalence of the gated top modules
 with release 1.1, the current density check on its committed case, the partition's flow through placement
 with its floorplan check and equivalence proof, the top's placement with its floorplan and scan check, the
-planted floorplan and spare faults, the feed point check and the early sign-off of both levels. `make
-signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command on each and then the
-project's own checks, and prints its wall time (about 45 minutes on four threads). `make handoff` writes the
-hand-off set into build/handoff, and `make bench-rates` runs the long `RATE` saturation test outside CI.
+planted floorplan and spare faults, the feed point check, the early sign-off of both levels, and for
+release 1.3 the ECO's patched copy with its bench on the patched RTL and the directed rebase test on both
+releases' RTL. `make signoff` rebuilds both levels from a clean checkout to GDS, then the release 1.3 ECO
+of the top, runs the sign-off command on `sdf_part`, `sdf_top` and `sdf_top_eco` and then the project's own
+checks, and prints its wall time (about an hour on four threads). `make eco` applies the patches in eco/
+to a copy of the RTL and the bench, `make final-top-eco` builds the ECO's layout and `make handoff` writes
+the hand-off set of both releases into build/handoff. `make bench-rates` runs the long `RATE` saturation
+test outside CI.
 
 The project needs the `signoff` command, which is its sign-off, and the tools that the tools page (tools/) lists with
 their versions and the steps they run, besides OpenROAD-flow-scripts, OpenROAD, KLayout and Verilator. Build
@@ -226,6 +286,7 @@ results go to build/, which is best made a link to a folder outside the checkout
 | doc/floorplan.rst, doc/floorplan_top.rst | floorplans, bus plan, power grid, IR budget and clock tree |
 | doc/verification.rst | testbench runs, results, mutant survivors and known weaknesses |
 | doc/design_review.rst | review findings and the tests that cover them |
+| doc/eco.rst | the release 1.3 ECO: the change, the patch on spare cells, masks, timing and how to rebuild it |
 | doc/integration.rst | notes for the chip team: outline, clocks, supplies, budgets, views |
 | runs/ | the table of layout and whole sign-off runs, and a record of each run that decided something |
 | tools/ | the tools that the build names, their versions and the step that each one runs |
