@@ -118,9 +118,13 @@ Routing and masks
 
 The stage removes the wires of the 29 nets that lose a pin, since those wires still reach the pin, and keeps
 the wires of the 43 nets that only gain pins, to which the router adds branches. All 72 nets route on Metal2
-to Metal4 with pin access on Metal1, in about two seconds of detailed routing, and every other net keeps
-its wires. A net with wire above Metal4 would keep that wire only by chance, so the patch taps no such net
-and the stage names any that it would route. The router's markers after the ECO are the two of the release
+to Metal4 with pin access on Metal1, in about two seconds of detailed routing. The router also moved one
+net that the ECO does not change, ``_02235_`` beside set 5, whose Via3 it shifted by 0.48 um with a short
+Metal4 stub to make way. Sign-off's frozen check counts 73 nets routed again for that reason, and every
+other net keeps its wires, as the DEFs compared net by net show. Marking the other nets ``dont_touch``
+moved the same net, and routing the ECO's nets first moved two, so the release keeps the plain route (see
+Limits of the change). A net with wire above Metal4 would keep that wire only by chance, so the patch
+taps no such net and the stage names any that it would route. The router's markers after the ECO are the two of the release
 1.2 route, both at the edges of the partition abstracts, which sign-off's routing and DRC checks pass.
 
 ==========================  ==============================================================================
@@ -181,6 +185,10 @@ markers are enabled. The plan asked for one more than release 1.2. A marker in t
 compare cycle would have to be built from the check register, which needs a multiplexer on 38 bits of the
 output word (the tag and the extended epoch), about 45 more spare cells. The sustained throughput is judged
 at a fixed S and does not change.
+
+The ECO moves one wire that it does not change, against the plan's rule that every other wire is held:
+a via of the net ``_02235_`` on Metal3 and Metal4, 0.48 um. Holding all other nets as special wires in a
+routing session of their own, which the router cannot move, was not built.
 
 A single from before the timestamp wrap that is refused as a rebase single leaves tagged at the new S and is
 rebuilt against the marker of the old S. That needs a change of S within the crystals' time offsets of the

@@ -74,8 +74,21 @@ reach above Metal4 and gives it no bound, and none is left.
 
 The last run also ranks the sets: the inner set 4 first, then the edge set nearest to the feeder's
 registers, set 5, where the mean of the tapped nets had taken sets 2 and 5 in the run before. It routes 72
-nets (29 with their wires removed, 43 with their wires kept) on Metal2 to Metal4 and the router's markers
-are the two of the release 1.2 route at the partition abstracts' edges::
+nets (29 with their wires removed, 43 with their wires kept) on Metal2 to Metal4. Compared net by net with
+the release 1.2 DEF, one more net changed its wiring, ``_02235_``, which the ECO does not touch: the router
+shifted its Via3 by 0.48 um and added a short Metal4 stub to make way, so sign-off's frozen check counts 73
+nets routed again. Two trials on the same patch tried to hold it and did not:
+
+==========================================================  =====================================
+Trial                                                       Nets moved that the ECO does not touch
+==========================================================  =====================================
+plain route (the release)                                   1 (``_02235_``)
+every other net ``dont_touch`` during the detailed route    1 (``_02235_``)
+the ECO's nets routed first (``-first_nets``)               2 (``_02235_``, ``_02267_``)
+==========================================================  =====================================
+
+The plan's rule that every other wire is held is therefore missed by that one via, within the allowed
+masks. The router's markers are the two of the release 1.2 route at the partition abstracts' edges::
 
     violation type: Metal Spacing
         srcs: net:_00875_ inst:u_part1

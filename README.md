@@ -83,7 +83,7 @@ and reviewed once (Kernite-SDF design review, section Release 1.3, R1.3-1 to R1.
 - The ECO stage (`flow/sdf_top_eco/eco.tcl`) finds its signals in the routed top by query, binds four
   registers and 32 gates to spare cells of two sets of the top region (sets 4 and 5: 4 flip-flops, 2 clock
   gates, 8 `inv_1`, 4 `inv_4`, 10 `nand2_1`, a `nand2_2`, 3 `nor2_1`, 2 `o21ai_1`, 3 `a21oi_1` and a
-  `mux2_1`), and routes only the nets whose pins change, on Metal2 to Metal4. No cell is added, removed,
+  `mux2_1`), and routes the nets whose pins change, on Metal2 to Metal4 (the router moved one via of one other net). No cell is added, removed,
   resized or moved (sign-off's figures 0, 0, 0 and 0, with 73 nets routed again), and no spare buffer or
   delay cell was needed for timing.
 - Changed masks, by an XOR of the two top GDS files layer by layer (`make changed-masks`): Metal2, Via1,
@@ -114,6 +114,10 @@ Open in release 1.3:
 - The directed test checks the order of words at the port, not the cycles of the interface page's table.
 - The new paths cost the top 0.48 ns of setup slack (+0.376 ns against +0.856 ns), through about ten spare
   gates and three crossings of the 200 um between sets 4 and 5.
+- The router moved one wire that the ECO does not change, a Via3 of the net `_02235_` by 0.48 um with a
+  short Metal4 stub, so sign-off counts 73 nets routed again and the plan's rule that every other wire is
+  held is missed by that via (within the allowed masks). Marking the other nets `dont_touch` and routing the
+  ECO's nets first did not hold it (run record "ECO stage of release 1.3").
 - The partition's power miss of release 1.2 stands unchanged (the ECO does not touch the partition).
 - The ECO's power at the slow and fast corners (`make power-corners`) was not run.
 
