@@ -71,6 +71,11 @@ spare cells met setup by +0.376 ns and hold by +0.173 ns (``make eco-paths``), a
 the top region within 415.6 um (``make eco-spares``). Current density stayed at 8.74 % and 12.13 % of the
 limit.
 
+The release bars were run on the working build, whose DEFs are those of this run, with
+``signoff run signoff/sdf_top_eco.toml --release --out build/release/sdf_top_eco``::
+
+  SIGNOFF PASS sdf_top_eco: 32 passed; not applicable: rebuilt, faults
+
 The power of the ECO's top at the slow and fast corners (``make power-corners``) was not run, and the
 release bars of ``sdf_part`` and ``sdf_top`` were not run again, since their layouts and configurations are
 those of release 1.2, whose bars passed.

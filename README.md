@@ -63,7 +63,9 @@ netlists, the floorplan checks of both levels with the spare sets, the decap che
 and for release 1.3 the changed masks with their planted cases, the directed rebase test on both
 releases' RTL and netlists, the new paths' timing, the spare report, the ECO checks' bad inputs, and
 flat timing, capture timing, clock balance and slew, scan shift, the reset simulation and lane latency
-on the ECO's top. Report excerpts are in the run record "Whole make signoff, release 1.3". The tools that
+on the ECO's top. On the same layouts, `signoff run signoff/sdf_top_eco.toml --release` gave SIGNOFF PASS
+with nothing open, as the release bars of both release 1.2 levels did. Report excerpts are in the run
+record "Whole make signoff, release 1.3". The tools that
 the build names are listed, with their versions and steps, in tools/ (tools/README.rst).
 
 ## Release 1.3
