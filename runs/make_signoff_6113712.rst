@@ -71,6 +71,10 @@ spare cells met setup by +0.376 ns and hold by +0.173 ns (``make eco-paths``), a
 the top region within 415.6 um (``make eco-spares``). Current density stayed at 8.74 % and 12.13 % of the
 limit.
 
+CI (``.ci/run``, a clean clone of commit aa89581, which adds tool notes to this run's commit, HOME unset)
+passed 19 of 19 steps in 33 minutes, the ECO's bench on the patched RTL and the directed rebase run among
+them.
+
 The release bars were run on the working build, whose DEFs are those of this run, with
 ``signoff run signoff/sdf_top_eco.toml --release --out build/release/sdf_top_eco``::
 

@@ -261,7 +261,7 @@ Known weaknesses and unchecked items:
 
 ## Building and testing
 
-The test command, which CI runs on every landing (about 25 minutes):
+The test command, which CI runs on every landing (about 30 minutes):
 
     make ci
 
