@@ -24,6 +24,7 @@ CLASSES = [
     ("ungated flip-flops", False),
     ("clock gates", False),
     ("clock tree buffers", True),
+    ("lockup latches", False),
     ("clock ladder", True),
     ("logic", False),
     ("repair gates", False),
@@ -47,6 +48,7 @@ UNCOUNTED = ("spare cells", "decap cells", "SRAMs", "partitions")
 # Instance names that the flow gives, first match wins
 NAME_RULES = [
     (re.compile(r"hold\d+$"), "hold buffers"),
+    (re.compile(r"hold_eco\S*$"), "hold buffers"),
     (re.compile(r"(input|output|port_buffer)\d+$"), "port buffers"),
     (re.compile(r"partition_receiver\d+$"), "receiving buffers"),
     (re.compile(r"scan_(in|out)_buffer_\d+$"), "port buffers"),
@@ -55,6 +57,7 @@ NAME_RULES = [
     (re.compile(r"feedthrough_buffer_\w+_\d+$"), "feedthrough buffers"),
     (re.compile(r"clock_(root|ladder|tree_delay)_\d+$"), "clock ladder"),
     (re.compile(r"clkbuf_\S+$"), "clock tree buffers"),
+    (re.compile(r"scan_lockup_\d+$"), "lockup latches"),
     (re.compile(r"_\d+_$"), "logic"),
 ]
 

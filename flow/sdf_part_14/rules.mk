@@ -1,0 +1,222 @@
+# sdf_part release 1.4, from the release 1.2 netlist to the routed layout and its views, in a build
+# folder of its own
+
+PART14 := $(BUILD)/sdf_part_14
+PART14_FLOW := flow/sdf_part_14
+PART14_WORK := $(abspath $(PART14)/flow)
+PART14_RESULTS := $(PART14_WORK)/results/ihp-sg13g2/sdf_part/base
+PART14_LOGS := $(PART14_WORK)/logs/ihp-sg13g2/sdf_part/base
+PART14_LANDING ?= $(PART14)/landing/landing.tcl
+PART14_SLOT_WIRES := $(PART14)/slot_wires.txt
+PART14_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(PART14_FLOW)/config.mk) \
+                   WORK_HOME=$(PART14_WORK) SDC_FILE=$(abspath $(PART_SDC)) NUM_CORES=$(NUM_CORES) $(FLOW_TOOL_VARS) \
+                   PART_BASE_DEF=$(abspath $(PART)/final/sdf_part.def) PART_LANDING_TCL=$(abspath $(PART14_LANDING)) \
+                   PART_SLOT_WIRES=$(abspath $(PART14_SLOT_WIRES)) PART_ROOT_TARGET="$$(cat $(abspath $(PART14)/root_target.txt))"
+PART14_REPORT = PLATFORM_DIR=$(PLATFORM_DIR) PART_SRAM_LIB_DIR=$(abspath $(PART_LIB)) PART_SDC_FILE=$(abspath $(PART_SDC)) \
+                $(FLOW_TOOL_VARS) $(PNR) $(PART_FLOW)/stage_report.tcl
+PART14_HOOKS := $(addprefix $(PART14_FLOW)/,config.mk spares.tcl scan_stitch.tcl feedthroughs.tcl pre_cts.tcl post_cts.tcl \
+                  spare_branch.tcl clock_root.tcl root_target.tcl place_checks.tcl pre_global_route.tcl pre_detail_route.tcl \
+                  post_detail_route.tcl slot_wires.tcl base_places.tcl)
+
+.PHONY: place-part-14 cts-part-14 grt-part-14 route-part-14 eco-part-14 final-part-14 views-part-14
+
+# $(1) stage result in the flow, $(2) stage folder, $(3) parasitics
+define save_stage_14
+	STAGE_ODB=$(PART14_RESULTS)/$(1) STAGE_OUT=$(2)/sdf_part $(PNR) $(PART_FLOW)/stage_files.tcl > $(2)/stage_files.log 2>&1
+	for corner in slow fast; do \
+	  STAGE_ODB=$(2)/sdf_part.odb STAGE_CORNER=$$corner STAGE_PARASITICS=$(3) REPORT_OUT=$(2)/$$corner \
+	    $(PART14_REPORT) > $(2)/$$corner.log 2>&1; \
+	done
+	paste $(2)/slow.summary $(2)/fast.summary | tee $(2)/summary.txt
+endef
+
+# Release 1.2's layouts are read, never rebuilt from here: make signoff builds them first.
+PART14_BASE_FILES := $(PART)/synth/sdf_part.v $(PART)/cts/sdf_part.odb $(PART)/final/sdf_part.def $(PART)/final/sdf_part.odb
+define need_release_12
+	@for file in $(PART14_BASE_FILES); do test -s $$file || { echo "FAIL: release 1.2 file $$file is missing"; exit 1; }; done
+endef
+
+# Release 1.2's mean register arrival after its tree, spare flops left out, with placement
+# parasitics at both corners in one session, as the tree stage measures its own
+$(PART14)/root_target.txt: $(PART14_FLOW)/clock_root.tcl $(PART14_FLOW)/root_target.tcl
+	$(call need_release_12)
+	mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) PART_SRAM_LIB_DIR=$(abspath $(PART_LIB)) PART_SDC_FILE=$(abspath $(PART_SDC)) \
+	  STAGE_ODB=$(PART)/cts/sdf_part.odb STAGE_PARASITICS=placement TARGET_OUT=$@ PART14_FLOW_DIR=$(abspath $(PART14_FLOW)) \
+	  $(FLOW_TOOL_VARS) $(PNR) $(PART14_FLOW)/root_target.tcl > $(PART14)/root_target.log 2>&1 \
+	  || { tail -5 $(PART14)/root_target.log; exit 1; }
+	cat $@
+
+# Floorplan and placement from release 1.2's netlist; the floorplan hooks are release 1.2's own.
+$(PART14)/place/inputs.sha256: $(PART14)/root_target.txt FORCE
+	$(call need_release_12)
+	$(call write_stamp,$(PART)/synth/sdf_part.v $(PART_SDC) $(FLOORPLAN_HOOKS) $(PLACE_HOOKS) $(PART14_HOOKS) \
+	  $(PART)/final/sdf_part.def $(PART14)/root_target.txt,$(PART14_FLOW_MAKE))
+
+$(PART14)/place/sdf_part.odb: $(PART14)/place/inputs.sha256 $(PART_SRAM_LIBS)
+	rm -rf $(PART14_WORK)
+	mkdir -p $(PART14_RESULTS) $(@D)
+	cp $(PART)/synth/sdf_part.v $(PART14_RESULTS)/1_2_yosys.v
+	cp $(PART_SDC) $(PART14_RESULTS)/1_2_yosys.sdc
+	$(PART14_FLOW_MAKE) do-1_synth do-floorplan do-place
+	PART_RESULTS=$(PART14_RESULTS) PART_OUT=$(PART14)/place SDC_FILE=$(abspath $(PART_SDC)) \
+	  $(PNR) $(PART14_FLOW)/place_checks.tcl > $(PART14)/place/checks.log 2>&1 || { tail -20 $(PART14)/place/checks.log; exit 1; }
+	grep -h 'FLW-09\(2[45]\|8[36]\|93\)' $(PART14_LOGS)/3_*.log | tee $(PART14)/place/stitch.txt
+	QT_QPA_PLATFORM=offscreen PART_OUT=$(PART14)/place $(OPENROAD) $(PART_FLOW)/picture.tcl > $(PART14)/place/picture.log 2>&1
+
+place-part-14: $(PART14)/place/sdf_part.odb
+
+# Clock tree, spare branch, root delay and the repair behind them
+$(PART14)/cts/sdf_part.odb: $(PART14)/place/sdf_part.odb
+	mkdir -p $(@D)
+	$(PART14_FLOW_MAKE) do-cts
+	grep -h 'FLW-09\(9[5-9]\)\|^root ' $(PART14_LOGS)/4_1_cts.log | tee $(PART14)/cts/root.txt
+	$(call save_stage_14,4_cts.odb,$(PART14)/cts,placement)
+
+cts-part-14: $(PART14)/cts/sdf_part.odb
+
+$(PART14)/grt/sdf_part.odb: $(PART14)/cts/sdf_part.odb
+	mkdir -p $(@D)
+	$(PART14_FLOW_MAKE) do-5_1_grt
+	$(call save_stage_14,5_1_grt.odb,$(PART14)/grt,global_routing)
+	grep -E '^\[INFO GRT-0096\]|Total +[0-9]' $(PART14_LOGS)/5_1_grt.log | tail -8 | tee $(PART14)/grt/overflow.txt
+
+grt-part-14: $(PART14)/grt/sdf_part.odb
+
+# Release 1.2's wires of the clock slot chains, which the router holds
+$(PART14_SLOT_WIRES): $(PART14_FLOW)/slot_wires.tcl $(PART14_FLOW)/slot_wires_dump.tcl
+	$(call need_release_12)
+	mkdir -p $(@D)
+	STAGE_ODB=$(PART)/final/sdf_part.odb WIRES_OUT=$@ $(PNR) $(PART14_FLOW)/slot_wires_dump.tcl > $(@:.txt=.log) 2>&1 \
+	  || { tail -5 $(@:.txt=.log); rm -f $@; exit 1; }
+	test $$(wc -l < $@) -eq 12
+
+$(PART14)/route/sdf_part.odb: $(PART14)/grt/sdf_part.odb $(PART14_LANDING) $(PART14_SLOT_WIRES)
+	mkdir -p $(@D)
+	$(PART14_FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call save_stage_14,5_route.odb,$(PART14)/route,extracted)
+	$(call check_decap,$(PART14_WORK),$(PART14)/route,sdf_part)
+
+route-part-14: $(PART14)/route/sdf_part.odb
+
+# Routed layout of the stock flow, ahead of the ECO: database, DEF, netlist, GDS
+PART14_ROUTED := $(PART14)/routed
+
+$(PART14_ROUTED)/sdf_part.gds: $(PART14)/route/sdf_part.odb
+	mkdir -p $(PART14_ROUTED)
+	$(PART14_FLOW_MAKE) do-finish do-gds
+	for kind in odb def v sdc spef gds; do cp $(PART14_RESULTS)/6_final.$$kind $(PART14_ROUTED)/sdf_part.$$kind; done
+
+# Sign-off's extractions of the routed layout, which the ECO times. Nets that the extraction finds
+# open are listed for the ECO to route again. Any other failure stops here.
+$(PART14_ROUTED)/rc/report.json: $(PART14_ROUTED)/sdf_part.gds
+	rm -f $@
+	signoff run signoff/sdf_part_14.toml -D build=$(PART14) -D stage=routed --only parasitics --out $(PART14_ROUTED)/rc \
+	  > $(PART14_ROUTED)/rc.log 2>&1 || true
+	cat $(PART14_ROUTED)/rc.log
+	grep -q "\"$$(sha256sum $(PART14_ROUTED)/sdf_part.def | cut -c1-64)\"" $@
+	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do test -s $(PART14_ROUTED)/rc/parasitics/$$corner.spef; done
+	! grep '^ *fail ' $(PART14_ROUTED)/rc.log | grep -v 'loaded nets have no or partial parasitics'
+	sed -n 's/^ *fail slow_1p08V_125C: .*(unrouted or open?): //p' $(PART14_ROUTED)/rc.log | tr -d ' ' | tr ',' '\n' \
+	  | sed '/^$$/d' > $(PART14_ROUTED)/rc/open_nets.txt
+	echo "open nets for the ECO: $$(wc -l < $(PART14_ROUTED)/rc/open_nets.txt)"
+
+# Release 1.2's mean register arrival on its final layout and extractions, the root trim's target
+$(PART14)/root_target_final.txt: $(PART14_FLOW)/clock_root.tcl $(PART14_FLOW)/root_target.tcl
+	$(call need_release_12)
+	mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) PART_SRAM_LIB_DIR=$(abspath $(PART_LIB)) PART_SDC_FILE=$(abspath $(PART_SDC)) \
+	  STAGE_ODB=$(PART)/final/sdf_part.odb TARGET_OUT=$@ PART14_FLOW_DIR=$(abspath $(PART14_FLOW)) \
+	  TARGET_SPEF_SLOW=$(PART)/rc/parasitics/slow_1p08V_125C.spef TARGET_SPEF_FAST=$(PART)/rc/parasitics/fast_1p32V_m40C.spef \
+	  $(FLOW_TOOL_VARS) $(PNR) $(PART14_FLOW)/root_target.tcl > $(PART14)/root_target_final.log 2>&1 \
+	  || { tail -5 $(PART14)/root_target_final.log; exit 1; }
+	cat $@
+
+# ECO on the routed layout: the clock root trimmed to release 1.2's insertion, and hold repaired
+# to the flow's margin on sign-off's extractions
+PART14_ECO := $(PART14)/eco
+PART14_ECO_VARS = PLATFORM_DIR=$(PLATFORM_DIR) PART_SRAM_LIB_DIR=$(abspath $(PART_LIB)) PART_SDC_FILE=$(abspath $(PART_SDC)) \
+                  PART_BASE_FLOW=$(abspath $(PART_FLOW)) PART14_FLOW_DIR=$(abspath $(PART14_FLOW)) $(FLOW_TOOL_VARS) \
+                  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FASTROUTE_TCL=$(abspath $(PART_FLOW)/routing_layers.tcl) \
+                  FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" PART_ECO_HOLD_MARGIN=0.07 PART_ECO_HOLD_CELL=sg13g2_dlygate4sd1_1 \
+                  PART_ROOT_BUFFERS="sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" \
+                  PART_ROOT_DELAYS="sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1" \
+                  PART_LANDING_TCL=$(abspath $(PART14_LANDING)) PART_SLOT_WIRES=$(abspath $(PART14_SLOT_WIRES))
+
+$(PART14_ECO)/sdf_part.odb: $(PART14_ROUTED)/rc/report.json $(PART14)/root_target_final.txt $(PART14_FLOW)/eco.tcl \
+                            $(PART14_FLOW)/clock_root.tcl $(PART14_LANDING) $(PART14_SLOT_WIRES)
+	rm -rf $(PART14_ECO)
+	mkdir -p $(PART14_ECO)
+	$(PART14_ECO_VARS) ECO_STEP=root ECO_START=$(PART14_ROUTED)/sdf_part.odb ECO_OUT=$(PART14_ECO) \
+	  ECO_SPEF_SLOW=$(PART14_ROUTED)/rc/parasitics/slow_1p08V_125C.spef ECO_SPEF_FAST=$(PART14_ROUTED)/rc/parasitics/fast_1p32V_m40C.spef \
+	  PART_ROOT_TARGET="$$(cat $(PART14)/root_target_final.txt)" \
+	  $(PNR) $(PART14_FLOW)/eco.tcl > $(PART14_ECO)/eco_root.log 2>&1 || { tail -20 $(PART14_ECO)/eco_root.log; exit 1; }
+	cat $(PART14_ECO)/eco_root.txt
+	$(PART14_ECO_VARS) ECO_STEP=hold ECO_START=$(PART14_ECO)/sdf_part_root.odb ECO_OUT=$(PART14_ECO) \
+	  ECO_OPEN_NETS=$(PART14_ROUTED)/rc/open_nets.txt ECO_SPEF_FAST=$(PART14_ROUTED)/rc/parasitics/fast_1p32V_m40C.spef \
+	  $(PNR) $(PART14_FLOW)/eco.tcl > $(PART14_ECO)/eco_hold.log 2>&1 || { tail -20 $(PART14_ECO)/eco_hold.log; rm -f $@; exit 1; }
+	cat $(PART14_ECO)/eco_hold.txt
+	test -s $@
+
+eco-part-14: $(PART14_ECO)/sdf_part.odb
+
+# Final views of the ECO in the stock flow's last steps, as a variant of its own
+PART14_FINAL := $(PART14)/final
+PART14_ECO_RESULTS := $(PART14_WORK)/results/ihp-sg13g2/sdf_part/eco
+
+$(PART14_FINAL)/sdf_part.gds: $(PART14_ECO)/sdf_part.odb
+	rm -rf $(PART14_ECO_RESULTS) $(PART14_FINAL)
+	mkdir -p $(PART14_ECO_RESULTS) $(PART14_FINAL)
+	cp $(PART14_ECO)/sdf_part.odb $(PART14_ECO_RESULTS)/6_1_fill.odb
+	cp $(PART14_ROUTED)/sdf_part.sdc $(PART14_ECO_RESULTS)/6_1_fill.sdc
+	cp $(PART14_ROUTED)/sdf_part.sdc $(PART14_ECO_RESULTS)/6_final.sdc
+	$(PART14_FLOW_MAKE) FLOW_VARIANT=eco do-6_report do-gds
+	for kind in odb v sdc spef; do cp $(PART14_ECO_RESULTS)/6_final.$$kind $(PART14_FINAL)/sdf_part.$$kind; done
+	python3 scripts/def_wire_order.py $(PART14_ECO_RESULTS)/6_final.def $(PART14_FINAL)/sdf_part.def \
+	  --nets $(PART14_ECO)/def_order_nets.txt
+	QT_QPA_PLATFORM=offscreen PART_OUT=$(PART14_FINAL) $(OPENROAD) $(PART_FLOW)/picture.tcl > $(PART14_FINAL)/picture.log 2>&1
+	cp $(PART14_ECO_RESULTS)/6_final.gds $@
+
+final-part-14: $(PART14_FINAL)/sdf_part.gds
+
+# Sign-off's extractions of the final layout, and the views from them, one corner a session
+$(PART14)/rc/report.json: $(PART14_FINAL)/sdf_part.gds
+	rm -f $@
+	signoff run signoff/sdf_part_14.toml -D build=$(PART14) --only parasitics --out $(PART14)/rc
+	grep -q "\"$$(sha256sum $(PART14_FINAL)/sdf_part.def | cut -c1-64)\"" $@
+
+$(PART14)/views/sdf_part.lef: $(PART14)/rc/report.json $(PART_FLOW)/views.tcl
+	mkdir -p $(@D)
+	for entry in $(RC_CORNERS); do \
+	  corner=$${entry%%:*}; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) PART_SRAM_LIB_DIR=$(abspath $(PART_LIB)) PART_SDC_FILE=$(abspath $(PART_SDC)) \
+	    STAGE_ODB=$(PART14_FINAL)/sdf_part.odb STAGE_SPEF=$(PART14)/rc/parasitics/$${entry#*:}.spef \
+	    VIEW_CORNER=$$corner VIEW_OUT=$(PART14)/views $(PNR) $(PART_FLOW)/views.tcl > $(PART14)/views/$$corner.log 2>&1; \
+	done
+	test -s $(PART14)/views/sdf_part_slow.lib -a -s $(PART14)/views/sdf_part_typ.lib -a -s $(PART14)/views/sdf_part_fast.lib
+	test -s $@
+
+views-part-14: $(PART14)/views/sdf_part.lef
+
+# The slot chains' wires of the final layout against release 1.2's: pins, wire encoding and shapes
+.PHONY: slot-wires-14 test-slot-wires-14
+$(PART14)/slot_wires_final.txt: $(PART14_FINAL)/sdf_part.gds
+	STAGE_ODB=$(PART14_FINAL)/sdf_part.odb WIRES_OUT=$@ $(PNR) $(PART14_FLOW)/slot_wires_dump.tcl > $(@:.txt=.log) 2>&1 \
+	  || { tail -5 $(@:.txt=.log); rm -f $@; exit 1; }
+
+# $(1) release 1.2's dump, $(2) the dump to judge
+same_slot_wires = test -s $(1) -a -s $(2) || { echo "FAIL: $(1) or $(2) is missing"; exit 1; }; \
+  if cmp -s $(1) $(2); then echo "PASS: $$(wc -l < $(2)) slot chain nets keep release 1.2's pins and wires"; \
+  else echo "FAIL: slot chain wires differ from release 1.2's on $$(diff $(1) $(2) | grep -c '^>') nets"; exit 1; fi
+
+slot-wires-14: $(PART14)/slot_wires_final.txt
+	$(call same_slot_wires,$(PART14_SLOT_WIRES),$<)
+
+test-slot-wires-14: slot-wires-14
+	mkdir -p $(PART14)/slot_wires_tests
+	sed '1s/point \([0-9]*\) /point 1\1 /' $(PART14)/slot_wires_final.txt > $(PART14)/slot_wires_tests/moved.txt
+	! cmp -s $(PART14)/slot_wires_final.txt $(PART14)/slot_wires_tests/moved.txt
+	if ( $(call same_slot_wires,$(PART14_SLOT_WIRES),$(PART14)/slot_wires_tests/moved.txt) ) \
+	  > $(PART14)/slot_wires_tests/moved.log 2>&1; then echo "FAIL: a moved wire point passed"; exit 1; fi
+	grep -h '^FAIL: slot chain wires differ' $(PART14)/slot_wires_tests/moved.log
+	echo "test-slot-wires-14: a moved wire point fails"

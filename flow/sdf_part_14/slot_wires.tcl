@@ -1,0 +1,157 @@
+# Wires of the clock slot chains as release 1.2 routed them. The dump step writes them from release
+# 1.2's final database. While the router works, each chain net is a special net whose release 1.2
+# shapes it routes around; then the net gets its release 1.2 wiring back as ordinary wires.
+namespace eval slot_wires {
+  variable nets {}
+}
+
+# nets of the clock slot chains: each chain buffer's input and output
+proc slot_wires::chain_nets {block} {
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[string match feedthrough_buffer_core_clk_* [$inst getName]]} {
+      foreach pin {A X} {
+        lappend names [[[$inst findITerm $pin] getNet] getName]
+      }
+    }
+  }
+  lsort -unique $names
+}
+
+proc slot_wires::pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getInst] getLocation] \
+                    [[$iterm getInst] getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list [$bterm getName]]
+  }
+  lsort $pins
+}
+
+# Writes, for each chain net, its pins, its wire's encoding and its shapes
+proc slot_wires::dump {block file} {
+  set stream [open $file w]
+  foreach name [chain_nets $block] {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      utl::error FLW 1501 "Chain net $name has no wire."
+    }
+    set ops {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      switch $op \
+        $odb::dbWireDecoder_PATH {lappend ops [list path [[$decoder getLayer] getName] [$decoder getWireType]]} \
+        $odb::dbWireDecoder_JUNCTION {lappend ops [list junction [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]} \
+        $odb::dbWireDecoder_POINT {lappend ops [list point {*}[$decoder getPoint]]} \
+        $odb::dbWireDecoder_POINT_EXT {lappend ops [list point_ext {*}[$decoder getPoint_ext]]} \
+        $odb::dbWireDecoder_TECH_VIA {lappend ops [list tech_via [[$decoder getTechVia] getName]]} \
+        $odb::dbWireDecoder_VIA {lappend ops [list via [[$decoder getVia] getName]]} \
+        $odb::dbWireDecoder_RECT {lappend ops [list rect {*}[$decoder getRect]]} \
+        $odb::dbWireDecoder_ITERM {lappend ops [list iterm]} \
+        $odb::dbWireDecoder_BTERM {lappend ops [list bterm]} \
+        $odb::dbWireDecoder_RULE {lappend ops [list rule]} \
+        default {utl::error FLW 1502 "Chain net $name has a wire op $op that the copy does not take."}
+    }
+    set shapes {}
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] ne "NULL" ? [[$shape getTechVia] getName] : [[$shape getVia] getName]}]
+        lappend shapes [list via $via {*}[$shape getViaXY]]
+      } else {
+        lappend shapes [list rect [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+    puts $stream [list $name [pins $net] $ops $shapes]
+  }
+  close $stream
+}
+
+proc slot_wires::load {file} {
+  variable nets
+  set stream [open $file]
+  set nets {}
+  while {[gets $stream line] >= 0} {
+    lassign $line name pins ops shapes
+    dict set nets $name [list $pins $ops $shapes]
+  }
+  close $stream
+  if {![dict size $nets]} {
+    utl::error FLW 1503 "No chain wires in $file."
+  }
+}
+
+# Each chain net, whose pins must be release 1.2's, becomes special with release 1.2's shapes.
+proc slot_wires::hold {block} {
+  variable nets
+  set tech [[ord::get_db] getTech]
+  dict for {name entry} $nets {
+    lassign $entry pins ops shapes
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [pins $net] ne $pins} {
+      utl::error FLW 1504 "Chain net $name does not have release 1.2's pins and places."
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net setSpecial
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape kind via_name x y
+        set via [$tech findVia $via_name]
+        if {$via eq "NULL"} {
+          set via [$block findVia $via_name]
+        }
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        lassign $shape kind layer x0 y0 x1 y1
+        odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 NONE
+      }
+    }
+  }
+  utl::info FLW 1505 "Holding [dict size $nets] clock slot chain nets on release 1.2's wires."
+}
+
+# The special shapes go, and each net takes release 1.2's wiring as ordinary wires.
+proc slot_wires::restore {block} {
+  variable nets
+  set tech [[ord::get_db] getTech]
+  dict for {name entry} $nets {
+    lassign $entry pins ops shapes
+    set net [$block findNet $name]
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    foreach op $ops {
+      set args [lrange $op 1 end]
+      switch [lindex $op 0] {
+        path {$encoder newPath [$tech findLayer [lindex $args 0]] [lindex $args 1]}
+        junction {$encoder newPath [lindex $args 0] [lindex $args 2]}
+        point {$encoder addPoint {*}$args}
+        point_ext {$encoder addPoint {*}$args}
+        tech_via {$encoder addTechVia [$tech findVia [lindex $args 0]]}
+        via {$encoder addVia [$block findVia [lindex $args 0]]}
+        rect {$encoder addRect {*}$args}
+        iterm - bterm - rule {}
+      }
+    }
+    $encoder end
+  }
+  utl::info FLW 1506 "Restored release 1.2's wires on [dict size $nets] clock slot chain nets."
+}

@@ -1,0 +1,141 @@
+# Kernite-SDF top level, release 1.4: the release 1.3 top unchanged, with the release 1.4 partition
+include = "signoff/sdf_top.limits.toml"
+name = "sdf_top_14"
+design = "build/eco/design.json"
+
+[vars]
+build = "build/sdf_top_14"
+eco = "build/sdf_top_eco"
+part = "build/sdf_part_14"
+
+# The top's DEF is release 1.3's. Its GDS is streamed again with the release 1.4 partition merged.
+[files]
+synth = "$eco/synth/sdf_top.v"
+def = "$eco/final/sdf_top.def"
+gds = "$build/final/sdf_top.gds"
+
+# Nothing of the top changes: every mask, cell, port and pin stays as release 1.3 has it
+# (Kernite-SDF integration notes, section Release 1.4).
+[frozen]
+start = "$eco/final/sdf_top.def"
+keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "drop-in respin of the partition under the release 1.3 top, whose layout is held whole"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sdf_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sdf_top.sdc"]
+
+# Power is judged over the workload run's steady window of sustained throughput, which the
+# bench prints (Kernite-SDF specification, section Power).
+[power]
+workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "sdf_part"
+lef = "$part/views/sdf_part.lef"
+gds = "$part/final/sdf_part.gds"
+lib = { slow = "$part/views/sdf_part_slow.lib", typical = "$part/views/sdf_part_typ.lib", fast = "$part/views/sdf_part_fast.lib" }
+
+# The functional ports keep their budgets in shift mode too, since their registers still check
+# their data pins there.
+[[timing.port]]
+name = "blk*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "singles_*"
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+
+# In func the tester does not read the scan outputs, but they are still timed against their chain's clock.
+[[timing.port]]
+name = "scan_out[8]"
+modes = ["func"]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 1.0]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after placement"
+
+# clock-domain crossings of the top's own logic; the partitions' are listed in their configuration
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_part*.core_rst_n", "u_part*.ring_rst_n"]
+modes = ["func"]
+reason = "raw resets into the partitions, which synchronize them inside and are held to the reset scheme by their own sign-off"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "raw resets, asserted asynchronously and released through a two-stage synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_port.req_toggle"]
+reason = "ring to core request toggle of the register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_port.cmd_addr", "u_ring.u_port.cmd_write", "u_ring.u_port.cmd_wdata"]
+reason = "request fields, held by the ring side until acknowledged and loaded on the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_port.ack_toggle"]
+reason = "core to ring acknowledge toggle of the register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_port.core_rdata_q"]
+reason = "read data, held by the core side and loaded on the synchronized acknowledge"
