@@ -1,7 +1,7 @@
 #!/bin/bash
-# Full sign-off of both levels and of the release 1.3 top from the committed files: layouts, the
-# sign-off command at each level, then the project's own scripts. Every step runs, and the last line
-# counts them.
+# Full sign-off from the committed files: release 1.2's two levels, the release 1.3 top and the
+# release 1.4 partition under it. Layouts, the sign-off command at each level, then the project's own
+# scripts. Every step runs, and the last line counts them.
 cd "$(dirname "$0")/.."
 out=build/signoff_logs
 mkdir -p $out
@@ -48,9 +48,6 @@ step gate_activity make gate-activity
 # average DC current density of both levels' supply grids
 step current_density make current-density
 
-# hand-off set from the signed-off layouts and their extractions
-step handoff make handoff
-step abstract make test-abstract-obstructions
 
 # the project's own checks on the final layouts and netlists
 step feed_points make feed-points
@@ -84,6 +81,48 @@ step eco_clock_slew make eco-clock-slew
 step eco_scan_shift_top make eco-scan-shift-top
 step eco_reset_x_top make eco-reset-x-top
 step eco_lane_latency make eco-lane-latency-netlist
+
+# release 1.4: the partition again under the unchanged release 1.3 top
+step released_layouts bash -c '
+  for entry in build/sdf_part/final/sdf_part.def:da6853a91632 build/sdf_top/final/sdf_top.def:f397ce629e6d \
+               build/sdf_top_eco/final/sdf_top.def:eb3ecf46458d; do
+    file=${entry%%:*}; want=${entry#*:}
+    got=$(sha256sum $file | cut -c1-12)
+    echo "$file $got, released $want"
+    test "$got" = "$want" || { echo "FAIL: $file is not the released layout"; exit 1; }
+  done'
+step layouts_14 make views-part-14
+step signoff_part_14 bash -c 'signoff run signoff/sdf_part_14.toml | tee /dev/stderr | grep -q "^SIGNOFF PASS"'
+step gds_top_14 make gds-top-14
+step signoff_top_14 bash -c 'signoff run signoff/sdf_top_14.toml | tee /dev/stderr | grep -q "^SIGNOFF PASS"'
+step lef_compare_14 make lef-compare-14 test-lef-compare-14
+step gds_compare_14 make gds-compare-14 test-gds-compare-14
+step landing_14 make test-landing-shapes-14
+step clock_insertion_14 make clock-insertion-14 test-clock-insertion-14
+step slot_wires_14 make slot-wires-14 test-slot-wires-14
+step floorplan_14 make check-floorplan-14 test-check-floorplan-14
+step chains_14 make chain-report-14 test-chain-report-14
+step class_table_14 make r14-class-table
+step power_corners_13 make eco-power-corners
+step power_corners_14 make r14-power-corners
+step current_density_14 make r14-current-density
+step flat_timing_14 make r14-flat-timing
+step capture_timing_14 make r14-capture-timing
+step clock_report_14 make r14-clock-report
+step clock_slew_14 make r14-clock-slew
+step scan_shift_part_14 make r14-scan-shift-part
+step scan_shift_top_14 make r14-scan-shift-top
+step reset_x_14 make r14-reset-x-part r14-reset-x-top
+step lane_latency_14 make r14-lane-latency-netlist
+step epoch_rebase_14 make r14-epoch-rebase
+step utilization_14 make r14-utilization-part
+step feed_points_14 make r14-feed-points
+step decap_14 make r14-decap
+step test_checks_14 make r14-test-checks
+
+# hand-off set from the signed-off layouts and their extractions, every release
+step handoff make handoff
+step abstract make test-abstract-obstructions
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -8,10 +8,11 @@ build = "build/sdf_top_14"
 eco = "build/sdf_top_eco"
 part = "build/sdf_part_14"
 
-# The top's DEF is release 1.3's. Its GDS is streamed again with the release 1.4 partition merged.
+# The top's layout is release 1.3's, written again with its GDS streamed with the release 1.4
+# partition merged in, and [frozen] holds that DEF to release 1.3's.
 [files]
 synth = "$eco/synth/sdf_top.v"
-def = "$eco/final/sdf_top.def"
+def = "$build/final/sdf_top.def"
 gds = "$build/final/sdf_top.gds"
 
 # Nothing of the top changes: every mask, cell, port and pin stays as release 1.3 has it
