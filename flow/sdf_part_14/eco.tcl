@@ -4,8 +4,8 @@ source $::env(PART14_FLOW_DIR)/clock_root.tcl
 set out $::env(ECO_OUT)
 
 # The root step loads both corners, since the trim must hold at both. The hold step loads the fast
-# corner alone, as sign-off times it: with both loaded, the gated clocks' fast latencies took slow
-# parts, and the repair mended hold misses that sign-off does not see.
+# corner alone: with both loaded, the gated clocks' fast latencies took slow parts, and the repair
+# mended hold misses that sign-off does not see. Sign-off then times hold at every corner.
 set step $::env(ECO_STEP)
 set corners [expr {$step eq "root" ? {slow fast} : {fast}}]
 define_corners {*}$corners
@@ -119,7 +119,16 @@ if {$step eq "root"} {
   exit
 }
 
-remove_fillers
+# Only the plain fill goes: decap is a spacer too, and stays FIXED where it was placed before routing.
+set decaps {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_fill_* $master]} {
+    odb::dbInst_destroy $inst
+  } elseif {[string match sg13g2_decap_* $master]} {
+    lappend decaps [list [$inst getName] [$inst getLocation] [$inst getPlacementStatus]]
+  }
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(FASTROUTE_TCL)
 set before [net_pins $block]
@@ -264,5 +273,15 @@ slot_wires::restore $block
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+set after {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+    lappend after [list [$inst getName] [$inst getLocation] [$inst getPlacementStatus]]
+  }
+}
+if {[lsort $after] ne [lsort $decaps]} {
+  utl::error FLW 1402 "The ECO left [llength $after] decap cells of [llength $decaps], or moved some."
+}
+puts $report "decap: all [llength $decaps] cells stand as placed"
 close $report
 write_db $out/sdf_part.odb

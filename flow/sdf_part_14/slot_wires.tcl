@@ -3,6 +3,8 @@
 # shapes it routes around; then the net gets its release 1.2 wiring back as ordinary wires.
 namespace eval slot_wires {
   variable nets {}
+  variable keep_outs {}
+  variable min_length 20000
 }
 
 # nets of the clock slot chains: each chain buffer's input and output
@@ -90,6 +92,7 @@ proc slot_wires::load {file} {
 # Each chain net, whose pins must be release 1.2's, becomes special with release 1.2's shapes.
 proc slot_wires::hold {block} {
   variable nets
+  variable keep_outs
   set tech [[ord::get_db] getTech]
   dict for {name entry} $nets {
     lassign $entry pins ops shapes
@@ -119,13 +122,50 @@ proc slot_wires::hold {block} {
       }
     }
   }
-  utl::info FLW 1505 "Holding [dict size $nets] clock slot chain nets on release 1.2's wires."
+  keep_clear $block
+  utl::info FLW 1505 "Holding [dict size $nets] clock slot chain nets on release 1.2's wires,\
+    [llength $keep_outs] strips kept clear beside them."
+}
+
+# Strips one spacing wide beside each long chain wire on Metal3 and up, a spacing away from it, keep
+# other nets a track further off. Packed against the held wires, the first layout's neighbours gave
+# the chain nets 0.07 to 0.1 pF of coupling against release 1.2's 0.005 to 0.03, and 0.1 ns more
+# delay at the slow corner. Strips of a pitch cleared them too far, to 0.07 ns less delay.
+proc slot_wires::keep_clear {block} {
+  variable nets
+  variable keep_outs
+  variable min_length
+  set tech [[ord::get_db] getTech]
+  set keep_outs {}
+  dict for {name entry} $nets {
+    foreach shape [lindex $entry 2] {
+      lassign $shape kind layer_name x0 y0 x1 y1
+      if {$kind ne "rect" || $layer_name ni {Metal3 Metal4 Metal5}} {
+        continue
+      }
+      set layer [$tech findLayer $layer_name]
+      set gap [$layer getSpacing]
+      set pitch $gap
+      if {$x1 - $x0 >= $min_length} {
+        lappend keep_outs [odb::dbObstruction_create $block $layer $x0 [expr {$y1 + $gap}] $x1 [expr {$y1 + $gap + $pitch}]]
+        lappend keep_outs [odb::dbObstruction_create $block $layer $x0 [expr {$y0 - $gap - $pitch}] $x1 [expr {$y0 - $gap}]]
+      } elseif {$y1 - $y0 >= $min_length} {
+        lappend keep_outs [odb::dbObstruction_create $block $layer [expr {$x1 + $gap}] $y0 [expr {$x1 + $gap + $pitch}] $y1]
+        lappend keep_outs [odb::dbObstruction_create $block $layer [expr {$x0 - $gap - $pitch}] $y0 [expr {$x0 - $gap}] $y1]
+      }
+    }
+  }
 }
 
 # The special shapes go, and each net takes release 1.2's wiring as ordinary wires.
 proc slot_wires::restore {block} {
   variable nets
+  variable keep_outs
   set tech [[ord::get_db] getTech]
+  foreach obstruction $keep_outs {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set keep_outs {}
   dict for {name entry} $nets {
     lassign $entry pins ops shapes
     set net [$block findNet $name]
