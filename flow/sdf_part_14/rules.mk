@@ -175,6 +175,8 @@ $(PART14_FINAL)/sdf_part.gds: $(PART14_ECO)/sdf_part.odb
 	python3 scripts/def_wire_order.py $(PART14_ECO_RESULTS)/6_final.def $(PART14_FINAL)/sdf_part.def \
 	  --nets $(PART14_ECO)/def_order_nets.txt
 	QT_QPA_PLATFORM=offscreen PART_OUT=$(PART14_FINAL) $(OPENROAD) $(PART_FLOW)/picture.tcl > $(PART14_FINAL)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PART_OUT=$(PART14_FINAL) $(OPENROAD) $(PART14_FLOW)/picture.tcl \
+	  > $(PART14_FINAL)/picture_14.log 2>&1
 	cp $(PART14_ECO_RESULTS)/6_final.gds $@
 
 final-part-14: $(PART14_FINAL)/sdf_part.gds
@@ -185,13 +187,13 @@ $(PART14)/rc/report.json: $(PART14_FINAL)/sdf_part.gds
 	signoff run signoff/sdf_part_14.toml -D build=$(PART14) --only parasitics --out $(PART14)/rc
 	grep -q "\"$$(sha256sum $(PART14_FINAL)/sdf_part.def | cut -c1-64)\"" $@
 
-$(PART14)/views/sdf_part.lef: $(PART14)/rc/report.json $(PART_FLOW)/views.tcl
+$(PART14)/views/sdf_part.lef: $(PART14)/rc/report.json $(PART14_FLOW)/views.tcl
 	mkdir -p $(@D)
 	for entry in $(RC_CORNERS); do \
 	  corner=$${entry%%:*}; \
 	  PLATFORM_DIR=$(PLATFORM_DIR) PART_SRAM_LIB_DIR=$(abspath $(PART_LIB)) PART_SDC_FILE=$(abspath $(PART_SDC)) \
 	    STAGE_ODB=$(PART14_FINAL)/sdf_part.odb STAGE_SPEF=$(PART14)/rc/parasitics/$${entry#*:}.spef \
-	    VIEW_CORNER=$$corner VIEW_OUT=$(PART14)/views $(PNR) $(PART_FLOW)/views.tcl > $(PART14)/views/$$corner.log 2>&1; \
+	    VIEW_CORNER=$$corner VIEW_OUT=$(PART14)/views $(PNR) $(PART14_FLOW)/views.tcl > $(PART14)/views/$$corner.log 2>&1; \
 	done
 	test -s $(PART14)/views/sdf_part_slow.lib -a -s $(PART14)/views/sdf_part_typ.lib -a -s $(PART14)/views/sdf_part_fast.lib
 	test -s $@
