@@ -249,3 +249,96 @@ R1.3-14    low       From S = 27 the low six bits of the extended epoch hold    
 R1.3-15    low       ``make changed-masks`` had no rule, and sign-off's frozen   ``scripts/changed_masks.py`` and its targets, with 13       ``make changed-masks``, ``make
                      check compares the DEF, not the GDS.                        planted cases.                                              test-changed-masks``
 =========  ========  ==========================================================  ==========================================================  ==================================================
+
+Release 1.4
+-----------
+
+Release 1.4 lays the partition out again as a drop-in replacement under the unchanged release 1.3 top,
+with its spare flip-flops out of the clock tree's balance and four more spare sets. R1.4-1 to R1.4-5 were
+found on the plan of the work. The changed pages (the specification's sections Clock slots and Resets and
+scan and section Spare cells, subsection Release 1.4, the partition floorplan's section Release 1.4 and the
+integration notes' section Release 1.4) were then given with the requirements to one review, which found
+R1.4-6 to R1.4-15. The review read the pages and the flow and timed its cases on the first complete
+layout of the release 1.4 partition.
+
+=========  ========  ==========================================================  ==========================================================  ==================================================
+ID         Severity  Failing case                                                Fix                                                         Test or run
+=========  ========  ==========================================================  ==========================================================  ==================================================
+R1.4-1     high      Each neighbour offset at the top is one ladder step less    Slot chain buffers and their port diodes FIRM at release    ``make clock-insertion-14
+                     one partition's slot chain. Release 1.2 leaves 0.014 ns of  1.2's places, the chain nets on release 1.2's wires         test-clock-insertion-14``, ``make slot-wires-14
+                     the 0.05 ns bound, and the frozen top cannot be trimmed     (R1.4-7), slot delays and insertion bounded to 0.014 ns at  test-slot-wires-14``, ``make r14-clock-report``
+                     again.                                                      both corners, root pair chosen again after routing. The
+                                                                                 insertion misses the bound (open).
+R1.4-2     high      The plan's clock change is release 1.2's third attempt,     The sets leave the tree's balance behind one branch gate    ``make r14-class-table`` ([[FIGURE: sdf_part power
+                     which gave 11.801 mW, plus set buffers, root delay and      on ``scan_en``. Only the specification's set cells carry    at the window and the class table's limit]])
+                     latches, and the class table's limit moves with the         the prefix ``spare_``, and both 11.721 mW and the class
+                     build's own spare and decap power.                          table's own limit are judged (R1.4-9).
+R1.4-3     medium    A set two stages late and stitched between other flops      Each set is one run whose clock is no later than its        ``make chain-report-14 test-chain-report-14``,
+                     needs up to 144 lockups on free-running leaves at the       predecessor's, with one lockup latch at its exit on the     ``make check-floorplan-14
+                     fanout limit, about 2 uW each in ``func``.                  set's gated clock, 22 latches in all.                       test-check-floorplan-14``, ``make
+                                                                                                                                             r14-scan-shift-part r14-scan-shift-top``
+R1.4-4     high      The release 1.3 top GDS holds release 1.2's partition and   The top's GDS is streamed again with the release 1.4        ``make gds-compare-14 test-gds-compare-14``,
+                     the frozen check reads only the DEF, so a configuration     partition merged and compared by XOR. The top's shapes      ``make test-landing-shapes-14``, ``make
+                     naming it passes with the old partition. The top's wires    inside the outlines are obstructions for the release 1.4    lef-compare-14 test-lef-compare-14``
+                     land on 691 pin shapes inside the partition outline.        detailed router.
+R1.4-5     medium    The top flow sources partition scripts, so edits in place   A flow of its own, with the released DEFs checked by hash.  ``make signoff`` steps released_layouts,
+                     change the release 1.2 top and the ECO. The class tables    Releases 1.2 and 1.3 keep their listed miss, and release    class_table, eco_class_table and class_table_14
+                     of releases 1.2 and 1.3 read 11.860 mW by construction.     1.4's class table must pass.
+R1.4-6     high      The final layout had no decap. The route DEF held 32,557    The ECO stage removes only ``sg13g2_fill_*`` cells, keeps   the ECO stage's own check ("decap: all 32,567
+                     decap cells (1,104.7 pF), the final DEF none. The ECO       every decap cell FIXED and stops with an error if a decap   cells stand as placed"); the decap class of
+                     stage's ``remove_fillers`` took them, since decap is CORE   cell is missing or has moved once the fill is back.         sign-off power in ``make r14-class-table``
+                     SPACER, and ``filler_placement`` put plain fill back
+                     (13,280 to 42,791 fill cells). The class table's limit
+                     fell by the same 0.0246 mW, so it still passed, and ``make
+                     r14-decap`` read the route stage.
+R1.4-7     high      Against release 1.2, chain_slot0 moved by -0.050 ns at      Chain buffers and port diodes FIRM, and the 12 chain nets   ``make slot-wires-14 test-slot-wires-14`` (a moved
+                     slow and -0.036 ns at fast, chain_slot2 by -0.042 and       held on release 1.2's exact wires as special nets while     point fails), ``make clock-insertion-14``
+                     -0.030 ns, chain_slot1 by -0.002 and -0.006 ns, and the     routing, with release 1.2's wiring put back after. Packed   ([[FIGURE: slot chain deltas]]), ``make
+                     insertion by +0.050 to +0.052 and +0.047 ns. On release     neighbours made the chains 0.08 to 0.11 ns slower at slow   r14-clock-report`` ([[FIGURE: offsets]])
+                     1.3's flat figures the slow offsets would become +0.069     (0.07 to 0.1 pF coupling against 0.005 to 0.03 pF), a
+                     (``u_part1`` - ``u_part0``), -0.032, +0.054 and -0.060 ns   track cleared on each side 0.03 to 0.07 ns faster, so a
+                     (top - ``u_part3``) against 0.05 ns, the fast ones within.  strip one spacing wide stays clear beside each long chain
+                     The smallest root pair is already +0.052 ns late.           wire. Insertion +0.05 to +0.06 ns at both corners (open).
+R1.4-8     high      A core set's gate moved onto a leaf net breaks entry hold   Open. The specification states the step, which puts CLK on  none (a procedure stated in Kernite-SDF
+                     in shift. Set 13 on ``clknet_leaf_54_core_clk`` clocks its  a non-inverted ``core_clk`` tree net arriving near the      specification, section Spare cells, subsection
+                     flops at 1.009 to 1.335 ns (fast) against 1.194 ns at the   register mean, times entry hold in shift again with a       Release 1.4)
+                     predecessor, and entry hold goes from +0.258 to -0.004 ns.  set's sg13g2_dlygate4sd3_1 ahead of the first flop's SCD
+                     Set 0 on ``clknet_leaf_68`` gives +0.447 to -0.013 ns. Set  where needed, and runs the chain report on the ECO. Not
+                     17's nearest net with room lies at depth 4, flops at 0.411  tried in this release.
+                     ns fast (1.009 ns slow) against a register median of 1.203
+                     ns (2.939 ns slow). 41 of 232 tree nets carry the inverted
+                     clock.
+R1.4-9     medium    The power page said the spare allowance grows with the new  The page says so and why. Release 1.2's set gates had       ``make r14-class-table`` (``--max-power-mw
+                     sets. It shrinks, from 0.038 mW in release 1.2 to 0.0015    their clock pins on the running clock. The class table      sdf_part 11.721``), case part_fixed_limit of
+                     mW (0.0004 mW of it the ring set's gate), so the limit is   judges 11.721 mW and the baseline plus the build's own      ``make r14-test-checks``
+                     11.6579 + 0.0015 + 0.0246 = 11.684 mW. The root pair draws  spare and decap power.
+                     0.0089 mW and the branch gate 0.0018 mW.
+R1.4-10    medium    Replacing the macro's GDS is not enough. Chain lengths and  The integration notes list the chip team's actions:         none (Kernite-SDF integration notes, section
+                     order change (chain 1 now ends at                           partition GDS, Liberty views and netlist swapped, top GDS   Release 1.4); ``make handoff``
+                     ``u_blk0.u_div_x.remainder4[10]``), the partition's         merged again, ``sdf_top_14_*.lib`` of ``make handoff``
+                     Liberty clock tree paths move (max rise +0.083 ns, min      taken, scan chain description and patterns made again,
+                     fall -0.116 ns at slow), and the partition netlist is new.  chip STA, DRC and LVS run again. The chain lengths are
+                                                                                 given.
+R1.4-11    low       The ring set's ECO pointed at the core reset. Some ring     Open. The pages say that the ring set's flops take the      none (a limit stated in Kernite-SDF partition
+                     registers lie about 380 um from the set, and the coverage   synchronized ring reset in an ECO and that coverage is      floorplan, section Release 1.4)
+                     counted the ring set for ``core_clk`` sites.                judged over all sets, not by clock.
+R1.4-12    low       The ``[frozen]`` start of ``sdf_top_14`` and its            In part. ``files.def`` is now the DEF written again with    sign-off of ``sdf_top_14`` (frozen check and cell
+                     ``files.def`` were the same file, so the frozen check and   the merged GDS, which ``[frozen]`` compares with release    goals), ``make test-gds-top-14``, ``make
+                     the zero-cell goals could not fail. At the top the          1.3's, and ``make gds-compare-14`` checks the merged GDS.   gds-compare-14``
+                     partition is simulated as RTL, and flat timing is not       The integration notes say what each run proves and that
+                     judged by sign-off. 673 of 693 pins changed antenna data    the LEF compare leaves antenna data out.
+                     (``core_clk`` gate area 0.967 to 0.579 um2, maximum area
+                     ratio 4.67 to 26.72).
+R1.4-13    low       With two sets next to each other the chain report compares  The stitch anchors a run only after a design flop, so no    none; ``make chain-report-14`` judges each set
+                     a latch's GATE_N with the next set's flop clock and would   set splits another's run. Two sets may still follow each
+                     fail a correct layout.                                      other, and the report still judges the predecessor's clock
+                                                                                 pin (open).
+R1.4-14    low       The hold step's reason said that sign-off times hold at     The page gives the reason, that with both corners loaded    sign-off hold of ``sdf_part_14`` at three corners
+                     the fast corner. It times all three, and the SRAM inputs    the gated clocks' fast latencies took slow parts. Sign-off  ([[FIGURE: slow hold]])
+                     need up to 1.04 ns of hold at slow (+0.184 ns in that       then times hold at all three corners.
+                     layout).
+R1.4-15    low       Shift through the lockups relies on the falling edge and    The duty cycle is stated in the floorplan and integration   none
+                     was signed off at 50 % duty cycle only. The 310 router      pages. The markers are not checked (open).
+                     markers (2 nm slivers at x <= 0.145 um) are not checked to
+                     pair a pin with its own net's landing box.
+=========  ========  ==========================================================  ==========================================================  ==================================================

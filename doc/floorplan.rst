@@ -658,3 +658,320 @@ beside the centre gap just above the flood maps, where the detailed router finds
 
 The sign-off of the release 1.1 layouts passed timing in both modes at three corners, the electrical
 limits, equivalence with the RTL, DRC, LVS, the grid and static IR drop.
+
+Release 1.4
+-----------
+
+Release 1.4 lays the partition out again as a drop-in replacement under the release 1.3 top, which does
+not change. The RTL, the synthesized netlist of release 1.2, the ports, the outline (1,698.72 x 827.82 um,
+217 rows), the pins with their shapes and the floorplan hooks are those of release 1.2. Two things differ.
+The clock tree leaves the spare flip-flops out of its balance, and the partition holds 22 spare sets in
+place of 18. The flow lives in ``flow/sdf_part_14`` and builds into ``build/sdf_part_14``. Its hooks source
+the release 1.2 scripts where those are unchanged, and the release 1.2 partition and top and the release
+1.3 ECO are still built bit for bit by their own flows. ``make signoff`` checks this by the hashes of the
+three released DEFs.
+
+The respin is about power. At the workload's steady window the release 1.2 partition draws 11.860 mW
+against its target of 11.721 mW, and the whole excess lies in the clock tree, which draws 2.532 mW against
+2.374 mW in release 1.1. The tree builder had balanced the 144 spare flip-flops behind their 18 set gates
+with every other register, although they see clock edges in mode ``shift`` alone. The run record "Power at
+the steady window, release 1.2" (section Attempts) shows why the set gates can't simply hang on leaf nets of
+the tree. At the top that broke the zero-delay scan shift, and in the partition a set gate that drove its
+flip-flops straight gave them a clock slew of 184 ps in ``shift``, against the limit of 150 ps. Release 1.4
+gives the sets a clock branch of their own, a clock buffer each and a lockup latch at the exit of each
+set's scan run.
+
+Clock tree and spare branch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the tree is built, the flow takes the CLK pin of each set gate off its clock net
+(``flow/sdf_part_14/pre_cts.tcl``), so the builder sees the 4,522 sinks of release 1.1 again, against
+4,666 in release 1.2. Once the tree stands, ``post_cts.tcl`` hangs the set gates on clocks outside it,
+inserts the root delay (section Clock insertion held below) and then runs the release 1.2 hook, which moves
+the SRAM clocks up a level, puts the clock feedthrough chains back on their ports and repairs timing.
+
+The 21 ``core_clk`` set gates hang on a spare branch (``spare_branch.tcl``). It starts at a clock gate of
+its own, ``clock_gate_spare_branch`` (sg13g2_slgcp_1), placed beside the ``core_clk`` pin with CLK on the
+port net ahead of the root delay and GATE and SCE on ``scan_en``. An sg13g2_buf_16 behind the gate starts a
+tree of sg13g2_buf_8 to the set gates. We build that tree by bisection. A group of set gates is split in
+half across the longer side of its bounding box until it holds at most 6 gates within 400 um (width plus
+height), and such a group gets a leaf buffer at its centre. A hop longer than 500 um gets repeaters, and a
+buffer that would fall on an SRAM moves to the nearer edge of the stack. In this layout the branch has 28
+buffers. The branch cells carry ``dont_touch``, so repair leaves the branch as built.
+
+The ring set's gate takes ``ring_clk`` from the ring tree itself. The flow walks the tree level by level
+from the port through its buffers and inverters, takes the first level that has a non-inverted net with
+fewer than 8 loads (the fanout limit), and of those nets the one whose driver lies nearest the gate. In this
+layout that net lies at depth 2.
+
+Each set gate drives a set buffer ``clkbuf_spare_N`` (sg13g2_buf_4), which drives the 8 flip-flops of the
+set, and the GATE_N pin of the set's lockup latch (section Scan chains and lockup latches below). The
+buffer keeps the flip-flops' clock slew inside the limit of mode ``shift``.
+
+In mode ``func`` ``scan_en`` is low, so the branch gate and the set gates stay closed. Of the branch, only
+the clock pin of its gate sees ``core_clk`` edges, and of the ring set only the clock pin of its gate sees
+``ring_clk`` edges.
+
+=================================  ===================================  =====  =================================
+Cell                               Master                               Count  Place
+=================================  ===================================  =====  =================================
+``clock_gate_spare_branch``        sg13g2_slgcp_1                       1      beside the ``core_clk`` pin
+``clkbuf_spare_branch_*``          sg13g2_buf_16, then sg13g2_buf_8     28     from the pin to the set gates
+``clkbuf_spare_N``                 sg13g2_buf_4                         22     at set N
+``scan_lockup_N``                  sg13g2_dllrq_1                       22     at set N
+``scan_lockup_tie_N``              sg13g2_tiehi                         22     at set N
+``clkbuf_root_delay_0``, ``_1``    a buffer and a delay cell            2      beside the tree's root
+=================================  ===================================  =====  =================================
+
+The tree builder's report of release 1.4 reads [[FIGURE: core_clk and ring_clk trees of release 1.4 at
+the clock tree stage, with buffers, latency and skew]].
+
+Clock insertion held
+~~~~~~~~~~~~~~~~~~~~
+
+The top's slot ladder and the delay ahead of its tree were trimmed to the insertion of the release 1.2
+partition (run record "Clock balance with the views at their RC corners"), and release 1.3 keeps every
+cell of the top as it is. A release 1.4 partition may replace release 1.2's only if it presents the same
+clock at its pins. At the slow and at the fast corner, the mean insertion at ``core_clk`` and the rise and
+fall delays of the three slot chains must stay within 0.014 ns of release 1.2's. The bound comes from the
+top. Each neighbour offset there is one step of the ladder less the slot chain of one partition, and
+release 1.2's offsets leave 0.014 ns of the 0.05 ns that the clock report allows. The slot chains run from
+``core_clk_slot[0]`` to ``core_clk_fwd``, from ``core_clk_slot[1]`` to ``core_clk_slot_fwd[0]`` and from
+``core_clk_slot[2]`` to ``core_clk_slot_fwd[1]``, through three sg13g2_buf_8 each.
+
+Without the spare flip-flops the tree comes out shorter. In the first trial with the set gates off the
+tree, block 0's SRAM clocks arrived about 0.35 ns earlier at the slow corner than in release 1.2 (run record
+"Power at the steady window, release 1.2", section Cause). Two cells between the port and the tree's root
+``clkbuf_0_core_clk`` make up the difference, the buffer ``clkbuf_root_delay_0`` and the delay cell
+``clkbuf_root_delay_1`` (``clock_root.tcl``). Once the tree stands, the flow tries every pair of
+sg13g2_buf_1, _2, _4 or _8 with sg13g2_dlygate4sd1_1, 4sd2_1 or 4sd3_1, and keeps the pair whose mean
+``core_clk`` register arrival lies nearest release 1.2's at the worse corner. The mean leaves out the SRAMs,
+the clock gates and the spare flip-flops. Its target is release 1.2's mean at the same stage, read from
+the release 1.2 clock tree database with placement parasitics at both corners in one session
+(``root_target.tcl``). After routing, the ECO stage chooses the pair again against release 1.2's final
+layout on sign-off's extractions, with sg13g2_buf_16 added to the buffers (section Repairs after routing
+below).
+
+The 51 feedthrough buffers, the slot chains among them, are placed FIRM where release 1.2 placed them
+(``feedthroughs.tcl``, ahead of the placement repair), and so are the diodes on the slot chains' input ports
+(``pre_global_route.tcl``). The flow stops when a cell is missing from the release 1.2 DEF or has another
+master there.
+
+The 12 nets of the slot chains keep release 1.2's wires exactly (``slot_wires.tcl``). Their pins and wires
+are dumped from release 1.2's final database. While the detailed router works, in the routing stage and
+again in the ECO stage, each chain net is a special net that carries those shapes, so every other net is
+routed around them and the chain nets are left alone. Afterwards the special shapes go and each net gets
+release 1.2's wiring back as ordinary wires. ``make slot-wires-14`` compares the pins, the wire encoding
+and the shapes of the final chain nets with release 1.2's and fails on any difference. ``make
+test-slot-wires-14`` shows it failing on a moved wire point.
+
+Exact wires alone did not hold the delays, because the neighbours changed. With other nets packed at the
+minimum spacing beside the held wires, the chain nets had 0.07 to 0.1 pF of coupling against 0.005 to
+0.03 pF in release 1.2, and the chains were 0.08 to 0.11 ns slower at the slow corner. With a whole track
+cleared on each side they were 0.03 to 0.07 ns faster. The flow therefore keeps a strip one spacing wide
+clear on each side of every chain wire on Metal3 to Metal5 that runs 20 um or more, one spacing away from
+the wire. The strips are routing obstructions only while the chain nets are held.
+
+``make clock-insertion-14`` times the final layouts of both releases on their sign-off extractions, in one
+session for each layout and corner, at the slews that the release 1.3 top gives at the pins of each
+instance. It fails when a bounded figure differs from release 1.2's by more than 0.014 ns or is missing,
+and it shows the spread of the arrivals, the SRAM clocks and the spare flip-flops beside them without a
+bound. On the final layouts it reads [[FIGURE: make clock-insertion-14 table, release 1.2 and release 1.4
+at the slow and the fast corner, with the slot chain deltas]].
+
+The insertion misses the bound, and this is open. It stays 0.05 to 0.06 ns later than release 1.2's at
+both corners even with the smallest root pair, so the root cannot take out more. No pair of a buffer and a delay cell matches
+both corners either, because the cells' delay grows by about 2.6 times from the fast to the slow corner,
+while the delay that the root must make up grows by 3.3 times.
+
+A partition whose clock arrives late moves the neighbour offsets at the top. Added to release 1.3's flat
+figures, the chain and insertion shifts of the first routed layout, whose slot chains were routed again,
+would have put three of the four
+offsets at the slow corner outside the 0.05 ns bound, the worst at +0.069 ns between ``u_part1`` and
+``u_part0``, while the fast corner stayed inside it. ``make r14-clock-report`` judges the offsets on the
+flat design with the release 1.4 partitions and reads [[FIGURE: neighbour offsets of make r14-clock-report
+at the slow and the fast corner]].
+
+Power budget by class
+~~~~~~~~~~~~~~~~~~~~~
+
+The class table (``make class-table``) holds the partition to the power of the release 1.1 layouts at the
+window, 11.6579 mW, plus the power that its own spare and decap cells draw. In release 1.2 that came to
+11.721 mW, with 0.038 mW of spares and 0.0246 mW of decap. The table counts a cell as a spare cell by its
+name alone, and in release 1.4 only the cells of the specification's sets carry the prefix ``spare_``,
+namely the 40 gates, the 8 flip-flops, the set gate and the 11 tie-lo cells of each set. The cells that
+clock the sets are named apart. The set buffers, the branch buffers and the root delay cells count as
+clock tree buffers, the branch gate as a clock gate, the lockup latches in a row of their own and their
+tie-hi cells as tie cells. These clock cells must fit under the baseline.
+
+In mode ``func`` the branch gate's clock pin and the two root delay cells switch in every ``core_clk`` cycle
+and the clock pin of the ring set's gate in every ``ring_clk`` cycle. The branch buffers, the set gates and
+buffers, the spare flip-flops and the latches see no clock edge and draw leakage alone.
+
+The allowance for spares therefore shrinks in release 1.4, although there are four sets more. Release
+1.2's 0.038 mW was drawn with the set gates' clock pins on the running clock tree. In release 1.4 the
+spares come to about 0.0015 mW, of which 0.0004 mW is the ring set's gate. The limit from the baseline then
+falls to about 11.6579 + 0.0015 + 0.0246 = 11.684 mW. Of the clock cells, the root pair draws 0.0089 mW and
+the branch gate 0.0018 mW, and both count against the baseline. ``make r14-class-table`` judges two limits.
+The class table holds the partition to the baseline plus this build's own spare and decap power, and
+``--max-power-mw sdf_part 11.721`` holds it to release 1.2's figure as well.
+
+=========================  ================  ================  =========================================
+Class, ``sdf_part`` (mW)   Release 1.1       Release 1.2       Release 1.4
+=========================  ================  ================  =========================================
+clock gates                0.183             0.183             [[FIGURE: clock gates]]
+clock tree buffers         2.374             2.532             [[FIGURE: clock tree buffers]]
+lockup latches                                                 [[FIGURE: lockup latches]]
+spare cells                                  0.038             [[FIGURE: spare cells]]
+decap cells                                  0.025             [[FIGURE: decap cells]]
+total                      11.658            11.860            [[FIGURE: total]]
+limit, baseline plus own                     11.721            [[FIGURE: baseline plus spare and decap]]
+limit, fixed                                                   11.721
+=========================  ================  ================  =========================================
+
+The release 1.1 and 1.2 figures are those of the run record "Power at the steady window, release 1.2",
+at the typical corner, where the other classes are listed as well.
+
+Spare sets
+~~~~~~~~~~
+
+The 22 sets hold the mix of the specification (Kernite-SDF specification, section Spare cells). The 18
+sets of release 1.2 keep their places on the bands, and four sets are new.
+
+==========  =========================  ==========  ======================================
+Sets        Area                       Clock       Centre (um)
+==========  =========================  ==========  ======================================
+0 to 11     band A                     core_clk    y = 177.66, 140.76 um apart
+12 to 17    band B                     core_clk    y = 718.20, 281.52 um apart
+18          gap at the west edge       core_clk    (17.8, 481.9)
+19          centre gap                 core_clk    (849.4, 481.9)
+20          gap at the east edge       core_clk    (1,680.9, 481.9)
+21          ring node                  ring_clk    about (866.6, 411.0)
+==========  =========================  ==========  ======================================
+
+Coverage is now judged over all row sites of the partition, and the rows of the three gaps beside and
+between the SRAM stacks count as well. Between the halos the gaps at the edges are 26 um wide (30 um less
+the 4 um halo), the centre gap is 52.16 um wide, and all three are 260.82 um high. One set at mid-height
+then leaves a gap's corner 143.4 um (edge gaps) or 156.5 um (centre gap) from its centre, well inside the
+300 um once the 50 um spread is added, and the grid rule of section Spare cells gives one set a gap. The
+band sets keep 20 um inside each edge of their band. A gap is too narrow for that margin at its sides, and
+its set keeps the 20 um at the ends of the gap alone, at the bottom and top of the stack.
+
+The ring set stands at the centroid of the 89 ``ring_clk`` flip-flops, which lies in the centre gap as
+well. It gives a change to the ring node spare flip-flops on ``ring_clk``, which take the partition's
+synchronized ring reset in an ECO. The ring registers are spread over the partition, and some lie about
+380 um from the ring set. Coverage is judged over all sets together and not by clock, so the 300 um do
+not hold for the ring set alone.
+
+The sets hold 22 x 60 = 1,320 spare cells of 22,552 um2. At placement the coverage reads 284.0 um over
+522,431 sites. ``make check-floorplan-14`` counts the complete sets on the final DEF (mix, set buffer,
+lockup latch, the branch or the ring tree behind the set gate, and the chains) and judges the coverage over
+all row sites. On the final layout it reads [[FIGURE: coverage and worst site of make check-floorplan-14
+on the final DEF]], and the spares add [[FIGURE: utilization at placement, of it the spares]].
+
+Scan chains and lockup latches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The design's flip-flops are stitched as in release 1.2 (section Scan). The 4,518 ``core_clk`` flip-flops
+fill eight stripes of 565, of which chain 7 takes the 563 left over, and the 89 ``ring_clk`` flip-flops
+form chain 8. Each set then goes in as one run, its 8 flip-flops from west to east followed by its lockup
+latch ``scan_lockup_N``, after the nearest design flip-flop of a chain that holds fewer than its share of
+the sets (``scan_stitch.tcl``). Since a run is anchored after a design flip-flop and never after a spare
+one, no set splits the run of another. The 21 ``core_clk`` sets share chains 0 to 6 with 3 a chain, and the ring set goes on chain 8.
+No chain starts or ends on a spare flip-flop or a latch, because their clocks stay off in ``func`` and the
+chain's port would lose its arcs in the partition's views.
+
+=====================  ==========  =============  =======
+Chains                 Flip-flops  Of them spare  Latches
+=====================  ==========  =============  =======
+0 to 6, each           589         24             3
+7                      563         0              0
+8                      97          8              1
+=====================  ==========  =============  =======
+
+A latch (sg13g2_dllrq_1) takes D from the last flip-flop of its set, GATE_N from the set gate's output ahead
+of the set buffer and RESET_B from a tie-hi cell ``scan_lockup_tie_N``, and its Q drives the scan input of the
+next register. The spare branch taps ``core_clk`` ahead of the root delay and of the whole tree, and a set's
+flip-flops see the shift edge before the registers around them. The ring set, whose gate hangs inside the ring
+tree, relies on the same order, which the chain report below checks for each set. On the entry into a set the
+capturing flip-flop is thus clocked first, which gives hold margin and costs setup out of the 40 ns shift
+period, and no latch is needed. At the exit the order reverses. The latch closes at the rising edge of the set
+clock and holds the last flip-flop's previous value through the high phase, and the later register behind it
+takes that bit. The latch opens again at the falling edge, 20 ns before the next shift edge. Shift through
+a set therefore relies on the low phase of the clock, and it was signed off at a 50 % duty cycle only.
+
+``make chain-report-14`` times each set in mode ``shift`` on sign-off's extractions, one corner a session.
+It fails when a set's first flip-flop is clocked later than its predecessor, when a latch is missing, or
+when the hold or setup slack into the first flip-flop, into the latch or out of the latch is negative. On
+the final layout it reads [[FIGURE: make chain-report-14, worst hold and setup slack at the set entries
+and latches, slow and fast corner]]. Sign-off lists the 22 latches under ``[[allow]]`` ``latch`` in
+``signoff/sdf_part_14.toml``.
+
+Two sets can still follow each other on a chain. The report then judges the second set's first flip-flop
+against the clock pin of its predecessor, which is the first set's latch. That GATE_N takes the set
+gate's output ahead of the set buffer, so it is clocked earlier than the second set's flip-flops, and the
+report would fail a pair that the latch makes safe. The report does not tell this case apart yet, and
+this is open.
+
+Partition edge
+~~~~~~~~~~~~~~
+
+The release 1.3 top was routed onto the pins of the release 1.2 partition, and its wires end on the pin
+shapes, which reach 0.72 um into the outline. In release 1.2 the partition was routed first and the top's
+router kept its spacing to the partition's abstract. With the top frozen the order is reversed, and the
+partition must keep its spacing to what the top has drawn inside its outline.
+
+A script therefore takes every wire and via of the release 1.3 top on Metal2 to Metal5 that lies inside
+one of the four partition outlines, moves it into partition coordinates and merges the four instances into
+one set of boxes (``make landing-shapes-14``). These are 7,415 shapes, merged into 3,182 boxes. The
+partition's own pin shapes are cut out of them, since an obstruction over a pin would leave the pin
+unreachable, and 2,599 obstruction boxes remain. Each top shape inside an outline belongs to a net that
+lands on a pin of that instance. The boxes become routing obstructions after decap and ahead of detailed
+routing (``pre_detail_route.tcl``) and leave after the repair that follows it, before fill
+(``post_detail_route.tcl``). The final DEF carries none of them.
+
+The detailed router reports 310 shorts between pin shapes and obstruction boxes that touch them. All are
+slivers 2 nm wide at the outline (x of 0.145 um or less). We read them as a pin that touches the box of the
+top's wire landing on it, which goes with the obstructions. No script checks, though, that each marker
+pairs a pin with the landing box of its own net, and this is open.
+
+The abstract must not change for the top. ``make lef-compare-14`` holds the release 1.4 abstract to release
+1.2's in its size, the name, order, direction and shapes of each pin, and its obstructions on TopMetal1 and
+TopMetal2, over which the top routes its supply straps. The obstructions of the lower layers follow the new
+layout, and the landing boxes keep the partition's wires apart from the top's there. The compare leaves the
+pins' antenna data out, and those follow the new layout too. In the first complete layout 673 of the 693
+pins had changed antenna figures (``core_clk`` gate area 0.967 to 0.579 um2, maximum area ratio 4.67 to
+26.72), so an antenna check of the top's wires into the partition must read them from the release 1.4
+abstract. The Liberty views are written one corner a session, as in release 1.2.
+
+Repairs after routing
+~~~~~~~~~~~~~~~~~~~~~
+
+From global routing on, the repairs keep data slews under 1.2 ns (``PART_FLOW_MAX_SLEW``, set in
+``pre_global_route.tcl``). The bound is a setting of the flow only, and sign-off still judges Liberty's
+2.5 ns. A first layout without it timed a register-read path at +0.017 ns at sign-off's maximum RC, against
++0.61 ns in the flow's own extraction, through gates that drive 140 to 170 fF across the SRAM stack.
+
+After routing, the flow writes the routed layout, has sign-off extract it at the three corners and runs an
+ECO stage on those extractions (``flow/sdf_part_14/eco.tcl``) in two steps. The root step loads the slow and
+the fast corner and chooses the root pair again (section Clock insertion held). The hold step loads the
+fast corner alone. With both corners loaded, the fast latencies of the gated clocks took parts of the slow
+corner's, and the step mended hold misses that sign-off does not see. It puts a delay cell
+sg13g2_dlygate4sd1_1 ahead of each end whose hold slack lies under 0.07 ns, with the other cells locked in
+place, since the flow's hold repair, which estimates each net that it touches again, put in 719 buffers
+for six such ends. An end at a port is reported and left. In this layout the step took six cells.
+
+Sign-off then times hold at all three corners, not at the fast corner alone. Note that the SRAM inputs
+need up to 1.04 ns of hold at the slow corner, where the first complete layout met them by 0.184 ns. The
+final layout reads [[FIGURE: sign-off hold WNS of sdf_part_14 at the slow corner, SRAM inputs]].
+
+The ECO stage takes out the plain fill (``sg13g2_fill_*``) before it routes and leaves every decap cell
+FIXED where it stood. Decap is a CORE SPACER as well, and the first layout lost all of it to the stock
+filler removal, after which the fill placement put plain fill in its place. Once the fill is back, the stage stops with an error if
+a decap cell is missing or has moved, and its report reads "decap: all 32,567 cells stand as placed".
+
+Nets that sign-off's extraction finds open lose their wires and are routed again together with the nets
+that the ECO changed, with the landing obstructions in place and the slot chain nets held, and fill
+follows. Where the extraction leaves a spare gate's input off its shared tie net, that input gets a tie-lo
+cell of its own. The final layout then
+reads [[FIGURE: sign-off of sdf_part_14, setup and hold WNS, DRC and utilization after routing]].

@@ -528,6 +528,119 @@ The ECO's abstract is checked equal to release 1.2's ``sdf_top.lef`` when the vi
 has one LEF for both. The ECO's Liberty views keep the library and cell name ``sdf_top``, so a chip-level
 run loads one release or the other, never both. The partition's files are release 1.2's, unchanged.
 
+Release 1.4
+-----------
+
+Release 1.4 is the release 1.3 macro with its partition laid out again (Kernite-SDF partition floorplan,
+section Release 1.4). The RTL, the behaviour at the ports, the outline, the pins, the abstract and the top's
+own layout are those of release 1.3. The partition's spare flip-flops no longer sit in the balance of its
+clock tree, which was the cause of the partition's power miss in release 1.2, and each partition holds 22
+spare sets in place of 18. At the workload's steady window and the typical corner a partition draws
+[[FIGURE: sdf_part power at the window, typical corner]] and the macro [[FIGURE: macro power at the window,
+typical corner]], against the release 1.2 figures of section Supplies and power. The IR drop and current
+density of that section are release 1.2's as well, and release 1.4 reads [[FIGURE: static IR drop and
+worst current density share of the release 1.4 partition and of the top with it]].
+
+Release 1.3 changed only the top's metal. Release 1.4 places the partitions' cells anew, so inside the four
+partition outlines every layer of the macro's GDS changes, base layers included. The top's own shapes, those
+over the partitions included, are equal on all layers. The macro's abstract, its netlist (the partitions as
+instances of ``sdf_part``) and its constraints do not change, and release 1.3's ``sdf_top.lef``,
+``sdf_top_eco.v`` and ``sdf_top_eco_*.sdc`` serve, so the chip's netlist, placement and routing stay. The macro's GDS is not all that changes, though. The partition's netlist and timing views are new,
+the clock tree paths of the macro's timing views move, and the scan chains change in length and order. A
+chip team that takes release 1.4 in place of release 1.3 therefore:
+
+1. replaces the partition's GDS, netlist and Liberty views with ``sdf_part_14.gds``, ``sdf_part_14.v`` and
+   ``sdf_part_14_*.lib``,
+2. merges the macro's GDS again with the new partition, or takes ``sdf_top_14.gds``, in which it is merged
+   already,
+3. takes the macro's new Liberty views ``sdf_top_14_*.lib``,
+4. writes the scan chain description again and regenerates the patterns (see the chains below),
+5. runs the chip's timing, DRC and LVS again.
+
+``make handoff`` writes these files beside those of the earlier releases:
+
+==================================================  ==========================================================
+File                                                Content
+==================================================  ==========================================================
+``sdf_top_14.gds``                                  the release 1.3 top streamed again with the release 1.4
+                                                    partition merged into all four instances (``make
+                                                    gds-top-14``)
+``sdf_top_14_slow.lib``, ``_typ``, ``_fast``        timing views of the macro, which time the partitions
+                                                    through their release 1.4 views. The abstract written
+                                                    with them is checked equal to release 1.3's.
+``sdf_top_14_maxrc.spef``, ``_nomrc``, ``_minrc``   extractions of the top, whose wires are release 1.3's
+``sdf_part_14.gds``, ``sdf_part_14.v``              final layout and netlist of the release 1.4 partition
+``sdf_part_14.lef``                                 abstract of the partition, equal to release 1.2's in
+                                                    size, pins and TopMetal1 and TopMetal2 obstructions. The
+                                                    lower layers' obstructions and the antenna data follow
+                                                    the new layout.
+``sdf_part_14_slow.lib``, ``_typ``, ``_fast``       timing views of the partition
+``sdf_part_14_maxrc.spef``, ``_nomrc``, ``_minrc``  extractions of the partition
+==================================================  ==========================================================
+
+The Liberty views keep the cell names ``sdf_top`` and ``sdf_part``, so a chip-level run loads one release
+or the other, never both.
+
+Each of the runs below shows part of what makes the release 1.4 macro a drop-in replacement, and none
+shows all of it:
+
+=====================================  ======================================================================
+Run                                    What it shows
+=====================================  ======================================================================
+sign-off of ``sdf_top_14``             The top's DEF, written again with the merged GDS, equals release
+                                       1.3's on all thirteen mask layers and in its placement, ports, pins
+                                       and outline, with no cell added, removed, resized or moved. The top
+                                       is timed through the partitions' release 1.4 views, and DRC and LVS
+                                       read the merged GDS. Its bench runs the partitions as RTL.
+sign-off of ``sdf_part_14``            the partition on its own, with timing in both modes at three
+                                       corners, the electrical limits, equivalence of its netlist with
+                                       the RTL, DRC, LVS, the grid and static IR drop
+``make gds-compare-14``                by XOR, the top's own shapes equal release 1.3's on every layer, the
+                                       ``sdf_part`` cell equals the release 1.4 partition's GDS, and the
+                                       four instances stand as in release 1.3
+``make lef-compare-14``                the partition abstract's size, pins and TopMetal1 and TopMetal2
+                                       obstructions equal release 1.2's. The antenna data are left out
+                                       (Kernite-SDF partition floorplan, section Release 1.4, Partition
+                                       edge).
+``make r14-flat-timing``               timing across the partition edges in the flat design at the slow
+                                       and fast corners, which sign-off does not judge
+``make r14-capture-timing``            the same in mode ``capture``
+``make r14-clock-report``              the neighbour offsets of the flat design
+``make r14-scan-shift-part``           scan shift through all nine chains on the partition's netlist
+``make r14-scan-shift-top``            scan shift through all nine chains on the netlists of both levels
+=====================================  ======================================================================
+
+The top's ladder stays as it was trimmed to the release 1.2 partition, so the release 1.4 partition must
+hold its mean insertion at ``core_clk`` and its slot chain delays to release 1.2's within the bound that the
+partition floorplan gives. The slot chains keep release 1.2's cells and wires. The insertion is later than
+the bound allows at both corners, and this is open (Kernite-SDF partition floorplan, section Clock insertion
+held). The spread of a partition's arrivals is not bounded either, so the macro's clock tree path arcs can
+move by more than that bound. In the first complete layout the clock tree paths of the partition's own
+views moved by up to +0.083 ns (maximum, rise) and -0.116 ns (minimum, fall) at the slow corner. The release 1.4
+views of the macro give [[FIGURE: core_clk min_clock_tree_path and max_clock_tree_path of the macro's slow
+and fast views, release 1.3 and release 1.4]].
+
+In each partition every spare set is one run of a scan chain that ends on a lockup latch (Kernite-SDF
+specification, section Spare cells, subsection Release 1.4). A latch adds no shift cycle, so a chain's length in shift cycles is
+its count of flip-flops, and pattern tools must know the latches as lockup latches, transparent while their
+set clock is low. A latch passes its bit on in the low phase of the clock, and shift was signed off at a
+50 % duty cycle only, so the tester should shift at that duty cycle. The partitions' chains are given in
+the partition floorplan (section Release 1.4, Scan chains and lockup latches), and the macro's chains then
+hold:
+
+==========  ========  ========  ========================  ========================
+Chains      Clock     Latches   Flip-flops, release 1.4   Flip-flops, release 1.3
+==========  ========  ========  ========================  ========================
+0 to 6      core_clk  12 each   2,824 or 2,825            2,800 or 2,801
+7           core_clk  none      2,721                     2,793
+8           ring_clk  4         463                       431
+==========  ========  ========  ========================  ========================
+
+The order of the flip-flops along each chain changes too, so a chain description of release 1.3 does not
+carry over. In ``capture`` the latches pass the cleared spare flip-flops' 0, and the capture protocol of
+section Scan does not change. The scan shift of the macro's netlists reads [[FIGURE: make
+r14-scan-shift-part and r14-scan-shift-top on the release 1.4 netlists]].
+
 What was not checked
 --------------------
 

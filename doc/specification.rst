@@ -61,6 +61,12 @@ its east ``core_clk`` pin and passes three more slots west through matched buffe
 one insertion delay. ``ring_clk`` runs as a plain series feedthrough (``ring_clk`` to ``ring_clk_fwd``), since a
 ring hop has 40 ns.
 
+In release 1.4 the partition is laid out again under the release 1.3 top, whose ladder stays as it was
+trimmed to the release 1.2 partition. The new partition therefore keeps release 1.2's insertion at
+``core_clk`` and the delays of its three slot chains, within the bound that the partition floorplan gives
+(Kernite-SDF partition floorplan, section Release 1.4). The slot chain buffers and their wires keep release
+1.2's places and shapes.
+
 Clock gating
 ~~~~~~~~~~~~
 
@@ -391,6 +397,9 @@ Each of the nine scan chains runs from ``scan_in`` at the top, through the top's
 ``ring_clk`` registers. Scan flip-flops are swapped in after the floorplan and stitched by location after the
 first placement. Clock gates take ``scan_en`` on their test pin (section Clock gating).
 
+In release 1.4 the spare sets of a partition sit in the chains of their clock, each as one run that follows
+a design flip-flop and ends on a lockup latch (section Spare cells, subsection Release 1.4).
+
 Capture
 ~~~~~~~
 
@@ -518,6 +527,61 @@ edge or corner of it alone, so an ECO takes them before the sets on the region's
 4 and 5 of the top region (Kernite-SDF ECO), whose clock gates then take the ECO's enables. The seven sets
 left whole cover every site of the top region within 415.6 um, where the 300 um above holds for the
 released base before any ECO.
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 lays the partition out again with the set mix above, and clocks its sets outside the balance
+of the clock tree. In release 1.2 the tree builder balanced the spare flip-flops with the design's
+registers, although they see clock edges in mode ``shift`` alone, and that extra tree made the partition
+miss its power target at the workload's steady window (run record "Power at the steady window, release
+1.2"). The top keeps the sets of release 1.3.
+
+The partition's sets are clocked and placed as follows:
+
+- The gate of a ``core_clk`` set takes its CLK from a spare branch. The branch starts at a clock gate of
+  its own, ``clock_gate_spare_branch``, on the partition's ``core_clk`` port ahead of the tree, with GATE
+  and SCE on ``scan_en``, and a small buffer tree behind it reaches the set gates. In modes ``func`` and
+  ``capture`` the branch gate is closed, so the branch, the set gates and the sets see no clock edge.
+- A set gate drives the set buffer ``clkbuf_spare_N`` (sg13g2_buf_4), which drives the set's eight
+  flip-flops, and the set's lockup latch.
+- One more set stands at the ring node and is clocked by ``ring_clk``. Its gate hangs on a net of the
+  ``ring_clk`` tree. A change to a ring node register can take spare flip-flops from this set, which the
+  partitions of earlier releases did not offer.
+- Three sets stand in the rows beside and between the SRAM stacks. The 300 um above then hold for all
+  row sites of a partition, these rows included, and not for the bands alone. They are counted over the
+  sets of both clocks together, so a ring register can lie farther from the ring set.
+
+Each set is one run of its scan chain, its eight flip-flops followed by the lockup latch ``scan_lockup_N``
+(sg13g2_dllrq_1), whose GATE_N takes the set's gated clock. The spare flip-flops are clocked ahead of the
+design's registers, so the run needs no latch at its entry. At the exit the latch is closed while the set
+clock is high and holds the last flip-flop's previous value, and the next register of the chain, which is
+clocked later, still takes that value. While the set clock rests low, in ``func`` and ``capture``, the latch
+is transparent and passes the cleared flip-flop's 0. A latch adds no shift cycle.
+
+The set buffer, the latch with its tie-hi cell ``scan_lockup_tie_N`` and the branch cells are not spare
+cells, and their names do not start with ``spare_``. The power that the spares are allowed does not cover
+them. Since the ``core_clk`` set gates no longer see a running clock, that allowance is smaller than in release 1.2
+(Kernite-SDF partition floorplan, section Release 1.4, Power budget by class).
+
+An ECO takes a release 1.4 set as described above, with more steps for a ``core_clk`` set, because the
+branch gate does not open in ``func``:
+
+1. The set gate's CLK moves from the branch onto a net of the ``core_clk`` tree that has room under the
+   fanout limit, carries the clock uninverted and arrives near the mean of the registers. The nearest net
+   with room may not do. Some nets of the tree carry the inverted clock, a leaf net can be later than the
+   set's chain predecessor, and a net with room higher in the tree can be far earlier than the registers.
+   The new registers are then clocked by the tree, though not in its balance.
+2. The move also changes the set's clock in mode ``shift``, so the entry into the set is timed again for
+   hold in ``shift``. Where the first flip-flop is now clocked later than its predecessor, one of the set's
+   sg13g2_dlygate4sd3_1 goes ahead of the first flip-flop's SCD.
+3. The chain report (Kernite-SDF partition floorplan, section Release 1.4, Scan chains and lockup
+   latches) runs on the ECO's layout.
+
+These steps have not been tried in this release. For the ring set a change of GATE suffices, as in
+release 1.2. Its flip-flops stay outside the balance of the ``ring_clk`` tree and take the partition's
+synchronized ring reset in place of the core reset. The partition floorplan gives the places
+of the sets, the branch and the chains (Kernite-SDF partition floorplan, section Release 1.4).
 
 Partition ports
 ---------------

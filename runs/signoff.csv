@@ -16,6 +16,23 @@ sdf_part,setup_slack_ns,0.149935
 sdf_part,synth_cells,13387
 sdf_part,timed_endpoints,23735
 sdf_part,wire_length_um,1.759e+06
+sdf_part_14,bench_cycles,34933
+sdf_part_14,bench_events_per_kcycle,1000
+sdf_part_14,bench_steady_end_ns,237931
+sdf_part_14,bench_steady_start_ns,203074
+sdf_part_14,cell_area_um2,464593
+sdf_part_14,core_area_um2,1.38552e+06
+sdf_part_14,die_area_um2,1.40623e+06
+sdf_part_14,excepted_endpoints,362
+sdf_part_14,exceptions,17
+sdf_part_14,hold_slack_ns,0.070088
+sdf_part_14,max_delays_ns,13.51
+sdf_part_14,period_ns,8.51
+sdf_part_14,power_mw,11.6773
+sdf_part_14,setup_slack_ns,0.243408
+sdf_part_14,synth_cells,13387
+sdf_part_14,timed_endpoints,23866
+sdf_part_14,wire_length_um,1.82428e+06
 sdf_top,bench_cycles,34933
 sdf_top,bench_events_per_kcycle,1000
 sdf_top,bench_steady_end_ns,237931
@@ -33,6 +50,23 @@ sdf_top,setup_slack_ns,0.85555
 sdf_top,synth_cells,9577
 sdf_top,timed_endpoints,18453
 sdf_top,wire_length_um,784760
+sdf_top_14,bench_cycles,34933
+sdf_top_14,bench_events_per_kcycle,1000
+sdf_top_14,bench_steady_end_ns,237931
+sdf_top_14,bench_steady_start_ns,203074
+sdf_top_14,cell_area_um2,345821
+sdf_top_14,core_area_um2,6.22852e+06
+sdf_top_14,die_area_um2,6.28991e+06
+sdf_top_14,excepted_endpoints,170
+sdf_top_14,exceptions,16
+sdf_top_14,hold_slack_ns,0.092652
+sdf_top_14,max_delays_ns,8.51
+sdf_top_14,period_ns,8.51
+sdf_top_14,power_mw,52.4303
+sdf_top_14,setup_slack_ns,0.376233
+sdf_top_14,synth_cells,9611
+sdf_top_14,timed_endpoints,18493
+sdf_top_14,wire_length_um,790570
 sdf_top_eco,bench_cycles,34933
 sdf_top_eco,bench_events_per_kcycle,1000
 sdf_top_eco,bench_steady_end_ns,237931

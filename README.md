@@ -37,7 +37,7 @@ and its whole-run figures stay as they were measured.
 | Grid current density, at the window | technology LEF average limits | worst 8.7% of its limit | worst 12.1% of its limit (a Metal1 rail) | worst 12.1% of its limit | not judged | `make current-density`; `make eco-current-density` |
 | Outline | die area goals (upper bounds), 217 rows | 1,406,234 um2 (goal 1,464,100) | 6,289,914 um2 (goal 6,541,300) | the same | the same | sign-off goals |
 | Partition utilization | 56% | 56.25% at the floorplan, 61.9% routed, decap as fill |  |  | 56.25%, 60.4% | sign-off placement, `make utilization-part` |
-| Spare cells | sets and coverage of the specification | 18 sets, every band site within 281.9 um of a whole set (300 um) | 9 sets, within 279.6 um | 7 sets whole, within 415.6 um; sets 4 and 5 in use | none | `make check-floorplan check-floorplan-top`; `make eco-spares` |
+| Spare cells | sets and coverage of the specification | 18 sets, every band site within 281.9 um of a whole set (300 um) | 9 sets, every top-region site within 279.6 um at placement (floorplan check); 284.7 um on the routed top (spare report) | 7 sets whole, within 415.6 um on the routed top (spare report); sets 4 and 5 in use | none | `make check-floorplan check-floorplan-top`; `make eco-spares` |
 | Decap | before detailed routing, fixed | 32,612 cells, 1,108 pF | 14,183 cells, 467 pF | unchanged | none | decap report, `make test-decap` |
 | Standard cells as placed, without fill, decap and spares | release target 95,000 at most | 19,753 and 4 SRAMs | 14,244; 93,256 for the design | unchanged | 19,668, 14,603; 93,275 | `make class-table` |
 | Power at the window, typical | release 1.1 at the window plus own spares and decap | 11.860 mW, missed (limit 11.721 mW) | 5.726 mW (limits 7.812 and 6.529 mW); design 53.17 mW (limit 54.70 mW) | 5.728 mW (release 1.2 5.726 mW, bound 0.05 mW); design 53.17 mW | 11.658, 7.783 mW; design 54.415 mW | `make class-table`; `make eco-class-table` |
@@ -68,6 +68,62 @@ with nothing open, as the release bars of both release 1.2 levels did. Report ex
 record "Whole make signoff, release 1.3". The tools that
 the build names are listed, with their versions and steps, in tools/ (tools/README.rst).
 
+## Release 1.4
+
+Release 1.4 rebuilds the partition alone, as a drop-in replacement of the hardened `sdf_part` under the
+unchanged release 1.3 top, to meet the partition's power target at the workload's steady window (Kernite-SDF
+partition floorplan, section Release 1.4; Kernite-SDF integration notes, section Release 1.4). The RTL,
+the synthesized netlist, the ports, the outline, the pins and the floorplan are release 1.2's. The flow is
+its own (`flow/sdf_part_14`, build folder `build/sdf_part_14`), so `make` still builds release 1.2's two
+levels and the release 1.3 ECO bit for bit, and `make signoff` checks their three DEFs by hash. The
+changed pages were reviewed once (Kernite-SDF design review, section Release 1.4, R1.4-1 to R1.4-15).
+
+- Power: the partition draws 11.677 mW at the window against 11.721 mW, and against the class table's
+  limit of 11.685 mW (release 1.1 at the window plus the build's own spare and decap power), release 1.2
+  11.860 mW. The clock tree draws 2.341 mW (release 1.2 2.532, release 1.1 2.374), the spare cells
+  0.002 mW (0.038), and the repair buffers 0.284 mW (0.195), which the slew bound of the flow added.
+- Clock: the tree is built without the 22 spare sets' clock gates. The 21 `core_clk` set gates then hang on
+  a branch of their own behind one clock gate on `scan_en` (`clock_gate_spare_branch`, 28 buffers), which
+  is closed in mode `func`, so only its clock pin toggles there. The ring set's gate sits on the `ring_clk`
+  tree. A clock buffer of each set drives its eight flops in mode `shift`.
+- Spare sets: 18 in the bands as before, three in the SRAM gap rows and one on `ring_clk` at the ring node,
+  each of the specification's mix. Every row site of the partition, the gap rows included, lies within
+  284.0 um of a whole set (`make check-floorplan-14`).
+- Scan: each set is one run of its chain behind a lockup latch (`sg13g2_dllrq_1`) at its exit; chains 0
+  to 6 hold 589 flops and three latches each, chain 7 563 flops, chain 8 97 flops and one latch. The
+  set clocks lead their predecessors by 0.51 to 0.96 ns at the slow corner, and shift hold into each run
+  and its latch is met with 0.18 ns or more at the fast corner (`make chain-report-14`).
+- Clock insertion held: the slot chain buffers stand where release 1.2 placed them and the router holds
+  their nets on release 1.2's exact wires (`make slot-wires-14`). At the fast corner the three chains are
+  within 0.014 ns of release 1.2's, at the slow corner chain 1 is and chains 0 and 2 are 0.021 ns early.
+  The mean register arrival is 0.062 ns (slow) and 0.052 ns (fast) later than release 1.2's with the
+  smallest root pair (run record "Clock insertion and slot chains, release 1.4").
+- Partition edge: the release 1.3 top's wires inside the partition outlines are routing obstructions for
+  the partition (2,599 boxes), the abstract's pins, size and TopMetal1 and TopMetal2 shapes equal release
+  1.2's (`make lef-compare-14`), and the top's GDS, streamed again with the new partition, equals release
+  1.3's on every layer of the top's own cells, with each `sdf_part` cell equal to the new partition's GDS
+  (`make gds-compare-14`).
+- An ECO stage on the routed partition trims the clock root on sign-off's extractions, puts a delay cell
+  ahead of six hold ends under the 0.07 ns margin, and wires two nets again that sign-off's extraction
+  found open (`flow/sdf_part_14/eco.tcl`).
+
+The picture shows the routed partition of release 1.4 with the spare sets in green and the spare clock
+branch, set buffers, lockup latches and root delay cells in yellow, from the layout of that run.
+
+![Routed release 1.4 partition, 1.70 x 0.83 mm, spare sets and the spare clock branch marked](doc/sdf_part_14.png)
+
+Open in release 1.4:
+
+- The insertion at the `core_clk` pin misses its bound of 0.014 ns at both corners (+0.062 ns slow, +0.052
+  ns fast). The root cells would have to add 0.37 ns at the slow corner and 0.11 ns at the fast one, a
+  ratio of 3.3, and every buffer, delay cell and wire of the kit gives 2.8 or less, so no pair of a buffer
+  and a delay cell meets both corners. Two slot chains miss by 0.007 ns at the slow corner.
+- A core set taken by an ECO for mode `func` also needs its gate's clock moved from the spare branch to a
+  running `core_clk` net, and its shift entry timed again (R1.4-8); not tried.
+- The landing obstructions leave 310 router markers against the partition's own pins at its edge, which
+  go with the obstructions; nothing checks that each pairs a pin with a box of its own net (R1.4-15).
+- Earlier open items of releases 1.2 and 1.3 stand.
+
 ## Release 1.3
 
 Release 1.3 is commit 6113712. It changes what the coincidence feeder does at a change of the epoch shift S,
@@ -92,8 +148,9 @@ and reviewed once (Kernite-SDF design review, section Release 1.3, R1.3-1 to R1.
   Via2, Metal3, Via3 and Metal4, all within x = 7,188 to 7,456 um and y = 203 to 441 um. Every base layer,
   Metal1, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged, and sign-off's frozen
   check finds the same on the DEF.
-- The seven sets left whole cover the top region within 415.6 um (`make eco-spares`), where the nine sets
-  of release 1.2 gave 284.7 um by the same measure.
+- The seven sets left whole cover the top region within 415.6 um (`make eco-spares`, the spare report on
+  the routed top), where the nine sets of release 1.2 gave 284.7 um by that measure. The 279.6 um of the
+  targets table is the floorplan check's on the placed release 1.2 top.
 - `signoff/sdf_top_eco.toml` signs the ECO off with the locked limits of the top, the release 1.2
   partition views, the patched bench and RTL and the patched top's synthesized netlist, which sign-off's
   equivalence check proves the ECO's netlist equal to. The ECO's hand-off views stand beside release 1.2's,
