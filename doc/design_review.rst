@@ -269,9 +269,9 @@ R1.4-1     high      Each neighbour offset at the top is one ladder step less   
                      the 0.05 ns bound, and the frozen top cannot be trimmed     (R1.4-7), slot delays and insertion bounded to 0.014 ns at  test-slot-wires-14``, ``make r14-clock-report``
                      again.                                                      both corners, root pair chosen again after routing. The
                                                                                  insertion misses the bound (open).
-R1.4-2     high      The plan's clock change is release 1.2's third attempt,     The sets leave the tree's balance behind one branch gate    ``make r14-class-table`` ([[FIGURE: sdf_part power
-                     which gave 11.801 mW, plus set buffers, root delay and      on ``scan_en``. Only the specification's set cells carry    at the window and the class table's limit]])
-                     latches, and the class table's limit moves with the         the prefix ``spare_``, and both 11.721 mW and the class
+R1.4-2     high      The plan's clock change is release 1.2's third attempt,     The sets leave the tree's balance behind one branch gate    ``make r14-class-table`` (11.677 mW against the
+                     which gave 11.801 mW, plus set buffers, root delay and      on ``scan_en``. Only the specification's set cells carry    class table's limit of 11.684 mW and the fixed
+                     latches, and the class table's limit moves with the         the prefix ``spare_``, and both 11.721 mW and the class     11.721 mW, both met)
                      build's own spare and decap power.                          table's own limit are judged (R1.4-9).
 R1.4-3     medium    A set two stages late and stitched between other flops      Each set is one run whose clock is no later than its        ``make chain-report-14 test-chain-report-14``,
                      needs up to 144 lockups on free-running leaves at the       predecessor's, with one lockup latch at its exit on the     ``make check-floorplan-14
@@ -292,12 +292,12 @@ R1.4-6     high      The final layout had no decap. The route DEF held 32,557   
                      fell by the same 0.0246 mW, so it still passed, and ``make
                      r14-decap`` read the route stage.
 R1.4-7     high      Against release 1.2, chain_slot0 moved by -0.050 ns at      Chain buffers and port diodes FIRM, and the 12 chain nets   ``make slot-wires-14 test-slot-wires-14`` (a moved
-                     slow and -0.036 ns at fast, chain_slot2 by -0.042 and       held on release 1.2's exact wires as special nets while     point fails), ``make clock-insertion-14``
-                     -0.030 ns, chain_slot1 by -0.002 and -0.006 ns, and the     routing, with release 1.2's wiring put back after. Packed   ([[FIGURE: slot chain deltas]]), ``make
-                     insertion by +0.050 to +0.052 and +0.047 ns. On release     neighbours made the chains 0.08 to 0.11 ns slower at slow   r14-clock-report`` ([[FIGURE: offsets]])
-                     1.3's flat figures the slow offsets would become +0.069     (0.07 to 0.1 pF coupling against 0.005 to 0.03 pF), a
-                     (``u_part1`` - ``u_part0``), -0.032, +0.054 and -0.060 ns   track cleared on each side 0.03 to 0.07 ns faster, so a
-                     (top - ``u_part3``) against 0.05 ns, the fast ones within.  strip one spacing wide stays clear beside each long chain
+                     slow and -0.036 ns at fast, chain_slot2 by -0.042 and       held on release 1.2's exact wires as special nets while     point fails), ``make clock-insertion-14`` (slot
+                     -0.030 ns, chain_slot1 by -0.002 and -0.006 ns, and the     routing, with release 1.2's wiring put back after. Packed   chains at slow -0.021, +0.002 and -0.021 ns, at
+                     insertion by +0.050 to +0.052 and +0.047 ns. On release     neighbours made the chains 0.08 to 0.11 ns slower at slow   fast -0.009, +0.001 and -0.010 ns),
+                     1.3's flat figures the slow offsets would become +0.069     (0.07 to 0.1 pF coupling against 0.005 to 0.03 pF), a       ``make r14-clock-report`` (at slow the offsets
+                     (``u_part1`` - ``u_part0``), -0.032, +0.054 and -0.060 ns   track cleared on each side 0.03 to 0.07 ns faster, so a     are +0.046, -0.040, +0.025 and -0.070 ns, the
+                     (top - ``u_part3``) against 0.05 ns, the fast ones within.  strip one spacing wide stays clear beside each long chain   last over the bound, at fast all within it)
                      The smallest root pair is already +0.052 ns late.           wire. Insertion +0.05 to +0.06 ns at both corners (open).
 R1.4-8     high      A core set's gate moved onto a leaf net breaks entry hold   Open. The specification states the step, which puts CLK on  none (a procedure stated in Kernite-SDF
                      in shift. Set 13 on ``clknet_leaf_54_core_clk`` clocks its  a non-inverted ``core_clk`` tree net arriving near the      specification, section Spare cells, subsection
@@ -334,7 +334,7 @@ R1.4-13    low       With two sets next to each other the chain report compares 
                      fail a correct layout.                                      other, and the report still judges the predecessor's clock
                                                                                  pin (open).
 R1.4-14    low       The hold step's reason said that sign-off times hold at     The page gives the reason, that with both corners loaded    sign-off hold of ``sdf_part_14`` at three corners
-                     the fast corner. It times all three, and the SRAM inputs    the gated clocks' fast latencies took slow parts. Sign-off  ([[FIGURE: slow hold]])
+                     the fast corner. It times all three, and the SRAM inputs    the gated clocks' fast latencies took slow parts. Sign-off  (+0.135 ns at slow)
                      need up to 1.04 ns of hold at slow (+0.184 ns in that       then times hold at all three corners.
                      layout).
 R1.4-15    low       Shift through the lockups relies on the falling edge and    The duty cycle is stated in the floorplan and integration   none

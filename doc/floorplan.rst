@@ -723,8 +723,18 @@ Cell                               Master                               Count  P
 ``clkbuf_root_delay_0``, ``_1``    a buffer and a delay cell            2      beside the tree's root
 =================================  ===================================  =====  =================================
 
-The tree builder's report of release 1.4 reads [[FIGURE: core_clk and ring_clk trees of release 1.4 at
-the clock tree stage, with buffers, latency and skew]].
+At the clock tree stage, on estimated wires, the tree builder reports these trees for release 1.4:
+
+============  =====  =======  ============  =========  =========  ======
+Clock         Sinks  Buffers  Latency (ns)  Skew (ps)  Wire (um)  Levels
+============  =====  =======  ============  =========  =========  ======
+``core_clk``  4,522  1,305    2.15 to 2.31  168.5      128,657    29
+``ring_clk``  89     24       0.63 to 0.64  5.1        3,290      10
+============  =====  =======  ============  =========  =========  ======
+
+The tree builder reports the 168.5 ps skew of ``core_clk`` as passing its 150 ps bound, since it judges
+that bound with a share kept back for routing. The spare branch holds 28 buffers for the 21 core set gates,
+and the ring set's gate hangs on ``clknet_1_0_0_ring_clk``.
 
 Clock insertion held
 ~~~~~~~~~~~~~~~~~~~~
@@ -776,8 +786,25 @@ the wire. The strips are routing obstructions only while the chain nets are held
 session for each layout and corner, at the slews that the release 1.3 top gives at the pins of each
 instance. It fails when a bounded figure differs from release 1.2's by more than 0.014 ns or is missing,
 and it shows the spread of the arrivals, the SRAM clocks and the spare flip-flops beside them without a
-bound. On the final layouts it reads [[FIGURE: make clock-insertion-14 table, release 1.2 and release 1.4
-at the slow and the fast corner, with the slot chain deltas]].
+bound. On the final layouts of the run record "Whole make signoff, release 1.4", with the slews at the
+pins of ``u_part3``, it reads:
+
+=======================  ======  ===========  ===========  ==========  =======
+Figure (ns)              Corner  Release 1.2  Release 1.4  Difference  Verdict
+=======================  ======  ===========  ===========  ==========  =======
+insertion                slow    2.7437       2.8057       +0.0620     missed
+``chain_slot0``, rise    slow    0.6910       0.6699       -0.0211     missed
+``chain_slot1``, rise    slow    0.6426       0.6443       +0.0017     met
+``chain_slot2``, rise    slow    0.6491       0.6286       -0.0205     missed
+insertion                fast    1.0881       1.1398       +0.0517     missed
+``chain_slot0``, rise    fast    0.2991       0.2901       -0.0090     met
+``chain_slot1``, rise    fast    0.2681       0.2688       +0.0007     met
+``chain_slot2``, rise    fast    0.2848       0.2744       -0.0104     met
+=======================  ======  ===========  ===========  ==========  =======
+
+The falling edges and the slews of the other instances give the same verdicts. The chains of slots 0 and
+2 come out about 0.021 ns early at the slow corner, 0.007 ns beyond the bound, while every chain is within
+it at the fast corner.
 
 The insertion misses the bound, and this is open. It stays 0.05 to 0.06 ns later than release 1.2's at
 both corners even with the smallest root pair, so the root cannot take out more. No pair of a buffer and a delay cell matches
@@ -789,8 +816,20 @@ figures, the chain and insertion shifts of the first routed layout, whose slot c
 would have put three of the four
 offsets at the slow corner outside the 0.05 ns bound, the worst at +0.069 ns between ``u_part1`` and
 ``u_part0``, while the fast corner stayed inside it. ``make r14-clock-report`` judges the offsets on the
-flat design with the release 1.4 partitions and reads [[FIGURE: neighbour offsets of make r14-clock-report
-at the slow and the fast corner]].
+flat design with the release 1.4 partitions and reads:
+
+==========================  ==========  ==========  ======================
+Offset, ``core_clk`` (ns)   Slow        Fast        Release 1.3, slow
+==========================  ==========  ==========  ======================
+``u_part1`` - ``u_part0``   +0.046      -0.010      +0.027
+``u_part2`` - ``u_part1``   -0.040      -0.038      -0.034
+``u_part3`` - ``u_part2``   +0.025      -0.027      +0.002
+top - ``u_part3``           -0.070      -0.048      -0.008
+spread of the level means   0.084       0.123
+==========================  ==========  ==========  ======================
+
+The offset between the top and ``u_part3`` misses the 0.05 ns bound at the slow corner, and the report
+fails on it. The three other offsets and all four at the fast corner are within the bound.
 
 Power budget by class
 ~~~~~~~~~~~~~~~~~~~~~
@@ -819,13 +858,13 @@ The class table holds the partition to the baseline plus this build's own spare 
 =========================  ================  ================  =========================================
 Class, ``sdf_part`` (mW)   Release 1.1       Release 1.2       Release 1.4
 =========================  ================  ================  =========================================
-clock gates                0.183             0.183             [[FIGURE: clock gates]]
-clock tree buffers         2.374             2.532             [[FIGURE: clock tree buffers]]
-lockup latches                                                 [[FIGURE: lockup latches]]
-spare cells                                  0.038             [[FIGURE: spare cells]]
-decap cells                                  0.025             [[FIGURE: decap cells]]
-total                      11.658            11.860            [[FIGURE: total]]
-limit, baseline plus own                     11.721            [[FIGURE: baseline plus spare and decap]]
+clock gates                0.183             0.183             0.185
+clock tree buffers         2.374             2.532             2.341
+lockup latches                                                 0.000
+spare cells                                  0.038             0.002
+decap cells                                  0.025             0.025
+total                      11.658            11.860            11.677
+limit, baseline plus own                     11.721            11.684
 limit, fixed                                                   11.721
 =========================  ================  ================  =========================================
 
@@ -866,8 +905,11 @@ not hold for the ring set alone.
 The sets hold 22 x 60 = 1,320 spare cells of 22,552 um2. At placement the coverage reads 284.0 um over
 522,431 sites. ``make check-floorplan-14`` counts the complete sets on the final DEF (mix, set buffer,
 lockup latch, the branch or the ring tree behind the set gate, and the chains) and judges the coverage over
-all row sites. On the final layout it reads [[FIGURE: coverage and worst site of make check-floorplan-14
-on the final DEF]], and the spares add [[FIGURE: utilization at placement, of it the spares]].
+all row sites. On the final layout it reads the same 284.0 um, with the worst site at (428.40, 5.67) um,
+and a utilization of 62.5 % with the SRAMs, of which the spare cells take 1.63 % (22,604 um2). The 52
+um2 more are seven tie-lo cells of set 15, which the ECO stage gave its own tie each where sign-off's
+extraction found the shared tie's wiring open (section Repairs after routing). At placement the
+utilization was 60 % (828,910 um2).
 
 Scan chains and lockup latches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -903,9 +945,20 @@ a set therefore relies on the low phase of the clock, and it was signed off at a
 ``make chain-report-14`` times each set in mode ``shift`` on sign-off's extractions, one corner a session.
 It fails when a set's first flip-flop is clocked later than its predecessor, when a latch is missing, or
 when the hold or setup slack into the first flip-flop, into the latch or out of the latch is negative. On
-the final layout it reads [[FIGURE: make chain-report-14, worst hold and setup slack at the set entries
-and latches, slow and fast corner]]. Sign-off lists the 22 latches under ``[[allow]]`` ``latch`` in
-``signoff/sdf_part_14.toml``.
+the final layout it reads:
+
+==============================================  ==============  ==============
+Figure (ns)                                     Slow corner     Fast corner
+==============================================  ==============  ==============
+set clock ahead of its predecessor, core sets   0.465 to 0.973  0.167 to 0.379
+set clock ahead of its predecessor, ring set    0.084           0.051
+worst hold into a run's first flip-flop         +0.608          +0.224
+worst hold into a lockup latch                  +0.508          +0.182
+worst hold from a latch into its successor      +18.99          +19.58
+==============================================  ==============  ==============
+
+Setup is met by 18.9 ns or more at both corners. Sign-off lists the 22 latches under ``[[allow]]``
+``latch`` in ``signoff/sdf_part_14.toml``.
 
 Two sets can still follow each other on a chain. The report then judges the second set's first flip-flop
 against the clock pin of its predecessor, which is the first set's latch. That GATE_N takes the set
@@ -963,7 +1016,8 @@ for six such ends. An end at a port is reported and left. In this layout the ste
 
 Sign-off then times hold at all three corners, not at the fast corner alone. Note that the SRAM inputs
 need up to 1.04 ns of hold at the slow corner, where the first complete layout met them by 0.184 ns. The
-final layout reads [[FIGURE: sign-off hold WNS of sdf_part_14 at the slow corner, SRAM inputs]].
+final layout has a worst hold slack of +0.135 ns at the slow corner over all ends, the SRAM inputs
+among them, and +0.122 ns at the typical corner.
 
 The ECO stage takes out the plain fill (``sg13g2_fill_*``) before it routes and leaves every decap cell
 FIXED where it stood. Decap is a CORE SPACER as well, and the first layout lost all of it to the stock
@@ -973,5 +1027,6 @@ a decap cell is missing or has moved, and its report reads "decap: all 32,567 ce
 Nets that sign-off's extraction finds open lose their wires and are routed again together with the nets
 that the ECO changed, with the landing obstructions in place and the slot chain nets held, and fill
 follows. Where the extraction leaves a spare gate's input off its shared tie net, that input gets a tie-lo
-cell of its own. The final layout then
-reads [[FIGURE: sign-off of sdf_part_14, setup and hold WNS, DRC and utilization after routing]].
+cell of its own. Sign-off of the final layout (run record "Whole make signoff, release 1.4") passes all 29
+checks, with a worst setup slack of +0.243 ns at the slow corner in both modes and a worst hold slack of
++0.070 ns at the fast corner. DRC reports no violations, and the utilization after routing is 62.49 %.

@@ -12,8 +12,11 @@ two blocks and four SRAMs each) in a row, and a top (`sdf_top`) at the east end.
 
 ## Targets and results
 
-Every figure of releases 1.2 and 1.3 comes from one uninterrupted `make signoff` from a clean checkout of
-commit 6113712 (run record "Whole make signoff, release 1.3"), which builds release 1.2's two levels and then
+Every figure of release 1.4 comes from one uninterrupted `make signoff` from a clean checkout of commit
+a509e47 (run record "Whole make signoff, release 1.4"), which builds releases 1.2 and 1.3 again, DEF for DEF,
+and then the release 1.4 partition under the unchanged release 1.3 top. Every figure of releases 1.2 and 1.3
+comes from one uninterrupted `make signoff` from a clean checkout of commit 6113712 (run record "Whole make
+signoff, release 1.3"), which builds release 1.2's two levels and then
 the release 1.3 ECO of the top, and gives SIGNOFF PASS for `sdf_part`, `sdf_top` and `sdf_top_eco`; every
 own step passes but the class table's listed partition power miss. Release 1.2 was first signed off at
 commit 5a1f376 with the same layouts (run record "Whole make signoff, commit 5a1f376"). The release 1.1
@@ -23,32 +26,41 @@ specification's uncertainties. Power is read over the workload's steady window, 
 release 1.1's power at that window is its re-measurement (run record "Release 1.1 at the steady window"),
 and its whole-run figures stay as they were measured.
 
-| Target | Specification, or release target | `sdf_part` 1.2 | `sdf_top` 1.2 | `sdf_top` 1.3 (ECO) | Release 1.1 | Run |
-|---|---|---|---|---|---|---|
-| Core clock, setup | 8.51 ns | +0.150 ns | +0.856 ns | +0.376 ns | +0.132 ns, +0.888 ns | sign-off slack |
-| Hold, fast corner | 50 ps uncertainty, repaired with 0.1 ns margin | +0.048 ns | +0.102 ns | +0.102 ns | +0.062 ns, +0.097 ns | sign-off slack |
-| Flat timing, both levels | 8.51 ns, +0.20 ns setup (release target) | setup +0.228 ns, hold +0.048 ns |  | setup +0.228 ns, hold +0.048 ns | setup +0.302 ns, hold +0.062 ns | `make flat-timing`, corner extractions; `make eco-flat-timing` |
-| Scan capture, both levels | setup slow, hold fast, met or listed | setup +0.228 ns, hold +0.048 ns |  | setup +0.228 ns, hold +0.048 ns | not timed | `make capture-timing`; `make eco-capture-timing` |
-| Ring clock | 25 MHz, asynchronous | met | met | met | met | sign-off slack, crossings |
-| Modes | func and shift; capture | both signed off | both signed off | both signed off | func and shift | sign-off slack; `make capture-timing` |
-| Lane latency, each lane | 8 cycles at most |  | 7, 6, 5, 4 (lanes 0 to 3, RTL and final netlists) | 7, 6, 5, 4 (final netlists) | 7, 6, 5, 4 | `make lane-latency`, `lane-latency-netlist`; `make eco-lane-latency-netlist` |
-| Sustained throughput | 995 singles per 1,000 cycles |  | 1,000 | 1,000 | 1,000 | bench `test=workload` |
-| Static IR drop, at the window | 3% per rail, 2% + 1% | 0.053% at its 483 feed points | 0.174%, partitions loaded at their own power | 0.174% | 0.050%, 0.146% at the window (0.049%, 0.096% whole run) | sign-off ir |
-| Grid current density, at the window | technology LEF average limits | worst 8.7% of its limit | worst 12.1% of its limit (a Metal1 rail) | worst 12.1% of its limit | not judged | `make current-density`; `make eco-current-density` |
-| Outline | die area goals (upper bounds), 217 rows | 1,406,234 um2 (goal 1,464,100) | 6,289,914 um2 (goal 6,541,300) | the same | the same | sign-off goals |
-| Partition utilization | 56% | 56.25% at the floorplan, 61.9% routed, decap as fill |  |  | 56.25%, 60.4% | sign-off placement, `make utilization-part` |
-| Spare cells | sets and coverage of the specification | 18 sets, every band site within 281.9 um of a whole set (300 um) | 9 sets, every top-region site within 279.6 um at placement (floorplan check); 284.7 um on the routed top (spare report) | 7 sets whole, within 415.6 um on the routed top (spare report); sets 4 and 5 in use | none | `make check-floorplan check-floorplan-top`; `make eco-spares` |
-| Decap | before detailed routing, fixed | 32,612 cells, 1,108 pF | 14,183 cells, 467 pF | unchanged | none | decap report, `make test-decap` |
-| Standard cells as placed, without fill, decap and spares | release target 95,000 at most | 19,753 and 4 SRAMs | 14,244; 93,256 for the design | unchanged | 19,668, 14,603; 93,275 | `make class-table` |
-| Power at the window, typical | release 1.1 at the window plus own spares and decap | 11.860 mW, missed (limit 11.721 mW) | 5.726 mW (limits 7.812 and 6.529 mW); design 53.17 mW (limit 54.70 mW) | 5.728 mW (release 1.2 5.726 mW, bound 0.05 mW); design 53.17 mW | 11.658, 7.783 mW; design 54.415 mW | `make class-table`; `make eco-class-table` |
-| Power at the window, slow and fast corners | reported | 9.99, 14.58 mW | 4.83, 6.96 mW; design 44.80, 65.26 mW | not run | design 45.85, 66.52 mW | `make power-corners` |
-| SRAM read data registered at once | clock no later than read registers | 0.15 to 0.22 ns earlier (slow) |  |  | 0.14 to 0.31 ns | `make clock-report` |
-| Clock balance across levels | 0.05 ns between neighbours | within 0.036 ns, both corners |  | within 0.036 ns, both corners | within 0.032 ns | `make clock-report`; `make eco-clock-report` |
-| Coverage, mutants | 90%, 26 of 30, 14 of 20 | 100% lines and branches, 27 of 30, 19 of 20 | 100% lines and branches, 27 of 30, 17 of 20 | 100% lines and branches, 27 of 30, 17 of 20 | 27 of 30, 19 of 20; 27 of 30, 17 of 20 | sign-off coverage, mutants |
+| Target | Specification, or release target | `sdf_part` 1.2 | `sdf_top` 1.2 | `sdf_top` 1.3 (ECO) | Release 1.4 (`sdf_part_14`; `sdf_top_14`) | Release 1.1 | Run |
+|---|---|---|---|---| --- |---|---|
+| Core clock, setup | 8.51 ns | +0.150 ns | +0.856 ns | +0.376 ns | +0.243 ns; +0.376 ns | +0.132 ns, +0.888 ns | sign-off slack |
+| Hold, fast corner | 50 ps uncertainty, repaired with 0.1 ns margin | +0.048 ns | +0.102 ns | +0.102 ns | +0.070 ns; +0.093 ns | +0.062 ns, +0.097 ns | sign-off slack |
+| Flat timing, both levels | 8.51 ns, +0.20 ns setup (release target) | setup +0.228 ns, hold +0.048 ns |  | setup +0.228 ns, hold +0.048 ns | setup +0.376 ns, hold +0.070 ns | setup +0.302 ns, hold +0.062 ns | `make flat-timing`, corner extractions; `make eco-flat-timing` |
+| Scan capture, both levels | setup slow, hold fast, met or listed | setup +0.228 ns, hold +0.048 ns |  | setup +0.228 ns, hold +0.048 ns | setup +0.376 ns, hold +0.070 ns | not timed | `make capture-timing`; `make eco-capture-timing` |
+| Ring clock | 25 MHz, asynchronous | met | met | met | met; met | met | sign-off slack, crossings |
+| Modes | func and shift; capture | both signed off | both signed off | both signed off | both signed off; both, but for the frozen check (tool item) | func and shift | sign-off slack; `make capture-timing` |
+| Lane latency, each lane | 8 cycles at most |  | 7, 6, 5, 4 (lanes 0 to 3, RTL and final netlists) | 7, 6, 5, 4 (final netlists) | 7, 6, 5, 4 (final netlists) | 7, 6, 5, 4 | `make lane-latency`, `lane-latency-netlist`; `make eco-lane-latency-netlist` |
+| Sustained throughput | 995 singles per 1,000 cycles |  | 1,000 | 1,000 | 1,000 | 1,000 | bench `test=workload` |
+| Static IR drop, at the window | 3% per rail, 2% + 1% | 0.053% at its 483 feed points | 0.174%, partitions loaded at their own power | 0.174% | 0.043%; 0.173% | 0.050%, 0.146% at the window (0.049%, 0.096% whole run) | sign-off ir |
+| Grid current density, at the window | technology LEF average limits | worst 8.7% of its limit | worst 12.1% of its limit (a Metal1 rail) | worst 12.1% of its limit | worst 7.5%; 12.1% of the limit | not judged | `make current-density`; `make eco-current-density` |
+| Outline | die area goals (upper bounds), 217 rows | 1,406,234 um2 (goal 1,464,100) | 6,289,914 um2 (goal 6,541,300) | the same | the same | the same | sign-off goals |
+| Partition utilization | 56% | 56.25% at the floorplan, 61.9% routed, decap as fill |  |  | 56.25% at the floorplan, 62.5% routed | 56.25%, 60.4% | sign-off placement, `make utilization-part` |
+| Spare cells | sets and coverage of the specification | 18 sets, every band site within 281.9 um of a whole set (300 um) | 9 sets, every top-region site within 279.6 um at placement (floorplan check); 284.7 um on the routed top (spare report) | 7 sets whole, within 415.6 um on the routed top (spare report); sets 4 and 5 in use | 22 sets (3 in the SRAM gaps, 1 on `ring_clk`), every row site within 284.0 um of a whole set | none | `make check-floorplan check-floorplan-top`; `make eco-spares` |
+| Decap | before detailed routing, fixed | 32,612 cells, 1,108 pF | 14,183 cells, 467 pF | unchanged | 32,567 cells, 1,105 pF | none | decap report, `make test-decap` |
+| Standard cells as placed, without fill, decap and spares | release target 95,000 at most | 19,753 and 4 SRAMs | 14,244; 93,256 for the design | unchanged | 19,998; 94,236 for the design | 19,668, 14,603; 93,275 | `make class-table` |
+| Power at the window, typical | release 1.1 at the window plus own spares and decap | 11.860 mW, missed (limit 11.721 mW) | 5.726 mW (limits 7.812 and 6.529 mW); design 53.17 mW (limit 54.70 mW) | 5.728 mW (release 1.2 5.726 mW, bound 0.05 mW); design 53.17 mW | 11.677 mW (limits 11.721 and 11.684 mW); top 5.721 mW (bound 5.728 ± 0.05 mW); design 52.43 mW | 11.658, 7.783 mW; design 54.415 mW | `make class-table`; `make eco-class-table` |
+| Power at the window, slow and fast corners | reported | 9.99, 14.58 mW | 4.83, 6.96 mW; design 44.80, 65.26 mW | top 4.83, 6.96 mW; design 44.81, 65.26 mW | 9.85, 14.35 mW; design 44.23, 64.36 mW | design 45.85, 66.52 mW | `make power-corners` |
+| SRAM read data registered at once | clock no later than read registers | 0.15 to 0.22 ns earlier (slow) |  |  | 0.14 to 0.20 ns earlier (slow) | 0.14 to 0.31 ns | `make clock-report` |
+| Clock balance across levels | 0.05 ns between neighbours | within 0.036 ns, both corners |  | within 0.036 ns, both corners | missed: top less u_part3 -0.070 ns (slow); within 0.048 ns (fast) | within 0.032 ns | `make clock-report`; `make eco-clock-report` |
+| Coverage, mutants | 90%, 26 of 30, 14 of 20 | 100% lines and branches, 27 of 30, 19 of 20 | 100% lines and branches, 27 of 30, 17 of 20 | 100% lines and branches, 27 of 30, 17 of 20 | 100%, 27 of 30, 19 of 20; 100%, 27 of 30, 17 of 20 | 27 of 30, 19 of 20; 27 of 30, 17 of 20 | sign-off coverage, mutants |
 
 The placed counts hold every standard cell but fill, decap and spare cells, by class in the run record "Power at the steady window, release 1.2". A partition holds 19,753 standard cells (8,160 logic cells, 4,607 flip-flops, 74 clock gates, 1,417 clock tree buffers, 2,993 repair, 654 port and 51 feedthrough buffers, 1,177 hold buffers, 185 tie cells, 395 antenna diodes and 40 repair gates), 1,080 spare cells and 32,612 decap cells; the top 14,244 standard cells, 540 spare cells and 14,183 decap cells.
 
 ## Status
+
+Release 1.4 is built and signed off in part. The clean `make signoff` of commit a509e47 gave SIGNOFF PASS for
+`sdf_part_14`, and for `sdf_part`, `sdf_top` and `sdf_top_eco` as before. `sdf_top_14` passes every check
+but the frozen check and the four goals that are its figures, which stand as tool items in
+`signoff/pending` (the check refuses a start that is the final layout itself, and the release 1.4 top's DEF
+is release 1.3's byte for byte); the DEF compare of `make gds-top-14` and the GDS compare of `make
+gds-compare-14` stand in, and both pass. Of release 1.4's own steps, the clock insertion compare and the
+flat clock report fail on the listed insertion miss (section Release 1.4); every other one passes, the
+class table included.
 
 Releases 1.2 and 1.3 are signed off. One uninterrupted `make signoff` from a clean checkout of commit
 6113712 gave SIGNOFF PASS for `sdf_part`, for `sdf_top` (release 1.2) and for `sdf_top_eco` (release 1.3)
@@ -70,7 +82,7 @@ the build names are listed, with their versions and steps, in tools/ (tools/READ
 
 ## Release 1.4
 
-Release 1.4 rebuilds the partition alone, as a drop-in replacement of the hardened `sdf_part` under the
+Release 1.4 is commit a509e47. It rebuilds the partition alone, as a drop-in replacement of the hardened `sdf_part` under the
 unchanged release 1.3 top, to meet the partition's power target at the workload's steady window (Kernite-SDF
 partition floorplan, section Release 1.4; Kernite-SDF integration notes, section Release 1.4). The RTL,
 the synthesized netlist, the ports, the outline, the pins and the floorplan are release 1.2's. The flow is
@@ -79,7 +91,7 @@ levels and the release 1.3 ECO bit for bit, and `make signoff` checks their thre
 changed pages were reviewed once (Kernite-SDF design review, section Release 1.4, R1.4-1 to R1.4-15).
 
 - Power: the partition draws 11.677 mW at the window against 11.721 mW, and against the class table's
-  limit of 11.685 mW (release 1.1 at the window plus the build's own spare and decap power), release 1.2
+  limit of 11.684 mW (release 1.1 at the window plus the build's own spare and decap power), release 1.2
   11.860 mW. The clock tree draws 2.341 mW (release 1.2 2.532, release 1.1 2.374), the spare cells
   0.002 mW (0.038), and the repair buffers 0.284 mW (0.195), which the slew bound of the flow added.
 - Clock: the tree is built without the 22 spare sets' clock gates. The 21 `core_clk` set gates then hang on
@@ -91,7 +103,7 @@ changed pages were reviewed once (Kernite-SDF design review, section Release 1.4
   284.0 um of a whole set (`make check-floorplan-14`).
 - Scan: each set is one run of its chain behind a lockup latch (`sg13g2_dllrq_1`) at its exit; chains 0
   to 6 hold 589 flops and three latches each, chain 7 563 flops, chain 8 97 flops and one latch. The
-  set clocks lead their predecessors by 0.51 to 0.96 ns at the slow corner, and shift hold into each run
+  core sets' clocks lead their predecessors by 0.47 to 0.97 ns at the slow corner, and shift hold into each run
   and its latch is met with 0.18 ns or more at the fast corner (`make chain-report-14`).
 - Clock insertion held: the slot chain buffers stand where release 1.2 placed them and the router holds
   their nets on release 1.2's exact wires (`make slot-wires-14`). At the fast corner the three chains are
@@ -118,6 +130,14 @@ Open in release 1.4:
   ns fast). The root cells would have to add 0.37 ns at the slow corner and 0.11 ns at the fast one, a
   ratio of 3.3, and every buffer, delay cell and wire of the kit gives 2.8 or less, so no pair of a buffer
   and a delay cell meets both corners. Two slot chains miss by 0.007 ns at the slow corner.
+- At the top, the offset of the top's registers against u_part3 reads -0.070 ns at the slow corner
+  (bound 0.05 ns, release 1.3 -0.008 ns), which fails `make r14-clock-report`; every other neighbour offset
+  is within 0.05 ns at both corners, and flat timing passes (setup +0.376 ns, hold +0.070 ns). By estimate,
+  the delay cell alone at the root, without the buffer, would bring that offset to about +0.04 ns and the
+  fast insertion within its bound, at -0.05 ns of slow insertion; it was not built, since the plan asks
+  for a buffer and a delay cell.
+- `sdf_top_14`'s frozen check and its goals are tool items (section Status); what they would prove is
+  shown by the DEF and GDS compares.
 - A core set taken by an ECO for mode `func` also needs its gate's clock moved from the spare branch to a
   running `core_clk` net, and its shift entry timed again (R1.4-8); not tried.
 - The landing obstructions leave 310 router markers against the partition's own pins at its edge, which
@@ -178,7 +198,8 @@ Open in release 1.3:
   held is missed by that via (within the allowed masks). Marking the other nets `dont_touch` and routing the
   ECO's nets first did not hold it (run record "ECO stage of release 1.3").
 - The partition's power miss of release 1.2 stands unchanged (the ECO does not touch the partition).
-- The ECO's power at the slow and fast corners (`make power-corners`) was not run.
+- The ECO's power at the slow and fast corners was not run in release 1.3; it was run with release 1.4
+  (`make eco-power-corners`, run record "Power at three corners, releases 1.3 and 1.4").
 
 ## Release 1.2
 
