@@ -63,3 +63,23 @@ tree stage: from ``dlygate4sd1_1`` to ``dlygate4sd3_1`` +0.383 and +0.161 ns, fr
 routing on sign-off's extractions with ``sg13g2_buf_16`` added, end at this pair. Meeting the bound needs
 a tree whose slow-to-fast ratio is release 1.2's, which was not tried. What this does to the top is judged by the flat clock report on the release 1.4 design (run
 record "Whole make signoff, release 1.4").
+
+A delay cell alone
+------------------
+
+A scratch build of the release commit, with the ECO stage's root step changed to take the buffer out and
+drive the delay cell from the port, was laid out, extracted by sign-off and compared the same way. It is
+not the release, whose plan asks for a buffer and a delay cell::
+
+  u_part3.insertion                slow        2.7437      2.7125    -0.0312  missed
+  u_part3.insertion                fast        1.0881      1.1013    +0.0132  met
+
+With that partition under the release 1.3 top, the flat clock report (``make clock-report`` on the scratch
+partition's extractions and the release 1.4 top's) passed, every neighbour offset within 0.05 ns::
+
+  slow:  u_part1 less u_part0 +0.046, u_part2 less u_part1 -0.040, u_part3 less u_part2 +0.024,
+         top less u_part3 +0.024 ns
+  fast:  u_part1 less u_part0 -0.010, u_part2 less u_part1 -0.038, u_part3 less u_part2 -0.028,
+         top less u_part3 -0.009 ns
+
+The slot chains are the same as the release's. The scratch layout was not signed off.

@@ -132,10 +132,11 @@ Open in release 1.4:
   and a delay cell meets both corners. Two slot chains miss by 0.007 ns at the slow corner.
 - At the top, the offset of the top's registers against u_part3 reads -0.070 ns at the slow corner
   (bound 0.05 ns, release 1.3 -0.008 ns), which fails `make r14-clock-report`; every other neighbour offset
-  is within 0.05 ns at both corners, and flat timing passes (setup +0.376 ns, hold +0.070 ns). By estimate,
-  the delay cell alone at the root, without the buffer, would bring that offset to about +0.04 ns and the
-  fast insertion within its bound, at -0.05 ns of slow insertion; it was not built, since the plan asks
-  for a buffer and a delay cell.
+  is within 0.05 ns at both corners, and flat timing passes (setup +0.376 ns, hold +0.070 ns). On a scratch
+  layout of the same commit with the delay cell alone at the root, without the buffer, every neighbour
+  offset was within 0.05 ns at both corners (top less u_part3 +0.024 ns slow) and the fast insertion within
+  its bound (+0.013 ns), at -0.031 ns of slow insertion; that layout was not signed off, and the release
+  keeps the plan's buffer and delay cell (run record "Clock insertion and slot chains, release 1.4").
 - `sdf_top_14`'s frozen check and its goals are tool items (section Status); what they would prove is
   shown by the DEF and GDS compares.
 - A core set taken by an ECO for mode `func` also needs its gate's clock moved from the spare branch to a
