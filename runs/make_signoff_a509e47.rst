@@ -35,5 +35,15 @@ at 00:01. Its steps so far::
 
   --- layouts passed
   --- signoff_part passed: SIGNOFF PASS sdf_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  --- signoff_top passed: SIGNOFF PASS sdf_top: 31 passed; not applicable: frozen, rebuilt, faults
+  --- eco_layout passed
+  --- signoff_top_eco passed: SIGNOFF PASS sdf_top_eco: 32 passed; not applicable: rebuilt, faults
+  --- class_table FAILED
+  --- eco_class_table FAILED
+  --- released_layouts passed
+  --- layouts_14 passed
 
-Its remaining steps and its wall time are not recorded here yet.
+The two class tables fail on release 1.2's listed partition power miss, as in release 1.3's run, and every
+other step of releases 1.2 and 1.3 passed. ``released_layouts`` found the three released DEFs by their hashes,
+and the release 1.4 partition that the run built has DEF 1d68ea125e99, the working build's. Its remaining
+steps and its wall time are not recorded here yet.
