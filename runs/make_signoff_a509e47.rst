@@ -42,6 +42,8 @@ at 00:01. Its steps so far::
   --- eco_class_table FAILED
   --- released_layouts passed
   --- layouts_14 passed
+  --- signoff_part_14 passed: SIGNOFF PASS sdf_part_14: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  --- gds_top_14 passed
 
 The two class tables fail on release 1.2's listed partition power miss, as in release 1.3's run, and every
 other step of releases 1.2 and 1.3 passed. ``released_layouts`` found the three released DEFs by their hashes,
