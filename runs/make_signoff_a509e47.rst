@@ -44,8 +44,17 @@ at 00:01. Its steps so far::
   --- layouts_14 passed
   --- signoff_part_14 passed: SIGNOFF PASS sdf_part_14: 30 passed; not applicable: frozen, rebuilt, levels, faults
   --- gds_top_14 passed
+  --- signoff_top_14 FAILED: SIGNOFF OPEN sdf_top_14 (not signed off): 30 passed; open: frozen, goals;
+      not applicable: rebuilt, faults
+  --- lef_compare_14 passed
+  --- gds_compare_14 passed
+  --- landing_14 passed
+  --- clock_insertion_14 FAILED
+  --- slot_wires_14 passed
 
 The two class tables fail on release 1.2's listed partition power miss, as in release 1.3's run, and every
-other step of releases 1.2 and 1.3 passed. ``released_layouts`` found the three released DEFs by their hashes,
+other step of releases 1.2 and 1.3 passed. ``signoff_top_14`` counts as failed because only SIGNOFF PASS
+counts: the run is OPEN on the two tool items of ``signoff/pending`` and passes the other 30 checks, its
+record included. ``clock_insertion_14`` fails on the listed insertion and slot chain misses. ``released_layouts`` found the three released DEFs by their hashes,
 and the release 1.4 partition that the run built has DEF 1d68ea125e99, the working build's. Its remaining
 steps and its wall time are not recorded here yet.

@@ -64,7 +64,8 @@ gds-compare-14` stand in, and both pass. Of release 1.4's own steps, the clock i
 flat clock report fail on the listed insertion miss (section Release 1.4); every other one passes, the
 class table included. The clean `make signoff` of commit a509e47, from an empty build folder, built the
 same release 1.4 partition DEF for DEF and gave SIGNOFF PASS for `sdf_part`, `sdf_top`, `sdf_top_eco` and
-`sdf_part_14` (30 checks, its record included); its later steps are not recorded here yet.
+`sdf_part_14` (30 checks, its record included), and SIGNOFF OPEN for `sdf_top_14` (30 checks pass, the two
+tool items open); its later steps are not recorded here yet.
 
 Releases 1.2 and 1.3 are signed off. One uninterrupted `make signoff` from a clean checkout of commit
 6113712 gave SIGNOFF PASS for `sdf_part`, for `sdf_top` (release 1.2) and for `sdf_top_eco` (release 1.3)
