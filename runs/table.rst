@@ -59,4 +59,7 @@ ea85681  04:13    41 min     PASS            PASS           13 of 13     same la
 5a1f376  12:42    39 min     PASS            PASS           19 of 20     release 1.2; partition power missed
 6113712  17:15    66 min     PASS            PASS           32 of 34     release 1.3, ``sdf_top_eco`` PASS;
                                                                          partition power missed twice
+a509e47  00:01    148 min    PASS            PASS           55 of 59     release 1.4, ``sdf_part_14`` PASS,
+                                                                         ``sdf_top_14`` OPEN (tool items);
+                                                                         insertion missed
 =======  =======  =========  ==============  =============  ===========  ===============================

@@ -12,11 +12,9 @@ two blocks and four SRAMs each) in a row, and a top (`sdf_top`) at the east end.
 
 ## Targets and results
 
-Every figure of release 1.4 comes from the sign-off runs and own checks of the working build of commit
-a509e47, whose flow and settings are those of the release (partition DEF 1d68ea125e99, top DEF
-eb3ecf46458d, release 1.3's). The clean `make signoff` of that commit, which builds releases 1.2 and 1.3
-again and then the release 1.4 partition, is recorded in the run record "Whole make signoff, release 1.4"
-once it has finished (section Status). Every figure of releases 1.2 and 1.3
+Every figure of release 1.4 comes from one uninterrupted `make signoff` from a clean checkout of commit
+a509e47 (run record "Whole make signoff, release 1.4"), which builds releases 1.2 and 1.3 again, DEF for DEF,
+and then the release 1.4 partition (DEF 1d68ea125e99) under the unchanged release 1.3 top. Every figure of releases 1.2 and 1.3
 comes from one uninterrupted `make signoff` from a clean checkout of commit 6113712 (run record "Whole make
 signoff, release 1.3"), which builds release 1.2's two levels and then
 the release 1.3 ECO of the top, and gives SIGNOFF PASS for `sdf_part`, `sdf_top` and `sdf_top_eco`; every
@@ -55,17 +53,16 @@ The placed counts hold every standard cell but fill, decap and spare cells, by c
 
 ## Status
 
-Release 1.4 is built and signed off in part, on the working build of commit a509e47. `signoff run
-signoff/sdf_part_14.toml` gave SIGNOFF PASS. `sdf_top_14` passes every check
-but the frozen check and the four goals that are its figures, which stand as tool items in
-`signoff/pending` (the check refuses a start that is the final layout itself, and the release 1.4 top's DEF
-is release 1.3's byte for byte); the DEF compare of `make gds-top-14` and the GDS compare of `make
-gds-compare-14` stand in, and both pass. Of release 1.4's own steps, the clock insertion compare and the
-flat clock report fail on the listed insertion miss (section Release 1.4); every other one passes, the
-class table included. The clean `make signoff` of commit a509e47, from an empty build folder, built the
-same release 1.4 partition DEF for DEF and gave SIGNOFF PASS for `sdf_part`, `sdf_top`, `sdf_top_eco` and
-`sdf_part_14` (30 checks, its record included), and SIGNOFF OPEN for `sdf_top_14` (30 checks pass, the two
-tool items open); its later steps are not recorded here yet.
+Release 1.4 is signed off in part. One uninterrupted `make signoff` from a clean checkout of commit a509e47
+(8,904 s, 63 of 68 steps passed, 55 of the 59 own steps) gave SIGNOFF PASS for `sdf_part_14`, and for `sdf_part`, `sdf_top` and
+`sdf_top_eco` as before. `sdf_top_14` gave SIGNOFF OPEN: it passes 30 checks, its record included, and the
+frozen check and the four goals that are its figures stand as tool items in `signoff/pending` (the check
+refuses a start that is the final layout itself, and the release 1.4 top's DEF is release 1.3's byte for
+byte); the DEF compare of `make gds-top-14` and the GDS compare of `make gds-compare-14` stand in, and both
+pass. Of release 1.4's own steps, the clock insertion compare and the flat clock report fail on the listed
+insertion miss (section Release 1.4); every other one passes, the class table included. The class tables
+of releases 1.2 and 1.3 keep their listed partition power miss. CI (`.ci/run`, a clean clone of a509e47,
+HOME unset) passed 19 of 19 steps.
 
 Releases 1.2 and 1.3 are signed off. One uninterrupted `make signoff` from a clean checkout of commit
 6113712 gave SIGNOFF PASS for `sdf_part`, for `sdf_top` (release 1.2) and for `sdf_top_eco` (release 1.3)
