@@ -131,10 +131,11 @@ FORCE:
 -include tests/changed_masks.mk
 -include tests/epoch_rebase.mk
 -include signoff/rules.mk
--include tests/release14_edge.mk
+-include tests/release141_edge.mk
 -include tests/clock_insertion.mk
--include tests/release14.mk
--include tests/floorplan_14.mk
+-include tests/release141.mk
+-include tests/floorplan_141.mk
+-include tests/landing_markers.mk
 
 # Landing checks, as CI runs them
 .PHONY: ci
@@ -198,8 +199,8 @@ views-top-eco: $(ECO_VIEWS)/sdf_top.lef
 # top goes beside them as sdf_top_eco, with the one abstract that both releases share.
 HANDOFF_RC := slow_1p08V_125C:maxrc typ_1p20V_25C:nomrc fast_1p32V_m40C:minrc
 
-.PHONY: handoff handoff-13 handoff-14
-handoff: handoff-14
+.PHONY: handoff handoff-13 handoff-141
+handoff: handoff-141
 
 handoff-13: views views-top-eco
 	rm -rf $(HANDOFF)
@@ -235,37 +236,37 @@ handoff-13: views views-top-eco
 	done
 	rm $(HANDOFF)/*.sdc.log
 
-# Release 1.4: the partition's views and the top's views with it inside, beside the earlier ones. The
+# Release 1.4.1: the partition's views and the top's views with it inside, beside the earlier ones. The
 # top's layout and abstract are release 1.3's, and its Liberty views come from the sign-off run of
-# sdf_top_14, whose extraction of the top is that of the same DEF.
-R14_TOP_SIGNOFF ?= $(BUILD)/signoff/sdf_top_14
-R14_TOP_VIEWS ?= $(BUILD)/sdf_top_14/views
+# sdf_top_141, whose extraction of the top is that of the same DEF.
+R141_TOP_SIGNOFF ?= $(BUILD)/signoff/sdf_top_141
+R141_TOP_VIEWS ?= $(BUILD)/sdf_top_141/views
 
-$(R14_TOP_VIEWS)/sdf_top.lef: $(ECO_VIEWS)/sdf_top.lef flow/sdf_top/views.tcl constraints/sdf_top.sdc
-	test -s $(R14_TOP_SIGNOFF)/report.json || { echo "FAIL: no sign-off run of sdf_top_14 in $(R14_TOP_SIGNOFF)"; exit 1; }
-	grep -q "\"$$(sha256sum $(PART14)/views/sdf_part_slow.lib | cut -c1-64)\"" $(R14_TOP_SIGNOFF)/report.json \
-	  || { echo "FAIL: $(R14_TOP_SIGNOFF)/report.json was not run with the release 1.4 partition"; exit 1; }
-	mkdir -p $(R14_TOP_VIEWS)
+$(R141_TOP_VIEWS)/sdf_top.lef: $(ECO_VIEWS)/sdf_top.lef flow/sdf_top/views.tcl constraints/sdf_top.sdc
+	test -s $(R141_TOP_SIGNOFF)/report.json || { echo "FAIL: no sign-off run of sdf_top_141 in $(R141_TOP_SIGNOFF)"; exit 1; }
+	grep -q "\"$$(sha256sum $(PART141)/views/sdf_part_slow.lib | cut -c1-64)\"" $(R141_TOP_SIGNOFF)/report.json \
+	  || { echo "FAIL: $(R141_TOP_SIGNOFF)/report.json was not run with the release 1.4.1 partition"; exit 1; }
+	mkdir -p $(R141_TOP_VIEWS)
 	for entry in $(RC_CORNERS); do \
 	  corner=$${entry%%:*}; \
-	  PLATFORM_DIR=$(PLATFORM_DIR) PART_SRAM_LIB_DIR=$(abspath $(PART)/lib) PART_VIEWS=$(abspath $(PART14)/views) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) PART_SRAM_LIB_DIR=$(abspath $(PART)/lib) PART_VIEWS=$(abspath $(PART141)/views) \
 	    TOP_SDC_FILE=$(abspath constraints/sdf_top.sdc) STAGE_ODB=$(ECO_FINAL)/sdf_top.odb \
-	    STAGE_SPEF=$(R14_TOP_SIGNOFF)/parasitics/$${entry#*:}.spef VIEW_CORNER=$$corner VIEW_OUT=$(R14_TOP_VIEWS) \
-	    $(PNR) flow/sdf_top/views.tcl > $(R14_TOP_VIEWS)/$$corner.log 2>&1; \
+	    STAGE_SPEF=$(R141_TOP_SIGNOFF)/parasitics/$${entry#*:}.spef VIEW_CORNER=$$corner VIEW_OUT=$(R141_TOP_VIEWS) \
+	    $(PNR) flow/sdf_top/views.tcl > $(R141_TOP_VIEWS)/$$corner.log 2>&1; \
 	done
-	test -s $(R14_TOP_VIEWS)/sdf_top_slow.lib -a -s $(R14_TOP_VIEWS)/sdf_top_typ.lib -a -s $(R14_TOP_VIEWS)/sdf_top_fast.lib
+	test -s $(R141_TOP_VIEWS)/sdf_top_slow.lib -a -s $(R141_TOP_VIEWS)/sdf_top_typ.lib -a -s $(R141_TOP_VIEWS)/sdf_top_fast.lib
 	$(call same_abstract,$(ECO_VIEWS)/sdf_top.lef,$@)
 
-handoff-14: handoff-13 $(R14_TOP_VIEWS)/sdf_top.lef
-	test -s $(PART14)/views/sdf_part.lef -a -s $(PART14)/final/sdf_part.gds -a -s $(BUILD)/sdf_top_14/final/sdf_top.gds
-	cp $(PART14)/final/sdf_part.gds $(HANDOFF)/sdf_part_14.gds
-	cp $(PART14)/final/sdf_part.v $(HANDOFF)/sdf_part_14.v
-	cp $(PART14)/views/sdf_part.lef $(HANDOFF)/sdf_part_14.lef
-	for corner in slow typ fast; do cp $(PART14)/views/sdf_part_$$corner.lib $(HANDOFF)/sdf_part_14_$$corner.lib; done
-	for entry in $(HANDOFF_RC); do cp $(PART14)/rc/parasitics/$${entry%%:*}.spef $(HANDOFF)/sdf_part_14_$${entry#*:}.spef; done
-	cp $(BUILD)/sdf_top_14/final/sdf_top.gds $(HANDOFF)/sdf_top_14.gds
-	for corner in slow typ fast; do cp $(R14_TOP_VIEWS)/sdf_top_$$corner.lib $(HANDOFF)/sdf_top_14_$$corner.lib; done
-	for entry in $(HANDOFF_RC); do cp $(R14_TOP_SIGNOFF)/parasitics/$${entry%%:*}.spef $(HANDOFF)/sdf_top_14_$${entry#*:}.spef; done
+handoff-141: handoff-13 $(R141_TOP_VIEWS)/sdf_top.lef
+	test -s $(PART141)/views/sdf_part.lef -a -s $(PART141)/final/sdf_part.gds -a -s $(BUILD)/sdf_top_141/final/sdf_top.gds
+	cp $(PART141)/final/sdf_part.gds $(HANDOFF)/sdf_part_141.gds
+	cp $(PART141)/final/sdf_part.v $(HANDOFF)/sdf_part_141.v
+	cp $(PART141)/views/sdf_part.lef $(HANDOFF)/sdf_part_141.lef
+	for corner in slow typ fast; do cp $(PART141)/views/sdf_part_$$corner.lib $(HANDOFF)/sdf_part_141_$$corner.lib; done
+	for entry in $(HANDOFF_RC); do cp $(PART141)/rc/parasitics/$${entry%%:*}.spef $(HANDOFF)/sdf_part_141_$${entry#*:}.spef; done
+	cp $(BUILD)/sdf_top_141/final/sdf_top.gds $(HANDOFF)/sdf_top_141.gds
+	for corner in slow typ fast; do cp $(R141_TOP_VIEWS)/sdf_top_$$corner.lib $(HANDOFF)/sdf_top_141_$$corner.lib; done
+	for entry in $(HANDOFF_RC); do cp $(R141_TOP_SIGNOFF)/parasitics/$${entry%%:*}.spef $(HANDOFF)/sdf_top_141_$${entry#*:}.spef; done
 	(cd $(HANDOFF) && sha256sum * > SHA256SUMS)
 	ls -l $(HANDOFF)
 

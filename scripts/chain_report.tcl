@@ -86,6 +86,9 @@ proc data_pin {inst} {
 proc clock_pin {inst} {
   expr {[string match sg13g2_dllrq* [[$inst getMaster] getName]] ? "GATE_N" : "CLK"}
 }
+proc kind_of {inst} {
+  expr {[string match sg13g2_dllrq* [[$inst getMaster] getName]] ? "latch" : "flop"}
+}
 set chains {}
 for {set chain 0} {$chain < 9} {incr chain} {
   set out [$block findBTerm "scan_fwd_out\[$chain\]"]
@@ -122,7 +125,7 @@ proc pin_of {name pin} {
   expr {$found eq "NULL" ? "" : $found}
 }
 
-set columns {set chain predecessor successor clk_pred clk_first clk_lockup
+set columns {set chain predecessor kind first successor launch_pred clk_first clk_lockup
              hold_first setup_first hold_lockup setup_lockup hold_next setup_next}
 set rows {}
 set failures {}
@@ -167,21 +170,30 @@ foreach index $indices {
     lappend failures "spare set $index is not on one chain ([join $on_chains {, }])"
   }
 
-  # clock pins of the neighbours, and the data pin after the lockup
+  # launching edge of the predecessor, and the data pin after the lockup
+  # A lockup latch launches when GATE_N falls and opens it, half a shift period after the rise. Late
+  # arrivals are compared for both kinds, since raw arrivals carry no common path pessimism removal
+  # and hold_first is the derated check.
+  set kind -
   set predecessor_clock ""
+  set launch_edge arrival_max_rise
   if {$predecessor ne "-"} {
+    set kind [kind_of [$block findInst $predecessor]]
     set predecessor_clock [pin_of $predecessor [clock_pin [$block findInst $predecessor]]]
+    if {$kind eq "latch"} {
+      set launch_edge arrival_max_fall
+    }
   }
   set successor_data ""
   if {$successor ne "-" && $lockup ne "-"} {
     set successor_data [pin_of $successor [data_pin [$block findInst $successor]]]
   }
-  set clk_predecessor [figure $predecessor_clock arrival_max_rise]
+  set launch_predecessor [figure $predecessor_clock $launch_edge]
   set clk_first [figure [pin_of $first CLK] arrival_max_rise]
   set slacks [list [figure [pin_of $first SCD] slack_min] [figure [pin_of $first SCD] slack_max] \
                    [figure [pin_of $lockup D] slack_min] [figure [pin_of $lockup D] slack_max] \
                    [figure $successor_data slack_min] [figure $successor_data slack_max]]
-  lappend rows [list $index $chain $predecessor $successor $clk_predecessor $clk_first \
+  lappend rows [list $index $chain $predecessor $kind $first $successor $launch_predecessor $clk_first \
                   [figure [pin_of $lockup GATE_N] arrival_max_rise] {*}$slacks]
 
   # verdict
@@ -199,12 +211,14 @@ foreach index $indices {
   if {$predecessor eq "-" || $successor eq "-"} {
     lappend failures "spare set $index sits at an end of chain $chain"
   }
-  if {![string is double -strict $clk_predecessor] || ![string is double -strict $clk_first]} {
+  if {![string is double -strict $launch_predecessor] || ![string is double -strict $clk_first]} {
     lappend failures "spare set $index has no clock arrival at its first flop or at its predecessor"
-  } elseif {$clk_first > $clk_predecessor} {
-    lappend failures "spare set $index clock $clk_first ns is later than its predecessor's $clk_predecessor ns"
+  } elseif {$clk_first > $launch_predecessor && $kind eq "latch"} {
+    lappend failures "spare set $index clock $clk_first ns is later than the GATE_N fall of its predecessor latch $predecessor at $launch_predecessor ns"
+  } elseif {$clk_first > $launch_predecessor} {
+    lappend failures "spare set $index clock $clk_first ns is later than its predecessor's $launch_predecessor ns"
   }
-  foreach column [lrange $columns 7 end] value $slacks {
+  foreach column [lrange $columns 9 end] value $slacks {
     if {$value eq "-" && ($lockup eq "-" || $successor eq "-") && $column ni {hold_first setup_first}} {
       continue
     }
@@ -218,9 +232,10 @@ foreach index $indices {
 
 set table [open $table_file w]
 puts $table "# corner $corner, mode shift, times in ns, [file tail $layout] with [file tail $spef]"
-puts $table [format "%-4s %-5s %-52s %-52s %12s %12s %12s %12s %12s %12s %12s %12s %12s" {*}$columns]
+set row_format "%-4s %-5s %-52s %-5s %-16s %-52s %12s %12s %12s %12s %12s %12s %12s %12s %12s"
+puts $table [format $row_format {*}$columns]
 foreach row $rows {
-  puts $table [format "%-4s %-5s %-52s %-52s %12s %12s %12s %12s %12s %12s %12s %12s %12s" {*}$row]
+  puts $table [format $row_format {*}$row]
 }
 close $table
 puts [exec cat $table_file]

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Full sign-off from the committed files: release 1.2's two levels, the release 1.3 top and the
-# release 1.4 partition under it. Layouts, the sign-off command at each level, then the project's own
+# release 1.4.1 partition under it. Layouts, the sign-off command at each level, then the project's own
 # scripts. Every step runs, and the last line counts them.
 cd "$(dirname "$0")/.."
 out=build/signoff_logs
@@ -82,7 +82,7 @@ step eco_scan_shift_top make eco-scan-shift-top
 step eco_reset_x_top make eco-reset-x-top
 step eco_lane_latency make eco-lane-latency-netlist
 
-# release 1.4: the partition again under the unchanged release 1.3 top
+# release 1.4.1: the partition again under the unchanged release 1.3 top
 step released_layouts bash -c '
   for entry in build/sdf_part/final/sdf_part.def:da6853a91632 build/sdf_top/final/sdf_top.def:f397ce629e6d \
                build/sdf_top_eco/final/sdf_top.def:eb3ecf46458d; do
@@ -91,34 +91,35 @@ step released_layouts bash -c '
     echo "$file $got, released $want"
     test "$got" = "$want" || { echo "FAIL: $file is not the released layout"; exit 1; }
   done'
-step layouts_14 make views-part-14
-step signoff_part_14 bash -c 'signoff run signoff/sdf_part_14.toml | tee /dev/stderr | grep -q "^SIGNOFF PASS"'
-step gds_top_14 make gds-top-14
-step signoff_top_14 bash -c 'signoff run signoff/sdf_top_14.toml | tee /dev/stderr | grep -q "^SIGNOFF PASS"'
-step lef_compare_14 make lef-compare-14 test-lef-compare-14
-step gds_compare_14 make gds-compare-14 test-gds-compare-14
-step landing_14 make test-landing-shapes-14
-step clock_insertion_14 make clock-insertion-14 test-clock-insertion-14
-step slot_wires_14 make slot-wires-14 test-slot-wires-14
-step floorplan_14 make check-floorplan-14 test-check-floorplan-14
-step chains_14 make chain-report-14 test-chain-report-14
-step class_table_14 make r14-class-table
+step layouts_141 make views-part-141
+step signoff_part_141 bash -c 'signoff run signoff/sdf_part_141.toml | tee /dev/stderr | grep -q "^SIGNOFF PASS"'
+step gds_top_141 make gds-top-141
+step signoff_top_141 bash -c 'signoff run signoff/sdf_top_141.toml | tee /dev/stderr | grep -q "^SIGNOFF PASS"'
+step lef_compare_141 make lef-compare-141 test-lef-compare-141
+step gds_compare_141 make gds-compare-141 test-gds-compare-141
+step landing_141 make test-landing-shapes-141
+step landing_markers_141 make landing-markers-141 test-landing-markers-141
+step clock_insertion_141 make clock-insertion-141 test-clock-insertion-141
+step slot_wires_141 make slot-wires-141 test-slot-wires-141
+step floorplan_141 make check-floorplan-141 test-check-floorplan-141
+step chains_141 make chain-report-141 test-chain-report-141
+step class_table_141 make r141-class-table
 step power_corners_13 make eco-power-corners
-step power_corners_14 make r14-power-corners
-step current_density_14 make r14-current-density
-step flat_timing_14 make r14-flat-timing
-step capture_timing_14 make r14-capture-timing
-step clock_report_14 make r14-clock-report
-step clock_slew_14 make r14-clock-slew
-step scan_shift_part_14 make r14-scan-shift-part
-step scan_shift_top_14 make r14-scan-shift-top
-step reset_x_14 make r14-reset-x-part r14-reset-x-top
-step lane_latency_14 make r14-lane-latency-netlist
-step epoch_rebase_14 make r14-epoch-rebase
-step utilization_14 make r14-utilization-part
-step feed_points_14 make r14-feed-points
-step decap_14 make r14-decap
-step test_checks_14 make r14-test-checks
+step power_corners_141 make r141-power-corners
+step current_density_141 make r141-current-density
+step flat_timing_141 make r141-flat-timing
+step capture_timing_141 make r141-capture-timing
+step clock_report_141 make r141-clock-report
+step clock_slew_141 make r141-clock-slew
+step scan_shift_part_141 make r141-scan-shift-part
+step scan_shift_top_141 make r141-scan-shift-top
+step reset_x_141 make r141-reset-x-part r141-reset-x-top
+step lane_latency_141 make r141-lane-latency-netlist
+step epoch_rebase_141 make r141-epoch-rebase
+step utilization_141 make r141-utilization-part
+step feed_points_141 make r141-feed-points
+step decap_141 make r141-decap
+step test_checks_141 make r141-test-checks
 
 # hand-off set from the signed-off layouts and their extractions, every release
 step handoff make handoff

@@ -1,10 +1,10 @@
-# Clock insertion and slot chain delays of the release 1.4 partition against release 1.2
+# Clock insertion and slot chain delays of the release 1.4.1 partition against release 1.2
 
-.PHONY: clock-insertion-14 clock-insertion-compare test-clock-insertion-14
-PART14 ?= $(BUILD)/sdf_part_14
+.PHONY: clock-insertion-141 clock-insertion-compare test-clock-insertion-141
+PART141 ?= $(BUILD)/sdf_part_141
 R12_PART ?= $(BUILD)/sdf_part
 CLOCK_BOUND_NS ?= 0.014
-CLOCK_OUT ?= $(BUILD)/r14_clock
+CLOCK_OUT ?= $(BUILD)/r141_clock
 CLOCK_SRAM_LIB_DIR ?= $(R12_PART)/lib
 CLOCK_TIMEOUT ?= 300
 CLOCK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -24,8 +24,12 @@ CLOCK_SLEWS_fast := u_part3 {core_clk 0.039 core_clk_slot[2] 0.028 core_clk_slot
                     u_part1 {core_clk 0.020 core_clk_slot[0] 0.019} \
                     u_part0 {core_clk 0.020}
 
+# The chain delays are bounded by CLOCK_BOUND_NS and the mean insertion by the root's window at each
+# corner (Kernite-SDF partition floorplan, section Release 1.4.1).
+CLOCK_WINDOW ?= $(PART141_ROOT_WINDOW)
+
 # The mean insertion and the chain delays are bounded. The spread, the SRAM clocks and the spare
-# flip-flops are shown beside them, since release 1.4 takes the spares out of the balance.
+# flip-flops are shown beside them, since release 1.4.1 takes the spares out of the balance.
 CLOCK_BOUNDED := $(addsuffix .insertion,u_part3 u_part2 u_part1 u_part0) \
                  $(foreach edge,rise fall,u_part3.chain_slot2_$(edge) u_part3.chain_slot1_$(edge) \
                    u_part3.chain_slot0_$(edge) u_part2.chain_slot1_$(edge) u_part2.chain_slot0_$(edge) \
@@ -47,21 +51,24 @@ define clock_run
 endef
 
 # One session for each partition and corner
-clock-insertion-14:
-	rm -rf $(CLOCK_OUT)/release_1.2 $(CLOCK_OUT)/release_1.4
+clock-insertion-141:
+	rm -rf $(CLOCK_OUT)/release_1.2 $(CLOCK_OUT)/release_1.4.1
 	$(call clock_run,$(R12_PART),$(CLOCK_OUT)/release_1.2,slow)
 	$(call clock_run,$(R12_PART),$(CLOCK_OUT)/release_1.2,fast)
-	$(call clock_run,$(PART14),$(CLOCK_OUT)/release_1.4,slow)
-	$(call clock_run,$(PART14),$(CLOCK_OUT)/release_1.4,fast)
+	$(call clock_run,$(PART141),$(CLOCK_OUT)/release_1.4.1,slow)
+	$(call clock_run,$(PART141),$(CLOCK_OUT)/release_1.4.1,fast)
 	@$(CLOCK_MAKE) clock-insertion-compare CLOCK_OUT=$(CLOCK_OUT)
 
 CLOCK_REPORTS_12 = $(CLOCK_OUT)/release_1.2/slow.txt $(CLOCK_OUT)/release_1.2/fast.txt
-CLOCK_REPORTS_14 = $(CLOCK_OUT)/release_1.4/slow.txt $(CLOCK_OUT)/release_1.4/fast.txt
+CLOCK_REPORTS_141 = $(CLOCK_OUT)/release_1.4.1/slow.txt $(CLOCK_OUT)/release_1.4.1/fast.txt
 
 # Every figure of either release and every bounded one must be in both.
 clock-insertion-compare:
-	@for file in $(CLOCK_REPORTS_12) $(CLOCK_REPORTS_14); do test -s $$file || { echo "FAIL: no clock report at $$file"; exit 1; }; done
-	@awk -v bound=$(CLOCK_BOUND_NS) -v bounded='$(CLOCK_BOUNDED)' ' \
+	@for file in $(CLOCK_REPORTS_12) $(CLOCK_REPORTS_141); do test -s $$file || { echo "FAIL: no clock report at $$file"; exit 1; }; done
+	@awk -v bound=$(CLOCK_BOUND_NS) -v bounded='$(CLOCK_BOUNDED)' -v window='$(CLOCK_WINDOW)' ' \
+	  BEGIN { if (split(window, limits, " ") != 6 || limits[1] != "slow" || limits[4] != "fast") { \
+	            print "FAIL: the insertion window \"" window "\" is not slow LOW HIGH fast LOW HIGH"; bad = 1; exit 1 } \
+	          low["slow"] = limits[2]; high["slow"] = limits[3]; low["fast"] = limits[5]; high["fast"] = limits[6] } \
 	  NF != 3 || $$3 !~ /^-?[0-9]+\.[0-9]+$$/ { print "FAIL: unparsed line " FNR " of " FILENAME ": " $$0; bad = 1; next } \
 	  { key = $$1 " " $$2 } \
 	  (key, release) in value { print "FAIL: " $$1 " at the " $$2 " corner is given twice in " FILENAME; bad = 1; next } \
@@ -72,37 +79,43 @@ clock-insertion-compare:
 	      key = names[i] " " (corner == 1 ? "slow" : "fast"); judged[key]; \
 	      if (!(key in seen)) { seen[key]; order[++count] = key } \
 	    } \
-	    printf "%-32s %-6s %11s %11s %10s  %s\n", "figure (ns)", "corner", "release 1.2", "release 1.4", "difference", "verdict"; \
+	    printf "%-32s %-6s %11s %11s %10s  %s\n", "figure (ns)", "corner", "release 1.2", "release 1.4.1", "difference", "verdict"; \
 	    for (i = 1; i <= count; i++) { \
 	      key = order[i]; split(key, field, " "); \
 	      absent = ""; \
 	      if (!((key, "1.2") in value)) absent = "1.2"; \
-	      if (!((key, "1.4") in value)) absent = absent (absent == "" ? "" : " and ") "1.4"; \
+	      if (!((key, "1.4.1") in value)) absent = absent (absent == "" ? "" : " and ") "1.4.1"; \
 	      if (absent != "") { \
 	        printf "%-32s %-6s %11s\n", field[1], field[2], "missing"; \
 	        failures[++failed] = field[1] " at the " field[2] " corner is missing from release " absent; \
 	        continue \
 	      } \
-	      difference = value[key, "1.4"] - value[key, "1.2"]; \
+	      difference = value[key, "1.4.1"] - value[key, "1.2"]; \
 	      verdict = "info"; \
-	      if (key in judged) { \
+	      if (key in judged && field[1] ~ /[.]insertion$$/) { \
+	        verdict = (difference >= low[field[2]] - 1e-9 && difference <= high[field[2]] + 1e-9) ? "met" : "missed"; \
+	        if (verdict == "missed") \
+	          failures[++failed] = sprintf("%s at the %s corner moved by %+.4f ns from release 1.2, outside its window %+.3f to %+.3f ns", \
+	                                       field[1], field[2], difference, low[field[2]], high[field[2]]); \
+	        else within++; \
+	      } else if (key in judged) { \
 	        verdict = (difference <= bound + 1e-9 && -difference <= bound + 1e-9) ? "met" : "missed"; \
 	        if (verdict == "missed") \
 	          failures[++failed] = sprintf("%s at the %s corner moved by %+.4f ns from release 1.2, beyond %.3f ns", \
 	                                       field[1], field[2], difference, bound); \
 	        else within++; \
 	      } \
-	      printf "%-32s %-6s %11.4f %11.4f %+10.4f  %s\n", field[1], field[2], value[key, "1.2"], value[key, "1.4"], \
+	      printf "%-32s %-6s %11.4f %11.4f %+10.4f  %s\n", field[1], field[2], value[key, "1.2"], value[key, "1.4.1"], \
 	        difference, verdict; \
 	    } \
 	    for (i = 1; i <= failed; i++) print "FAIL: " failures[i]; \
 	    if (bad || failed) exit 1; \
-	    printf "PASS: %d bounded figures within %.3f ns of release 1.2\n", within, bound \
-	  }' release=1.2 $(CLOCK_REPORTS_12) release=1.4 $(CLOCK_REPORTS_14) \
+	    printf "PASS: %d bounded figures within %.3f ns of release 1.2 or the insertion window\n", within, bound \
+	  }' release=1.2 $(CLOCK_REPORTS_12) release=1.4.1 $(CLOCK_REPORTS_141) \
 	  | tee $(CLOCK_OUT)/compare.txt
 
 # Bad inputs of the compare, on edited reports and on planted copies of the release 1.2 partition
-CLOCK_TESTS ?= $(BUILD)/r14_clock/tests
+CLOCK_TESTS ?= $(BUILD)/r141_clock/tests
 CLOCK_CLEAN := $(CLOCK_TESTS)/clean
 
 # $(1) case, $(2) line that its output must hold, $(3) command, $(4) fail or pass
@@ -119,12 +132,12 @@ define clock_case
 	fi
 endef
 
-# $(1) case, $(2) awk program that edits the release 1.4 reports of the clean run
+# $(1) case, $(2) awk program that edits the release 1.4.1 reports of the clean run
 define clock_edit
 	@mkdir -p $(CLOCK_TESTS)/$(1)
-	@cp -r $(CLOCK_CLEAN)/release_1.2 $(CLOCK_CLEAN)/release_1.4 $(CLOCK_TESTS)/$(1)/
+	@cp -r $(CLOCK_CLEAN)/release_1.2 $(CLOCK_CLEAN)/release_1.4.1 $(CLOCK_TESTS)/$(1)/
 	@for corner in slow fast; do \
-	  awk '$(2)' $(CLOCK_CLEAN)/release_1.4/$$corner.txt > $(CLOCK_TESTS)/$(1)/release_1.4/$$corner.txt; \
+	  awk '$(2)' $(CLOCK_CLEAN)/release_1.4.1/$$corner.txt > $(CLOCK_TESTS)/$(1)/release_1.4.1/$$corner.txt; \
 	done
 endef
 
@@ -150,20 +163,25 @@ define clock_spef
 	done
 endef
 
-CLOCK_CASE_RUN = $(CLOCK_MAKE) clock-insertion-14 PART14=$(CLOCK_TESTS)/$(1)/part CLOCK_OUT=$(CLOCK_TESTS)/$(1)
+CLOCK_CASE_RUN = $(CLOCK_MAKE) clock-insertion-141 PART141=$(CLOCK_TESTS)/$(1)/part CLOCK_OUT=$(CLOCK_TESTS)/$(1)
 CLOCK_CASE_COMPARE = $(CLOCK_MAKE) clock-insertion-compare CLOCK_OUT=$(CLOCK_TESTS)/$(1)
 
 # The clean compare, release 1.2 on both sides, must pass with every difference 0 before the cases
 # below prove anything. Every case runs before the verdict, so that one miss does not hide the others.
-test-clock-insertion-14:
+test-clock-insertion-141:
 	rm -rf $(CLOCK_TESTS)
 	mkdir -p $(CLOCK_TESTS)
-	$(CLOCK_MAKE) clock-insertion-14 PART14=$(R12_PART) CLOCK_OUT=$(CLOCK_CLEAN)
+	$(CLOCK_MAKE) clock-insertion-141 PART141=$(R12_PART) CLOCK_OUT=$(CLOCK_CLEAN)
 	@awk 'NR > 1 && $$5 ~ /^[-+][0-9.]+$$/ && $$5 + 0 != 0 { print "FAIL: " $$1 " " $$2 " differs on the same partition"; bad = 1 } \
 	  END { exit bad }' $(CLOCK_CLEAN)/compare.txt
 
-	$(call clock_edit,moved_insertion,$$1 == "u_part3.insertion" && $$2 == "slow" { $$3 += 0.020 } 1)
-	$(call clock_case,moved_insertion,^FAIL: u_part3.insertion at the slow corner moved by +0.0200,$(call CLOCK_CASE_COMPARE,moved_insertion),fail)
+	$(call clock_edit,moved_insertion,$$1 == "u_part3.insertion" && $$2 == "slow" { $$3 += 0.040 } 1)
+	$(call clock_case,moved_insertion,^FAIL: u_part3.insertion at the slow corner moved by +0.0400 ns from release 1.2$(comma) outside,$(call CLOCK_CASE_COMPARE,moved_insertion),fail)
+	$(call clock_edit,early_insertion,$$1 == "u_part0.insertion" && $$2 == "fast" { $$3 -= 0.045 } 1)
+	$(call clock_case,early_insertion,^FAIL: u_part0.insertion at the fast corner moved by -0.0450,$(call CLOCK_CASE_COMPARE,early_insertion),fail)
+	$(call clock_edit,window_edge,$$1 ~ /[.]insertion$$/ && $$2 == "fast" { $$3 += 0.016 } 1)
+	$(call clock_case,window_edge,^PASS: 32 bounded figures,$(call CLOCK_CASE_COMPARE,window_edge),pass)
+	$(call clock_case,bad_window,^FAIL: the insertion window,$(call CLOCK_CASE_COMPARE,window_edge) CLOCK_WINDOW="slow -0.05 0.04",fail)
 	$(call clock_edit,moved_chain,$$1 == "u_part1.chain_slot0_fall" && $$2 == "fast" { $$3 -= 0.015 } 1)
 	$(call clock_case,moved_chain,^FAIL: u_part1.chain_slot0_fall at the fast corner moved by -0.0150,$(call CLOCK_CASE_COMPARE,moved_chain),fail)
 	$(call clock_edit,at_bound,$$1 == "u_part2.chain_slot1_rise" && $$2 == "slow" { $$3 += 0.014 } 1)
@@ -171,9 +189,9 @@ test-clock-insertion-14:
 	$(call clock_edit,moved_spare,$$1 == "u_part3.spare" && $$2 == "slow" { $$3 += 0.050 } 1)
 	$(call clock_case,moved_spare,^PASS: 32 bounded figures,$(call CLOCK_CASE_COMPARE,moved_spare),pass)
 	$(call clock_edit,missing_figure,!($$1 == "u_part2.chain_slot0_rise" && $$2 == "fast"))
-	$(call clock_case,missing_figure,^FAIL: u_part2.chain_slot0_rise at the fast corner is missing from release 1.4,$(call CLOCK_CASE_COMPARE,missing_figure),fail)
+	$(call clock_case,missing_figure,^FAIL: u_part2.chain_slot0_rise at the fast corner is missing from release 1.4.1,$(call CLOCK_CASE_COMPARE,missing_figure),fail)
 	$(call clock_edit,missing_sram,$$1 !~ /^u_part0.sram_u_blk1.u_lookup$$/)
-	$(call clock_case,missing_sram,^FAIL: u_part0.sram_u_blk1.u_lookup at the slow corner is missing from release 1.4,$(call CLOCK_CASE_COMPARE,missing_sram),fail)
+	$(call clock_case,missing_sram,^FAIL: u_part0.sram_u_blk1.u_lookup at the slow corner is missing from release 1.4.1,$(call CLOCK_CASE_COMPARE,missing_sram),fail)
 	$(call clock_edit,missing_both,$$1 != "u_part3.chain_slot2_fall")
 	@for corner in slow fast; do grep -v '^u_part3.chain_slot2_fall ' $(CLOCK_CLEAN)/release_1.2/$$corner.txt \
 	  > $(CLOCK_TESTS)/missing_both/release_1.2/$$corner.txt; done
@@ -183,7 +201,7 @@ test-clock-insertion-14:
 	$(call clock_edit,twice,1; $$1 == "u_part1.insertion" { print })
 	$(call clock_case,twice,^FAIL: u_part1.insertion at the slow corner is given twice,$(call CLOCK_CASE_COMPARE,twice),fail)
 	$(call clock_edit,no_report,1)
-	@rm $(CLOCK_TESTS)/no_report/release_1.4/fast.txt
+	@rm $(CLOCK_TESTS)/no_report/release_1.4.1/fast.txt
 	$(call clock_case,no_report,^FAIL: no clock report at,$(call CLOCK_CASE_COMPARE,no_report),fail)
 
 	$(call clock_plant,swapped_chain,set inst [$$block findInst feedthrough_buffer_core_clk_slot_fwd_0__2]; \
@@ -214,8 +232,8 @@ test-clock-insertion-14:
 	@mkdir -p $(CLOCK_TESTS)/constant_slot
 	@{ cat $(PART_SDC); echo 'set_case_analysis 0 [get_ports {core_clk_slot[0]}]'; } > $(CLOCK_TESTS)/constant_slot/sdf_part.sdc
 	$(call clock_case,constant_slot,no rise path from core_clk_slot\[0\] to core_clk_fwd,$(call CLOCK_CASE_RUN,constant_slot) \
-	  PART14=$(R12_PART) PART_SDC=$(CLOCK_TESTS)/constant_slot/sdf_part.sdc,fail)
-	$(call clock_case,stray_port,case u_part0 gives a slew at ring_clk,$(call CLOCK_CASE_RUN,stray_port) PART14=$(R12_PART) \
+	  PART141=$(R12_PART) PART_SDC=$(CLOCK_TESTS)/constant_slot/sdf_part.sdc,fail)
+	$(call clock_case,stray_port,case u_part0 gives a slew at ring_clk,$(call CLOCK_CASE_RUN,stray_port) PART141=$(R12_PART) \
 	  'CLOCK_SLEWS_fast=u_part0 {core_clk 0.020 ring_clk 0.040}',fail)
 	@mkdir -p $(CLOCK_TESTS)/no_database/part
 	$(call clock_case,no_database,^FAIL: .*/final/sdf_part.odb is missing,$(call CLOCK_CASE_RUN,no_database),fail)

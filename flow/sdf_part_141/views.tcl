@@ -20,7 +20,7 @@ write_timing_model -library_name sdf_part_$corner $out/sdf_part_$corner.lib
 
 # The abstract keeps the shapes of the partition rather than blocking whole layers, so TopMetal1 stays
 # open between the supply straps for the top's signals. They grow only a little: the frozen top's
-# wires land between release 1.2's shapes, and with the default growth the release 1.4 shapes near
+# wires land between release 1.2's shapes, and with the default growth the release 1.4.1 shapes near
 # the edge merged over ten of them.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_factor 1 $out/sdf_part.lef

@@ -2,5 +2,5 @@
 # so that the clock slot chains keep their delays under the frozen top
 source $::env(PART_BASE_FLOW)/feedthroughs.tcl
 
-source $::env(PART14_FLOW_DIR)/base_places.tcl
+source $::env(PART141_FLOW_DIR)/base_places.tcl
 base_places feedthrough_buffer_*

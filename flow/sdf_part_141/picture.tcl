@@ -1,4 +1,4 @@
-# Picture of the routed release 1.4 partition, with the spare sets and the spare clock branch marked
+# Picture of the routed release 1.4.1 partition, with the spare sets and the spare clock branch marked
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
@@ -32,6 +32,6 @@ if {$sets == 0 || $branch == 0} {
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
-save_image -resolution 2.0 $::env(PART_OUT)/sdf_part_14.png
+save_image -resolution 2.0 $::env(PART_OUT)/sdf_part_141.png
 }
 gui::show $::picture_body false

@@ -3,6 +3,6 @@
 source $::env(DECAP_TCL)
 source $::env(PART_LANDING_TCL)
 landing::block
-source $::env(PART14_FLOW_DIR)/slot_wires.tcl
+source $::env(PART141_FLOW_DIR)/slot_wires.tcl
 slot_wires::load $::env(PART_SLOT_WIRES)
 slot_wires::hold [ord::get_db_block]

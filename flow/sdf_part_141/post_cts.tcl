@@ -1,6 +1,6 @@
 # Spare branch, ring set and clock root delay after the tree, then the repair of release 1.2
-source $::env(PART14_FLOW_DIR)/spare_branch.tcl
-source $::env(PART14_FLOW_DIR)/clock_root.tcl
+source $::env(PART141_FLOW_DIR)/spare_branch.tcl
+source $::env(PART141_FLOW_DIR)/clock_root.tcl
 
 set core_gates {}
 foreach entry $::spare_set_gates {

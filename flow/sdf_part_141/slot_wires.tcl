@@ -122,7 +122,7 @@ proc slot_wires::hold {block} {
       }
     }
   }
-  keep_clear $block
+  keep_clear $block [expr {[info exists ::env(PART_SLOT_OPEN)] ? $::env(PART_SLOT_OPEN) : {}}]
   utl::info FLW 1505 "Holding [dict size $nets] clock slot chain nets on release 1.2's wires,\
     [llength $keep_outs] strips kept clear beside them."
 }
@@ -131,30 +131,80 @@ proc slot_wires::hold {block} {
 # other nets a track further off. Packed against the held wires, the first layout's neighbours gave
 # the chain nets 0.07 to 0.1 pF of coupling against release 1.2's 0.005 to 0.03, and 0.1 ns more
 # delay at the slow corner. Strips of a pitch cleared them too far, to 0.07 ns less delay.
-proc slot_wires::keep_clear {block} {
+#
+# A net named in open_lengths (um of wire) has no strips over that length of its long wires nearest
+# its receiving pin, so that neighbours may come back there and give it release 1.2's coupling.
+proc slot_wires::keep_clear {block {open_lengths {}}} {
   variable nets
   variable keep_outs
   variable min_length
   set tech [[ord::get_db] getTech]
+  set units [$block getDefUnits]
   set keep_outs {}
   dict for {name entry} $nets {
+    set open 0
+    if {[dict exists $open_lengths $name]} {
+      set open [expr {round([dict get $open_lengths $name] * $units)}]
+    }
+    set receiver [receiver [lindex $entry 0]]
+    set segments {}
     foreach shape [lindex $entry 2] {
       lassign $shape kind layer_name x0 y0 x1 y1
       if {$kind ne "rect" || $layer_name ni {Metal3 Metal4 Metal5}} {
         continue
       }
+      if {$x1 - $x0 < $min_length && $y1 - $y0 < $min_length} {
+        continue
+      }
+      lassign $receiver rx ry
+      set distance [expr {max($x0 - $rx, $rx - $x1, 0) + max($y0 - $ry, $ry - $y1, 0)}]
+      lappend segments [list $distance $layer_name $x0 $y0 $x1 $y1]
+    }
+    foreach segment [lsort -integer -index 0 $segments] {
+      lassign $segment distance layer_name x0 y0 x1 y1
       set layer [$tech findLayer $layer_name]
       set gap [$layer getSpacing]
       set pitch $gap
-      if {$x1 - $x0 >= $min_length} {
-        lappend keep_outs [odb::dbObstruction_create $block $layer $x0 [expr {$y1 + $gap}] $x1 [expr {$y1 + $gap + $pitch}]]
-        lappend keep_outs [odb::dbObstruction_create $block $layer $x0 [expr {$y0 - $gap - $pitch}] $x1 [expr {$y0 - $gap}]]
-      } elseif {$y1 - $y0 >= $min_length} {
-        lappend keep_outs [odb::dbObstruction_create $block $layer [expr {$x1 + $gap}] $y0 [expr {$x1 + $gap + $pitch}] $y1]
-        lappend keep_outs [odb::dbObstruction_create $block $layer [expr {$x0 - $gap - $pitch}] $y0 [expr {$x0 - $gap}] $y1]
+      set horizontal [expr {$x1 - $x0 >= $y1 - $y0}]
+      lassign [expr {$horizontal ? [list $x0 $x1] : [list $y0 $y1]}] low high
+
+      # the open part is the end of the segment nearer the receiver
+      set cut [expr {min($open, $high - $low)}]
+      set open [expr {$open - $cut}]
+      set receiver_low [expr {abs(($horizontal ? [lindex $receiver 0] : [lindex $receiver 1]) - $low) <= \
+                              abs(($horizontal ? [lindex $receiver 0] : [lindex $receiver 1]) - $high)}]
+      if {$receiver_low} {
+        set low [expr {$low + $cut}]
+      } else {
+        set high [expr {$high - $cut}]
+      }
+      if {$high - $low <= 0} {
+        continue
+      }
+      if {$horizontal} {
+        lappend keep_outs [odb::dbObstruction_create $block $layer $low [expr {$y1 + $gap}] $high [expr {$y1 + $gap + $pitch}]]
+        lappend keep_outs [odb::dbObstruction_create $block $layer $low [expr {$y0 - $gap - $pitch}] $high [expr {$y0 - $gap}]]
+      } else {
+        lappend keep_outs [odb::dbObstruction_create $block $layer [expr {$x1 + $gap}] $low [expr {$x1 + $gap + $pitch}] $high]
+        lappend keep_outs [odb::dbObstruction_create $block $layer [expr {$x0 - $gap - $pitch}] $low [expr {$x0 - $gap}] $high]
       }
     }
+    if {$open > 0} {
+      utl::error FLW 1507 "Chain net $name has less long wire than its open length."
+    }
   }
+}
+
+# place of the net's receiving pin, the A pin of the next chain buffer, or of the port where the
+# net leaves the partition
+proc slot_wires::receiver {pins} {
+  foreach pin $pins {
+    lassign $pin instance terminal location
+    if {$terminal eq "A" && [string match feedthrough_buffer_* $instance]} {
+      return $location
+    }
+  }
+  return {0 0}
 }
 
 # The special shapes go, and each net takes release 1.2's wiring as ordinary wires.

@@ -1,4 +1,4 @@
-# Floorplan, spare set and scan chain targets of the release 1.4 partition, from its DEF and flow settings
+# Floorplan, spare set and scan chain targets of the release 1.4.1 partition, from its DEF and flow settings
 set failures {}
 proc fail {text} {
   lappend ::failures $text
@@ -685,7 +685,7 @@ if {[um $coverage] > $planned_distance} {
 }
 
 if {[llength $failures] > 0} {
-  puts "check_floorplan_14: [llength $failures] failures"
+  puts "check_floorplan_141: [llength $failures] failures"
   exit 1
 }
-puts "check_floorplan_14: all targets met"
+puts "check_floorplan_141: all targets met"

@@ -1,12 +1,12 @@
-# Kernite-SDF partition, release 1.4: the release 1.2 netlist laid out again with the spare sets
+# Kernite-SDF partition, release 1.4.1: the release 1.2 netlist laid out again with the spare sets
 # out of the clock tree's balance
 include = ["signoff/sdf_part.limits.toml", "signoff/sdf_part.feed.toml"]
-name = "sdf_part_14"
+name = "sdf_part_141"
 design = "designs/sdf_part.json"
 
 # stage "routed" names the layout ahead of the ECO, whose extractions the ECO times.
 [vars]
-build = "build/sdf_part_14"
+build = "build/sdf_part_141"
 base = "build/sdf_part"
 stage = "final"
 

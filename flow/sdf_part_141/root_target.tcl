@@ -1,7 +1,7 @@
 # Mean core_clk register arrival of a saved stage at the slow and the fast corner, in one session,
 # with placement parasitics or with the corners' extractions
-source $::env(PART14_FLOW_DIR)/../sdf_part/corner_libs.tcl
-source $::env(PART14_FLOW_DIR)/clock_root.tcl
+source $::env(PART141_FLOW_DIR)/../sdf_part/corner_libs.tcl
+source $::env(PART141_FLOW_DIR)/clock_root.tcl
 
 define_corners slow fast
 foreach corner {slow fast} {

@@ -1,7 +1,7 @@
 # Diodes and routing capacity of release 1.2, the slot chains' port diodes where release 1.2 has
 # them, and a slew bound for the repairs from here on
 source $::env(PART_BASE_FLOW)/pre_global_route.tcl
-source $::env(PART14_FLOW_DIR)/base_places.tcl
+source $::env(PART141_FLOW_DIR)/base_places.tcl
 base_places port_diode_core_clk_slot_*
 detailed_placement
 

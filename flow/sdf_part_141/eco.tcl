@@ -1,6 +1,6 @@
 # Hold repair and clock root trim on the routed partition, timed on sign-off's extractions of it
 source $::env(PART_BASE_FLOW)/corner_libs.tcl
-source $::env(PART14_FLOW_DIR)/clock_root.tcl
+source $::env(PART141_FLOW_DIR)/clock_root.tcl
 set out $::env(ECO_OUT)
 
 # The root step loads both corners, since the trim must hold at both. The hold step loads the fast
@@ -108,12 +108,17 @@ if {$step eq "root"} {
   foreach name $clock_root::cells {
     [$block findInst $name] setDoNotTouch 0
   }
-  lassign [clock_root::choose $targets $::env(PART_ROOT_BUFFERS) $::env(PART_ROOT_DELAYS)] error buffer delay
+  lassign [clock_root::choose_window $targets $::env(PART_ROOT_WINDOW) $::env(PART_ROOT_BUFFERS) $::env(PART_ROOT_DELAYS)] \
+    design margin watts counts lines
   foreach name $clock_root::cells {
-    [$block findInst $name] setDoNotTouch 1
+    if {[$block findInst $name] ne "NULL"} {
+      [$block findInst $name] setDoNotTouch 1
+    }
   }
-  puts $report [format "root: %s %s, %.4f ns from release 1.2 at the worst corner" $buffer $delay $error]
-  puts $report "arrivals: [clock_root::arrivals], release 1.2: $targets"
+  puts $report [format "root: %s, window margin %+.4f ns, %.4f mW%s" [join $design " + "] $margin $watts \
+    [expr {$counts ? "" : ", outside the window, slew or power"}]]
+  puts $report "arrivals: [clock_root::arrivals], release 1.2: $targets, window: $::env(PART_ROOT_WINDOW)"
+  puts $report [join $lines "\n"]
   close $report
   write_db $out/sdf_part_root.odb
   exit
@@ -237,8 +242,12 @@ if {$tie_index} {
   }
 }
 
-# The root cells came from the root step, perhaps resized, so their nets are routed again.
+# The root cells came from the root step, perhaps resized or one left out, so their nets are routed again.
+dict set before [[[$block findBTerm core_clk] getNet] getName] {}
 foreach name $clock_root::cells {
+  if {[$block findInst $name] eq "NULL"} {
+    continue
+  }
   foreach iterm [[$block findInst $name] getITerms] {
     if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
       dict set before [[$iterm getNet] getName] {}
@@ -262,7 +271,7 @@ global_route -end_incremental
 
 source $::env(PART_LANDING_TCL)
 landing::block
-source $::env(PART14_FLOW_DIR)/slot_wires.tcl
+source $::env(PART141_FLOW_DIR)/slot_wires.tcl
 slot_wires::load $::env(PART_SLOT_WIRES)
 slot_wires::hold $block
 detailed_route -output_drc $out/drc.rpt -verbose 1 -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
