@@ -93,7 +93,7 @@ step released_layouts bash -c '
   done'
 step layouts_141 make views-part-141
 step signoff_part_141 bash -c 'signoff run signoff/sdf_part_141.toml | tee /dev/stderr | grep -q "^SIGNOFF PASS"'
-step gds_top_141 make gds-top-141
+step gds_top_141 make gds-top-141 test-gds-top-141
 step signoff_top_141 bash -c 'signoff run signoff/sdf_top_141.toml | tee /dev/stderr | grep -q "^SIGNOFF PASS"'
 step lef_compare_141 make lef-compare-141 test-lef-compare-141
 step gds_compare_141 make gds-compare-141 test-gds-compare-141

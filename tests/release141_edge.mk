@@ -166,6 +166,10 @@ test-gds-top-141:
 	sed '0,/^    - u_part1 sdf_part + FIXED ( 1738800 /s//    - u_part1 sdf_part + FIXED ( 1739280 /' $(R13_TOP_DEF) \
 	  > $(DEF_TESTS)/moved_part.def
 	$(call edge141_fails,moved_part,differs from,$(call same_def,$(R13_TOP_DEF),$(DEF_TESTS)/moved_part.def),$(DEF_TESTS))
+	awk '!done && match($$0, /NEW Metal3 \( [0-9]+ /) { x = substr($$0, RSTART + 13, RLENGTH - 14) + 480; \
+	  $$0 = substr($$0, 1, RSTART + 12) x substr($$0, RSTART + RLENGTH - 1); done = 1 } 1; END { exit !done }' \
+	  $(R13_TOP_DEF) > $(DEF_TESTS)/moved_wire.def
+	$(call edge141_fails,moved_wire,differs from,$(call same_def,$(R13_TOP_DEF),$(DEF_TESTS)/moved_wire.def),$(DEF_TESTS))
 	$(call edge141_fails,missing,is missing,$(call same_def,$(R13_TOP_DEF),$(DEF_TESTS)/missing.def),$(DEF_TESTS))
 	@echo "test-gds-top-141: the comment line passed and every bad input failed"
 

@@ -3,13 +3,13 @@ namespace eval clock_root {
   variable cells {clkbuf_root_delay_0 clkbuf_root_delay_1}
 }
 
-# Mean arrival of the core_clk registers in ns at each corner, spare flops left out, since they hang
+# Mean arrival of the core_clk registers in ns at each corner but typical, spare flops left out, since they hang
 # on the spare branch outside the tree's balance
 proc clock_root::arrivals {} {
   set clock [lindex [get_clocks core_clk] 0]
   set head "(core_clk ^) r "
   set means {}
-  foreach corner [lmap scene [sta::scenes] {$scene name}] {
+  foreach corner [lsearch -all -inline -not -exact [lmap scene [sta::scenes] {$scene name}] typ] {
     set times {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
       set cell [$pin instance]
@@ -147,7 +147,7 @@ proc clock_root::power {} {
   set names [lmap name $cells {expr {[[ord::get_db_block] findInst $name] ne "NULL" && \
     [[[[ord::get_db_block] findInst $name] findITerm A] getNet] ne "NULL" ? $name : [continue]}}]
   set total 0.0
-  foreach scene [lmap scene [sta::scenes] {$scene name}] {
+  foreach scene [lsearch -all -inline -not -exact [lmap scene [sta::scenes] {$scene name}] typ] {
     with_output_to_variable text [list report_power -scene $scene -instances [get_cells $names] -digits 6]
     set sum 0.0
     foreach line [split $text "\n"] {
@@ -160,22 +160,37 @@ proc clock_root::power {} {
   return $total
 }
 
-proc clock_root::slew_misses {} {
-  with_output_to_variable text {report_check_types -max_slew -violators}
-  set misses 0
-  foreach line [split $text "\n"] {
-    if {[regexp {^\s*(clkbuf_root_delay_\d|clkbuf_0_core_clk)/} $line]} {
-      incr misses
+# worst slew at the root cells' pins and the tree root's input at the typical corner, where sign-off
+# holds clock pins to 150 ps. The loads are the same in both modes, and so are these slews.
+proc clock_root::root_slew {} {
+  variable cells
+  set block [ord::get_db_block]
+  set worst 0.0
+  foreach name [concat $cells clkbuf_0_core_clk] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach terminal {A X} {
+      set iterm [$inst findITerm $terminal]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      with_output_to_variable text [list report_slews -scene typ [get_pins $name/$terminal]]
+      if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+        utl::error FLW 1413 "No typical slew at $name/$terminal: $text"
+      }
+      set worst [expr {max($worst, $rise, $fall)}]
     }
   }
-  return $misses
+  return $worst
 }
 
-# Each design is timed at both corners against release 1.2's arrivals. A design counts only within
-# the insertion window at both corners, with no clock slew miss on the root nets and the root cells
-# drawing no more than the pair that the tree stage put in. Of those, the design furthest inside the
-# window is kept.
-proc clock_root::choose_window {targets window_list buffers delays} {
+# Each design is timed at the slow and fast corners against release 1.2's arrivals. A design counts
+# only within the insertion window at both, with the root slew at typical under max_slew and the root
+# cells drawing no more than the reference design, release 1.4's pair, at the worse of the two. Of those, the design
+# furthest inside the window is kept.
+proc clock_root::choose_window {targets window_list buffers delays reference max_slew} {
   set window {}
   foreach {corner low high} $window_list {
     dict set window $corner [list $low $high]
@@ -192,6 +207,7 @@ proc clock_root::choose_window {targets window_list buffers delays} {
   }
   lassign [root_pins] buffer delay
   set start [list [[$buffer getMaster] getName] [[$delay getMaster] getName]]
+  wire {*}$reference
   set budget [power]
   set results {}
   foreach design $designs {
@@ -206,9 +222,9 @@ proc clock_root::choose_window {targets window_list buffers delays} {
       append line [format " %s %.4f (%+.4f)" $corner [dict get $arrivals $corner] $offset]
     }
     set watts [power]
-    set slews [slew_misses]
-    append line [format " power %.4f mW, slew misses %d, window margin %+.4f" $watts $slews $margin]
-    set counts [expr {$margin >= 0 && $slews == 0 && $watts <= $budget + 1e-6}]
+    set slew [root_slew]
+    append line [format " power %.4f mW, typical root slew %.3f ns, window margin %+.4f" $watts $slew $margin]
+    set counts [expr {$margin >= 0 && $slew <= $max_slew && $watts <= $budget + 1e-6}]
     puts "$line[expr {$counts ? {} : {, out}}]"
     lappend results [list $counts $margin $watts $design $line]
   }
@@ -226,8 +242,8 @@ proc clock_root::choose_window {targets window_list buffers delays} {
   if {!$counts} {
     utl::warn FLW 1411 "No root design meets the insertion window, slew and power together; the nearest is kept."
   }
-  utl::info FLW 1412 [format "Clock root %s, window margin %+.4f ns, %.4f mW against the tree stage's %s at %.4f mW." \
-    [join $design " + "] $margin $watts [join $start " + "] $budget]
+  utl::info FLW 1412 [format "Clock root %s, window margin %+.4f ns, %.4f mW against %s at %.4f mW; the tree stage put in %s." \
+    [join $design " + "] $margin $watts [join $reference " + "] $budget [join $start " + "]]
   list $design $margin $watts $counts [lmap result $results {lindex $result 4}]
 }
 

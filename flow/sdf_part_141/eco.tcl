@@ -3,11 +3,12 @@ source $::env(PART_BASE_FLOW)/corner_libs.tcl
 source $::env(PART141_FLOW_DIR)/clock_root.tcl
 set out $::env(ECO_OUT)
 
-# The root step loads both corners, since the trim must hold at both. The hold step loads the fast
-# corner alone: with both loaded, the gated clocks' fast latencies took slow parts, and the repair
-# mended hold misses that sign-off does not see. Sign-off then times hold at every corner.
+# The root step loads the slow and fast corners, since the window must hold at both, and the typical
+# one for the root slew. The hold step loads the fast corner alone: with both loaded, the gated
+# clocks' fast latencies took slow parts, and the repair mended hold misses that sign-off does not
+# see. Sign-off then times hold at every corner.
 set step $::env(ECO_STEP)
-set corners [expr {$step eq "root" ? {slow fast} : {fast}}]
+set corners [expr {$step eq "root" ? {slow fast typ} : {fast}}]
 define_corners {*}$corners
 foreach corner $corners {
   foreach lib [corner_libs $::env(PLATFORM_DIR) $corner] {
@@ -108,8 +109,8 @@ if {$step eq "root"} {
   foreach name $clock_root::cells {
     [$block findInst $name] setDoNotTouch 0
   }
-  lassign [clock_root::choose_window $targets $::env(PART_ROOT_WINDOW) $::env(PART_ROOT_BUFFERS) $::env(PART_ROOT_DELAYS)] \
-    design margin watts counts lines
+  lassign [clock_root::choose_window $targets $::env(PART_ROOT_WINDOW) $::env(PART_ROOT_BUFFERS) $::env(PART_ROOT_DELAYS) \
+    $::env(PART_ROOT_REFERENCE) $::env(PART_ROOT_MAX_SLEW)] design margin watts counts lines
   foreach name $clock_root::cells {
     if {[$block findInst $name] ne "NULL"} {
       [$block findInst $name] setDoNotTouch 1
@@ -118,6 +119,7 @@ if {$step eq "root"} {
   puts $report [format "root: %s, window margin %+.4f ns, %.4f mW%s" [join $design " + "] $margin $watts \
     [expr {$counts ? "" : ", outside the window, slew or power"}]]
   puts $report "arrivals: [clock_root::arrivals], release 1.2: $targets, window: $::env(PART_ROOT_WINDOW)"
+  puts $report "budget: $::env(PART_ROOT_REFERENCE) at the worse corner; root slew limit $::env(PART_ROOT_MAX_SLEW) ns"
   puts $report [join $lines "\n"]
   close $report
   write_db $out/sdf_part_root.odb
@@ -273,6 +275,7 @@ source $::env(PART_LANDING_TCL)
 landing::block
 source $::env(PART141_FLOW_DIR)/slot_wires.tcl
 slot_wires::load $::env(PART_SLOT_WIRES)
+set ::env(PART_SLOT_STRIPS_OUT) $out/slot_strips.txt
 slot_wires::hold $block
 detailed_route -output_drc $out/drc.rpt -verbose 1 -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER)

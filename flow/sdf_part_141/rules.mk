@@ -13,8 +13,11 @@ PART141_SLOT_WIRES := $(PART141)/slot_wires.txt
 # the fast corner (Kernite-SDF partition floorplan, section Release 1.4.1)
 PART141_ROOT_WINDOW ?= slow -0.053 0.037 fast -0.041 0.016
 
-# Chain nets whose strips open over a length of wire, in um, near their receiving pin
-PART141_SLOT_OPEN ?=
+# Chain nets whose strips open over a length of wire, in um, near their receiving pin: 1.6 times the
+# lengths that release 1.2's coupling of each net gives at the packed density (run record "Clock root
+# and slot chains, release 1.4.1")
+PART141_SLOT_OPEN ?= feedthrough_core_clk_fwd_1 118 feedthrough_core_clk_fwd_2 210 \
+                     feedthrough_core_clk_slot_fwd_1__1 40 feedthrough_core_clk_slot_fwd_1__2 222
 
 # The settings that the routing and ECO stages read, rewritten only when they change
 PART141_SETTINGS := $(PART141)/settings.txt
@@ -156,7 +159,8 @@ PART141_ECO_VARS = PLATFORM_DIR=$(PLATFORM_DIR) PART_SRAM_LIB_DIR=$(abspath $(PA
                   PART_ROOT_BUFFERS="sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" \
                   PART_ROOT_DELAYS="sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1" \
                   PART_LANDING_TCL=$(abspath $(PART141_LANDING)) PART_SLOT_WIRES=$(abspath $(PART141_SLOT_WIRES)) \
-                  PART_SLOT_OPEN="$(PART141_SLOT_OPEN)" PART_ROOT_WINDOW="$(PART141_ROOT_WINDOW)"
+                  PART_SLOT_OPEN="$(PART141_SLOT_OPEN)" PART_ROOT_WINDOW="$(PART141_ROOT_WINDOW)" \
+                  PART_ROOT_REFERENCE="sg13g2_buf_1 sg13g2_dlygate4sd1_1" PART_ROOT_MAX_SLEW=0.15
 
 $(PART141_ECO)/sdf_part.odb: $(PART141_ROUTED)/rc/report.json $(PART141)/root_target_final.txt $(PART141_FLOW)/eco.tcl \
                             $(PART141_FLOW)/clock_root.tcl $(PART141_LANDING) $(PART141_SLOT_WIRES) $(PART141_SETTINGS)
@@ -164,6 +168,7 @@ $(PART141_ECO)/sdf_part.odb: $(PART141_ROUTED)/rc/report.json $(PART141)/root_ta
 	mkdir -p $(PART141_ECO)
 	$(PART141_ECO_VARS) ECO_STEP=root ECO_START=$(PART141_ROUTED)/sdf_part.odb ECO_OUT=$(PART141_ECO) \
 	  ECO_SPEF_SLOW=$(PART141_ROUTED)/rc/parasitics/slow_1p08V_125C.spef ECO_SPEF_FAST=$(PART141_ROUTED)/rc/parasitics/fast_1p32V_m40C.spef \
+	  ECO_SPEF_TYP=$(PART141_ROUTED)/rc/parasitics/typ_1p20V_25C.spef \
 	  PART_ROOT_TARGET="$$(cat $(PART141)/root_target_final.txt)" \
 	  $(PNR) $(PART141_FLOW)/eco.tcl > $(PART141_ECO)/eco_root.log 2>&1 || { tail -20 $(PART141_ECO)/eco_root.log; exit 1; }
 	cat $(PART141_ECO)/eco_root.txt

@@ -122,7 +122,8 @@ proc slot_wires::hold {block} {
       }
     }
   }
-  keep_clear $block [expr {[info exists ::env(PART_SLOT_OPEN)] ? $::env(PART_SLOT_OPEN) : {}}]
+  keep_clear $block [expr {[info exists ::env(PART_SLOT_OPEN)] ? $::env(PART_SLOT_OPEN) : {}}] \
+    [expr {[info exists ::env(PART_SLOT_STRIPS_OUT)] ? $::env(PART_SLOT_STRIPS_OUT) : ""}]
   utl::info FLW 1505 "Holding [dict size $nets] clock slot chain nets on release 1.2's wires,\
     [llength $keep_outs] strips kept clear beside them."
 }
@@ -134,19 +135,25 @@ proc slot_wires::hold {block} {
 #
 # A net named in open_lengths (um of wire) has no strips over that length of its long wires nearest
 # its receiving pin, so that neighbours may come back there and give it release 1.2's coupling.
-proc slot_wires::keep_clear {block {open_lengths {}}} {
+proc slot_wires::keep_clear {block {open_lengths {}} {strips_file ""}} {
   variable nets
   variable keep_outs
   variable min_length
   set tech [[ord::get_db] getTech]
   set units [$block getDefUnits]
   set keep_outs {}
+  foreach name [dict keys $open_lengths] {
+    if {![dict exists $nets $name]} {
+      utl::error FLW 1508 "Open length given for $name, which is no clock slot chain net."
+    }
+  }
+  set strips {}
   dict for {name entry} $nets {
     set open 0
     if {[dict exists $open_lengths $name]} {
       set open [expr {round([dict get $open_lengths $name] * $units)}]
     }
-    set receiver [receiver [lindex $entry 0]]
+    set receiver [receiver $block $name [lindex $entry 0]]
     set segments {}
     foreach shape [lindex $entry 2] {
       lassign $shape kind layer_name x0 y0 x1 y1
@@ -182,29 +189,46 @@ proc slot_wires::keep_clear {block {open_lengths {}}} {
         continue
       }
       if {$horizontal} {
-        lappend keep_outs [odb::dbObstruction_create $block $layer $low [expr {$y1 + $gap}] $high [expr {$y1 + $gap + $pitch}]]
-        lappend keep_outs [odb::dbObstruction_create $block $layer $low [expr {$y0 - $gap - $pitch}] $high [expr {$y0 - $gap}]]
+        set boxes [list [list $low [expr {$y1 + $gap}] $high [expr {$y1 + $gap + $pitch}]] \
+                        [list $low [expr {$y0 - $gap - $pitch}] $high [expr {$y0 - $gap}]]]
       } else {
-        lappend keep_outs [odb::dbObstruction_create $block $layer [expr {$x1 + $gap}] $low [expr {$x1 + $gap + $pitch}] $high]
-        lappend keep_outs [odb::dbObstruction_create $block $layer [expr {$x0 - $gap - $pitch}] $low [expr {$x0 - $gap}] $high]
+        set boxes [list [list [expr {$x1 + $gap}] $low [expr {$x1 + $gap + $pitch}] $high] \
+                        [list [expr {$x0 - $gap - $pitch}] $low [expr {$x0 - $gap}] $high]]
+      }
+      foreach box $boxes {
+        lappend keep_outs [odb::dbObstruction_create $block $layer {*}$box]
+        lappend strips [list $name $layer_name {*}$box]
       }
     }
     if {$open > 0} {
       utl::error FLW 1507 "Chain net $name has less long wire than its open length."
     }
   }
+
+  # strips by net, for the check of the router's markers
+  if {$strips_file ne ""} {
+    set stream [open $strips_file w]
+    foreach strip $strips {
+      puts $stream $strip
+    }
+    close $stream
+  }
 }
 
-# place of the net's receiving pin, the A pin of the next chain buffer, or of the port where the
-# net leaves the partition
-proc slot_wires::receiver {pins} {
+# place of the net's receiving pin: the A pin of the next chain buffer, or the pin of the port where
+# the net leaves the partition
+proc slot_wires::receiver {block name pins} {
   foreach pin $pins {
     lassign $pin instance terminal location
     if {$terminal eq "A" && [string match feedthrough_buffer_* $instance]} {
       return $location
     }
   }
-  return {0 0}
+  foreach bterm [[$block findNet $name] getBTerms] {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  utl::error FLW 1509 "Chain net $name has no receiving buffer pin or port."
 }
 
 # The special shapes go, and each net takes release 1.2's wiring as ordinary wires.
