@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
-# Router markers at the landing shapes, each paired with a pin and a top wire of its own net
+# Router markers of the partition: at the landing shapes paired with a pin and a top wire of their own
+# net, elsewhere on a strip beside their own clock slot chain wire
 
 import argparse
 import collections
+import fnmatch
 import os
 import re
 import sys
@@ -19,6 +21,8 @@ MARKER_SOURCES = re.compile(r"^\s+srcs:(.*)$")
 MARKER_BOX = re.compile(r"^\s+bbox = \(\s*(-?[\d.]+),\s*(-?[\d.]+)\) - \(\s*(-?[\d.]+),\s*(-?[\d.]+)\) "
                         r"on Layer (\S+)\s*$")
 SOURCE = re.compile(r"^(\w+):(\S*)$")
+CHAIN_BUFFERS = "feedthrough_buffer_core_clk_*"
+CHAIN_PINS = {"A", "X"}
 
 
 def touches(a, b):
@@ -93,9 +97,9 @@ def read_markers(path, units):
     return markers
 
 
-# Partition pins and their nets
+# Partition pins and their nets, and the clock slot chain nets
 
-def read_pin_nets(path, lef_pins):
+def read_part_def(path, lef_pins):
     text = landing.read_text(path, "partition DEF")
     nets = {}
     for fields in landing.statements(landing.section(text, "PINS", path)):
@@ -106,7 +110,101 @@ def read_pin_nets(path, lef_pins):
     missing = sorted(names - set(nets))
     if missing:
         raise CheckError(f"{len(missing)} pins of the abstract are not in {path}, such as {missing[0]}")
-    return nets
+
+    # the nets at the input and output of every chain buffer, as the flow holds them
+    chain = set()
+    body = landing.section(text, "NETS", path)
+    for found in re.finditer(r"^\s*-\s+(\S+)((?:\s*\(\s*[^()\s]+\s+[^()\s]+\s*\))*)", body, re.M):
+        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", found.group(2)):
+            if pin in CHAIN_PINS and fnmatch.fnmatchcase(instance, CHAIN_BUFFERS):
+                chain.add(found.group(1))
+    if not chain:
+        raise CheckError(f"{path} has no net at a chain buffer {CHAIN_BUFFERS}")
+    return nets, chain
+
+
+# Strips beside the chain wires, one a line as a Tcl list: net, layer, x0 y0 x1 y1 in DEF units
+
+def tcl_words(text):
+    words = []
+    index = 0
+    while True:
+        while index < len(text) and text[index].isspace():
+            index += 1
+        if index == len(text):
+            return words
+        if text[index] == "{":
+            depth, end = 1, index + 1
+            while end < len(text) and depth:
+                if text[end] == "\\":
+                    end += 1
+                elif text[end] in "{}":
+                    depth += 1 if text[end] == "{" else -1
+                end += 1
+            if depth:
+                raise ValueError("unbalanced braces")
+            words.append(text[index + 1:end - 1])
+        elif text[index] == '"':
+            found = re.compile(r'"((?:[^"\\]|\\.)*)"').match(text, index)
+            if not found:
+                raise ValueError("unbalanced quotes")
+            end = found.end()
+            words.append(re.sub(r"\\(.)", r"\1", found.group(1)))
+        else:
+            end = index
+            while end < len(text) and not text[end].isspace():
+                end += 2 if text[end] == "\\" else 1
+            words.append(re.sub(r"\\(.)", r"\1", text[index:end]))
+        if end < len(text) and not text[end].isspace():
+            raise ValueError(f"no space after word {len(words)}")
+        index = end
+
+
+# held chain wires as the slot wire dump has them, by net and layer, in DEF units
+def read_slot_wires(path, chain_nets):
+    if not path or not os.path.isfile(path):
+        raise CheckError(f"slot wire dump {path} is missing")
+    wires = collections.defaultdict(list)
+    with open(path) as handle:
+        for number, text in enumerate(handle, 1):
+            if not text.strip():
+                continue
+            net = tcl_words(text)[0]
+            if net not in chain_nets:
+                raise CheckError(f"line {number} of {path}: wires of net {net}, which is no clock slot chain net")
+            for layer, *values in re.findall(r"\{rect (\S+) (-?\d+) (-?\d+) (-?\d+) (-?\d+)\}", text):
+                wires[net, layer].append(tuple(int(value) for value in values))
+    if not wires:
+        raise CheckError(f"slot wire dump {path} has no wire")
+    return wires
+
+
+def read_strips(path, chain_nets, tech):
+    if not path or not os.path.isfile(path):
+        raise CheckError(f"strips file {path} is missing")
+    strips = collections.defaultdict(list)
+    with open(path) as handle:
+        for number, text in enumerate(handle, 1):
+            if not text.strip():
+                continue
+            try:
+                words = tcl_words(text)
+                if len(words) != 6:
+                    raise ValueError(f"{len(words)} words, not 6")
+                net, layer = words[:2]
+                x0, y0, x1, y1 = (int(value) for value in words[2:])
+            except ValueError as error:
+                raise CheckError(f"line {number} of {path} is not a strip ({error}): {text.strip()[:80]}")
+            if tech.kinds.get(layer) != "ROUTING":
+                raise CheckError(f"line {number} of {path}: strip on {layer}, which is no routing layer")
+            if x1 <= x0 or y1 <= y0:
+                raise CheckError(f"line {number} of {path}: strip {x0} {y0} {x1} {y1} of net {net} has no area")
+            if net not in chain_nets:
+                raise CheckError(f"line {number} of {path}: strip of net {net}, which is no clock slot chain net")
+            strips[layer].append(((x0, y0, x1, y1), net, number))
+    if not strips:
+        raise CheckError(f"strips file {path} has no strip")
+    return strips
 
 
 def read_landing_tcl(path):
@@ -153,9 +251,11 @@ def judge(marker, landing_boxes, pins, pin_nets, pieces, top_nets, instances):
     marker.pins = sorted({pin for pin, box in pins.get(marker.layer, []) if touches(box, marker.box)})
     marker.pairs = []
     marker.others = []
+    marker.strip_nets = []
     marker.reason = ""
     marker.area = False
     marker.at_landing = any(touches(box, marker.box) for box in landing_boxes.get(marker.layer, []))
+    marker.verdict = "unpaired" if marker.at_landing else "away"
     if not marker.at_landing:
         return
     if len(marker.nets) != 1 or not marker.obstruction:
@@ -187,6 +287,40 @@ def judge(marker, landing_boxes, pins, pin_nets, pieces, top_nets, instances):
     on_piece = sum(overlap(piece, marker.box) for piece, name, top in touching if (name, top) in expected)
     marker.area = on_pin > 0 and on_piece > 0
 
+    # A landing shape of another net under the marker would be a short at that instance.
+    strangers = [f"pin {pin} of net {pin_nets.get(pin)}" for pin in marker.pins if pin not in own]
+    strangers += [f"the landing piece of top net {top} in {name}" for name, top in marker.others]
+    if strangers:
+        marker.verdict = "crowded"
+        marker.reason = "paired, but it also touches " + ", ".join(strangers[:3]) + \
+            (f" and {len(strangers) - 3} more" if len(strangers) > 3 else "")
+        return
+    marker.verdict = "paired"
+
+
+def judge_away(marker, strips, chain_nets, wires):
+    marker.strip_nets = sorted({net for box, net, _ in strips.get(marker.layer, []) if touches(box, marker.box)})
+    if len(marker.nets) != 1 or not marker.obstruction:
+        marker.reason = f"it touches no landing box, and srcs '{marker.sources}' do not name one net and an obstruction"
+        return
+    net = marker.nets[0]
+    if net not in chain_nets:
+        marker.reason = f"it touches no landing box, and net {net} is no clock slot chain net"
+        return
+    if net in marker.strip_nets:
+        marker.verdict = "own strip"
+        return
+
+    # A strip beside one chain may lie over another chain's held wire, which the router never moves.
+    on_wire = any(touches(box, marker.box) for box in wires.get((net, marker.layer), []))
+    if marker.strip_nets and on_wire:
+        marker.verdict = "chain strip"
+        return
+    marker.reason = f"it touches no landing box, and no strip of chain net {net} on {marker.layer} touches it"
+    if marker.strip_nets:
+        marker.reason += ", only strips of " + ", ".join(marker.strip_nets[:3])
+        marker.reason += f", away from the held wire of {net}" if not on_wire else ""
+
 
 def check(args, say):
     started = time.time()
@@ -196,7 +330,7 @@ def check(args, say):
     say(f"DRC report {args.drc}: {len(markers)} markers")
     tech = landing.Tech(args.tech_lef, units)
     width, height, pins = landing.read_abstract(args.part_lef, args.master, units)
-    pin_nets = read_pin_nets(args.part_def, pins)
+    pin_nets, chain_nets = read_part_def(args.part_def, pins)
     instances, wiring = landing.read_top(text, args.top_def, tech, args.master)
     del text
     for name, _, _, orient in instances:
@@ -204,7 +338,14 @@ def check(args, say):
             raise CheckError(f"instance {name} is placed {orient}, and only N is taken")
     say(f"top {args.top_def}: {wiring.counts['nets']} nets, instances {' '.join(name for name, _, _, _ in instances)}")
     say(f"partition {args.master} {width / units:g} x {height / units:g} um, "
-        f"{sum(len(shapes) for shapes in pins.values())} pin shapes, {len(pin_nets)} pins in {args.part_def}")
+        f"{sum(len(shapes) for shapes in pins.values())} pin shapes, {len(pin_nets)} pins in {args.part_def}, "
+        f"{len(chain_nets)} clock slot chain nets")
+    strips = read_strips(args.strips, chain_nets, tech)
+    wires = read_slot_wires(args.slot_wires, chain_nets)
+    strip_nets = {net for found in strips.values() for _, net, _ in found}
+    say(f"strips {args.strips}: {sum(len(found) for found in strips.values())} on "
+        + ", ".join(f"{layer} {len(strips[layer])}" for layer in sorted(strips))
+        + f", of {len(strip_nets)} chain nets")
 
     top_nets = {}
     names = {name for name, _, _, _ in instances}
@@ -232,24 +373,32 @@ def check(args, say):
 
     for marker in markers:
         judge(marker, landing_boxes, pins, pin_nets, pieces, top_nets, instances)
+        if not marker.at_landing:
+            judge_away(marker, strips, chain_nets, wires)
     judged = [marker for marker in markers if marker.at_landing]
-    paired = [marker for marker in judged if marker.pairs]
-    failed = [marker for marker in judged if not marker.pairs]
+    paired = [marker for marker in judged if marker.verdict == "paired"]
     away = [marker for marker in markers if not marker.at_landing]
+    on_strip = [marker for marker in away if marker.verdict == "own strip"]
+    on_chain_strip = [marker for marker in away if marker.verdict == "chain strip"]
+    failed = [marker for marker in markers if marker.verdict not in ("paired", "own strip", "chain strip")]
 
     say("")
-    say(f"{'type':<14} {'layer':<7} {'markers':>7} {'judged':>6} {'paired':>6} {'away':>5}")
+    say(f"{'type':<14} {'layer':<7} {'markers':>7} {'judged':>6} {'paired':>6} {'away':>5} {'strip':>5} {'failed':>6}")
+    columns = ("markers", "judged", "paired", "away", "strip", "failed")
     rows = collections.Counter()
     for marker in markers:
         key = (marker.kind, marker.layer)
         rows[key + ("markers",)] += 1
         rows[key + ("judged",)] += marker.at_landing
-        rows[key + ("paired",)] += bool(marker.pairs)
+        rows[key + ("paired",)] += marker.verdict == "paired"
         rows[key + ("away",)] += not marker.at_landing
+        rows[key + ("strip",)] += marker.verdict == "own strip"
+        rows[key + ("failed",)] += marker in failed
     for kind, layer in sorted({(marker.kind, marker.layer) for marker in markers}):
-        say(f"{kind:<14} {layer:<7} {rows[(kind, layer, 'markers')]:>7} {rows[(kind, layer, 'judged')]:>6} "
-            f"{rows[(kind, layer, 'paired')]:>6} {rows[(kind, layer, 'away')]:>5}")
-    say(f"{'total':<22} {len(markers):>7} {len(judged):>6} {len(paired):>6} {len(away):>5}")
+        say(f"{kind:<14} {layer:<7} " + " ".join(f"{rows[(kind, layer, column)]:>{max(5, len(column))}}"
+                                                 for column in columns))
+    say(f"{'total':<22} {len(markers):>7} {len(judged):>6} {len(paired):>6} {len(away):>5} {len(on_strip):>5} "
+        f"{len(failed):>6}")
     say("")
 
     by_instance = collections.Counter(len({name for name, _, _ in marker.pairs}) for marker in paired)
@@ -269,50 +418,53 @@ def check(args, say):
     say("judged markers by the nearest edge: " + ", ".join(f"{edge} {edges[edge]}" for edge in
                                                            ("west", "east", "south", "north")) +
         f", at most {farthest / units:g} um inside the outline")
+    crowded = [marker for marker in judged if marker.verdict == "crowded"]
+    say(f"paired markers that also touch a landing piece or pin of another net: {len(crowded)}")
+
     away_kinds = collections.Counter((marker.kind, marker.layer) for marker in away)
-    say(f"markers that touch no landing shape: {len(away)}"
+    say(f"markers that touch no landing shape: {len(away)}, of them on a strip of their own chain net: {len(on_strip)}, "
+        f"on another chain's strip over their own held wire: {len(on_chain_strip)}"
         + "".join(f"\n  {count} {kind} on {layer}" for (kind, layer), count in sorted(away_kinds.items())))
     away_nets = collections.Counter(net for marker in away for net in marker.nets)
     for net, count in sorted(away_nets.items(), key=lambda item: (-item[1], item[0]))[:args.examples]:
         say(f"  away, net {net}: {count}")
     if len(away_nets) > args.examples:
         say(f"  away, {len(away_nets) - args.examples} nets more, in the table")
-    crowded = [marker for marker in paired if marker.others or len(marker.pins) > len({pin for _, pin, _ in marker.pairs})]
-    say(f"paired markers that also touch a landing piece or pin of another net: {len(crowded)}")
-    for marker in crowded[:args.examples]:
-        say(f"  line {marker.line} {marker.kind} {marker.layer} {microns(marker.box, units)} net {marker.nets[0]}: "
-            f"pins {' '.join(marker.pins)}, other top nets {' '.join(f'{name}/{top}' for name, top in marker.others)}")
-    if len(crowded) > args.examples:
-        say(f"  {len(crowded) - args.examples} markers more, in the table")
+    shared = [marker for marker in on_strip if len(marker.strip_nets) > 1]
+    say(f"own strip markers that touch a strip of another chain net as well: {len(shared)}")
 
     if args.table:
         os.makedirs(os.path.dirname(os.path.abspath(args.table)), exist_ok=True)
         with open(args.table, "w") as handle:
-            handle.write("line\ttype\tlayer\tbox_um\tnets\tverdict\tpins\tpairs\tother_top_nets\treason\n")
+            handle.write("line\ttype\tlayer\tbox_um\tnets\tverdict\tpins\tpairs\tother_top_nets\tstrip_nets\treason\n")
             for marker in markers:
-                verdict = "paired" if marker.pairs else "unpaired" if marker.at_landing else "away"
                 handle.write("\t".join([str(marker.line), marker.kind, marker.layer, microns(marker.box, units),
-                                        " ".join(marker.nets), verdict, " ".join(marker.pins),
+                                        " ".join(marker.nets), marker.verdict, " ".join(marker.pins),
                                         " ".join(f"{name}/{pin}:{top}" for name, pin, top in marker.pairs),
-                                        " ".join(f"{name}/{top}" for name, top in marker.others), marker.reason]) + "\n")
+                                        " ".join(f"{name}/{top}" for name, top in marker.others),
+                                        " ".join(marker.strip_nets), marker.reason]) + "\n")
     say(f"judged in {time.time() - started:.0f} s")
     for marker in failed:
         say(f"FAIL: marker of line {marker.line}, {marker.kind} on {marker.layer} at {microns(marker.box, units)}, "
             f"net {' '.join(marker.nets) or 'none'}: {marker.reason}")
+    counts = (f"{len(judged)} judged at the landing shapes, {len(paired)} paired, {len(on_strip)} on a strip of "
+              f"their own chain net, {len(on_chain_strip)} on another chain's strip over their own held wire")
     if failed:
-        raise CheckError(f"{len(failed)} of {len(judged)} markers at the landing shapes have no pin and landing "
-                         f"piece of their own net")
-    return len(judged), len(paired), len(away)
+        raise CheckError(f"{len(failed)} of {len(markers)} markers failed ({counts})")
+    return counts
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Pair router markers at the landing shapes with a pin and a top wire.")
+    parser = argparse.ArgumentParser(description="Pair router markers at the landing shapes with a pin and a top wire, "
+                                                 "and the others with a strip of their own chain net.")
     parser.add_argument("--drc", required=True, help="DRC report of the partition's router")
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--part-lef", required=True, help="partition abstract, for the outline and pin shapes")
     parser.add_argument("--part-def", required=True, help="partition DEF, for the net of each pin")
     parser.add_argument("--landing-tcl", help="landing boxes that the derived ones must equal")
+    parser.add_argument("--strips", required=True, help="strips beside the chain wires, as the router's run wrote them")
+    parser.add_argument("--slot-wires", required=True, help="held chain wires, as the slot wire dump wrote them")
     parser.add_argument("--master", default="sdf_part")
     parser.add_argument("--layers", nargs="+", default=landing.LANDING_LAYERS)
     parser.add_argument("--examples", type=int, default=8)
@@ -331,9 +483,8 @@ def main():
             os.remove(path)
     failure = None
     try:
-        judged, paired, away = check(args, say)
-        say(f"PASS: {paired} of {judged} markers at the landing shapes paired with a pin and a landing piece of "
-            f"their own net, {away} markers away from them")
+        counts = check(args, say)
+        say(f"PASS: {counts}, no failure")
     except CheckError as error:
         failure = str(error)
     except Exception as error:
