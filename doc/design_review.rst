@@ -342,3 +342,101 @@ R1.4-15    low       Shift through the lockups relies on the falling edge and   
                      markers (2 nm slivers at x <= 0.145 um) are not checked to
                      pair a pin with its own net's landing box.
 =========  ========  ==========================================================  ==========================================================  ==================================================
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 closes release 1.4 with the partition's clock root chosen for the top's clock balance, the
+slot chains brought back to release 1.2's delays and the top signed off. R1.4.1-1 to R1.4.1-5 were found on
+the plan of the work. The changed pages (the partition floorplan's section Release 1.4.1 and the
+integration notes' section Release 1.4.1) and the flow and checks behind them were then given with the
+requirements to one review, which found R1.4.1-6 to R1.4.1-14. The review read the pages and the scripts
+and timed its cases on the first layouts of the release 1.4.1 partition.
+
+=========  ========  ==========================================================  ==========================================================  ==================================================
+ID         Severity  Failing case                                                Fix                                                         Test or run
+=========  ========  ==========================================================  ==========================================================  ==================================================
+R1.4.1-1   high      Release 1.2's extra latency (0.36 ns slow, 0.11 ns fast)    No root is claimed to match release 1.2 at both corners. A  root step of ``make eco-part-141`` (23 designs,
+                     came from 144 spare flip-flops and 18 gates in its tree's   root design counts only inside the insertion window, under  run record "Clock root and slot chains, release
+                     balance. Without that load, padding uses buffers and wire,  the root slew limit and within the power budget. No other   1.4.1")
+                     which scale by 2.8 or less from fast to slow, and sign-     tree was built.
+                     off's RC corners scale wire capacitance by only 1.12 and
+                     0.88. With that load the tree is release 1.2's again, at
+                     2.532 mW. A root chosen on the offset alone could also
+                     fail clock slew or power.
+R1.4.1-2   high      The margin to the class table's limit is 0.007 mW. A re-    A budget before layout (root cells at most release 1.4's    ``make r141-class-table``; class tables of three
+                     layout rebuilds repair and hold buffers (0.488 mW           pair, strips at most 0.01 pF), and the class table judges   attempts in the run record
+                     together), and wider coupling on the slot chains returns    the layout before release. The released strips spend 0.028
+                     at clock rate (0.023 pF is about 0.004 mW).                 pF. The class table passes at 11.680 mW against 11.684 mW,
+                                                                                 and the floorplan page says why the table decides
+                                                                                 (R1.4.1-7).
+R1.4.1-3   medium    A start at release 1.2's top DEF with the ECO's held        ``sdf_top_141``'s frozen check starts from release 1.2's    sign-off of ``sdf_top_141`` (frozen, goals),
+                     layers passes any further wiring change on Metal1 to        top with the ECO's keep and layers, goals of no cell        ``make gds-top-141 test-gds-top-141``
+                     Metal4, as the ECO's own moved via of ``_02235_`` shows.    added, removed, resized or moved and at most 73 nets
+                                                                                 rerouted. The byte compare of the top's DEF with release
+                                                                                 1.3's is named as the proof of the rest (R1.4.1-8).
+R1.4.1-4   medium    Reusing release 1.4's flow, configurations and hand-off     Names of its own (``flow/sdf_part_141``,                    ``make handoff``; ``make signoff`` (run record
+                     names puts another partition under release 1.4's names,     ``build/sdf_part_141``, ``sdf_part_141``, ``sdf_top_141``,  "Whole make signoff, release 1.4.1")
+                     and ``make signoff`` never checks release 1.4's DEF.        hand-off files ``sdf_part_141.*`` and ``sdf_top_141*``).
+                                                                                 Release 1.4 is withdrawn, and the integration notes and
+                                                                                 README say so and that commit a509e47 builds it.
+R1.4.1-5   medium    The insertion moves the top against ``u_part0`` (0.15 ns),  The window is derived from all of them at both corners,     ``make clock-insertion-141 test-clock-
+                     the hold of paths across the partition edge (flat hold at   less a margin of 0.005 ns: -0.053 to +0.037 ns (slow),      insertion-141``, ``make r141-clock-report``,
+                     the block ports +0.092 ns, top sign-off hold +0.102 to      -0.041 to +0.016 ns (fast). The chosen root's figures for   ``make r141-flat-timing``, ``make chain-
+                     +0.093 ns) and each set's lead over its predecessor (0.167  each are given with the release.                            report-141``
+                     ns at least, fast), not only the top against ``u_part3``.
+R1.4.1-6   high      The pages described release 1.4.1 as release 1.4's layout   The floorplan page and the integration notes say the        ``make chain-report-141``, ``make r141-clock-
+                     up to routing, with release 1.4's abstract. With the        partition is routed again and list what a chip team gets    report`` on the release layout; DEF hash of the
+                     opened strips the partition is routed again: the routed     new. The root table is the release layout's, the chain      release checked against the attempt's
+                     DEF differs, the class table counts 3,252 repair buffers    report and flat clock report run on the release layout,     (1e66cbf2a2c9)
+                     (3,250), and the abstract's lower-layer obstructions and    and the run record names commit f9f9231.
+                     antenna data, the extractions and the views' clock tree
+                     arcs change. The root table was attempt 0's, and the run
+                     record named a commit that is not on main.
+R1.4.1-7   medium    The power budget section said the strips add at most 0.01   The page states that the budget was exceeded 2.8 times,     ``make r141-class-table`` (11.680 mW against
+                     pF, while the release adds 0.028 pF. The budget's           that the class table of the release DEF decides, that any   11.684 and 11.721 mW); run record "Clock root and
+                     arithmetic does not predict the class table (0.020 pF,      further routing change must pass the table again, and       slot chains, release 1.4.1"
+                     about 0.0034 mW, against +0.016 mW from the attempt         names the attempt before as the fallback. It gives the
+                     before), and the release stands 0.0037 mW under its limit.  per-net coupling against release 1.2 and derives 1.6 from
+                     ``feedthrough_core_clk_fwd_1`` carries 0.018 pF of          the first three attempts.
+                     coupling (3.3 times release 1.2's), and no crosstalk
+                     analysis runs. The factor 1.6 was not derived.
+R1.4.1-8   medium    ``make signoff`` ran ``make gds-top-141`` but not its       The sign-off step runs ``test-gds-top-141``, with a new     ``make gds-top-141 test-gds-top-141`` (case
+                     planted cases, and none moved a wire below Via4, which the  case that moves one Metal3 point of a top net. The page     moved_wire fails)
+                     frozen check leaves free for 73 nets.                       says that the compare accepts a DEF that differs only in
+                                                                                 comment lines. The release top is equal byte for byte.
+R1.4.1-9   medium    The root step judged slew by the timer's limit at the root  The root step judges the worst slew at the root cells'      root step of ``make eco-part-141`` (root slew and
+                     pins, Liberty's 2.5 ns, which no design can fail, and its   pins and the tree root's input against 0.15 ns at both      budget in ``eco_root.txt``)
+                     power budget was whatever pair the tree stage had put in.   corners (the loads, and so the slews, are the same in both
+                                                                                 modes), and the budget is release 1.4's pair, sg13g2_buf_1
+                                                                                 with sg13g2_dlygate4sd1_1, timed in the same session.
+R1.4.1-10  low       The root step times the port net to the root cells on       The floorplan page states the estimate and its bias. The    ``make clock-insertion-141``
+                     estimated wires, since the routed extraction has no node    compare on sign-off's extraction of the final layout
+                     for a rewired root cell, and the hold step reads the        judges the result.
+                     extraction from before the root step. The root step read
+                     the fast insertion 0.0012 to 0.0016 ns earlier than the
+                     compare in each of five layouts.
+R1.4.1-11  low       The window table gave release 1.3's fast hold figures for   Slow figures +1.042 and +1.082 ns with their ranges, the    none (wording); ``make r141-flat-timing``
+                     the lanes and credits in the slow column, and the counts    counts corrected. The page notes that the hold rows assume
+                     of designs were wrong (23, not 24).                         each register moves with the partition's mean and that
+                                                                                 flat timing judges every path again.
+R1.4.1-12  low       The margin was justified by build-to-build change alone.    The margin is derived from that error. The compare judges   ``make clock-insertion-141``, ``make r141-clock-
+                     The window's own arithmetic missed release 1.4's measured   against the window less the margin, which is stricter than  report``
+                     offsets by up to 0.004 ns, partly because the top's mean    the bounds.
+                     moved with the partitions' pin loads.
+R1.4.1-13  low       The landing marker check passed every marker that touched   The check judges the markers away from the landing shapes   ``make landing-markers-141 test-landing-
+                     no landing box (96 in the release layout, all on the chain  against the strips that the flow writes out, each on its    markers-141``
+                     nets against the strips beside them) and a paired marker    own chain net, and fails a paired marker that touches
+                     that also touched another net's piece. The release 1.4      another net. The pages give 406 markers, 310 at the
+                     pages counted 310 markers where the report holds 410.       landing shapes.
+R1.4.1-14  low       An open length given for a name that is no chain net was    ``slot_wires.tcl`` stops on an unknown name and takes a     none (the released lengths name four chain nets;
+                     ignored, and a net ending on a port took the die corner as  port's pin as the receiver.                                 the layout is unchanged, DEF 1e66cbf2a2c9)
+                     its receiver.
+=========  ========  ==========================================================  ==========================================================  ==================================================
+
+Two items left open in release 1.4 are closed here. R1.4-13: the chain report judges a run that follows
+another set's lockup latch by the latch's GATE_N fall, and ``make test-chain-report-141`` plants two sets
+next to each other, once correct and once with the latch's clock inverted. R1.4-15: ``make
+landing-markers-141`` pairs each router marker at the landing shapes with a pin and a landing piece of its
+own net (310 of 406 in the release layout), and ``make test-landing-markers-141`` shows it failing on a
+marker renamed to another net. The duty cycle part of R1.4-15 stands as stated in release 1.4.

@@ -963,8 +963,8 @@ Setup is met by 18.9 ns or more at both corners. Sign-off lists the 22 latches u
 Two sets can still follow each other on a chain. The report then judges the second set's first flip-flop
 against the clock pin of its predecessor, which is the first set's latch. That GATE_N takes the set
 gate's output ahead of the set buffer, so it is clocked earlier than the second set's flip-flops, and the
-report would fail a pair that the latch makes safe. The report does not tell this case apart yet, and
-this is open.
+report would fail a pair that the latch makes safe. Release 1.4's report did not tell this case apart,
+and release 1.4.1's does (section Release 1.4.1, Chain report and landing markers).
 
 Partition edge
 ~~~~~~~~~~~~~~
@@ -984,9 +984,9 @@ routing (``pre_detail_route.tcl``) and leave after the repair that follows it, b
 (``post_detail_route.tcl``). The final DEF carries none of them.
 
 The detailed router reports 310 shorts between pin shapes and obstruction boxes that touch them. All are
-slivers 2 nm wide at the outline (x of 0.145 um or less). We read them as a pin that touches the box of the
-top's wire landing on it, which goes with the obstructions. No script checks, though, that each marker
-pairs a pin with the landing box of its own net, and this is open.
+slivers 2 nm wide at the outline, where a pin touches the box of the top's wire landing on it, which goes
+with the obstructions. Release 1.4 read them so without a check, and release 1.4.1 checks each of them
+(section Release 1.4.1, Chain report and landing markers).
 
 The abstract must not change for the top. ``make lef-compare-14`` holds the release 1.4 abstract to release
 1.2's in its size, the name, order, direction and shapes of each pin, and its obstructions on TopMetal1 and
@@ -1030,3 +1030,208 @@ follows. Where the extraction leaves a spare gate's input off its shared tie net
 cell of its own. Sign-off of the final layout (run record "Whole make signoff, release 1.4") passes all 29
 checks, with a worst setup slack of +0.243 ns at the slow corner in both modes and a worst hold slack of
 +0.070 ns at the fast corner. DRC reports no violations, and the utilization after routing is 62.49 %.
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 is the release 1.4 partition with its clock root chosen for the clock balance of the top
+around it and its slot chains brought back to release 1.2's delays. The RTL, the netlist, the ports, the
+outline, the pins, the landing shapes and the 22 spare sets are those of release 1.4, and the release 1.3
+top stays byte for byte. The flow lives in ``flow/sdf_part_141`` and builds into ``build/sdf_part_141``.
+Release 1.4 is withdrawn (Kernite-SDF integration notes, section Release 1.4.1). Both releases are built
+by the same steps up to global routing. Release 1.4.1 then opens the strips beside the slot chain nets
+over part of their length (section Slot chains below), so its detailed routing differs from release
+1.4's, and the root step after routing chooses another design (section Root designs below). The
+abstract's size, pins and TopMetal1 and TopMetal2 obstructions stay release 1.2's, while its lower
+layers' obstructions and antenna data, the extractions and the timing views follow the new routing.
+
+In release 1.4 the root step held the partition's mean ``core_clk`` arrival to release 1.2's within 0.014
+ns. That bound was taken from the slot chains, and it does not apply to the insertion. The insertion moves
+all four partitions by the same amount, so the offsets between neighbouring partitions stay as they are.
+What it moves is the top against ``u_part3``, the top against ``u_part0``, the hold of paths that cross the
+partition edge and the lead of each spare set over its chain predecessor. The smallest root pair left the
+insertion 0.062 ns (slow) and 0.052 ns (fast) late, and the flat clock report then failed on the top
+against ``u_part3`` at -0.070 ns.
+
+Insertion window
+~~~~~~~~~~~~~~~~
+
+We write the insertion change as the mean ``core_clk`` arrival at the partition's registers less release
+1.2's, at each corner, with the spare flip-flops left out. Each bound that it moves gives a range at each
+corner, from the figure at no change, which is release 1.3's flat figure, since its partitions are release
+1.2's. ``u_part0``'s clock
+passes one slot chain in each of the three partitions east of it, and each chain may differ from release
+1.2's by 0.014 ns, so the bounds through ``u_part0`` allow 0.042 ns for the chains in the worse direction.
+
+===========================================  =================  =================  =================  =================
+Bound                                        At no change,      At no change,      Change, slow (ns)  Change, fast (ns)
+                                             slow               fast
+===========================================  =================  =================  =================  =================
+top less ``u_part3`` within 0.05 ns          -0.008 ns          +0.004 ns          -0.058 to +0.042   -0.046 to +0.054
+top less ``u_part0`` within 0.15 ns          -0.013 ns          -0.087 ns          -0.121 to +0.095   -0.195 to +0.021
+hold from the block ports, at least 0.048    +0.551 ns          +0.120 ns          up to +0.461       up to +0.030
+hold of the lanes into the top               +1.042 ns          +0.384 ns          from -0.994        from -0.336
+hold of the top's credits into ``u_part3``   +1.082 ns          +0.354 ns          up to +1.034       up to +0.306
+spare set lead over its predecessor          +0.403 ns          +0.115 ns          from -0.403        from -0.115
+hold into a spare run's first flip-flop      +0.639 ns          +0.182 ns          from -0.639        from -0.182
+window, before the margin                                                          -0.058 to +0.042   -0.046 to +0.021
+window, less 0.005 ns                                                              -0.053 to +0.037   -0.041 to +0.016
+===========================================  =================  =================  =================  =================
+
+The block ports are the detector inputs of the top, captured inside the partitions, and their hold slack
+falls by the insertion change and the chain shift on the capturing partition's path. The flat hold target
+of 0.048 ns is release 1.3's worst. The lanes from ``u_part3`` into the top gain hold as the partition's
+clock comes later, and the top's credits into ``u_part3`` lose it. The two spare rows are release 1.4's
+figures on the core sets (+0.465 and +0.167 ns of lead, +0.701 and +0.234 ns of hold, run record "Scan
+chains and lockup latches, release 1.4"), less release 1.4's own change of +0.062 and +0.052 ns, since the spare branch taps ``core_clk`` ahead of the root and a set's
+lead follows the root alone. The ring set hangs on ``ring_clk`` and does not move. The top's sign-off hold
+with the partition views (+0.102 ns in release 1.3) runs through the same block ports. The hold rows
+assume that each capturing register moves with the partition's mean. A new tree moves single registers
+by more than that (in release 1.4 the top's credits into ``u_part3`` read +0.393 ns at the fast corner,
+where the mean predicts +0.302 ns), which is why flat timing judges every path of the release layout
+again, and no hold row comes near binding the window.
+
+The margin of 0.005 ns covers what the window's arithmetic leaves out. The same commit rebuilds the same
+layout at the same thread count, so the build adds nothing. Predicting the flat offsets from the
+insertion and the chain shifts missed release 1.4's measured offsets by up to 0.004 ns (``u_part2`` less
+``u_part1`` at the slow corner, -0.036 predicted and -0.040 ns measured, and the top less ``u_part0``
+at both corners by 0.003 ns), partly because the top's own mean moved by -0.006 and -0.004 ns with the
+partitions' pin loads. The margin covers that, and ``make clock-insertion-141`` judges the final
+layout against the window less the margin. The root step's own estimate is a separate error, of the
+choice alone. It times the port net to the root cells on estimated wires, since the routed layout's
+extraction has no node for a root cell that the design rewires, and it read the fast insertion 0.0012 to
+0.0016 ns earlier than the compare did in each of the five layouts below. The window is ``PART141_ROOT_WINDOW`` in ``flow/sdf_part_141/rules.mk``, read by
+the root step and by ``make clock-insertion-141``.
+
+Root designs
+~~~~~~~~~~~~
+
+The tree stage puts in the buffer and the delay cell of release 1.4 as before, since both corners of its
+estimate call for them. After routing, the root step of the ECO stage times 23 designs on sign-off's
+extractions: each of the three delay cells alone, each of five buffers alone, and each pair. A design
+counts only with its insertion change inside the window at both corners, a slew of 0.15 ns or less at
+the root cells' pins and the tree root's input at the typical corner, where sign-off holds clock pins to
+150 ps, and root cells that draw no more than release 1.4's pair (sg13g2_buf_1 with
+sg13g2_dlygate4sd1_1) at the worse of the slow and fast corners. The root nets carry the same loads in
+both modes, so their slews are the same in both. Of the designs that count, the step keeps the one that
+lies furthest inside the window, and it removes a cell that the design leaves out. No design can match
+release 1.2 at both corners, because the cells and wires of this kit slow down by 2.8 times or less from
+the fast to the slow corner, while the delay that release 1.2's tree spent on its spare flip-flops grew by
+3.3 times. With the spare load back in its balance the tree is release 1.2's again, at its 2.532 mW, so no
+other tree was built.
+
+On the release layout the step reads, in ns from release 1.2, with the power of the root cells at the
+worse corner and their slew at the typical one:
+
+=======================================  ========  ========  =========  ==========  ==========  =======
+Design                                   Slow      Fast      Power, mW  Slew, ns    Margin      Counts
+=======================================  ========  ========  =========  ==========  ==========  =======
+sg13g2_dlygate4sd1_1 alone               -0.0332   +0.0114   0.0089     0.110       +0.0046     kept
+sg13g2_dlygate4sd2_1 alone               +0.0471   +0.0500   0.0096     0.110       -0.0340     no
+sg13g2_buf_1 alone                       -0.1498   -0.0350   0.0068     0.100       -0.0968     no
+sg13g2_buf_1 + sg13g2_dlygate4sd1_1      +0.0594   +0.0498   0.0111     0.110       -0.0338     no
+sg13g2_buf_2 + sg13g2_dlygate4sd1_1      +0.0672   +0.0540   0.0124     0.110       -0.0380     no
+sg13g2_buf_8 alone                       -0.2347   -0.0681   0.0160     0.050       -0.1817     no
+=======================================  ========  ========  =========  ==========  ==========  =======
+
+The other 17 designs lie further outside the window, and every one of the 23 has a typical root slew of
+0.040 to 0.110 ns. All are in the run record "Clock root and slot chains, release 1.4.1", with those of the
+layouts of the slot chain attempts. The delay cell alone stands 0.0046 ns inside the window at the fast
+corner and 0.020 ns at the slow one, and sign-off's extraction of the final layout puts it at -0.032 and
++0.013 ns.
+
+Power budget
+~~~~~~~~~~~~
+
+Release 1.4's partition drew 11.677 mW at the window against the class table's limit of 11.684 mW, a
+margin of 0.007 mW. A new layout rebuilds the repair and hold buffers (0.488 mW together in release 1.4),
+so the plan held what release 1.4.1 changes to a budget before layout. The root cells draw no more than
+release 1.4's pair, 0.0089 mW at the typical corner, and the strips of the slot chains add at most 0.01
+pF to the chain nets, about 0.0017 mW at 1.2 V and 117.5 MHz, since those nets switch with
+``core_clk``. The root step judges its designs against the pair timed in the same session, 0.0111 mW at
+the worse of the slow and fast corners.
+
+The released strips spend 0.028 pF, 2.8 times the budget (section Slot chains). The budget stood for the
+class table's margin before there was a layout, and the class table of the layout itself decides. With
+the release DEF (1e66cbf2a2c9) the partition draws 11.680 mW, 0.004 mW under the limit of 11.684 mW and
+0.041 mW under 11.721 mW. The budget's own arithmetic does not predict the table, though. From the
+attempt before the release to the release the chain nets gained 0.020 pF, and the chain buffers that
+drive them drew 0.004 mW more, as the arithmetic says. The partition rose by 0.016 mW, though, since the
+repair buffers (four more, +0.009 mW) and the clock tree buffers (+0.004 mW) moved with a routing that
+differs elsewhere too. Every routing change therefore
+goes through the class table again before a release, and the attempt before the release, within the
+budget at 11.664 mW, is the fallback if a later change leaves too little margin.
+
+Slot chains
+~~~~~~~~~~~
+
+In release 1.4 the chains of slots 0 and 2 came out 0.021 ns early at the slow corner, against the bound of
+0.014 ns, and slot 1 and all three chains at the fast corner were within it. The chain nets keep release
+1.2's wires, and the strips beside them keep the neighbours a track away, so they carry less coupling than
+in release 1.2. Release 1.2 gave the two long nets of each chain 0.0006 to 0.026 pF of coupling in the typical
+extraction, and release 1.4 0.0004 to 0.0045 pF.
+
+We opened the strips over part of each net's long wires, at the end nearer the net's receiving pin, where
+a load slows the chain most. ``slot_wires.tcl`` takes the open length of each net from
+``PART141_SLOT_OPEN``. The lengths follow from the coupling that the first, packed layout gave, about 0.1
+fF per um of wire with both sides open.
+
+The open lengths are given for the long nets of slots 0 and 2, ``feedthrough_core_clk_fwd_1`` and
+``_fwd_2``, ``feedthrough_core_clk_slot_fwd_1__1`` and ``_1__2``, in um. Slot 1's nets keep their strips.
+Delays are against release 1.2 at the slow corner, and the capacitance is what the attempt adds to the 12
+chain nets of release 1.4 in the typical extraction.
+
+=====================================  ==================  ==========  ==========================
+Attempt                                Open lengths        Added, pF   Slots 0, 1 and 2 (ns)
+=====================================  ==================  ==========  ==========================
+release 1.4's strips                   none                0           -0.021, +0.002, -0.021
+0.01 pF by each net's deficit          20, 36, 7, 38       +0.005      -0.020, +0.005, -0.018
+0.01 pF on the last nets' ends         0, 50, 0, 50        +0.007      -0.016, +0.005, -0.017
+release 1.2's coupling per net         74, 131, 25, 139    +0.008      -0.016, +0.006, -0.016
+the same lengths times 1.6             118, 210, 40, 222   +0.028      +0.002, +0.007, -0.006
+=====================================  ==================  ==========  ==========================
+
+A neighbour that comes back next to a chain wire takes over part of the wire's capacitance to ground, so
+each opening gained less than the packed density promised, and the three attempts inside the budget left
+slots 0 and 2 at least 0.016 ns early. The factor of 1.6 for the last attempt comes from the first three.
+Carried on in a straight line, their gains ask for about 1.4 times the third attempt's lengths for slot 0
+and 2.0 times for slot 2, and 1.6 lies between. It overshot slot 0 (+0.002 ns), so the response is not
+linear. The last attempt meets the bound at both corners, every chain within 0.007 ns of release 1.2's,
+and it is the release (section Power budget). It spends 0.028 pF, against the budget of 0.01 pF, and
+leaves the chain nets 0.0025 pF below release 1.2's total of 0.679 pF. One net goes beyond release
+1.2's own, though. ``feedthrough_core_clk_fwd_1`` carries 0.018 pF of coupling against 0.0055 pF in
+release 1.2 and 0.005 pF more in all, where release 1.2's worst chain net carried 0.026 pF. No crosstalk
+analysis was run at any level, so its coupling is judged as capacitance only. The run record "Clock root
+and slot chains, release 1.4.1" gives every attempt's figures.
+
+Chain report and landing markers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chain report (section Scan chains and lockup latches) now judges each run against its real
+predecessor. After a flip-flop the set's first flip-flop must not be clocked later than the flip-flop's
+CLK rise. After another set's lockup latch it must not be clocked later than the latch's GATE_N fall,
+since sg13g2_dllrq_1 is transparent while GATE_N is low and launches when it falls, half a shift period
+after the rising edge. The table names the predecessor's kind. Hold into the first flip-flop stays
+judged as before. No two sets follow each other in the layout, so ``make test-chain-report-141`` plants
+the case: set 20's run is moved to follow ``scan_lockup_18``, and the report must pass it. With the
+latch's GATE_N moved to the inverted root of the tree, it must fail with "is later than the GATE_N fall of
+its predecessor latch". The release 1.4 script failed the correct pair and passed the inverted one on its
+clock rule.
+
+The detailed router reports shorts where a partition pin touches the landing box of the top wire on that
+pin. ``make landing-markers-141`` pairs each marker that touches a landing box with a pin of the marker's
+own net and with a piece of the top net on that pin of one of the four instances, taken from the top
+DEF. Only the part of the top shape outside the pin counts, which is what became the obstruction. On the
+final layout's report of 406 markers, all 310 at the landing shapes pair so, every one a sliver of 2 nm
+that overlaps both its pin and its landing piece, and none touches another net's. They lie at the west
+(12), east (139) and south (159) edges, up to 0.38 um inside the outline, not only at the west edge as
+section Partition edge says. The other 96 lie on the held slot chain nets, where a strip placed one
+spacing from its own segment lies across the same net's staggered neighbour segment or too close to a
+line end. The flow writes the strips out by net, and the check passes such a marker only on a strip of
+its own chain net (95), or on another chain's strip where the marker lies on its own net's held wire
+(one, a jog of ``feedthrough_core_clk_slot_fwd_0__2`` under the strip of ``_1__2``). The strips leave
+before fill, and the held wires are release 1.2's (``make slot-wires-141``). ``make
+test-landing-markers-141`` shows the check failing on a marker renamed to a neighbour's net, a marker
+with no pin, swapped top connections, a marker widened over another net's pin, an away marker renamed to
+another chain net or to a net that is no chain, a missing or empty strips file, an unparsed line, and a
+missing or empty report.

@@ -531,8 +531,9 @@ run loads one release or the other, never both. The partition's files are releas
 Release 1.4
 -----------
 
-Release 1.4 is the release 1.3 macro with its partition laid out again (Kernite-SDF partition floorplan,
-section Release 1.4). The RTL, the behaviour at the ports, the outline, the pins, the abstract and the top's
+Release 1.4 is withdrawn in favour of release 1.4.1 (section Release 1.4.1), and this section describes it
+as it was handed off. Release 1.4 is the release 1.3 macro with its partition laid out again (Kernite-SDF
+partition floorplan, section Release 1.4). The RTL, the behaviour at the ports, the outline, the pins, the abstract and the top's
 own layout are those of release 1.3. The partition's spare flip-flops no longer sit in the balance of its
 clock tree, which was the cause of the partition's power miss in release 1.2, and each partition holds 22
 spare sets in place of 18. At the workload's steady window and the typical corner a partition draws
@@ -642,6 +643,63 @@ The order of the flip-flops along each chain changes too, so a chain description
 carry over. In ``capture`` the latches pass the cleared spare flip-flops' 0, and the capture protocol of
 section Scan does not change. On the release 1.4 netlists ``make r14-scan-shift-part`` and ``make
 r14-scan-shift-top`` both pass, shifting through all nine chains at each level with no bit wrong.
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 replaces release 1.4, which is withdrawn. Commit a509e47 still builds release 1.4, and its
+records stand, but ``make signoff`` no longer builds it, and a chip team should not take it. Its partition
+arrived late by 0.062 ns (slow) and 0.052 ns (fast) at its registers, and at the slow corner the top's
+registers then ran 0.070 ns ahead of ``u_part3``'s, beyond the 0.05 ns that the top's clock balance allows.
+Release 1.4.1 is release 1.4's partition with another clock root, the cells between the ``core_clk`` pin
+and the tree, and with its slot chains brought back to release 1.2's delays, for which it is routed
+again (Kernite-SDF partition floorplan, section Release 1.4.1). The RTL, the behaviour at the ports, the
+outline, the pins, the landing shapes, the spare sets, the scan chains and the top's own layout are those
+of release 1.4. The abstract keeps its size, pins and TopMetal1 and TopMetal2 obstructions, while its
+lower layers' obstructions and antenna data follow the new routing, and so do the partition's
+extractions and timing views, the clock tree path arcs among them.
+
+A chip team that takes release 1.4.1 does what section Release 1.4 lists, with the files of release 1.4.1:
+
+1. replaces the partition's GDS, netlist and Liberty views with ``sdf_part_141.gds``, ``sdf_part_141.v`` and
+   ``sdf_part_141_*.lib``,
+2. merges the macro's GDS again with the new partition, or takes ``sdf_top_141.gds``, in which it is merged
+   already,
+3. takes the macro's new Liberty views ``sdf_top_141_*.lib``,
+4. writes the scan chain description again and regenerates the patterns, since the chains changed from
+   release 1.3. Against release 1.4 they are the same, flip-flop for flip-flop,
+5. runs the chip's timing, DRC and LVS again.
+
+A team that took release 1.4 replaces its ``sdf_part_14.*`` and ``sdf_top_14*`` files in the same way. The
+macro's abstract, netlist and constraints stay release 1.3's. ``make handoff`` writes the files of release
+1.4.1 beside those of releases 1.2 and 1.3, with the same contents as the release 1.4 files in the table of
+section Release 1.4 and the names ``sdf_part_141.*`` and ``sdf_top_141*``, and no longer writes the release
+1.4 files.
+
+The sign-off of ``sdf_top_141`` holds the top to release 1.2's top in the way the release 1.3 ECO was held,
+with release 1.2's DEF as the start, the placement, ports, pins and outline kept, the masks from Via4 up
+unchanged, no cell added, removed, resized or moved, and at most the 73 nets that release 1.3 routed
+again. ``make gds-top-141`` then holds the top's DEF to release 1.3's, which covers the wiring below Via4
+that the frozen check leaves free. The compare passes a DEF equal byte for byte, or equal but for comment
+lines, and the release 1.4.1 top's is equal byte for byte. ``make gds-compare-141`` holds the merged GDS
+to release 1.3's own shapes on every layer.
+
+==============================================  =================================================================
+Figure                                          Release 1.4.1
+==============================================  =================================================================
+``core_clk`` insertion against release 1.2      -0.032 ns (slow), +0.013 ns (fast); window -0.053 to +0.037 ns
+                                                and -0.041 to +0.016 ns
+slot chains against release 1.2                 within 0.0066 ns (slow) and 0.0033 ns (fast), bound 0.014 ns
+partition power at the window, typical          11.680 mW (limits 11.721 mW and 11.684 mW)
+partition sign-off setup and hold               +0.237 ns (slow), +0.071 ns (fast)
+partition IR drop, clock slew at typical        0.044 %, 78 ps
+macro power at the window, typical              52.442 mW, the top's own cells 5.721 mW
+macro sign-off setup and hold                   +0.376 ns (slow), +0.102 ns (fast)
+macro IR drop                                   0.173 %
+flat neighbour offsets, ``core_clk``            within 0.045 ns at both corners; the top less ``u_part0``
+                                                +0.010 ns (slow) and -0.108 ns (fast)
+flat setup and hold                             +0.376 ns (slow), +0.071 ns (fast)
+==============================================  =================================================================
 
 What was not checked
 --------------------

@@ -62,10 +62,11 @@ one insertion delay. ``ring_clk`` runs as a plain series feedthrough (``ring_clk
 ring hop has 40 ns.
 
 In release 1.4 the partition is laid out again under the release 1.3 top, whose ladder stays as it was
-trimmed to the release 1.2 partition. The new partition therefore keeps release 1.2's insertion at
-``core_clk`` and the delays of its three slot chains, within the bound that the partition floorplan gives
-(Kernite-SDF partition floorplan, section Release 1.4). The slot chain buffers and their wires keep release
-1.2's places and shapes.
+trimmed to the release 1.2 partition. The new partition therefore keeps the delays of its three slot
+chains within 0.014 ns of release 1.2's, and in release 1.4.1 its insertion at ``core_clk`` within a
+window at each corner that the top's clock balance, the hold across the partition edge and the spare
+sets' lead give (Kernite-SDF partition floorplan, sections Release 1.4 and Release 1.4.1). The slot chain
+buffers and their wires keep release 1.2's places and shapes.
 
 Clock gating
 ~~~~~~~~~~~~

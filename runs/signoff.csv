@@ -33,6 +33,23 @@ sdf_part_14,setup_slack_ns,0.243408
 sdf_part_14,synth_cells,13387
 sdf_part_14,timed_endpoints,23866
 sdf_part_14,wire_length_um,1.82428e+06
+sdf_part_141,bench_cycles,34933
+sdf_part_141,bench_events_per_kcycle,1000
+sdf_part_141,bench_steady_end_ns,237931
+sdf_part_141,bench_steady_start_ns,203074
+sdf_part_141,cell_area_um2,464564
+sdf_part_141,core_area_um2,1.38552e+06
+sdf_part_141,die_area_um2,1.40623e+06
+sdf_part_141,excepted_endpoints,362
+sdf_part_141,exceptions,17
+sdf_part_141,hold_slack_ns,0.07089
+sdf_part_141,max_delays_ns,13.51
+sdf_part_141,period_ns,8.51
+sdf_part_141,power_mw,11.6803
+sdf_part_141,setup_slack_ns,0.236887
+sdf_part_141,synth_cells,13387
+sdf_part_141,timed_endpoints,23866
+sdf_part_141,wire_length_um,1.82433e+06
 sdf_top,bench_cycles,34933
 sdf_top,bench_events_per_kcycle,1000
 sdf_top,bench_steady_end_ns,237931
@@ -67,6 +84,23 @@ sdf_top_14,setup_slack_ns,0.376233
 sdf_top_14,synth_cells,9611
 sdf_top_14,timed_endpoints,18493
 sdf_top_14,wire_length_um,790570
+sdf_top_141,bench_cycles,34933
+sdf_top_141,bench_events_per_kcycle,1000
+sdf_top_141,bench_steady_end_ns,237931
+sdf_top_141,bench_steady_start_ns,203074
+sdf_top_141,cell_area_um2,345821
+sdf_top_141,core_area_um2,6.22852e+06
+sdf_top_141,die_area_um2,6.28991e+06
+sdf_top_141,excepted_endpoints,170
+sdf_top_141,exceptions,16
+sdf_top_141,hold_slack_ns,0.102048
+sdf_top_141,max_delays_ns,8.51
+sdf_top_141,period_ns,8.51
+sdf_top_141,power_mw,52.4422
+sdf_top_141,setup_slack_ns,0.376233
+sdf_top_141,synth_cells,9611
+sdf_top_141,timed_endpoints,18493
+sdf_top_141,wire_length_um,790570
 sdf_top_eco,bench_cycles,34933
 sdf_top_eco,bench_events_per_kcycle,1000
 sdf_top_eco,bench_steady_end_ns,237931

@@ -38,6 +38,7 @@ Run                                             Stage reached   WNS (ns)  TNS (n
 ``sdf_top``, spares, decap, gated slow regs     sign-off        +0.856    0         +0.102     0         0        345,821
 ``sdf_top_eco``, first patch (3 sets)           sign-off        +0.828    0         +0.102     0         0        345,821
 ``sdf_top_eco``, final patch (2 sets), 1.3      sign-off        +0.376    0         +0.102     0         0        345,821
+``sdf_part_141``, delay cell root, 1.4.1        sign-off        +0.237    0         +0.071     6         0        464,564
 ==============================================  ==============  ========  ========  =========  ========  =======  ==========
 
 Whole runs of make signoff

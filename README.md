@@ -12,8 +12,10 @@ two blocks and four SRAMs each) in a row, and a top (`sdf_top`) at the east end.
 
 ## Targets and results
 
-Every figure of release 1.4 comes from one uninterrupted `make signoff` from a clean checkout of commit
-a509e47 (run record "Whole make signoff, release 1.4"), which builds releases 1.2 and 1.3 again, DEF for DEF,
+Every figure of release 1.4.1 comes from the working build of its release commit (partition DEF
+1e66cbf2a2c9 under the release 1.3 top), whose uninterrupted `make signoff` from a clean checkout is the
+run record "Whole make signoff, release 1.4.1". Every figure of the withdrawn release 1.4 comes from one
+uninterrupted `make signoff` from a clean checkout of commit a509e47 (run record "Whole make signoff, release 1.4"), which builds releases 1.2 and 1.3 again, DEF for DEF,
 and then the release 1.4 partition (DEF 1d68ea125e99) under the unchanged release 1.3 top. Every figure of releases 1.2 and 1.3
 comes from one uninterrupted `make signoff` from a clean checkout of commit 6113712 (run record "Whole make
 signoff, release 1.3"), which builds release 1.2's two levels and then
@@ -26,43 +28,50 @@ specification's uncertainties. Power is read over the workload's steady window, 
 release 1.1's power at that window is its re-measurement (run record "Release 1.1 at the steady window"),
 and its whole-run figures stay as they were measured.
 
-| Target | Specification, or release target | `sdf_part` 1.2 | `sdf_top` 1.2 | `sdf_top` 1.3 (ECO) | Release 1.4 (`sdf_part_14`; `sdf_top_14`) | Release 1.1 | Run |
-|---|---|---|---|---| --- |---|---|
-| Core clock, setup | 8.51 ns | +0.150 ns | +0.856 ns | +0.376 ns | +0.243 ns; +0.376 ns | +0.132 ns, +0.888 ns | sign-off slack |
-| Hold, fast corner | 50 ps uncertainty, repaired with 0.1 ns margin | +0.048 ns | +0.102 ns | +0.102 ns | +0.070 ns; +0.093 ns | +0.062 ns, +0.097 ns | sign-off slack |
-| Flat timing, both levels | 8.51 ns, +0.20 ns setup (release target) | setup +0.228 ns, hold +0.048 ns |  | setup +0.228 ns, hold +0.048 ns | setup +0.376 ns, hold +0.070 ns | setup +0.302 ns, hold +0.062 ns | `make flat-timing`, corner extractions; `make eco-flat-timing` |
-| Scan capture, both levels | setup slow, hold fast, met or listed | setup +0.228 ns, hold +0.048 ns |  | setup +0.228 ns, hold +0.048 ns | setup +0.376 ns, hold +0.070 ns | not timed | `make capture-timing`; `make eco-capture-timing` |
-| Ring clock | 25 MHz, asynchronous | met | met | met | met; met | met | sign-off slack, crossings |
-| Modes | func and shift; capture | both signed off | both signed off | both signed off | both signed off; both, but for the frozen check (tool item) | func and shift | sign-off slack; `make capture-timing` |
-| Lane latency, each lane | 8 cycles at most |  | 7, 6, 5, 4 (lanes 0 to 3, RTL and final netlists) | 7, 6, 5, 4 (final netlists) | 7, 6, 5, 4 (final netlists) | 7, 6, 5, 4 | `make lane-latency`, `lane-latency-netlist`; `make eco-lane-latency-netlist` |
-| Sustained throughput | 995 singles per 1,000 cycles |  | 1,000 | 1,000 | 1,000 | 1,000 | bench `test=workload` |
-| Static IR drop, at the window | 3% per rail, 2% + 1% | 0.053% at its 483 feed points | 0.174%, partitions loaded at their own power | 0.174% | 0.043%; 0.173% | 0.050%, 0.146% at the window (0.049%, 0.096% whole run) | sign-off ir |
-| Grid current density, at the window | technology LEF average limits | worst 8.7% of its limit | worst 12.1% of its limit (a Metal1 rail) | worst 12.1% of its limit | worst 7.5%; 12.1% of the limit | not judged | `make current-density`; `make eco-current-density` |
-| Outline | die area goals (upper bounds), 217 rows | 1,406,234 um2 (goal 1,464,100) | 6,289,914 um2 (goal 6,541,300) | the same | the same | the same | sign-off goals |
-| Partition utilization | 56% | 56.25% at the floorplan, 61.9% routed, decap as fill |  |  | 56.25% at the floorplan, 62.5% routed | 56.25%, 60.4% | sign-off placement, `make utilization-part` |
-| Spare cells | sets and coverage of the specification | 18 sets, every band site within 281.9 um of a whole set (300 um) | 9 sets, every top-region site within 279.6 um at placement (floorplan check); 284.7 um on the routed top (spare report) | 7 sets whole, within 415.6 um on the routed top (spare report); sets 4 and 5 in use | 22 sets (3 in the SRAM gaps, 1 on `ring_clk`), every row site within 284.0 um of a whole set | none | `make check-floorplan check-floorplan-top`; `make eco-spares` |
-| Decap | before detailed routing, fixed | 32,612 cells, 1,108 pF | 14,183 cells, 467 pF | unchanged | 32,567 cells, 1,105 pF | none | decap report, `make test-decap` |
-| Standard cells as placed, without fill, decap and spares | release target 95,000 at most | 19,753 and 4 SRAMs | 14,244; 93,256 for the design | unchanged | 19,998; 94,236 for the design | 19,668, 14,603; 93,275 | `make class-table` |
-| Power at the window, typical | release 1.1 at the window plus own spares and decap | 11.860 mW, missed (limit 11.721 mW) | 5.726 mW (limits 7.812 and 6.529 mW); design 53.17 mW (limit 54.70 mW) | 5.728 mW (release 1.2 5.726 mW, bound 0.05 mW); design 53.17 mW | 11.677 mW (limits 11.721 and 11.684 mW); top 5.721 mW (bound 5.728 ± 0.05 mW); design 52.43 mW | 11.658, 7.783 mW; design 54.415 mW | `make class-table`; `make eco-class-table` |
-| Power at the window, slow and fast corners | reported | 9.99, 14.58 mW | 4.83, 6.96 mW; design 44.80, 65.26 mW | top 4.83, 6.96 mW; design 44.81, 65.26 mW | 9.85, 14.35 mW; design 44.23, 64.36 mW | design 45.85, 66.52 mW | `make power-corners` |
-| SRAM read data registered at once | clock no later than read registers | 0.15 to 0.22 ns earlier (slow) |  |  | 0.14 to 0.20 ns earlier (slow) | 0.14 to 0.31 ns | `make clock-report` |
-| Clock balance across levels | 0.05 ns between neighbours | within 0.036 ns, both corners |  | within 0.036 ns, both corners | missed: top less u_part3 -0.070 ns (slow); within 0.048 ns (fast) | within 0.032 ns | `make clock-report`; `make eco-clock-report` |
-| Coverage, mutants | 90%, 26 of 30, 14 of 20 | 100% lines and branches, 27 of 30, 19 of 20 | 100% lines and branches, 27 of 30, 17 of 20 | 100% lines and branches, 27 of 30, 17 of 20 | 100%, 27 of 30, 19 of 20; 100%, 27 of 30, 17 of 20 | 27 of 30, 19 of 20; 27 of 30, 17 of 20 | sign-off coverage, mutants |
+| Target | Specification, or release target | `sdf_part` 1.2 | `sdf_top` 1.2 | `sdf_top` 1.3 (ECO) | Release 1.4.1 (`sdf_part_141`; `sdf_top_141`) | Release 1.4, withdrawn (`sdf_part_14`; `sdf_top_14`) | Release 1.1 | Run |
+|---|---|---|---|---| --- | --- |---|---|
+| Core clock, setup | 8.51 ns | +0.150 ns | +0.856 ns | +0.376 ns | +0.237 ns; +0.376 ns | +0.243 ns; +0.376 ns | +0.132 ns, +0.888 ns | sign-off slack |
+| Hold, fast corner | 50 ps uncertainty, repaired with 0.1 ns margin | +0.048 ns | +0.102 ns | +0.102 ns | +0.071 ns; +0.102 ns | +0.070 ns; +0.093 ns | +0.062 ns, +0.097 ns | sign-off slack |
+| Flat timing, both levels | 8.51 ns, +0.20 ns setup (release target) | setup +0.228 ns, hold +0.048 ns |  | setup +0.228 ns, hold +0.048 ns | setup +0.376 ns, hold +0.071 ns | setup +0.376 ns, hold +0.070 ns | setup +0.302 ns, hold +0.062 ns | `make flat-timing`, corner extractions; `make eco-flat-timing` |
+| Scan capture, both levels | setup slow, hold fast, met or listed | setup +0.228 ns, hold +0.048 ns |  | setup +0.228 ns, hold +0.048 ns | setup +0.376 ns, hold +0.071 ns | setup +0.376 ns, hold +0.070 ns | not timed | `make capture-timing`; `make eco-capture-timing` |
+| Ring clock | 25 MHz, asynchronous | met | met | met | met; met | met; met | met | sign-off slack, crossings |
+| Modes | func and shift; capture | both signed off | both signed off | both signed off | both signed off; both signed off | both signed off; both, but for the frozen check (tool item) | func and shift | sign-off slack; `make capture-timing` |
+| Lane latency, each lane | 8 cycles at most |  | 7, 6, 5, 4 (lanes 0 to 3, RTL and final netlists) | 7, 6, 5, 4 (final netlists) | 7, 6, 5, 4 (final netlists) | 7, 6, 5, 4 (final netlists) | 7, 6, 5, 4 | `make lane-latency`, `lane-latency-netlist`; `make eco-lane-latency-netlist` |
+| Sustained throughput | 995 singles per 1,000 cycles |  | 1,000 | 1,000 | 1,000 | 1,000 | 1,000 | bench `test=workload` |
+| Static IR drop, at the window | 3% per rail, 2% + 1% | 0.053% at its 483 feed points | 0.174%, partitions loaded at their own power | 0.174% | 0.044%; 0.173% | 0.043%; 0.173% | 0.050%, 0.146% at the window (0.049%, 0.096% whole run) | sign-off ir |
+| Grid current density, at the window | technology LEF average limits | worst 8.7% of its limit | worst 12.1% of its limit (a Metal1 rail) | worst 12.1% of its limit | see the run record | worst 7.5%; 12.1% of the limit | not judged | `make current-density`; `make eco-current-density` |
+| Outline | die area goals (upper bounds), 217 rows | 1,406,234 um2 (goal 1,464,100) | 6,289,914 um2 (goal 6,541,300) | the same | the same | the same | the same | sign-off goals |
+| Partition utilization | 56% | 56.25% at the floorplan, 61.9% routed, decap as fill |  |  | 56.25% at the floorplan, 62.5% routed | 56.25% at the floorplan, 62.5% routed | 56.25%, 60.4% | sign-off placement, `make utilization-part` |
+| Spare cells | sets and coverage of the specification | 18 sets, every band site within 281.9 um of a whole set (300 um) | 9 sets, every top-region site within 279.6 um at placement (floorplan check); 284.7 um on the routed top (spare report) | 7 sets whole, within 415.6 um on the routed top (spare report); sets 4 and 5 in use | as release 1.4: 22 sets, every row site within 284.0 um of a whole set | 22 sets (3 in the SRAM gaps, 1 on `ring_clk`), every row site within 284.0 um of a whole set | none | `make check-floorplan check-floorplan-top`; `make eco-spares` |
+| Decap | before detailed routing, fixed | 32,612 cells, 1,108 pF | 14,183 cells, 467 pF | unchanged | 32,567 cells, 1,105 pF | 32,567 cells, 1,105 pF | none | decap report, `make test-decap` |
+| Standard cells as placed, without fill, decap and spares | release target 95,000 at most | 19,753 and 4 SRAMs | 14,244; 93,256 for the design | unchanged | 20,001; 94,248 for the design | 19,998; 94,236 for the design | 19,668, 14,603; 93,275 | `make class-table` |
+| Power at the window, typical | release 1.1 at the window plus own spares and decap | 11.860 mW, missed (limit 11.721 mW) | 5.726 mW (limits 7.812 and 6.529 mW); design 53.17 mW (limit 54.70 mW) | 5.728 mW (release 1.2 5.726 mW, bound 0.05 mW); design 53.17 mW | 11.680 mW (limits 11.721 and 11.684 mW); top 5.721 mW (bound 5.728 ± 0.05 mW); design 52.442 mW | 11.677 mW (limits 11.721 and 11.684 mW); top 5.721 mW (bound 5.728 ± 0.05 mW); design 52.43 mW | 11.658, 7.783 mW; design 54.415 mW | `make class-table`; `make eco-class-table` |
+| Power at the window, slow and fast corners | reported | 9.99, 14.58 mW | 4.83, 6.96 mW; design 44.80, 65.26 mW | top 4.83, 6.96 mW; design 44.81, 65.26 mW | see the run record | 9.85, 14.35 mW; design 44.23, 64.36 mW | design 45.85, 66.52 mW | `make power-corners` |
+| SRAM read data registered at once | clock no later than read registers | 0.15 to 0.22 ns earlier (slow) |  |  | 0.14 to 0.20 ns earlier (slow) | 0.14 to 0.20 ns earlier (slow) | 0.14 to 0.31 ns | `make clock-report` |
+| Clock balance across levels | 0.05 ns between neighbours | within 0.036 ns, both corners |  | within 0.036 ns, both corners | within 0.045 ns, both corners; top less u_part0 +0.010 and -0.108 ns (0.15 ns) | missed: top less u_part3 -0.070 ns (slow); within 0.048 ns (fast) | within 0.032 ns | `make clock-report`; `make eco-clock-report` |
+| Coverage, mutants | 90%, 26 of 30, 14 of 20 | 100% lines and branches, 27 of 30, 19 of 20 | 100% lines and branches, 27 of 30, 17 of 20 | 100% lines and branches, 27 of 30, 17 of 20 | 100%, 27 of 30, 19 of 20; 100%, 27 of 30, 17 of 20 | 100%, 27 of 30, 19 of 20; 100%, 27 of 30, 17 of 20 | 27 of 30, 19 of 20; 27 of 30, 17 of 20 | sign-off coverage, mutants |
 
 The placed counts hold every standard cell but fill, decap and spare cells, by class in the run record "Power at the steady window, release 1.2". A partition holds 19,753 standard cells (8,160 logic cells, 4,607 flip-flops, 74 clock gates, 1,417 clock tree buffers, 2,993 repair, 654 port and 51 feedthrough buffers, 1,177 hold buffers, 185 tie cells, 395 antenna diodes and 40 repair gates), 1,080 spare cells and 32,612 decap cells; the top 14,244 standard cells, 540 spare cells and 14,183 decap cells.
 
 ## Status
 
-Release 1.4 is signed off in part. One uninterrupted `make signoff` from a clean checkout of commit a509e47
-(8,904 s, 63 of 68 steps passed, 55 of the 59 own steps) gave SIGNOFF PASS for `sdf_part_14`, and for `sdf_part`, `sdf_top` and
-`sdf_top_eco` as before. `sdf_top_14` gave SIGNOFF OPEN: it passes 30 checks, its record included, and the
-frozen check and the four goals that are its figures stand as tool items in `signoff/pending` (the check
-refuses a start that is the final layout itself, and the release 1.4 top's DEF is release 1.3's byte for
-byte); the DEF compare of `make gds-top-14` and the GDS compare of `make gds-compare-14` stand in, and both
-pass. Of release 1.4's own steps, the clock insertion compare and the flat clock report fail on the listed
-insertion miss (section Release 1.4); every other one passes, the class table included. The class tables
-of releases 1.2 and 1.3 keep their listed partition power miss. CI (`.ci/run`, a clean clone of a509e47,
-HOME unset) passed 19 of 19 steps.
+Release 1.4.1 is signed off on the working build of its release commit, whose layouts a clean `make
+signoff` builds again, DEF for DEF (run record "Whole make signoff, release 1.4.1", which gives the clean
+run's verdicts). On that build the sign-off command gave SIGNOFF PASS for `sdf_part_141` (29 checks) and
+for `sdf_top_141` (31 checks, its frozen check and goals included), with nothing of release 1.4.1 in
+`signoff/pending`. Every own step of release 1.4.1 that ran there passed: the abstract, landing, landing
+marker and GDS compares, the clock insertion compare, the slot chain wires, the floorplan and spare
+checks, the chain report, scan shift at both levels, reset-X, lane latency, the directed rebase test,
+utilization, feed points, decap, flat timing, capture timing, the flat clock report, clock slew and the
+class table, each with its planted cases where it has them. CI (`.ci/run`, a clean clone, HOME unset)
+passed 19 of 19 steps on commit 7695cdc.
+
+Release 1.4 is withdrawn (section Release 1.4.1). When it was released, one uninterrupted `make signoff`
+from a clean checkout of commit a509e47 (8,904 s, 63 of 68 steps passed, 55 of the 59 own steps) gave
+SIGNOFF PASS for `sdf_part_14`, and SIGNOFF OPEN for `sdf_top_14` on two tool items that did not hold
+(its frozen check's start was the final layout itself, the configuration's mistake); its clock
+insertion compare and flat clock report failed on its insertion miss. CI (`.ci/run`, a clean clone of
+a509e47, HOME unset) passed 19 of 19 steps.
 
 Releases 1.2 and 1.3 are signed off. One uninterrupted `make signoff` from a clean checkout of commit
 6113712 gave SIGNOFF PASS for `sdf_part`, for `sdf_top` (release 1.2) and for `sdf_top_eco` (release 1.3)
@@ -82,9 +91,75 @@ with nothing open, as the release bars of both release 1.2 levels did. Report ex
 record "Whole make signoff, release 1.3". The tools that
 the build names are listed, with their versions and steps, in tools/ (tools/README.rst).
 
+## Release 1.4.1
+
+Release 1.4.1 is the commit of the run record "Whole make signoff, release 1.4.1". It closes release 1.4, which it replaces: release 1.4 is withdrawn,
+because its partition's clock arrived late enough to put the top's registers 0.070 ns ahead of
+`u_part3`'s at the slow corner, beyond the 0.05 ns that the clock balance allows. Commit a509e47 still
+builds release 1.4 and its records stand, but `make signoff` no longer builds it (Kernite-SDF integration
+notes, section Release 1.4.1). Release 1.4.1 keeps the RTL, the netlist, the ports, the outline, the pins,
+the landing shapes, the spare sets and the scan chains of release 1.4, and the release 1.3 top byte for
+byte. Its partition is routed again with the slot chains' strips opened, so its abstract's lower layers,
+extractions and timing views are new (Kernite-SDF partition floorplan, section Release 1.4.1). Its flow,
+configurations and hand-off files have names of their own (`flow/sdf_part_141`, `build/sdf_part_141`,
+`sdf_part_141`, `sdf_top_141`). The changed pages were reviewed once (Kernite-SDF design review, section
+Release 1.4.1, R1.4.1-1 to R1.4.1-14).
+
+- Clock root: the ECO stage's root step times 23 designs on sign-off's extractions and keeps the delay
+  cell `sg13g2_dlygate4sd1_1` alone, the only one inside the insertion window at both corners. The window
+  (-0.053 to +0.037 ns slow, -0.041 to +0.016 ns fast, from release 1.2's mean) comes from every bound that
+  the insertion moves: the top against `u_part3` and `u_part0`, the hold across the partition edge and the
+  spare sets' lead, less 0.005 ns. The insertion reads -0.032 ns (slow) and +0.013 ns (fast) on sign-off's
+  extraction (`make clock-insertion-141`). Run record "Clock root and slot chains, release 1.4.1".
+- Slot chains: the strips beside the chain nets open over 118, 210, 40 and 222 um of the four long nets of
+  slots 0 and 2, near their receiving pins. All chains are within 0.0066 ns of release 1.2's at the slow
+  corner and 0.0033 ns at the fast one. Four attempts are recorded; the three within the plan's 0.01 pF
+  budget left slots 0 and 2 at least 0.016 ns early, and the release spends 0.028 pF, which the class
+  table of the layout allows (next item).
+- Power: the partition draws 11.680 mW at the window against 11.721 mW and the class table's limit of
+  11.684 mW; the design 52.442 mW (54.70), the top's own cells 5.721 mW (5.728 ± 0.05); 94,248
+  standard cells in the design (95,000).
+- The top: `sdf_top_141`'s frozen check starts from release 1.2's top with the release 1.3 ECO's held masks,
+  no cell added, removed, resized or moved and 73 nets rerouted at most, and the top's DEF is release 1.3's
+  byte for byte (`make gds-top-141`, with a planted moved wire). `signoff/pending` is empty.
+- Clock balance at the top (flat, both netlists, `make r141-clock-report`): the neighbour offsets read
+  +0.030, -0.045, +0.000 and +0.024 ns (slow) and -0.019, -0.040, -0.040 and -0.009 ns (fast) from
+  `u_part1` less `u_part0` to the top less `u_part3`, all within 0.05 ns, and the top less `u_part0`
+  +0.010 and -0.108 ns (bound 0.15 ns). Flat setup +0.376 ns, flat hold +0.071 ns, +0.108 ns at the block
+  ports (`make r141-flat-timing`).
+- Checks from the release 1.4 review: the chain report judges a run that follows another set's lockup latch
+  by the latch's GATE_N fall, with planted adjacent sets (R1.4-13), and `make landing-markers-141` pairs
+  each of the 310 router markers at the landing shapes with a pin and a landing piece of its own net and
+  judges the other 96 against the chain nets' own strips (R1.4-15).
+
+The picture shows the routed release 1.4.1 partition with the spare sets in green and the spare clock
+branch, set buffers, lockup latches and the root delay cell in yellow, from the working build of the
+release layout (DEF 1e66cbf2a2c9, the same as the run's).
+
+![Routed release 1.4.1 partition, 1.70 x 0.83 mm, spare sets and the spare clock branch marked](doc/sdf_part_141.png)
+
+Open in release 1.4.1:
+
+- The partition stands 0.0037 mW under the class table's limit (11.680 against 11.684 mW). Layouts of the
+  same netlist with other strips differed by up to 0.016 mW, so any further routing change must pass the
+  class table again; the attempt within the plan's 0.01 pF budget (11.664 mW, slots 0 and 2 0.016 ns
+  early) is the fallback.
+- `feedthrough_core_clk_fwd_1` carries 0.018 pF of coupling, 3.3 times release 1.2's; no crosstalk
+  analysis was run at any level.
+- The root step times the port net to the root cells on estimated wires (0.0012 to 0.0016 ns early at the
+  fast corner against sign-off's extraction in five layouts); the compare on the final extraction judges
+  the result.
+- The chain report's latch rule has about 20 ns of margin and catches a wrong phase, not a small skew;
+  hold into each run's first flip-flop is the binding check. Its planted cases run at the slow corner only.
+- Open from release 1.4: a core set taken by an ECO for mode `func` needs its gate's clock moved and its
+  shift entry timed again (R1.4-8), the ring set's reset and reach and coverage by clock (R1.4-11), and
+  shift through the lockups signed off at a 50 % duty cycle only (R1.4-15).
+- Earlier open items of releases 1.2 and 1.3 stand.
+
 ## Release 1.4
 
-Release 1.4 is commit a509e47. It rebuilds the partition alone, as a drop-in replacement of the hardened `sdf_part` under the
+Release 1.4 is withdrawn in favour of release 1.4.1 (section Release 1.4.1). It is commit a509e47, which
+still builds it, and this section describes it as it was released. It rebuilds the partition alone, as a drop-in replacement of the hardened `sdf_part` under the
 unchanged release 1.3 top, to meet the partition's power target at the workload's steady window (Kernite-SDF
 partition floorplan, section Release 1.4; Kernite-SDF integration notes, section Release 1.4). The RTL,
 the synthesized netlist, the ports, the outline, the pins and the floorplan are release 1.2's. The flow is
@@ -126,7 +201,8 @@ branch, set buffers, lockup latches and root delay cells in yellow, from the lay
 
 ![Routed release 1.4 partition, 1.70 x 0.83 mm, spare sets and the spare clock branch marked](doc/sdf_part_14.png)
 
-Open in release 1.4:
+Open in release 1.4 as it was released (release 1.4.1 closes the insertion, the clock balance, the tool
+items and the landing markers):
 
 - The insertion at the `core_clk` pin misses its bound of 0.014 ns at both corners (+0.062 ns slow, +0.052
   ns fast). The root cells would have to add 0.37 ns at the slow corner and 0.11 ns at the fast one, a
@@ -353,10 +429,11 @@ with its floorplan check and equivalence proof, the top's placement with its flo
 planted floorplan and spare faults, the feed point check, the early sign-off of both levels, and for
 release 1.3 the ECO's patched copy with its bench on the patched RTL and the directed rebase test on both
 releases' RTL. `make signoff` rebuilds both levels from a clean checkout to GDS, then the release 1.3 ECO
-of the top, runs the sign-off command on `sdf_part`, `sdf_top` and `sdf_top_eco` and then the project's own
-checks, and prints its wall time (about an hour on four threads). `make eco` applies the patches in eco/
+of the top and the release 1.4.1 partition under it, runs the sign-off command on `sdf_part`, `sdf_top`,
+`sdf_top_eco`, `sdf_part_141` and `sdf_top_141` and then the project's own checks, and prints its wall
+time (about two and a half hours on four threads). `make eco` applies the patches in eco/
 to a copy of the RTL and the bench, `make final-top-eco` builds the ECO's layout and `make handoff` writes
-the hand-off set of both releases into build/handoff. `make bench-rates` runs the long `RATE` saturation
+the hand-off set of releases 1.2, 1.3 and 1.4.1 into build/handoff. `make bench-rates` runs the long `RATE` saturation
 test outside CI.
 
 The project needs the `signoff` command, which is its sign-off, and the tools that the tools page (tools/) lists with
