@@ -662,6 +662,10 @@ limits, equivalence with the RTL, DRC, LVS, the grid and static IR drop.
 Release 1.4
 -----------
 
+Release 1.4 is withdrawn in favour of release 1.4.1 (section Release 1.4.1), which keeps this section's
+design but for the clock root and the slot chains' strips. This section describes release 1.4 as it was
+released, with the paths of its own flow (``flow/sdf_part_14``, at commit a509e47).
+
 Release 1.4 lays the partition out again as a drop-in replacement under the release 1.3 top, which does
 not change. The RTL, the synthesized netlist of release 1.2, the ports, the outline (1,698.72 x 827.82 um,
 217 rows), the pins with their shapes and the floorplan hooks are those of release 1.2. Two things differ.
@@ -1235,3 +1239,28 @@ test-landing-markers-141`` shows the check failing on a marker renamed to a neig
 with no pin, swapped top connections, a marker widened over another net's pin, an away marker renamed to
 another chain net or to a net that is no chain, a missing or empty strips file, an unparsed line, and a
 missing or empty report.
+
+Results
+~~~~~~~
+
+On the release layout (DEF 1e66cbf2a2c9) the partition signs off with a setup slack of +0.237 ns at the
+slow corner and a hold slack of +0.071 ns at the fast one. Under the release 1.3 top the flat design
+reads:
+
+==========================  ==========  ==========  ======================
+Offset, ``core_clk`` (ns)   Slow        Fast        Release 1.3, slow
+==========================  ==========  ==========  ======================
+``u_part1`` - ``u_part0``   +0.030      -0.019      +0.027
+``u_part2`` - ``u_part1``   -0.045      -0.040      -0.034
+``u_part3`` - ``u_part2``   +0.000      -0.040      +0.002
+top - ``u_part3``           +0.024      -0.009      -0.008
+top - ``u_part0``           +0.010      -0.108      -0.013
+==========================  ==========  ==========  ======================
+
+Every neighbour offset lies within 0.05 ns and the top against ``u_part0`` within 0.15 ns at both
+corners (``make r141-clock-report``). Flat timing reads a setup slack of +0.376 ns and a hold slack of
++0.071 ns, +0.108 ns at the block ports, against +0.120 ns in release 1.3. The core sets lead their
+predecessors by 0.328 to 0.810 ns at the slow corner and 0.106 to 0.317 ns at the fast one, and hold
+into a run's first flip-flop is met by +0.177 ns or more (``make chain-report-141``). Those leads lie
+about 0.04 ns (slow) and 0.02 ns (fast) below what the window's arithmetic expected from release 1.4's,
+since the routing moved the predecessors' clocks too.

@@ -39,14 +39,14 @@ and its whole-run figures stay as they were measured.
 | Lane latency, each lane | 8 cycles at most |  | 7, 6, 5, 4 (lanes 0 to 3, RTL and final netlists) | 7, 6, 5, 4 (final netlists) | 7, 6, 5, 4 (final netlists) | 7, 6, 5, 4 (final netlists) | 7, 6, 5, 4 | `make lane-latency`, `lane-latency-netlist`; `make eco-lane-latency-netlist` |
 | Sustained throughput | 995 singles per 1,000 cycles |  | 1,000 | 1,000 | 1,000 | 1,000 | 1,000 | bench `test=workload` |
 | Static IR drop, at the window | 3% per rail, 2% + 1% | 0.053% at its 483 feed points | 0.174%, partitions loaded at their own power | 0.174% | 0.044%; 0.173% | 0.043%; 0.173% | 0.050%, 0.146% at the window (0.049%, 0.096% whole run) | sign-off ir |
-| Grid current density, at the window | technology LEF average limits | worst 8.7% of its limit | worst 12.1% of its limit (a Metal1 rail) | worst 12.1% of its limit | see the run record | worst 7.5%; 12.1% of the limit | not judged | `make current-density`; `make eco-current-density` |
+| Grid current density, at the window | technology LEF average limits | worst 8.7% of its limit | worst 12.1% of its limit (a Metal1 rail) | worst 12.1% of its limit | worst 7.7%; 12.1% of the limit | worst 7.5%; 12.1% of the limit | not judged | `make current-density`; `make eco-current-density` |
 | Outline | die area goals (upper bounds), 217 rows | 1,406,234 um2 (goal 1,464,100) | 6,289,914 um2 (goal 6,541,300) | the same | the same | the same | the same | sign-off goals |
 | Partition utilization | 56% | 56.25% at the floorplan, 61.9% routed, decap as fill |  |  | 56.25% at the floorplan, 62.5% routed | 56.25% at the floorplan, 62.5% routed | 56.25%, 60.4% | sign-off placement, `make utilization-part` |
 | Spare cells | sets and coverage of the specification | 18 sets, every band site within 281.9 um of a whole set (300 um) | 9 sets, every top-region site within 279.6 um at placement (floorplan check); 284.7 um on the routed top (spare report) | 7 sets whole, within 415.6 um on the routed top (spare report); sets 4 and 5 in use | as release 1.4: 22 sets, every row site within 284.0 um of a whole set | 22 sets (3 in the SRAM gaps, 1 on `ring_clk`), every row site within 284.0 um of a whole set | none | `make check-floorplan check-floorplan-top`; `make eco-spares` |
 | Decap | before detailed routing, fixed | 32,612 cells, 1,108 pF | 14,183 cells, 467 pF | unchanged | 32,567 cells, 1,105 pF | 32,567 cells, 1,105 pF | none | decap report, `make test-decap` |
 | Standard cells as placed, without fill, decap and spares | release target 95,000 at most | 19,753 and 4 SRAMs | 14,244; 93,256 for the design | unchanged | 20,001; 94,248 for the design | 19,998; 94,236 for the design | 19,668, 14,603; 93,275 | `make class-table` |
 | Power at the window, typical | release 1.1 at the window plus own spares and decap | 11.860 mW, missed (limit 11.721 mW) | 5.726 mW (limits 7.812 and 6.529 mW); design 53.17 mW (limit 54.70 mW) | 5.728 mW (release 1.2 5.726 mW, bound 0.05 mW); design 53.17 mW | 11.680 mW (limits 11.721 and 11.684 mW); top 5.721 mW (bound 5.728 ± 0.05 mW); design 52.442 mW | 11.677 mW (limits 11.721 and 11.684 mW); top 5.721 mW (bound 5.728 ± 0.05 mW); design 52.43 mW | 11.658, 7.783 mW; design 54.415 mW | `make class-table`; `make eco-class-table` |
-| Power at the window, slow and fast corners | reported | 9.99, 14.58 mW | 4.83, 6.96 mW; design 44.80, 65.26 mW | top 4.83, 6.96 mW; design 44.81, 65.26 mW | see the run record | 9.85, 14.35 mW; design 44.23, 64.36 mW | design 45.85, 66.52 mW | `make power-corners` |
+| Power at the window, slow and fast corners | reported | 9.99, 14.58 mW | 4.83, 6.96 mW; design 44.80, 65.26 mW | top 4.83, 6.96 mW; design 44.81, 65.26 mW | 9.85, 14.36 mW; design 44.24, 64.38 mW | 9.85, 14.35 mW; design 44.23, 64.36 mW | design 45.85, 66.52 mW | `make power-corners` |
 | SRAM read data registered at once | clock no later than read registers | 0.15 to 0.22 ns earlier (slow) |  |  | 0.14 to 0.20 ns earlier (slow) | 0.14 to 0.20 ns earlier (slow) | 0.14 to 0.31 ns | `make clock-report` |
 | Clock balance across levels | 0.05 ns between neighbours | within 0.036 ns, both corners |  | within 0.036 ns, both corners | within 0.045 ns, both corners; top less u_part0 +0.010 and -0.108 ns (0.15 ns) | missed: top less u_part3 -0.070 ns (slow); within 0.048 ns (fast) | within 0.032 ns | `make clock-report`; `make eco-clock-report` |
 | Coverage, mutants | 90%, 26 of 30, 14 of 20 | 100% lines and branches, 27 of 30, 19 of 20 | 100% lines and branches, 27 of 30, 17 of 20 | 100% lines and branches, 27 of 30, 17 of 20 | 100%, 27 of 30, 19 of 20; 100%, 27 of 30, 17 of 20 | 100%, 27 of 30, 19 of 20; 100%, 27 of 30, 17 of 20 | 27 of 30, 19 of 20; 27 of 30, 17 of 20 | sign-off coverage, mutants |
@@ -118,7 +118,13 @@ Release 1.4.1, R1.4.1-1 to R1.4.1-14).
   table of the layout allows (next item).
 - Power: the partition draws 11.680 mW at the window against 11.721 mW and the class table's limit of
   11.684 mW; the design 52.442 mW (54.70), the top's own cells 5.721 mW (5.728 ± 0.05); 94,248
-  standard cells in the design (95,000).
+  standard cells in the design (95,000). At the slow and fast corners the partition draws 9.852 and
+  14.356 mW and the design 44.237 and 64.375 mW (`make r141-power-corners`). Budget and outcome by class
+  in run record "Power budget and outcome, release 1.4.1".
+- Sign-off on the working build: `sdf_part_141` setup +0.237 ns, hold +0.071 ns, IR drop 0.044 %, clock
+  slew 78 ps at typical, coverage 100 %, mutants 27 of 30 and 19 of 20; `sdf_top_141` setup +0.376 ns,
+  hold +0.102 ns, IR drop 0.173 %, 73 nets rerouted against release 1.2's top and no cell changed. The
+  worst current density is 7.7 % of the limit in the partition and 12.1 % in the top.
 - The top: `sdf_top_141`'s frozen check starts from release 1.2's top with the release 1.3 ECO's held masks,
   no cell added, removed, resized or moved and 73 nets rerouted at most, and the top's DEF is release 1.3's
   byte for byte (`make gds-top-141`, with a planted moved wire). `signoff/pending` is empty.
