@@ -329,18 +329,20 @@ R1.4-12    low       The ``[frozen]`` start of ``sdf_top_14`` and its           
                      judged by sign-off. 673 of 693 pins changed antenna data    the LEF compare leaves antenna data out.
                      (``core_clk`` gate area 0.967 to 0.579 um2, maximum area
                      ratio 4.67 to 26.72).
-R1.4-13    low       With two sets next to each other the chain report compares  The stitch anchors a run only after a design flop, so no    none; ``make chain-report-14`` judges each set
-                     a latch's GATE_N with the next set's flop clock and would   set splits another's run. Two sets may still follow each
-                     fail a correct layout.                                      other, and the report still judges the predecessor's clock
-                                                                                 pin (open).
+R1.4-13    low       With two sets next to each other the chain report compares  The stitch anchors a run only after a design flop, so no    ``make test-chain-report-141`` (release 1.4.1,
+                     a latch's GATE_N with the next set's flop clock and would   set splits another's run. Two sets may still follow each    planted adjacent sets)
+                     fail a correct layout.                                      other. Release 1.4's report judged the predecessor's clock
+                                                                                 pin, and release 1.4.1's judges a latch by its GATE_N fall
+                                                                                 (section Release 1.4.1).
 R1.4-14    low       The hold step's reason said that sign-off times hold at     The page gives the reason, that with both corners loaded    sign-off hold of ``sdf_part_14`` at three corners
                      the fast corner. It times all three, and the SRAM inputs    the gated clocks' fast latencies took slow parts. Sign-off  (+0.135 ns at slow)
                      need up to 1.04 ns of hold at slow (+0.184 ns in that       then times hold at all three corners.
                      layout).
-R1.4-15    low       Shift through the lockups relies on the falling edge and    The duty cycle is stated in the floorplan and integration   none
-                     was signed off at 50 % duty cycle only. The 310 router      pages. The markers are not checked (open).
-                     markers (2 nm slivers at x <= 0.145 um) are not checked to
-                     pair a pin with its own net's landing box.
+R1.4-15    low       Shift through the lockups relies on the falling edge and    The duty cycle is stated in the floorplan and integration   ``make landing-markers-141
+                     was signed off at 50 % duty cycle only. The 310 router      pages. The markers were not checked in release 1.4, and     test-landing-markers-141`` (release 1.4.1)
+                     markers at the landing shapes (2 nm slivers at the          release 1.4.1 checks them (section Release 1.4.1).
+                     outline, of 410 in the report) are not checked to pair a
+                     pin with its own net's landing box.
 =========  ========  ==========================================================  ==========================================================  ==================================================
 
 Release 1.4.1
