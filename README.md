@@ -12,9 +12,10 @@ two blocks and four SRAMs each) in a row, and a top (`sdf_top`) at the east end.
 
 ## Targets and results
 
-Every figure of release 1.4.1 comes from the working build of its release commit (partition DEF
-1e66cbf2a2c9 under the release 1.3 top), whose uninterrupted `make signoff` from a clean checkout is the
-run record "Whole make signoff, release 1.4.1". Every figure of the withdrawn release 1.4 comes from one
+Every figure of release 1.4.1 comes from the working build of its release commit 06778ab (partition DEF
+1e66cbf2a2c9 under the release 1.3 top). Its uninterrupted `make signoff` from a clean checkout was still
+running when this was written, and until its run record ("Whole make signoff, release 1.4.1") lands,
+release 1.4.1 is signed off on the working build alone. Every figure of the withdrawn release 1.4 comes from one
 uninterrupted `make signoff` from a clean checkout of commit a509e47 (run record "Whole make signoff, release 1.4"), which builds releases 1.2 and 1.3 again, DEF for DEF,
 and then the release 1.4 partition (DEF 1d68ea125e99) under the unchanged release 1.3 top. Every figure of releases 1.2 and 1.3
 comes from one uninterrupted `make signoff` from a clean checkout of commit 6113712 (run record "Whole make
@@ -55,9 +56,11 @@ The placed counts hold every standard cell but fill, decap and spare cells, by c
 
 ## Status
 
-Release 1.4.1 is signed off on the working build of its release commit, whose layouts a clean `make
-signoff` builds again, DEF for DEF (run record "Whole make signoff, release 1.4.1", which gives the clean
-run's verdicts). On that build the sign-off command gave SIGNOFF PASS for `sdf_part_141` (29 checks) and
+Release 1.4.1 is signed off on the working build of its release commit 06778ab. A clean `make signoff`
+of that commit builds the same layouts again; it was still running when this was written, and its
+verdicts go into the run record "Whole make signoff, release 1.4.1" once it ends. A first attempt of that
+run stopped its LVS steps: with HOME unset, the extraction tool that sign-off's LVS runs crashes
+(segmentation fault), so `make signoff` needs HOME set. On that build the sign-off command gave SIGNOFF PASS for `sdf_part_141` (29 checks) and
 for `sdf_top_141` (31 checks, its frozen check and goals included), with nothing of release 1.4.1 in
 `signoff/pending`. Every own step of release 1.4.1 that ran there passed: the abstract, landing, landing
 marker and GDS compares, the clock insertion compare, the slot chain wires, the floorplan and spare
@@ -93,7 +96,7 @@ the build names are listed, with their versions and steps, in tools/ (tools/READ
 
 ## Release 1.4.1
 
-Release 1.4.1 is the commit of the run record "Whole make signoff, release 1.4.1". It closes release 1.4, which it replaces: release 1.4 is withdrawn,
+Release 1.4.1 is commit 06778ab. It closes release 1.4, which it replaces: release 1.4 is withdrawn,
 because its partition's clock arrived late enough to put the top's registers 0.070 ns ahead of
 `u_part3`'s at the slow corner, beyond the 0.05 ns that the clock balance allows. Commit a509e47 still
 builds release 1.4 and its records stand, but `make signoff` no longer builds it (Kernite-SDF integration
@@ -437,7 +440,8 @@ release 1.3 the ECO's patched copy with its bench on the patched RTL and the dir
 releases' RTL. `make signoff` rebuilds both levels from a clean checkout to GDS, then the release 1.3 ECO
 of the top and the release 1.4.1 partition under it, runs the sign-off command on `sdf_part`, `sdf_top`,
 `sdf_top_eco`, `sdf_part_141` and `sdf_top_141` and then the project's own checks, and prints its wall
-time (about two and a half hours on four threads). `make eco` applies the patches in eco/
+time (about two and a half hours on four threads). It needs HOME set: without it the extraction tool
+of sign-off's LVS crashes. `make eco` applies the patches in eco/
 to a copy of the RTL and the bench, `make final-top-eco` builds the ECO's layout and `make handoff` writes
 the hand-off set of releases 1.2, 1.3 and 1.4.1 into build/handoff. `make bench-rates` runs the long `RATE` saturation
 test outside CI.
