@@ -67,7 +67,7 @@ marker and GDS compares, the clock insertion compare, the slot chain wires, the 
 checks, the chain report, scan shift at both levels, reset-X, lane latency, the directed rebase test,
 utilization, feed points, decap, flat timing, capture timing, the flat clock report, clock slew and the
 class table, each with its planted cases where it has them. CI (`.ci/run`, a clean clone, HOME unset)
-passed 19 of 19 steps on commit 7695cdc.
+passed 19 of 19 steps on commit 06778ab.
 
 Release 1.4 is withdrawn (section Release 1.4.1). When it was released, one uninterrupted `make signoff`
 from a clean checkout of commit a509e47 (8,904 s, 63 of 68 steps passed, 55 of the 59 own steps) gave
