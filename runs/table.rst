@@ -63,4 +63,7 @@ ea85681  04:13    41 min     PASS            PASS           13 of 13     same la
 a509e47  00:01    148 min    PASS            PASS           55 of 59     release 1.4, ``sdf_part_14`` PASS,
                                                                          ``sdf_top_14`` OPEN (tool items);
                                                                          insertion missed
+06778ab  09:18    148 min    PASS            PASS           58 of 60     release 1.4.1, ``sdf_part_141``
+                                                                         and ``sdf_top_141`` PASS; 1.2's
+                                                                         power miss listed
 =======  =======  =========  ==============  =============  ===========  ===============================

@@ -12,10 +12,10 @@ two blocks and four SRAMs each) in a row, and a top (`sdf_top`) at the east end.
 
 ## Targets and results
 
-Every figure of release 1.4.1 comes from the working build of its release commit 06778ab (partition DEF
-1e66cbf2a2c9 under the release 1.3 top). Its uninterrupted `make signoff` from a clean checkout was still
-running when this was written, and until its run record ("Whole make signoff, release 1.4.1") lands,
-release 1.4.1 is signed off on the working build alone. Every figure of the withdrawn release 1.4 comes from one
+Every figure of release 1.4.1 comes from one uninterrupted `make signoff` from a clean checkout of
+commit 06778ab (run record "Whole make signoff, release 1.4.1"), which builds releases 1.2 and 1.3 again,
+DEF for DEF, and the release 1.4.1 partition (DEF 1e66cbf2a2c9) under the unchanged release 1.3 top; the
+working build of that commit built the same layouts, and the records read their figures there. Every figure of the withdrawn release 1.4 comes from one
 uninterrupted `make signoff` from a clean checkout of commit a509e47 (run record "Whole make signoff, release 1.4"), which builds releases 1.2 and 1.3 again, DEF for DEF,
 and then the release 1.4 partition (DEF 1d68ea125e99) under the unchanged release 1.3 top. Every figure of releases 1.2 and 1.3
 comes from one uninterrupted `make signoff` from a clean checkout of commit 6113712 (run record "Whole make
@@ -56,18 +56,19 @@ The placed counts hold every standard cell but fill, decap and spare cells, by c
 
 ## Status
 
-Release 1.4.1 is signed off on the working build of its release commit 06778ab. A clean `make signoff`
-of that commit builds the same layouts again; it was still running when this was written, and its
-verdicts go into the run record "Whole make signoff, release 1.4.1" once it ends. A first attempt of that
-run stopped its LVS steps: with HOME unset, the extraction tool that sign-off's LVS runs crashes
-(segmentation fault), so `make signoff` needs HOME set. On that build the sign-off command gave SIGNOFF PASS for `sdf_part_141` (29 checks) and
-for `sdf_top_141` (31 checks, its frozen check and goals included), with nothing of release 1.4.1 in
-`signoff/pending`. Every own step of release 1.4.1 that ran there passed: the abstract, landing, landing
-marker and GDS compares, the clock insertion compare, the slot chain wires, the floorplan and spare
-checks, the chain report, scan shift at both levels, reset-X, lane latency, the directed rebase test,
-utilization, feed points, decap, flat timing, capture timing, the flat clock report, clock slew and the
-class table, each with its planted cases where it has them. CI (`.ci/run`, a clean clone, HOME unset)
-passed 19 of 19 steps on commit 06778ab.
+Release 1.4.1 is signed off. One uninterrupted `make signoff` from a clean checkout of commit 06778ab
+(8,902 s, 67 of 69 steps passed, 58 of the 60 own steps) gave SIGNOFF PASS for `sdf_part_141` (30 checks, its record included)
+and `sdf_top_141` (32 checks, its frozen check and goals included), and for `sdf_part`, `sdf_top` and
+`sdf_top_eco` again, with nothing in `signoff/pending`. Every own step of release 1.4.1 passed: the
+abstract, landing, landing marker and GDS compares, the top's DEF compare with its planted cases, the
+clock insertion compare with the derived window, the slot chain wires, the floorplan and spare checks,
+the chain report, the class table, power at three corners, current density, flat timing, capture timing,
+the flat clock report, clock slew, scan shift at both levels, reset-X, lane latency, the directed rebase
+test, utilization, feed points, decap, the planted cases of the release 1.4.1 checks and the hand-off.
+The only failed steps are the class tables of releases 1.2 and 1.3, on release 1.2's listed partition
+power miss. CI (`.ci/run`, a clean clone of 06778ab, HOME unset) passed 19 of 19 steps. `make signoff`
+needs HOME set: a first attempt without it stopped in LVS, whose extraction tool crashes when HOME is
+unset. Report excerpts are in the run record "Whole make signoff, release 1.4.1".
 
 Release 1.4 is withdrawn (section Release 1.4.1). When it was released, one uninterrupted `make signoff`
 from a clean checkout of commit a509e47 (8,904 s, 63 of 68 steps passed, 55 of the 59 own steps) gave
