@@ -123,6 +123,7 @@ FORCE:
 -include tests/power_corners.mk
 -include tests/reset_flight.mk
 -include tests/ack_reset.mk
+-include tests/rtl_repairs.mk
 -include tests/abstract.mk
 -include tests/current_density.mk
 -include tests/decap.mk

@@ -57,10 +57,17 @@ module crystal_corr (
   reg  [15:0] out_energy;
   reg  [31:0] out_time;
 
+  // stage hand-over
+  // A stage loads at the edge at which it is emptied, so a word that the merge takes one cycle late
+  // costs its block no table read.
+  wire out_free = ~out_valid | out_ready;
+  wire advance = product_valid & out_free;
+  wire product_load = data_valid & (~product_valid | advance);
+
   // issue rule
   wire capture = phase & read_valid;
-  wire data_busy_next = data_valid ? product_valid : read_valid;
-  wire product_busy_next = product_valid ? out_valid : data_valid;
+  wire data_busy_next = data_valid ? ~product_load : read_valid;
+  wire product_busy_next = product_valid ? ~advance | data_valid : data_valid;
   wire issue = in_valid & in_ready;
 
   assign in_ready = phase & ~(data_busy_next & product_busy_next);
@@ -137,7 +144,7 @@ module crystal_corr (
     if (!rst_n)
       data_valid <= 1'b0;
     else
-      data_valid <= data_valid ? product_valid : capture;
+      data_valid <= data_valid ? ~product_load : capture;
   end
 
   always @(posedge data_clk or negedge rst_n) begin
@@ -160,13 +167,12 @@ module crystal_corr (
   /* verilator lint_off UNUSEDSIGNAL */
   wire [21:0] low_product = data_energy * gain[7:0];
   /* verilator lint_on UNUSEDSIGNAL */
-  wire product_load = data_valid & ~product_valid;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       product_valid <= 1'b0;
     else
-      product_valid <= product_valid ? out_valid : data_valid;
+      product_valid <= product_load | (product_valid & ~advance);
   end
 
   clock_gate u_product_gate (
@@ -202,14 +208,13 @@ module crystal_corr (
   /* verilator lint_on UNUSEDSIGNAL */
   wire [15:0] energy = (|product[21:20]) ? 16'hffff : product[19:4];
   wire in_window = (energy >= window_low) & (energy <= window_high);
-  wire advance = product_valid & ~out_valid;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       win_drop <= 1'b0;
     end else begin
-      out_valid <= out_valid ? ~out_ready : product_valid & in_window;
+      out_valid <= advance ? in_window : out_valid & ~out_ready;
       win_drop <= advance & ~in_window;
     end
   end

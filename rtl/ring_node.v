@@ -9,6 +9,7 @@ module ring_node (
   input  wire        core_rst_ring_n,
   input  wire        core_rst_n,
   input  wire        ring_rst_core_n,
+  input  wire        srst_n,
   input  wire        scan_en,
   input  wire [1:0]  part_id,
   input  wire        ring_in_data,
@@ -97,6 +98,8 @@ module ring_node (
   assign baseline1 = baselines[95:48];
 
   // SRAM write data, [15:0] at 0x10 up to [63:48] at 0x13
+  // The words drive the SRAM data pins, so they take the core reset at the same edge as the SRAM
+  // controls. Cleared earlier, they would turn a write already at the pins into a write of zeros.
   generate
     for (i = 0; i < 4; i = i + 1) begin : g_wdata
       wire       wdata_clk;
@@ -104,13 +107,13 @@ module ring_node (
 
       clock_gate u_gate (
         .clk         (core_clk),
-        .enable      (register_write & (core_addr == 5'h10 + i)),
+        .enable      ((register_write & (core_addr == 5'h10 + i)) | ~srst_n),
         .test_enable (scan_en),
         .gated_clk   (wdata_clk)
       );
 
-      always @(posedge wdata_clk or negedge core_rst_n) begin
-        if (!core_rst_n)
+      always @(posedge wdata_clk) begin
+        if (!srst_n)
           value <= 16'd0;
         else
           value <= core_wdata;
@@ -122,6 +125,7 @@ module ring_node (
 
   // SRAM command
   reg         ram_req;
+  reg         ram_write_q;
   reg         rdata_block;
   reg  [10:0] sram_addr;
   wire        sram_addr_clk;
@@ -134,12 +138,16 @@ module ring_node (
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       ram_req <= 1'b0;
+      ram_write_q <= 1'b0;
       rdata_block <= 1'b0;
     end else begin
       if (command)
         ram_req <= 1'b1;
       else if (command_done)
         ram_req <= 1'b0;
+
+      if (command)
+        ram_write_q <= core_wdata[0];
 
       if (command & ~core_wdata[0])
         rdata_block <= sram_addr[10];
@@ -162,12 +170,10 @@ module ring_node (
       sram_addr[8:0] <= sram_addr[8:0] + 9'd1;
   end
 
-  // The write flag comes straight from the held request data, which stays put until the command is
-  // acknowledged.
   assign ram_req0 = ram_req & ~sram_addr[10];
   assign ram_req1 = ram_req & sram_addr[10];
   assign ram_table = sram_addr[9];
-  assign ram_write = core_wdata[0];
+  assign ram_write = ram_write_q;
   assign ram_addr = sram_addr[8:0];
 
   wire [63:0] sram_rdata = rdata_block ? ram_rdata1 : ram_rdata0;

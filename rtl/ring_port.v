@@ -22,9 +22,18 @@ module ring_port (
   input  wire [15:0] core_rdata
 );
 
-  // crossing resets, one per domain
+  // crossing resets
+  // The core side takes the ring reset at core edges only. Cleared between edges, the held request
+  // would change the register bus within the cycle of a register write or an SRAM command.
   wire cross_ring_rst_n = ring_rst_n & core_rst_ring_n;
-  wire cross_core_rst_n = core_rst_n & ring_rst_core_n;
+  wire ring_clear_n;
+
+  sync_2ff u_ring_clear (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (ring_rst_core_n),
+    .q     (ring_clear_n)
+  );
 
   // input side, where history[6:0] and the output register form the delay line and the upper bits
   // keep the rest of the address and write data
@@ -212,14 +221,15 @@ module ring_port (
 
   sync_2ff u_req_sync (
     .clk   (core_clk),
-    .rst_n (cross_core_rst_n),
+    .rst_n (core_rst_n),
     .d     (req_toggle),
     .q     (req_sync)
   );
 
   // core side of the crossing
-  always @(posedge core_clk or negedge cross_core_rst_n) begin
-    if (!cross_core_rst_n) begin
+  // The request fields load with a request only and keep their values through a ring reset.
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       req_seen <= 1'b0;
       core_req_q <= 1'b0;
       core_busy <= 1'b0;
@@ -230,19 +240,26 @@ module ring_port (
       core_rdata_q <= 16'd0;
     end else begin
       req_seen <= req_sync;
-      core_req_q <= req_event;
 
-      if (req_event) begin
-        core_busy <= 1'b1;
-        core_addr_q <= cmd_addr;
-        core_write_q <= cmd_write;
-        core_wdata_q <= cmd_wdata;
-      end
-
-      if (core_busy & core_ack) begin
+      if (!ring_clear_n) begin
+        core_req_q <= 1'b0;
         core_busy <= 1'b0;
-        ack_toggle <= ~ack_toggle;
-        core_rdata_q <= core_rdata;
+        ack_toggle <= 1'b0;
+      end else begin
+        core_req_q <= req_event;
+
+        if (req_event) begin
+          core_busy <= 1'b1;
+          core_addr_q <= cmd_addr;
+          core_write_q <= cmd_write;
+          core_wdata_q <= cmd_wdata;
+        end
+
+        if (core_busy & core_ack) begin
+          core_busy <= 1'b0;
+          ack_toggle <= ~ack_toggle;
+          core_rdata_q <= core_rdata;
+        end
       end
     end
   end

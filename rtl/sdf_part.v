@@ -140,6 +140,7 @@ module sdf_part #(
     .core_rst_ring_n (core_rst_ring_n),
     .core_rst_n      (core_rst_sync_n),
     .ring_rst_core_n (ring_rst_core_n),
+    .srst_n          (core_srst_n),
     .scan_en         (scan_en),
     .part_id         (part_id),
     .ring_in_data    (ring_in_data),
