@@ -1,6 +1,6 @@
 # Kernite-SDF partition: implementation settings
 include = ["signoff/sdf_part.limits.toml", "signoff/sdf_part.feed.toml"]
-design = "designs/sdf_part.json"
+design = "build/eco/sdf_part.json"
 
 [vars]
 build = "build/sdf_part"

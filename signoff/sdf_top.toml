@@ -1,6 +1,6 @@
 # Kernite-SDF top level: implementation settings
 include = "signoff/sdf_top.limits.toml"
-design = "design.json"
+design = "build/eco/design.json"
 
 [vars]
 build = "build/sdf_top"
