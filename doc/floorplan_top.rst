@@ -269,8 +269,8 @@ the partitions' TopMetal1 supply pins wherever they cross them.
 ==================  =========================================================================
 Layer               Shapes
 ==================  =========================================================================
-TopMetal2           21 VDD and VSS pairs, 12 um wide, 7.5 um apart, pitch 39 um, centred on the
-                    die height, from the west to the east die edge
+TopMetal2           21 VDD and VSS pairs, 12 um wide, 7.5 um apart, pitch 39 um, from y = 16.02
+                    to 827.52 um, from the west to the east die edge
 TopMetal1           2.2 um straps, VDD and VSS 8.2 um apart, at a pitch of 81.84 um (the
                     partition column divided by 21), so one pair falls in the strip and one in
                     each channel, and seven pairs cover the top region
@@ -283,10 +283,11 @@ The kit asks for 5 um between TopMetal2 lines where one of them is wider than 5 
 by side for more than 50 um (TM2.bR). Our straps are 12 um wide and run the full die length, so we keep
 7.5 um between them. The placement checks measure every pair of TopMetal2 shapes. The same rule applies to
 the chip's own wide TopMetal2 lines just outside the die. In release 1.0 the straps stood 8 um apart at a
-pitch of 40 um, and on the lower die of this release those 21 pairs would span 832 um of 835.98 um and end
-2 um from the north and south edges. The grid builder asks for a pitch of at least twice the width plus
-the spacing, so we take 7.5 um and 39 um. The pairs then span 811.5 um, end 12.2 um inside the edges, and
-keep 7.5 um between neighbouring pairs as well.
+pitch of 40 um, and on the lower die of this release those 21 pairs would span 832 um of 835.98 um, which
+leaves less than 4 um for both edges together. The grid builder asks for a pitch of at least twice the width
+plus the spacing, so we take 7.5 um and 39 um. The pairs then span 811.5 um and keep 7.5 um between
+neighbouring pairs as well. The grid counts their offset from the core's lower edge (3.78 um), so they run
+from 16.02 to 827.52 um, 16.0 um inside the south edge and 8.5 um inside the north edge.
 
 The die is fed at both ends of every TopMetal2 strap. The supply pins are therefore only 10 um long
 pieces at the strap ends on the west and east die edges (42 per net), and not the whole straps, so an
@@ -294,10 +295,10 @@ IR analysis sees the real feed points.
 
 Each partition's TopMetal1 straps (2.2 um, pitch 75.6 um) take a via array from every TopMetal2 strap
 that crosses them. While the grid is built, a TopMetal1 blockage over each partition keeps the top's
-own TopMetal1 straps off the partition above y = 46 um, 2 um above the lowest TopMetal2 pair. Below
-that the short straps drop between the partition's straps to the south row. The blockages are removed
-once the grid is built. Without the short straps the south row would be fed only from the channels,
-1.7 mm apart, and its rails alone would drop about 12 mV between them.
+own TopMetal1 straps off the partition above y = 45.74 um, 1.78 um below the upper edge of the lowest
+TopMetal2 pair at 47.52 um. Below that the short straps drop between the partition's straps to the south
+row. The blockages are removed once the grid is built. Without the short straps the south row would be fed
+only from the channels, 1.7 mm apart, and its rails alone would drop about 12 mV between them.
 
 IR drop budget
 --------------

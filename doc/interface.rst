@@ -31,8 +31,9 @@ Port                   Dir   Width  Clock      Use
 ``scan_out``           out   9      .          scan chain outputs
 =====================  ====  =====  =========  ==============================================================
 
-Block N of the top is block ``N % 2`` of partition ``N / 2``. Block ports 0 and 1 belong to ``u_part0``, the
-westmost partition, and block ports 6 and 7 to ``u_part3``.
+In mode ``func`` (``test_mode`` and ``scan_en`` low) both clocks run without pause. Block N of the top is
+block ``N % 2`` of partition ``N / 2``. Block ports 0 and 1 belong to ``u_part0``, the westmost partition, and
+block ports 6 and 7 to ``u_part3``.
 
 Block ports
 -----------
@@ -85,26 +86,29 @@ Epochs
 
 The epoch field of a time ``t`` is ``t >> S``, where ``S`` is the epoch shift in the top's ``EPOCH`` register
 (reset value 24, values below 4 are taken as 4). A single's tag is the low six bits of the epoch field of its
-corrected timestamp. It is set at the top, so the tag field of a lane word is zero.
+corrected timestamp. It is set at the top, so the tag field of a lane word is zero. Otherwise a lane word is
+the single word itself, and its block field holds the global block number ``2 * part_id + b`` for block ``b``
+of the partition.
 
 The feeder keeps the extended epoch number of the last marker it sent. The extended epoch number is the epoch
 field with a wrap count above it, ``(wraps << (32 - S)) + (t >> S)`` taken modulo 2^32, where ``wraps`` counts
 how often the newest epoch field has wrapped past zero. A single's epoch field is newer than the marked one
 when ``(field - marked) mod 2^(32-S)`` lies between 1 and ``2^(31-S) - 1``. When a single leaves with a newer
 epoch field, a marker for that epoch becomes due and the marked field is updated. A due marker waits until a
-cycle in which no single is waiting, and a newer one replaces a marker that is still waiting. A marker never
-waits for more than three free cycles, however often the marked field advances. Markers are sent
-only while the ``EPOCH`` register's enable bit is set (reset value 1). A marker that becomes due while the
-enable is clear waits and is sent after the enable is set again, with the extended epoch of that time. A
-marker's tag is the low six bits of the marked epoch field.
+cycle in which no single is waiting, and a newer one replaces a marker that is still waiting. At a fixed ``S``
+with markers enabled, at most three cycles with ``singles_ready`` high and ``singles_valid`` low pass between
+the transfer of the single that makes a marker due and the transfer of the marker. Markers are sent only while
+the ``EPOCH`` register's enable bit is set (reset value 1). A marker counts as sent when it enters the
+feeder's output buffer, so one that is there when a clear takes effect still leaves. A marker that becomes due
+while the enable is clear waits and is sent after the enable is set again, with the extended epoch of that
+time. A marker's tag is the low six bits of the marked epoch field.
 
 After a core reset the marked field and the wrap count are 0 and no marker is due. A single counts as leaving
-when it enters the feeder's output buffer, and a due marker can leave up to three cycles after the first free
-cycle. ``RATE`` counts a single one cycle after it is delivered. A receiver rebuilds a single's extended
-epoch as the value nearest to the last marker's extended epoch whose low six bits equal the tag. This holds
-while the single lies within 31 epochs of the marker, and the feeder sends a due marker in the first free
-cycle, so at any load below one word per cycle markers keep up. A receiver that needs a wider window can use
-the whole field ``t >> S`` of the single's timestamp in place of the tag.
+when it enters the feeder's output buffer. ``RATE`` counts a single one cycle after it is delivered. A
+receiver rebuilds a single's extended epoch as the value nearest to the last marker's extended epoch whose low
+six bits equal the tag. This holds while the single lies within 31 epochs of the marker, and the feeder sends
+a due marker in the first free cycle, so at any load below one word per cycle markers keep up. A receiver that
+needs a wider window can use the whole field ``t >> S`` of the single's timestamp in place of the tag.
 
 Example with ``S`` = 8: singles at times 0x000001F0 and 0x00000210 have fields 1 and 2 and tags 1 and 2.
 After the second single leaves, a marker with extended epoch 2 (word 0x8002_0000_0000_0002) waits for a
@@ -138,8 +142,8 @@ single by.
 
 While markers are enabled the rebase single waits in the check register until the rebase marker has left,
 so no single tagged at the new ``S`` leaves ahead of a marker at the new ``S``. Singles already in the output
-buffer leave first, in order. With the input busy and the port ready, and the register write taking
-effect at edge W, the cycles run as follows.
+buffer leave first, in order. With the input busy and the port ready, and with W the core edge after the one
+at which ``EPOCH`` takes the write (section Core access timing), the cycles run as follows.
 
 ==============  =====================================================================================
 Cycle           Feeder
@@ -171,10 +175,13 @@ single. Its field at the new ``S`` is 0 and so is its tag, and the feeder sends 
 singles that follow at the new ``S``, where the marker of ``S`` = 8 (extended epoch 0x1234) would have given
 0x1240.
 
-No word carries ``S``. A receiver that needs the extended epoch's wrap count takes ``S`` from its own
-register writes. A core reset clears a rebase, and the marked field is then 0, so at ``S`` = 24 the first
-marker can be up to 2^31 ticks away. A host that wants a marker soon after a reset writes ``EPOCH`` with an
-``S`` other than 24 first, which arms a rebase, and then the ``S`` it wants.
+No word carries ``S``, nor does the stream mark where ``S`` changed. Under traffic a marker of the old ``S``
+can leave just ahead of the rebase marker, so a host that needs the split exactly changes ``S`` while no event
+is in the design and markers are enabled, and the next marker is then the rebase marker. A receiver that
+needs the extended epoch's wrap count takes ``S`` from its own register writes. A core reset clears a rebase,
+and the marked field is then 0, so at ``S`` = 24 the first marker can be up to 2^31 ticks away. A host that
+wants a marker soon after a reset writes ``EPOCH`` with an ``S`` other than 24 first, which arms a rebase, and
+then the ``S`` it wants.
 
 In release 1.2 no single is a rebase single. There, the first single after the change in the example counts
 as older than the kept field taken modulo 2^8, no marker is due until ``t >> 24`` reaches 0x35, and every
@@ -223,10 +230,13 @@ returned frame equals the sent frame except for ACK, REFUSED and the read data. 
 back unchanged. Frames follow each other at the host's pace and are never dropped or reordered.
 
 A write, to a ring or a core register, takes effect after the last bit of its frame, and a later frame sees it.
-When a core reset sets ``LOST`` in the cycle in which a write of 1 clears it, the bit stays set. The frame's REFUSED bit
-tells only whether the core domain was in reset when the address arrived. A write that is refused or cleared
-later, because a core reset came while it was under way, sets the node's ``LOST`` bit. A read reports its
-own result exactly. A refused write returns its write data unchanged in [15:0]. ``SRAM_WDATA`` and
+When a core reset sets ``LOST`` in the cycle in which a write of 1 clears it, the bit stays set. The frame's
+REFUSED bit is set when the core domain was in reset when the address arrived, at the node's edge for bit 23
+(section Core access timing), as the node's copy of the core reset shows it there. That copy is asserted from
+the fall of ``core_rst_n`` through the second ring edge after its rise. A read that a later core reset cuts
+is answered with REFUSED as well (section Ordering where requests meet), and a write that is refused or
+cleared later, because a core reset came while it was under way, sets the node's ``LOST`` bit. A read reports
+its own result exactly. A refused write returns its write data unchanged in [15:0]. ``SRAM_WDATA`` and
 ``SRAM_RDATA`` read 0 after a core reset.
 
 Core access timing
@@ -277,7 +287,8 @@ Address    Name            Domain  Access  Content
 0x04-0x07  ``BASE0_A-D``   core    R/W     [11:0] baselines of block 0, corners A to D, reset 0
 0x08-0x0B  ``BASE1_A-D``   core    R/W     [11:0] baselines of block 1, corners A to D, reset 0
 0x0C       ``SRAM_ADDR``   core    R/W     [8:0] word, [9] 0 flood map, 1 table, [10] block; reset 0
-0x0D       ``SRAM_CMD``    core    W       [0] 1 write ``SRAM_WDATA`` to the word, 0 read the word into ``SRAM_RDATA``
+0x0D       ``SRAM_CMD``    core    W       [0] 1 write ``SRAM_WDATA`` to the word, 0 read the word into ``SRAM_RDATA``.
+                                           Reads 0.
 0x10-0x13  ``SRAM_WDATA``  core    R/W     64-bit write data, [15:0] at 0x10 up to [63:48] at 0x13
 0x14-0x17  ``SRAM_RDATA``  core    R       64-bit read-back data, [15:0] at 0x14 up to [63:48] at 0x17
 0x18-0x19  ``OVF0-1``      core    R/W     overflow drops of block 0 and 1; any write clears
@@ -298,8 +309,9 @@ Address    Name            Domain  Access  Content
 =========  ==============  ======  ======  ======================================================================
 0x00       ``ID``          ring    R       [2:0] 4
 0x01       ``STATUS``      ring    R/W     as in a partition
-0x02       ``EPOCH``       core    R/W     [4:0] epoch shift S (reset 24), [8] marker enable (reset 1); a change of S
-                                           arms a rebase (section Changes of S)
+0x02       ``EPOCH``       core    R/W     [4:0] epoch shift S (reset 24), [8] marker enable (reset 1). Both read
+                                           back the value written, S below 4 included. A change of S arms a
+                                           rebase (section Changes of S).
 0x08-0x0F  ``RATE0-7``     core    R/W     single words delivered on the singles port from block 0 to 7; any write clears
 =========  ==============  ======  ======  ======================================================================
 
@@ -381,14 +393,24 @@ Ring write and pipeline read of one table word    The word is written at the edg
                                                   frame, a read at or before the 6th core edge gets the old word and a read at
                                                   the 8th or later the new word. A read at the 7th gets the new word in a
                                                   zero-delay simulation and either word in the chip.
+Baseline write and events of the block            An event uses the baselines that the registers hold at the edge at which
+                                                  the FIFO hands it to the pipeline, the old ones at the edge that serves the
+                                                  write (section Core access timing) and the new ones after it, so events
+                                                  still in the FIFO take the new ones.
 Equal timestamps in the 2:1 merge                 Block 0 of the pair leaves first.
 Equal timestamps in the 4:1 merge                 The lower lane leaves first.
 Overflow in the cycle of a counter clear          The clear wins and the drop in that cycle is not counted. Likewise for
                                                   every counter and its clear.
 Frame to a node whose core domain is in reset     Core registers and SRAMs are not touched. REFUSED and ACK are set, read data
                                                   is 0, and ``LOST`` is set. Ring registers (``ID``, ``STATUS``) still answer.
+                                                  An address that the register map does not name counts as a core register,
+                                                  so it is refused and sets ``LOST`` as well.
 Core reset while a core access is under way       The access is cleared on both sides of the crossing and ``LOST`` is set. A
                                                   write may or may not have taken effect. A read returns 0 with REFUSED set.
+                                                  An access is under way from the node's edge for bit 23 until the core
+                                                  side's answer is back on the ring side, for a read before bit 15 leaves
+                                                  the node, for a register write about 3 ring cycles and for an
+                                                  ``SRAM_CMD`` write about 4 ring cycles after the node's edge for bit 0.
 Marker due while singles are waiting              The singles go first. The marker waits for a free cycle. After a change of
                                                   ``S``, and after the enable is set with a marker owed, the marker goes
                                                   ahead of the next single (section Changes of S).
@@ -404,19 +426,24 @@ running, and the two resets can be asserted and released in any order and at any
 Reset             What it clears
 ================  ===========================================================================================
 ``core_rst_n``    FIFOs, pipelines, lanes, lane buffers, merges, feeder, core registers and counters, and both
-                  sides of every ring-to-core crossing. SRAM contents are kept. ``singles_valid`` and the SRAM
-                  controls fall at a core edge within three cycles of the reset's fall, never between edges.
-``ring_rst_n``    Ring frame logic, ring registers (``STATUS``) and both sides of every crossing. Core registers,
-                  counters, SRAMs and traffic are not touched.
+                  sides of every ring-to-core crossing. SRAM contents are kept. ``singles_valid``, the SRAM
+                  controls and ``SRAM_WDATA`` clear at one core edge within three cycles of the reset's fall,
+                  never between edges, so an SRAM write already at the pins keeps its data.
+                  A word that moves in the three cycles before ``singles_valid`` falls is the one that waited
+                  at the port at the reset's fall, and ``RATE`` does not count it.
+``ring_rst_n``    Ring frame logic, ring registers (``STATUS``) and both sides of every crossing, the core side
+                  at a core edge within three cycles of the reset's fall. Core registers, counters, SRAMs and
+                  traffic are not touched, and an ``SRAM_CMD`` already taken runs whole.
 ================  ===========================================================================================
 
-After ``core_rst_n`` rises, events are ignored on the first two core edges and taken from the third edge on. After ``ring_rst_n`` rises, a node answers frames that start after its reset has released,
-and ignores a frame already under way. A frame that starts at least 4 ring cycles after ``ring_rst_n`` rises is
-always answered. While ``ring_rst_n`` is low, ``ring_out_frame`` is low, from the first ring edge after the reset
-falls. A ring reset drops every frame inside the ring, and one that has begun to leave ``ring_out_*`` is cut
-short. No part of a frame whose first bit entered a node before that node's reset released ever comes out of it,
-so the tail of a frame that the host was still sending never returns. A core reset alone never stops the ring,
-so refused frames still come back.
+After ``core_rst_n`` rises, events are ignored on the first two core edges and taken from the third edge on.
+After ``ring_rst_n`` rises, a node answers frames that start after its reset has released, and ignores a frame
+already under way. A frame that starts at least 4 ring cycles after ``ring_rst_n`` rises is always answered.
+The ring reset clears ``ring_out_frame`` asynchronously, within one core period of its fall, and
+``ring_out_frame`` stays low while ``ring_rst_n`` is low. A ring reset drops every frame inside the ring, and
+one that has begun to leave ``ring_out_*`` is cut short. No part of a frame whose first bit entered a node
+before that node's reset released ever comes out of it, so the tail of a frame that the host was still sending
+never returns. A core reset alone never stops the ring, so refused frames still come back.
 
 Scan
 ----

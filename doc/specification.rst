@@ -191,11 +191,15 @@ Unit                Cycles  Work
 ==================  ======  ===========================================================================================
 
 An event takes 16 cycles from the edge that samples ``blkN_valid`` to the block's output, or 17 when the FIFO
-waits for its phase. A stage hands its event on only to an empty stage, so every ready signal comes from
-registered valid bits. Drop pulses are registered and come one cycle after their event.
+waits for its phase. Up to the flood map's output register a stage hands its event on only to an empty stage,
+so those ready signals come from registered valid bits. In ``crystal_corr`` a stage also loads at the edge at
+which its successor takes its word, and the output register at the edge at which ``pair_merge`` takes it. Both
+blocks of a partition share one SRAM phase, so their output registers fill at the same edge and the merge takes
+one of them a cycle late; loading as it is emptied, that block keeps its next table read, and the pair gives
+one lane word a cycle at the ports' peak rate. Drop pulses are registered and come one cycle after their event.
 
 The FIFO gives out one event every two cycles at most, aligned to the flood map's pipeline slot. Each stage
-holds while its successor is full. The flood map and table reads are issued only when the register that takes
+holds while its successor is full and not being emptied. The flood map and table reads are issued only when the register that takes
 their data will be empty when the word returns, and that register loads only in the cycle after its own read.
 The pipeline's reads sit at the SRAM pins in the cycles with phase 0, for the table as well as the flood map,
 since the two reads are four cycles apart. The ring's accesses take the cycles with phase 1. Each SRAM has a
@@ -324,8 +328,12 @@ which the ring side synchronizes in turn. The round trip is about 3 ring cycles 
 the 15 cycles that a read has. An SRAM access adds at most one core cycle of slot wait and two cycles of read.
 
 Each reset is synchronized into both domains. While either is asserted, both sides of the crossing are cleared.
-The node refuses a frame to a core register while its copy of the core reset is asserted, so a core reset alone
-leaves no half-done transfer to replay, and a ring reset alone loses no core state.
+The core side takes the ring reset at core edges only, through two more stages after the node's copy of it, and
+clears its request, busy and acknowledge bits but keeps the request fields. Cleared between edges, those fields
+would change the register bus inside the cycle of a register write or an SRAM command. The SRAM write flag is
+held from the ``SRAM_CMD`` write to the end of the command, so a command already taken runs whole. The node
+refuses a frame to a core register while its copy of the core reset is asserted, so a core reset alone leaves
+no half-done transfer to replay, and a ring reset alone loses no core state.
 
 Decoupling capacitance
 ----------------------
@@ -389,7 +397,9 @@ Resets and scan
 ``core_rst_n`` and ``ring_rst_n`` enter the top on the east edge and pass west through every partition
 (suffix ``_fwd``). Every partition and the top synchronize their own copies with ``reset_sync`` (asynchronous
 assert, two-stage deassert, bypassed by ``test_mode``). The minimum reset length of 4 ring cycles covers the
-two-stage synchronizers in both domains and the synchronous-assert registers.
+two-stage synchronizers in both domains and the synchronous-assert registers. The SRAM controls and the
+``SRAM_WDATA`` words, which drive the SRAM pins, and the SRAM phase take the core reset synchronously from a
+two-stage copy of ``core_rst_n``, all at the same edge, so a write already at the pins keeps its data.
 
 Each of the nine scan chains runs from ``scan_in`` at the top, through the top's own registers, into
 ``u_part3``'s ``scan_in`` and through each partition to ``u_part0``, turns in the west strip from

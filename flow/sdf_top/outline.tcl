@@ -57,8 +57,10 @@ proc top_outline {lef_file region_width} {
   return $result
 }
 
-# TopMetal2 supply pairs, centred on the die height. Each pair is a VDD strap and a VSS strap above
-# it; the grid's offset counts from the core's lower edge to the first VDD strap's centre line.
+# TopMetal2 supply pairs, each a VDD strap with a VSS strap above it. The margin is half of what the
+# pairs leave of the die height, but the grid counts the offset from the core's lower edge to the first
+# VDD strap's centre line, so the pairs span 16.02 to 827.52 um, 16.0 um inside the south edge and
+# 8.5 um inside the north edge.
 proc top_straps {outline width spacing pitch} {
   set die_y [dict get $outline die_y]
   set gap [expr {$pitch - 2.0 * $width - $spacing}]

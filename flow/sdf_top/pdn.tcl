@@ -9,8 +9,9 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# TopMetal2 pairs, centred on the die height. The straps are 12 um wide, so VDD and VSS keep 7.5 um
-# apart, above the 5 um that the kit asks between wide parallel TopMetal2 lines (TM2.bR).
+# TopMetal2 pairs, counted from the core's lower edge (top_straps). The straps are 12 um wide, so VDD
+# and VSS keep 7.5 um apart, above the 5 um that the kit asks between wide parallel TopMetal2 lines
+# (TM2.bR).
 set strap_width $::env(TOP_STRAP_WIDTH)
 set strap_spacing $::env(TOP_STRAP_SPACING)
 set strap_pitch $::env(TOP_STRAP_PITCH)
@@ -19,8 +20,9 @@ set margin [dict get $straps margin]
 
 # The core grid would also lay TopMetal1 straps over the partitions, onto their own supply pins.
 # A TopMetal1 blockage over each partition keeps them out while the grid is built, and the hook
-# after the grid takes them away again. The blockage starts above the lowest TopMetal2 pair, so
-# short TopMetal1 straps drop from that pair to the south row between the partitions' own straps.
+# after the grid takes them away again. The blockage starts at 45.74 um, 1.78 um below the upper edge
+# of the lowest TopMetal2 pair, so short TopMetal1 straps drop from that pair to the south row between
+# the partitions' own straps.
 set block [ord::get_db_block]
 set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
 set blockage_y [ord::microns_to_dbu [expr {$margin + 2.0 * $strap_width + $strap_spacing + 2.0}]]
