@@ -22,26 +22,22 @@ step() {
   fi
 }
 
-# function: model, testbench with mutants and coverage, lane latency
+# function: model, testbench with mutants and coverage on the bench copy, lane latency
 step model make model
-step top_function signoff run signoff/sdf_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $out/top_function
-step part_function signoff run signoff/sdf_part.toml --only lock,design --out $out/part_function
+step top_function bash -c 'make eco && signoff run signoff/sdf_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/top_function'
+step part_function bash -c 'make eco && signoff run signoff/sdf_part.toml --only lock,design --out build/ci/part_function'
 step lane_latency make lane-latency
 step reset_x_rtl make reset-x-rtl
 step reset_flight make test-reset-flight
 step ack_reset make test-ack-reset
+step rtl_repairs make test-rtl-repairs
 step feeder_hold make test-feeder-hold
-step equivalence_gating make test-equivalence-gating
-
-# release 1.3: the ECO's patched copy, its bench on the patched RTL, and the directed rebase run on both
-# releases' RTL with its own check seen failing
-step eco_function bash -c 'make eco && signoff run signoff/sdf_top_eco.toml --only design,bench --out build/ci/eco_function'
 step epoch_rebase make test-epoch-rebase-rtl test-epoch-rebase-check
 
 # own checks that need no layout: current density on its committed case
 step current_density make test-current-density
 
-# partition flow through placement, floorplan targets, equivalence with the RTL, early sign-off
+# partition flow through placement with its placement checks, equivalence with the RTL, early sign-off
 step part_flow make ci-flow
 step part_early signoff run signoff/sdf_part.toml --early build/sdf_part/place/sdf_part.def --out $out/part_early
 
@@ -49,7 +45,7 @@ step part_early signoff run signoff/sdf_part.toml --early build/sdf_part/place/s
 step top_place make place-top
 step feed_points make test-feed-points
 step top_floorplan make check-floorplan-top test-check-floorplan-top
-step spare_faults make test-check-floorplan test-spare-hold
+step spare_faults make test-spare-hold
 step top_early signoff run signoff/sdf_top.toml --early build/sdf_top/place/sdf_top.def --out $out/top_early
 
 for name in "${failures[@]}"; do

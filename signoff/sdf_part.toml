@@ -145,3 +145,10 @@ reason = "read data, held by the core side and loaded on the synchronized acknow
 scheme = "static"
 from = ["part_id"]
 reason = "partition number strap, tied at the top and passed on through the partitions"
+
+# Each spare set's run of its scan chain ends on a lockup latch, clocked by the set's gated clock
+# (Kernite-SDF partition floorplan, section Spare cells).
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at the exits of the spare sets' scan runs, transparent while the set's clock is low"

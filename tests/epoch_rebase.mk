@@ -1,13 +1,22 @@
-# Rebase run of the ECO's testbench, which fails on release 1.2 and passes on the ECO at both levels
+# Rebase run of the top's bench, which passes on the RTL and the final netlists and fails with the
+# feeder of release 1.2
 
 REBASE_SIMS = $(SIMS)/epoch_rebase
 REBASE_TIMEOUT ?= 900
 REBASE_PLUSARGS ?=
-ECO_TOP_NETLIST ?= $(BUILD)/sdf_top_eco/final/sdf_top.v
 ECO_SIM_RTL = $(addprefix $(ECO_COPY)/,$(SIM_RTL))
 REBASE_BENCH = $(ECO_COPY)/tb/sdf_model_pkg.sv
 REBASE_TB = $(ECO_COPY)/tb/sdf_tb.sv
 REBASE_MAKE = $(MAKE) --no-print-directory -s -f $(firstword $(MAKEFILE_LIST))
+
+# release 1.2's feeder, from the feeder patch taken out of a copy of the RTL
+REBASE_OLD_FEEDER = $(REBASE_SIMS)/feeder_1p2/coinc_feeder.v
+REBASE_OLD_RTL = $(filter-out rtl/coinc_feeder.v,$(SIM_RTL)) $(REBASE_OLD_FEEDER)
+
+$(REBASE_OLD_FEEDER): rtl/coinc_feeder.v eco/coinc_feeder.patch
+	mkdir -p $(@D)
+	cp rtl/coinc_feeder.v $@
+	patch --no-backup-if-mismatch -R $@ < eco/coinc_feeder.patch
 
 .PHONY: epoch-rebase-run test-epoch-rebase-rtl test-epoch-rebase test-epoch-rebase-check
 
@@ -53,20 +62,19 @@ define rebase_verdict
 	@if [ -s $(REBASE_SIMS)/misses.txt ]; then echo "missed: $$(tr '\n' ' ' < $(REBASE_SIMS)/misses.txt)"; exit 1; fi
 endef
 
-test-epoch-rebase-rtl: eco
+test-epoch-rebase-rtl: eco $(REBASE_OLD_FEEDER)
 	@mkdir -p $(REBASE_SIMS)
 	@rm -f $(REBASE_SIMS)/misses.txt
-	$(call rebase_case,rtl_1p2,$(SIM_RTL),FAIL)
-	$(call rebase_case,rtl_eco,$(ECO_SIM_RTL),PASS)
+	$(call rebase_case,rtl_1p2_feeder,$(REBASE_OLD_RTL),FAIL)
+	$(call rebase_case,rtl,$(ECO_SIM_RTL),PASS)
 	$(rebase_verdict)
 
-test-epoch-rebase: eco
+test-epoch-rebase: eco $(REBASE_OLD_FEEDER)
 	@mkdir -p $(REBASE_SIMS)
 	@rm -f $(REBASE_SIMS)/misses.txt
-	$(call rebase_case,rtl_1p2,$(SIM_RTL),FAIL)
-	$(call rebase_case,rtl_eco,$(ECO_SIM_RTL),PASS)
-	$(call rebase_case,netlist_1p2,$(TOP_NETLIST) $(PART_NETLIST),FAIL)
-	$(call rebase_case,netlist_eco,$(ECO_TOP_NETLIST) $(PART_NETLIST),PASS)
+	$(call rebase_case,rtl_1p2_feeder,$(REBASE_OLD_RTL),FAIL)
+	$(call rebase_case,rtl,$(ECO_SIM_RTL),PASS)
+	$(call rebase_case,netlist,$(TOP_NETLIST) $(PART_NETLIST),PASS)
 	$(rebase_verdict)
 
 # The expectation check on outcomes that it must report as misses. $(4) is the start of the line it must
@@ -80,10 +88,10 @@ define rebase_miss
 	echo "$$line" | grep -q '^$(1): expected $(3), seen $(4)' || { echo "$(1): not the miss it should report"; exit 1; }
 endef
 
-test-epoch-rebase-check: eco
-	$(call rebase_miss,check_eco_as_fail,$(ECO_SIM_RTL),FAIL,PASS)
-	$(call rebase_miss,check_1p2_as_pass,$(SIM_RTL),PASS,FAIL. epoch mismatch: [0-9]* of)
+test-epoch-rebase-check: eco $(REBASE_OLD_FEEDER)
+	$(call rebase_miss,check_pass_as_fail,$(ECO_SIM_RTL),FAIL,PASS)
+	$(call rebase_miss,check_1p2_as_pass,$(REBASE_OLD_RTL),PASS,FAIL. epoch mismatch: [0-9]* of)
 	$(call rebase_miss,check_missing,$(REBASE_SIMS)/check_missing/sdf_top.v $(PART_NETLIST),PASS,no run. missing simulation input: .*check_missing/sdf_top.v)
-	$(call rebase_miss,check_timeout,$(SIM_RTL),FAIL,no verdict. simulator exit 124,REBASE_TIMEOUT=0.3)
+	$(call rebase_miss,check_timeout,$(REBASE_OLD_RTL),FAIL,no verdict. simulator exit 124,REBASE_TIMEOUT=0.3)
 	$(call rebase_miss,check_other_failure,$(ECO_SIM_RTL),FAIL,no verdict. last line .BENCH FAIL,REBASE_PLUSARGS=+rebase_cases=$(REBASE_SIMS)/check_other_failure/none.txt)
 	@echo "every miss reported"

@@ -63,13 +63,14 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(PART_FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(PART_FLOW_DIR)/feedthroughs.tcl
 
 # Spare cells, placed after global placement and ahead of the stitch, which takes their flops into
-# the chains. Sets and distance are derived in the floorplan document (section Spare cells).
-export SPARE_CELLS_TCL = $(PART_FLOW_DIR)/spares.tcl
-export SPARE_REGION = bands
+# the chains. Sets and distance are derived in the floorplan document (section Spare cells). The sets
+# stand in the bands, in the SRAM gap rows and near the ring node, and each is stitched as one run
+# behind a lockup latch.
+export SPARE_CELLS_TCL = $(PART_FLOW_DIR)/spare_sets.tcl
+export POST_GLOBAL_PLACE_TCL = $(PART_FLOW_DIR)/scan_stitch.tcl
 export SPARE_DISTANCE = 300
 export SPARE_SPREAD = 50
 
@@ -90,10 +91,12 @@ export CTS_BUF_DISTANCE = 160
 export PART_CTS_MAX_SKEW = 0.15
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
                   -max_skew $(PART_CTS_MAX_SKEW) -repair_clock_nets
+# The spare sets' clock gates leave the tree while it is built, and hang on a branch of their own
+# behind a gate on scan_en after it (partition floorplan, section Release 1.4).
 export PRE_CTS_TCL = $(PART_FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PART_SDC_FILE := $(SDC_FILE)
-export POST_CTS_TCL = $(PART_FLOW_DIR)/post_cts.tcl
+export POST_CTS_TCL = $(PART_FLOW_DIR)/post_cts_spares.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # Global route. The floorplan's layer adjustments (FASTROUTE_TCL) guide placement. Routing takes
@@ -101,6 +104,9 @@ export HOLD_SLACK_MARGIN = 0.1
 export PRE_GLOBAL_ROUTE_TCL = $(PART_FLOW_DIR)/pre_global_route.tcl
 export PART_GRT_BAND_METAL2_ADJUSTMENT = 0.4
 export PART_GRT_METAL3_ADJUSTMENT = 0.2
+
+# Data slew bound of the repairs from global route on, a flow setting under the Liberty limit
+export PART_FLOW_MAX_SLEW = 1.2
 
 # Decap before detailed routing, fixed, in every free site but those within DECAP_RESERVE_DISTANCE
 # of an SRAM, where the electrical repair after routing put or resized all its cells in release 1.1

@@ -48,13 +48,13 @@ foreach line [lrange [split [exec cat $out/unconstrained.rpt] "\n"] 1 end] {
   }
 }
 
-# The spare clock gates stay closed in mode func, so the spare flops and the scan paths that they
-# launch are untimed there. Such an end passes only if it is timed once scan_en opens the gates.
+# The spare clock gates stay closed in mode func, so the spare flops, the lockup latches behind them
+# and the scan paths that they launch are untimed there. Such an end passes only if it is timed once scan_en opens the gates.
 proc spare_launched {block endpoint} {
   set pin [get_pins -quiet $endpoint]
   if {$pin ne ""} {
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {[string match spare_*_flop_* [$inst getName]]} {
+    if {[regexp {^(spare_\d+_flop_|scan_lockup_)} [$inst getName]]} {
       return 1
     }
     if {[get_property $pin lib_pin_name] ne "SCD"} {
@@ -74,7 +74,7 @@ proc spare_launched {block endpoint} {
     if {$driver eq "NULL"} {
       return 0
     }
-    if {[string match spare_*_flop_* [$driver getName]]} {
+    if {[regexp {^(spare_\d+_flop_|scan_lockup_)} [$driver getName]]} {
       return 1
     }
     if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$driver getMaster] getName]]} {
@@ -189,7 +189,7 @@ if {![dict size $spare_sets]} {
   lappend failures "no spare cells"
 }
 
-# Coverage: the largest Manhattan distance from a site centre of the bands to the farthest cell of
+# Coverage: the largest Manhattan distance from a site centre of every row, the SRAM gaps included, to the farthest cell of
 # the nearest set. Along a row a set's distance is max(x + a, b - x), so the worst site lies at a
 # row end or next to a point where one set's rising edge meets another's falling edge.
 set stack_bottom [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] yMin}]]
@@ -199,9 +199,6 @@ set worst_site {0 0}
 set band_sites 0
 foreach row [expr {[dict size $spare_sets] ? [$block getRows] : {}}] {
   set box [$row getBBox]
-  if {[$box yMax] > $stack_bottom && [$box yMin] < $stack_top} {
-    continue
-  }
   set site [[$row getSite] getWidth]
   set count [expr {[$box dx] / $site}]
   incr band_sites $count
@@ -260,7 +257,7 @@ dict for {index cells} $spare_sets {
     [expr {$centre_y / double($dbu)}] [llength $cells] [expr {$spread / double($dbu)}]]
 }
 puts $report ""
-puts $report [format "coverage %.1f um over %d sites of the bands, worst at (%.2f, %.2f) um" \
+puts $report [format "coverage %.1f um over %d sites of the rows, worst at (%.2f, %.2f) um" \
   [expr {$coverage / double($dbu)}] $band_sites {*}[lmap value $worst_site {expr {$value / double($dbu)}}]]
 close $report
 puts [exec cat $out/spares.rpt]

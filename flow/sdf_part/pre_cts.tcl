@@ -19,3 +19,15 @@ foreach clock [all_clocks] {
   }
 }
 utl::info FLW 950 "Took [expr {[llength $::clock_chain_inputs] / 3}] feedthrough chains off their clock nets."
+
+# The spare sets' clock gates leave the clock nets too, and the spare branch takes them after the
+# tree, outside its balance.
+set ::spare_set_gates {}
+foreach inst [$block getInsts] {
+  if {[string match spare_*_clock_gate [$inst getName]]} {
+    set clock [[[$inst findITerm CLK] getNet] getName]
+    [$inst findITerm CLK] disconnect
+    lappend ::spare_set_gates [list $inst $clock]
+  }
+}
+utl::info FLW 999 "Took [llength $::spare_set_gates] spare clock gates off their clock nets."

@@ -52,3 +52,10 @@ foreach {y0 y1} [list [$core yMin] [expr {$stack_y0 - $clearance}] [expr {$stack
   set band [lmap value [list [$core xMin] $y0 [$core xMax] $y1] {expr {$value / double($dbu)}}]
   set_global_routing_region_adjustment $band -layer Metal2 -adjustment $::env(PART_GRT_BAND_METAL2_ADJUSTMENT)
 }
+
+# Liberty allows 2.5 ns at the slow corner. A few long nets near that limit timed 0.6 ns worse at
+# sign-off's maximum RC than the flow saw them, so the repairs keep data slews under a bound of the
+# flow's own. Sign-off judges the Liberty limits.
+if {[info exists ::env(PART_FLOW_MAX_SLEW)]} {
+  set_max_transition $::env(PART_FLOW_MAX_SLEW) [current_design]
+}

@@ -32,7 +32,8 @@ endef
 
 # Clock tree and the timing repair behind it
 $(PART)/cts/inputs.sha256: $(PART)/place/sdf_part.odb FORCE
-	$(call write_stamp,$(PART)/place/inputs.sha256 $(addprefix $(PART_FLOW)/,pre_cts.tcl post_cts.tcl stage_report.tcl),$(FLOW_MAKE))
+	$(call write_stamp,$(PART)/place/inputs.sha256 $(addprefix $(PART_FLOW)/,pre_cts.tcl spare_branch.tcl post_cts_spares.tcl \
+	  post_cts.tcl stage_report.tcl),$(FLOW_MAKE))
 
 $(PART)/cts/sdf_part.odb: $(PART)/cts/inputs.sha256
 	$(FLOW_MAKE) do-cts

@@ -1,6 +1,6 @@
 # Scan chains by location after global placement. Chains 0 to 7 hold the core_clk flops and
 # chain 8 the ring_clk flops. Each chain runs from scan_in on the east edge to scan_fwd_out on
-# the west edge.
+# the west edge. A spare set is one run of its chain, behind a lockup latch at its exit.
 
 # Spare cells first, so that their flops join the chains
 source $::env(SPARE_CELLS_TCL)
@@ -17,14 +17,23 @@ foreach clock {core_clk ring_clk} {
   foreach cell [all_registers -clock $clock -edge_triggered -cells] {
     set inst [$block findInst [get_full_name $cell]]
     if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-      dict lappend domains $clock $inst
       dict set clocked [$inst getName] $clock
+      if {![string match spare_* [$inst getName]]} {
+        dict lappend domains $clock $inst
+      }
     }
   }
 }
+set runs {}
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![dict exists $clocked [$inst getName]]} {
-    utl::error FLW 920 "Scan flop [$inst getName] is clocked by neither core_clk nor ring_clk."
+  set name [$inst getName]
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [string match spare_* $name]} {
+    regexp {^spare_(\d+)_flop_(\d+)$} $name -> set_index flop_index
+    dict set runs $set_index $flop_index $inst
+    continue
+  }
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![dict exists $clocked $name]} {
+    utl::error FLW 920 "Scan flop $name is clocked by neither core_clk nor ring_clk."
   }
 }
 
@@ -50,6 +59,51 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   lappend chains [chain_order [lrange $by_height [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]] $column_width]
 }
 lappend chains [chain_order [dict get $domains ring_clk] $column_width]
+
+# Each spare set goes in as one run after the nearest design flop of a chain that holds fewer than
+# its share of the sets, never at a chain's end, so no set splits another's run. Its flops take their clock from the spare branch, earlier than any chain flop,
+# so only the run's exit needs the lockup latch.
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set core_sets [llength [lmap gate [$block getInsts] {
+  expr {[string match spare_*_clock_gate [$gate getName]] && [[[$gate findITerm CLK] getNet] getName] ne "ring_clk" ? $gate : [continue]}
+}]]
+set sets_per_chain [expr {int(ceil($core_sets / double($core_chains)))}]
+set taken {}
+foreach set_index [lsort -integer [dict keys $runs]] {
+  set flops [lmap index [lsort -integer [dict keys [dict get $runs $set_index]]] {dict get $runs $set_index $index}]
+  set gate [$block findInst spare_${set_index}_clock_gate]
+  set on_ring [expr {[[[$gate findITerm CLK] getNet] getName] eq "ring_clk"}]
+  lassign [centre_of $gate] set_x set_y
+  set best {}
+  set chain_index 0
+  foreach chain $chains {
+    if {($chain_index == 8) == $on_ring && ($on_ring || [dict get [dict incr taken $chain_index 0] $chain_index] < $sets_per_chain)} {
+      set position 0
+      foreach inst [lrange $chain 0 end-1] {
+        if {[regexp {^(spare_|scan_lockup_)} [$inst getName]]} {
+          incr position
+          continue
+        }
+        lassign [centre_of $inst] x y
+        set distance [expr {abs($x - $set_x) + abs($y - $set_y)}]
+        if {![llength $best] || $distance < [lindex $best 0]} {
+          set best [list $distance $chain_index $position]
+        }
+        incr position
+      }
+    }
+    incr chain_index
+  }
+  lassign $best distance chain_index position
+  dict incr taken $chain_index
+  set run [concat [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $flops] \
+             [list [$block findInst scan_lockup_$set_index]]]
+  lset chains $chain_index [linsert [lindex $chains $chain_index] [expr {$position + 1}] {*}$run]
+  utl::info FLW 925 "Spare set $set_index: a run of [llength $flops] flops and its lockup in chain $chain_index."
+}
 
 # net of a port, made if the port has none
 proc port_net {block name} {
@@ -84,10 +138,10 @@ foreach flops $chains {
   # whose gate stays closed in mode func. The chain's port would then lose its arcs in the
   # partition's timing views. The nearest other flop takes the end.
   set names [lmap inst $flops {$inst getName}]
-  set head [lsearch -not -glob $names spare_*]
+  set head [lsearch -not -regexp $names {^spare_|^scan_lockup_}]
   set flops [linsert [lreplace $flops $head $head] 0 [lindex $flops $head]]
   set names [lmap inst $flops {$inst getName}]
-  set tail [lindex [lsearch -all -not -regexp $names {^spare_|stage1}] end]
+  set tail [lindex [lsearch -all -not -regexp $names {^spare_|^scan_lockup_|stage1}] end]
   set flops [linsert [lreplace $flops $tail $tail] end [lindex $flops $tail]]
 
   # A buffer at the port, so no chain input drives a flop straight from the pin
@@ -100,9 +154,15 @@ foreach flops $chains {
   [$buffer findITerm A] connect [port_net $block "scan_in\[$chain\]"]
   set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
   [$buffer findITerm X] connect $previous
+  set latches 0
   foreach inst $flops {
-    [$inst findITerm SCD] connect $previous
-    [$inst findITerm SCE] connect $scan_enable
+    if {[string match scan_lockup_* [$inst getName]]} {
+      [$inst findITerm D] connect $previous
+      incr latches
+    } else {
+      [$inst findITerm SCD] connect $previous
+      [$inst findITerm SCE] connect $scan_enable
+    }
     set previous [[$inst findITerm Q] getNet]
   }
 
@@ -146,6 +206,6 @@ foreach flops $chains {
     }
     set net $upstream
   }
-  utl::info FLW 924 "Scan chain $chain: [llength $flops] flops, from [[lindex $flops 0] getName] to [[lindex $flops end] getName]."
+  utl::info FLW 924 "Scan chain $chain: [expr {[llength $flops] - $latches}] flops, from [[lindex $flops 0] getName] to [[lindex $flops end] getName], $latches lockup latches."
   incr chain
 }

@@ -1,17 +1,17 @@
-# Release 1.4.1 partition: floorplan, spare set and scan chain checks, and the chain report of the spare runs
+# Partition floorplan, spare set and scan chain checks, and the chain report of the spare runs
 
-.PHONY: check-floorplan-141 test-check-floorplan-141 chain-report-141 test-chain-report-141
-FLOOR141 ?= $(BUILD)/r141_floor
+.PHONY: check-spare-sets test-check-spare-sets chain-report test-chain-report
+SPARE_CHECKS ?= $(BUILD)/spare_checks
 comma := ,
-CHECK141_DEF ?= $(PART141)/final/sdf_part.def
-CHECK141_CONFIG ?= flow/sdf_part/config.mk flow/sdf_part_141/config.mk
-CHECK141_RUN = PART_CONFIG="$(CHECK141_CONFIG)" $(OPENROAD) scripts/check_floorplan_141.tcl
+SPARE_CHECK_DEF ?= $(PART)/final/sdf_part.def
+SPARE_CHECK_CONFIG ?= flow/sdf_part/config.mk
+SPARE_CHECK_RUN = PART_CONFIG="$(SPARE_CHECK_CONFIG)" $(OPENROAD) scripts/check_spare_sets.tcl
 
 # The layout is read where it lies, never rebuilt from here.
-check-floorplan-141:
-	@test -s $(CHECK141_DEF) || { echo "FAIL: $(CHECK141_DEF) is missing"; exit 1; }
-	mkdir -p $(FLOOR141)
-	PART_DEF=$(CHECK141_DEF) $(CHECK141_RUN) 2>&1 | tee $(FLOOR141)/check_floorplan_141.log
+check-spare-sets:
+	@test -s $(SPARE_CHECK_DEF) || { echo "FAIL: $(SPARE_CHECK_DEF) is missing"; exit 1; }
+	mkdir -p $(SPARE_CHECKS)
+	PART_DEF=$(SPARE_CHECK_DEF) $(SPARE_CHECK_RUN) 2>&1 | tee $(SPARE_CHECKS)/check_spare_sets.log
 
 # Moves pin $(1) ("instance pin") of the DEF on stdin to the net of pin $(2), and fails when either is
 # not there. Names come in through the environment, since they hold backslashes.
@@ -22,130 +22,130 @@ MOVE_PIN = PIN="$(1)" BESIDE="$(2)" awk 'BEGIN { pin = "( " ENVIRON["PIN"] " )";
     print } \
   END { if (!taken || !placed) { print "cannot move " pin " to the net of " beside > "/dev/stderr"; exit 1 } }'
 
-CHECK141_TESTS ?= $(FLOOR141)/test_check_floorplan
-CHECK141_CLEAN = $(CHECK141_TESTS)/clean.def
+SPARE_CHECK_TESTS ?= $(SPARE_CHECKS)/test_check_floorplan
+SPARE_CHECK_CLEAN = $(SPARE_CHECK_TESTS)/clean.def
 
 # Field $(2) of the clean run's line on spare set $(1): 6 chain, 9 entry element, 11 first flop,
 # 14 next element
-CHECK141_ROUTE = $$(awk -v set="$(1)" '$$1 == "spare" && $$2 == "set" && $$3 == set && $$4 == "on" \
-  { field = $$$(2); sub(/[:,]$$/, "", field); print field }' $(CHECK141_TESTS)/clean.log)
+SPARE_CHECK_ROUTE = $$(awk -v set="$(1)" '$$1 == "spare" && $$2 == "set" && $$3 == set && $$4 == "on" \
+  { field = $$$(2); sub(/[:,]$$/, "", field); print field }' $(SPARE_CHECK_TESTS)/clean.log)
 
 # A set of another chain than set 0's, to move onto set 0's chain
-CHECK141_OTHER = $$(awk '$$1 == "spare" && $$2 == "set" && $$4 == "on" { sub(/:$$/, "", $$6); chain[$$3] = $$6 } \
-  END { for (set in chain) if (chain[set] != chain[0] && chain[set] + 0 < 8) { print set; exit } }' $(CHECK141_TESTS)/clean.log)
+SPARE_CHECK_OTHER = $$(awk '$$1 == "spare" && $$2 == "set" && $$4 == "on" { sub(/:$$/, "", $$6); chain[$$3] = $$6 } \
+  END { for (set in chain) if (chain[set] != chain[0] && chain[set] + 0 < 8) { print set; exit } }' $(SPARE_CHECK_TESTS)/clean.log)
 
 # $(1) case, $(2) message that the check must give, $(3) edit from the clean DEF on stdin to the case on
 # stdout. A miss is noted and the cases go on.
-define check141_case
-	@if ! ( $(3) ) < $(CHECK141_CLEAN) > $(CHECK141_TESTS)/$(1).def; then \
-	  echo "MISS: case $(1): the edit failed"; echo $(1) >> $(CHECK141_TESTS)/misses; \
-	elif cmp -s $(CHECK141_CLEAN) $(CHECK141_TESTS)/$(1).def; then \
-	  echo "MISS: case $(1): the edit changed nothing"; echo $(1) >> $(CHECK141_TESTS)/misses; \
-	elif PART_DEF=$(CHECK141_TESTS)/$(1).def $(CHECK141_RUN) > $(CHECK141_TESTS)/$(1).log 2>&1; then \
-	  echo "MISS: case $(1): the check passed it"; echo $(1) >> $(CHECK141_TESTS)/misses; \
-	elif grep -q 'FAIL: .*$(2)' $(CHECK141_TESTS)/$(1).log; then \
-	  echo "case $(1): $$(grep -m 1 'FAIL: .*$(2)' $(CHECK141_TESTS)/$(1).log)"; \
+define spare_check_case
+	@if ! ( $(3) ) < $(SPARE_CHECK_CLEAN) > $(SPARE_CHECK_TESTS)/$(1).def; then \
+	  echo "MISS: case $(1): the edit failed"; echo $(1) >> $(SPARE_CHECK_TESTS)/misses; \
+	elif cmp -s $(SPARE_CHECK_CLEAN) $(SPARE_CHECK_TESTS)/$(1).def; then \
+	  echo "MISS: case $(1): the edit changed nothing"; echo $(1) >> $(SPARE_CHECK_TESTS)/misses; \
+	elif PART_DEF=$(SPARE_CHECK_TESTS)/$(1).def $(SPARE_CHECK_RUN) > $(SPARE_CHECK_TESTS)/$(1).log 2>&1; then \
+	  echo "MISS: case $(1): the check passed it"; echo $(1) >> $(SPARE_CHECK_TESTS)/misses; \
+	elif grep -q 'FAIL: .*$(2)' $(SPARE_CHECK_TESTS)/$(1).log; then \
+	  echo "case $(1): $$(grep -m 1 'FAIL: .*$(2)' $(SPARE_CHECK_TESTS)/$(1).log)"; \
 	else \
-	  grep -m 5 -h 'FAIL\|Error' $(CHECK141_TESTS)/$(1).log; \
-	  echo "MISS: case $(1): the check failed without '$(2)'"; echo $(1) >> $(CHECK141_TESTS)/misses; \
+	  grep -m 5 -h 'FAIL\|Error' $(SPARE_CHECK_TESTS)/$(1).log; \
+	  echo "MISS: case $(1): the check failed without '$(2)'"; echo $(1) >> $(SPARE_CHECK_TESTS)/misses; \
 	fi
-	@rm -f $(CHECK141_TESTS)/$(1).def
+	@rm -f $(SPARE_CHECK_TESTS)/$(1).def
 endef
 
 # The clean DEF must pass first, or the failures below prove nothing.
-test-check-floorplan-141:
-	@test -s $(CHECK141_DEF) || { echo "FAIL: $(CHECK141_DEF) is missing"; exit 1; }
-	rm -rf $(CHECK141_TESTS)
-	mkdir -p $(CHECK141_TESTS)
-	cp $(CHECK141_DEF) $(CHECK141_CLEAN)
-	PART_DEF=$(CHECK141_CLEAN) $(CHECK141_RUN) > $(CHECK141_TESTS)/clean.log 2>&1 \
-	  || { grep -h '^FAIL' $(CHECK141_TESTS)/clean.log; echo "FAIL: the clean DEF does not pass"; exit 1; }
-	@echo "clean: $$(grep -h '^check_floorplan_141' $(CHECK141_TESTS)/clean.log)"
+test-check-spare-sets:
+	@test -s $(SPARE_CHECK_DEF) || { echo "FAIL: $(SPARE_CHECK_DEF) is missing"; exit 1; }
+	rm -rf $(SPARE_CHECK_TESTS)
+	mkdir -p $(SPARE_CHECK_TESTS)
+	cp $(SPARE_CHECK_DEF) $(SPARE_CHECK_CLEAN)
+	PART_DEF=$(SPARE_CHECK_CLEAN) $(SPARE_CHECK_RUN) > $(SPARE_CHECK_TESTS)/clean.log 2>&1 \
+	  || { grep -h '^FAIL' $(SPARE_CHECK_TESTS)/clean.log; echo "FAIL: the clean DEF does not pass"; exit 1; }
+	@echo "clean: $$(grep -h '^check_spare_sets' $(SPARE_CHECK_TESTS)/clean.log)"
 
-	$(call check141_case,table_r0,table map .* is R0$(comma) not MX,\
+	$(call spare_check_case,table_r0,table map .* is R0$(comma) not MX,\
 	  sed '0$(comma)/RM_IHPSG13_1P_64x64_c2_bm_bist + FIXED/s/\( RM_IHPSG13_1P_64x64_c2_bm_bist + FIXED ( [0-9]* [0-9]* )\) FS/\1 N/')
-	$(call check141_case,west_pin_moved,is not at the height and layer of,\
+	$(call spare_check_case,west_pin_moved,is not at the height and layer of,\
 	  sed '/^    - lane_in_data\[5\] /$(comma)/FIXED/s/FIXED ( \([0-9]*\) \([0-9]*\) )/FIXED ( \1 1000 )/')
-	$(call check141_case,cell_in_halo,cells lie within the 4 um halo of a macro,\
+	$(call spare_check_case,cell_in_halo,cells lie within the 4 um halo of a macro,\
 	  sed 's/^\(    - scan_in_buffer_0 sg13g2_buf_2 + PLACED \)( [0-9]* [0-9]* )/\1( 40000 450000 )/')
-	$(call check141_case,supply_pin_layer,supply pin VDD is not on TopMetal1,\
+	$(call spare_check_case,supply_pin_layer,supply pin VDD is not on TopMetal1,\
 	  sed '/^    - VDD + NET VDD /$(comma)/LAYER/s/LAYER TopMetal1/LAYER Metal5/')
-	$(call check141_case,chain_cut,chain [0-9] does not start at scan_in,sed '0$(comma)/ ( [^ ]* SCD )/s/ ( [^()]* SCD )//')
-	$(call check141_case,scan_enable_open,scan enable of .* does not come from scan_en,sed '0$(comma)/ ( [^ ]* SCE )/s/ ( [^()]* SCE )//')
+	$(call spare_check_case,chain_cut,chain [0-9] does not start at scan_in,sed '0$(comma)/ ( [^ ]* SCD )/s/ ( [^()]* SCD )//')
+	$(call spare_check_case,scan_enable_open,scan enable of .* does not come from scan_en,sed '0$(comma)/ ( [^ ]* SCE )/s/ ( [^()]* SCE )//')
 
-	$(call check141_case,set_missing_cell,spare set 3 holds .*not the planned mix,\
+	$(call spare_check_case,set_missing_cell,spare set 3 holds .*not the planned mix,\
 	  sed -e '/^    - spare_3_gate_0 /d' -e 's/ ( spare_3_gate_0 [A-Z0-9_]* )//g')
-	$(call check141_case,spare_input_floating,spare gate spare_0_gate_0 (sg13g2_inv_1) input A is not tied low,\
+	$(call spare_check_case,spare_input_floating,spare gate spare_0_gate_0 (sg13g2_inv_1) input A is not tied low,\
 	  sed 's/ ( spare_0_gate_0 A )//')
-	$(call check141_case,set_gate_open,spare clock gate spare_2_clock_gate does not take scan_en on GATE,\
+	$(call spare_check_case,set_gate_open,spare clock gate spare_2_clock_gate does not take scan_en on GATE,\
 	  sed 's/ ( spare_2_clock_gate GATE )//')
-	$(call check141_case,set_gate_on_core_clk,spare clock gate spare_5_clock_gate does not take CLK from clock_gate_spare_branch,\
+	$(call spare_check_case,set_gate_on_core_clk,spare clock gate spare_5_clock_gate does not take CLK from clock_gate_spare_branch,\
 	  $(call MOVE_PIN,spare_5_clock_gate CLK,PIN core_clk))
-	$(call check141_case,branch_gate_behind_root,clock_gate_spare_branch does not take CLK from the core_clk port net,\
+	$(call spare_check_case,branch_gate_behind_root,clock_gate_spare_branch does not take CLK from the core_clk port net,\
 	  $(call MOVE_PIN,clock_gate_spare_branch CLK,clkbuf_root_delay_1 X))
-	$(call check141_case,branch_gate_open,clock_gate_spare_branch does not take scan_en on SCE,\
+	$(call spare_check_case,branch_gate_open,clock_gate_spare_branch does not take scan_en on SCE,\
 	  sed 's/ ( clock_gate_spare_branch SCE )//')
-	$(call check141_case,ring_gate_inverted,ring set gate spare_21_clock_gate is not on a ring_clk tree net: its clock is inverted,\
+	$(call spare_check_case,ring_gate_inverted,ring set gate spare_21_clock_gate is not on a ring_clk tree net: its clock is inverted,\
 	  $(call MOVE_PIN,spare_21_clock_gate CLK,clkbuf_0_ring_clk Y))
-	$(call check141_case,ring_gate_on_port,ring set gate spare_21_clock_gate is not on a ring_clk tree net: it is on the ring_clk port net,\
+	$(call spare_check_case,ring_gate_on_port,ring set gate spare_21_clock_gate is not on a ring_clk tree net: it is on the ring_clk port net,\
 	  $(call MOVE_PIN,spare_21_clock_gate CLK,PIN ring_clk))
-	$(call check141_case,set_buffer_weak,set buffer clkbuf_spare_6 is sg13g2_buf_2$(comma) not sg13g2_buf_4,\
+	$(call spare_check_case,set_buffer_weak,set buffer clkbuf_spare_6 is sg13g2_buf_2$(comma) not sg13g2_buf_4,\
 	  sed 's/^\(    - clkbuf_spare_6 \)sg13g2_buf_4 /\1sg13g2_buf_2 /')
-	$(call check141_case,set_buffer_bypassed,spare flop spare_4_flop_0 is not clocked by clkbuf_spare_4,\
+	$(call spare_check_case,set_buffer_bypassed,spare flop spare_4_flop_0 is not clocked by clkbuf_spare_4,\
 	  $(call MOVE_PIN,spare_4_flop_0 CLK,spare_4_clock_gate GCLK))
-	$(call check141_case,spare_data_floating,spare flop spare_2_flop_3 has its D input not tied low,sed 's/ ( spare_2_flop_3 D )//')
-	$(call check141_case,spare_reset_free,spare flop spare_2_flop_1 is not held in reset by scan_en,\
+	$(call spare_check_case,spare_data_floating,spare flop spare_2_flop_3 has its D input not tied low,sed 's/ ( spare_2_flop_3 D )//')
+	$(call spare_check_case,spare_reset_free,spare flop spare_2_flop_1 is not held in reset by scan_en,\
 	  sed 's/ ( spare_2_flop_1 RESET_B )//')
 
-	$(call check141_case,set_buffer_deleted,spare set 12 has no set buffer clkbuf_spare_12,\
+	$(call spare_check_case,set_buffer_deleted,spare set 12 has no set buffer clkbuf_spare_12,\
 	  sed -e '/^    - clkbuf_spare_12 /d' -e 's/ ( clkbuf_spare_12 [A-Z] )//g')
-	$(call check141_case,branch_gate_deleted,no clock_gate_spare_branch,\
+	$(call spare_check_case,branch_gate_deleted,no clock_gate_spare_branch,\
 	  sed -e '/^    - clock_gate_spare_branch /d' -e 's/ ( clock_gate_spare_branch [A-Z]* )//g')
 
-	$(call check141_case,lockup_deleted,spare set 11 has no lockup latch scan_lockup_11,\
+	$(call spare_check_case,lockup_deleted,spare set 11 has no lockup latch scan_lockup_11,\
 	  sed -e '/^    - scan_lockup_11 /d' -e 's/ ( scan_lockup_11 [A-Z_]* )//g')
-	$(call check141_case,lockup_gate_moved,GATE_N of scan_lockup_8 is not on the gated clock of spare_8_clock_gate,\
+	$(call spare_check_case,lockup_gate_moved,GATE_N of scan_lockup_8 is not on the gated clock of spare_8_clock_gate,\
 	  $(call MOVE_PIN,scan_lockup_8 GATE_N,clkbuf_spare_8 X))
-	$(call check141_case,lockup_reset_low,RESET_B of scan_lockup_7 is not tied high,\
+	$(call spare_check_case,lockup_reset_low,RESET_B of scan_lockup_7 is not tied high,\
 	  $(call MOVE_PIN,scan_lockup_7 RESET_B,spare_7_low_0 L_LO))
-	$(call check141_case,lockup_bypassed,scan_lockup_0 is on no chain,\
-	  $(call MOVE_PIN,$(call CHECK141_ROUTE,0,14) SCD,scan_lockup_0 D))
-	$(call check141_case,lockup_ends_chain,scan_lockup_0 ends chain,\
-	  $(call MOVE_PIN,scan_out_buffer_$(call CHECK141_ROUTE,0,6) A,scan_lockup_0 Q))
+	$(call spare_check_case,lockup_bypassed,scan_lockup_0 is on no chain,\
+	  $(call MOVE_PIN,$(call SPARE_CHECK_ROUTE,0,14) SCD,scan_lockup_0 D))
+	$(call spare_check_case,lockup_ends_chain,scan_lockup_0 ends chain,\
+	  $(call MOVE_PIN,scan_out_buffer_$(call SPARE_CHECK_ROUTE,0,6) A,scan_lockup_0 Q))
 
-	$(call check141_case,flop_other_chain,spare flop spare_0_flop_3 is on chain 8$(comma) not a core_clk chain,\
+	$(call spare_check_case,flop_other_chain,spare flop spare_0_flop_3 is on chain 8$(comma) not a core_clk chain,\
 	  sed -e 's/( spare_0_flop_3 \(SCD\|Q\) )/( swapped_flop \1 )/' -e 's/( spare_21_flop_3 \(SCD\|Q\) )/( spare_0_flop_3 \1 )/' \
 	      -e 's/( swapped_flop \([A-Z]*\) )/( spare_21_flop_3 \1 )/')
-	$(call check141_case,flop_other_set_chain,spare flop spare_[03]_flop_3 is on chain [0-7]$(comma) away from its set on chain,\
+	$(call spare_check_case,flop_other_set_chain,spare flop spare_[03]_flop_3 is on chain [0-7]$(comma) away from its set on chain,\
 	  sed -e 's/( spare_0_flop_3 \(SCD\|Q\) )/( swapped_flop \1 )/' -e 's/( spare_3_flop_3 \(SCD\|Q\) )/( spare_0_flop_3 \1 )/' \
 	      -e 's/( swapped_flop \([A-Z]*\) )/( spare_3_flop_3 \1 )/')
-	$(call check141_case,lockup_before_run,spare set 0 is not one run of 8 flops ending in scan_lockup_0,\
-	  $(call MOVE_PIN,$(call CHECK141_ROUTE,0,14) SCD,scan_lockup_0 D) \
-	  | $(call MOVE_PIN,scan_lockup_0 D,$(call CHECK141_ROUTE,0,11) SCD) \
-	  | $(call MOVE_PIN,$(call CHECK141_ROUTE,0,11) SCD,scan_lockup_0 Q))
-	$(call check141_case,set_after_lockup,spare set 1 on chain [0-9]* does not follow a design flop (scan_lockup_0),\
-	  $(call MOVE_PIN,$(call CHECK141_ROUTE,1,14) SCD,$(call CHECK141_ROUTE,1,11) SCD) \
-	  | $(call MOVE_PIN,$(call CHECK141_ROUTE,1,11) SCD,scan_lockup_0 Q) \
-	  | $(call MOVE_PIN,$(call CHECK141_ROUTE,0,14) SCD,scan_lockup_1 Q))
-	$(call check141_case,four_sets_on_chain,chain [0-7] holds 4 spare sets$(comma) over 3,\
-	  other=$(CHECK141_OTHER); \
-	  $(call MOVE_PIN,$(call CHECK141_ROUTE,$$other,14) SCD,$(call CHECK141_ROUTE,$$other,11) SCD) \
-	  | $(call MOVE_PIN,$(call CHECK141_ROUTE,$$other,11) SCD,$(call CHECK141_ROUTE,0,11) SCD) \
-	  | $(call MOVE_PIN,$(call CHECK141_ROUTE,0,11) SCD,scan_lockup_$$other Q))
+	$(call spare_check_case,lockup_before_run,spare set 0 is not one run of 8 flops ending in scan_lockup_0,\
+	  $(call MOVE_PIN,$(call SPARE_CHECK_ROUTE,0,14) SCD,scan_lockup_0 D) \
+	  | $(call MOVE_PIN,scan_lockup_0 D,$(call SPARE_CHECK_ROUTE,0,11) SCD) \
+	  | $(call MOVE_PIN,$(call SPARE_CHECK_ROUTE,0,11) SCD,scan_lockup_0 Q))
+	$(call spare_check_case,set_after_lockup,spare set 1 on chain [0-9]* does not follow a design flop (scan_lockup_0),\
+	  $(call MOVE_PIN,$(call SPARE_CHECK_ROUTE,1,14) SCD,$(call SPARE_CHECK_ROUTE,1,11) SCD) \
+	  | $(call MOVE_PIN,$(call SPARE_CHECK_ROUTE,1,11) SCD,scan_lockup_0 Q) \
+	  | $(call MOVE_PIN,$(call SPARE_CHECK_ROUTE,0,14) SCD,scan_lockup_1 Q))
+	$(call spare_check_case,four_sets_on_chain,chain [0-7] holds 4 spare sets$(comma) over 3,\
+	  other=$(SPARE_CHECK_OTHER); \
+	  $(call MOVE_PIN,$(call SPARE_CHECK_ROUTE,$$other,14) SCD,$(call SPARE_CHECK_ROUTE,$$other,11) SCD) \
+	  | $(call MOVE_PIN,$(call SPARE_CHECK_ROUTE,$$other,11) SCD,$(call SPARE_CHECK_ROUTE,0,11) SCD) \
+	  | $(call MOVE_PIN,$(call SPARE_CHECK_ROUTE,0,11) SCD,scan_lockup_$$other Q))
 
 # The ring set stands near the centre gap too, so both sets leave for band B. A check of the bands
 # alone would pass this case.
-	$(call check141_case,centre_gap_sets_moved,spare coverage [0-9.]* um lies over 300 um,\
+	$(call spare_check_case,centre_gap_sets_moved,spare coverage [0-9.]* um lies over 300 um,\
 	  sed '/^    - spare_\(19\|21\)_/s/PLACED ( [0-9]* [0-9]* )/PLACED ( 145440 718200 )/')
-	@if [ -s $(CHECK141_TESTS)/misses ]; then \
-	  echo "FAIL: floorplan check cases missed: $$(tr '\n' ' ' < $(CHECK141_TESTS)/misses)"; exit 1; fi
+	@if [ -s $(SPARE_CHECK_TESTS)/misses ]; then \
+	  echo "FAIL: floorplan check cases missed: $$(tr '\n' ' ' < $(SPARE_CHECK_TESTS)/misses)"; exit 1; fi
 	@echo "PASS: the clean DEF passes and every planted fault fails with its message"
 
 # Chain report: each spare set's run in mode shift at the slow and fast corners, each in its own
 # session, on the sign-off extraction
-CHAIN_OUT ?= $(FLOOR141)/chain
-CHAIN_DB ?= $(PART141)/final/sdf_part.odb
-CHAIN_RC ?= $(PART141)/rc/parasitics
+CHAIN_OUT ?= $(SPARE_CHECKS)/chain
+CHAIN_DB ?= $(PART)/final/sdf_part.odb
+CHAIN_RC ?= $(PART)/rc/parasitics
 CHAIN_SPEF_SLOW ?= $(CHAIN_RC)/slow_1p08V_125C.spef
 CHAIN_SPEF_FAST ?= $(CHAIN_RC)/fast_1p32V_m40C.spef
 CHAIN_DEF ?= $(basename $(CHAIN_DB)).def
@@ -158,7 +158,7 @@ chain_run = CHAIN_CORNER=$(1) CHAIN_DB=$(2) CHAIN_SPEF=$(3) CHAIN_TABLE=$(4) $(C
 
 # The extraction must be sign-off's own of this layout. With the flow's SPEF in its place,
 # CHAIN_RC_REPORT is set empty and the run says so.
-chain-report-141:
+chain-report:
 	@for file in $(CHAIN_DB) $(CHAIN_SPEF_SLOW) $(CHAIN_SPEF_FAST); do \
 	  test -s $$file || { echo "FAIL: $$file is missing"; exit 1; }; done
 	@if [ -n "$(CHAIN_RC_REPORT)" ]; then \
@@ -178,8 +178,8 @@ chain-report-141:
 	done; \
 	exit $$status
 
-CHAIN_TESTS ?= $(FLOOR141)/test_chain_report
-CHAIN_CASE_DEF ?= $(CHECK141_DEF)
+CHAIN_TESTS ?= $(SPARE_CHECKS)/test_chain_report
+CHAIN_CASE_DEF ?= $(SPARE_CHECK_DEF)
 CHAIN_CLEAN = $(CHAIN_TESTS)/clean.def
 
 # Column $(2) of set $(1) in the clean table: 2 chain, 3 predecessor, 4 its kind, 5 first flop,
@@ -245,7 +245,7 @@ endef
 
 # The planted layouts are DEF copies of the final layout, with its SPEF at the slow corner. A moved
 # pin has no parasitics of its own on its new net, which only weakens that net's timing.
-test-chain-report-141:
+test-chain-report:
 	@for file in $(CHAIN_CASE_DEF) $(CHAIN_SPEF_SLOW); do \
 	  test -s $$file || { echo "FAIL: $$file is missing"; exit 1; }; done
 	rm -rf $(CHAIN_TESTS)
@@ -281,7 +281,7 @@ test-chain-report-141:
 	$(call chain_case,spef_missing,missing input CHAIN_SPEF,,$(CHAIN_TESTS)/none.spef)
 
 	echo '{"inputs": {}}' > $(CHAIN_TESTS)/other_report.json
-	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) chain-report-141 CHAIN_OUT=$(CHAIN_TESTS)/other_report \
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) chain-report CHAIN_OUT=$(CHAIN_TESTS)/other_report \
 	      CHAIN_DB=$(CHAIN_CLEAN) CHAIN_SPEF_FAST=$(CHAIN_SPEF_SLOW) CHAIN_RC_REPORT=$(CHAIN_TESTS)/other_report.json > $(CHAIN_TESTS)/other_report.log 2>&1; then \
 	  echo "MISS: case other_report: the report passed it"; echo other_report >> $(CHAIN_TESTS)/misses; \
 	elif grep -q '^FAIL: .*was not run on' $(CHAIN_TESTS)/other_report.log; then \

@@ -1,4 +1,4 @@
-# Floorplan, spare set and scan chain targets of the release 1.4.1 partition, from its DEF and flow settings
+# Floorplan, spare set and scan chain targets of the partition, from its DEF and flow settings
 set failures {}
 proc fail {text} {
   lappend ::failures $text
@@ -358,7 +358,7 @@ if {[llength $unchained] > 0} {
 
 # Spare sets, each with the release 1.2 mix (Kernite-SDF partition floorplan, section Spare cells), its
 # ties, set buffer, lockup latch, clock path and chain run. 21 sets are on core_clk behind the spare
-# branch, and the one at the ring node is on ring_clk.
+# branch, and the one near the ring node is on ring_clk.
 set planned_core_sets 21
 set planned_ring_sets 1
 set planned_distance 300.0
@@ -685,7 +685,7 @@ if {[um $coverage] > $planned_distance} {
 }
 
 if {[llength $failures] > 0} {
-  puts "check_floorplan_141: [llength $failures] failures"
+  puts "check_spare_sets: [llength $failures] failures"
   exit 1
 }
-puts "check_floorplan_141: all targets met"
+puts "check_spare_sets: all targets met"
