@@ -87,7 +87,10 @@ export CAP_MARGIN = 26
 # Clock tree: IHP's fanout limit of 8 holds for clock nets too, so it bounds the sink clusters.
 # The flags are given in full because CTS_ARGS replaces the single settings.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 160
+# Repeaters on the tree's upper levels stand up to 320 um apart. At 160 um the builder kept that spacing
+# on every hop and built 1,308 buffers in 28 levels, whose free-running part drew 0.19 mW more than the
+# release 1.4.1 tree with hops of up to 317 um (run record "Partition layout, release 1.5").
+export CTS_BUF_DISTANCE = 320
 export PART_CTS_MAX_SKEW = 0.15
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
                   -max_skew $(PART_CTS_MAX_SKEW) -repair_clock_nets

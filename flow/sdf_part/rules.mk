@@ -97,7 +97,7 @@ RC_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
 $(PART)/rc/report.json: $(PART_FINAL)/sdf_part.gds
 	rm -f $@
-	signoff run signoff/sdf_part.toml --only parasitics --out $(PART)/rc
+	signoff run signoff/sdf_part.toml -D build=$(PART) --only parasitics --out $(PART)/rc
 	grep -q "\"$$(sha256sum $(PART_FINAL)/sdf_part.def | cut -c1-64)\"" $@
 
 # Views for the top: the abstract, and one Liberty file for each corner, each written in a session

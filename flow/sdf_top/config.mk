@@ -83,6 +83,12 @@ export PARTITION_CLOCK ?= $(PROJECT_DIR)/build/sdf_top/partition_clock.txt
 export TOP_CLOCK_TRIM_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
 export TOP_CLOCK_TRIM_TARGET_SLOW = -0.12
 export TOP_CLOCK_TRIM_TARGET_FAST = -0.03
+
+# The routed trim judges each level against its west neighbour as the flat clock report will, the
+# flow's offset plus the gap measured between the two on the release 1.5 layout, in ns (run record
+# "Partition layout, release 1.5").
+export TOP_CLOCK_BALANCE_GAP = slow u_part1 0.004 slow u_part2 0.002 slow u_part3 0.000 slow top 0.009 \
+                               fast u_part1 -0.006 fast u_part2 -0.007 fast u_part3 -0.003 fast top -0.035
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_FILE := $(SDC_FILE)
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl

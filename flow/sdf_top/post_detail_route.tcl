@@ -29,14 +29,26 @@ write_spef $::env(RESULTS_DIR)/5_2_clock_balance.spef
 read_spef $::env(RESULTS_DIR)/5_2_clock_balance.spef
 source $::env(TOP_FLOW_DIR)/clock_balance.tcl
 
+# The flat clock report reads each offset from the partitions' netlists and sign-off's extraction,
+# which differs from this session's by TOP_CLOCK_BALANCE_GAP (flat less flow, by corner and level).
+# The worst offset rules, and the sum of all breaks its ties, so that a pair under the worst one is
+# still brought in.
+set ::balance_gap {}
+foreach {corner level gap} $::env(TOP_CLOCK_BALANCE_GAP) {
+  dict set ::balance_gap $corner $level $gap
+}
+
 proc balance_cost {} {
-  set cost 0.0
+  set worst 0.0
+  set sum 0.0
   dict for {corner offsets} [neighbour_offsets] {
     dict for {level offset} $offsets {
-      set cost [expr {max($cost, abs($offset))}]
+      set flat [expr {abs($offset + [dict get $::balance_gap $corner $level])}]
+      set worst [expr {max($worst, $flat)}]
+      set sum [expr {$sum + $flat}]
     }
   }
-  return $cost
+  return [expr {$worst + 0.1 * $sum}]
 }
 
 proc report_offsets {id when} {
