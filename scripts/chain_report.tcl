@@ -54,7 +54,7 @@ foreach line [split $annotation "\n"] {
   }
 }
 
-# chains from scan_fwd_out back to scan_in, through buffers and hold cells on the scan wires
+# chains from scan_fwd_out back to scan_in, through buffers, inverter pairs and hold cells on the scan wires
 proc driver_of {net} {
   if {$net eq "NULL"} {
     return NULL
@@ -73,7 +73,7 @@ proc scan_source {net} {
       return NULL
     }
     set inst [$driver getInst]
-    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
       return $inst
     }
     set net [[$inst findITerm A] getNet]

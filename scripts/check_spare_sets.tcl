@@ -287,7 +287,7 @@ proc clock_of {inst pin} {
   return ""
 }
 
-# scan flops, their enables, and the chains from scan_fwd_out back to scan_in
+# scan flops and clock gates, their enables, and the chains from scan_fwd_out back to scan_in
 set flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -295,9 +295,9 @@ foreach inst [$block getInsts] {
     fail "flop [$inst getName] ($master) has no scan"
   } elseif {[regexp {^sg13g2_sdf} $master]} {
     dict set flops [$inst getName] 0
-    if {[port_behind [$inst findITerm SCE]] ne "scan_en"} {
-      fail "scan enable of [$inst getName] does not come from scan_en"
-    }
+  }
+  if {[regexp {^sg13g2_(sdf|slgcp)} $master] && [port_behind [$inst findITerm SCE]] ne "scan_en"} {
+    fail "scan enable of [$inst getName] does not come from scan_en"
   }
 }
 set lockup_master sg13g2_dllrq_1

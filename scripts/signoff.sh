@@ -36,7 +36,8 @@ step signoff_part bash -c 'signoff run signoff/sdf_part.toml | tee /dev/stderr |
 step signoff_top bash -c 'signoff run signoff/sdf_top.toml | tee /dev/stderr | grep -q "^SIGNOFF PASS"'
 
 # power, placed cells and area by class from the sign-off power reports, against the design's targets
-step class_table make class-table test-class-table
+step class_table make class-table
+step class_table_checks make test-class-table
 step gate_activity make gate-activity
 step power_corners make power-corners test-power-corners
 

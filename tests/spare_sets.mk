@@ -52,6 +52,10 @@ define spare_check_case
 	@rm -f $(SPARE_CHECK_TESTS)/$(1).def
 endef
 
+# The ring tree's root buffer drawn as an inverter of the same drive, for the case of an inverted clock
+RING_ROOT_INVERTED = sed -e 's/- clkbuf_0_ring_clk sg13g2_buf_\([0-9]*\) /- clkbuf_0_ring_clk sg13g2_inv_\1 /' \
+  -e 's/( clkbuf_0_ring_clk X )/( clkbuf_0_ring_clk Y )/'
+
 # The clean DEF must pass first, or the failures below prove nothing.
 test-check-spare-sets:
 	@test -s $(SPARE_CHECK_DEF) || { echo "FAIL: $(SPARE_CHECK_DEF) is missing"; exit 1; }
@@ -82,11 +86,11 @@ test-check-spare-sets:
 	$(call spare_check_case,set_gate_on_core_clk,spare clock gate spare_5_clock_gate does not take CLK from clock_gate_spare_branch,\
 	  $(call MOVE_PIN,spare_5_clock_gate CLK,PIN core_clk))
 	$(call spare_check_case,branch_gate_behind_root,clock_gate_spare_branch does not take CLK from the core_clk port net,\
-	  $(call MOVE_PIN,clock_gate_spare_branch CLK,clkbuf_root_delay_1 X))
+	  $(call MOVE_PIN,clock_gate_spare_branch CLK,clkbuf_0_core_clk X))
 	$(call spare_check_case,branch_gate_open,clock_gate_spare_branch does not take scan_en on SCE,\
 	  sed 's/ ( clock_gate_spare_branch SCE )//')
 	$(call spare_check_case,ring_gate_inverted,ring set gate spare_21_clock_gate is not on a ring_clk tree net: its clock is inverted,\
-	  $(call MOVE_PIN,spare_21_clock_gate CLK,clkbuf_0_ring_clk Y))
+	  $(RING_ROOT_INVERTED) | $(call MOVE_PIN,spare_21_clock_gate CLK,clkbuf_0_ring_clk Y))
 	$(call spare_check_case,ring_gate_on_port,ring set gate spare_21_clock_gate is not on a ring_clk tree net: it is on the ring_clk port net,\
 	  $(call MOVE_PIN,spare_21_clock_gate CLK,PIN ring_clk))
 	$(call spare_check_case,set_buffer_weak,set buffer clkbuf_spare_6 is sg13g2_buf_2$(comma) not sg13g2_buf_4,\
@@ -179,6 +183,13 @@ chain-report:
 	exit $$status
 
 CHAIN_TESTS ?= $(SPARE_CHECKS)/test_chain_report
+
+# The core_clk tree's root buffer drawn as an inverter of the same drive, in the DEF and the SPEF
+CORE_ROOT_INVERTED = sed -e 's/- clkbuf_0_core_clk sg13g2_buf_\([0-9]*\) /- clkbuf_0_core_clk sg13g2_inv_\1 /' \
+  -e 's/( clkbuf_0_core_clk X )/( clkbuf_0_core_clk Y )/'
+SPEF_CORE_ROOT_INVERTED = awk '$$2 == "clkbuf_0_core_clk" && $$1 ~ /^\*[0-9]+$$/ { id = $$1 } \
+  id != "" { key = id ":X"; while ((at = index($$0, key)) > 0) { $$0 = substr($$0, 1, at - 1) id ":Y" substr($$0, at + length(key)); swapped++ } } \
+  { print } END { exit !swapped }'
 CHAIN_CASE_DEF ?= $(SPARE_CHECK_DEF)
 CHAIN_CLEAN = $(CHAIN_TESTS)/clean.def
 
@@ -270,10 +281,11 @@ test-chain-report:
 	$(call SPEF_MOVE_SCD,$(call CHAIN_FIELD,18,6) $(call CHAIN_FIELD,20,5) $(call CHAIN_FIELD,20,6) $(call CHAIN_FIELD,18,6) \
 	  $(call CHAIN_FIELD,20,5) $(call CHAIN_FIELD,20,6)) < $(CHAIN_SPEF_SLOW) > $(CHAIN_TESTS)/adjacent_sets.spef
 	$(call chain_pass_case,adjacent_sets,20,scan_lockup_18 latch,$(CHAIN_ADJACENT),$(CHAIN_TESTS)/adjacent_sets.spef)
-# clknet_0_core_clk is the inverted root of the core_clk tree, so there scan_lockup_18 opens on the
+# With the core_clk tree's root buffer drawn as an inverter, scan_lockup_18 on its output opens on the
 # rising edge, before set 20 is clocked.
+	$(SPEF_CORE_ROOT_INVERTED) < $(CHAIN_TESTS)/adjacent_sets.spef > $(CHAIN_TESTS)/adjacent_inverted.spef
 	$(call chain_case,adjacent_latch_inverted,spare set 20 clock [0-9.]* ns is later than the GATE_N fall of its predecessor latch scan_lockup_18,\
-	  $(CHAIN_ADJACENT) | $(call MOVE_PIN,scan_lockup_18 GATE_N,clkbuf_0_core_clk Y),$(CHAIN_TESTS)/adjacent_sets.spef)
+	  $(CHAIN_ADJACENT) | $(CORE_ROOT_INVERTED) | $(call MOVE_PIN,scan_lockup_18 GATE_N,clkbuf_0_core_clk Y),$(CHAIN_TESTS)/adjacent_inverted.spef)
 
 	awk '$$2 == "scan_lockup_q_0" && $$1 ~ /^\*[0-9]+$$/ { id = $$1 } $$1 == "*D_NET" && $$2 == id { skip = 1; dropped = 1 } \
 	  !skip { print } skip && $$1 == "*END" { skip = 0 } END { exit !dropped }' $(CHAIN_SPEF_SLOW) > $(CHAIN_TESTS)/no_lockup_net.spef
