@@ -442,3 +442,65 @@ next to each other, once correct and once with the latch's clock inverted. R1.4-
 landing-markers-141`` pairs each router marker at the landing shapes with a pin and a landing piece of its
 own net (310 of 406 in the release layout), and ``make test-landing-markers-141`` shows it failing on a
 marker renamed to another net. The duty cycle part of R1.4-15 stands as stated in release 1.4.
+
+Release 1.5
+-----------
+
+Release 1.5 mends three faults that simulation of the release 1.4.1 RTL showed (R1.5-1 to R1.5-3) and lays
+both levels out again. R1.5-4 to R1.5-7 were found by reasoning on the RTL while the faults were mended,
+and R1.5-8 and R1.5-9 in the layout runs. No separate review of the changed pages was held.
+
+======  ========  ==========================================================  ==========================================================  ==================================================
+ID      Severity  Failing case                                                Fix                                                         Test or run
+======  ========  ==========================================================  ==========================================================  ==================================================
+R1.5-1  high      Both blocks of a partition at the ports' peak rate fill     Each stage of crystal_corr loads at the edge at which it    make lane-rate (seven bursts at both levels and
+                  their crystal_corr output registers at the same edge,       is emptied, the output register at the edge at which the    depths 2, 4 and 8, one word a cycle, nothing
+                  since they share one SRAM phase, and pair_merge takes one   merge takes its word, and the issue rule predicts the       lost), failing on the plant empty_stage of make
+                  of them a cycle late. That block's stages loaded only when  stages after the edge with that take counted. The merge     test-rtl-repairs; make lane-latency (7, 6, 5, 4)
+                  empty, so the late word cost it a table read and two        order and the latency of an isolated event are unchanged.
+                  cycles. The lane carried 7 words in 8 cycles, and once the
+                  FIFOs filled one event in eight was dropped (372 of 3,000
+                  at FIFO_DEPTH 2, the first at 16, 32 and 64 events a block
+                  at depths 2, 4 and 8).
+R1.5-2  high      A ring reset alone cleared the core side of the crossing    The core side of every node takes the ring reset at core    make ring-reset-command (73 falls of ring_rst_n
+                  between core edges. The SRAM write flag came straight from  edges only, through two stages after the node's copy of     from 26 to 44 ns, every command whole), failing on
+                  the held request data, so an SRAM_CMD write already taken   it, and clears only its request, busy and acknowledge       the plant async_clear (34 of 73 trials, falls
+                  ran as a read: SRAM_ADDR stepped on, word 5 kept its old    bits. The request fields keep their values, and the SRAM    32.25 to 40.50 ns, as before the repair)
+                  data and SRAM_RDATA took it. In the cycle of any register   write flag is held from the SRAM_CMD write to the end of
+                  write the same clear reached the clock gate enables and     the command.
+                  data inputs of the baselines, SRAM_WDATA, SRAM_ADDR, the
+                  counter clears and EPOCH.
+R1.5-3  high      A core reset that fell after an SRAM write was registered   SRAM_WDATA takes the core reset synchronously from the      make core-reset-wdata (65 falls of core_rst_n from
+                  at the macro's pins and before the macro's clock edge       same two-stage copy as the SRAM controls, at the same       37 to 53 ns, word 5 old or new), failing on the
+                  wrote zeros, because SRAM_WDATA was cleared asynchronously  edge, so a write at the pins keeps its data.                plant async_wdata (34 of 65 trials wrote zeros)
+                  while the SRAM controls take the core reset synchronously
+                  two to three edges later (DR-5).
+R1.5-4  medium    The ring reset reaches the core side through the node's     None. Address 0 is the ID register, which the core side     none; argued from the RTL, since a zero-delay
+                  copy and two more stages, and the reset request toggle      answers with 0, and no core read has a side effect at       simulation resolves both at the same edge
+                  through the two stages of the request synchronizer. When    either level's node.
+                  the two resolve a cycle apart, the core side can start one
+                  read of address 0 before its clear.
+R1.5-5  medium    With the request fields kept through a ring reset, the      The flag stays held, since a change of the request fields   make ring-reset-command with the flag taken from
+                  held SRAM write flag is not needed by any failing case      during a command would turn it; the verification page       the request data (73 of 73 pass), run once by hand
+                  that a test can drive: ring-reset-command passes with the   lists the gap.
+                  flag read from the request data again.
+R1.5-6  medium    ram_req, SRAM_ADDR and the block's ring slot registers are  None in release 1.5, which mends the data path alone. The   none; open
+                  cleared asynchronously by the core reset and feed the D     interface page's rule that a write cut by a core reset may
+                  inputs of the SRAM control registers, so a core reset just  or may not take effect holds for its own word only.
+                  before an edge can still register a partial SRAM address
+                  or enable at the pins, one to two edges before the
+                  controls clear.
+R1.5-7  low       The repairs' reset tests run at one partition node in zero  The core side's clear at core edges is the same ring_port   sign-off's crossing check at both levels (8 of 8
+                  delay, so the top's node 4 and the change of an enable      at every node of both levels.                               items), make test-ack-reset at node 4
+                  between edges are not simulated.
+R1.5-8  medium    With the partition laid out again from the new RTL, the     A ring set whose centre falls beside the SRAM stack stands  global route of the release 1.5 partition (3
+                  ring node's spare set fell into the SRAM centre gap beside  in the nearer band, 20 um from the stack.                   tracks); make check-spare-sets (coverage of every
+                  gap set 19, and global routing ended with 22 tracks of                                                                  row site)
+                  overflow at y = 468 to 490 um in all three gaps, where
+                  every wire between the bands passes.
+R1.5-9  medium    At a buffer distance of 160 um the tree builder kept that   The repeaters stand up to 320 um apart, the hop length of   sign-off power and make class-table of the release
+                  spacing on every hop of the partition's tree and built      release 1.4.1's tree.                                       1.5 partition (run record "Partition layout,
+                  1,308 buffers in 28 levels. Its free-running part drew                                                                  release 1.5")
+                  0.19 mW more than release 1.4.1's tree, and the partition
+                  11.873 mW against the release target of 11.721 mW.
+======  ========  ==========================================================  ==========================================================  ==================================================

@@ -397,11 +397,12 @@ Clock tree
 The partition has two trees. The ``core_clk`` tree reaches 4,522 sinks (the 4,518 flip-flops on
 ``core_clk`` and the four SRAMs), and the ``ring_clk`` tree reaches the 89 flip-flops of the ring node.
 IHP's Liberty limits every driver to a fanout of 8, clock nets included, so a leaf buffer takes at most 8
-sinks (``CTS_CLUSTER_SIZE``) and the ``core_clk`` tree needs at least 566 leaves. We ask for root buffers
-at most 160 um apart (``CTS_BUF_DISTANCE``), but the SRAM stack leaves 260.82 um without rows, so the
-segments that cross it are longer. Skew is bounded at 150 ps, which is 1.8 % of the period. Without that
-bound the builder spends skew on timing. The tree builder reported the following for the release 1.1
-layouts, on estimated wires. It counts the 151 ps of ``core_clk`` as passing its bound.
+sinks (``CTS_CLUSTER_SIZE``) and the ``core_clk`` tree needs at least 566 leaves. The repeaters on the
+tree's upper levels stand at most 320 um apart (``CTS_BUF_DISTANCE``), which also lets a segment cross the
+260.82 um of the SRAM stack without rows. Skew is bounded at 150 ps, which is 1.8 % of the period. Without
+that bound the builder spends skew on timing. The tree builder reported the following for the release 1.1
+layouts, which were built with repeaters at most 160 um apart, on estimated wires. It counts the 151 ps of
+``core_clk`` as passing its bound. Section Release 1.5 gives the tree of the release layout.
 
 ==============  =====  =================  ============  ============  ==========
 Clock           Sinks  Buffers            Latency (ns)  Skew (ps)     Wire (um)
@@ -1264,3 +1265,63 @@ predecessors by 0.328 to 0.810 ns at the slow corner and 0.106 to 0.317 ns at th
 into a run's first flip-flop is met by +0.177 ns or more (``make chain-report-141``). Those leads lie
 about 0.04 ns (slow) and 0.02 ns (fast) below what the window's arithmetic expected from release 1.4's,
 since the routing moved the predecessors' clocks too.
+
+Release 1.5
+-----------
+
+Release 1.5 lays the partition out again from the release 1.5 RTL, with the top laid out again over it
+(Kernite-SDF integration notes, section Release 1.5). The flow is the partition's own
+(``flow/sdf_part``, ``build/sdf_part``), and it now carries the spare scheme of release 1.4: 22 spare sets
+with the release 1.2 mix, each stitched as one run of its chain behind a lockup latch, their clock gates
+off the tree while it is built and behind the spare branch after it (sections Clock tree and spare
+branch, Spare sets and Scan chains and lockup latches above), and the repairs' data slew bound of 1.2 ns
+from global routing on. Release 1.4.1's anchors to the release 1.2 layout are gone: the feedthrough chains
+and port diodes take the places that this layout gives them, the slot chains are routed like any other
+net, no landing shapes of the release 1.3 top block the router, and no root delay stands ahead of the tree,
+since the top's ladder is sized on this partition. The outline, rows, bands, pins, SRAM places and supply
+grid are release 1.2's, and the abstract's outline, pins, port shapes and TopMetal1 and TopMetal2
+obstructions equal release 1.4.1's.
+
+The ring set stands at the centroid of the ring registers, as in release 1.4, unless that point lies
+beside the SRAM stack. The ring node now sits in the centre gap, where the gap set 19 stands already, and
+with both sets there global routing overflowed by 22 tracks in all three gaps at y = 468 to 490 um. Such a
+ring set stands in the nearer band, 20 um from the stack, here at (909.6, 632.4) um, and global routing
+ends with 1 track of overflow. Every row site lies within 287.2 um of a whole set.
+
+The repeaters of the tree stand at most 320 um apart (section Clock tree). The tree builder reports:
+
+============  =====  =======  ============  =========  =========  ======
+Clock         Sinks  Buffers  Latency (ns)  Skew (ps)  Wire (um)  Levels
+============  =====  =======  ============  =========  =========  ======
+``core_clk``  4,525  946      2.28 to 2.44  155.9      117,680    15
+``ring_clk``  89     20       0.90 to 0.91  5.3        3,373      6
+============  =====  =======  ============  =========  =========  ======
+
+The power target is release 1.1's partition at the workload's steady window plus the partition's own spare
+and decap cells: 11.721 mW as release 1.2 fixed it, and 11.684 mW as the class table computes it from this
+layout's spare and decap power. The release 1.5 partition draws
+11.733 mW at the window, 0.012 mW over the first and 0.049 mW over the second. Against release 1.4.1
+(11.680 mW) its tree draws 0.037 mW more and its repair and hold buffers 0.062 mW more, and its logic and
+port buffers 0.056 mW less (run record "Partition layout, release 1.5").
+
+Results
+~~~~~~~
+
+On the release layout (DEF 807431f7b0ca) the partition signs off with a setup slack of +0.160 ns at the
+slow corner, a hold slack of +0.053 ns at the fast one, a static IR drop of 0.061 % and a clock slew of
+64 ps at the typical corner. The standard cells fill 62.35 % of the core after routing. Under the release
+1.5 top the flat design reads:
+
+==========================  ==========  ==========
+Offset, ``core_clk`` (ns)   Slow        Fast
+==========================  ==========  ==========
+``u_part1`` - ``u_part0``   -0.010      -0.022
+``u_part2`` - ``u_part1``   +0.037      -0.011
+``u_part3`` - ``u_part2``   -0.004      -0.009
+top - ``u_part3``           -0.008      +0.042
+top - ``u_part0``           +0.015      +0.000
+==========================  ==========  ==========
+
+Every neighbour offset lies within 0.05 ns and the top against ``u_part0`` within 0.15 ns at both corners
+(``make clock-report``). The slot chains no longer match release 1.2's: the chains of slot 0 are 0.043 ns
+(slow) and 0.033 ns (fast) shorter, and the top's routed trim sizes its ladder to them.

@@ -564,7 +564,16 @@ whenever the partition's tree changed, so the flow now sizes ``E`` and the ladde
 tree it trims ``E``: in the release 1.1 layouts the top's registers came 0.541 ns (slow) and 0.256 ns (fast)
 after ``u_part3``'s before the trim and 0.129 ns and 0.028 ns before them after it. After routing it sizes
 the nine slot cells and the cells of ``E`` again on the routed wires (run record "Clock balance of the gated
-partition"), which gives the cells in the table above.
+partition"), which gives the cells in the table above. It takes for each neighbour pair its offset plus
+the gap between its own reading and the flat clock report (``TOP_CLOCK_BALANCE_GAP``, measured on the
+release 1.5 layout, 0.035 ns for the top at the fast corner and at most 0.009 ns elsewhere), and it keeps
+a size that lowers the worst pair or, the worst pair unchanged, the sum of all pairs. Over the release 1.5
+partition, whose slot 0 chains are 0.043 ns (slow) and 0.033 ns (fast) shorter than release 1.2's, the
+three stages came out as ``sg13g2_buf_4``, ``sg13g2_dlygate4sd1_1``, ``sg13g2_buf_1``; then
+``sg13g2_dlygate4sd1_1``, ``sg13g2_buf_4``, ``sg13g2_buf_1``; then ``sg13g2_buf_2``,
+``sg13g2_dlygate4sd2_1``, ``sg13g2_buf_4``, and ``E`` as ``sg13g2_dlygate4sd2_1`` twice,
+``sg13g2_dlygate4sd1_1`` twice and ``sg13g2_buf_2`` ahead of its last cell (run record "Partition layout,
+release 1.5").
 
 As an example, at the slow corner the first tap reaches slot 2 at 0.383 ns. Three feedthroughs bring it to
 ``u_part0``'s clock pin at 2.314 ns, and the partition's own tree adds 2.280 ns for that pin's slew, so

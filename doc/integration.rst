@@ -701,6 +701,62 @@ flat neighbour offsets, ``core_clk``            within 0.045 ns at both corners;
 flat setup and hold                             +0.376 ns (slow), +0.071 ns (fast)
 ==============================================  =================================================================
 
+Release 1.5
+-----------
+
+Release 1.5 mends three faults of the RTL (Kernite-SDF design review, section Release 1.5) and lays both
+levels out again. Both blocks of a partition at the ports' peak rate now give one lane word a cycle, and
+no event is lost at any burst length. A ring reset alone lets an ``SRAM_CMD`` that a node has taken run
+whole, and the core side of every node's crossing changes only at core edges. A core reset keeps the data
+of an SRAM write that is already at the macro's pins. The interface page's rules for these cases
+(Kernite-SDF interface, section Resets) hold at every node, and every other rule and figure at the ports,
+the lane latency and the latency table are unchanged.
+
+The partition and the top are new layouts from the committed RTL, flows and constraints, under the
+names of release 1.2 (``sdf_part.*`` and ``sdf_top.*``), and ``make handoff`` writes those files alone.
+The outline, the pins and port shapes and the TopMetal1 and TopMetal2 obstructions of both abstracts equal
+those of the earlier releases (checked against release 1.4.1's partition and release 1.2's macro
+abstracts). Everything inside changed: the netlists, the scan chains and their lengths, the clock trees
+and the ladder, the timing views, the extractions and the GDS. A chip team that took an earlier release:
+
+1. replaces every file of the hand-off set, macro and partition, with release 1.5's,
+2. writes the scan chain description again from the stitch reports and regenerates the patterns,
+3. runs the chip's timing, DRC and LVS again.
+
+Files named ``sdf_top_eco*``, ``sdf_part_141*`` and ``sdf_top_141*`` belong to releases 1.3 and 1.4.1,
+which commit 06778ab still builds.
+
+The clock insertion of the release 1.5 macro, read flat by ``make clock-report`` as in section Clocks,
+midway between the early and late arrival:
+
+==================================  ==================  ==================
+Figure (ns)                         Slow                Fast
+==================================  ==================  ==================
+``core_clk``, all registers         4.391 to 4.799      1.752 to 1.939
+``core_clk``, level means           4.635 to 4.672      1.858 to 1.900
+``core_clk``, top's own registers   4.659               1.900
+``ring_clk``, top's own registers   1.631               0.688
+``ring_clk``, ``u_part3``           1.538               0.633
+``ring_clk``, ``u_part0``           3.431               1.424
+==================================  ==================  ==================
+
+Each partition sees the ring clock 0.631 ns (slow) and 0.264 ns (fast) after its east neighbour.
+
+==============================================  =================================================================
+Figure                                          Release 1.5
+==============================================  =================================================================
+partition power at the window, typical          11.733 mW (targets 11.721 mW and 11.684 mW, missed)
+partition sign-off setup and hold               +0.160 ns (slow), +0.053 ns (fast)
+partition IR drop, clock slew at typical        0.061 %, 64 ps
+macro power at the window, typical              52.858 mW, the top's own cells 5.926 mW
+macro power at the slow and fast corners        44.534 mW and 64.948 mW
+macro sign-off setup and hold                   +1.039 ns (slow), +0.100 ns (fast)
+macro IR drop                                   0.148 %
+flat neighbour offsets, ``core_clk``            within 0.042 ns at both corners; the top less ``u_part0``
+                                                +0.015 ns (slow) and +0.000 ns (fast)
+flat setup and hold                             +1.033 ns (slow), +0.053 ns (fast)
+==============================================  =================================================================
+
 What was not checked
 --------------------
 

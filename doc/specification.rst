@@ -61,12 +61,11 @@ its east ``core_clk`` pin and passes three more slots west through matched buffe
 one insertion delay. ``ring_clk`` runs as a plain series feedthrough (``ring_clk`` to ``ring_clk_fwd``), since a
 ring hop has 40 ns.
 
-In release 1.4 the partition is laid out again under the release 1.3 top, whose ladder stays as it was
-trimmed to the release 1.2 partition. The new partition therefore keeps the delays of its three slot
-chains within 0.014 ns of release 1.2's, and in release 1.4.1 its insertion at ``core_clk`` within a
-window at each corner that the top's clock balance, the hold across the partition edge and the spare
-sets' lead give (Kernite-SDF partition floorplan, sections Release 1.4 and Release 1.4.1). The slot chain
-buffers and their wires keep release 1.2's places and shapes.
+The top's ladder is sized on the routed top to the chains and insertion of the partition under it, so a
+partition laid out again takes a top laid out again, as in release 1.5. Releases 1.4 and 1.4.1 laid the
+partition out under the unchanged release 1.3 top instead, and held its slot chains within 0.014 ns of
+release 1.2's and its insertion within a window (Kernite-SDF partition floorplan, sections Release 1.4 and
+Release 1.4.1).
 
 Clock gating
 ~~~~~~~~~~~~

@@ -320,10 +320,38 @@ release 1.1 loaded there, and the run fails if it meets fewer than 40 changes of
 waiting), 200 wraps, 2,000 marker updates or 4 resets. It reads the feeder's registers by hierarchy, so it
 runs on the RTL only. ``make test-feeder-hold`` also runs it on three copies of the feeder with one enable
 narrowed, and passes only if each copy fails with its group named. One of them, a shift gate that compares
-only bits 4 to 2 of S, passes all nine runs of the locked bench. ``make equivalence-gating`` proves the
-netlists of the gated feeder and ring master equal to the release 1.1 RTL and to their own RTL, from reset
-with ``scan_en`` low, and ``make test-equivalence-gating`` checks that the proof finds a feeder whose wrap
-base gate ignores ``realign`` unequal.
+only bits 4 to 2 of S, passes all nine runs of the locked bench. ``make equivalence-gating`` proved the
+netlists of the gated feeder and ring master equal to the release 1.1 RTL up to release 1.4.1. Since then
+the feeder carries the rebase rule and the ring port the core side's ring reset at core edges, both changes
+of behaviour against release 1.1, so the proof no longer applies and runs neither in CI nor in ``make
+signoff``.
+
+Lane rate and SRAM commands against a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three directed tests on the RTL (``make test-rtl-repairs``) hold the repairs of release 1.5. Each runs in a
+few seconds and fails on a copy of the RTL with its repair taken out again.
+
+``make lane-rate`` (tests/lane_rate_tb.sv) loads one flood map bin and its crystal's table word of both blocks
+of a partition through the ring and gives both blocks an event at every second core edge, with rising
+timestamps. It runs a partition alone at ``FIFO_DEPTH`` = 2 (1,500 events a block, on the same edges and with
+block 1 one edge later, each lane word's credit back 3 cycles later), the top at depth 8 (750 and 1,500 events
+a block, ``singles_ready`` high), and bursts of 16, 32 and 64 events a block at depths 2, 4 and 8, the first
+lost event of the faulty design. Every event must come out in order and bit for bit, ``OVF0`` and ``OVF1``
+must read 0 through the ring, and from 32 cycles after the first word a word must leave every cycle. On a
+``crystal_corr`` whose stages load only when empty, all seven cases fail (372 of 3,000 events lost at depth 2,
+0.875 words a cycle).
+
+``make ring-reset-command`` (tests/ring_reset_command_tb.sv) writes word 5 of block 0's flood map, reads
+another word, writes new data and sends ``SRAM_CMD`` = 1, and pulls ``ring_rst_n`` low for 6 ring cycles with
+its fall swept from 26 to 44 ns after the node's ring edge for bit 0, in steps of 0.25 ns (73 trials). Every
+trial starts from both resets at the same clock phase. The command must run whole (word 5 new, ``SRAM_ADDR``
+6, ``SRAM_RDATA`` unchanged) or not at all (word 5 old, ``SRAM_ADDR`` 5). ``make core-reset-wdata``
+(tests/core_reset_wdata_tb.sv) does the same with ``core_rst_n``, its fall swept from 37 to 53 ns (65 trials),
+and word 5 must hold the old or the new data. Before the repairs 34 of 73 and 34 of 65 trials failed, the
+ring reset's falls from 32.25 to 40.50 ns and the core reset's from 40.75 to 49.00 ns. The plants take the
+ring reset back onto the core side's asynchronous clear with the write flag read from the request data, and
+``SRAM_WDATA`` back onto the core reset's asynchronous clear.
 
 Results
 -------
@@ -362,7 +390,10 @@ Mutants over all modules        27 of 30 caught        27 of 30 caught        26
 Mutants in control logic        17 of 20 caught        19 of 20 caught        14
 ==============================  =====================  =====================  ========
 
-The mutant rows are those of release 1.1 (``make signoff`` at commit ebfe69a). Release 1.0 caught 30 of 30
+The mutant rows are those of release 1.1 (``make signoff`` at commit ebfe69a). The release 1.5 RTL, with
+the release 1.3 bench patch, reads 100 % of 647 lines and 312 branches at the top and of 474 lines and 228
+branches at the partition, and catches 28 of 30 and 17 of 20 mutants at the top and 27 of 30 and 19 of 20
+at the partition (sign-off of the release 1.5 layouts). Release 1.0 caught 30 of 30
 and 18 of 20 at the top, 29 of 30 and 19 of 20 at the partition. In release 1.0, at the top, five drawn
 mutants were proved equivalent and five were set aside by the sign-off rules (idle RAM
 pins, unused reads and scan mode). At the partition four were proved equivalent and two were set aside. The
@@ -423,12 +454,13 @@ so only the zero-delay edge of the timing run's reads catches it. The inverted l
 ===============  =========  ===========================================================================
 Mutant           Level      Change, and why the ports never show it
 ===============  =========  ===========================================================================
-ring_port.v 235  top        ``core_busy`` stuck at 1 on the core side of a partition node's crossing.
-                            ``core_busy`` only gates the acknowledge, and ``core_ack`` is high only for a
-                            request under way, so the mutant differs only if an SRAM command ends after a
-                            ring reset has cleared the crossing. A command ends at most 5 core edges after
-                            it is loaded. A ring reset holds the crossing's core side for at least 4 ring
-                            cycles and two core edges of synchronizer, which is longer even at the bench's
+ring_port.v 251  top        ``core_busy`` stuck at 1 on the core side of a partition node's crossing
+                            (line 235 up to release 1.4.1). ``core_busy`` only gates the acknowledge, and
+                            ``core_ack`` is high only for a request under way, so the mutant differs only
+                            if an SRAM command ends after a ring reset has cleared the crossing. A command
+                            ends at most 5 core edges after it is loaded. A ring reset holds the crossing's
+                            core side cleared at every core edge for at least 4 ring cycles and the four
+                            core edges of its two synchronizers, which is longer even at the bench's
                             12.5 ns ring clock, so the end always falls inside the reset.
 crystal_corr.v   top        Release 1.0 only, where the register still had a load enable.
                             ``issue`` inverted as the load enable of ``read_energy`` (line 77), which then
@@ -436,7 +468,8 @@ crystal_corr.v   top        Release 1.0 only, where the register still had a loa
                             holds its energy up to the issue edge, because it only reloads after its valid
                             has fallen. The edge after the issue therefore loads the issued energy, and the
                             capture one edge later takes it.
-crystal_corr.v   partition  Table SRAM enabled in every cycle (line 86, line 97 in release 1.1). The extra
+crystal_corr.v   partition  Table SRAM enabled in every cycle (line 104; 86 in release 1.0, 97 up to
+104                         release 1.4.1). The extra
                             cycles only read, at the last address. The pipeline's data register and the
                             ring capture register load only at the edge right after a read that the
                             design makes in any case, and writes keep their own enable, so no register
@@ -517,3 +550,14 @@ Known weaknesses
   which the output still holds an earlier word is not seen.
 - REFUSED for a read whose crossing a core reset hits is only judged at the extremes. Between them, REFUSED and
   LOST must agree, and the data must be the old value when the read was not refused.
+- The reset tests of release 1.5 run at one partition node, not at the top's node 4 or the other partitions,
+  and in zero delay. They judge the outcome of an SRAM command. An enable or data input that changes between
+  edges, the hazard that the core side's clear at core edges removes at every node, shows in no simulation
+  here.
+- ``make ring-reset-command`` also passes with the SRAM write flag read from the request data again, because
+  the request fields now keep their values through a ring reset. The held flag guards a change of those
+  fields while a command runs, which needs a new request within the few core cycles of the command, and no
+  test drives that.
+- ``make lane-rate`` runs one partition's two blocks at the peak rate, not several partitions at once.
+  Partitions at the peak together exceed the singles port's one word a cycle, which the interface page
+  leaves to the FIFOs.

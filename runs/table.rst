@@ -39,6 +39,11 @@ Run                                             Stage reached   WNS (ns)  TNS (n
 ``sdf_top_eco``, first patch (3 sets)           sign-off        +0.828    0         +0.102     0         0        345,821
 ``sdf_top_eco``, final patch (2 sets), 1.3      sign-off        +0.376    0         +0.102     0         0        345,821
 ``sdf_part_141``, delay cell root, 1.4.1        sign-off        +0.237    0         +0.071     6         0        464,564
+``sdf_part``, 1.5, ring set in the centre gap   global route    not read  not read  not read   22        not run  not read
+``sdf_part``, 1.5, tree repeaters at 160 um     sign-off        +0.155    0         +0.061     3         0        462,590
+``sdf_part``, 1.5, tree repeaters at 320 um     sign-off        +0.160    0         +0.053     1         0        462,728
+``sdf_top``, 1.5, trim by the worst pair        detailed route  +1.109    0         +0.098     0         0        not read
+``sdf_top``, 1.5, trim with the flat gap        sign-off        +1.039    0         +0.100     0         0        347,850
 ==============================================  ==============  ========  ========  =========  ========  =======  ==========
 
 Whole runs of make signoff
