@@ -133,7 +133,7 @@ ci:
 TOP_VIEWS := $(BUILD)/sdf_top/views
 HANDOFF := $(BUILD)/handoff
 
-$(BUILD)/sdf_top/rc/report.json: $(BUILD)/sdf_top/final/sdf_top.gds
+$(BUILD)/sdf_top/rc/report.json: $(BUILD)/sdf_top/final/sdf_top.gds $(ECO)/design.json
 	rm -f $@
 	signoff run signoff/sdf_top.toml --only parasitics --out $(BUILD)/sdf_top/rc
 	grep -q "\"$$(sha256sum $(BUILD)/sdf_top/final/sdf_top.def | cut -c1-64)\"" $@

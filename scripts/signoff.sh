@@ -27,8 +27,8 @@ step() {
   fi
 }
 
-# layouts and views of both levels
-step layouts make views
+# the bench copy that both levels' sign-off reads, then the layouts and views of both levels
+step layouts make eco views
 
 # the sign-off command, partition first, since the top's run reads the partition's verdict
 # Only SIGNOFF PASS counts: OPEN and PARTIAL also exit 0.

@@ -95,7 +95,7 @@ final-part: $(PART_FINAL)/sdf_part.gds
 # typical and minimum RC at the fast corner
 RC_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
-$(PART)/rc/report.json: $(PART_FINAL)/sdf_part.gds
+$(PART)/rc/report.json: $(PART_FINAL)/sdf_part.gds $(ECO)/sdf_part.json
 	rm -f $@
 	signoff run signoff/sdf_part.toml -D build=$(PART) --only parasitics --out $(PART)/rc
 	grep -q "\"$$(sha256sum $(PART_FINAL)/sdf_part.def | cut -c1-64)\"" $@
