@@ -71,4 +71,6 @@ a509e47  00:01    148 min    PASS            PASS           55 of 59     release
 06778ab  09:18    148 min    PASS            PASS           58 of 60     release 1.4.1, ``sdf_part_141``
                                                                          and ``sdf_top_141`` PASS; 1.2's
                                                                          power miss listed
+63d6784  21:50    47 min     PASS            PASS           24 of 25     release 1.5; partition power
+                                                                         missed (class table)
 =======  =======  =========  ==============  =============  ===========  ===============================

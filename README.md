@@ -8,11 +8,14 @@ streams are merged, oldest first, into one 64-bit singles stream with epoch mark
 loads the baselines, flood maps and tables. The design is four identical hardened partitions (`sdf_part`,
 two blocks and four SRAMs each) in a row, and a top (`sdf_top`) at the east end.
 
-![Routed top, 7.52 x 0.84 mm, partitions u_part0 to u_part3 and the top region at the east end](doc/sdf_top.png)
+![Routed top of release 1.5, 7.52 x 0.84 mm, partitions u_part0 to u_part3 and the top region at the east end](doc/sdf_top.png)
 
 ## Targets and results
 
-Every figure of release 1.4.1 comes from one uninterrupted `make signoff` from a clean checkout of
+Every figure of release 1.5 comes from one uninterrupted `make signoff` from a clean checkout of commit
+63d6784 (run record "Whole make signoff, release 1.5"), which builds both levels from the committed RTL,
+flows and constraints (partition DEF 807431f7b0ca, top DEF ee38ad325a7c). The earlier columns stand as
+those releases were signed off, each at its own commit, which still builds it. Every figure of release 1.4.1 comes from one uninterrupted `make signoff` from a clean checkout of
 commit 06778ab (run record "Whole make signoff, release 1.4.1"), which builds releases 1.2 and 1.3 again,
 DEF for DEF, and the release 1.4.1 partition (DEF 1e66cbf2a2c9) under the unchanged release 1.3 top; the
 working build of that commit built the same layouts, and the records read their figures there. Every figure of the withdrawn release 1.4 comes from one
@@ -29,34 +32,54 @@ specification's uncertainties. Power is read over the workload's steady window, 
 release 1.1's power at that window is its re-measurement (run record "Release 1.1 at the steady window"),
 and its whole-run figures stay as they were measured.
 
-| Target | Specification, or release target | `sdf_part` 1.2 | `sdf_top` 1.2 | `sdf_top` 1.3 (ECO) | Release 1.4.1 (`sdf_part_141`; `sdf_top_141`) | Release 1.4, withdrawn (`sdf_part_14`; `sdf_top_14`) | Release 1.1 | Run |
-|---|---|---|---|---| --- | --- |---|---|
-| Core clock, setup | 8.51 ns | +0.150 ns | +0.856 ns | +0.376 ns | +0.237 ns; +0.376 ns | +0.243 ns; +0.376 ns | +0.132 ns, +0.888 ns | sign-off slack |
-| Hold, fast corner | 50 ps uncertainty, repaired with 0.1 ns margin | +0.048 ns | +0.102 ns | +0.102 ns | +0.071 ns; +0.102 ns | +0.070 ns; +0.093 ns | +0.062 ns, +0.097 ns | sign-off slack |
-| Flat timing, both levels | 8.51 ns, +0.20 ns setup (release target) | setup +0.228 ns, hold +0.048 ns |  | setup +0.228 ns, hold +0.048 ns | setup +0.376 ns, hold +0.071 ns | setup +0.376 ns, hold +0.070 ns | setup +0.302 ns, hold +0.062 ns | `make flat-timing`, corner extractions; `make eco-flat-timing` |
-| Scan capture, both levels | setup slow, hold fast, met or listed | setup +0.228 ns, hold +0.048 ns |  | setup +0.228 ns, hold +0.048 ns | setup +0.376 ns, hold +0.071 ns | setup +0.376 ns, hold +0.070 ns | not timed | `make capture-timing`; `make eco-capture-timing` |
-| Ring clock | 25 MHz, asynchronous | met | met | met | met; met | met; met | met | sign-off slack, crossings |
-| Modes | func and shift; capture | both signed off | both signed off | both signed off | both signed off; both signed off | both signed off; both, but for the frozen check (tool item) | func and shift | sign-off slack; `make capture-timing` |
-| Lane latency, each lane | 8 cycles at most |  | 7, 6, 5, 4 (lanes 0 to 3, RTL and final netlists) | 7, 6, 5, 4 (final netlists) | 7, 6, 5, 4 (final netlists) | 7, 6, 5, 4 (final netlists) | 7, 6, 5, 4 | `make lane-latency`, `lane-latency-netlist`; `make eco-lane-latency-netlist` |
-| Sustained throughput | 995 singles per 1,000 cycles |  | 1,000 | 1,000 | 1,000 | 1,000 | 1,000 | bench `test=workload` |
-| Static IR drop, at the window | 3% per rail, 2% + 1% | 0.053% at its 483 feed points | 0.174%, partitions loaded at their own power | 0.174% | 0.044%; 0.173% | 0.043%; 0.173% | 0.050%, 0.146% at the window (0.049%, 0.096% whole run) | sign-off ir |
-| Grid current density, at the window | technology LEF average limits | worst 8.7% of its limit | worst 12.1% of its limit (a Metal1 rail) | worst 12.1% of its limit | worst 7.7%; 12.1% of the limit | worst 7.5%; 12.1% of the limit | not judged | `make current-density`; `make eco-current-density` |
-| Outline | die area goals (upper bounds), 217 rows | 1,406,234 um2 (goal 1,464,100) | 6,289,914 um2 (goal 6,541,300) | the same | the same | the same | the same | sign-off goals |
-| Partition utilization | 56% | 56.25% at the floorplan, 61.9% routed, decap as fill |  |  | 56.25% at the floorplan, 62.5% routed | 56.25% at the floorplan, 62.5% routed | 56.25%, 60.4% | sign-off placement, `make utilization-part` |
-| Spare cells | sets and coverage of the specification | 18 sets, every band site within 281.9 um of a whole set (300 um) | 9 sets, every top-region site within 279.6 um at placement (floorplan check); 284.7 um on the routed top (spare report) | 7 sets whole, within 415.6 um on the routed top (spare report); sets 4 and 5 in use | as release 1.4: 22 sets, every row site within 284.0 um of a whole set | 22 sets (3 in the SRAM gaps, 1 on `ring_clk`), every row site within 284.0 um of a whole set | none | `make check-floorplan check-floorplan-top`; `make eco-spares` |
-| Decap | before detailed routing, fixed | 32,612 cells, 1,108 pF | 14,183 cells, 467 pF | unchanged | 32,567 cells, 1,105 pF | 32,567 cells, 1,105 pF | none | decap report, `make test-decap` |
-| Standard cells as placed, without fill, decap and spares | release target 95,000 at most | 19,753 and 4 SRAMs | 14,244; 93,256 for the design | unchanged | 20,001; 94,248 for the design | 19,998; 94,236 for the design | 19,668, 14,603; 93,275 | `make class-table` |
-| Power at the window, typical | release 1.1 at the window plus own spares and decap | 11.860 mW, missed (limit 11.721 mW) | 5.726 mW (limits 7.812 and 6.529 mW); design 53.17 mW (limit 54.70 mW) | 5.728 mW (release 1.2 5.726 mW, bound 0.05 mW); design 53.17 mW | 11.680 mW (limits 11.721 and 11.684 mW); top 5.721 mW (bound 5.728 ± 0.05 mW); design 52.442 mW | 11.677 mW (limits 11.721 and 11.684 mW); top 5.721 mW (bound 5.728 ± 0.05 mW); design 52.43 mW | 11.658, 7.783 mW; design 54.415 mW | `make class-table`; `make eco-class-table` |
-| Power at the window, slow and fast corners | reported | 9.99, 14.58 mW | 4.83, 6.96 mW; design 44.80, 65.26 mW | top 4.83, 6.96 mW; design 44.81, 65.26 mW | 9.85, 14.36 mW; design 44.24, 64.38 mW | 9.85, 14.35 mW; design 44.23, 64.36 mW | design 45.85, 66.52 mW | `make power-corners` |
-| SRAM read data registered at once | clock no later than read registers | 0.15 to 0.22 ns earlier (slow) |  |  | 0.14 to 0.20 ns earlier (slow) | 0.14 to 0.20 ns earlier (slow) | 0.14 to 0.31 ns | `make clock-report` |
-| Clock balance across levels | 0.05 ns between neighbours | within 0.036 ns, both corners |  | within 0.036 ns, both corners | within 0.045 ns, both corners; top less u_part0 +0.010 and -0.108 ns (0.15 ns) | missed: top less u_part3 -0.070 ns (slow); within 0.048 ns (fast) | within 0.032 ns | `make clock-report`; `make eco-clock-report` |
-| Coverage, mutants | 90%, 26 of 30, 14 of 20 | 100% lines and branches, 27 of 30, 19 of 20 | 100% lines and branches, 27 of 30, 17 of 20 | 100% lines and branches, 27 of 30, 17 of 20 | 100%, 27 of 30, 19 of 20; 100%, 27 of 30, 17 of 20 | 100%, 27 of 30, 19 of 20; 100%, 27 of 30, 17 of 20 | 27 of 30, 19 of 20; 27 of 30, 17 of 20 | sign-off coverage, mutants |
+| Target | Specification, or release target | Release 1.5 (`sdf_part`; `sdf_top`) | `sdf_part` 1.2 | `sdf_top` 1.2 | `sdf_top` 1.3 (ECO) | Release 1.4.1 (`sdf_part_141`; `sdf_top_141`) | Release 1.4, withdrawn (`sdf_part_14`; `sdf_top_14`) | Release 1.1 | Run |
+|---|---| --- |---|---|---| --- | --- |---|---|
+| Core clock, setup | 8.51 ns | +0.160 ns; +1.039 ns | +0.150 ns | +0.856 ns | +0.376 ns | +0.237 ns; +0.376 ns | +0.243 ns; +0.376 ns | +0.132 ns, +0.888 ns | sign-off slack |
+| Hold, fast corner | 50 ps uncertainty, repaired with 0.1 ns margin | +0.053 ns; +0.100 ns | +0.048 ns | +0.102 ns | +0.102 ns | +0.071 ns; +0.102 ns | +0.070 ns; +0.093 ns | +0.062 ns, +0.097 ns | sign-off slack |
+| Flat timing, both levels | 8.51 ns, +0.20 ns setup (release target) | setup +1.033 ns, hold +0.053 ns | setup +0.228 ns, hold +0.048 ns |  | setup +0.228 ns, hold +0.048 ns | setup +0.376 ns, hold +0.071 ns | setup +0.376 ns, hold +0.070 ns | setup +0.302 ns, hold +0.062 ns | `make flat-timing`, corner extractions; `make eco-flat-timing` |
+| Scan capture, both levels | setup slow, hold fast, met or listed | setup +1.033 ns, hold +0.077 ns | setup +0.228 ns, hold +0.048 ns |  | setup +0.228 ns, hold +0.048 ns | setup +0.376 ns, hold +0.071 ns | setup +0.376 ns, hold +0.070 ns | not timed | `make capture-timing`; `make eco-capture-timing` |
+| Ring clock | 25 MHz, asynchronous | met; met | met | met | met | met; met | met; met | met | sign-off slack, crossings |
+| Modes | func and shift; capture | both signed off; both signed off | both signed off | both signed off | both signed off | both signed off; both signed off | both signed off; both, but for the frozen check (tool item) | func and shift | sign-off slack; `make capture-timing` |
+| Lane latency, each lane | 8 cycles at most | 7, 6, 5, 4 (RTL and final netlists) |  | 7, 6, 5, 4 (lanes 0 to 3, RTL and final netlists) | 7, 6, 5, 4 (final netlists) | 7, 6, 5, 4 (final netlists) | 7, 6, 5, 4 (final netlists) | 7, 6, 5, 4 | `make lane-latency`, `lane-latency-netlist`; `make eco-lane-latency-netlist` |
+| Sustained throughput | 995 singles per 1,000 cycles | 1,000 |  | 1,000 | 1,000 | 1,000 | 1,000 | 1,000 | bench `test=workload` |
+| Both blocks of a partition at the block ports' peak | one lane word a cycle, no event lost | one word a cycle, none lost (RTL) |  |  |  | 0.875 words a cycle, 1 event in 8 lost once the FIFOs fill (RTL, run by hand) |  |  | `make lane-rate` |
+| Static IR drop, at the window | 3% per rail, 2% + 1% | 0.061%; 0.148% | 0.053% at its 483 feed points | 0.174%, partitions loaded at their own power | 0.174% | 0.044%; 0.173% | 0.043%; 0.173% | 0.050%, 0.146% at the window (0.049%, 0.096% whole run) | sign-off ir |
+| Grid current density, at the window | technology LEF average limits | worst 7.5%; 8.4% of the limit | worst 8.7% of its limit | worst 12.1% of its limit (a Metal1 rail) | worst 12.1% of its limit | worst 7.7%; 12.1% of the limit | worst 7.5%; 12.1% of the limit | not judged | `make current-density`; `make eco-current-density` |
+| Outline | die area goals (upper bounds), 217 rows | the same | 1,406,234 um2 (goal 1,464,100) | 6,289,914 um2 (goal 6,541,300) | the same | the same | the same | the same | sign-off goals |
+| Partition utilization | 56% | 56.25% at the floorplan, 62.35% routed | 56.25% at the floorplan, 61.9% routed, decap as fill |  |  | 56.25% at the floorplan, 62.5% routed | 56.25% at the floorplan, 62.5% routed | 56.25%, 60.4% | sign-off placement, `make utilization-part` |
+| Spare cells | sets and coverage of the specification | 22 sets in the partition, every row site within 287.2 um of a whole set; 9 sets at the top | 18 sets, every band site within 281.9 um of a whole set (300 um) | 9 sets, every top-region site within 279.6 um at placement (floorplan check); 284.7 um on the routed top (spare report) | 7 sets whole, within 415.6 um on the routed top (spare report); sets 4 and 5 in use | as release 1.4: 22 sets, every row site within 284.0 um of a whole set | 22 sets (3 in the SRAM gaps, 1 on `ring_clk`), every row site within 284.0 um of a whole set | none | `make check-floorplan check-floorplan-top`; `make eco-spares` |
+| Decap | before detailed routing, fixed | 32,596 cells, 1,108 pF; 14,009 cells, 462 pF | 32,612 cells, 1,108 pF | 14,183 cells, 467 pF | unchanged | 32,567 cells, 1,105 pF | 32,567 cells, 1,105 pF | none | decap report, `make test-decap` |
+| Standard cells as placed, without fill, decap and spares | release target 95,000 at most | 19,245; 91,304 for the design | 19,753 and 4 SRAMs | 14,244; 93,256 for the design | unchanged | 20,001; 94,248 for the design | 19,998; 94,236 for the design | 19,668, 14,603; 93,275 | `make class-table` |
+| Power at the window, typical | release 1.1 at the window plus own spares and decap | 11.733 mW, missed (limits 11.721 and 11.684 mW); top 5.926 mW (limit 6.528 mW); design 52.858 mW (limit 54.55 mW) | 11.860 mW, missed (limit 11.721 mW) | 5.726 mW (limits 7.812 and 6.529 mW); design 53.17 mW (limit 54.70 mW) | 5.728 mW (release 1.2 5.726 mW, bound 0.05 mW); design 53.17 mW | 11.680 mW (limits 11.721 and 11.684 mW); top 5.721 mW (bound 5.728 ± 0.05 mW); design 52.442 mW | 11.677 mW (limits 11.721 and 11.684 mW); top 5.721 mW (bound 5.728 ± 0.05 mW); design 52.43 mW | 11.658, 7.783 mW; design 54.415 mW | `make class-table`; `make eco-class-table` |
+| Power at the window, slow and fast corners | reported | 9.89, 14.44 mW; design 44.53, 64.95 mW | 9.99, 14.58 mW | 4.83, 6.96 mW; design 44.80, 65.26 mW | top 4.83, 6.96 mW; design 44.81, 65.26 mW | 9.85, 14.36 mW; design 44.24, 64.38 mW | 9.85, 14.35 mW; design 44.23, 64.36 mW | design 45.85, 66.52 mW | `make power-corners` |
+| SRAM read data registered at once | clock no later than read registers | 0.15 to 0.21 ns earlier (slow) | 0.15 to 0.22 ns earlier (slow) |  |  | 0.14 to 0.20 ns earlier (slow) | 0.14 to 0.20 ns earlier (slow) | 0.14 to 0.31 ns | `make clock-report` |
+| Clock balance across levels | 0.05 ns between neighbours | within 0.042 ns, both corners; top less u_part0 +0.015 and +0.000 ns | within 0.036 ns, both corners |  | within 0.036 ns, both corners | within 0.045 ns, both corners; top less u_part0 +0.010 and -0.108 ns (0.15 ns) | missed: top less u_part3 -0.070 ns (slow); within 0.048 ns (fast) | within 0.032 ns | `make clock-report`; `make eco-clock-report` |
+| Coverage, mutants | 90%, 26 of 30, 14 of 20 | 100%, 27 of 30, 19 of 20; 100%, 28 of 30, 17 of 20 | 100% lines and branches, 27 of 30, 19 of 20 | 100% lines and branches, 27 of 30, 17 of 20 | 100% lines and branches, 27 of 30, 17 of 20 | 100%, 27 of 30, 19 of 20; 100%, 27 of 30, 17 of 20 | 100%, 27 of 30, 19 of 20; 100%, 27 of 30, 17 of 20 | 27 of 30, 19 of 20; 27 of 30, 17 of 20 | sign-off coverage, mutants |
 
-The placed counts hold every standard cell but fill, decap and spare cells, by class in the run record "Power at the steady window, release 1.2". A partition holds 19,753 standard cells (8,160 logic cells, 4,607 flip-flops, 74 clock gates, 1,417 clock tree buffers, 2,993 repair, 654 port and 51 feedthrough buffers, 1,177 hold buffers, 185 tie cells, 395 antenna diodes and 40 repair gates), 1,080 spare cells and 32,612 decap cells; the top 14,244 standard cells, 540 spare cells and 14,183 decap cells.
+The placed counts hold every standard cell but fill, decap and spare cells. In release 1.5 a partition holds 19,245 of them (8,165 logic cells, 4,610 flip-flops, 75 clock gates, 22 lockup latches, 1,012 clock tree buffers, 3,199 repair, 651 port and 51 feedthrough buffers, 786 hold buffers, 222 tie cells, 394 antenna diodes and 58 repair gates) and the top 14,324, by class in the class table of `make class-table`. In release 1.2, by class in the run record "Power at the steady window, release 1.2", a partition held 19,753 standard cells (8,160 logic cells, 4,607 flip-flops, 74 clock gates, 1,417 clock tree buffers, 2,993 repair, 654 port and 51 feedthrough buffers, 1,177 hold buffers, 185 tie cells, 395 antenna diodes and 40 repair gates), 1,080 spare cells and 32,612 decap cells; the top 14,244 standard cells, 540 spare cells and 14,183 decap cells.
 
 ## Status
 
-Release 1.4.1 is signed off. One uninterrupted `make signoff` from a clean checkout of commit 06778ab
+Release 1.5 is the current release, commit 63d6784 (section Release 1.5). One uninterrupted `make
+signoff` from a clean checkout of that commit (2,840 s, 27 of 28 steps passed, 24 of the 25 own steps)
+built the working build's layouts DEF for DEF and gave SIGNOFF PASS for `sdf_part` (29 checks) and
+`sdf_top` (30 checks), each with its record, and nothing in `signoff/pending` (the lock check, with no
+locked copy beside the clean clone, read not applicable there and passes on the working build). Every own step passed but
+the class table, which fails on the partition's listed power miss (11.733 mW against 11.721 and
+11.684 mW): the repair tests with their plants, the spare set and chain checks with their planted cases,
+flat timing, capture timing, the flat clock report, clock slew, power at three corners, current density,
+scan shift and reset-X at both levels, lane latency, the directed rebase and reset tests, utilization,
+feed points, decap and the hand-off. Report excerpts are in the run record "Whole make signoff, release
+1.5". `make signoff` needs HOME set: without it the extraction tool of sign-off's LVS crashes. CI (`.ci/run`, a clean clone of
+63d6784, HOME unset) passed 18 of 18 steps.
+
+The scripts and patches of releases 1.3 and 1.4.1 that the new layouts no longer need (the ECO stage of
+the top in `flow/sdf_top_eco`, the release 1.4.1 partition flow in `flow/sdf_part_141` with its
+root designs, slot wires and landing shapes, the changed masks, the abstract, GDS and DEF compares, and
+their tests in tests/) stay in the tree, outside the build and CI. Commit 06778ab builds and signs off
+releases 1.2, 1.3 and 1.4.1 with them, and commit a509e47 release 1.4.
+
+Release 1.4.1 was signed off. One uninterrupted `make signoff` from a clean checkout of commit 06778ab
 (8,902 s, 67 of 69 steps passed, 58 of the 60 own steps) gave SIGNOFF PASS for `sdf_part_141` (30 checks, its record included)
 and `sdf_top_141` (32 checks, its frozen check and goals included), and for `sdf_part`, `sdf_top` and
 `sdf_top_eco` again, with nothing in `signoff/pending`. Every own step of release 1.4.1 passed: the
@@ -94,6 +117,63 @@ on the ECO's top. On the same layouts, `signoff run signoff/sdf_top_eco.toml --r
 with nothing open, as the release bars of both release 1.2 levels did. Report excerpts are in the run
 record "Whole make signoff, release 1.3". The tools that
 the build names are listed, with their versions and steps, in tools/ (tools/README.rst).
+
+## Release 1.5
+
+Release 1.5 mends three faults of the RTL and lays both levels out again from it. The RTL holds release
+1.3's feeder, so rtl/ alone builds the design, and both levels' sign-off reads the bench with its release
+1.3 patch (`make eco`). The faults and their tests are in the design review (Kernite-SDF design review,
+section Release 1.5) and the verification page (section Lane rate and SRAM commands against a reset).
+
+- Lane rate: both blocks of a partition share one SRAM phase, so at the ports' peak their correction
+  output registers filled at the same edge, the merge took one a cycle late, and that block lost a table
+  read. The lane carried 7 words in 8 cycles, and one event in eight was dropped once the FIFOs filled.
+  Each stage of `crystal_corr` now loads at the edge at which it is emptied, and the pair gives one lane
+  word a cycle with nothing lost (`make lane-rate`: seven bursts at the partition and the top, depths 2 to
+  8). The latency of an isolated event and the merge order are unchanged (lane latency 7, 6, 5, 4).
+- Ring reset: the core side of every node's crossing takes the ring reset at core edges only and keeps
+  its request fields, and the SRAM write flag is held for the whole command, so an `SRAM_CMD` already
+  taken runs whole and no register sees its enable or data change between edges (`make
+  ring-reset-command`, 73 falls of the reset).
+- Core reset: `SRAM_WDATA` takes the core reset at the same edge as the SRAM controls, so a write at the
+  macro's pins keeps its data (`make core-reset-wdata`, 65 falls of the reset).
+- Partition layout: the partition's own flow now carries release 1.4.1's spare scheme (22 sets, the spare
+  branch, lockup latches) without its anchors to the release 1.2 layout. The ring set stands in the band
+  above the SRAMs, since at the ring node it overflowed the centre gap, and the tree's repeaters stand up
+  to 320 um apart, which took 0.15 mW off the tree (Kernite-SDF partition floorplan, section Release 1.5;
+  run record "Partition layout, release 1.5").
+- Top layout: the top is laid out again over the new partition from its own flow. Its routed clock trim
+  sizes the ladder to the new slot chains and judges every pair against the flat report, and the flat
+  neighbour offsets lie within 0.042 ns at both corners.
+- Abstracts: the outline, pins, port shapes and TopMetal1 and TopMetal2 obstructions of both abstracts
+  equal the earlier releases', compared once with `scripts/lef_compare.py` against the abstracts of a
+  build of commit 06778ab. Everything inside is new, and a chip team takes the whole hand-off set
+  (Kernite-SDF integration notes, section Release 1.5).
+
+The pictures show the routed top at the head of this page and the routed partition here, from the
+working build of the release commit (the same DEFs as the run's).
+
+![Routed release 1.5 partition, 1.70 x 0.83 mm](doc/sdf_part.png)
+
+Open in release 1.5:
+
+- The partition draws 11.733 mW at the window, over the release target of 11.721 mW by 0.012 mW and over
+  the class table's 11.684 mW by 0.049 mW; `make class-table` fails on it. Against release 1.4.1 the tree
+  draws 0.037 mW more and the repair and hold buffers 0.062 mW more. No further setting was tried.
+- The top's own cells draw 5.926 mW, 0.205 mW more than release 1.4.1's 5.721 mW and within their limit of
+  6.528 mW. The cause was not analysed.
+- The top's routed trim applies the gap to the flat report measured on this layout. A later layout whose
+  offsets move more than a few ps needs that gap measured again.
+- A core reset can still register a partial SRAM address or enable at the pins one or two edges before
+  the controls clear, since `ram_req`, `SRAM_ADDR` and the ring slot registers clear asynchronously
+  (design review R1.5-6).
+- The reset tests run at one partition node in zero delay. The top's node 4, and an enable that changes
+  between edges, are not simulated (R1.5-7). The held SRAM write flag is covered by no failing case
+  (R1.5-5), and a spurious read of address 0 at a ring reset is argued harmless, not simulated (R1.5-4).
+- The release 1.1 gating equivalence (`make equivalence-gating`) no longer applies, since the feeder and
+  the ring port changed behaviour against release 1.1, and runs neither in CI nor in `make signoff`.
+- No crosstalk analysis was run at any level, and earlier open items that concern the design rather than
+  a release's own flow stand (sections below).
 
 ## Release 1.4.1
 
@@ -322,10 +402,12 @@ Release 1.2, R1.2-1 to R1.2-17).
   registers) are clock-gated, on the report of the window (run record "Clock gating of the top's slow
   registers, release 1.2"). The top's own power at the window falls from 7.783 to 5.726 mW.
 
-The pictures are of the layouts of that run (commit 5a1f376): the routed top at the head of this page and
-the routed partition here (routing and the supply straps over the cells; the spare and decap cells are not drawn apart).
+The pictures are of the layouts of that run (commit 5a1f376), the routed top and the routed partition
+(routing and the supply straps over the cells; the spare and decap cells are not drawn apart).
 
-![Routed partition, 1.70 x 0.83 mm, release 1.2](doc/sdf_part.png)
+![Routed top, 7.52 x 0.84 mm, release 1.2](doc/sdf_top_12.png)
+
+![Routed partition, 1.70 x 0.83 mm, release 1.2](doc/sdf_part_12.png)
 
 Open in release 1.2:
 
@@ -432,20 +514,17 @@ The test command, which CI runs on every landing (about 30 minutes):
 
     make ci
 
-It runs the model, the testbench with coverage and mutants, the lane latency and reset tests (the
-two directed reset tests among them), the feeder hold test and the equivalence of the gated top modules
-with release 1.1, the current density check on its committed case, the partition's flow through placement
-with its floorplan check and equivalence proof, the top's placement with its floorplan and scan check, the
-planted floorplan and spare faults, the feed point check, the early sign-off of both levels, and for
-release 1.3 the ECO's patched copy with its bench on the patched RTL and the directed rebase test on both
-releases' RTL. `make signoff` rebuilds both levels from a clean checkout to GDS, then the release 1.3 ECO
-of the top and the release 1.4.1 partition under it, runs the sign-off command on `sdf_part`, `sdf_top`,
-`sdf_top_eco`, `sdf_part_141` and `sdf_top_141` and then the project's own checks, and prints its wall
-time (about two and a half hours on four threads). It needs HOME set: without it the extraction tool
-of sign-off's LVS crashes. `make eco` applies the patches in eco/
-to a copy of the RTL and the bench, `make final-top-eco` builds the ECO's layout and `make handoff` writes
-the hand-off set of releases 1.2, 1.3 and 1.4.1 into build/handoff. `make bench-rates` runs the long `RATE` saturation
-test outside CI.
+It runs the model, the testbench with coverage and mutants on both levels' bench copy, the lane latency
+and reset tests (the directed reset tests among them), the tests of the release 1.5 repairs with their
+planted faults, the feeder hold test, the directed rebase test against release 1.2's feeder, the current
+density check on its committed case, the partition's flow through placement with its placement checks
+and equivalence proof, the top's placement with its floorplan and scan check, the planted spare faults,
+the feed point check and the early sign-off of both levels. `make signoff` rebuilds both levels from a
+clean checkout to GDS, runs the sign-off command on `sdf_part` and `sdf_top` and then the project's own
+checks, and prints its wall time. It needs HOME set: without it the extraction tool of sign-off's LVS
+crashes. `make eco` writes the bench copy with its release 1.3 patch and the design descriptions that
+name it, and `make handoff` writes the hand-off set into build/handoff. `make bench-rates` runs the long
+`RATE` saturation test outside CI.
 
 The project needs the `signoff` command, which is its sign-off, and the tools that the tools page (tools/) lists with
 their versions and the steps they run, besides OpenROAD-flow-scripts, OpenROAD, KLayout and Verilator. Build
