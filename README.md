@@ -175,6 +175,9 @@ Open in release 1.5:
 - No crosstalk analysis was run at any level, and earlier open items that concern the design rather than
   a release's own flow stand (sections below).
 
+The sections below describe the earlier releases as they were released. Their make targets, flows and
+file names are those of their own commits: 06778ab builds releases 1.2, 1.3 and 1.4.1, a509e47 release 1.4.
+
 ## Release 1.4.1
 
 Release 1.4.1 is commit 06778ab. It closes release 1.4, which it replaces: release 1.4 is withdrawn,
