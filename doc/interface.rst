@@ -406,7 +406,8 @@ Frame to a node whose core domain is in reset     Core registers and SRAMs are n
                                                   An address that the register map does not name counts as a core register,
                                                   so it is refused and sets ``LOST`` as well.
 Core reset while a core access is under way       The access is cleared on both sides of the crossing and ``LOST`` is set. A
-                                                  write may or may not have taken effect. A read returns 0 with REFUSED set.
+                                                  write may or may not have taken effect, and no other register or SRAM
+                                                  word changes. A read returns 0 with REFUSED set.
                                                   An access is under way from the node's edge for bit 23 until the core
                                                   side's answer is back on the ring side, for a read before bit 15 leaves
                                                   the node, for a register write about 3 ring cycles and for an
@@ -425,15 +426,17 @@ running, and the two resets can be asserted and released in any order and at any
 ================  ===========================================================================================
 Reset             What it clears
 ================  ===========================================================================================
-``core_rst_n``    FIFOs, pipelines, lanes, lane buffers, merges, feeder, core registers and counters, and both
-                  sides of every ring-to-core crossing. SRAM contents are kept. ``singles_valid``, the SRAM
-                  controls and ``SRAM_WDATA`` clear at one core edge within three cycles of the reset's fall,
-                  never between edges, so an SRAM write already at the pins keeps its data.
+``core_rst_n``    FIFOs, pipelines, lanes, lane buffers, merges, feeder, core registers and counters, and every
+                  ring-to-core crossing. SRAM contents are kept. ``singles_valid``, the SRAM controls,
+                  ``SRAM_ADDR``, ``SRAM_WDATA`` and the core side of each crossing clear at one core edge
+                  within three cycles of the reset's fall, never between edges, so an SRAM write already at
+                  the pins keeps its data and no SRAM takes a partly cleared address. The ring side's request
+                  toggle clears at once.
                   A word that moves in the three cycles before ``singles_valid`` falls is the one that waited
                   at the port at the reset's fall, and ``RATE`` does not count it.
-``ring_rst_n``    Ring frame logic, ring registers (``STATUS``) and both sides of every crossing, the core side
-                  at a core edge within three cycles of the reset's fall. Core registers, counters, SRAMs and
-                  traffic are not touched, and an ``SRAM_CMD`` already taken runs whole.
+``ring_rst_n``    Ring frame logic and ring registers (``STATUS``). The crossings with their request fields,
+                  core registers, counters, SRAMs and traffic are not touched, so a request that the node has
+                  already sent, an ``SRAM_CMD`` among them, runs whole and its answer is dropped.
 ================  ===========================================================================================
 
 After ``core_rst_n`` rises, events are ignored on the first two core edges and taken from the third edge on.

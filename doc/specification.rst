@@ -326,13 +326,26 @@ synchronizes it with ``sync_2ff``, carries out the access, captures read data, a
 which the ring side synchronizes in turn. The round trip is about 3 ring cycles and 4 core cycles, well inside
 the 15 cycles that a read has. An SRAM access adds at most one core cycle of slot wait and two cycles of read.
 
-Each reset is synchronized into both domains. While either is asserted, both sides of the crossing are cleared.
-The core side takes the ring reset at core edges only, through two more stages after the node's copy of it, and
-clears its request, busy and acknowledge bits but keeps the request fields. Cleared between edges, those fields
-would change the register bus inside the cycle of a register write or an SRAM command. The SRAM write flag is
-held from the ``SRAM_CMD`` write to the end of the command, so a command already taken runs whole. The node
-refuses a frame to a core register while its copy of the core reset is asserted, so a core reset alone leaves
-no half-done transfer to replay, and a ring reset alone loses no core state.
+Each reset is synchronized into both domains, and no register of the crossing clears between core edges
+while a register that loads from it can still take a value. The ring reset stops at the frame logic. The
+request fields have no reset, and the request toggle, the acknowledge and the core side keep their values
+through a ring reset, so a request that the node has already sent runs whole and its answer is dropped. A
+ring reset alone therefore loses no core state and starts no request.
+
+The core reset clears the request toggle at once. The core side of the crossing, the SRAM command registers
+of the node (``ram_req``, the write flag, ``SRAM_ADDR``), ``SRAM_WDATA``, the blocks' slot handshake and
+their SRAM pins all take the core reset at one core edge, from the two-stage copy ``core_srst_n``. While it
+is in reset the core side follows the request toggle and answers it, so the two toggles agree when it
+leaves reset. A toggle that reaches the core side just before that edge can raise a request for one cycle,
+but its register write meets registers held in reset and an SRAM command register that clears at the same
+edge. The acknowledge and the read data have no reset, because they move only at core edges and settle while
+the node's copy of the core reset refuses every access. The node refuses a frame to a core register while its
+copy of the core reset is asserted, and a read cut by a core reset returns REFUSED with zero data even when
+its answer arrives in the same ring cycle, so a core reset leaves no half-done transfer to replay.
+
+For example, an ``SRAM_CMD`` write is under way when the core reset falls. The command either completes
+before the reset's edge or is dropped there with its slot. In neither case can a slot take the request with
+``SRAM_ADDR`` partly cleared, because ``SRAM_ADDR`` and ``ram_req`` clear at the slot's own edge.
 
 Decoupling capacitance
 ----------------------

@@ -170,8 +170,10 @@ module blk_decoder #(
   wire ring_accept = ~phase & ram_req & ~ring_return;
   wire ring_read_back = ring_return & ~ram_write;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The slot's handshake gates the SRAM pins and steps the node's SRAM_ADDR, so it takes the core reset
+  // at the same edge as the pins.
+  always @(posedge clk) begin
+    if (!srst_n) begin
       ring_issue <= 1'b0;
       ring_return <= 1'b0;
       ring_done <= 1'b0;

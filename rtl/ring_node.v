@@ -8,7 +8,6 @@ module ring_node (
   input  wire        ring_rst_n,
   input  wire        core_rst_ring_n,
   input  wire        core_rst_n,
-  input  wire        ring_rst_core_n,
   input  wire        srst_n,
   input  wire        scan_en,
   input  wire [1:0]  part_id,
@@ -50,8 +49,7 @@ module ring_node (
     .core_clk        (core_clk),
     .ring_rst_n      (ring_rst_n),
     .core_rst_ring_n (core_rst_ring_n),
-    .core_rst_n      (core_rst_n),
-    .ring_rst_core_n (ring_rst_core_n),
+    .srst_n          (srst_n),
     .node_id         ({1'b0, part_id}),
     .in_data         (ring_in_data),
     .in_frame        (ring_in_frame),
@@ -124,6 +122,9 @@ module ring_node (
   endgenerate
 
   // SRAM command
+  // ram_req, the write flag, the read-back block and SRAM_ADDR feed the blocks' SRAM slots, so they take
+  // the core reset at the same edge as the slots and SRAM_WDATA, never between edges. Cleared earlier, a
+  // slot that takes the request after them would write a word of another address.
   reg         ram_req;
   reg         ram_write_q;
   reg         rdata_block;
@@ -135,8 +136,8 @@ module ring_node (
   wire command_done = ram_req & ram_done;
   wire sram_addr_write = register_write & (core_addr == ADDR_SRAM_ADDR);
 
-  always @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always @(posedge core_clk) begin
+    if (!srst_n) begin
       ram_req <= 1'b0;
       ram_write_q <= 1'b0;
       rdata_block <= 1'b0;
@@ -156,13 +157,13 @@ module ring_node (
 
   clock_gate u_sram_addr_gate (
     .clk         (core_clk),
-    .enable      (sram_addr_write | command_done),
+    .enable      (sram_addr_write | command_done | ~srst_n),
     .test_enable (scan_en),
     .gated_clk   (sram_addr_clk)
   );
 
-  always @(posedge sram_addr_clk or negedge core_rst_n) begin
-    if (!core_rst_n)
+  always @(posedge sram_addr_clk) begin
+    if (!srst_n)
       sram_addr <= 11'd0;
     else if (sram_addr_write)
       sram_addr <= core_wdata[10:0];

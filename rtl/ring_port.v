@@ -7,8 +7,7 @@ module ring_port (
   input  wire        core_clk,
   input  wire        ring_rst_n,
   input  wire        core_rst_ring_n,
-  input  wire        core_rst_n,
-  input  wire        ring_rst_core_n,
+  input  wire        srst_n,
   input  wire [2:0]  node_id,
   input  wire        in_data,
   input  wire        in_frame,
@@ -23,17 +22,13 @@ module ring_port (
 );
 
   // crossing resets
-  // The core side takes the ring reset at core edges only. Cleared between edges, the held request
-  // would change the register bus within the cycle of a register write or an SRAM command.
-  wire cross_ring_rst_n = ring_rst_n & core_rst_ring_n;
-  wire ring_clear_n;
-
-  sync_2ff u_ring_clear (
-    .clk   (core_clk),
-    .rst_n (core_rst_n),
-    .d     (ring_rst_core_n),
-    .q     (ring_clear_n)
-  );
+  // No register of the crossing is cleared between core edges while a register that loads from it can
+  // still take a value. The ring reset stops at the frame logic: the request toggle, the request fields,
+  // the acknowledge and the core side keep their values through it, so a request already sent runs whole
+  // and its answer is dropped. The core reset clears the request toggle at once. The core side takes the
+  // core reset at one core edge, from the node's two-stage copy (srst_n), together with the SRAM controls,
+  // and while it is in reset it follows the request toggle and answers it, so that the two toggles agree
+  // when it leaves reset and a toggle that the reset returns to 0 starts no request.
 
   // input side, where history[6:0] and the output register form the delay line and the upper bits
   // keep the rest of the address and write data
@@ -147,9 +142,6 @@ module ring_port (
       status_write <= 1'b0;
       access <= 1'b0;
       read_data <= 16'd0;
-      cmd_write <= 1'b0;
-      cmd_addr <= 5'd0;
-      cmd_wdata <= 16'd0;
     end else begin
       if (decode) begin
         selected <= node_hit;
@@ -164,16 +156,17 @@ module ring_port (
       if (decode & refuse)
         read_data <= 16'd0;
 
-      if (accept) begin
+      if (accept)
         access <= 1'b1;
-        cmd_write <= frame_write;
-        cmd_addr <= frame_register;
+
+      if (access & ack_event) begin
+        access <= 1'b0;
+        if (!cmd_write)
+          read_data <= core_rdata_q;
       end
 
-      if (issue_write)
-        cmd_wdata <= {history[14:0], in_data};
-
-      // A read cut by a core reset returns REFUSED with zero data, as a read refused at its address.
+      // A read cut by a core reset returns REFUSED with zero data, as a read refused at its address,
+      // also when its answer comes back in the same cycle.
       if (abort) begin
         access <= 1'b0;
         if (!cmd_write) begin
@@ -181,13 +174,19 @@ module ring_port (
           read_data <= 16'd0;
         end
       end
-
-      if (access & ack_event) begin
-        access <= 1'b0;
-        if (!cmd_write)
-          read_data <= core_rdata_q;
-      end
     end
+  end
+
+  // request fields, loaded by the frame and held until the next one; they take no reset, so that
+  // neither reset changes them while the core side may load them
+  always @(posedge ring_clk) begin
+    if (accept) begin
+      cmd_write <= frame_write;
+      cmd_addr <= frame_register;
+    end
+
+    if (issue_write)
+      cmd_wdata <= {history[14:0], in_data};
   end
 
   // STATUS, a set of LOST wins over a clear in the same cycle
@@ -200,68 +199,70 @@ module ring_port (
       lost <= 1'b0;
   end
 
-  // request toggle
-  always @(posedge ring_clk or negedge cross_ring_rst_n) begin
-    if (!cross_ring_rst_n) begin
+  // request toggle, cleared by the core reset alone
+  always @(posedge ring_clk or negedge core_rst_ring_n) begin
+    if (!core_rst_ring_n)
       req_toggle <= 1'b0;
-      ack_seen <= 1'b0;
-    end else begin
-      if (issue_read | issue_write)
-        req_toggle <= ~req_toggle;
-      ack_seen <= ack_sync;
-    end
+    else if (issue_read | issue_write)
+      req_toggle <= ~req_toggle;
   end
+
+  // Acknowledge, with no reset: the core side's toggle moves only at core edges, and in reset it takes
+  // the request toggle's value, so both stages settle to it while the node's copy of the core reset is
+  // low and no access can be under way.
+  always @(posedge ring_clk)
+    ack_seen <= ack_sync;
 
   sync_2ff u_ack_sync (
     .clk   (ring_clk),
-    .rst_n (cross_ring_rst_n),
+    .rst_n (1'b1),
     .d     (ack_toggle),
     .q     (ack_sync)
   );
 
   sync_2ff u_req_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (1'b1),
     .d     (req_toggle),
     .q     (req_sync)
   );
 
   // core side of the crossing
-  // The request fields load with a request only and keep their values through a ring reset.
-  always @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      req_seen <= 1'b0;
+  // Synchronous reset only. A toggle that reaches req_sync before the reset's edge starts a request at
+  // the earliest at the edge after it, whose register write meets registers held in reset or the SRAM
+  // controls' reset at that same edge.
+  always @(posedge core_clk) begin
+    req_seen <= req_sync;
+
+    if (!srst_n) begin
       core_req_q <= 1'b0;
       core_busy <= 1'b0;
-      ack_toggle <= 1'b0;
+      ack_toggle <= req_sync;
       core_addr_q <= 5'd0;
       core_write_q <= 1'b0;
       core_wdata_q <= 16'd0;
-      core_rdata_q <= 16'd0;
     end else begin
-      req_seen <= req_sync;
+      core_req_q <= req_event;
 
-      if (!ring_clear_n) begin
-        core_req_q <= 1'b0;
+      if (req_event) begin
+        core_busy <= 1'b1;
+        core_addr_q <= cmd_addr;
+        core_write_q <= cmd_write;
+        core_wdata_q <= cmd_wdata;
+      end
+
+      if (core_busy & core_ack) begin
         core_busy <= 1'b0;
-        ack_toggle <= 1'b0;
-      end else begin
-        core_req_q <= req_event;
-
-        if (req_event) begin
-          core_busy <= 1'b1;
-          core_addr_q <= cmd_addr;
-          core_write_q <= cmd_write;
-          core_wdata_q <= cmd_wdata;
-        end
-
-        if (core_busy & core_ack) begin
-          core_busy <= 1'b0;
-          ack_toggle <= ~ack_toggle;
-          core_rdata_q <= core_rdata;
-        end
+        ack_toggle <= ~ack_toggle;
       end
     end
+  end
+
+  // read data, held for the ring side until the next answer; no reset, so that a core reset never
+  // changes it while the ring side may take it
+  always @(posedge core_clk) begin
+    if (srst_n & core_busy & core_ack)
+      core_rdata_q <= core_rdata;
   end
 
   assign core_req = core_req_q;
@@ -270,7 +271,7 @@ module ring_port (
   assign core_wdata = core_wdata_q;
 
   // The held request fields must not move while the core side may still sample them.
-  request_held: assert property (@(posedge ring_clk) disable iff (!cross_ring_rst_n)
+  request_held: assert property (@(posedge ring_clk) disable iff (!ring_rst_n || !core_rst_ring_n)
     (accept | issue_write) |-> (req_toggle == ack_sync));
 
   // A read must be answered before its data field reaches the end of the delay line.

@@ -67,7 +67,6 @@ module sdf_part #(
   wire core_rst_sync_n;
   wire ring_rst_sync_n;
   wire core_rst_ring_n;
-  wire ring_rst_core_n;
   wire core_srst_n;
 
   reset_sync u_core_rst (
@@ -89,13 +88,6 @@ module sdf_part #(
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
     .rst_n_out (core_rst_ring_n)
-  );
-
-  reset_sync u_ring_rst_core (
-    .clk       (core_clk),
-    .rst_n_in  (ring_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (ring_rst_core_n)
   );
 
   sync_2ff u_core_srst (
@@ -139,7 +131,6 @@ module sdf_part #(
     .ring_rst_n      (ring_rst_sync_n),
     .core_rst_ring_n (core_rst_ring_n),
     .core_rst_n      (core_rst_sync_n),
-    .ring_rst_core_n (ring_rst_core_n),
     .srst_n          (core_srst_n),
     .scan_en         (scan_en),
     .part_id         (part_id),

@@ -45,7 +45,6 @@ module sdf_top (
   wire core_rst_sync_n;
   wire ring_rst_sync_n;
   wire core_rst_ring_n;
-  wire ring_rst_core_n;
   wire core_srst_n;
 
   reset_sync u_core_rst (
@@ -67,13 +66,6 @@ module sdf_top (
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
     .rst_n_out (core_rst_ring_n)
-  );
-
-  reset_sync u_ring_rst_core (
-    .clk       (core_clk),
-    .rst_n_in  (ring_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (ring_rst_core_n)
   );
 
   sync_2ff u_core_srst (
@@ -430,7 +422,7 @@ module sdf_top (
     .ring_rst_n      (ring_rst_sync_n),
     .core_rst_ring_n (core_rst_ring_n),
     .core_rst_n      (core_rst_sync_n),
-    .ring_rst_core_n (ring_rst_core_n),
+    .srst_n          (core_srst_n),
     .scan_en         (scan_en),
     .ring_in_data    (ring_in_data),
     .ring_in_frame   (ring_in_frame),

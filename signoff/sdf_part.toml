@@ -129,7 +129,7 @@ reason = "ring to core request toggle of the register handshake"
 [[crossing]]
 scheme = "qualified"
 from = ["u_node.u_port.cmd_addr", "u_node.u_port.cmd_write", "u_node.u_port.cmd_wdata"]
-reason = "request fields, held by the ring side until acknowledged and loaded on the synchronized request"
+reason = "request fields, loaded by a frame and held with no reset until the next one, and loaded on the synchronized request"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -139,7 +139,7 @@ reason = "core to ring acknowledge toggle of the register handshake"
 [[crossing]]
 scheme = "qualified"
 from = ["u_node.u_port.core_rdata_q"]
-reason = "read data, held by the core side and loaded on the synchronized acknowledge"
+reason = "read data, held by the core side with no reset until the next answer and loaded on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "static"

@@ -101,7 +101,7 @@ reason = "ring to core request toggle of the register handshake"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_port.cmd_addr", "u_ring.u_port.cmd_write", "u_ring.u_port.cmd_wdata"]
-reason = "request fields, held by the ring side until acknowledged and loaded on the synchronized request"
+reason = "request fields, loaded by a frame and held with no reset until the next one, and loaded on the synchronized request"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -111,4 +111,4 @@ reason = "core to ring acknowledge toggle of the register handshake"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_port.core_rdata_q"]
-reason = "read data, held by the core side and loaded on the synchronized acknowledge"
+reason = "read data, held by the core side with no reset until the next answer and loaded on the synchronized acknowledge"

@@ -131,7 +131,8 @@ module ack_reset_tb;
   int stray_acks;
 
   always @(posedge ring_clk)
-    if (dut.u_ring.u_port.cross_ring_rst_n === 1'b1 && dut.u_ring.u_port.access === 1'b1
+    if (dut.u_ring.u_port.ring_rst_n === 1'b1 && dut.u_ring.u_port.core_rst_ring_n === 1'b1
+        && dut.u_ring.u_port.access === 1'b1
         && dut.u_ring.u_port.ack_sync !== dut.u_ring.u_port.ack_seen
         && dut.u_ring.u_port.ack_sync !== dut.u_ring.u_port.req_toggle)
       stray_acks += 1;

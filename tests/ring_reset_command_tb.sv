@@ -20,6 +20,7 @@ module ring_reset_command_tb;
   localparam real FIRST_FALL = 26.0;
   localparam real LAST_FALL = 44.0;
   localparam real FALL_STEP = 0.25;
+  localparam int FALL_COUNT = $rtoi((LAST_FALL - FIRST_FALL) / FALL_STEP + 0.5) + 1;
 
   localparam bit [2:0] NODE = 3'd0;
   localparam bit [4:0] REG_SRAM_ADDR = 5'h0C;
@@ -194,7 +195,7 @@ module ring_reset_command_tb;
 
   // One trial: word 5 old, SRAM_RDATA from another word, then SRAM_CMD = 1 with new data and the ring
   // reset falling fall_ns after the node's edge for bit 0 of that frame.
-  task automatic trial(input real fall_ns, output string outcome, output string problems);
+  task automatic trial(input real fall_ns, input bit odd_toggle, output string outcome, output string problems);
     bit [15:0] address;
     bit [63:0] rdata_before;
     bit [63:0] word;
@@ -211,6 +212,11 @@ module ring_reset_command_tb;
     write_register(REG_SRAM_CMD, 16'h0000, problems);
     write_register(REG_SRAM_ADDR, {5'd0, WORD}, problems);
     write_data(NEW_DATA, problems);
+
+    // One more access leaves the request toggle at the other value when the command is sent, so
+    // that a reset which returned the toggle to 0 would raise a request of its own in one of the two.
+    if (odd_toggle)
+      read_register(REG_SRAM_ADDR, address, problems);
     if (problems != "") begin
       problems = {"\n  set-up failed", problems};
       return;
@@ -287,9 +293,14 @@ module ring_reset_command_tb;
       $finish;
     end
 
-    for (real fall_ns = FIRST_FALL; fall_ns <= LAST_FALL + FALL_STEP / 2; fall_ns += FALL_STEP) begin
+    for (int trial_index = 0; trial_index < 2 * FALL_COUNT; trial_index++) begin
+      real fall_ns;
+      bit odd_toggle;
+
+      fall_ns = FIRST_FALL + (trial_index / 2) * FALL_STEP;
+      odd_toggle = trial_index % 2;
       trials += 1;
-      trial(fall_ns, outcome, problems);
+      trial(fall_ns, odd_toggle, outcome, problems);
       if (problems == "") begin
         if (outcome == "whole")
           whole_count += 1;
@@ -301,14 +312,15 @@ module ring_reset_command_tb;
         first_failing = fall_ns;
       last_failing = fall_ns;
       failures += 1;
-      $display("RING RESET COMMAND FAIL: fall %.2f ns after the edge for bit 0%s", fall_ns, problems);
+      $display("RING RESET COMMAND FAIL: fall %.2f ns after the edge for bit 0, %s toggle%s", fall_ns,
+               odd_toggle ? "other" : "first", problems);
     end
 
     if (failures != 0)
       $display("RING RESET COMMAND FAIL: %0d of %0d trials, falls from %.2f to %.2f ns", failures, trials,
                first_failing, last_failing);
     else
-      $display("RING RESET COMMAND PASS: %0d trials, falls %.2f to %.2f ns in steps of %.2f ns, %0d whole and %0d not at all",
+      $display("RING RESET COMMAND PASS: %0d trials, falls %.2f to %.2f ns in steps of %.2f ns at both toggle values, %0d whole and %0d not at all",
                trials, FIRST_FALL, LAST_FALL, FALL_STEP, whole_count, none_count);
     $finish;
   end

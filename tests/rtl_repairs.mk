@@ -47,20 +47,19 @@ test-rtl-repairs:
 	rm -rf $(RTL_PLANTS)
 	$(call plant_file,empty_stage,crystal_corr.v,s/wire out_free = ~out_valid \| out_ready;/wire out_free = ~out_valid;/)
 	$(RTL_REPAIRS_MAKE) plant-run-empty_stage
-	$(call plant_file,async_clear,ring_port.v,s/(always \@\(posedge core_clk or negedge )core_rst_n(\) begin\n *if \(!)core_rst_n(\) begin\n *req_seen)/$${1}cross_core_rst_n$${2}cross_core_rst_n$${3}/; s/(wire ring_clear_n;)/$${1}\n  wire cross_core_rst_n = core_rst_n & ring_rst_core_n;/)
-	$(call plant_file,async_clear,ring_node.v,s/assign ram_write = ram_write_q;/assign ram_write = core_wdata[0];/)
-	$(RTL_REPAIRS_MAKE) plant-run-async_clear
+	$(call plant_file,toggle_ring_reset,ring_port.v,s/always \@\(posedge ring_clk or negedge core_rst_ring_n\) begin\n( *)if \(!core_rst_ring_n\)\n( *)req_toggle <= 1.b0;/always \@(posedge ring_clk or negedge core_rst_ring_n or negedge ring_rst_n) begin\n$${1}if (!core_rst_ring_n || !ring_rst_n)\n$${2}req_toggle <= 1\x27b0;/)
+	$(RTL_REPAIRS_MAKE) plant-run-toggle_ring_reset
 	$(call plant_file,async_wdata,ring_node.v,s/always \@\(posedge wdata_clk\) begin\n( *)if \(!srst_n\)/always \@(posedge wdata_clk or negedge core_rst_n) begin\n$${1}if (!core_rst_n)/)
 	$(RTL_REPAIRS_MAKE) plant-run-async_wdata
 	@echo "test-rtl-repairs: the three tests pass on the RTL and fail on their plants"
 
 # Runs on the plants, in a make of their own so that the planted files are listed when it starts
-.PHONY: plant-run-empty_stage plant-run-async_clear plant-run-async_wdata
+.PHONY: plant-run-empty_stage plant-run-toggle_ring_reset plant-run-async_wdata
 plant-run-empty_stage:
 	$(call plant_run,empty_stage,lane-rate,LANE_RATE,LANE RATE FAIL)
 
-plant-run-async_clear:
-	$(call plant_run,async_clear,ring-reset-command,RING_RESET_COMMAND,RING RESET COMMAND FAIL)
+plant-run-toggle_ring_reset:
+	$(call plant_run,toggle_ring_reset,ring-reset-command,RING_RESET_COMMAND,RING RESET COMMAND FAIL)
 
 plant-run-async_wdata:
 	$(call plant_run,async_wdata,core-reset-wdata,CORE_RESET_WDATA,CORE RESET WDATA FAIL)
