@@ -117,6 +117,7 @@ FORCE:
 -include tests/reset_flight.mk
 -include tests/ack_reset.mk
 -include tests/rtl_repairs.mk
+-include tests/reset_skew.mk
 -include tests/abstract.mk
 -include tests/current_density.mk
 -include tests/decap.mk
