@@ -58,7 +58,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
             WORK_HOME=$(PART_WORK) SDC_FILE=$(abspath $(PART_SDC)) NUM_CORES=$(NUM_CORES) $(FLOW_TOOL_VARS)
 FLOORPLAN_HOOKS := $(addprefix $(PART_FLOW)/,config.mk bands.tcl tracks.tcl pins.tcl macros.tcl rows.tcl scan_swap.tcl pdn.tcl \
                      routing_layers.tcl stage_files.tcl) $(TOOLS_DIR)/parasitics.tcl
-PLACE_HOOKS := $(addprefix $(PART_FLOW)/,scan_stitch.tcl spare_sets.tcl feedthroughs.tcl tie_groups.tcl place_checks.tcl picture.tcl)
+PLACE_HOOKS := $(addprefix $(PART_FLOW)/,gap_keepout.tcl scan_stitch.tcl spare_sets.tcl feedthroughs.tcl tie_groups.tcl place_checks.tcl picture.tcl)
 
 $(PART)/floorplan/inputs.sha256: $(PART)/synth/sdf_part.v FORCE
 	$(call write_stamp,$(PART)/synth/sdf_part.v $(PART_SDC) $(FLOORPLAN_HOOKS),$(FLOW_MAKE))

@@ -63,6 +63,7 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Placement
 export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_TCL = $(PART_FLOW_DIR)/gap_keepout.tcl
 export PRE_RESIZE_TCL = $(PART_FLOW_DIR)/feedthroughs.tcl
 
 # Spare cells, placed after global placement and ahead of the stitch, which takes their flops into

@@ -194,6 +194,14 @@ set keep_outs {}
 
 # Free sites of the rows in the areas, after global placement. A cell counts in the row that holds
 # its centre, since the placer has not yet legalized it.
+# the gaps' placement blockages, which served global placement alone
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box yMin] == $stack_bottom && [$box yMax] == $stack_top && [$blockage getInstance] eq "NULL"} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 set occupied {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
