@@ -112,6 +112,7 @@ FORCE:
 -include tests/rules.mk
 -include tests/floorplan_top.mk
 -include tests/spare_sets.mk
+-include tests/floorplan_part.mk
 -include tests/class_table.mk
 -include tests/power_corners.mk
 -include tests/reset_flight.mk

@@ -64,8 +64,19 @@ foreach inst [$block getInsts] {
   }
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-puts [format "utilization %.1f %%, of which spare cells %.2f %% (%.0f um2)" [expr {100.0 * $cell_area / $core_area}] \
+set utilization [expr {100.0 * $cell_area / $core_area}]
+puts [format "utilization %.1f %%, of which spare cells %.2f %% (%.0f um2)" $utilization \
   [expr {100.0 * $spare_area / $core_area}] $spare_area]
+
+# The placed partition holds the specification's 56 % with the spare sets and the placement repair
+# on top, and leaves room for the clock tree and the hold repair under the placement density.
+set stage [expr {[info exists ::env(PART_STAGE)] ? $::env(PART_STAGE) : "final"}]
+if {$stage ni {place final}} {
+  fail "stage $stage is neither place nor final"
+}
+if {$stage eq "place" && ($utilization < 56.0 || $utilization > 62.0)} {
+  fail [format "utilization %.1f %% lies outside 56 to 62 %% at placement" $utilization]
+}
 
 # macros
 if {[llength $macros] != 4} {
@@ -382,9 +393,11 @@ proc tied_low {iterm} {
   expr {[[[$driver getInst] getMaster] getName] eq "sg13g2_tielo" && [llength [$net getITerms]] <= 9}
 }
 
-# the spare branch gate, beside the core_clk pin
+# the spare branch gate, beside the core_clk pin, built after the clock tree
 set branch [$block findInst clock_gate_spare_branch]
-if {$branch eq "NULL"} {
+if {$stage eq "place"} {
+  puts "spare branch: built after the clock tree, so the set gates must sit on their clock ports"
+} elseif {$branch eq "NULL"} {
   fail "no clock_gate_spare_branch"
 } else {
   if {[[$branch getMaster] getName] ne "sg13g2_slgcp_1"} {
@@ -399,6 +412,15 @@ if {$branch eq "NULL"} {
       fail "clock_gate_spare_branch does not take scan_en on $pin"
     }
   }
+}
+
+# Before the tree, a set gate sits on the port net of its clock.
+proc on_port {gate clock} {
+  set net [[$gate findITerm CLK] getNet]
+  if {$net ne "NULL" && [[ord::get_db_block] findBTerm $clock] in [$net getBTerms]} {
+    return ""
+  }
+  return "is not on the $clock port net"
 }
 
 # Core set gates hang behind the branch gate through buffers alone.
@@ -487,17 +509,25 @@ foreach index [lsort -integer [dict keys $spare_sets]] {
   set clock [clock_of $gate CLK]
   if {$clock eq "ring_clk"} {
     incr ring_sets
-    set fault [on_ring_tree $gate]
+    if {$stage eq "place"} {
+      set fault [on_port $gate ring_clk]
+    } elseif {[set fault [on_ring_tree $gate]] ne ""} {
+      set fault "is not on a ring_clk tree net: $fault"
+    }
     if {$fault ne ""} {
-      fail "ring set gate [$gate getName] is not on a ring_clk tree net: $fault"
+      fail "ring set gate [$gate getName] $fault"
       set whole 0
     }
   } else {
     incr core_sets
     set clock core_clk
-    set fault [behind_branch $gate]
+    if {$stage eq "place"} {
+      set fault [on_port $gate core_clk]
+    } elseif {[set fault [behind_branch $gate]] ne ""} {
+      set fault "does not take CLK from clock_gate_spare_branch through buffers: $fault"
+    }
     if {$fault ne ""} {
-      fail "spare clock gate [$gate getName] does not take CLK from clock_gate_spare_branch through buffers: $fault"
+      fail "spare clock gate [$gate getName] $fault"
       set whole 0
     }
   }

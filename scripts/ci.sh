@@ -38,8 +38,10 @@ step epoch_rebase make test-epoch-rebase-rtl test-epoch-rebase-check
 # own checks that need no layout: current density on its committed case
 step current_density make test-current-density
 
-# partition flow through placement with its placement checks, equivalence with the RTL, early sign-off
+# partition flow through placement with its placement checks, equivalence with the RTL, the floorplan and
+# scan targets on the placed design, early sign-off
 step part_flow make ci-flow
+step part_floorplan make check-floorplan-part test-check-floorplan-part
 step part_early signoff run signoff/sdf_part.toml --early build/sdf_part/place/sdf_part.def --out $out/part_early
 
 # top placed on the partition's views, early sign-off

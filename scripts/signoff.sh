@@ -61,7 +61,8 @@ step reset_skew make test-reset-skew
 step feeder_hold make test-feeder-hold
 step lane_latency make lane-latency lane-latency-netlist
 step epoch_rebase make test-epoch-rebase test-epoch-rebase-check
-step floorplan make check-spare-sets test-check-spare-sets check-floorplan-top test-check-floorplan-top
+step floorplan make check-floorplan-part test-check-floorplan-part check-spare-sets test-check-spare-sets \
+  check-floorplan-top test-check-floorplan-top
 step chains make chain-report test-chain-report
 step decap make test-decap
 
