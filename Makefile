@@ -119,6 +119,7 @@ FORCE:
 -include tests/ack_reset.mk
 -include tests/rtl_repairs.mk
 -include tests/reset_skew.mk
+-include tests/ring_reset_frame.mk
 -include tests/abstract.mk
 -include tests/current_density.mk
 -include tests/decap.mk

@@ -58,6 +58,7 @@ step reset_flight make test-reset-flight
 step ack_reset make test-ack-reset
 step rtl_repairs make test-rtl-repairs
 step reset_skew make test-reset-skew
+step ring_reset_frame make test-ring-reset-frame
 step feeder_hold make test-feeder-hold
 step lane_latency make lane-latency lane-latency-netlist
 step epoch_rebase make test-epoch-rebase test-epoch-rebase-check
