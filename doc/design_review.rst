@@ -462,37 +462,38 @@ R1.5-1  high      Both blocks of a partition at the ports' peak rate fill     Ea
                   FIFOs filled one event in eight was dropped (372 of 3,000
                   at FIFO_DEPTH 2, the first at 16, 32 and 64 events a block
                   at depths 2, 4 and 8).
-R1.5-2  high      A ring reset alone cleared the core side of the crossing    The core side of every node takes the ring reset at core    make ring-reset-command (73 falls of ring_rst_n
-                  between core edges. The SRAM write flag came straight from  edges only, through two stages after the node's copy of     from 26 to 44 ns, every command whole), failing on
-                  the held request data, so an SRAM_CMD write already taken   it, and clears only its request, busy and acknowledge       the plant async_clear (34 of 73 trials, falls
-                  ran as a read: SRAM_ADDR stepped on, word 5 kept its old    bits. The request fields keep their values, and the SRAM    32.25 to 40.50 ns, as before the repair)
+R1.5-2  high      A ring reset alone cleared the core side of the crossing    The core side of every node takes the ring reset at core    make ring-reset-command (146 falls of ring_rst_n
+                  between core edges. The SRAM write flag came straight from  edges only, through two stages after the node's copy of     from 26 to 44 ns at both request toggle values,
+                  the held request data, so an SRAM_CMD write already taken   it, and clears only its request, busy and acknowledge       every command whole); the release 1.5 plant
+                  ran as a read: SRAM_ADDR stepped on, word 5 kept its old    bits. The request fields keep their values, and the SRAM    async_clear no longer applies
                   data and SRAM_RDATA took it. In the cycle of any register   write flag is held from the SRAM_CMD write to the end of
-                  write the same clear reached the clock gate enables and     the command.
-                  data inputs of the baselines, SRAM_WDATA, SRAM_ADDR, the
-                  counter clears and EPOCH.
+                  write the same clear reached the clock gate enables and     the command. Since release 1.6 the ring reset reaches no
+                  data inputs of the baselines, SRAM_WDATA, SRAM_ADDR, the    part of the crossing and the core side takes only the core
+                  counter clears and EPOCH.                                   reset (R1.6-1).
 R1.5-3  high      A core reset that fell after an SRAM write was registered   SRAM_WDATA takes the core reset synchronously from the      make core-reset-wdata (65 falls of core_rst_n from
                   at the macro's pins and before the macro's clock edge       same two-stage copy as the SRAM controls, at the same       37 to 53 ns, word 5 old or new), failing on the
                   wrote zeros, because SRAM_WDATA was cleared asynchronously  edge, so a write at the pins keeps its data.                plant async_wdata (34 of 65 trials wrote zeros)
                   while the SRAM controls take the core reset synchronously
                   two to three edges later (DR-5).
-R1.5-4  medium    The ring reset reaches the core side through the node's     None. Address 0 is the ID register, which the core side     none; argued from the RTL, since a zero-delay
-                  copy and two more stages, and the reset request toggle      answers with 0, and no core read has a side effect at       simulation resolves both at the same edge
-                  through the two stages of the request synchronizer. When    either level's node.
+R1.5-4  medium    The ring reset reaches the core side through the node's     Replaced in release 1.6: the ring reset no longer clears    make ring-reset-command at both toggle values,
+                  copy and two more stages, and the reset request toggle      the request toggle (R1.6-4).                                failing on the plant toggle_ring_reset
+                  through the two stages of the request synchronizer. When
                   the two resolve a cycle apart, the core side can start one
                   read of address 0 before its clear.
 R1.5-5  medium    With the request fields kept through a ring reset, the      The flag stays held, since a change of the request fields   make ring-reset-command with the flag taken from
                   held SRAM write flag is not needed by any failing case      during a command would turn it; the verification page       the request data (73 of 73 pass), run once by hand
-                  that a test can drive: ring-reset-command passes with the   lists the gap.
-                  flag read from the request data again.
-R1.5-6  medium    ram_req, SRAM_ADDR and the block's ring slot registers are  None in release 1.5, which mends the data path alone. The   none; open
-                  cleared asynchronously by the core reset and feed the D     interface page's rule that a write cut by a core reset may
-                  inputs of the SRAM control registers, so a core reset just  or may not take effect holds for its own word only.
+                  that a test can drive: ring-reset-command passes with the   lists the gap. Since release 1.6 the fields also keep
+                  flag read from the request data again.                      their values through a ring reset, and the core side's
+                                                                              copies of them clear only at the core reset's edge.
+R1.5-6  medium    ram_req, SRAM_ADDR and the block's ring slot registers are  Mended in release 1.6 (R1.6-2).                             make core-reset-skew
+                  cleared asynchronously by the core reset and feed the D
+                  inputs of the SRAM control registers, so a core reset just
                   before an edge can still register a partial SRAM address
                   or enable at the pins, one to two edges before the
                   controls clear.
-R1.5-7  low       The repairs' reset tests run at one partition node in zero  The core side's clear at core edges is the same ring_port   sign-off's crossing check at both levels (8 of 8
-                  delay, so the top's node 4 and the change of an enable      at every node of both levels.                               items), make test-ack-reset at node 4
-                  between edges are not simulated.
+R1.5-7  low       The repairs' reset tests run at one partition node in zero  Release 1.6 runs the skewed resets at partition node 0 and  make ring-reset-skew, core-reset-skew and
+                  delay, so the top's node 4 and the change of an enable      at node 4 (R1.6-1, R1.6-2). The core side's clear is the    top-reset-skew; sign-off's crossing check at both
+                  between edges are not simulated.                            same ring_port at every node of both levels.                levels
 R1.5-8  medium    With the partition laid out again from the new RTL, the     A ring set whose centre falls beside the SRAM stack stands  global route of the release 1.5 partition (3
                   ring node's spare set fell into the SRAM centre gap beside  in the nearer band, 20 um from the stack.                   tracks); make check-spare-sets (coverage of every
                   gap set 19, and global routing ended with 22 tracks of                                                                  row site)
@@ -504,3 +505,74 @@ R1.5-9  medium    At a buffer distance of 160 um the tree builder kept that   Th
                   0.19 mW more than release 1.4.1's tree, and the partition
                   11.873 mW against the release target of 11.721 mW.
 ======  ========  ==========================================================  ==========================================================  ==================================================
+
+Release 1.6
+-----------
+
+Release 1.6 mends two faults of one cause, which simulation with a reset brought to part of the registers
+one core edge late showed in the release 1.5 RTL (R1.6-1 and R1.6-2): a register that a reset clears at once
+fed a register that takes that reset at an edge, or not at all. R1.6-3 came from the locked bench on the
+mended RTL, R1.6-4 and R1.6-5 from plants and sign-off's mutation run, R1.6-6 and R1.6-11 from the layout
+runs, and R1.6-7 concerns the checks of release 1.5. R1.6-8 to R1.6-10 were found by reasoning on the RTL
+and stay open. No separate review of the changed pages was held.
+
+=======  ========  ==========================================================  ==========================================================  ==================================================
+ID       Severity  Failing case                                                Fix                                                         Test or run
+=======  ========  ==========================================================  ==========================================================  ==================================================
+R1.6-1   high      A ring reset cleared the ring side's request fields at      The request fields have no reset. The ring reset reaches    make ring-reset-skew (291 trials) and make
+                   once, while the node's core side could still load them at   neither the request toggle, the acknowledge nor the core    top-reset-skew (147), which fail on the release
+                   the edge that takes the request. With the reset at          side, so a request already sent runs whole and its answer   1.5 RTL in 54 and 27 trials (SRAM_ADDR 0; EPOCH
+                   cmd_addr[0] and cmd_wdata[0] before that edge and at the    is dropped.                                                 0x0012 for 0x0013)
+                   other field bits after it, an SRAM_CMD became a write of 0
+                   to SRAM_ADDR, and at the top an EPOCH write took part of
+                   its value.
+R1.6-2   high      A core reset cleared ram_req, the write flag, SRAM_ADDR     ram_req, the write flag, the read-back block, SRAM_ADDR,    make core-reset-skew (486 trials over both SRAM
+                   and the slot's return flag at once, while the blocks' SRAM  each slot's handshake and the core side of the crossing     phases), which fails on the release 1.5 RTL in 108
+                   slot registers take it at an edge. With SRAM_ADDR cleared   take the core reset synchronously from core_srst_n, at the  trials (word 0 takes the command's data); make
+                   first, a slot took the command with the address partly or   edge of the SRAM pins and SRAM_WDATA. In reset the core     core-reset-wdata
+                   wholly cleared and wrote its data into word 0 (R1.5-6).     side follows the request toggle and answers it.
+R1.6-3   medium    With the acknowledge no longer cleared by the core reset,   The abort wins over an answer in the same cycle.            locked bench test=resets at both levels (sign-off
+                   a read's answer can reach the ring side in the ring cycle                                                               bench, 14 of 14 runs)
+                   in which a core reset aborts the read, and the answer
+                   replaced the zero data of the REFUSED read (refused read
+                   of EPOCH returned 0x0107).
+R1.6-4   medium    R1.5-4 again. A ring reset returned the request toggle to   The ring reset no longer clears the toggle (R1.6-1).        make ring-reset-command (146 trials), failing on
+                   0, so after an odd number of requests the core side saw     ring-reset-command runs every fall at both toggle values.   the plant toggle_ring_reset of make
+                   one more request, which with the fields kept repeats the                                                                test-rtl-repairs (28 trials, the command ran
+                   last command. ring-reset-command missed it, because every                                                               twice, SRAM_ADDR 7)
+                   trial sent the command with the toggle at the same value.
+R1.6-5   medium    With the access bit kept through a ring reset (sign-off     None needed in the RTL, where the ring reset clears         make test-ring-reset-frame (368 trials, 246 fail
+                   mutant, ring_port.v line 137), a write that the reset cut   access. A directed test holds it.                           on the mutant)
+                   is issued at the last bit of any later frame with that
+                   frame's data, since the request fields keep their values.
+                   No bench caught it.
+R1.6-6   medium    With the partition laid out again from the new RTL, global  A placement blockage keeps the three gaps free of cells     global route of the release 1.6 partition (9
+                   routing stopped with 82 gcell edges over, 520 nets to       during global placement, and the gap spare sets are placed  tracks over in the east gap, detailed routing with
+                   cross the stack's height through 515 tracks, and 60 of the  after it is removed.                                        no violation); run record "Partition layout,
+                   ring port's cells in the centre gap.                                                                                    release 1.6"
+R1.6-7   medium    The partition's floorplan and scan targets (pin sides,      The spare and scan check runs on the placed partition in    make check-floorplan-part
+                   layers, macro orientation, keep-outs, chains, utilization)  CI with 56 to 62 % utilization and 12 planted cases. Every  test-check-floorplan-part (CI and make signoff)
+                   were checked only on the final layout, outside CI, and      own step of make signoff that fails has a row in
+                   make signoff's failed own steps were not listed in          signoff/pending.
+                   signoff/pending.
+R1.6-8   medium    Found by reasoning. The singles port registers take the     None. Stopping the port at the reset's fall needs the       none; open
+                   core reset at an edge but load their words from the         asynchronous reset as a load enable, which has the same
+                   feeder's check stage and skid buffer, which the core reset  hazard, and clearing the pipeline at an edge reaches back
+                   clears at once. A skewed reset can therefore let a partly   to the FIFOs.
+                   cleared word leave in the three cycles before
+                   singles_valid falls.
+R1.6-9   low       Found by reasoning. The ring side decides REFUSED, the      None. The interface page defines REFUSED by that copy's     none; open
+                   abort and LOST from the node's copy of the core reset,      value at that edge.
+                   which falls asynchronously, and several registers read it.
+                   A core reset that falls at the node's edge for bit 23 can
+                   be seen by some of them and not by others.
+R1.6-10  low       Found by reasoning. The request toggle still clears at      None. The request's register write meets registers held in  none; argued from the RTL, not simulated
+                   once with the core reset and reaches the core side through  reset and SRAM command registers that clear at that same
+                   its synchronizer. When the synchronizer resolves an edge    edge.
+                   before the core side's reset edge, the core side raises a
+                   request for one cycle.
+R1.6-11  medium    The release 1.6 partition draws 11.891 mW at the window,    None. The tree builder's result follows the sink            sign-off power and the class table of the release
+                   0.158 mW over release 1.5. The clock tree alone draws       placement, which the gap blockage and the new RTL changed.  1.6 partition (run record "Partition layout,
+                   0.135 mW more (33 buf_16 where release 1.5 had 20, 126,263                                                              release 1.6")
+                   um of wire against 117,680 um).
+=======  ========  ==========================================================  ==========================================================  ==================================================

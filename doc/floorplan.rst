@@ -1325,3 +1325,31 @@ top - ``u_part0``           +0.015      +0.000
 Every neighbour offset lies within 0.05 ns and the top against ``u_part0`` within 0.15 ns at both corners
 (``make clock-report``). The slot chains no longer match release 1.2's: the chains of slot 0 are 0.043 ns
 (slow) and 0.033 ns (fast) shorter, and the top's routed trim sizes its ladder to them.
+
+Release 1.6
+-----------
+
+Release 1.6 lays the partition out again from the release 1.6 RTL with the flow of release 1.5, and one
+change to placement: the three gaps beside the SRAM stack stay free of cells during global placement.
+Every wire between band A and band B passes those gaps, and the global router counts 515 tracks across the
+stack's height for the 520 nets that must cross it. The first layout of the new RTL put 60 of the ring
+port's cells into the centre gap, beside gap set 19, and global routing stopped with 82 gcell edges over.
+``gap_keepout.tcl`` now puts a placement blockage over each gap between its halos, over the stack's height,
+before global placement, and ``spare_sets.tcl`` removes the blockages before it places the sets, so the gap
+sets 18 to 20 keep their places at mid-height. The ring node then stands in band A below the centre gap
+(centroid of its cells at (833.7, 235.4) um), and the ring set at its centroid in band A. Global routing of
+the release layout ends with 9 tracks over on 9 gcell edges at the east gap, which the detailed router
+resolves with no violation. Every row site lies within 284.1 um of a whole set at placement.
+
+The tree builder reports:
+
+============  =====  =======  ============  =========  =========  ======
+Clock         Sinks  Buffers  Latency (ns)  Skew (ps)  Wire (um)  Levels
+============  =====  =======  ============  =========  =========  ======
+``core_clk``  4,521  935      2.33 to 2.52  190.7      126,263    15
+``ring_clk``  89     24       1.00 to 1.01  10.1       3,228      7
+============  =====  =======  ============  =========  =========  ======
+
+The tree took 33 ``buf_16`` cells where release 1.5's took 20, and its buffers draw 2.512 mW at the
+window against 2.377 mW. The partition draws 11.891 mW, 0.170 mW over the release target of 11.721 mW and
+0.158 mW over release 1.5 (run record "Partition layout, release 1.6").

@@ -757,6 +757,38 @@ flat neighbour offsets, ``core_clk``            within 0.042 ns at both corners;
 flat setup and hold                             +1.033 ns (slow), +0.053 ns (fast)
 ==============================================  =================================================================
 
+Release 1.6
+-----------
+
+Release 1.6 mends the ring ports, ring nodes and SRAM slots so that no register that a reset clears at once
+feeds a register that takes that reset at an edge (Kernite-SDF design review, section Release 1.6). For the
+chip team the rules at the ports change in two places (Kernite-SDF interface, section Resets). A ring reset
+no longer touches the crossings of the nodes, so a register access that a node has already sent to its core
+side runs whole and only its answer is dropped. A core reset clears ``SRAM_ADDR`` with the SRAM controls at
+one core edge, and no SRAM word but the one under way can change. Every other rule and figure at the ports,
+the lane latency and the latency table are unchanged.
+
+Both levels are new layouts under the same names, and the outline, pins and port shapes and the TopMetal1
+and TopMetal2 obstructions of both abstracts are those of release 1.5, which the flows did not change. The
+netlists, scan chains, clock trees, timing views, extractions and GDS are new, so a chip team replaces the
+whole hand-off set, writes the scan chain description again from the stitch reports and runs the chip's
+timing, DRC and LVS again, as for release 1.5.
+
+The clock insertion of the release 1.6 macro, read flat by ``make clock-report``:
+
+==================================  ==================  ==================
+Figure (ns)                         Slow                Fast
+==================================  ==================  ==================
+``core_clk``, all registers         4.491 to 5.026      1.773 to 2.061
+``core_clk``, level means           4.764 to 4.807      1.899 to 1.949
+``core_clk``, top's own registers   4.764               1.919
+``ring_clk``, top's own registers   1.670               0.705
+``ring_clk``, ``u_part3``           1.567               0.638
+``ring_clk``, ``u_part0``           3.477               1.458
+==================================  ==================  ==================
+
+Each partition sees the ring clock 0.637 ns (slow) and 0.274 ns (fast) after its east neighbour.
+
 What was not checked
 --------------------
 

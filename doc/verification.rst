@@ -344,14 +344,51 @@ must read 0 through the ring, and from 32 cycles after the first word a word mus
 
 ``make ring-reset-command`` (tests/ring_reset_command_tb.sv) writes word 5 of block 0's flood map, reads
 another word, writes new data and sends ``SRAM_CMD`` = 1, and pulls ``ring_rst_n`` low for 6 ring cycles with
-its fall swept from 26 to 44 ns after the node's ring edge for bit 0, in steps of 0.25 ns (73 trials). Every
-trial starts from both resets at the same clock phase. The command must run whole (word 5 new, ``SRAM_ADDR``
-6, ``SRAM_RDATA`` unchanged) or not at all (word 5 old, ``SRAM_ADDR`` 5). ``make core-reset-wdata``
-(tests/core_reset_wdata_tb.sv) does the same with ``core_rst_n``, its fall swept from 37 to 53 ns (65 trials),
-and word 5 must hold the old or the new data. Before the repairs 34 of 73 and 34 of 65 trials failed, the
-ring reset's falls from 32.25 to 40.50 ns and the core reset's from 40.75 to 49.00 ns. The plants take the
-ring reset back onto the core side's asynchronous clear with the write flag read from the request data, and
-``SRAM_WDATA`` back onto the core reset's asynchronous clear.
+its fall swept from 26 to 44 ns after the node's ring edge for bit 0, in steps of 0.25 ns. Each fall runs
+twice, once with one more register access ahead of the command, so that the request toggle stands at either
+value when the reset comes (146 trials). Every trial starts from both resets at the same clock phase. The
+command must run whole (word 5 new, ``SRAM_ADDR`` 6, ``SRAM_RDATA`` unchanged) or not at all (word 5 old,
+``SRAM_ADDR`` 5). ``make core-reset-wdata`` (tests/core_reset_wdata_tb.sv) does the same with ``core_rst_n``,
+its fall swept from 37 to 53 ns (65 trials), and word 5 must hold the old or the new data. The plants put
+the ring reset back onto the request toggle (28 of 146 trials fail, the command runs twice and
+``SRAM_ADDR`` reads 7) and ``SRAM_WDATA`` back onto the core reset's asynchronous clear (34 of 65 trials
+write zeros).
+
+Resets brought to part of the registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A zero-delay simulation clears every register at one instant, so it never shows a register that loads a
+mix of old bits and zeros at an edge because the reset reached some of its inputs first. The reset-skew
+tests (``make test-reset-skew``) model that. ``scripts/reset_skew.py`` elaborates and flattens a level and
+gives each named register bit that has an asynchronous reset a second reset input, ``skew_early_n``. A named
+register with no asynchronous reset is left alone and logged, and a name that is not a register stops the
+run. The testbench (tests/reset_skew_tb.sv) pulls ``skew_early_n`` low ahead of the core edge in question
+and the reset pin 0.5, 4.5 or 8.5 ns later, and holds it low until the pin releases. Every trial starts at
+the same clock phase from both resets.
+
+==================  ================================================  =============================================  ===========
+Test                Early registers and reset                         Must hold                                      Trials
+==================  ================================================  =============================================  ===========
+ring-reset-skew     ``cmd_addr[0]``, ``cmd_wdata[0]`` of node 0,      ``SRAM_CMD`` of 0x230 whole or not at all,     291
+                    ring reset, falls 8 to 32 ns after bit 0          no other register changed
+core-reset-skew     ``SRAM_ADDR``, block 0's slot return flag, core   word 0x0A5 old or new, word 0 and the other    486
+                    reset, falls 30 to 70 ns, both SRAM phases        watched words kept
+top-reset-skew      the same fields of node 4, ring reset             ``EPOCH`` old or new, nothing else changed     147
+==================  ================================================  =============================================  ===========
+
+On this release's RTL none of the named registers has an asynchronous reset, so the early input drives
+nothing and the runs show that no named register clears at once. The same rule applies the tests to the
+release 1.5 RTL (``tests/cases/reset_skew/before.patch``, applied in reverse), where each must fail: 54 of
+291 trials (``SRAM_ADDR`` 0 and the word unchanged), 108 of 486 (word 0 takes the command's data) and 27 of
+147 (``EPOCH`` 0x0012 for 0x0013). Every failing trial is one whose edge lies between the early fall and
+the pin's fall. With no skew the release 1.5 RTL passes the ring and core cases.
+
+``make test-ring-reset-frame`` (tests/ring_reset_frame_tb.sv) writes ``BASE0_A`` at partition node 2, cuts a
+second write to it with ``ring_rst_n`` (falls from 1.25 to 918.75 ns after the node's edge for bit 23, 368
+trials), and then sends a frame to node 5, an ``ID`` read and a ``BASE0_B`` write, each first in turn.
+``BASE0_A`` must keep its first value, ``BASE0_B`` must take its write, ``STATUS`` must read 0, and every
+frame must come back as the interface page gives it. A ring port whose ``access`` bit outlives the ring
+reset fails 246 trials: the cut write is issued at the last bit of the next frame with that frame's data.
 
 Results
 -------
@@ -447,21 +484,25 @@ Mutant survivors
 Three mutants that survived before are now caught. The inverted acknowledge of a partition node (ring_node.v
 line 221) makes every register read sample its register one core edge late. That lies inside the chip's window,
 so only the zero-delay edge of the timing run's reads catches it. The inverted load of ``rdata_block``
-(ring_node.v line 145) makes ``SRAM_RDATA`` follow ``SRAM_ADDR[10]``, which the ring run now catches. An
-``access`` bit without a reset (ring_port.v line 133) outlives a ring reset, and a later core reset then sets
-``LOST``, which the resets run now catches. The other survivors cannot be told apart at the ports.
+(ring_node.v line 145) makes ``SRAM_RDATA`` follow ``SRAM_ADDR[10]``, which the ring run now catches. The
+other survivors cannot be told apart at the ports, but for two that directed tests of their own catch.
 
 ===============  =========  ===========================================================================
 Mutant           Level      Change, and why the ports never show it
 ===============  =========  ===========================================================================
-ring_port.v 251  top        ``core_busy`` stuck at 1 on the core side of a partition node's crossing
-                            (line 235 up to release 1.4.1). ``core_busy`` only gates the acknowledge, and
-                            ``core_ack`` is high only for a request under way, so the mutant differs only
-                            if an SRAM command ends after a ring reset has cleared the crossing. A command
-                            ends at most 5 core edges after it is loaded. A ring reset holds the crossing's
-                            core side cleared at every core edge for at least 4 ring cycles and the four
-                            core edges of its two synchronizers, which is longer even at the bench's
-                            12.5 ns ring clock, so the end always falls inside the reset.
+ring_port.v 247  both       ``core_busy`` stuck at 1 on the core side of a node's crossing (control draw;
+                            line 251 in release 1.5). ``core_busy`` only gates the acknowledge, and
+                            ``core_ack`` is high only while a request is under way: a register access
+                            answers in the cycle of its request, and an ``SRAM_CMD`` ends with
+                            ``ram_req``, which only a command sets and the core reset clears at the
+                            same edge as ``core_busy``. The mutant is therefore equivalent.
+ring_port.v 137  partition  ``access`` without its ring reset (control draw). Not equivalent. Since release
+                            1.6 the request fields and the acknowledge outlive a ring reset, so the
+                            answer of a cut access still clears the bit, and the resets run no longer
+                            sees it. A write cut between its address and its last bit, though, leaves the
+                            bit set with its fields, and the next frame's last bit issues it with that
+                            frame's data. ``make test-ring-reset-frame`` catches it (246 of 368 trials);
+                            sign-off's count runs the bench alone, so it stays a survivor there.
 crystal_corr.v   top        Release 1.0 only, where the register still had a load enable.
                             ``issue`` inverted as the load enable of ``read_energy`` (line 77), which then
                             loads at every edge but the issue edge. The flood lookup's output register
@@ -550,10 +591,21 @@ Known weaknesses
   which the output still holds an earlier word is not seen.
 - REFUSED for a read whose crossing a core reset hits is only judged at the extremes. Between them, REFUSED and
   LOST must agree, and the data must be the old value when the read was not refused.
-- The reset tests of release 1.5 run at one partition node, not at the top's node 4 or the other partitions,
-  and in zero delay. They judge the outcome of an SRAM command. An enable or data input that changes between
-  edges, the hazard that the core side's clear at core edges removes at every node, shows in no simulation
-  here.
+- The reset-skew tests run each case at one clock phase, so only the reset's place against one edge is
+  swept, not the 17 to 26 ns over which that edge can lie. The skew has two groups, each falling at one
+  instant, and other splits, partial clears and metastable captures are not modelled. ``SRAM_ADDR`` always
+  clears whole in the release 1.5 runs, so the watched words of a partly cleared address are never hit. The
+  runs simulate Yosys's elaboration of the RTL in zero delay, not the RTL or a netlist, and without the
+  RTL's assertions. Only the named registers are skewed: the request toggle, the baselines, the counters and
+  ``EPOCH`` take the reset at once in every run.
+- The directed reset tests run at one partition on its own, or at the top for ``top-reset-skew``, and in
+  the simulator alone, not in Verilator.
+- Found by reasoning and not simulated (Kernite-SDF design review, R1.6-8 to R1.6-10): the singles port can
+  take a partly cleared word from the feeder when a skewed core reset meets it in the three cycles before
+  ``singles_valid`` falls; several ring-side registers read the node's asynchronous copy of the core reset
+  at the edge for bit 23 and can disagree about REFUSED; and a request toggle cleared by the core reset can
+  raise a one-cycle request one edge before the core side's reset edge, which meets only registers held in
+  reset.
 - ``make ring-reset-command`` also passes with the SRAM write flag read from the request data again, because
   the request fields now keep their values through a ring reset. The held flag guards a change of those
   fields while a command runs, which needs a new request within the few core cycles of the command, and no

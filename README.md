@@ -153,7 +153,7 @@ section Release 1.5) and the verification page (section Lane rate and SRAM comma
 The pictures show the routed top at the head of this page and the routed partition here, from the
 working build of the release commit (the same DEFs as the run's).
 
-![Routed release 1.5 partition, 1.70 x 0.83 mm](doc/sdf_part.png)
+![Routed release 1.5 partition, 1.70 x 0.83 mm](doc/sdf_part_15.png)
 
 Open in release 1.5:
 
