@@ -1339,7 +1339,8 @@ before global placement, and ``spare_sets.tcl`` removes the blockages before it 
 sets 18 to 20 keep their places at mid-height. The ring node then stands in band A below the centre gap
 (centroid of its cells at (833.7, 235.4) um), and the ring set at its centroid in band A. Global routing of
 the release layout ends with 9 tracks over on 9 gcell edges at the east gap, which the detailed router
-resolves with no violation. Every row site lies within 284.1 um of a whole set at placement.
+resolves with no violation. Every row site lies within 285.1 um of a whole set at placement and within
+285.6 um in the final layout.
 
 The tree builder reports:
 
@@ -1351,5 +1352,24 @@ Clock         Sinks  Buffers  Latency (ns)  Skew (ps)  Wire (um)  Levels
 ============  =====  =======  ============  =========  =========  ======
 
 The tree took 33 ``buf_16`` cells where release 1.5's took 20, and its buffers draw 2.512 mW at the
-window against 2.377 mW. The partition draws 11.891 mW, 0.170 mW over the release target of 11.721 mW and
-0.158 mW over release 1.5 (run record "Partition layout, release 1.6").
+window against 2.377 mW. The partition draws 11.891 mW, 0.170 mW over the release target of 11.721 mW,
+0.207 mW over the class table's 11.684 mW and 0.158 mW over release 1.5 (run record "Partition layout,
+release 1.6").
+
+On the release layout (DEF a168a87010f0) the partition signs off with a setup slack of +0.281 ns at the
+slow corner, a hold slack of +0.039 ns at the fast one and a static IR drop of 0.071 %. The worst clock
+slew at a register is 120 ps at the typical corner (limit 150 ps), where release 1.5 read 64 ps. Standard
+cells and SRAMs fill 62.42 % of the core after routing. Under the release 1.6 top the flat design reads:
+
+==========================  ==========  ==========
+Offset, ``core_clk`` (ns)   Slow        Fast
+==========================  ==========  ==========
+``u_part1`` - ``u_part0``   +0.013      -0.017
+``u_part2`` - ``u_part1``   +0.013      -0.015
+``u_part3`` - ``u_part2``   -0.004      -0.018
+top - ``u_part3``           -0.039      +0.021
+top - ``u_part0``           -0.017      -0.029
+==========================  ==========  ==========
+
+Every neighbour offset lies within 0.05 ns at both corners (``make clock-report``). The top's routed trim
+used the gap to the flat report that was measured on the release 1.5 layout.

@@ -789,6 +789,21 @@ Figure (ns)                         Slow                Fast
 
 Each partition sees the ring clock 0.637 ns (slow) and 0.274 ns (fast) after its east neighbour.
 
+==============================================  =================================================================
+Figure                                          Release 1.6
+==============================================  =================================================================
+partition power at the window, typical          11.891 mW (targets 11.721 mW and 11.684 mW, missed)
+partition sign-off setup and hold               +0.281 ns (slow), +0.039 ns (fast)
+partition IR drop, clock slew at typical        0.071 %, 120 ps (limit 150 ps)
+macro power at the window, typical              53.221 mW, the top's own cells 5.657 mW
+macro power at the slow and fast corners        44.847 mW and 65.364 mW
+macro sign-off setup and hold                   +1.210 ns (slow), +0.100 ns (fast)
+macro IR drop                                   0.148 %
+flat neighbour offsets, ``core_clk``            within 0.039 ns at both corners; the top less ``u_part0``
+                                                -0.017 ns (slow) and -0.029 ns (fast)
+flat setup and hold                             +1.056 ns (slow), +0.039 ns (fast)
+==============================================  =================================================================
+
 What was not checked
 --------------------
 

@@ -427,10 +427,11 @@ Mutants over all modules        27 of 30 caught        27 of 30 caught        26
 Mutants in control logic        17 of 20 caught        19 of 20 caught        14
 ==============================  =====================  =====================  ========
 
-The mutant rows are those of release 1.1 (``make signoff`` at commit ebfe69a). The release 1.5 RTL, with
-the release 1.3 bench patch, reads 100 % of 647 lines and 312 branches at the top and of 474 lines and 228
-branches at the partition, and catches 28 of 30 and 17 of 20 mutants at the top and 27 of 30 and 19 of 20
-at the partition (sign-off of the release 1.5 layouts). Release 1.0 caught 30 of 30
+The mutant rows are those of release 1.1 (``make signoff`` at commit ebfe69a). The release 1.6 RTL, with
+the release 1.3 bench patch, reads 100 % of 640 lines and 313 branches at the top and of 467 lines and 229
+branches at the partition, and catches 28 of 30 and 17 of 20 mutants at the top and 28 of 30 and 18 of 20
+at the partition (``make signoff`` at commit 2a6b5c0). Release 1.5 read 647 and 312 at the top, 474 and 228
+at the partition, and caught 28 of 30 and 17 of 20, and 27 of 30 and 19 of 20. Release 1.0 caught 30 of 30
 and 18 of 20 at the top, 29 of 30 and 19 of 20 at the partition. In release 1.0, at the top, five drawn
 mutants were proved equivalent and five were set aside by the sign-off rules (idle RAM
 pins, unused reads and scan mode). At the partition four were proved equivalent and two were set aside. The
@@ -490,12 +491,12 @@ other survivors cannot be told apart at the ports, but for two that directed tes
 ===============  =========  ===========================================================================
 Mutant           Level      Change, and why the ports never show it
 ===============  =========  ===========================================================================
-ring_port.v 247  both       ``core_busy`` stuck at 1 on the core side of a node's crossing (control draw;
-                            line 251 in release 1.5). ``core_busy`` only gates the acknowledge, and
-                            ``core_ack`` is high only while a request is under way: a register access
-                            answers in the cycle of its request, and an ``SRAM_CMD`` ends with
-                            ``ram_req``, which only a command sets and the core reset clears at the
-                            same edge as ``core_busy``. The mutant is therefore equivalent.
+ring_port.v 247  top        ``core_busy`` stuck at 1 on the core side of a partition node's crossing
+                            (control draw; line 251 in release 1.5). ``core_busy`` only gates the
+                            acknowledge, and ``core_ack`` is high only while a request is under way: a
+                            register access answers in the cycle of its request, and an ``SRAM_CMD``
+                            ends with ``ram_req``, which only a command sets and the core reset clears
+                            at the same edge as ``core_busy``. The mutant is therefore equivalent.
 ring_port.v 137  partition  ``access`` without its ring reset (control draw). Not equivalent. Since release
                             1.6 the request fields and the acknowledge outlive a ring reset, so the
                             answer of a cut access still clears the bit, and the resets run no longer

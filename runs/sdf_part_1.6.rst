@@ -38,7 +38,7 @@ detailed route                        not reached                0 violations
 The first run with the blockage, on the RTL before the abort's order was changed, ended global routing with
 no overflow. The release RTL's run ends with 9 tracks over on 9 gcell edges at the east gap, where gap set
 20 stands, and the detailed router finds its way with no violation. The gap sets were left at mid-height,
-since the coverage of every gap row needs a set in each gap (every row site lies within 284.1 um of a
+since the coverage of every gap row needs a set in each gap (every row site lies within 285.6 um of a
 whole set).
 
 Timing and power
@@ -71,3 +71,16 @@ No tree setting was tried. The logic's +0.026 mW is the synchronous clears of th
 
 Unchecked: whether the tree's excess comes from the blockage or from the RTL alone was not separated, since
 the layout without the blockage does not route.
+
+The worst clock slew at a register reads 120 ps at the typical corner (limit 150 ps), at a divider
+register of block 0, where release 1.5 read 64 ps. It was not traced further.
+
+Top over the new partition
+--------------------------
+
+The top was laid out again from its own flow over this partition's views (DEF a639ccebb473). Sign-off reads
+a setup slack of +1.210 ns and a hold slack of +0.100 ns, a static IR drop of 0.148 % and 5.657 mW in the
+top's own cells (5.926 mW in release 1.5). The routed trim used the gap to the flat report measured on the
+release 1.5 layout, and the flat neighbour offsets lie within 0.039 ns at both corners (Kernite-SDF
+partition floorplan, section Release 1.6). The worst average current density of the top's grid is 14.8 %
+of the limit, on a Metal1 rail (8.4 % in release 1.5), and the partition's 8.0 %.

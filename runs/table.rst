@@ -44,6 +44,10 @@ Run                                             Stage reached   WNS (ns)  TNS (n
 ``sdf_part``, 1.5, tree repeaters at 320 um     sign-off        +0.160    0         +0.053     1         0        462,728
 ``sdf_top``, 1.5, trim by the worst pair        detailed route  +1.109    0         +0.098     0         0        not read
 ``sdf_top``, 1.5, trim with the flat gap        sign-off        +1.039    0         +0.100     0         0        347,850
+``sdf_part``, 1.6, release 1.5 flow             global route    not read  not read  not read   82        not run  not read
+``sdf_part``, 1.6, gaps kept free, first RTL    global route    +0.155    0         +0.076     0         not run  not read
+``sdf_part``, 1.6, gaps kept free, release      sign-off        +0.281    0         +0.039     9         0        463,724
+``sdf_top``, 1.6, over the release partition    sign-off        +1.210    0         +0.100     0         0        344,212
 ==============================================  ==============  ========  ========  =========  ========  =======  ==========
 
 Whole runs of make signoff
@@ -73,4 +77,6 @@ a509e47  00:01    148 min    PASS            PASS           55 of 59     release
                                                                          power miss listed
 63d6784  21:50    47 min     PASS            PASS           24 of 25     release 1.5; partition power
                                                                          missed (class table)
+2a6b5c0  00:52    60 min     PASS            PASS           26 of 27     release 1.6; partition power
+                                                                         missed (class table, listed)
 =======  =======  =========  ==============  =============  ===========  ===============================
