@@ -186,10 +186,16 @@ Open in release 1.6:
 - The reset-skew tests run each case at one clock phase with two groups of registers, in zero delay on an
   elaborated copy of the RTL (verification page, section Known weaknesses).
 - The top's routed trim applies the gap to the flat report that was measured on the release 1.5 layout.
+- The partition's worst clock slew at a register is 120 ps at the typical corner (limit 150 ps), against
+  64 ps in release 1.5. It was not traced.
 - The release 1.1 gating equivalence no longer applies and runs neither in CI nor in `make signoff`. No
   crosstalk analysis was run, and earlier open items that concern the design stand.
 
 ## Release 1.5
+
+This section and the ones below describe the earlier releases as they were released. Their make targets,
+flows and file names are those of their own commits: 63d6784 builds release 1.5, 06778ab releases 1.2, 1.3
+and 1.4.1, a509e47 release 1.4.
 
 Release 1.5 mends three faults of the RTL and lays both levels out again from it. The RTL holds release
 1.3's feeder, so rtl/ alone builds the design, and both levels' sign-off reads the bench with its release
@@ -245,9 +251,6 @@ Open in release 1.5:
   the ring port changed behaviour against release 1.1, and runs neither in CI nor in `make signoff`.
 - No crosstalk analysis was run at any level, and earlier open items that concern the design rather than
   a release's own flow stand (sections below).
-
-The sections below describe the earlier releases as they were released. Their make targets, flows and
-file names are those of their own commits: 06778ab builds releases 1.2, 1.3 and 1.4.1, a509e47 release 1.4.
 
 ## Release 1.4.1
 
