@@ -69,8 +69,25 @@ The tree takes the excess. Its builder made 935 buffers in 15 levels (946 in rel
 partition, not on one long trunk, so they follow the sink placement that the blockage and the new RTL gave.
 No tree setting was tried. The logic's +0.026 mW is the synchronous clears of the new RTL.
 
-Unchecked: whether the tree's excess comes from the blockage or from the RTL alone was not separated, since
-the layout without the blockage does not route.
+A trial of the release RTL without the blockage, taken to the tree only, shows where the excess may come
+from. Its builder printed no CTS-0934 line, where the release run's reported
+"Sign-off wants the ways from a clock to its registers alike, so the tree keeps to the families of
+sg13g2_buf_1" (CTS-0934, with CTS-0946 "These families add 30 % to the latency of the tree"), and built the
+tree of inverter pairs:
+
+=======================  ==========================  ==========================
+``core_clk`` tree        Release run (gaps free)     Trial without the blockage
+=======================  ==========================  ==========================
+cells                    935 buffers, 33 ``buf_16``  1,003, mostly ``inv_4`` and ``inv_8``
+latency (ns)             2.33 to 2.52                1.44 to 1.54
+skew (ps)                190.7                       104.0
+wire (um)                126,263                     124,446
+=======================  ==========================  ==========================
+
+The trial does not route (its placement is the one that overflowed), so its power was not measured, and no
+cell list was given to the builder in the release flow. A tree of inverter pairs would also move the
+partition's insertion delay by about 0.9 ns, which the top's clock ladder would have to follow.
+Unchecked: whether the tree's excess comes from the blockage or from the RTL alone was not separated.
 
 The worst clock slew at a register reads 120 ps at the typical corner (limit 150 ps), at a divider
 register of block 0, where release 1.5 read 64 ps. It was not traced further.

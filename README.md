@@ -175,8 +175,10 @@ Open in release 1.6:
 
 - The partition draws 11.891 mW at the window, over the release target of 11.721 mW by 0.170 mW and the
   class table's 11.684 mW by 0.207 mW, and 0.158 mW over release 1.5. Its clock tree draws 0.135 mW of that
-  (33 `buf_16` against 20, 7 % more wire), following the new sink placement. `make class-table` fails on
-  it, listed in `signoff/pending`. No tree setting was tried.
+  (33 `buf_16` against 20, 7 % more wire), following the new sink placement: its builder kept to buffer
+  families, where a trial without the gap blockage built inverter pairs with about 0.9 ns less latency
+  (power not measured, since that placement does not route). `make class-table` fails on it, listed in
+  `signoff/pending`. No tree setting was tried.
 - Global routing of the release partition ends with 9 tracks over at the east gap, which the detailed
   router clears with no violation. The gaps beside the SRAM stack stay the partition's tightest place.
 - Found by reasoning, not mended (design review R1.6-8 to R1.6-10): the singles port can take a partly
