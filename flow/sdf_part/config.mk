@@ -93,8 +93,14 @@ export CTS_CLUSTER_SIZE = 8
 # release 1.4.1 tree with hops of up to 317 um (run record "Partition layout, release 1.5").
 export CTS_BUF_DISTANCE = 320
 export PART_CTS_MAX_SKEW = 0.15
+# The cells are named, inverters first, because left to itself the builder kept to buffer families for
+# this placement (CTS-0934), which it reports as 30 % more latency. With inverter pairs the release 1.6
+# partition's tree is about 0.9 ns shorter and the partition draws 11.355 mW against 11.891 mW (run record
+# "Partition layout, release 1.6").
+export PART_CTS_CELLS = sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 \
+                        sg13g2_buf_16
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
-                  -max_skew $(PART_CTS_MAX_SKEW) -repair_clock_nets
+                  -max_skew $(PART_CTS_MAX_SKEW) -repair_clock_nets -buf_list "$(PART_CTS_CELLS)"
 # The spare sets' clock gates leave the tree while it is built, and hang on a branch of their own
 # behind a gate on scan_en after it (partition floorplan, section Release 1.4).
 export PRE_CTS_TCL = $(PART_FLOW_DIR)/pre_cts.tcl

@@ -61,7 +61,12 @@ export SPARE_SPREAD = 55
 # 1.1 to 1.8 ns, against 7 to 9 levels and 0.86 ns without one.
 export CTS_CLUSTER_SIZE = 8
 export TOP_CTS_MAX_SKEW = 0.15
-export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(TOP_CTS_MAX_SKEW) -repair_clock_nets
+# The top's tree takes the partition's cells, inverters first (partition configuration), which the
+# builder would otherwise leave out here too.
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(TOP_CTS_MAX_SKEW) -repair_clock_nets \
+                  -buf_list "$(PART_CTS_CELLS)"
+export PART_CTS_CELLS = sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 \
+                        sg13g2_buf_16
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 
 # Clock slot ladder after the tree. A stage matches one partition feedthrough at the slow corner, and
@@ -74,7 +79,9 @@ export TOP_CLOCK_TAP = sg13g2_buf_4
 export TOP_CLOCK_SLOT_STAGE_1 = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1
 export TOP_CLOCK_SLOT_STAGE_2 = sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_1
 export TOP_CLOCK_SLOT_STAGE_3 = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2
-export TOP_CLOCK_TREE_DELAY = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_8
+# Since release 1.6 the partition's tree is of inverter pairs and about 0.9 ns shorter, so two cells
+# stand ahead of the root, and the trim sizes the first.
+export TOP_CLOCK_TREE_DELAY = sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_8
 
 # The delay cells ahead of the top's tree are sized again after the tree is built. From placement
 # to the routed layout at its RC corners, the top's registers moved 0.12 ns (slow) and 0.03 ns
