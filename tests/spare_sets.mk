@@ -52,6 +52,9 @@ define spare_check_case
 	@rm -f $(SPARE_CHECK_TESTS)/$(1).def
 endef
 
+# Output pin of the core_clk tree's root in the clean DEF, which is a buffer or an inverter
+CORE_ROOT_OUTPUT = $$(awk '$$2 == "clkbuf_0_core_clk" { print ($$3 ~ /_inv_/ ? "Y" : "X"); exit }' $(SPARE_CHECK_CLEAN))
+
 # The ring tree's root buffer drawn as an inverter of the same drive, for the case of an inverted clock
 RING_ROOT_INVERTED = sed -e 's/- clkbuf_0_ring_clk sg13g2_buf_\([0-9]*\) /- clkbuf_0_ring_clk sg13g2_inv_\1 /' \
   -e 's/( clkbuf_0_ring_clk X )/( clkbuf_0_ring_clk Y )/'
@@ -86,7 +89,7 @@ test-check-spare-sets:
 	$(call spare_check_case,set_gate_on_core_clk,spare clock gate spare_5_clock_gate does not take CLK from clock_gate_spare_branch,\
 	  $(call MOVE_PIN,spare_5_clock_gate CLK,PIN core_clk))
 	$(call spare_check_case,branch_gate_behind_root,clock_gate_spare_branch does not take CLK from the core_clk port net,\
-	  $(call MOVE_PIN,clock_gate_spare_branch CLK,clkbuf_0_core_clk X))
+	  $(call MOVE_PIN,clock_gate_spare_branch CLK,clkbuf_0_core_clk $(CORE_ROOT_OUTPUT)))
 	$(call spare_check_case,branch_gate_open,clock_gate_spare_branch does not take scan_en on SCE,\
 	  sed 's/ ( clock_gate_spare_branch SCE )//')
 	$(call spare_check_case,ring_gate_inverted,ring set gate spare_21_clock_gate is not on a ring_clk tree net: its clock is inverted,\
