@@ -514,7 +514,8 @@ one core edge late showed in the release 1.5 RTL (R1.6-1 and R1.6-2): a register
 fed a register that takes that reset at an edge, or not at all. R1.6-3 came from the locked bench on the
 mended RTL, R1.6-4 and R1.6-5 from plants and sign-off's mutation run, R1.6-6 and R1.6-11 from the layout
 runs, and R1.6-7 concerns the checks of release 1.5. R1.6-8 to R1.6-10 were found by reasoning on the RTL
-and stay open. No separate review of the changed pages was held.
+and stay open, and R1.6-12 came from the release's make signoff and stays open. No separate review of the
+changed pages was held.
 
 =======  ========  ==========================================================  ==========================================================  ==================================================
 ID       Severity  Failing case                                                Fix                                                         Test or run
@@ -546,7 +547,7 @@ R1.6-5   medium    With the access bit kept through a ring reset (sign-off     N
                    is issued at the last bit of any later frame with that
                    frame's data, since the request fields keep their values.
                    No bench caught it.
-R1.6-6   medium    With the partition laid out again from the new RTL, global  A placement blockage keeps the three gaps free of cells     global route of the release 1.6 partition (9
+R1.6-6   medium    With the partition laid out again from the new RTL, global  A placement blockage keeps the three gaps free of cells     global route of the release 1.6 partition (5
                    routing stopped with 82 gcell edges over, 520 nets to       during global placement, and the gap spare sets are placed  tracks over in the east gap, detailed routing with
                    cross the stack's height through 515 tracks, and 60 of the  after it is removed.                                        no violation); run record "Partition layout,
                    ring port's cells in the centre gap.                                                                                    release 1.6"
@@ -571,8 +572,16 @@ R1.6-10  low       Found by reasoning. The request toggle still clears at      N
                    its synchronizer. When the synchronizer resolves an edge    edge.
                    before the core side's reset edge, the core side raises a
                    request for one cycle.
-R1.6-11  medium    The release 1.6 partition draws 11.891 mW at the window,    None. The tree builder's result follows the sink            sign-off power and the class table of the release
-                   0.158 mW over release 1.5. The clock tree alone draws       placement, which the gap blockage and the new RTL changed.  1.6 partition (run record "Partition layout,
-                   0.135 mW more (33 buf_16 where release 1.5 had 20, 126,263                                                              release 1.6")
-                   um of wire against 117,680 um).
+R1.6-11  medium    The first release 1.6 partition drew 11.891 mW at the       The partition's configuration names the tree's cells,       sign-off power and make class-table of the release
+                   window, 0.158 mW over release 1.5 and over both targets.    inverters first, and the builder builds inverter pairs:     1.6 partition; make clock-report (run record
+                   Its clock tree drew 0.135 mW more: the builder kept to      1.50 to 1.63 ns of latency against 2.33 to 2.52 ns, 11.355  "Partition layout, release 1.6")
+                   buffer families (CTS-0934), 33 buf_16 where release 1.5     mW for the partition. The top's tree takes the same cells,
+                   had 20, and reported 30 % more latency for it.              and two cells stand ahead of its root where six stood.
+R1.6-12  medium    With the partition's tree of inverter pairs the design      None in release 1.6. Sign-off's hold check in mode shift    make chain-report, which fails (listed in
+                   registers see the clock about 0.9 ns earlier, while each    passes on every path (+0.073 ns at the fast corner). The    signoff/pending); open
+                   spare set takes its clock from the spare branch, which      spare branch has to follow the new tree.
+                   stands outside the tree's balance and was built for the
+                   buffer tree. Every set's clock now arrives after its chain
+                   predecessor's, by up to 0.794 ns at the slow corner, where
+                   the chain report wants a lead.
 =======  ========  ==========================================================  ==========================================================  ==================================================

@@ -1329,47 +1329,54 @@ Every neighbour offset lies within 0.05 ns and the top against ``u_part0`` withi
 Release 1.6
 -----------
 
-Release 1.6 lays the partition out again from the release 1.6 RTL with the flow of release 1.5, and one
-change to placement: the three gaps beside the SRAM stack stay free of cells during global placement.
+Release 1.6 lays the partition out again from the release 1.6 RTL with the flow of release 1.5 and two
+changes. The three gaps beside the SRAM stack stay free of cells during global placement, and the clock
+tree is built from named cells.
 Every wire between band A and band B passes those gaps, and the global router counts 515 tracks across the
 stack's height for the 520 nets that must cross it. The first layout of the new RTL put 60 of the ring
 port's cells into the centre gap, beside gap set 19, and global routing stopped with 82 gcell edges over.
 ``gap_keepout.tcl`` now puts a placement blockage over each gap between its halos, over the stack's height,
 before global placement, and ``spare_sets.tcl`` removes the blockages before it places the sets, so the gap
 sets 18 to 20 keep their places at mid-height. The ring node then stands in band A below the centre gap
-(centroid of its cells at (833.7, 235.4) um), and the ring set at its centroid in band A. Global routing of
-the release layout ends with 9 tracks over on 9 gcell edges at the east gap, which the detailed router
-resolves with no violation. Every row site lies within 285.1 um of a whole set at placement and within
-285.6 um in the final layout.
+(centroid of its cells at (833.7, 235.4) um), and the ring set at its centroid in band A. Every row site
+lies within 285.1 um of a whole set at placement.
 
-The tree builder reports:
+Left to itself, the tree builder kept to buffer families for this placement (CTS-0934) and built a tree
+of 935 buffers with 2.33 to 2.52 ns of latency, and the partition drew 11.891 mW. The configuration now
+names the tree's cells, inverters first (``PART_CTS_CELLS``), and the builder builds inverter pairs. It
+reports:
 
-============  =====  =======  ============  =========  =========  ======
-Clock         Sinks  Buffers  Latency (ns)  Skew (ps)  Wire (um)  Levels
-============  =====  =======  ============  =========  =========  ======
-``core_clk``  4,521  935      2.33 to 2.52  190.7      126,263    15
-``ring_clk``  89     24       1.00 to 1.01  10.1       3,228      7
-============  =====  =======  ============  =========  =========  ======
+============  =====  =====  ============  =========  =========  ======
+Clock         Sinks  Cells  Latency (ns)  Skew (ps)  Wire (um)  Levels
+============  =====  =====  ============  =========  =========  ======
+``core_clk``  4,521  1,017  1.50 to 1.63  132.9      130,885    16
+``ring_clk``  89     25     0.66 to 0.67  10.6       3,147      8
+============  =====  =====  ============  =========  =========  ======
 
-The tree took 33 ``buf_16`` cells where release 1.5's took 20, and its buffers draw 2.512 mW at the
-window against 2.377 mW. The partition draws 11.891 mW, 0.170 mW over the release target of 11.721 mW,
-0.207 mW over the class table's 11.684 mW and 0.158 mW over release 1.5 (run record "Partition layout,
-release 1.6").
+The tree's clock power falls from 2.708 mW to 2.221 mW, and the partition draws 11.355 mW at the window,
+under the release target of 11.721 mW (run record "Partition layout, release 1.6"). The spare branch was
+left as it was, so every spare set's clock now arrives after its chain predecessor's, by up to 0.794 ns at
+the slow corner, and the chain report fails (design review R1.6-12). The partition's clock
+arrives about 0.9 ns earlier than with the buffer tree, so the top's tree takes the same cells and two
+cells stand ahead of its root where six stood (top floorplan settings, ``TOP_CLOCK_TREE_DELAY``).
 
-On the release layout (DEF a168a87010f0) the partition signs off with a setup slack of +0.281 ns at the
-slow corner, a hold slack of +0.039 ns at the fast one and a static IR drop of 0.071 %. The worst clock
-slew at a register is 120 ps at the typical corner (limit 150 ps), where release 1.5 read 64 ps. Standard
-cells and SRAMs fill 62.42 % of the core after routing. Under the release 1.6 top the flat design reads:
+On the release layout (DEF d4bc7bf9e043) global routing ends with 5 tracks over on the east gap, which the
+detailed router resolves. The partition signs off with a setup slack of +0.280 ns at the slow corner, a
+hold slack of +0.015 ns at the fast one, on ``SRAM_WDATA`` into a flood map's data pins, and a static IR
+drop of 0.073 %. The worst clock slew at a register is 71 ps at the typical corner (limit 150 ps).
+Standard cells and SRAMs fill 62.08 % of the core after routing. Under the release 1.6 top the flat design
+reads:
 
 ==========================  ==========  ==========
 Offset, ``core_clk`` (ns)   Slow        Fast
 ==========================  ==========  ==========
-``u_part1`` - ``u_part0``   +0.013      -0.017
-``u_part2`` - ``u_part1``   +0.013      -0.015
-``u_part3`` - ``u_part2``   -0.004      -0.018
-top - ``u_part3``           -0.039      +0.021
-top - ``u_part0``           -0.017      -0.029
+``u_part1`` - ``u_part0``   -0.015      -0.020
+``u_part2`` - ``u_part1``   +0.041      -0.000
+``u_part3`` - ``u_part2``   -0.016      -0.028
+top - ``u_part3``           +0.044      +0.017
+top - ``u_part0``           +0.054      -0.030
 ==========================  ==========  ==========
 
-Every neighbour offset lies within 0.05 ns at both corners (``make clock-report``). The top's routed trim
-used the gap to the flat report that was measured on the release 1.5 layout.
+Every neighbour offset lies within 0.05 ns and the top against ``u_part0`` within 0.15 ns at both corners
+(``make clock-report``). The top's routed trim used the gap to the flat report that was measured on the
+release 1.5 layout.

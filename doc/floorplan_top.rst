@@ -141,7 +141,8 @@ judged over the top region's 218 rows.
 
 Two places in the region are kept free. The clock ladder is built after the tree, 25 um east of
 ``u_part3``'s clock pins at about y = 650 um, and its 16 cells (10 ladder and 6 tree delay cells, with the
-root buffer at the port 17 in the class table) need some 60 um of row there. So no spare
+root buffer at the port 17 in the class table; 13 since release 1.6, with 3 tree delay cells) need some
+60 um of row there. So no spare
 goes within 85 um east of those pins (65 um into the region) and 20 um above or below them. Every set also
 keeps 20 um inside the region's edges, where the receiving buffers stand beside ``u_part3``'s pins and the
 port buffers beside the east ports.
@@ -574,6 +575,15 @@ three stages came out as ``sg13g2_buf_4``, ``sg13g2_dlygate4sd1_1``, ``sg13g2_bu
 ``sg13g2_dlygate4sd2_1``, ``sg13g2_buf_4``, and ``E`` as ``sg13g2_dlygate4sd2_1`` twice,
 ``sg13g2_dlygate4sd1_1`` twice and ``sg13g2_buf_2`` ahead of its last cell (run record "Partition layout,
 release 1.5").
+
+Release 1.6 builds the partition's tree from inverter pairs, which brings ``I`` about 0.9 ns earlier, so
+``E`` now holds three cells where it held six (``TOP_CLOCK_TREE_DELAY``: ``sg13g2_dlygate4sd1_1``,
+``sg13g2_buf_2`` and the ``sg13g2_buf_8`` that drives the tree), and the top's tree takes the partition's
+cells, inverters first. Before the trim the top's registers came 0.025 ns (slow) and 0.037 ns (fast) after
+``u_part3``'s. After routing the three stages came out as ``sg13g2_buf_4``, ``sg13g2_dlygate4sd1_1``,
+``sg13g2_buf_1``; then ``sg13g2_dlygate4sd2_1``, ``sg13g2_buf_1`` twice; then ``sg13g2_buf_4``,
+``sg13g2_dlygate4sd1_1``, ``sg13g2_buf_2``, and ``E`` as ``sg13g2_buf_1`` and ``sg13g2_buf_2`` ahead of its
+last cell (run record "Partition layout, release 1.6").
 
 As an example, at the slow corner the first tap reaches slot 2 at 0.383 ns. Three feedthroughs bring it to
 ``u_part0``'s clock pin at 2.314 ns, and the partition's own tree adds 2.280 ns for that pin's slew, so

@@ -774,34 +774,36 @@ netlists, scan chains, clock trees, timing views, extractions and GDS are new, s
 whole hand-off set, writes the scan chain description again from the stitch reports and runs the chip's
 timing, DRC and LVS again, as for release 1.5.
 
-The clock insertion of the release 1.6 macro, read flat by ``make clock-report``:
+The clock insertion of the release 1.6 macro, read flat by ``make clock-report``. Both levels' trees are
+built from inverter pairs since this release, and the clock reaches every register about 0.9 ns (slow) and
+0.3 ns (fast) earlier than in release 1.5:
 
 ==================================  ==================  ==================
 Figure (ns)                         Slow                Fast
 ==================================  ==================  ==================
-``core_clk``, all registers         4.491 to 5.026      1.773 to 2.061
-``core_clk``, level means           4.764 to 4.807      1.899 to 1.949
-``core_clk``, top's own registers   4.764               1.919
-``ring_clk``, top's own registers   1.670               0.705
-``ring_clk``, ``u_part3``           1.567               0.638
-``ring_clk``, ``u_part0``           3.477               1.458
+``core_clk``, all registers         3.553 to 4.072      1.464 to 1.725
+``core_clk``, level means           3.773 to 3.842      1.554 to 1.601
+``core_clk``, top's own registers   3.842               1.571
+``ring_clk``, top's own registers   1.206               0.483
+``ring_clk``, ``u_part3``           1.127               0.503
+``ring_clk``, ``u_part0``           3.009               1.288
 ==================================  ==================  ==================
 
-Each partition sees the ring clock 0.637 ns (slow) and 0.274 ns (fast) after its east neighbour.
+Each partition sees the ring clock 0.627 ns (slow) and 0.262 ns (fast) after its east neighbour.
 
 ==============================================  =================================================================
 Figure                                          Release 1.6
 ==============================================  =================================================================
-partition power at the window, typical          11.891 mW (targets 11.721 mW and 11.684 mW, missed)
-partition sign-off setup and hold               +0.281 ns (slow), +0.039 ns (fast)
-partition IR drop, clock slew at typical        0.071 %, 120 ps (limit 150 ps)
-macro power at the window, typical              53.221 mW, the top's own cells 5.657 mW
-macro power at the slow and fast corners        44.847 mW and 65.364 mW
-macro sign-off setup and hold                   +1.210 ns (slow), +0.100 ns (fast)
-macro IR drop                                   0.148 %
-flat neighbour offsets, ``core_clk``            within 0.039 ns at both corners; the top less ``u_part0``
-                                                -0.017 ns (slow) and -0.029 ns (fast)
-flat setup and hold                             +1.056 ns (slow), +0.039 ns (fast)
+partition power at the window, typical          11.355 mW (targets 11.721 mW and 11.684 mW, met)
+partition sign-off setup and hold               +0.280 ns (slow), +0.015 ns (fast)
+partition IR drop, clock slew at typical        0.073 %, 71 ps
+macro power at the window, typical              51.118 mW, the top's own cells 5.698 mW
+macro power at the slow and fast corners        43.161 mW and 62.776 mW
+macro sign-off setup and hold                   +1.547 ns (slow), +0.098 ns (fast)
+macro IR drop                                   0.142 %
+flat neighbour offsets, ``core_clk``            within 0.044 ns at both corners; the top less ``u_part0``
+                                                +0.054 ns (slow) and -0.030 ns (fast)
+flat setup and hold                             +1.042 ns (slow), +0.015 ns (fast)
 ==============================================  =================================================================
 
 What was not checked

@@ -430,7 +430,7 @@ Mutants in control logic        17 of 20 caught        19 of 20 caught        14
 The mutant rows are those of release 1.1 (``make signoff`` at commit ebfe69a). The release 1.6 RTL, with
 the release 1.3 bench patch, reads 100 % of 640 lines and 313 branches at the top and of 467 lines and 229
 branches at the partition, and catches 28 of 30 and 17 of 20 mutants at the top and 28 of 30 and 18 of 20
-at the partition (``make signoff`` at commit 2a6b5c0). Release 1.5 read 647 and 312 at the top, 474 and 228
+at the partition (``make signoff`` at commit 7996a83). Release 1.5 read 647 and 312 at the top, 474 and 228
 at the partition, and caught 28 of 30 and 17 of 20, and 27 of 30 and 19 of 20. Release 1.0 caught 30 of 30
 and 18 of 20 at the top, 29 of 30 and 19 of 20 at the partition. In release 1.0, at the top, five drawn
 mutants were proved equivalent and five were set aside by the sign-off rules (idle RAM

@@ -1,10 +1,12 @@
-Whole make signoff, release 1.6
-===============================
+Whole make signoff, commit 2a6b5c0
+==================================
 
-Release 1.6 is commit 2a6b5c0: both levels built from the committed RTL, flows and constraints, the
-sign-off command at each level and the project's own checks. The uninterrupted ``make signoff`` from a
-clean clone of 2a6b5c0 with an empty build folder, HOME set and the default of four threads ran from 00:52
-to 01:52, 3,599 s. It built the layouts of the working build, DEF for DEF:
+Commit 2a6b5c0 held the release 1.6 RTL and flows with clock trees of buffer families, whose partition
+missed its power targets. Commit 7996a83, with trees of inverter pairs, replaced it as release 1.6 (run
+record "Whole make signoff, release 1.6"). This run built both levels from the committed RTL, flows and
+constraints, and ran the sign-off command at each level and the project's own checks. The uninterrupted
+``make signoff`` from a clean clone of 2a6b5c0 with an empty build folder, HOME set and the default of four
+threads ran from 00:52 to 01:52, 3,599 s. It built the layouts of the working build, DEF for DEF:
 
 =============  =============
 Layout         DEF (SHA-256)
@@ -48,7 +50,7 @@ Its steps, as it printed them::
   failed: class_table
   29 passed, 1 failed, wall time 3599 s, commit 2a6b5c0
 
-The class table fails on the partition's power, the release's listed miss (``signoff/pending``):
+The class table fails on the partition's power, a miss that ``signoff/pending`` listed at that commit:
 
 ::
 

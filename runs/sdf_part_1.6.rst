@@ -35,22 +35,21 @@ tightest area                         153 % at (806.4, 460.8)    144 % at (1641.
 detailed route                        not reached                0 violations
 ====================================  =========================  =========================
 
-The first run with the blockage, on the RTL before the abort's order was changed, ended global routing with
-no overflow. The release RTL's run ends with 9 tracks over on 9 gcell edges at the east gap, where gap set
-20 stands, and the detailed router finds its way with no violation. The gap sets were left at mid-height,
-since the coverage of every gap row needs a set in each gap (every row site lies within 285.6 um of a
-whole set).
+The column "Gaps kept free" is the first layout of the release RTL. The first run with the blockage, on the
+RTL before the abort's order was changed, ended global routing with no overflow. The release RTL's ends
+with 9 tracks over on 9 gcell edges at the east gap, where gap set 20 stands, and the detailed router finds
+its way with no violation. The gap sets were left at mid-height, since the coverage of every gap row needs
+a set in each gap (every row site lies within 285.6 um of a whole set).
 
-Timing and power
-----------------
+Timing, power and the tree's cells
+----------------------------------
 
-Sign-off on the release layout (DEF a168a87010f0) reads a setup slack of +0.281 ns at the slow corner and a
-hold slack of +0.039 ns at the fast one, a static IR drop of 0.071 % and 62.42 % of the core in standard
-cells and SRAMs after routing. The partition draws 11.891 mW at the window, against 11.733 mW in release
-1.5:
+The first routed layout with the gaps kept free (DEF a168a87010f0) signed off at both levels, but the
+partition drew 11.891 mW at the window, 0.158 mW more than release 1.5 and over both targets. Its tree
+took the excess:
 
 =====================  =============  =============  ===========
-Class, ``sdf_part``    Release 1.5    Release 1.6    Difference
+Class, ``sdf_part``    Release 1.5    First layout   Difference
 =====================  =============  =============  ===========
 clock tree buffers     2.377          2.512          +0.135
 repair buffers         0.330          0.307          -0.023
@@ -63,41 +62,53 @@ other classes          3.754          3.750          -0.004
 total                  11.733         11.891         +0.158
 =====================  =============  =============  ===========
 
-The tree takes the excess. Its builder made 935 buffers in 15 levels (946 in release 1.5) but 33 of them
-``buf_16`` where release 1.5's tree had 20, with 126,263 um of wire against 117,680 um and a skew of
-190.7 ps against 155.9 ps. The large buffers stand on gated branches and upper levels all over the
-partition, not on one long trunk, so they follow the sink placement that the blockage and the new RTL gave.
-No tree setting was tried. The logic's +0.026 mW is the synchronous clears of the new RTL.
-
-A trial of the release RTL without the blockage, taken to the tree only, shows where the excess may come
-from. Its builder printed no CTS-0934 line, where the release run's reported
-"Sign-off wants the ways from a clock to its registers alike, so the tree keeps to the families of
-sg13g2_buf_1" (CTS-0934, with CTS-0946 "These families add 30 % to the latency of the tree"), and built the
-tree of inverter pairs:
+Its builder reported "Sign-off wants the ways from a clock to its registers alike, so the tree keeps to
+the families of sg13g2_buf_1" (CTS-0934) and "These families add 30 % to the latency of the tree"
+(CTS-0946), and built 935 buffers, 33 of them ``buf_16`` (20 in release 1.5). A trial without the
+blockage, taken to the tree only, printed no CTS-0934 line and built inverter pairs. The partition's
+configuration now names the cells, inverters first (``PART_CTS_CELLS``), and the builder then builds
+inverter pairs on the release placement too:
 
 =======================  ==========================  ==========================
-``core_clk`` tree        Release run (gaps free)     Trial without the blockage
+``core_clk`` tree        Buffer families (first)     Inverter pairs (release)
 =======================  ==========================  ==========================
-cells                    935 buffers, 33 ``buf_16``  1,003, mostly ``inv_4`` and ``inv_8``
-latency (ns)             2.33 to 2.52                1.44 to 1.54
-skew (ps)                190.7                       104.0
-wire (um)                126,263                     124,446
+cells                    935, 33 of them ``buf_16``  1,017, most of them inverters
+levels                   15                          16
+latency (ns)             2.33 to 2.52                1.50 to 1.63
+skew (ps)                190.7                       132.9
+wire (um)                126,263                     130,885
+clock power (mW)         2.708                       2.221
+partition power (mW)     11.891                      11.355
+sign-off setup, hold     +0.281, +0.039 ns           +0.280, +0.015 ns
+clock slew at typical    120 ps                      71 ps
 =======================  ==========================  ==========================
 
-The trial does not route (its placement is the one that overflowed), so its power was not measured, and no
-cell list was given to the builder in the release flow. A tree of inverter pairs would also move the
-partition's insertion delay by about 0.9 ns, which the top's clock ladder would have to follow.
-Unchecked: whether the tree's excess comes from the blockage or from the RTL alone was not separated.
-
-The worst clock slew at a register reads 120 ps at the typical corner (limit 150 ps), at a divider
-register of block 0, where release 1.5 read 64 ps. It was not traced further.
+The partition now draws 11.355 mW, under the release target of 11.721 mW and the class table's limit.
+The spare sets did not follow: their clock comes from the spare branch, which stands outside the tree's
+balance and was built for the buffer tree, so every set's clock now arrives after its chain predecessor's,
+by 0.002 to 0.794 ns at the slow corner and 0.128 to 0.324 ns at the fast corner, and ``make chain-report``
+fails (release 1.5's sets led by 0.176 to 0.651 ns at the slow corner). Sign-off's hold check in mode shift
+passes on every path (+0.073 ns at the fast corner).
+Its hold slack at the fast corner fell to +0.015 ns, on ``SRAM_WDATA`` into the flood map's data pins,
+which the flow's repair keeps positive but not at its 0.1 ns margin there. Global routing of the release
+layout (DEF d4bc7bf9e043) ends with 5 tracks over at the east gap, and the detailed router with no
+violation.
 
 Top over the new partition
 --------------------------
 
-The top was laid out again from its own flow over this partition's views (DEF a639ccebb473). Sign-off reads
-a setup slack of +1.210 ns and a hold slack of +0.100 ns, a static IR drop of 0.148 % and 5.657 mW in the
-top's own cells (5.926 mW in release 1.5). The routed trim used the gap to the flat report measured on the
-release 1.5 layout, and the flat neighbour offsets lie within 0.039 ns at both corners (Kernite-SDF
-partition floorplan, section Release 1.6). The worst average current density of the top's grid is 14.8 %
-of the limit, on a Metal1 rail (8.4 % in release 1.5), and the partition's 8.0 %.
+The first top over the partition with the buffer tree (DEF a639ccebb473) signed off with +1.210 ns setup,
++0.100 ns hold and 5.657 mW in its own cells, its flat neighbour offsets within 0.039 ns. Over the
+inverter-pair partition the same top flow left the top's registers 0.659 ns (slow) and 0.310 ns (fast)
+after ``u_part3``'s in its own reading after routing, and the flat report failed (top less ``u_part3``
++0.661 ns at the slow corner). The trim had taken every cell ahead of the top's tree down to
+``sg13g2_buf_1`` and ``sg13g2_buf_2`` and was still 0.542 ns late after the tree. The chain ahead of the
+top's root now holds three cells where it held six, and the top's tree takes the partition's cells,
+inverters first (its latency fell from 1.36 to 1.44 ns to 1.12 to 1.19 ns). Before the trim the top's
+registers then came 0.025 ns (slow) and 0.037 ns (fast) after ``u_part3``'s.
+
+The release top (DEF 9feae8cb1577) signs off with a setup slack of +1.547 ns and a hold slack of +0.098 ns,
+a static IR drop of 0.142 % and 5.698 mW in the top's own cells, and the design draws 51.118 mW. Flat, the
+neighbour offsets lie within 0.044 ns at both corners and the top within 0.054 ns of ``u_part0`` (partition
+floorplan, section Release 1.6). Flat hold is +0.015 ns at the fast corner, on the partition's
+``SRAM_WDATA`` path above, and flat setup +1.042 ns at the slow corner.

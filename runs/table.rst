@@ -46,8 +46,11 @@ Run                                             Stage reached   WNS (ns)  TNS (n
 ``sdf_top``, 1.5, trim with the flat gap        sign-off        +1.039    0         +0.100     0         0        347,850
 ``sdf_part``, 1.6, release 1.5 flow             global route    not read  not read  not read   82        not run  not read
 ``sdf_part``, 1.6, gaps kept free, first RTL    global route    +0.155    0         +0.076     0         not run  not read
-``sdf_part``, 1.6, gaps kept free, release      sign-off        +0.281    0         +0.039     9         0        463,724
-``sdf_top``, 1.6, over the release partition    sign-off        +1.210    0         +0.100     0         0        344,212
+``sdf_part``, 1.6, gaps kept free, buffer tree  sign-off        +0.281    0         +0.039     9         0        463,724
+``sdf_top``, 1.6, over the buffer-tree part     sign-off        +1.210    0         +0.100     0         0        344,212
+``sdf_part``, 1.6, inverter-pair tree, release  sign-off        +0.280    0         +0.015     5         0        458,994
+``sdf_top``, 1.6, six cells ahead of the tree   detailed route  +1.548    0         not read   0         unread   not read
+``sdf_top``, 1.6, three cells, inverter tree    sign-off        +1.547    0         +0.098     0         0        343,470
 ==============================================  ==============  ========  ========  =========  ========  =======  ==========
 
 Whole runs of make signoff
@@ -77,6 +80,8 @@ a509e47  00:01    148 min    PASS            PASS           55 of 59     release
                                                                          power miss listed
 63d6784  21:50    47 min     PASS            PASS           24 of 25     release 1.5; partition power
                                                                          missed (class table)
-2a6b5c0  00:52    60 min     PASS            PASS           26 of 27     release 1.6; partition power
+2a6b5c0  00:52    60 min     PASS            PASS           26 of 27     buffer trees; partition power
                                                                          missed (class table, listed)
+7996a83  03:04    65 min     PASS            PASS           25 of 27     release 1.6; chain leads missed
+                                                                         (listed), one plant's edit fixed
 =======  =======  =========  ==============  =============  ===========  ===============================

@@ -13,8 +13,8 @@ two blocks and four SRAMs each) in a row, and a top (`sdf_top`) at the east end.
 ## Targets and results
 
 Every figure of release 1.6 comes from one uninterrupted `make signoff` from a clean checkout of commit
-2a6b5c0 (run record "Whole make signoff, release 1.6"), which builds both levels from the committed RTL,
-flows and constraints (partition DEF a168a87010f0, top DEF a639ccebb473). Every figure of release 1.5 comes
+7996a83 (run record "Whole make signoff, release 1.6"), which builds both levels from the committed RTL,
+flows and constraints (partition DEF d4bc7bf9e043, top DEF 9feae8cb1577). Every figure of release 1.5 comes
 from one uninterrupted `make signoff` from a clean checkout of commit 63d6784 (run record "Whole make
 signoff, release 1.5"; partition DEF 807431f7b0ca, top DEF ee38ad325a7c). The earlier columns stand as
 those releases were signed off, each at its own commit, which still builds it. Every figure of release 1.4.1 comes from one uninterrupted `make signoff` from a clean checkout of
@@ -36,46 +36,51 @@ and its whole-run figures stay as they were measured.
 
 | Target | Specification, or release target | Release 1.6 (`sdf_part`; `sdf_top`) | Release 1.5 (`sdf_part`; `sdf_top`) | `sdf_part` 1.2 | `sdf_top` 1.2 | `sdf_top` 1.3 (ECO) | Release 1.4.1 (`sdf_part_141`; `sdf_top_141`) | Release 1.4, withdrawn (`sdf_part_14`; `sdf_top_14`) | Release 1.1 | Run |
 |---|---| --- | --- |---|---|---| --- | --- |---|---|
-| Core clock, setup | 8.51 ns | +0.281 ns; +1.210 ns | +0.160 ns; +1.039 ns | +0.150 ns | +0.856 ns | +0.376 ns | +0.237 ns; +0.376 ns | +0.243 ns; +0.376 ns | +0.132 ns, +0.888 ns | sign-off slack |
-| Hold, fast corner | 50 ps uncertainty, repaired with 0.1 ns margin | +0.039 ns; +0.100 ns | +0.053 ns; +0.100 ns | +0.048 ns | +0.102 ns | +0.102 ns | +0.071 ns; +0.102 ns | +0.070 ns; +0.093 ns | +0.062 ns, +0.097 ns | sign-off slack |
-| Flat timing, both levels | 8.51 ns, +0.20 ns setup (release target) | setup +1.056 ns, hold +0.039 ns | setup +1.033 ns, hold +0.053 ns | setup +0.228 ns, hold +0.048 ns |  | setup +0.228 ns, hold +0.048 ns | setup +0.376 ns, hold +0.071 ns | setup +0.376 ns, hold +0.070 ns | setup +0.302 ns, hold +0.062 ns | `make flat-timing`, corner extractions; `make eco-flat-timing` |
-| Scan capture, both levels | setup slow, hold fast, met or listed | setup +1.056 ns, hold +0.039 ns | setup +1.033 ns, hold +0.077 ns | setup +0.228 ns, hold +0.048 ns |  | setup +0.228 ns, hold +0.048 ns | setup +0.376 ns, hold +0.071 ns | setup +0.376 ns, hold +0.070 ns | not timed | `make capture-timing`; `make eco-capture-timing` |
+| Core clock, setup | 8.51 ns | +0.280 ns; +1.547 ns | +0.160 ns; +1.039 ns | +0.150 ns | +0.856 ns | +0.376 ns | +0.237 ns; +0.376 ns | +0.243 ns; +0.376 ns | +0.132 ns, +0.888 ns | sign-off slack |
+| Hold, fast corner | 50 ps uncertainty, repaired with 0.1 ns margin | +0.015 ns; +0.098 ns | +0.053 ns; +0.100 ns | +0.048 ns | +0.102 ns | +0.102 ns | +0.071 ns; +0.102 ns | +0.070 ns; +0.093 ns | +0.062 ns, +0.097 ns | sign-off slack |
+| Flat timing, both levels | 8.51 ns, +0.20 ns setup (release target) | setup +1.042 ns, hold +0.015 ns | setup +1.033 ns, hold +0.053 ns | setup +0.228 ns, hold +0.048 ns |  | setup +0.228 ns, hold +0.048 ns | setup +0.376 ns, hold +0.071 ns | setup +0.376 ns, hold +0.070 ns | setup +0.302 ns, hold +0.062 ns | `make flat-timing`, corner extractions; `make eco-flat-timing` |
+| Scan capture, both levels | setup slow, hold fast, met or listed | setup +1.042 ns, hold +0.073 ns | setup +1.033 ns, hold +0.077 ns | setup +0.228 ns, hold +0.048 ns |  | setup +0.228 ns, hold +0.048 ns | setup +0.376 ns, hold +0.071 ns | setup +0.376 ns, hold +0.070 ns | not timed | `make capture-timing`; `make eco-capture-timing` |
 | Ring clock | 25 MHz, asynchronous | met; met | met; met | met | met | met | met; met | met; met | met | sign-off slack, crossings |
 | Modes | func and shift; capture | both signed off; both signed off | both signed off; both signed off | both signed off | both signed off | both signed off | both signed off; both signed off | both signed off; both, but for the frozen check (tool item) | func and shift | sign-off slack; `make capture-timing` |
 | Lane latency, each lane | 8 cycles at most | 7, 6, 5, 4 (RTL and final netlists) | 7, 6, 5, 4 (RTL and final netlists) |  | 7, 6, 5, 4 (lanes 0 to 3, RTL and final netlists) | 7, 6, 5, 4 (final netlists) | 7, 6, 5, 4 (final netlists) | 7, 6, 5, 4 (final netlists) | 7, 6, 5, 4 | `make lane-latency`, `lane-latency-netlist`; `make eco-lane-latency-netlist` |
 | Sustained throughput | 995 singles per 1,000 cycles | 1,000 | 1,000 |  | 1,000 | 1,000 | 1,000 | 1,000 | 1,000 | bench `test=workload` |
 | Both blocks of a partition at the block ports' peak | one lane word a cycle, no event lost | one word a cycle, none lost (RTL) | one word a cycle, none lost (RTL) |  |  |  | 0.875 words a cycle, 1 event in 8 lost once the FIFOs fill (RTL, run by hand) |  |  | `make lane-rate` |
-| Static IR drop, at the window | 3% per rail, 2% + 1% | 0.071%; 0.148% | 0.061%; 0.148% | 0.053% at its 483 feed points | 0.174%, partitions loaded at their own power | 0.174% | 0.044%; 0.173% | 0.043%; 0.173% | 0.050%, 0.146% at the window (0.049%, 0.096% whole run) | sign-off ir |
-| Grid current density, at the window | technology LEF average limits | worst 8.0%; 14.8% of the limit | worst 7.5%; 8.4% of the limit | worst 8.7% of its limit | worst 12.1% of its limit (a Metal1 rail) | worst 12.1% of its limit | worst 7.7%; 12.1% of the limit | worst 7.5%; 12.1% of the limit | not judged | `make current-density`; `make eco-current-density` |
+| Static IR drop, at the window | 3% per rail, 2% + 1% | 0.073%; 0.142% | 0.061%; 0.148% | 0.053% at its 483 feed points | 0.174%, partitions loaded at their own power | 0.174% | 0.044%; 0.173% | 0.043%; 0.173% | 0.050%, 0.146% at the window (0.049%, 0.096% whole run) | sign-off ir |
+| Grid current density, at the window | technology LEF average limits | worst 9.3%; 13.1% of the limit | worst 7.5%; 8.4% of the limit | worst 8.7% of its limit | worst 12.1% of its limit (a Metal1 rail) | worst 12.1% of its limit | worst 7.7%; 12.1% of the limit | worst 7.5%; 12.1% of the limit | not judged | `make current-density`; `make eco-current-density` |
 | Outline | die area goals (upper bounds), 217 rows | the same | the same | 1,406,234 um2 (goal 1,464,100) | 6,289,914 um2 (goal 6,541,300) | the same | the same | the same | the same | sign-off goals |
-| Partition utilization | 56% | 56.27% at the floorplan, 62.42% routed | 56.25% at the floorplan, 62.35% routed | 56.25% at the floorplan, 61.9% routed, decap as fill |  |  | 56.25% at the floorplan, 62.5% routed | 56.25% at the floorplan, 62.5% routed | 56.25%, 60.4% | sign-off placement, `make utilization-part` |
-| Spare cells | sets and coverage of the specification | 22 sets in the partition, every row site within 285.6 um of a whole set (285.1 um at placement); 9 sets at the top, every top-region site within 287.4 um | 22 sets in the partition, every row site within 287.2 um of a whole set; 9 sets at the top | 18 sets, every band site within 281.9 um of a whole set (300 um) | 9 sets, every top-region site within 279.6 um at placement (floorplan check); 284.7 um on the routed top (spare report) | 7 sets whole, within 415.6 um on the routed top (spare report); sets 4 and 5 in use | as release 1.4: 22 sets, every row site within 284.0 um of a whole set | 22 sets (3 in the SRAM gaps, 1 on `ring_clk`), every row site within 284.0 um of a whole set | none | `make check-floorplan-part check-spare-sets check-floorplan-top`; `make eco-spares` |
-| Decap | before detailed routing, fixed | 31,897 cells, 1,081 pF; 14,289 cells, 471 pF | 32,596 cells, 1,108 pF; 14,009 cells, 462 pF | 32,612 cells, 1,108 pF | 14,183 cells, 467 pF | unchanged | 32,567 cells, 1,105 pF | 32,567 cells, 1,105 pF | none | decap report, `make test-decap` |
-| Standard cells as placed, without fill, decap and spares | release target 95,000 at most | 19,328; 91,624 for the design | 19,245; 91,304 for the design | 19,753 and 4 SRAMs | 14,244; 93,256 for the design | unchanged | 20,001; 94,248 for the design | 19,998; 94,236 for the design | 19,668, 14,603; 93,275 | `make class-table` |
-| Power at the window, typical | release 1.1 at the window plus own spares and decap | 11.891 mW, missed (limits 11.721 and 11.684 mW); top 5.657 mW (limit 6.527 mW); design 53.221 mW (limit 54.545 mW) | 11.733 mW, missed (limits 11.721 and 11.684 mW); top 5.926 mW (limit 6.528 mW); design 52.858 mW (limit 54.55 mW) | 11.860 mW, missed (limit 11.721 mW) | 5.726 mW (limits 7.812 and 6.529 mW); design 53.17 mW (limit 54.70 mW) | 5.728 mW (release 1.2 5.726 mW, bound 0.05 mW); design 53.17 mW | 11.680 mW (limits 11.721 and 11.684 mW); top 5.721 mW (bound 5.728 ± 0.05 mW); design 52.442 mW | 11.677 mW (limits 11.721 and 11.684 mW); top 5.721 mW (bound 5.728 ± 0.05 mW); design 52.43 mW | 11.658, 7.783 mW; design 54.415 mW | `make class-table`; `make eco-class-table` |
-| Power at the window, slow and fast corners | reported | 10.02, 14.62 mW; design 44.85, 65.36 mW | 9.89, 14.44 mW; design 44.53, 64.95 mW | 9.99, 14.58 mW | 4.83, 6.96 mW; design 44.80, 65.26 mW | top 4.83, 6.96 mW; design 44.81, 65.26 mW | 9.85, 14.36 mW; design 44.24, 64.38 mW | 9.85, 14.35 mW; design 44.23, 64.36 mW | design 45.85, 66.52 mW | `make power-corners` |
-| SRAM read data registered at once | clock no later than read registers | 0.22 to 0.27 ns earlier (slow) | 0.15 to 0.21 ns earlier (slow) | 0.15 to 0.22 ns earlier (slow) |  |  | 0.14 to 0.20 ns earlier (slow) | 0.14 to 0.20 ns earlier (slow) | 0.14 to 0.31 ns | `make clock-report` |
-| Clock balance across levels | 0.05 ns between neighbours | within 0.039 ns, both corners; top less u_part0 -0.017 and -0.029 ns | within 0.042 ns, both corners; top less u_part0 +0.015 and +0.000 ns | within 0.036 ns, both corners |  | within 0.036 ns, both corners | within 0.045 ns, both corners; top less u_part0 +0.010 and -0.108 ns (0.15 ns) | missed: top less u_part3 -0.070 ns (slow); within 0.048 ns (fast) | within 0.032 ns | `make clock-report`; `make eco-clock-report` |
+| Partition utilization | 56% | 56.27% at the floorplan, 62.08% routed | 56.25% at the floorplan, 62.35% routed | 56.25% at the floorplan, 61.9% routed, decap as fill |  |  | 56.25% at the floorplan, 62.5% routed | 56.25% at the floorplan, 62.5% routed | 56.25%, 60.4% | sign-off placement, `make utilization-part` |
+| Spare cells | sets and coverage of the specification | 22 sets in the partition, every row site within 285.6 um of a whole set (285.1 um at placement); 9 sets at the top | 22 sets in the partition, every row site within 287.2 um of a whole set; 9 sets at the top | 18 sets, every band site within 281.9 um of a whole set (300 um) | 9 sets, every top-region site within 279.6 um at placement (floorplan check); 284.7 um on the routed top (spare report) | 7 sets whole, within 415.6 um on the routed top (spare report); sets 4 and 5 in use | as release 1.4: 22 sets, every row site within 284.0 um of a whole set | 22 sets (3 in the SRAM gaps, 1 on `ring_clk`), every row site within 284.0 um of a whole set | none | `make check-floorplan-part check-spare-sets check-floorplan-top`; `make eco-spares` |
+| Decap | before detailed routing, fixed | 32,270 cells, 1,094 pF; 14,339 cells, 473 pF | 32,596 cells, 1,108 pF; 14,009 cells, 462 pF | 32,612 cells, 1,108 pF | 14,183 cells, 467 pF | unchanged | 32,567 cells, 1,105 pF | 32,567 cells, 1,105 pF | none | decap report, `make test-decap` |
+| Standard cells as placed, without fill, decap and spares | release target 95,000 at most | 19,323; 91,602 for the design | 19,245; 91,304 for the design | 19,753 and 4 SRAMs | 14,244; 93,256 for the design | unchanged | 20,001; 94,248 for the design | 19,998; 94,236 for the design | 19,668, 14,603; 93,275 | `make class-table` |
+| Power at the window, typical | release 1.1 at the window plus own spares and decap | 11.355 mW (limits 11.721 and 11.684 mW); top 5.698 mW (limit 6.528 mW); design 51.118 mW (limit 54.547 mW) | 11.733 mW, missed (limits 11.721 and 11.684 mW); top 5.926 mW (limit 6.528 mW); design 52.858 mW (limit 54.55 mW) | 11.860 mW, missed (limit 11.721 mW) | 5.726 mW (limits 7.812 and 6.529 mW); design 53.17 mW (limit 54.70 mW) | 5.728 mW (release 1.2 5.726 mW, bound 0.05 mW); design 53.17 mW | 11.680 mW (limits 11.721 and 11.684 mW); top 5.721 mW (bound 5.728 ± 0.05 mW); design 52.442 mW | 11.677 mW (limits 11.721 and 11.684 mW); top 5.721 mW (bound 5.728 ± 0.05 mW); design 52.43 mW | 11.658, 7.783 mW; design 54.415 mW | `make class-table`; `make eco-class-table` |
+| Power at the window, slow and fast corners | reported | 9.59, 13.96 mW; design 43.16, 62.78 mW | 9.89, 14.44 mW; design 44.53, 64.95 mW | 9.99, 14.58 mW | 4.83, 6.96 mW; design 44.80, 65.26 mW | top 4.83, 6.96 mW; design 44.81, 65.26 mW | 9.85, 14.36 mW; design 44.24, 64.38 mW | 9.85, 14.35 mW; design 44.23, 64.36 mW | design 45.85, 66.52 mW | `make power-corners` |
+| SRAM read data registered at once | clock no later than read registers | 0.17 to 0.22 ns earlier (slow) | 0.15 to 0.21 ns earlier (slow) | 0.15 to 0.22 ns earlier (slow) |  |  | 0.14 to 0.20 ns earlier (slow) | 0.14 to 0.20 ns earlier (slow) | 0.14 to 0.31 ns | `make clock-report` |
+| Clock balance across levels | 0.05 ns between neighbours | within 0.044 ns, both corners; top less u_part0 +0.054 and -0.030 ns | within 0.042 ns, both corners; top less u_part0 +0.015 and +0.000 ns | within 0.036 ns, both corners |  | within 0.036 ns, both corners | within 0.045 ns, both corners; top less u_part0 +0.010 and -0.108 ns (0.15 ns) | missed: top less u_part3 -0.070 ns (slow); within 0.048 ns (fast) | within 0.032 ns | `make clock-report`; `make eco-clock-report` |
 | Coverage, mutants | 90%, 26 of 30, 14 of 20 | 100%, 28 of 30, 18 of 20; 100%, 28 of 30, 17 of 20 | 100%, 27 of 30, 19 of 20; 100%, 28 of 30, 17 of 20 | 100% lines and branches, 27 of 30, 19 of 20 | 100% lines and branches, 27 of 30, 17 of 20 | 100% lines and branches, 27 of 30, 17 of 20 | 100%, 27 of 30, 19 of 20; 100%, 27 of 30, 17 of 20 | 100%, 27 of 30, 19 of 20; 100%, 27 of 30, 17 of 20 | 27 of 30, 19 of 20; 27 of 30, 17 of 20 | sign-off coverage, mutants |
 
-The placed counts hold every standard cell but fill, decap and spare cells. In release 1.6 a partition holds 19,328 of them (8,275 logic cells, 4,606 flip-flops, 75 clock gates, 22 lockup latches, 1,005 clock tree buffers, 3,172 repair, 655 port and 51 feedthrough buffers, 826 hold buffers, 234 tie cells, 395 antenna diodes and 12 repair gates) and the top 14,312, by class in the class table of `make class-table`. In release 1.5 a partition held 19,245 of them (8,165 logic cells, 4,610 flip-flops, 75 clock gates, 22 lockup latches, 1,012 clock tree buffers, 3,199 repair, 651 port and 51 feedthrough buffers, 786 hold buffers, 222 tie cells, 394 antenna diodes and 58 repair gates) and the top 14,324, by class in the class table of `make class-table`. In release 1.2, by class in the run record "Power at the steady window, release 1.2", a partition held 19,753 standard cells (8,160 logic cells, 4,607 flip-flops, 74 clock gates, 1,417 clock tree buffers, 2,993 repair, 654 port and 51 feedthrough buffers, 1,177 hold buffers, 185 tie cells, 395 antenna diodes and 40 repair gates), 1,080 spare cells and 32,612 decap cells; the top 14,244 standard cells, 540 spare cells and 14,183 decap cells.
+The placed counts hold every standard cell but fill, decap and spare cells. In release 1.6 a partition holds 19,323 of them (8,287 logic cells, 4,606 flip-flops, 75 clock gates, 22 lockup latches, 1,088 clock tree cells, 3,213 repair, 655 port and 51 feedthrough buffers, 698 hold buffers, 234 tie cells and 394 antenna diodes) and the top 14,310, by class in the class table of `make class-table`. In release 1.5 a partition held 19,245 of them (8,165 logic cells, 4,610 flip-flops, 75 clock gates, 22 lockup latches, 1,012 clock tree buffers, 3,199 repair, 651 port and 51 feedthrough buffers, 786 hold buffers, 222 tie cells, 394 antenna diodes and 58 repair gates) and the top 14,324, by class in the class table of `make class-table`. In release 1.2, by class in the run record "Power at the steady window, release 1.2", a partition held 19,753 standard cells (8,160 logic cells, 4,607 flip-flops, 74 clock gates, 1,417 clock tree buffers, 2,993 repair, 654 port and 51 feedthrough buffers, 1,177 hold buffers, 185 tie cells, 395 antenna diodes and 40 repair gates), 1,080 spare cells and 32,612 decap cells; the top 14,244 standard cells, 540 spare cells and 14,183 decap cells.
 
 ## Status
 
-Release 1.6 is the current release, commit 2a6b5c0 (section Release 1.6). One uninterrupted `make signoff`
-from a clean checkout of that commit (3,599 s, 29 of 30 steps passed, 26 of the 27 own steps) built the
+Release 1.6 is the current release, commit 7996a83 (section Release 1.6). One uninterrupted `make signoff`
+from a clean checkout of that commit (3,908 s, 28 of 30 steps passed, 25 of the 27 own steps) built the
 working build's layouts DEF for DEF and gave SIGNOFF PASS for `sdf_part` (29 checks) and `sdf_top` (30
 checks), each with its record (the lock check, with no locked copy beside the clean clone, read not
-applicable there and passes on the working build). Every own step passed but the class table: the repair,
-reset-skew and cut-write tests with their plants, the placed and final floorplan, spare set and chain checks
-with their planted cases, flat timing, capture timing, the flat clock report, clock slew, power at three
-corners, current density, scan shift and reset-X at both levels, lane latency, the directed rebase and reset
-tests, utilization, feed points, decap and the hand-off. The class table fails on the partition's power miss
-(11.891 mW against 11.721 and 11.684 mW), which `signoff/pending` lists with its figures. Report excerpts
-are in the run record "Whole make signoff, release 1.6". `make signoff` needs HOME set: without it the
-extraction tool of sign-off's LVS crashes. CI (`.ci/run`, a clean clone of 6523157, which holds the same
-RTL, flows, constraints and tests, HOME unset) passed 21 of 21 steps. Commits after 2a6b5c0 change only
-pages and records.
+applicable there and passes on the working build). Every power target of the class table is met. Two own
+steps failed. The chain report fails on every spare set, whose clock now arrives after its chain
+predecessor's by up to 0.794 ns (slow), since the partition's tree of inverter pairs reaches the design
+registers about 0.9 ns earlier than the spare branch; `signoff/pending` lists it with its figures, and
+sign-off's hold check in mode shift passes (+0.073 ns). The floorplan step failed on one planted case whose
+edit still named a buffer root's output; commit b755a6b mends the edit, and the spare set check's cases then
+pass on the same layout in the working build, not yet in a clean checkout. Every other own step passed: the
+class table, the repair, reset-skew and cut-write tests with their plants, the placed and final floorplan
+checks, flat timing, capture timing, the flat clock report, clock slew, power at three corners, current
+density, scan shift and reset-X at both levels, lane latency, the directed rebase and reset tests,
+utilization, feed points, decap and the hand-off. Report excerpts are in the run record "Whole make signoff,
+release 1.6". `make signoff` needs HOME set: without it the extraction tool of sign-off's LVS crashes. CI
+(`.ci/run`, a clean clone of 7996a83, HOME unset) passed 21 of 21 steps. Commits after 7996a83 change only
+that planted case, pages and records. Commit 2a6b5c0 built the same RTL with clock trees of buffer families,
+whose partition drew 11.891 mW (run record "Whole make signoff, commit 2a6b5c0").
 
 Release 1.5 was signed off at commit 63d6784 (section Release 1.5). One uninterrupted `make
 signoff` from a clean checkout of that commit (2,840 s, 27 of 28 steps passed, 24 of the 25 own steps)
@@ -157,8 +162,12 @@ review, section Release 1.6) and the verification page (section Resets brought t
   both request toggle values, and `make test-ring-reset-frame` holds a write cut by a ring reset, which
   sign-off's mutation run found unguarded. Every test fails on its plant.
 - Partition layout: the three gaps beside the SRAM stack stay free of cells during global placement, since
-  the ring port had moved into the centre gap and global routing stopped with 82 gcell edges over (run
-  record "Partition layout, release 1.6").
+  the ring port had moved into the centre gap and global routing stopped with 82 gcell edges over. The
+  clock trees of both levels are built from named cells, inverters first: left to itself the builder kept
+  to buffer families here, and the partition drew 11.891 mW. With inverter pairs it draws 11.355 mW and
+  meets both power targets, and its clock arrives about 0.9 ns earlier, so three cells stand ahead of the
+  top's tree where six stood (run record "Partition layout, release 1.6"; integration notes, section
+  Release 1.6, for the new insertion delay).
 - CI holds the placed partition and its flow settings to the floorplan and scan targets again (`make
   check-floorplan-part test-check-floorplan-part`, 12 planted cases), and `signoff/pending` lists every own
   step of `make signoff` that fails, with its figure.
@@ -173,13 +182,15 @@ working build of the release commit (the same DEFs as the run's).
 
 Open in release 1.6:
 
-- The partition draws 11.891 mW at the window, over the release target of 11.721 mW by 0.170 mW and the
-  class table's 11.684 mW by 0.207 mW, and 0.158 mW over release 1.5. Its clock tree draws 0.135 mW of that
-  (33 `buf_16` against 20, 7 % more wire), following the new sink placement: its builder kept to buffer
-  families, where a trial without the gap blockage built inverter pairs with about 0.9 ns less latency
-  (power not measured, since that placement does not route). `make class-table` fails on it, listed in
-  `signoff/pending`. No tree setting was tried.
-- Global routing of the release partition ends with 9 tracks over at the east gap, which the detailed
+- Every spare set's clock arrives after its chain predecessor's, by 0.002 to 0.794 ns at the slow corner
+  and 0.128 to 0.324 ns at the fast corner, where the chain report wants a lead, so `make chain-report`
+  fails (listed in `signoff/pending`). The spare branch stands outside the main tree's balance and was
+  built for the buffer tree. Sign-off's hold check in mode shift passes on every path (+0.073 ns).
+- The floorplan step's planted case that moves the branch gate behind the tree's root was mended after
+  the clean run (commit b755a6b) and passes on the working build only.
+- The partition's hold slack at the fast corner is +0.015 ns, at sign-off and flat, on `SRAM_WDATA` into a
+  flood map's data pins. It is met, but below the flow's repair margin of 0.1 ns there.
+- Global routing of the release partition ends with 5 tracks over at the east gap, which the detailed
   router clears with no violation. The gaps beside the SRAM stack stay the partition's tightest place.
 - Found by reasoning, not mended (design review R1.6-8 to R1.6-10): the singles port can take a partly
   cleared word from the feeder when a skewed core reset meets it; several ring-side registers read the
@@ -188,8 +199,6 @@ Open in release 1.6:
 - The reset-skew tests run each case at one clock phase with two groups of registers, in zero delay on an
   elaborated copy of the RTL (verification page, section Known weaknesses).
 - The top's routed trim applies the gap to the flat report that was measured on the release 1.5 layout.
-- The partition's worst clock slew at a register is 120 ps at the typical corner (limit 150 ps), against
-  64 ps in release 1.5. It was not traced.
 - The release 1.1 gating equivalence no longer applies and runs neither in CI nor in `make signoff`. No
   crosstalk analysis was run, and earlier open items that concern the design stand.
 
