@@ -73,8 +73,8 @@ Two own steps failed:
 - floorplan: one planted case of the spare set check, which moves the branch gate behind the tree's root,
   could not be drawn, because its edit named the root's output X and the root is now an inverter (output
   Y). Every check of the clean layouts in that step passed (placed and final partition, top). Commit
-  b755a6b takes the pin from the clean DEF, and ``make test-check-spare-sets`` then passed on the same
-  layout in the working build. The whole step was not run again in a clean checkout.
+  b755a6b takes the pin from the clean DEF, and the whole step (its six make targets) then passed on the
+  same layouts in the working build. It was not run again in a clean checkout.
 - chains: every spare set's clock arrives after its chain predecessor's, by 0.002 to 0.794 ns at the slow
   corner and 0.128 to 0.324 ns at the fast corner (22 and 21 sets), where the report wants it to lead::
 

@@ -71,11 +71,11 @@ steps failed. The chain report fails on every spare set, whose clock now arrives
 predecessor's by up to 0.794 ns (slow), since the partition's tree of inverter pairs reaches the design
 registers about 0.9 ns earlier than the spare branch; `signoff/pending` lists it with its figures, and
 sign-off's hold check in mode shift passes (+0.073 ns). The floorplan step failed on one planted case whose
-edit still named a buffer root's output; commit b755a6b mends the edit, and the spare set check's cases then
-pass on the same layout in the working build, not yet in a clean checkout. Every other own step passed: the
-class table, the repair, reset-skew and cut-write tests with their plants, the placed and final floorplan
-checks, flat timing, capture timing, the flat clock report, clock slew, power at three corners, current
-density, scan shift and reset-X at both levels, lane latency, the directed rebase and reset tests,
+edit still named a buffer root's output; commit b755a6b mends the edit, and the whole floorplan step then
+passes on the same layouts in the working build, not yet in a clean checkout. Every other own step passed:
+the class table, the repair, reset-skew and cut-write tests with their plants, the placed and final
+floorplan checks, flat timing, capture timing, the flat clock report, clock slew, power at three corners,
+current density, scan shift and reset-X at both levels, lane latency, the directed rebase and reset tests,
 utilization, feed points, decap and the hand-off. Report excerpts are in the run record "Whole make signoff,
 release 1.6". `make signoff` needs HOME set: without it the extraction tool of sign-off's LVS crashes. CI
 (`.ci/run`, a clean clone of 7996a83, HOME unset) passed 21 of 21 steps. Commits after 7996a83 change only
@@ -187,7 +187,7 @@ Open in release 1.6:
   fails (listed in `signoff/pending`). The spare branch stands outside the main tree's balance and was
   built for the buffer tree. Sign-off's hold check in mode shift passes on every path (+0.073 ns).
 - The floorplan step's planted case that moves the branch gate behind the tree's root was mended after
-  the clean run (commit b755a6b) and passes on the working build only.
+  the clean run (commit b755a6b). The whole step passes on the working build, not yet in a clean checkout.
 - The partition's hold slack at the fast corner is +0.015 ns, at sign-off and flat, on `SRAM_WDATA` into a
   flood map's data pins. It is met, but below the flow's repair margin of 0.1 ns there.
 - Global routing of the release partition ends with 5 tracks over at the east gap, which the detailed
