@@ -232,8 +232,11 @@ back unchanged. Frames follow each other at the host's pace and are never droppe
 A write, to a ring or a core register, takes effect after the last bit of its frame, and a later frame sees it.
 When a core reset sets ``LOST`` in the cycle in which a write of 1 clears it, the bit stays set. The frame's
 REFUSED bit is set when the core domain was in reset when the address arrived, at the node's edge for bit 23
-(section Core access timing), as the node's copy of the core reset shows it there. That copy is asserted from
-the fall of ``core_rst_n`` through the second ring edge after its rise. A read that a later core reset cuts
+(section Core access timing), as the node's copy of the core reset shows it there. That copy is a two-stage
+synchronized level, so all of the node's registers see one value of it at an edge. The node's edges from the
+third after the fall of ``core_rst_n`` through the fourth after its rise see it asserted, each end one edge later
+when the pin changes within a flip-flop's setup window. A frame accepted at an edge between the fall and the
+copy raises no request, and the copy cuts it. A read that a later core reset cuts
 is answered with REFUSED as well (section Ordering where requests meet), and a write that is refused or
 cleared later, because a core reset came while it was under way, sets the node's ``LOST`` bit. A read reports
 its own result exactly. A refused write returns its write data unchanged in [15:0]. ``SRAM_WDATA`` and
@@ -427,16 +430,20 @@ running, and the two resets can be asserted and released in any order and at any
 Reset             What it clears
 ================  ===========================================================================================
 ``core_rst_n``    FIFOs, pipelines, lanes, lane buffers, merges, feeder, core registers and counters, and every
-                  ring-to-core crossing. SRAM contents are kept. ``singles_valid``, the SRAM controls,
-                  ``SRAM_ADDR``, ``SRAM_WDATA`` and the core side of each crossing clear at one core edge
-                  within three cycles of the reset's fall, never between edges, so an SRAM write already at
-                  the pins keeps its data and no SRAM takes a partly cleared address. The ring side's request
-                  toggle clears at once.
-                  A word that moves in the three cycles before ``singles_valid`` falls is the one that waited
-                  at the port at the reset's fall, and ``RATE`` does not count it.
+                  ring-to-core crossing. SRAM contents are kept. The SRAM controls, ``SRAM_ADDR``,
+                  ``SRAM_WDATA``, the core side of each crossing and, at the top, the lane buffers, the 4:1 merge,
+                  the feeder with ``singles_valid`` and ``EPOCH`` clear at one core edge within three cycles of the
+                  reset's fall, never between edges. An SRAM write already at the pins therefore keeps its data,
+                  no SRAM takes a partly cleared address and the singles port never sends a word built from
+                  partly cleared registers. Up to that edge the top's pipeline runs on, so the port can still send
+                  whole words that were in it at the fall, the one waiting at the port first, and ``RATE`` counts
+                  none of them. The ring side's request toggle clears at once.
 ``ring_rst_n``    Ring frame logic and ring registers (``STATUS``). The crossings with their request fields,
                   core registers, counters, SRAMs and traffic are not touched, so a request that the node has
-                  already sent, an ``SRAM_CMD`` among them, runs whole and its answer is dropped.
+                  already sent, an ``SRAM_CMD`` among them, runs whole and its answer is dropped. A write whose
+                  frame the reset cuts before the node's edge for bit 0 never takes effect, and one that the
+                  node has sent at that edge takes effect whole. A fall within that edge's setup window gives
+                  one or the other. A node's frame logic clears at one ring edge, the third after the fall.
 ================  ===========================================================================================
 
 After ``core_rst_n`` rises, events are ignored on the first two core edges and taken from the third edge on.

@@ -316,7 +316,10 @@ the write bit after 9. If the address is its own, it sets ACK. A read of a ring-
 once. A read of a core-domain register raises a request to the core domain, and the answer must be back before
 bit 15 of the data leaves the delay line, 15 cycles after the write bit arrived. A write is requested after the
 frame's last bit. The node passes only frames whose start it has seen while out of reset, so a frame cut by a
-ring reset never leaves it.
+ring reset never leaves it. The frame logic takes the ring reset at one ring edge, from the node's two-stage
+copy ``ring_srst_n``. Only the request toggle reads the node's asynchronous copy of the ring reset: a write
+is sent at the node's edge for bit 0 only while that copy is still high, so a reset that falls before that
+edge cuts it, one that falls after it lets it run whole, and one that falls at the edge does either.
 
 Crossing
 ~~~~~~~~
@@ -326,22 +329,27 @@ synchronizes it with ``sync_2ff``, carries out the access, captures read data, a
 which the ring side synchronizes in turn. The round trip is about 3 ring cycles and 4 core cycles, well inside
 the 15 cycles that a read has. An SRAM access adds at most one core cycle of slot wait and two cycles of read.
 
-Each reset is synchronized into both domains, and no register of the crossing clears between core edges
-while a register that loads from it can still take a value. The ring reset stops at the frame logic. The
-request fields have no reset, and the request toggle, the acknowledge and the core side keep their values
-through a ring reset, so a request that the node has already sent runs whole and its answer is dropped. A
-ring reset alone therefore loses no core state and starts no request.
+Each reset is synchronized into both domains, and no register that loads from the crossing can take a
+value while one of its sources is clearing. The ring frame logic, which loads the request toggle and the
+request fields, clears at one ring edge from ``ring_srst_n``, and it reads the core reset only through a
+two-stage copy of its own, ``core_srst_ring_n``. Every register of the node therefore sees one value of
+either reset at an edge, where the asynchronous copies could reach part of them before the edge and the
+rest after it. The ring reset stops at the frame logic. The request fields have no reset, and the request
+toggle, the acknowledge and the core side keep their values through a ring reset, so a request that the
+node has already sent runs whole and its answer is dropped. A ring reset alone therefore loses no core
+state and starts no request.
 
-The core reset clears the request toggle at once. The core side of the crossing, the SRAM command registers
-of the node (``ram_req``, the write flag, ``SRAM_ADDR``), ``SRAM_WDATA``, the blocks' slot handshake and
-their SRAM pins all take the core reset at one core edge, from the two-stage copy ``core_srst_n``. While it
-is in reset the core side follows the request toggle and answers it, so the two toggles agree when it
-leaves reset. A toggle that reaches the core side just before that edge can raise a request for one cycle,
-but its register write meets registers held in reset and an SRAM command register that clears at the same
-edge. The acknowledge and the read data have no reset, because they move only at core edges and settle while
-the node's copy of the core reset refuses every access. The node refuses a frame to a core register while its
-copy of the core reset is asserted, and a read cut by a core reset returns REFUSED with zero data even when
-its answer arrives in the same ring cycle, so a core reset leaves no half-done transfer to replay.
+The core reset clears the request toggle at once, two ring edges ahead of ``core_srst_ring_n``. A frame
+that the node accepts in between raises no request, and the copy then cuts it as it cuts any access under
+way. The core side of the crossing, the SRAM command registers of the node (``ram_req``, the write flag,
+``SRAM_ADDR``), ``SRAM_WDATA``, the blocks' slot handshake and their SRAM pins all take the core reset at
+one core edge, from the two-stage copy ``core_srst_n``. While it is in reset the core side follows the
+request toggle and answers it, so the two toggles agree when it leaves reset. A toggle that reaches the
+core side just before that edge can raise a request for one cycle, but its register write meets registers
+held in reset and an SRAM command register that clears at the same edge. The acknowledge and the read
+data have no reset, because they move only at core edges and settle while ``core_srst_ring_n`` refuses
+every access. A read cut by a core reset returns REFUSED with zero data even when its answer arrives in
+the same ring cycle, so a core reset leaves no half-done transfer to replay.
 
 For example, an ``SRAM_CMD`` write is under way when the core reset falls. The command either completes
 before the reset's edge or is dropped there with its slot. In neither case can a slot take the request with
@@ -409,9 +417,17 @@ Resets and scan
 ``core_rst_n`` and ``ring_rst_n`` enter the top on the east edge and pass west through every partition
 (suffix ``_fwd``). Every partition and the top synchronize their own copies with ``reset_sync`` (asynchronous
 assert, two-stage deassert, bypassed by ``test_mode``). The minimum reset length of 4 ring cycles covers the
-two-stage synchronizers in both domains and the synchronous-assert registers. The SRAM controls and the
-``SRAM_WDATA`` words, which drive the SRAM pins, and the SRAM phase take the core reset synchronously from a
-two-stage copy of ``core_rst_n``, all at the same edge, so a write already at the pins keeps its data.
+two-stage synchronizers in both domains and the synchronous-assert registers.
+
+Registers that feed a register which takes the reset later, or not at all, take the reset synchronously
+from a two-stage copy of the pin (``sync_2ff``), all at one edge of their clock. In the core domain these
+are the SRAM controls, the ``SRAM_WDATA`` words and the SRAM phase, the core side of each crossing, and at
+the top the lane buffers, the 4:1 merge, the feeder and ``EPOCH`` (``core_srst_n``). In the ring domain
+they are every node's frame logic, the top's input register and the partitions' return registers
+(``ring_srst_n``). Only the top's output register keeps the asynchronous ring reset, so that
+``ring_out_frame`` falls at once. The lanes enter the top through clock-gated buffer entries, which load
+whole words. A word that a partition's lane station presents while its asynchronous reset clears is
+therefore whole, and it is at least three registers from the port when ``core_srst_n`` clears them.
 
 Each of the nine scan chains runs from ``scan_in`` at the top, through the top's own registers, into
 ``u_part3``'s ``scan_in`` and through each partition to ``u_part0``, turns in the west strip from

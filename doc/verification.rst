@@ -299,10 +299,12 @@ the test fails on it (offsets 10 and 11).
 
 ``make ack-reset`` (tests/ack_reset_tb.sv) works on the top node's ``EPOCH`` register, which lives in the core
 domain. After an odd number of accesses it resets the core alone for 4 ring cycles and moves a read, or a
-write and its read-back, so that the node accepts it at each ring edge from 4 before to 6 after the
-release. Each offset has one answer by the interface page (Kernite-SDF interface, section Resets): cut,
-refused, or accepted with the right data and flags, with ``LOST`` read back each time, and no assertion of
-the RTL may fire. The first accepted edge is the third after the release in this zero-delay run. The test
+write and its read-back, so that the node accepts it at each ring edge from 4 before to 8 after the
+release. Each offset has one answer by the interface page (Kernite-SDF interface, sections Frames and
+Resets): cut, refused, or accepted with the right data and flags, with ``LOST`` read back each time, and no
+assertion of the RTL may fire. The frame logic's copy of the core reset is asserted from the 1st edge
+before the release through the 4th after it, so accesses taken 4 to 2 edges before the release are cut and
+the first accepted edge is the 5th after it in this zero-delay run. The test
 also reads the ring port's toggles by hierarchy, so it runs on the RTL only. ``make test-ack-reset`` runs it
 on a copy of the RTL whose acknowledge synchronizer keeps its second stage through a reset, and passes only
 if the test fails there.
@@ -524,7 +526,7 @@ sync_2ff.v 12    partition  Second stage of the ring-side acknowledge synchroniz
                             RTL's ``request_held`` assertion fires. The resets run did not reach that edge
                             with seeds 1 to 8, and the bench is locked in this release. A directed test of
                             its own (``make test-ack-reset``, tests/ack_reset_tb.sv) moves a read and a
-                            write over every ring edge from 4 before to 6 after the release and catches
+                            write over every ring edge from 4 before to 8 after the release and catches
                             this mutant at the first accepted edge. Sign-off's mutant count runs the bench
                             alone, so the survivor stays in that count. Release 1.0's run set this mutant
                             aside by rule and drew another.

@@ -4,9 +4,10 @@
 // updates the marker word register at the same edge at which its single enters the buffer, so a due marker
 // can take the very next cycle in which the check register is empty. After a change of S the first single
 // compared counts as newer, and while markers are enabled it waits until the marker of its epoch has left.
+// Every register takes the core reset at one edge from srst_n, so the port never loads a word from state
+// that a reset has cleared only in part.
 module coinc_feeder (
   input  wire        clk,
-  input  wire        rst_n,
   input  wire        srst_n,
   input  wire        scan_en,
   input  wire [4:0]  epoch_shift,
@@ -33,8 +34,8 @@ module coinc_feeder (
   // The width and the mask follow from S alone, so all three registers change together and only when S does.
   wire shift_load = next_shift != shift;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+  always @(posedge clk) begin
+    if (!srst_n)
       realign <= 1'b0;
     else
       realign <= shift_load;
@@ -42,13 +43,13 @@ module coinc_feeder (
 
   clock_gate u_shift_gate (
     .clk         (clk),
-    .enable      (shift_load),
+    .enable      (shift_load | ~srst_n),
     .test_enable (scan_en),
     .gated_clk   (shift_clk)
   );
 
-  always @(posedge shift_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always @(posedge shift_clk) begin
+    if (!srst_n) begin
       shift <= 5'd24;
       field_width <= 5'd8;
       field_mask <= 28'hFF0_0000;
@@ -95,8 +96,8 @@ module coinc_feeder (
 
   assign in_ready = ~check_valid | check_free;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+  always @(posedge clk) begin
+    if (!srst_n)
       check_valid <= 1'b0;
     else if (check_load)
       check_valid <= 1'b1;
@@ -175,8 +176,8 @@ module coinc_feeder (
   wire wraps_load = update & wrapped;
 
   // marker due and wrap flag
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always @(posedge clk) begin
+    if (!srst_n) begin
       wrap_fresh <= 1'b0;
       marker_due <= 1'b0;
     end else begin
@@ -190,8 +191,8 @@ module coinc_feeder (
   end
 
   // rebase armed and marker owed
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always @(posedge clk) begin
+    if (!srst_n) begin
       rebase_armed <= 1'b0;
       marker_owed <= 1'b0;
     end else begin
@@ -210,13 +211,13 @@ module coinc_feeder (
   // marker word and marked field
   clock_gate u_marker_gate (
     .clk         (clk),
-    .enable      (update),
+    .enable      (update | ~srst_n),
     .test_enable (scan_en),
     .gated_clk   (marker_clk)
   );
 
-  always @(posedge marker_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always @(posedge marker_clk) begin
+    if (!srst_n) begin
       marked_field <= 32'd0;
       marker_tag <= 6'd0;
       marker_epoch <= 32'd0;
@@ -232,13 +233,13 @@ module coinc_feeder (
   // aligned marked field
   clock_gate u_aligned_gate (
     .clk         (clk),
-    .enable      (aligned_load),
+    .enable      (aligned_load | ~srst_n),
     .test_enable (scan_en),
     .gated_clk   (aligned_clk)
   );
 
-  always @(posedge aligned_clk or negedge rst_n) begin
-    if (!rst_n)
+  always @(posedge aligned_clk) begin
+    if (!srst_n)
       marked_aligned <= 28'd0;
     else if (update)
       marked_aligned <= check_aligned;
@@ -249,13 +250,13 @@ module coinc_feeder (
   // wrap count
   clock_gate u_wraps_gate (
     .clk         (clk),
-    .enable      (wraps_load),
+    .enable      (wraps_load | ~srst_n),
     .test_enable (scan_en),
     .gated_clk   (wraps_clk)
   );
 
-  always @(posedge wraps_clk or negedge rst_n) begin
-    if (!rst_n)
+  always @(posedge wraps_clk) begin
+    if (!srst_n)
       wraps <= 31'd0;
     else
       wraps <= wraps_plus;
@@ -268,13 +269,13 @@ module coinc_feeder (
 
   clock_gate u_wrap_base_gate (
     .clk         (clk),
-    .enable      (wrap_base_load),
+    .enable      (wrap_base_load | ~srst_n),
     .test_enable (scan_en),
     .gated_clk   (wrap_base_clk)
   );
 
-  always @(posedge wrap_base_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always @(posedge wrap_base_clk) begin
+    if (!srst_n) begin
       wrap_base <= 32'd0;
       wrap_next <= 32'h0000_0100;
     end else begin
@@ -283,8 +284,8 @@ module coinc_feeder (
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always @(posedge clk) begin
+    if (!srst_n) begin
       skid_valid <= 1'b0;
     end else if (port_free) begin
       skid_valid <= 1'b0;
@@ -304,8 +305,7 @@ module coinc_feeder (
     skid_data <= next_word;
   end
 
-  // The port registers take the synchronous reset, so that singles_valid
-  // falls only at a clock edge.
+  // port registers
   always @(posedge clk) begin
     if (!srst_n) begin
       singles_valid <= 1'b0;
@@ -323,8 +323,8 @@ module coinc_feeder (
   // per-block delivery pulses
   wire delivered = singles_valid & singles_ready & ~singles_data[63];
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always @(posedge clk) begin
+    if (!srst_n) begin
       single_sent <= 8'd0;
     end else begin
       single_sent <= {8{delivered}} & (8'd1 << singles_data[62:60]);

@@ -5,7 +5,7 @@ module lane_buffer #(
   parameter DEPTH = 12
 ) (
   input  wire        clk,
-  input  wire        rst_n,
+  input  wire        srst_n,
   input  wire        scan_en,
   input  wire        in_valid,
   input  wire [63:0] in_data,
@@ -63,8 +63,8 @@ module lane_buffer #(
   assign out_data = read_word;
 
   // pointers and fill level
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always @(posedge clk) begin
+    if (!srst_n) begin
       write_ptr <= 4'd0;
       read_ptr <= 4'd0;
       count <= 4'd0;
@@ -84,8 +84,8 @@ module lane_buffer #(
   end
 
   // credit return
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always @(posedge clk) begin
+    if (!srst_n) begin
       credit <= 1'b0;
     end else begin
       credit <= pop;

@@ -7,7 +7,7 @@
 // among finished compares instead of waiting for the first round's select.
 module lane_merge (
   input  wire         clk,
-  input  wire         rst_n,
+  input  wire         srst_n,
   input  wire         scan_en,
   input  wire [3:0]   lane_valid,
   input  wire [255:0] lane_data,
@@ -80,8 +80,8 @@ module lane_merge (
     for (i = 0; i < 4; i = i + 1) begin : g_head
       reg [63:0] data;
 
-      always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+      always @(posedge clk) begin
+        if (!srst_n) begin
           head_valid[i] <= 1'b0;
         end else if (head_free[i]) begin
           head_valid[i] <= lane_valid[i];

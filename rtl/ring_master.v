@@ -3,6 +3,7 @@ module ring_master (
   input  wire       ring_clk,
   input  wire       core_clk,
   input  wire       ring_rst_n,
+  input  wire       ring_srst_n,
   input  wire       core_rst_ring_n,
   input  wire       core_rst_n,
   input  wire       srst_n,
@@ -33,17 +34,25 @@ module ring_master (
   // seen ring_in_frame low. Otherwise the tail of a frame cut by the reset reaches node 4 with a rising
   // edge of its own and goes round the ring as a runt. The return path needs no such gate, because every
   // node's delay line is cleared by the same reset and stays empty for 8 cycles after it releases.
-  always @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
+  // The input register feeds node 4's frame logic, so it takes the reset at the same ring edge. The output
+  // register clears at once and stays clear while the reset is asserted.
+  always @(posedge ring_clk) begin
+    if (!ring_srst_n) begin
       in_open <= 1'b0;
       in_data_q <= 1'b0;
       in_frame_q <= 1'b0;
-      out_data_q <= 1'b0;
-      out_frame_q <= 1'b0;
     end else begin
       in_open <= in_open | ~ring_in_frame;
       in_data_q <= ring_in_data & in_open;
       in_frame_q <= ring_in_frame & in_open;
+    end
+  end
+
+  always @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      out_data_q <= 1'b0;
+      out_frame_q <= 1'b0;
+    end else begin
       out_data_q <= return_data;
       out_frame_q <= return_frame;
     end
@@ -62,6 +71,7 @@ module ring_master (
     .ring_clk        (ring_clk),
     .core_clk        (core_clk),
     .ring_rst_n      (ring_rst_n),
+    .ring_srst_n     (ring_srst_n),
     .core_rst_ring_n (core_rst_ring_n),
     .srst_n          (srst_n),
     .node_id         (3'd4),
@@ -80,19 +90,21 @@ module ring_master (
   wire register_write = core_req & core_write;
 
   // EPOCH
+  // The feeder loads its shift and marker state from EPOCH, so EPOCH takes the core reset at the feeder's
+  // edge.
   reg [4:0] shift_q;
   reg       marker_q;
   wire      epoch_clk;
 
   clock_gate u_epoch_gate (
     .clk         (core_clk),
-    .enable      (register_write & (core_addr == ADDR_EPOCH)),
+    .enable      ((register_write & (core_addr == ADDR_EPOCH)) | ~srst_n),
     .test_enable (scan_en),
     .gated_clk   (epoch_clk)
   );
 
-  always @(posedge epoch_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always @(posedge epoch_clk) begin
+    if (!srst_n) begin
       shift_q <= 5'd24;
       marker_q <= 1'b1;
     end else begin

@@ -6,6 +6,7 @@ module ring_port (
   input  wire        ring_clk,
   input  wire        core_clk,
   input  wire        ring_rst_n,
+  input  wire        ring_srst_n,
   input  wire        core_rst_ring_n,
   input  wire        srst_n,
   input  wire [2:0]  node_id,
@@ -22,13 +23,16 @@ module ring_port (
 );
 
   // crossing resets
-  // No register of the crossing is cleared between core edges while a register that loads from it can
-  // still take a value. The ring reset stops at the frame logic: the request toggle, the request fields,
-  // the acknowledge and the core side keep their values through it, so a request already sent runs whole
-  // and its answer is dropped. The core reset clears the request toggle at once. The core side takes the
-  // core reset at one core edge, from the node's two-stage copy (srst_n), together with the SRAM controls,
-  // and while it is in reset it follows the request toggle and answers it, so that the two toggles agree
-  // when it leaves reset and a toggle that the reset returns to 0 starts no request.
+  // Every register that loads the request toggle or the request fields changes only at ring edges. The
+  // frame logic takes the ring reset synchronously from the node's two-stage copy (ring_srst_n), and its
+  // decisions read the core reset through a two-stage copy of their own (core_srst_ring_n), so that all
+  // registers of the node see one value of either reset at an edge. Only the request toggle reads the
+  // asynchronous copies. The request toggle, the request fields, the acknowledge and the core side keep
+  // their values through a ring reset, so a request already sent runs whole and its answer is dropped.
+  // The core reset clears the request toggle at once, ahead of the copy, so a frame accepted in between
+  // raises no request and is cut when the copy asserts. The core side takes the core reset at one core
+  // edge (srst_n), and while it is in reset it follows the request toggle and answers it, so that the two
+  // toggles agree when it leaves reset.
 
   // input side, where history[6:0] and the output register form the delay line and the upper bits
   // keep the rest of the address and write data
@@ -50,7 +54,18 @@ module ring_port (
   wire node_hit = frame_node == node_id;
   wire ring_register = frame_register[4:1] == 4'd0;
   wire core_access = node_hit & ~ring_register;
-  wire refuse = core_access & ~core_rst_ring_n;
+
+  // core reset as the frame logic sees it
+  wire core_srst_ring_n;
+
+  sync_2ff u_core_srst_ring (
+    .clk   (ring_clk),
+    .rst_n (1'b1),
+    .d     (core_rst_ring_n),
+    .q     (core_srst_ring_n)
+  );
+
+  wire refuse = core_access & ~core_srst_ring_n;
 
   // frame state
   reg        selected;
@@ -82,13 +97,18 @@ module ring_port (
   wire        req_sync;
   wire        req_event = req_sync ^ req_seen;
 
-  wire abort = access & ~core_rst_ring_n;
-  wire accept = decode & core_access & core_rst_ring_n;
+  wire abort = access & ~core_srst_ring_n;
+  wire accept = decode & core_access & core_srst_ring_n;
   wire issue_read = accept & ~frame_write;
-  wire issue_write = frame_last & access & cmd_write & core_rst_ring_n;
+  wire issue_write = frame_last & access & cmd_write & core_srst_ring_n;
+
+  // A write is sent only while the node's asynchronous copy of the ring reset is still high at its edge
+  // for bit 0. The request toggle is the one register that reads that copy, so a fall at that edge sends
+  // the write whole or cuts it, and the fields that it carries come from the frame logic alone.
+  wire send_write = issue_write & ring_rst_n;
 
   wire [15:0] id_word = {13'd0, node_id};
-  wire [15:0] status_word = {14'd0, ~core_rst_ring_n, lost};
+  wire [15:0] status_word = {14'd0, ~core_srst_ring_n, lost};
 
   // output side
   reg  [4:0] out_position;
@@ -110,8 +130,8 @@ module ring_port (
   end
 
   // delay line and frame tracking
-  always @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
+  always @(posedge ring_clk) begin
+    if (!ring_srst_n) begin
       in_frame_q <= 1'b1;
       history <= 15'd0;
       frame_line <= 7'd0;
@@ -134,8 +154,8 @@ module ring_port (
   assign out_frame = out_frame_q;
 
   // address decode and answers
-  always @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
+  always @(posedge ring_clk) begin
+    if (!ring_srst_n) begin
       selected <= 1'b0;
       refused <= 1'b0;
       answer <= 1'b0;
@@ -177,8 +197,8 @@ module ring_port (
     end
   end
 
-  // request fields, loaded by the frame and held until the next one; they take no reset, so that
-  // neither reset changes them while the core side may load them
+  // request fields, loaded by the frame and held until the next one; no reset, so that neither reset
+  // changes them while the core side may load them
   always @(posedge ring_clk) begin
     if (accept) begin
       cmd_write <= frame_write;
@@ -190,8 +210,8 @@ module ring_port (
   end
 
   // STATUS, a set of LOST wins over a clear in the same cycle
-  always @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n)
+  always @(posedge ring_clk) begin
+    if (!ring_srst_n)
       lost <= 1'b0;
     else if ((decode & refuse) | abort)
       lost <= 1'b1;
@@ -203,13 +223,13 @@ module ring_port (
   always @(posedge ring_clk or negedge core_rst_ring_n) begin
     if (!core_rst_ring_n)
       req_toggle <= 1'b0;
-    else if (issue_read | issue_write)
+    else if (issue_read | send_write)
       req_toggle <= ~req_toggle;
   end
 
   // Acknowledge, with no reset: the core side's toggle moves only at core edges, and in reset it takes
-  // the request toggle's value, so both stages settle to it while the node's copy of the core reset is
-  // low and no access can be under way.
+  // the request toggle's value, so both stages settle to it while the frame logic's copy of the core
+  // reset refuses every access.
   always @(posedge ring_clk)
     ack_seen <= ack_sync;
 
@@ -271,11 +291,11 @@ module ring_port (
   assign core_wdata = core_wdata_q;
 
   // The held request fields must not move while the core side may still sample them.
-  request_held: assert property (@(posedge ring_clk) disable iff (!ring_rst_n || !core_rst_ring_n)
+  request_held: assert property (@(posedge ring_clk) disable iff (!ring_srst_n || !core_rst_ring_n)
     (accept | issue_write) |-> (req_toggle == ack_sync));
 
   // A read must be answered before its data field reaches the end of the delay line.
-  read_in_time: assert property (@(posedge ring_clk) disable iff (!ring_rst_n)
+  read_in_time: assert property (@(posedge ring_clk) disable iff (!ring_srst_n)
     (leaving & answer & (out_position == 5'd15)) |-> !(access & !cmd_write));
 
 endmodule

@@ -66,6 +66,7 @@ module sdf_part #(
   // resets
   wire core_rst_sync_n;
   wire ring_rst_sync_n;
+  wire ring_srst_n;
   wire core_rst_ring_n;
   wire core_srst_n;
 
@@ -81,6 +82,14 @@ module sdf_part #(
     .rst_n_in  (ring_rst_n),
     .test_mode (test_mode),
     .rst_n_out (ring_rst_sync_n)
+  );
+
+  // ring frame logic, reset at one ring edge
+  sync_2ff u_ring_srst (
+    .clk   (ring_clk),
+    .rst_n (1'b1),
+    .d     (ring_rst_n),
+    .q     (ring_srst_n)
   );
 
   reset_sync u_core_rst_ring (
@@ -129,6 +138,7 @@ module sdf_part #(
     .ring_clk        (ring_clk),
     .core_clk        (core_clk),
     .ring_rst_n      (ring_rst_sync_n),
+    .ring_srst_n     (ring_srst_n),
     .core_rst_ring_n (core_rst_ring_n),
     .core_rst_n      (core_rst_sync_n),
     .srst_n          (core_srst_n),
@@ -160,8 +170,8 @@ module sdf_part #(
   reg ret_data_q;
   reg ret_frame_q;
 
-  always @(posedge ring_clk or negedge ring_rst_sync_n) begin
-    if (!ring_rst_sync_n) begin
+  always @(posedge ring_clk) begin
+    if (!ring_srst_n) begin
       ret_data_q <= 1'b0;
       ret_frame_q <= 1'b0;
     end else begin

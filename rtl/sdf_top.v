@@ -44,6 +44,7 @@ module sdf_top (
   // reset synchronizers
   wire core_rst_sync_n;
   wire ring_rst_sync_n;
+  wire ring_srst_n;
   wire core_rst_ring_n;
   wire core_srst_n;
 
@@ -61,6 +62,14 @@ module sdf_top (
     .rst_n_out (ring_rst_sync_n)
   );
 
+  // ring logic behind the output register, reset at one ring edge
+  sync_2ff u_ring_srst (
+    .clk   (ring_clk),
+    .rst_n (1'b1),
+    .d     (ring_rst_n),
+    .q     (ring_srst_n)
+  );
+
   reset_sync u_core_rst_ring (
     .clk       (ring_clk),
     .rst_n_in  (core_rst_n),
@@ -68,6 +77,7 @@ module sdf_top (
     .rst_n_out (core_rst_ring_n)
   );
 
+  // lanes, merge, feeder and EPOCH, reset at one core edge
   sync_2ff u_core_srst (
     .clk   (core_clk),
     .rst_n (1'b1),
@@ -333,7 +343,7 @@ module sdf_top (
 
   lane_buffer u_lane0 (
     .clk       (core_clk),
-    .rst_n     (core_rst_sync_n),
+    .srst_n    (core_srst_n),
     .scan_en   (scan_en),
     .in_valid  (p3_lane_valid[3]),
     .in_data   (p3_lane_data[255:192]),
@@ -345,7 +355,7 @@ module sdf_top (
 
   lane_buffer u_lane1 (
     .clk       (core_clk),
-    .rst_n     (core_rst_sync_n),
+    .srst_n    (core_srst_n),
     .scan_en   (scan_en),
     .in_valid  (p3_lane_valid[2]),
     .in_data   (p3_lane_data[191:128]),
@@ -357,7 +367,7 @@ module sdf_top (
 
   lane_buffer u_lane2 (
     .clk       (core_clk),
-    .rst_n     (core_rst_sync_n),
+    .srst_n    (core_srst_n),
     .scan_en   (scan_en),
     .in_valid  (p3_lane_valid[1]),
     .in_data   (p3_lane_data[127:64]),
@@ -369,7 +379,7 @@ module sdf_top (
 
   lane_buffer u_lane3 (
     .clk       (core_clk),
-    .rst_n     (core_rst_sync_n),
+    .srst_n    (core_srst_n),
     .scan_en   (scan_en),
     .in_valid  (p3_lane_valid[0]),
     .in_data   (p3_lane_data[63:0]),
@@ -389,7 +399,7 @@ module sdf_top (
 
   lane_merge u_merge (
     .clk        (core_clk),
-    .rst_n      (core_rst_sync_n),
+    .srst_n     (core_srst_n),
     .scan_en    (scan_en),
     .lane_valid (buffer_valid),
     .lane_data  (buffer_data),
@@ -401,7 +411,6 @@ module sdf_top (
 
   coinc_feeder u_feeder (
     .clk           (core_clk),
-    .rst_n         (core_rst_sync_n),
     .srst_n        (core_srst_n),
     .scan_en       (scan_en),
     .epoch_shift   (epoch_shift),
@@ -420,6 +429,7 @@ module sdf_top (
     .ring_clk        (ring_clk),
     .core_clk        (core_clk),
     .ring_rst_n      (ring_rst_sync_n),
+    .ring_srst_n     (ring_srst_n),
     .core_rst_ring_n (core_rst_ring_n),
     .core_rst_n      (core_rst_sync_n),
     .srst_n          (core_srst_n),

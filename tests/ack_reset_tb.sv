@@ -14,12 +14,13 @@ module ack_reset_tb;
   localparam int ACCEPT_CYCLES = 9;
 
   // Offsets count node 4's ring edges from the release of core_rst_n, which falls between edges 0 and 1.
-  // The reset is low over edges -3 to 0, and an access taken at edge -4 is still under way when it falls.
-  // The node's two-stage copy of the reset lets go after edge 2, so edge 3 is the first to accept an
-  // access, and the only one at which a stale acknowledge can still sit in the synchronizer.
+  // The reset is low over edges -3 to 0. The frame logic's copy of the reset is synchronized twice and
+  // asserted from edge -1 through edge 4, so accesses taken at edges -4 to -2 are under way when it
+  // asserts and are cut, and edge 5 is the first to accept an access.
   localparam int FIRST_OFFSET = -4;
-  localparam int LAST_OFFSET = 6;
-  localparam int FIRST_ACCEPTED = 3;
+  localparam int LAST_OFFSET = 8;
+  localparam int LAST_CUT = -2;
+  localparam int FIRST_ACCEPTED = 5;
 
   localparam bit [2:0] NODE = 3'd4;
   localparam bit [4:0] REG_STATUS = 5'h01;
@@ -131,7 +132,7 @@ module ack_reset_tb;
   int stray_acks;
 
   always @(posedge ring_clk)
-    if (dut.u_ring.u_port.ring_rst_n === 1'b1 && dut.u_ring.u_port.core_rst_ring_n === 1'b1
+    if (dut.u_ring.u_port.ring_srst_n === 1'b1 && dut.u_ring.u_port.core_rst_ring_n === 1'b1
         && dut.u_ring.u_port.access === 1'b1
         && dut.u_ring.u_port.ack_sync !== dut.u_ring.u_port.ack_seen
         && dut.u_ring.u_port.ack_sync !== dut.u_ring.u_port.req_toggle)
@@ -221,7 +222,7 @@ module ack_reset_tb;
 
     release_edge = ring_edge + 20;
     start = release_edge + offset - 1 - ACCEPT_CYCLES;
-    cut = offset <= -RESET_CYCLES;
+    cut = offset <= LAST_CUT;
     accepted = offset >= FIRST_ACCEPTED;
 
     fork

@@ -9,14 +9,15 @@ REBASE_BENCH = $(ECO_COPY)/tb/sdf_model_pkg.sv
 REBASE_TB = $(ECO_COPY)/tb/sdf_tb.sv
 REBASE_MAKE = $(MAKE) --no-print-directory -s -f $(firstword $(MAKEFILE_LIST))
 
-# release 1.2's feeder, from the feeder patch taken out of a copy of the RTL
+# release 1.2's feeder with the core reset of the RTL, from its patch taken out of a copy of the RTL
 REBASE_OLD_FEEDER = $(REBASE_SIMS)/feeder_1p2/coinc_feeder.v
 REBASE_OLD_RTL = $(filter-out rtl/coinc_feeder.v,$(SIM_RTL)) $(REBASE_OLD_FEEDER)
+REBASE_OLD_PATCH = tests/cases/epoch_rebase/feeder_1p2.patch
 
-$(REBASE_OLD_FEEDER): rtl/coinc_feeder.v eco/coinc_feeder.patch
+$(REBASE_OLD_FEEDER): rtl/coinc_feeder.v $(REBASE_OLD_PATCH)
 	mkdir -p $(@D)
 	cp rtl/coinc_feeder.v $@
-	patch --no-backup-if-mismatch -R $@ < eco/coinc_feeder.patch
+	patch --no-backup-if-mismatch -R $@ < $(REBASE_OLD_PATCH)
 
 .PHONY: epoch-rebase-run test-epoch-rebase-rtl test-epoch-rebase test-epoch-rebase-check
 

@@ -43,7 +43,6 @@ module feeder_hold_tb;
 
   coinc_feeder dut (
     .clk           (clk),
-    .rst_n         (rst_n),
     .srst_n        (srst_n),
     .scan_en       (1'b0),
     .epoch_shift   (epoch_shift),

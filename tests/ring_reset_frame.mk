@@ -23,7 +23,7 @@ test-ring-reset-frame:
 	grep -q "^< *access <= 1'b0;$$" $(RING_RESET_FRAME_PLANT)/ring_port.diff
 	line=$$(sed -n 's/^\([0-9]*\)d[0-9]*$$/\1/p' $(RING_RESET_FRAME_PLANT)/ring_port.diff); \
 	  test "$$(sed -n "$$((line - 5)),$$((line - 1))p" rtl/ring_port.v | tr -d ' \n')" = \
-	    "if(!ring_rst_n)beginselected<=1'b0;refused<=1'b0;answer<=1'b0;status_write<=1'b0;"
+	    "if(!ring_srst_n)beginselected<=1'b0;refused<=1'b0;answer<=1'b0;status_write<=1'b0;"
 	if $(RING_RESET_FRAME_MAKE) ring-reset-frame RING_RESET_FRAME_DIR=$(RING_RESET_FRAME_PLANT)/run \
 	    RING_RESET_FRAME_RTL="$(filter-out rtl/ring_port.v,$(SIM_RTL)) $(RING_RESET_FRAME_PLANT)/ring_port.v"; then \
 	  echo "FAIL: the test passes with access kept through the ring reset"; exit 1; fi
