@@ -236,7 +236,7 @@ REFUSED bit is set when the core domain was in reset when the address arrived, a
 synchronized level, so all of the node's registers see one value of it at an edge. The node's edges from the
 third after the fall of ``core_rst_n`` through the fourth after its rise see it asserted, each end one edge later
 when the pin changes within a flip-flop's setup window. A frame accepted at an edge between the fall and the
-copy raises no request, and the copy cuts it. A read that a later core reset cuts
+copy is an access under way when the copy asserts, and the copy cuts it. A read that a later core reset cuts
 is answered with REFUSED as well (section Ordering where requests meet), and a write that is refused or
 cleared later, because a core reset came while it was under way, sets the node's ``LOST`` bit. A read reports
 its own result exactly. A refused write returns its write data unchanged in [15:0]. ``SRAM_WDATA`` and
@@ -437,7 +437,8 @@ Reset             What it clears
                   no SRAM takes a partly cleared address and the singles port never sends a word built from
                   partly cleared registers. Up to that edge the top's pipeline runs on, so the port can still send
                   whole words that were in it at the fall, the one waiting at the port first, and ``RATE`` counts
-                  none of them. The ring side's request toggle clears at once.
+                  none of them. The ring side's request toggle clears with the node's copy of the core reset
+                  (section Frames), after the core side has entered reset.
 ``ring_rst_n``    Ring frame logic and ring registers (``STATUS``). The crossings with their request fields,
                   core registers, counters, SRAMs and traffic are not touched, so a request that the node has
                   already sent, an ``SRAM_CMD`` among them, runs whole and its answer is dropped. A write whose

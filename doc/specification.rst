@@ -339,17 +339,16 @@ toggle, the acknowledge and the core side keep their values through a ring reset
 node has already sent runs whole and its answer is dropped. A ring reset alone therefore loses no core
 state and starts no request.
 
-The core reset clears the request toggle at once, two ring edges ahead of ``core_srst_ring_n``. A frame
-that the node accepts in between raises no request, and the copy then cuts it as it cuts any access under
-way. The core side of the crossing, the SRAM command registers of the node (``ram_req``, the write flag,
+The core side of the crossing, the SRAM command registers of the node (``ram_req``, the write flag,
 ``SRAM_ADDR``), ``SRAM_WDATA``, the blocks' slot handshake and their SRAM pins all take the core reset at
 one core edge, from the two-stage copy ``core_srst_n``. While it is in reset the core side follows the
-request toggle and answers it, so the two toggles agree when it leaves reset. A toggle that reaches the
-core side just before that edge can raise a request for one cycle, but its register write meets registers
-held in reset and an SRAM command register that clears at the same edge. The acknowledge and the read
-data have no reset, because they move only at core edges and settle while ``core_srst_ring_n`` refuses
-every access. A read cut by a core reset returns REFUSED with zero data even when its answer arrives in
-the same ring cycle, so a core reset leaves no half-done transfer to replay.
+request toggle and answers it, so the two toggles agree when it leaves reset. The request toggle clears
+with ``core_srst_ring_n``, two ring edges after the core side has entered reset, so the clear never
+reaches the core side as a request. A frame that the node accepts between the reset's fall and the copy
+is an access under way, and the copy cuts it. The acknowledge and the read data have no reset, because
+they move only at core edges and settle while ``core_srst_ring_n`` refuses every access. A read cut by a
+core reset returns REFUSED with zero data even when its answer arrives in the same ring cycle, so a core
+reset leaves no half-done transfer to replay.
 
 For example, an ``SRAM_CMD`` write is under way when the core reset falls. The command either completes
 before the reset's edge or is dropped there with its slot. In neither case can a slot take the request with

@@ -24,15 +24,14 @@ module ring_port (
 
   // crossing resets
   // Every register that loads the request toggle or the request fields changes only at ring edges. The
-  // frame logic takes the ring reset synchronously from the node's two-stage copy (ring_srst_n), and its
-  // decisions read the core reset through a two-stage copy of their own (core_srst_ring_n), so that all
-  // registers of the node see one value of either reset at an edge. Only the request toggle reads the
-  // asynchronous copies. The request toggle, the request fields, the acknowledge and the core side keep
-  // their values through a ring reset, so a request already sent runs whole and its answer is dropped.
-  // The core reset clears the request toggle at once, ahead of the copy, so a frame accepted in between
-  // raises no request and is cut when the copy asserts. The core side takes the core reset at one core
-  // edge (srst_n), and while it is in reset it follows the request toggle and answers it, so that the two
-  // toggles agree when it leaves reset.
+  // frame logic takes the ring reset synchronously from the node's two-stage copy (ring_srst_n), and it
+  // and the request toggle read the core reset through a two-stage copy of their own (core_srst_ring_n),
+  // so that all registers of the node see one value of either reset at an edge. Only the request toggle
+  // reads the asynchronous copy of the ring reset. The request toggle, the request fields, the
+  // acknowledge and the core side keep their values through a ring reset, so a request already sent runs
+  // whole and its answer is dropped. The core side takes the core reset at one core edge (srst_n), and
+  // while it is in reset it follows the request toggle and answers it, so that the two toggles agree when
+  // it leaves reset.
 
   // input side, where history[6:0] and the output register form the delay line and the upper bits
   // keep the rest of the address and write data
@@ -219,9 +218,11 @@ module ring_port (
       lost <= 1'b0;
   end
 
-  // request toggle, cleared by the core reset alone
-  always @(posedge ring_clk or negedge core_rst_ring_n) begin
-    if (!core_rst_ring_n)
+  // Request toggle, cleared by the frame logic's copy of the core reset alone. The copy asserts two ring
+  // edges after the core side has entered reset, where the core side follows the toggle, so the clear
+  // never reaches it as a request.
+  always @(posedge ring_clk) begin
+    if (!core_srst_ring_n)
       req_toggle <= 1'b0;
     else if (issue_read | send_write)
       req_toggle <= ~req_toggle;
@@ -291,7 +292,7 @@ module ring_port (
   assign core_wdata = core_wdata_q;
 
   // The held request fields must not move while the core side may still sample them.
-  request_held: assert property (@(posedge ring_clk) disable iff (!ring_srst_n || !core_rst_ring_n)
+  request_held: assert property (@(posedge ring_clk) disable iff (!ring_srst_n || !core_srst_ring_n)
     (accept | issue_write) |-> (req_toggle == ack_sync));
 
   // A read must be answered before its data field reaches the end of the delay line.

@@ -47,7 +47,7 @@ test-rtl-repairs:
 	rm -rf $(RTL_PLANTS)
 	$(call plant_file,empty_stage,crystal_corr.v,s/wire out_free = ~out_valid \| out_ready;/wire out_free = ~out_valid;/)
 	$(RTL_REPAIRS_MAKE) plant-run-empty_stage
-	$(call plant_file,toggle_ring_reset,ring_port.v,s/always \@\(posedge ring_clk or negedge core_rst_ring_n\) begin\n( *)if \(!core_rst_ring_n\)\n( *)req_toggle <= 1.b0;/always \@(posedge ring_clk or negedge core_rst_ring_n or negedge ring_srst_n) begin\n$${1}if (!core_rst_ring_n || !ring_srst_n)\n$${2}req_toggle <= 1\x27b0;/)
+	$(call plant_file,toggle_ring_reset,ring_port.v,s/always \@\(posedge ring_clk\) begin\n( *)if \(!core_srst_ring_n\)\n( *)req_toggle <= 1.b0;/always \@(posedge ring_clk) begin\n$${1}if (!core_srst_ring_n || !ring_srst_n)\n$${2}req_toggle <= 1\x27b0;/)
 	$(RTL_REPAIRS_MAKE) plant-run-toggle_ring_reset
 	$(call plant_file,async_wdata,ring_node.v,s/always \@\(posedge wdata_clk\) begin\n( *)if \(!srst_n\)/always \@(posedge wdata_clk or negedge core_rst_n) begin\n$${1}if (!core_rst_n)/)
 	$(RTL_REPAIRS_MAKE) plant-run-async_wdata
