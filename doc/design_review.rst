@@ -514,7 +514,7 @@ one core edge late showed in the release 1.5 RTL (R1.6-1 and R1.6-2): a register
 fed a register that takes that reset at an edge, or not at all. R1.6-3 came from the locked bench on the
 mended RTL, R1.6-4 and R1.6-5 from plants and sign-off's mutation run, R1.6-6 and R1.6-11 from the layout
 runs, and R1.6-7 concerns the checks of release 1.5. R1.6-8 to R1.6-10 were found by reasoning on the RTL
-and stay open, and R1.6-12 came from the release's make signoff and stays open. No separate review of the
+and are mended in release 1.7, and R1.6-12 came from the release's make signoff and stays open. No separate review of the
 changed pages was held.
 
 =======  ========  ==========================================================  ==========================================================  ==================================================
@@ -556,20 +556,20 @@ R1.6-7   medium    The partition's floorplan and scan targets (pin sides,      T
                    were checked only on the final layout, outside CI, and      own step of make signoff that fails has a row in
                    make signoff's failed own steps were not listed in          signoff/pending.
                    signoff/pending.
-R1.6-8   medium    Found by reasoning. The singles port registers take the     None. Stopping the port at the reset's fall needs the       none; open
-                   core reset at an edge but load their words from the         asynchronous reset as a load enable, which has the same
-                   feeder's check stage and skid buffer, which the core reset  hazard, and clearing the pipeline at an edge reaches back
-                   clears at once. A skewed reset can therefore let a partly   to the FIFOs.
+R1.6-8   medium    Found by reasoning. The singles port registers take the     Mended in release 1.7 (R1.7-3): the top's pipeline behind   make feeder-reset-skew
+                   core reset at an edge but load their words from the         the port takes the core reset at one edge.
+                   feeder's check stage and skid buffer, which the core reset
+                   clears at once. A skewed reset can therefore let a partly
                    cleared word leave in the three cycles before
                    singles_valid falls.
-R1.6-9   low       Found by reasoning. The ring side decides REFUSED, the      None. The interface page defines REFUSED by that copy's     none; open
-                   abort and LOST from the node's copy of the core reset,      value at that edge.
+R1.6-9   low       Found by reasoning. The ring side decides REFUSED, the      Mended in release 1.7 (R1.7-2): the frame logic reads a     make refuse-reset-skew
+                   abort and LOST from the node's copy of the core reset,      two-stage copy of the core reset.
                    which falls asynchronously, and several registers read it.
                    A core reset that falls at the node's edge for bit 23 can
                    be seen by some of them and not by others.
-R1.6-10  low       Found by reasoning. The request toggle still clears at      None. The request's register write meets registers held in  none; argued from the RTL, not simulated
-                   once with the core reset and reaches the core side through  reset and SRAM command registers that clear at that same
-                   its synchronizer. When the synchronizer resolves an edge    edge.
+R1.6-10  low       Found by reasoning. The request toggle still clears at      Mended in release 1.7 (R1.7-4): the toggle clears after     make refuse-reset-skew
+                   once with the core reset and reaches the core side through  the core side has entered reset.
+                   its synchronizer. When the synchronizer resolves an edge
                    before the core side's reset edge, the core side raises a
                    request for one cycle.
 R1.6-11  medium    The first release 1.6 partition drew 11.891 mW at the       The partition's configuration names the tree's cells,       sign-off power and make class-table of the release
@@ -584,4 +584,46 @@ R1.6-12  medium    With the partition's tree of inverter pairs the design      N
                    buffer tree. Every set's clock now arrives after its chain
                    predecessor's, by up to 0.794 ns at the slow corner, where
                    the chain report wants a lead.
+=======  ========  ==========================================================  ==========================================================  ==================================================
+
+Release 1.7
+-----------
+
+Release 1.7 mends the same cause in three more places, each shown by a reset-skew case that brings a reset,
+or a node's copy of the core reset, to one group of registers on each side of an edge (R1.7-1 to R1.7-3).
+R1.7-4 came from the new refuse case on the first form of the mended RTL. No separate review of the changed
+pages was held.
+
+=======  ========  ==========================================================  ==========================================================  ==================================================
+ID       Severity  Failing case                                                Fix                                                         Test or run
+=======  ========  ==========================================================  ==========================================================  ==================================================
+R1.7-1   high      A ring reset that reached a node's history (and the         Every node's frame logic, the top's input register and the  make ring-bit0-reset-skew (368 trials) and
+                   register that drives its in_data) before the node's edge    partitions' return registers take the ring reset at one     top-bit0-reset-skew (184), which fail on the
+                   for bit 0 of a write, and in_position, frame_line,          ring edge from a two-stage copy (ring_srst_n). The request  release 1.6 RTL in 200 and 100 trials; make
+                   in_frame_q and access after it, issued the write with bits  toggle alone reads the node's asynchronous copy, at the     test-ring-reset-frame (368 trials), where a frame
+                   15 to 1 cleared: SRAM_WDATA2 read 0x0001 for 0x67F2 or      edge for bit 0, so a write whose frame the reset cut        logic reset only synchronously let cut writes
+                   0xBAAF. An SRAM_CMD of 1 cut there ran as a read, and at    before that edge never starts, and its fields come from     through
+                   the top an EPOCH write took a partly cleared value. LOST,   the frame logic alone.
+                   cleared by the same reset, showed nothing.
+R1.7-2   medium    R1.6-9 shown. With the node's copy of the core reset at     refuse, abort, accept, issue_write and STATUS bit 1 read a  make refuse-reset-skew (368 trials), which fails
+                   accept's registers before the edge for bit 23 and at        two-stage copy of the core reset (core_srst_ring_n), so     on the release 1.6 RTL in 208; make test-ack-reset
+                   refuse's and abort's after it, a read of EPOCH came back    the node decides once at each edge. A frame accepted        over edges 4 before to 8 after the release (first
+                   as 0x8202_0000 (ACK, REFUSED clear, the data of the STATUS  before the copy asserts is an access under way, which the   accepted the 5th)
+                   read before it) with LOST clear, and a write at that edge   copy cuts with REFUSED, zero data and LOST. The copy is
+                   was dropped with LOST clear.                                asserted from the third ring edge after the fall through
+                                                                               the fourth after the rise.
+R1.7-3   medium    R1.6-8 shown. With EPOCH, the feeder's shift and its        The lane buffers' pointers and credit, the merge's head     make feeder-reset-skew (156 trials), which fails
+                   marker word cleared before a core edge and marker_due,      flags, every feeder register and EPOCH take the core reset  on the release 1.6 RTL in 79
+                   check_valid, skid_valid and the feeder's other state after  at one core edge from core_srst_n, with each gate open
+                   it, the port sent marker 0x8000_0000_0000_0000 two core     while it is low. Whole words in the top's pipeline can
+                   edges after the fall, with markers disabled and no word     still move before singles_valid falls, as the Resets table
+                   waiting.                                                    says, and RATE counts none of them.
+R1.7-4   medium    The request toggle still cleared at once with the core      The toggle clears at the edge at which core_srst_ring_n     make refuse-reset-skew (368 trials, passing); make
+                   reset. With that copy brought one ring edge ahead, the      asserts, two ring edges after the core side has entered     test-rtl-repairs with the plant toggle_ring_reset
+                   core side, not yet in reset, took the clear for a request   reset and follows the toggle, so the clear never reaches
+                   and ran the previous write again, and its acknowledge       it as a request.
+                   ended the host's write before the new copy could cut it
+                   (refuse-reset-skew, 4 of 368 trials on the first form of
+                   the release 1.7 RTL). R1.6-10 is the same clear seen from
+                   the core side.
 =======  ========  ==========================================================  ==========================================================  ==================================================

@@ -385,6 +385,41 @@ release 1.5 RTL (``tests/cases/reset_skew/before.patch``, applied in reverse), w
 147 (``EPOCH`` 0x0012 for 0x0013). Every failing trial is one whose edge lies between the early fall and
 the pin's fall. With no skew the release 1.5 RTL passes the ring and core cases.
 
+The cases at one edge (tests/reset_skew_edge_tb.sv) split a node's registers, or the top's pipeline, around
+a single edge. In the ring cases the early group falls from 20.25 ns before to 2.25 ns after the node's edge
+in steps of 0.5 ns, and the pin 0.5, 9.5, 19.5 or 39.5 ns later. In the feeder case it falls from 8.25 ns
+before to 17.25 ns after a core edge, and the pin 0.5, 4.5 or 8.25 ns later. The refuse case uses the
+script's second mode (``--early-net``): the early registers read the named net through a copy of their
+input logic in which it is gated by ``skew_early_n``, so the node's copy of the core reset reaches them
+ahead of every other load. In the partition case the bench drives ``ring_in_data`` low at the early fall
+when the skew log shows the upstream node's output register with an asynchronous reset, since that register
+can then clear its data bit before its frame bit.
+
+====================  ==============================================  ==============================================  ======
+Test                  Early registers and reset                       Must hold                                       Trials
+====================  ==============================================  ==============================================  ======
+ring-bit0-reset-skew  ``history`` of node 0, ring reset around its    ``SRAM_WDATA2`` reads 0x67F2 or 0xBAAF, and an  368
+                      edge for bit 0                                  ``SRAM_CMD`` cut there never runs as a read
+top-bit0-reset-skew   ``history`` and the input register's data of    ``EPOCH`` old or new                            184
+                      node 4, ring reset around the edge for bit 0
+refuse-reset-skew     node 4's copy of the core reset at ``access``,  a read refused, zero data and ``LOST`` set, or  368
+                      the request toggle and the request fields,      untouched with its true value; a write cut
+                      around the edge for bit 23                      with ``LOST`` set
+feeder-reset-skew     ``EPOCH``, the feeder's shift and marker word,  no marker after the fall, and each single that  156
+                      core reset, S = 4 with markers disabled         moves is one not yet delivered, whole, with
+                                                                      the tag that S = 4 gives
+====================  ==============================================  ==============================================  ======
+
+All four pass on this release's RTL. The make rule takes back ``tests/cases/reset_skew/before_1p7.patch``
+(``git diff 51cb4c2 -- rtl/``), which gives the release 1.6 RTL, and ``before.patch`` from that, and every
+case must fail there with its closing count. On the release 1.6 RTL they fail in 200 of 368 trials
+(``SRAM_WDATA2`` reads 0x0001), 100 of 184 (``EPOCH`` reads 0x0000), 208 of 368 (the read returns
+0x8202_0000, the data of the ``STATUS`` read before it, with ``LOST`` clear) and 79 of 156 (marker
+0x8000_0000_0000_0000 at the second core edge after the fall). A first form of the release 1.7 RTL, whose
+request toggle still cleared at once with the core reset, failed refuse-reset-skew in 4 trials: the core
+side took the clear for a request and ran the previous write again, and its acknowledge ended the host's
+write before the copy could cut it.
+
 ``make test-ring-reset-frame`` (tests/ring_reset_frame_tb.sv) writes ``BASE0_A`` at partition node 2, cuts a
 second write to it with ``ring_rst_n`` (falls from 1.25 to 918.75 ns after the node's edge for bit 23, 368
 trials), and then sends a frame to node 5, an ``ID`` read and a ``BASE0_B`` write, each first in turn.
@@ -603,12 +638,11 @@ Known weaknesses
   ``EPOCH`` take the reset at once in every run.
 - The directed reset tests run at one partition on its own, or at the top for ``top-reset-skew``, and in
   the simulator alone, not in Verilator.
-- Found by reasoning and not simulated (Kernite-SDF design review, R1.6-8 to R1.6-10): the singles port can
-  take a partly cleared word from the feeder when a skewed core reset meets it in the three cycles before
-  ``singles_valid`` falls; several ring-side registers read the node's asynchronous copy of the core reset
-  at the edge for bit 23 and can disagree about REFUSED; and a request toggle cleared by the core reset can
-  raise a one-cycle request one edge before the core side's reset edge, which meets only registers held in
-  reset.
+- Argued and not simulated: a lane buffer at the top can take a whole but stale entry when a partition's
+  lane station clears at once against the buffer's edge, and the argument that the top's copy of the core
+  reset clears it before it reaches the singles port rests on the three registers between them (Kernite-SDF
+  specification, section Resets and scan). The skew runs split two groups at one edge and do not model a
+  copy that resolves a reset one edge later in one partition than in the top.
 - ``make ring-reset-command`` also passes with the SRAM write flag read from the request data again, because
   the request fields now keep their values through a ring reset. The held flag guards a change of those
   fields while a command runs, which needs a new request within the few core cycles of the command, and no

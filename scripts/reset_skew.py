@@ -12,6 +12,14 @@ SKEW_PORT = "skew_early_n"
 PLAIN_REGISTERS = {"$dff", "$dffe", "$sdff", "$sdffe", "$sdffce"}
 RESET_PORTS = {"$adff": "ARST", "$adffe": "ARST", "$aldff": "ALOAD", "$aldffe": "ALOAD"}
 PER_BIT_PORTS = {"D", "Q", "AD"}
+PER_BIT_PARAMETERS = ("ARST_VALUE", "SRST_VALUE")
+
+# cells that end a combinational cone, besides every cell that is not a Yosys primitive
+STATEFUL_CELLS = {"$dff", "$dffe", "$adff", "$adffe", "$aldff", "$aldffe", "$sdff", "$sdffe", "$sdffce", "$dffsr",
+                  "$dffsre", "$sr", "$ff", "$dlatch", "$adlatch", "$dlatchsr", "$mem", "$mem_v2", "$memrd",
+                  "$memrd_v2", "$memwr", "$memwr_v2", "$meminit", "$meminit_v2", "$print", "$check", "$assert",
+                  "$assume", "$cover", "$live", "$fair", "$anyconst", "$anyseq", "$allconst", "$allseq",
+                  "$anyinit", "$initstate", "$scopeinfo"}
 
 
 class SkewError(Exception):
@@ -148,10 +156,11 @@ class Design:
         kept = [position for position in range(len(q)) if position not in positions]
         parameters = dict(cell["parameters"])
         moved_parameters = dict(cell["parameters"])
-        if "ARST_VALUE" in parameters:
-            value = parameters["ARST_VALUE"][::-1]
-            parameters["ARST_VALUE"] = "".join(value[position] for position in kept)[::-1]
-            moved_parameters["ARST_VALUE"] = "".join(value[position] for position in positions)[::-1]
+        for key in PER_BIT_PARAMETERS:
+            if key in parameters:
+                value = parameters[key][::-1]
+                parameters[key] = "".join(value[position] for position in kept)[::-1]
+                moved_parameters[key] = "".join(value[position] for position in positions)[::-1]
         parameters["WIDTH"] = binary(len(kept))
         moved_parameters["WIDTH"] = binary(len(positions))
         moved = {}
@@ -215,6 +224,132 @@ def skew_copy(design, early, late, log):
     return gated_count
 
 
+class EarlyCone:
+    """Copies of the combinational logic between a net and the early registers, with the net gated by the skew
+    port in the copies only."""
+
+    def __init__(self, design, net_name):
+        self.design = design
+        module = design.module
+        _, pairs = design.register_bits(net_name)
+        if len(pairs) != 1:
+            raise SkewError(f"{net_name} is {len(pairs)} bits wide, not one")
+        self.drivers = {}
+        buffers = []
+        for cell_name, cell in module["cells"].items():
+            for port, bits in cell["connections"].items():
+                if cell["port_directions"].get(port) == "output":
+                    for position, bit in enumerate(bits):
+                        self.drivers[bit] = (cell_name, port, position)
+            if cell["type"] == "$buf":
+                buffers.append(cell["connections"])
+
+        # The flattened design joins hierarchy levels with buffers, so every bit on such a chain is the same net.
+        self.aliases = {pairs[0][1]}
+        grown = True
+        while grown:
+            grown = False
+            for connections in buffers:
+                for a, y in zip(connections["A"], connections["Y"]):
+                    if (a in self.aliases) != (y in self.aliases):
+                        self.aliases.update((a, y))
+                        grown = True
+        self.early_net = design.gated_reset(pairs[0][1], 0)
+        self.reading = {}
+        self.copies = {}
+
+    def combinational(self, cell):
+        return cell["type"].startswith("$") and cell["type"] not in STATEFUL_CELLS
+
+    def reads(self, bit):
+        """Whether the bit depends on the net through combinational cells alone."""
+        if bit in self.aliases:
+            return True
+        if not isinstance(bit, int) or bit not in self.drivers:
+            return False
+        if bit in self.reading:
+            return self.reading[bit]
+        self.reading[bit] = False
+        cell_name, _, _ = self.drivers[bit]
+        cell = self.design.module["cells"][cell_name]
+        result = self.combinational(cell) and any(
+            self.reads(input_bit) for port, bits in cell["connections"].items()
+            if cell["port_directions"][port] == "input" for input_bit in bits)
+        self.reading[bit] = result
+        return result
+
+    def early_bit(self, bit):
+        if bit in self.aliases:
+            return self.early_net
+        if not self.reads(bit):
+            return bit
+        cell_name, port, position = self.drivers[bit]
+        return self.copy(cell_name)["connections"][port][position]
+
+    def copy(self, cell_name):
+        """Copy of a cell whose inputs take the early versions of their nets. Each cell is copied once, so
+        every early register shares one copy of the logic."""
+        if cell_name in self.copies:
+            return self.copies[cell_name]
+        module = self.design.module
+        cell = module["cells"][cell_name]
+        connections = {}
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"][port] == "output":
+                connections[port] = [self.design.new_net(f"{cell_name}$early${port}[{position}]")
+                                     for position in range(len(bits))]
+        name = self.design.add_cell(cell["type"], dict(cell["parameters"]), dict(cell["port_directions"]),
+                                    connections, name=f"{cell_name}$early")
+        copied = module["cells"][name]
+        self.copies[cell_name] = copied
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"][port] == "input":
+                connections[port] = [self.early_bit(bit) for bit in bits]
+        return copied
+
+
+def skew_net(design, net_name, early, late, log):
+    """Early registers read net_name AND skew_early_n wherever their inputs depend on net_name. Their clock is
+    left alone."""
+    module = design.module
+    module["ports"][SKEW_PORT] = {"direction": "input", "bits": [design.new_net(SKEW_PORT)]}
+    cone = EarlyCone(design, net_name)
+    log.append(f"{net_name}: {len(cone.aliases)} bits on its buffer chain")
+
+    moved_count = 0
+    for group, names in (("early", early), ("late", late)):
+        for name in names:
+            base, pairs = design.register_bits(name)
+            by_cell = {}
+            for index, bit in pairs:
+                cell_name, cell = design.register_cell(bit)
+                if cell is None:
+                    raise SkewError(f"{name}: bit {index} is not driven by a register")
+                by_cell.setdefault(cell_name, []).append((index, bit))
+            for cell_name, members in by_cell.items():
+                cell = module["cells"][cell_name]
+                label = describe(base, [index for index, _ in members])
+                if cell["type"] not in PLAIN_REGISTERS and cell["type"] not in RESET_PORTS:
+                    raise SkewError(f"{label}: register type {cell['type']} is not handled")
+                ports = sorted(port for port, direction in cell["port_directions"].items()
+                               if direction == "input" and port != "CLK"
+                               and any(cone.reads(bit) for bit in cell["connections"][port]))
+                if not ports:
+                    log.append(f"{group} {label}: {net_name} not read, left as it is")
+                    continue
+                if group == "late":
+                    log.append(f"{group} {label}: reads {net_name} at {' '.join(ports)}, takes the pin's fall")
+                    continue
+                before = len(cone.copies)
+                moved_name, moved = design.split_bits(cell_name, cell, [bit for _, bit in members])
+                for port in ports:
+                    moved["connections"][port] = [cone.early_bit(bit) for bit in moved["connections"][port]]
+                moved_count += len(members)
+                log.append(f"{group} {label}: reads {net_name} at {' '.join(ports)}, now through "
+                           f"{SKEW_PORT} ({moved_name}, {len(cone.copies) - before} more cells copied)")
+    return moved_count
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
@@ -222,10 +357,14 @@ def main():
     parser.add_argument("--out", required=True, help="Verilog of the copy")
     parser.add_argument("--early", default="", help="registers whose reset skew_early_n asserts as well")
     parser.add_argument("--late", default="", help="registers that keep the pin's reset, checked and logged")
+    parser.add_argument("--early-net", default="",
+                        help="active-low net that reaches the early registers' inputs early, in place of their "
+                             "asynchronous reset")
     parser.add_argument("--black-boxes", default="", help="modules kept as instances")
     parser.add_argument("--models", default="", help="kit models that declare the black boxes")
     parser.add_argument("sources", nargs="+")
     args = parser.parse_args()
+    sys.setrecursionlimit(20000)
 
     os.makedirs(args.work, exist_ok=True)
     log = []
@@ -251,8 +390,12 @@ def main():
         with open(plain) as handle:
             netlist = json.load(handle)
         design = Design(netlist["modules"][args.top])
-        gated = skew_copy(design, args.early.split(), args.late.split(), log)
-        log.append(f"{gated} register bits take {SKEW_PORT} as well as their own reset")
+        if args.early_net:
+            moved = skew_net(design, args.early_net, args.early.split(), args.late.split(), log)
+            log.append(f"{moved} register bits see {args.early_net} and {SKEW_PORT} together")
+        else:
+            gated = skew_copy(design, args.early.split(), args.late.split(), log)
+            log.append(f"{gated} register bits take {SKEW_PORT} as well as their own reset")
 
         skewed = os.path.join(args.work, "skewed.json")
         with open(skewed, "w") as handle:

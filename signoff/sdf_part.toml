@@ -119,7 +119,7 @@ reason = "the clock slot and credit slot that fall off the west end are driven l
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "raw resets, asserted asynchronously and released through a two-stage synchronizer in each domain"
+reason = "raw resets, asserted asynchronously and released through a two-stage synchronizer in each domain, and taken at one edge from a two-stage copy by the registers that feed one which takes the reset later or not at all"
 
 [[crossing]]
 scheme = "synchroniser"

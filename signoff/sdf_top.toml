@@ -91,7 +91,7 @@ reason = "raw resets into the partitions, which synchronize them inside and are 
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "raw resets, asserted asynchronously and released through a two-stage synchronizer in each domain"
+reason = "raw resets, asserted asynchronously and released through a two-stage synchronizer in each domain, and taken at one edge from a two-stage copy by the registers that feed one which takes the reset later or not at all"
 
 [[crossing]]
 scheme = "synchroniser"
