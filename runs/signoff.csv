@@ -3,19 +3,19 @@ sdf_part,bench_cycles,34933
 sdf_part,bench_events_per_kcycle,1000
 sdf_part,bench_steady_end_ns,237931
 sdf_part,bench_steady_start_ns,203074
-sdf_part,cell_area_um2,458994
+sdf_part,cell_area_um2,459132
 sdf_part,core_area_um2,1.38552e+06
 sdf_part,die_area_um2,1.40623e+06
-sdf_part,excepted_endpoints,356
+sdf_part,excepted_endpoints,360
 sdf_part,exceptions,17
-sdf_part,hold_slack_ns,0.014773
+sdf_part,hold_slack_ns,0.054026
 sdf_part,max_delays_ns,13.51
 sdf_part,period_ns,8.51
-sdf_part,power_mw,11.355
-sdf_part,setup_slack_ns,0.280268
-sdf_part,synth_cells,13473
-sdf_part,timed_endpoints,23707
-sdf_part,wire_length_um,1.78398e+06
+sdf_part,power_mw,11.5551
+sdf_part,setup_slack_ns,0.262498
+sdf_part,synth_cells,13479
+sdf_part,timed_endpoints,23660
+sdf_part,wire_length_um,1.84736e+06
 sdf_part_14,bench_cycles,34933
 sdf_part_14,bench_events_per_kcycle,1000
 sdf_part_14,bench_steady_end_ns,237931
@@ -54,19 +54,19 @@ sdf_top,bench_cycles,34933
 sdf_top,bench_events_per_kcycle,1000
 sdf_top,bench_steady_end_ns,237931
 sdf_top,bench_steady_start_ns,203074
-sdf_top,cell_area_um2,343470
+sdf_top,cell_area_um2,345665
 sdf_top,core_area_um2,6.22852e+06
 sdf_top,die_area_um2,6.28991e+06
-sdf_top,excepted_endpoints,164
+sdf_top,excepted_endpoints,168
 sdf_top,exceptions,16
-sdf_top,hold_slack_ns,0.09812
+sdf_top,hold_slack_ns,0.089212
 sdf_top,max_delays_ns,8.51
 sdf_top,period_ns,8.51
-sdf_top,power_mw,51.1184
-sdf_top,setup_slack_ns,1.54673
-sdf_top,synth_cells,9658
-sdf_top,timed_endpoints,18417
-sdf_top,wire_length_um,815519
+sdf_top,power_mw,51.8885
+sdf_top,setup_slack_ns,1.2851
+sdf_top,synth_cells,9819
+sdf_top,timed_endpoints,18067
+sdf_top,wire_length_um,784163
 sdf_top_14,bench_cycles,34933
 sdf_top_14,bench_events_per_kcycle,1000
 sdf_top_14,bench_steady_end_ns,237931
