@@ -528,13 +528,14 @@ other survivors cannot be told apart at the ports, but for two that directed tes
 ===============  =========  ===========================================================================
 Mutant           Level      Change, and why the ports never show it
 ===============  =========  ===========================================================================
-ring_port.v 247  top        ``core_busy`` stuck at 1 on the core side of a partition node's crossing
-                            (control draw; line 251 in release 1.5). ``core_busy`` only gates the
+ring_port.v 268  top        ``core_busy`` stuck at 1 on the core side of a partition node's crossing
+                            (control draw; line 247 in release 1.6, 251 in release 1.5). ``core_busy`` only gates the
                             acknowledge, and ``core_ack`` is high only while a request is under way: a
                             register access answers in the cycle of its request, and an ``SRAM_CMD``
                             ends with ``ram_req``, which only a command sets and the core reset clears
                             at the same edge as ``core_busy``. The mutant is therefore equivalent.
-ring_port.v 137  partition  ``access`` without its ring reset (control draw). Not equivalent. Since release
+ring_port.v 157  partition  ``access`` without its ring reset (control draw; line 137 in release 1.6). Not
+                            equivalent. Since release
                             1.6 the request fields and the acknowledge outlive a ring reset, so the
                             answer of a cut access still clears the bit, and the resets run no longer
                             sees it. A write cut between its address and its last bit, though, leaves the
@@ -589,13 +590,11 @@ flood_lookup.v   top        ``data_valid`` of a flood lookup without its reset (
                             every offset from 0 to 21 cycles after an event, at both parities, and catches
                             this mutant at offsets 10 and 11. Sign-off's mutant count runs the bench
                             alone, so the survivor stays in that count.
-reset_sync.v 19  partition  Ring reset synchronizer of a partition bypassed (all draw). The node then
-                            leaves its reset two ring edges early. The top's input register passes no frame
-                            until its own synchronized reset has released and it has seen
-                            ``ring_in_frame`` low, and a frame reaches node 3 nine ring cycles after the
-                            port. By then every partition has left its reset, so no frame meets the two
-                            edges. The return registers only pass the zeros of the cleared delay lines in
-                            those edges.
+reset_sync.v 19  partition  Ring reset synchronizer of a partition bypassed (all draw). Since release 1.7
+                            its output only gates the request toggle's write, which then sees the pin
+                            itself: the same fall, and a release two ring edges earlier, while the frame
+                            logic is still held by its own two-stage copy and sends no write. The
+                            mutant is therefore equivalent at the ports.
 ===============  =========  ===========================================================================
 
 Known weaknesses
