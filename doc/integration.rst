@@ -806,6 +806,58 @@ flat neighbour offsets, ``core_clk``            within 0.044 ns at both corners;
 flat setup and hold                             +1.042 ns (slow), +0.015 ns (fast)
 ==============================================  =================================================================
 
+Release 1.7
+-----------
+
+Release 1.7 takes every reset at one edge wherever a register loads from it (Kernite-SDF design review,
+section Release 1.7). For the chip team the rules at the ports change for resets alone (Kernite-SDF
+interface, sections Frames and Resets):
+
+- A ring reset cuts a write whose frame it reaches before the node's edge for bit 0, and a write sent at that
+  edge runs whole. Each node's frame logic clears at the third ring edge after the fall. ``ring_out_frame``
+  still falls at once.
+- The node's copy of the core reset, which decides REFUSED, is asserted from the third ring edge after the
+  fall of ``core_rst_n`` through the fourth after its rise, two edges later at each end than in release 1.6.
+  A frame whose edge for bit 23 comes between the fall and the copy is cut, with REFUSED and zero data for a
+  read and ``LOST`` set.
+- In the cycles before ``singles_valid`` falls after a core reset, the port can still send whole words that
+  were in the top's pipeline at the fall. ``RATE`` counts none of them.
+
+The lane latency, the latency table, the register access edge and every other figure at the ports are
+unchanged. Both levels are new layouts under the same names, with the outline, pins, port shapes and
+abstract obstructions of release 1.6. A chip team replaces the whole hand-off set, writes the scan chain
+description again from the stitch reports and runs the chip's timing, DRC and LVS again.
+
+The clock insertion of the release 1.7 macro, read flat by ``make clock-report``:
+
+==================================  ==================  ==================
+Figure (ns)                         Slow                Fast
+==================================  ==================  ==================
+``core_clk``, all registers         3.583 to 4.090      1.465 to 1.759
+``core_clk``, level means           3.888 to 3.930      1.588 to 1.672
+``core_clk``, top's own registers   3.930               1.588
+``ring_clk``, top's own registers   1.492               0.617
+``ring_clk``, ``u_part3``           1.332               0.596
+``ring_clk``, ``u_part0``           3.199               1.391
+==================================  ==================  ==================
+
+Each partition sees the ring clock 0.622 ns (slow) and 0.265 ns (fast) after its east neighbour.
+
+==============================================  =================================================================
+Figure                                          Release 1.7
+==============================================  =================================================================
+partition power at the window, typical          11.555 mW (targets 11.721 mW and 11.684 mW, met)
+partition sign-off setup and hold               +0.262 ns (slow), +0.054 ns (fast)
+partition IR drop                               0.080 %
+macro power at the window, typical              51.889 mW, the top's own cells 5.668 mW
+macro power at the slow and fast corners        43.836 mW and 63.649 mW
+macro sign-off setup and hold                   +1.285 ns (slow), +0.089 ns (fast)
+macro IR drop                                   0.144 %
+flat neighbour offsets, ``core_clk``            within 0.036 ns (slow) and 0.031 ns (fast); the top less
+                                                ``u_part0`` +0.017 ns (slow) and -0.085 ns (fast)
+flat setup and hold                             +1.064 ns (slow), +0.054 ns (fast)
+==============================================  =================================================================
+
 What was not checked
 --------------------
 

@@ -51,6 +51,11 @@ Run                                             Stage reached   WNS (ns)  TNS (n
 ``sdf_part``, 1.6, inverter-pair tree, release  sign-off        +0.280    0         +0.015     5         0        458,994
 ``sdf_top``, 1.6, six cells ahead of the tree   detailed route  +1.548    0         not read   0         unread   not read
 ``sdf_top``, 1.6, three cells, inverter tree    sign-off        +1.547    0         +0.098     0         0        343,470
+``sdf_part``, 1.7, first RTL form               detailed route  +0.258    0         +0.004     6         0        not read
+``sdf_top``, 1.7, first RTL form                detailed route  +1.286    0         +0.096     13        0        not read
+``sdf_part``, 1.7, third RTL form               sign-off        +0.059    0         +0.056     not read  0        460,780
+``sdf_part``, 1.7, release                      sign-off        +0.262    0         +0.054     3         0        459,132
+``sdf_top``, 1.7, release                       sign-off        +1.285    0         +0.089     6         0        345,660
 ==============================================  ==============  ========  ========  =========  ========  =======  ==========
 
 Whole runs of make signoff
@@ -84,4 +89,6 @@ a509e47  00:01    148 min    PASS            PASS           55 of 59     release
                                                                          missed (class table, listed)
 7996a83  03:04    65 min     PASS            PASS           25 of 27     release 1.6; chain leads missed
                                                                          (listed), one plant's edit fixed
+4e7f98f  07:28    80 min     PASS            PASS           26 of 27     release 1.7; chain leads missed
+                                                                         (listed)
 =======  =======  =========  ==============  =============  ===========  ===============================

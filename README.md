@@ -8,11 +8,14 @@ streams are merged, oldest first, into one 64-bit singles stream with epoch mark
 loads the baselines, flood maps and tables. The design is four identical hardened partitions (`sdf_part`,
 two blocks and four SRAMs each) in a row, and a top (`sdf_top`) at the east end.
 
-![Routed top of release 1.6, 7.52 x 0.84 mm, partitions u_part0 to u_part3 and the top region at the east end](doc/sdf_top.png)
+![Routed top of release 1.7, 7.52 x 0.84 mm, partitions u_part0 to u_part3 and the top region at the east end](doc/sdf_top.png)
 
 ## Targets and results
 
-Every figure of release 1.6 comes from one uninterrupted `make signoff` from a clean checkout of commit
+Every figure of release 1.7 comes from one uninterrupted `make signoff` from a clean checkout of commit
+4e7f98f (run record "Whole make signoff, release 1.7"), which builds both levels from the committed RTL,
+flows and constraints (partition DEF 136f3ba6548f, top DEF 4fc4333700a4). Every figure of release 1.6 comes
+from one uninterrupted `make signoff` from a clean checkout of commit
 7996a83 (run record "Whole make signoff, release 1.6"), which builds both levels from the committed RTL,
 flows and constraints (partition DEF d4bc7bf9e043, top DEF 9feae8cb1577). Every figure of release 1.5 comes
 from one uninterrupted `make signoff` from a clean checkout of commit 63d6784 (run record "Whole make
@@ -34,35 +37,49 @@ specification's uncertainties. Power is read over the workload's steady window, 
 release 1.1's power at that window is its re-measurement (run record "Release 1.1 at the steady window"),
 and its whole-run figures stay as they were measured.
 
-| Target | Specification, or release target | Release 1.6 (`sdf_part`; `sdf_top`) | Release 1.5 (`sdf_part`; `sdf_top`) | `sdf_part` 1.2 | `sdf_top` 1.2 | `sdf_top` 1.3 (ECO) | Release 1.4.1 (`sdf_part_141`; `sdf_top_141`) | Release 1.4, withdrawn (`sdf_part_14`; `sdf_top_14`) | Release 1.1 | Run |
-|---|---| --- | --- |---|---|---| --- | --- |---|---|
-| Core clock, setup | 8.51 ns | +0.280 ns; +1.547 ns | +0.160 ns; +1.039 ns | +0.150 ns | +0.856 ns | +0.376 ns | +0.237 ns; +0.376 ns | +0.243 ns; +0.376 ns | +0.132 ns, +0.888 ns | sign-off slack |
-| Hold, fast corner | 50 ps uncertainty, repaired with 0.1 ns margin | +0.015 ns; +0.098 ns | +0.053 ns; +0.100 ns | +0.048 ns | +0.102 ns | +0.102 ns | +0.071 ns; +0.102 ns | +0.070 ns; +0.093 ns | +0.062 ns, +0.097 ns | sign-off slack |
-| Flat timing, both levels | 8.51 ns, +0.20 ns setup (release target) | setup +1.042 ns, hold +0.015 ns | setup +1.033 ns, hold +0.053 ns | setup +0.228 ns, hold +0.048 ns |  | setup +0.228 ns, hold +0.048 ns | setup +0.376 ns, hold +0.071 ns | setup +0.376 ns, hold +0.070 ns | setup +0.302 ns, hold +0.062 ns | `make flat-timing`, corner extractions; `make eco-flat-timing` |
-| Scan capture, both levels | setup slow, hold fast, met or listed | setup +1.042 ns, hold +0.073 ns | setup +1.033 ns, hold +0.077 ns | setup +0.228 ns, hold +0.048 ns |  | setup +0.228 ns, hold +0.048 ns | setup +0.376 ns, hold +0.071 ns | setup +0.376 ns, hold +0.070 ns | not timed | `make capture-timing`; `make eco-capture-timing` |
-| Ring clock | 25 MHz, asynchronous | met; met | met; met | met | met | met | met; met | met; met | met | sign-off slack, crossings |
-| Modes | func and shift; capture | both signed off; both signed off | both signed off; both signed off | both signed off | both signed off | both signed off | both signed off; both signed off | both signed off; both, but for the frozen check (tool item) | func and shift | sign-off slack; `make capture-timing` |
-| Lane latency, each lane | 8 cycles at most | 7, 6, 5, 4 (RTL and final netlists) | 7, 6, 5, 4 (RTL and final netlists) |  | 7, 6, 5, 4 (lanes 0 to 3, RTL and final netlists) | 7, 6, 5, 4 (final netlists) | 7, 6, 5, 4 (final netlists) | 7, 6, 5, 4 (final netlists) | 7, 6, 5, 4 | `make lane-latency`, `lane-latency-netlist`; `make eco-lane-latency-netlist` |
-| Sustained throughput | 995 singles per 1,000 cycles | 1,000 | 1,000 |  | 1,000 | 1,000 | 1,000 | 1,000 | 1,000 | bench `test=workload` |
-| Both blocks of a partition at the block ports' peak | one lane word a cycle, no event lost | one word a cycle, none lost (RTL) | one word a cycle, none lost (RTL) |  |  |  | 0.875 words a cycle, 1 event in 8 lost once the FIFOs fill (RTL, run by hand) |  |  | `make lane-rate` |
-| Static IR drop, at the window | 3% per rail, 2% + 1% | 0.073%; 0.142% | 0.061%; 0.148% | 0.053% at its 483 feed points | 0.174%, partitions loaded at their own power | 0.174% | 0.044%; 0.173% | 0.043%; 0.173% | 0.050%, 0.146% at the window (0.049%, 0.096% whole run) | sign-off ir |
-| Grid current density, at the window | technology LEF average limits | worst 9.3%; 13.1% of the limit | worst 7.5%; 8.4% of the limit | worst 8.7% of its limit | worst 12.1% of its limit (a Metal1 rail) | worst 12.1% of its limit | worst 7.7%; 12.1% of the limit | worst 7.5%; 12.1% of the limit | not judged | `make current-density`; `make eco-current-density` |
-| Outline | die area goals (upper bounds), 217 rows | the same | the same | 1,406,234 um2 (goal 1,464,100) | 6,289,914 um2 (goal 6,541,300) | the same | the same | the same | the same | sign-off goals |
-| Partition utilization | 56% | 56.27% at the floorplan, 62.08% routed | 56.25% at the floorplan, 62.35% routed | 56.25% at the floorplan, 61.9% routed, decap as fill |  |  | 56.25% at the floorplan, 62.5% routed | 56.25% at the floorplan, 62.5% routed | 56.25%, 60.4% | sign-off placement, `make utilization-part` |
-| Spare cells | sets and coverage of the specification | 22 sets in the partition, every row site within 285.6 um of a whole set (285.1 um at placement); 9 sets at the top | 22 sets in the partition, every row site within 287.2 um of a whole set; 9 sets at the top | 18 sets, every band site within 281.9 um of a whole set (300 um) | 9 sets, every top-region site within 279.6 um at placement (floorplan check); 284.7 um on the routed top (spare report) | 7 sets whole, within 415.6 um on the routed top (spare report); sets 4 and 5 in use | as release 1.4: 22 sets, every row site within 284.0 um of a whole set | 22 sets (3 in the SRAM gaps, 1 on `ring_clk`), every row site within 284.0 um of a whole set | none | `make check-floorplan-part check-spare-sets check-floorplan-top`; `make eco-spares` |
-| Decap | before detailed routing, fixed | 32,270 cells, 1,094 pF; 14,339 cells, 473 pF | 32,596 cells, 1,108 pF; 14,009 cells, 462 pF | 32,612 cells, 1,108 pF | 14,183 cells, 467 pF | unchanged | 32,567 cells, 1,105 pF | 32,567 cells, 1,105 pF | none | decap report, `make test-decap` |
-| Standard cells as placed, without fill, decap and spares | release target 95,000 at most | 19,323; 91,602 for the design | 19,245; 91,304 for the design | 19,753 and 4 SRAMs | 14,244; 93,256 for the design | unchanged | 20,001; 94,248 for the design | 19,998; 94,236 for the design | 19,668, 14,603; 93,275 | `make class-table` |
-| Power at the window, typical | release 1.1 at the window plus own spares and decap | 11.355 mW (limits 11.721 and 11.684 mW); top 5.698 mW (limit 6.528 mW); design 51.118 mW (limit 54.547 mW) | 11.733 mW, missed (limits 11.721 and 11.684 mW); top 5.926 mW (limit 6.528 mW); design 52.858 mW (limit 54.55 mW) | 11.860 mW, missed (limit 11.721 mW) | 5.726 mW (limits 7.812 and 6.529 mW); design 53.17 mW (limit 54.70 mW) | 5.728 mW (release 1.2 5.726 mW, bound 0.05 mW); design 53.17 mW | 11.680 mW (limits 11.721 and 11.684 mW); top 5.721 mW (bound 5.728 ± 0.05 mW); design 52.442 mW | 11.677 mW (limits 11.721 and 11.684 mW); top 5.721 mW (bound 5.728 ± 0.05 mW); design 52.43 mW | 11.658, 7.783 mW; design 54.415 mW | `make class-table`; `make eco-class-table` |
-| Power at the window, slow and fast corners | reported | 9.59, 13.96 mW; design 43.16, 62.78 mW | 9.89, 14.44 mW; design 44.53, 64.95 mW | 9.99, 14.58 mW | 4.83, 6.96 mW; design 44.80, 65.26 mW | top 4.83, 6.96 mW; design 44.81, 65.26 mW | 9.85, 14.36 mW; design 44.24, 64.38 mW | 9.85, 14.35 mW; design 44.23, 64.36 mW | design 45.85, 66.52 mW | `make power-corners` |
-| SRAM read data registered at once | clock no later than read registers | 0.17 to 0.22 ns earlier (slow) | 0.15 to 0.21 ns earlier (slow) | 0.15 to 0.22 ns earlier (slow) |  |  | 0.14 to 0.20 ns earlier (slow) | 0.14 to 0.20 ns earlier (slow) | 0.14 to 0.31 ns | `make clock-report` |
-| Clock balance across levels | 0.05 ns between neighbours | within 0.044 ns, both corners; top less u_part0 +0.054 and -0.030 ns | within 0.042 ns, both corners; top less u_part0 +0.015 and +0.000 ns | within 0.036 ns, both corners |  | within 0.036 ns, both corners | within 0.045 ns, both corners; top less u_part0 +0.010 and -0.108 ns (0.15 ns) | missed: top less u_part3 -0.070 ns (slow); within 0.048 ns (fast) | within 0.032 ns | `make clock-report`; `make eco-clock-report` |
-| Coverage, mutants | 90%, 26 of 30, 14 of 20 | 100%, 28 of 30, 18 of 20; 100%, 28 of 30, 17 of 20 | 100%, 27 of 30, 19 of 20; 100%, 28 of 30, 17 of 20 | 100% lines and branches, 27 of 30, 19 of 20 | 100% lines and branches, 27 of 30, 17 of 20 | 100% lines and branches, 27 of 30, 17 of 20 | 100%, 27 of 30, 19 of 20; 100%, 27 of 30, 17 of 20 | 100%, 27 of 30, 19 of 20; 100%, 27 of 30, 17 of 20 | 27 of 30, 19 of 20; 27 of 30, 17 of 20 | sign-off coverage, mutants |
+| Target | Specification, or release target | Release 1.7 (`sdf_part`; `sdf_top`) | Release 1.6 (`sdf_part`; `sdf_top`) | Release 1.5 (`sdf_part`; `sdf_top`) | `sdf_part` 1.2 | `sdf_top` 1.2 | `sdf_top` 1.3 (ECO) | Release 1.4.1 (`sdf_part_141`; `sdf_top_141`) | Release 1.4, withdrawn (`sdf_part_14`; `sdf_top_14`) | Release 1.1 | Run |
+|---|---| --- | --- | --- |---|---|---| --- | --- |---|---|
+| Core clock, setup | 8.51 ns | +0.262 ns; +1.285 ns | +0.280 ns; +1.547 ns | +0.160 ns; +1.039 ns | +0.150 ns | +0.856 ns | +0.376 ns | +0.237 ns; +0.376 ns | +0.243 ns; +0.376 ns | +0.132 ns, +0.888 ns | sign-off slack |
+| Hold, fast corner | 50 ps uncertainty, repaired with 0.1 ns margin | +0.054 ns; +0.089 ns | +0.015 ns; +0.098 ns | +0.053 ns; +0.100 ns | +0.048 ns | +0.102 ns | +0.102 ns | +0.071 ns; +0.102 ns | +0.070 ns; +0.093 ns | +0.062 ns, +0.097 ns | sign-off slack |
+| Flat timing, both levels | 8.51 ns, +0.20 ns setup (release target) | setup +1.064 ns, hold +0.054 ns | setup +1.042 ns, hold +0.015 ns | setup +1.033 ns, hold +0.053 ns | setup +0.228 ns, hold +0.048 ns |  | setup +0.228 ns, hold +0.048 ns | setup +0.376 ns, hold +0.071 ns | setup +0.376 ns, hold +0.070 ns | setup +0.302 ns, hold +0.062 ns | `make flat-timing`, corner extractions; `make eco-flat-timing` |
+| Scan capture, both levels | setup slow, hold fast, met or listed | setup +1.064 ns, hold +0.054 ns | setup +1.042 ns, hold +0.073 ns | setup +1.033 ns, hold +0.077 ns | setup +0.228 ns, hold +0.048 ns |  | setup +0.228 ns, hold +0.048 ns | setup +0.376 ns, hold +0.071 ns | setup +0.376 ns, hold +0.070 ns | not timed | `make capture-timing`; `make eco-capture-timing` |
+| Ring clock | 25 MHz, asynchronous | met; met | met; met | met; met | met | met | met | met; met | met; met | met | sign-off slack, crossings |
+| Modes | func and shift; capture | both signed off; both signed off | both signed off; both signed off | both signed off; both signed off | both signed off | both signed off | both signed off | both signed off; both signed off | both signed off; both, but for the frozen check (tool item) | func and shift | sign-off slack; `make capture-timing` |
+| Lane latency, each lane | 8 cycles at most | 7, 6, 5, 4 (RTL and final netlists) | 7, 6, 5, 4 (RTL and final netlists) | 7, 6, 5, 4 (RTL and final netlists) |  | 7, 6, 5, 4 (lanes 0 to 3, RTL and final netlists) | 7, 6, 5, 4 (final netlists) | 7, 6, 5, 4 (final netlists) | 7, 6, 5, 4 (final netlists) | 7, 6, 5, 4 | `make lane-latency`, `lane-latency-netlist`; `make eco-lane-latency-netlist` |
+| Sustained throughput | 995 singles per 1,000 cycles | 1,000 | 1,000 | 1,000 |  | 1,000 | 1,000 | 1,000 | 1,000 | 1,000 | bench `test=workload` |
+| Both blocks of a partition at the block ports' peak | one lane word a cycle, no event lost | one word a cycle, none lost (RTL) | one word a cycle, none lost (RTL) | one word a cycle, none lost (RTL) |  |  |  | 0.875 words a cycle, 1 event in 8 lost once the FIFOs fill (RTL, run by hand) |  |  | `make lane-rate` |
+| Static IR drop, at the window | 3% per rail, 2% + 1% | 0.080%; 0.144% | 0.073%; 0.142% | 0.061%; 0.148% | 0.053% at its 483 feed points | 0.174%, partitions loaded at their own power | 0.174% | 0.044%; 0.173% | 0.043%; 0.173% | 0.050%, 0.146% at the window (0.049%, 0.096% whole run) | sign-off ir |
+| Grid current density, at the window | technology LEF average limits | worst 10.3%; 11.1% of the limit | worst 9.3%; 13.1% of the limit | worst 7.5%; 8.4% of the limit | worst 8.7% of its limit | worst 12.1% of its limit (a Metal1 rail) | worst 12.1% of its limit | worst 7.7%; 12.1% of the limit | worst 7.5%; 12.1% of the limit | not judged | `make current-density`; `make eco-current-density` |
+| Outline | die area goals (upper bounds), 217 rows | the same | the same | the same | 1,406,234 um2 (goal 1,464,100) | 6,289,914 um2 (goal 6,541,300) | the same | the same | the same | the same | sign-off goals |
+| Partition utilization | 56% | 59.9% placed, 62.09% routed | 56.27% at the floorplan, 62.08% routed | 56.25% at the floorplan, 62.35% routed | 56.25% at the floorplan, 61.9% routed, decap as fill |  |  | 56.25% at the floorplan, 62.5% routed | 56.25% at the floorplan, 62.5% routed | 56.25%, 60.4% | sign-off placement, `make utilization-part` |
+| Spare cells | sets and coverage of the specification | 22 sets in the partition, every row site within 287.2 um of a whole set (284.1 um at placement); 9 sets at the top, within 285.0 um | 22 sets in the partition, every row site within 285.6 um of a whole set (285.1 um at placement); 9 sets at the top | 22 sets in the partition, every row site within 287.2 um of a whole set; 9 sets at the top | 18 sets, every band site within 281.9 um of a whole set (300 um) | 9 sets, every top-region site within 279.6 um at placement (floorplan check); 284.7 um on the routed top (spare report) | 7 sets whole, within 415.6 um on the routed top (spare report); sets 4 and 5 in use | as release 1.4: 22 sets, every row site within 284.0 um of a whole set | 22 sets (3 in the SRAM gaps, 1 on `ring_clk`), every row site within 284.0 um of a whole set | none | `make check-floorplan-part check-spare-sets check-floorplan-top`; `make eco-spares` |
+| Decap | before detailed routing, fixed | 32,461 cells, 1,103 pF; 14,166 cells, 466 pF | 32,270 cells, 1,094 pF; 14,339 cells, 473 pF | 32,596 cells, 1,108 pF; 14,009 cells, 462 pF | 32,612 cells, 1,108 pF | 14,183 cells, 467 pF | unchanged | 32,567 cells, 1,105 pF | 32,567 cells, 1,105 pF | none | decap report, `make test-decap` |
+| Standard cells as placed, without fill, decap and spares | release target 95,000 at most | 19,189; 91,219 for the design | 19,323; 91,602 for the design | 19,245; 91,304 for the design | 19,753 and 4 SRAMs | 14,244; 93,256 for the design | unchanged | 20,001; 94,248 for the design | 19,998; 94,236 for the design | 19,668, 14,603; 93,275 | `make class-table` |
+| Power at the window, typical | release 1.1 at the window plus own spares and decap | 11.555 mW (limits 11.721 and 11.684 mW); top 5.668 mW (limit 6.528 mW); design 51.889 mW (limit 54.547 mW) | 11.355 mW (limits 11.721 and 11.684 mW); top 5.698 mW (limit 6.528 mW); design 51.118 mW (limit 54.547 mW) | 11.733 mW, missed (limits 11.721 and 11.684 mW); top 5.926 mW (limit 6.528 mW); design 52.858 mW (limit 54.55 mW) | 11.860 mW, missed (limit 11.721 mW) | 5.726 mW (limits 7.812 and 6.529 mW); design 53.17 mW (limit 54.70 mW) | 5.728 mW (release 1.2 5.726 mW, bound 0.05 mW); design 53.17 mW | 11.680 mW (limits 11.721 and 11.684 mW); top 5.721 mW (bound 5.728 ± 0.05 mW); design 52.442 mW | 11.677 mW (limits 11.721 and 11.684 mW); top 5.721 mW (bound 5.728 ± 0.05 mW); design 52.43 mW | 11.658, 7.783 mW; design 54.415 mW | `make class-table`; `make eco-class-table` |
+| Power at the window, slow and fast corners | reported | 9.76, 14.19 mW; design 43.84, 63.65 mW | 9.59, 13.96 mW; design 43.16, 62.78 mW | 9.89, 14.44 mW; design 44.53, 64.95 mW | 9.99, 14.58 mW | 4.83, 6.96 mW; design 44.80, 65.26 mW | top 4.83, 6.96 mW; design 44.81, 65.26 mW | 9.85, 14.36 mW; design 44.24, 64.38 mW | 9.85, 14.35 mW; design 44.23, 64.36 mW | design 45.85, 66.52 mW | `make power-corners` |
+| SRAM read data registered at once | clock no later than read registers | 0.14 to 0.26 ns earlier (slow) | 0.17 to 0.22 ns earlier (slow) | 0.15 to 0.21 ns earlier (slow) | 0.15 to 0.22 ns earlier (slow) |  |  | 0.14 to 0.20 ns earlier (slow) | 0.14 to 0.20 ns earlier (slow) | 0.14 to 0.31 ns | `make clock-report` |
+| Clock balance across levels | 0.05 ns between neighbours | within 0.036 ns (slow) and 0.031 ns (fast); top less u_part0 +0.017 ns (slow) and -0.085 ns (fast) | within 0.044 ns, both corners; top less u_part0 +0.054 and -0.030 ns | within 0.042 ns, both corners; top less u_part0 +0.015 and +0.000 ns | within 0.036 ns, both corners |  | within 0.036 ns, both corners | within 0.045 ns, both corners; top less u_part0 +0.010 and -0.108 ns (0.15 ns) | missed: top less u_part3 -0.070 ns (slow); within 0.048 ns (fast) | within 0.032 ns | `make clock-report`; `make eco-clock-report` |
+| Coverage, mutants | 90%, 26 of 30, 14 of 20 | 100%, 28 of 30, 18 of 20; 100%, 28 of 30, 17 of 20 | 100%, 28 of 30, 18 of 20; 100%, 28 of 30, 17 of 20 | 100%, 27 of 30, 19 of 20; 100%, 28 of 30, 17 of 20 | 100% lines and branches, 27 of 30, 19 of 20 | 100% lines and branches, 27 of 30, 17 of 20 | 100% lines and branches, 27 of 30, 17 of 20 | 100%, 27 of 30, 19 of 20; 100%, 27 of 30, 17 of 20 | 100%, 27 of 30, 19 of 20; 100%, 27 of 30, 17 of 20 | 27 of 30, 19 of 20; 27 of 30, 17 of 20 | sign-off coverage, mutants |
 
 The placed counts hold every standard cell but fill, decap and spare cells. In release 1.6 a partition holds 19,323 of them (8,287 logic cells, 4,606 flip-flops, 75 clock gates, 22 lockup latches, 1,088 clock tree cells, 3,213 repair, 655 port and 51 feedthrough buffers, 698 hold buffers, 234 tie cells and 394 antenna diodes) and the top 14,310, by class in the class table of `make class-table`. In release 1.5 a partition held 19,245 of them (8,165 logic cells, 4,610 flip-flops, 75 clock gates, 22 lockup latches, 1,012 clock tree buffers, 3,199 repair, 651 port and 51 feedthrough buffers, 786 hold buffers, 222 tie cells, 394 antenna diodes and 58 repair gates) and the top 14,324, by class in the class table of `make class-table`. In release 1.2, by class in the run record "Power at the steady window, release 1.2", a partition held 19,753 standard cells (8,160 logic cells, 4,607 flip-flops, 74 clock gates, 1,417 clock tree buffers, 2,993 repair, 654 port and 51 feedthrough buffers, 1,177 hold buffers, 185 tie cells, 395 antenna diodes and 40 repair gates), 1,080 spare cells and 32,612 decap cells; the top 14,244 standard cells, 540 spare cells and 14,183 decap cells.
 
 ## Status
 
-Release 1.6 is the current release, commit 7996a83 (section Release 1.6). One uninterrupted `make signoff`
+Release 1.7 is the current release, commit 4e7f98f (section Release 1.7). One uninterrupted `make signoff`
+from a clean checkout of that commit (4,807 s, 29 of 30 steps passed, 26 of the 27 own steps) built the working build's layouts DEF for DEF and
+gave SIGNOFF PASS for `sdf_part` (29 checks) and `sdf_top` (30 checks), each with its record (the lock check,
+with no locked copy beside the clean clone, reads not applicable there and passes on the working build).
+Every power target of the class table is met. One own step failed: the chain report, on which 21 of the
+22 spare sets' clocks arrive after their chain predecessor's, by up to 0.715 ns (slow), since the
+partition's tree of inverter pairs reaches the design registers earlier than the spare branch;
+`signoff/pending` lists it with its figures, and sign-off's hold check in mode shift passes. Every other own
+step passed, the floorplan step with the planted case mended after release 1.6 among them, and the
+reset-skew step with its seven cases on this RTL and on the RTL before each repair. Report excerpts are in the run record "Whole make
+signoff, release 1.7". `make signoff` needs HOME set: without it the extraction tool of sign-off's LVS
+crashes. CI (`.ci/run`, a clean clone of 4e7f98f, HOME unset) passed 21 of 21 steps. Commits after 4e7f98f change only
+pages, pictures and records.
+
+Release 1.6 was signed off at commit 7996a83 (section Release 1.6). One uninterrupted `make signoff`
 from a clean checkout of that commit (3,908 s, 28 of 30 steps passed, 25 of the 27 own steps) built the
 working build's layouts DEF for DEF and gave SIGNOFF PASS for `sdf_part` (29 checks) and `sdf_top` (30
 checks), each with its record (the lock check, with no locked copy beside the clean clone, read not
@@ -99,7 +116,10 @@ The scripts and patches of releases 1.3 and 1.4.1 that the new layouts no longer
 the top in `flow/sdf_top_eco`, the release 1.4.1 partition flow in `flow/sdf_part_141` with its
 root designs, slot wires and landing shapes, the changed masks, the abstract, GDS and DEF compares, and
 their tests in tests/) stay in the tree, outside the build and CI. Commit 06778ab builds and signs off
-releases 1.2, 1.3 and 1.4.1 with them, and commit a509e47 release 1.4.
+releases 1.2, 1.3 and 1.4.1 with them, and commit a509e47 release 1.4. The release 1.3 ECO's RTL patch,
+`eco/coinc_feeder.patch`, no longer applies in reverse to the release 1.7 feeder, so since release 1.7 the
+rebase test takes release 1.2's feeder from `tests/cases/epoch_rebase/feeder_1p2.patch`; up to commit
+51cb4c2 it took it from the ECO patch.
 
 Release 1.4.1 was signed off. One uninterrupted `make signoff` from a clean checkout of commit 06778ab
 (8,902 s, 67 of 69 steps passed, 58 of the 60 own steps) gave SIGNOFF PASS for `sdf_part_141` (30 checks, its record included)
@@ -140,6 +160,63 @@ with nothing open, as the release bars of both release 1.2 levels did. Report ex
 record "Whole make signoff, release 1.3". The tools that
 the build names are listed, with their versions and steps, in tools/ (tools/README.rst).
 
+## Release 1.7
+
+Release 1.7 takes every reset at one edge wherever a register loads from it, at every node of both levels
+and in the top's pipeline behind the singles port, and lays both levels out again. The faults, their tests
+and what stays open are in the design review (Kernite-SDF design review, section Release 1.7) and the
+verification page (section Resets brought to part of the registers); the run record "Layouts, release 1.7"
+has the layouts.
+
+- Ring reset: every node's frame logic, the top's input register and the partitions' return registers take
+  the ring reset at one ring edge from a two-stage copy. The request toggle alone reads the node's
+  asynchronous copy, at the node's edge for bit 0, so a write whose frame the reset cut before that edge
+  never starts, and one sent at that edge runs whole. Before, a ring reset that reached part of the frame
+  logic ahead of that edge sent the write with bits 15 to 1 cleared (`SRAM_WDATA2` read 0x0001), and an
+  `SRAM_CMD` cut there ran as a read. Only the top's output register still clears at once.
+- Core reset in the ring domain: the frame logic and the request toggle read the core reset through a
+  two-stage copy of their own, so REFUSED, the read data, `LOST` and the request agree. A read at the edge
+  for bit 23 of a core reset now returns REFUSED with zero data and sets `LOST`, where it returned the data
+  of the read before it. The toggle clears after the core side has entered reset, so the clear never
+  starts a request there (R1.6-10). The copy is asserted from the third ring edge after the reset's fall
+  through the fourth after its rise (Kernite-SDF interface, section Frames).
+- Core reset at the top: the lane buffers, the 4:1 merge, the feeder and `EPOCH` take the core reset at one
+  core edge with `singles_valid`. Before, a marker could leave with markers disabled. Whole words in the
+  pipeline can still leave before `singles_valid` falls, and `RATE` counts none of them (Kernite-SDF
+  interface, section Resets).
+- Tests: `make test-reset-skew` has four new cases at one edge (ring-bit0, top-bit0, refuse, feeder; 368,
+  184, 368 and 156 trials), which fail on release 1.6's RTL in 200, 100, 208 and 79 trials, while the three
+  earlier cases still fail on release 1.5's. The ack-reset test follows the new copy's window, and the
+  rebase test's release 1.2 feeder comes from a patch of its own.
+- Layouts: the release 1.6 flow and settings, unchanged. Partition setup +0.262 ns and hold +0.054 ns, top
+  +1.285 ns and +0.089 ns. The partition draws 11.555 mW (release 1.6 11.355 mW), 0.188 mW of it more in the
+  clock tree, which the builder built from larger cells for the new placement. Both power targets are met.
+- The lane latency (7, 6, 5, 4), the latency table, one lane word a cycle at both blocks' peak, the register
+  access at the 4th core edge after the node's edge and every other stated figure are unchanged.
+
+The picture shows the routed partition, and the routed top stands at the head of this page, both from the
+working build of the release commit (the same DEFs as the run's).
+
+![Routed release 1.7 partition, 1.70 x 0.83 mm](doc/sdf_part.png)
+
+Open in release 1.7:
+
+- `make chain-report` fails: in 21 of the 22 spare sets the clock arrives after its chain predecessor's, by
+  0.205 to 0.715 ns at the slow corner and 0.020 to 0.273 ns at the fast corner (design review R1.6-12,
+  listed in `signoff/pending`). The spare branch stands outside the main tree's balance and was built for
+  the buffer tree. Sign-off's hold check in mode shift passes on every path.
+- The partition's hold slack at the fast corner is +0.054 ns, met but below the flow's repair margin of
+  0.1 ns. The flow's own fast-corner report reads -0.000 ns on `lane_out_valid[1]`, where sign-off reads
+  +0.054 ns as the worst.
+- Global routing of the partition ends with 3 tracks over and the top's with 6, which the detailed router
+  clears with no violation.
+- Argued, not simulated: a stale lane word that a top lane buffer takes while a partition's station clears
+  at once is three registers from the port and cleared by the top's copy before it gets there. The
+  reset-skew runs split two groups at one edge in zero delay on an elaborated copy of the RTL (verification
+  page, section Known weaknesses).
+- The top's routed trim applies the gap to the flat report that was measured on the release 1.5 layout.
+- No crosstalk analysis was run, and earlier open items that concern the design stand.
+
 ## Release 1.6
 
 Release 1.6 mends the ring ports, ring nodes and SRAM slots of both levels so that no register that a reset
@@ -175,10 +252,10 @@ review, section Release 1.6) and the verification page (section Resets brought t
   section Release 1.6). The lane latency (7, 6, 5, 4), the latency table, one lane word a cycle at both
   blocks' peak and every other rule are unchanged.
 
-The pictures show the routed top at the head of this page and the routed partition here, from the
-working build of the release commit (the same DEFs as the run's).
+The picture shows the routed partition, from the working build of the release commit (the same DEFs as
+the run's). Its routed top is doc/sdf_top_16.png.
 
-![Routed release 1.6 partition, 1.70 x 0.83 mm](doc/sdf_part.png)
+![Routed release 1.6 partition, 1.70 x 0.83 mm](doc/sdf_part_16.png)
 
 Open in release 1.6:
 
@@ -598,13 +675,13 @@ Known weaknesses and unchecked items:
 
 ## Building and testing
 
-The test command, which CI runs on every landing (about 35 minutes):
+The test command, which CI runs on every landing (about 47 minutes):
 
     make ci
 
 It runs the model, the testbench with coverage and mutants on both levels' bench copy, the lane latency
 and reset tests (the directed reset tests among them), the tests of the release 1.5 repairs with their
-planted faults, the reset-skew tests on this RTL and on release 1.5's, the cut-write test with its
+planted faults, the reset-skew tests on this RTL and on the RTL before each repair, the cut-write test with its
 planted fault, the feeder hold test, the directed rebase test against release 1.2's feeder, the current
 density check on its committed case, the partition's flow through placement with its placement checks
 and equivalence proof, the partition's floorplan and scan check on the placed design with its planted
