@@ -633,8 +633,8 @@ Known weaknesses
   instant, and other splits, partial clears and metastable captures are not modelled. ``SRAM_ADDR`` always
   clears whole in the release 1.5 runs, so the watched words of a partly cleared address are never hit. The
   runs simulate Yosys's elaboration of the RTL in zero delay, not the RTL or a netlist, and without the
-  RTL's assertions. Only the named registers are skewed: the request toggle, the baselines, the counters and
-  ``EPOCH`` take the reset at once in every run.
+  RTL's assertions. Only the named registers are skewed, and every other register takes its reset as the
+  RTL gives it, in one instant. The refuse case splits one net's loads, not a register's own reset.
 - The directed reset tests run at one partition on its own, or at the top for ``top-reset-skew``, and in
   the simulator alone, not in Verilator.
 - Argued and not simulated: a lane buffer at the top can take a whole but stale entry when a partition's
